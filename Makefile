@@ -17,11 +17,11 @@ OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 TIME := /usr/bin/time -f 'elapsed %e s, peak memory %M kB'
 FLOW_SCRIPTS := flow/scripts/common.tcl $(SETTINGS)
 
-# A stage reruns when the content of its inputs changes, not their time stamps: each stamp
-# holds a hash of the inputs and is rewritten only when that hash moves.
+# A stage reruns when the content of its inputs changes, not their time stamps or paths: each
+# stamp holds a hash of the inputs' contents and is rewritten only when that hash moves.
 define stamp
 mkdir -p $(@D)
-{ echo '$(2)'; sha256sum $(1); } | sha256sum > $@.new
+{ echo '$(2)'; sha256sum $(1) | cut -c1-64; } | sha256sum > $@.new
 if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -96,7 +96,7 @@ CHECK_FLOORPLAN := openroad -python scripts/check_floorplan.py --settings $(SETT
 
 .PHONY: check-floorplan check-floorplan-cases
 check-floorplan: $(BUILD)/place.odb
-	$(CHECK_FLOORPLAN) --odb $(BUILD)/place.odb --floorplan $(BUILD)/floorplan.odb
+	$(CHECK_FLOORPLAN) --odb $(BUILD)/place.odb --floorplan $(BUILD)/scan.odb
 
 # Each case under tests/cases must make the check fail, and for its own fault.
 check-floorplan-cases: $(BUILD)/place.odb
@@ -107,7 +107,7 @@ check-floorplan-cases: $(BUILD)/place.odb
 	grep -q '^FAIL pin sides' $(BUILD)/logs/case_wrong_outline.log
 	grep -q '^FAIL pin layers' $(BUILD)/logs/case_wrong_outline.log
 	grep -q '^FAIL macro S0 orientation' $(BUILD)/logs/case_wrong_outline.log
-	! $(CHECK_FLOORPLAN) --odb $(BUILD)/place.odb --floorplan $(BUILD)/floorplan.odb \
+	! $(CHECK_FLOORPLAN) --odb $(BUILD)/place.odb --floorplan $(BUILD)/scan.odb \
 	  --override tests/cases/settings_met5_signals.yaml > $(BUILD)/logs/case_met5_signals.log 2>&1
 	grep -q '^FAIL settings signal layers' $(BUILD)/logs/case_met5_signals.log
 	@echo "check_floorplan failed on both bad cases, as it must"

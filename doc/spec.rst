@@ -334,11 +334,14 @@ keeps four descriptor banks and so nine SRAMs, which gave 36,883 cells and 388,4
      - 572,138
 
 Utilization is the standard-cell area of the synthesized netlist over the core area outside the
-macros, and starts at 48%. The core is therefore the macro area plus the cell area divided by
-0.48. With 388,412 um2 of cells that is 2,279,378 + 809,192 = 3,088,570 um2. The die is a 1.5:1
-rectangle, wider than tall, with the core inset 10 um on each side, so the core is about
-2,152 x 1,435 um. The figure is provisional until RTL freeze, when the outline is fixed from the
-synthesized area at that commit.
+macros, and starts at 48%. Our synthesis ends with the scan replacement, so the synthesized
+netlist is the scan-ready one, and every flop counts at the area of its scan twin
+(``sdfxtp_1`` is 26.3 um2 against 20.0 um2 for ``dfxtp_1``). About 10,000 flops make this a 15%
+difference, and sizing on the plain mapped netlist left every region near 68% at placement,
+above the 60% that the ECO needs. The core is the macro area plus the cell area divided by 0.48.
+The die is a 1.5:1 rectangle, wider than tall, with the core inset 10 um on each side. The
+figures are provisional until RTL freeze, when the outline is fixed from the synthesized area at
+that commit.
 
 Floorplan
 ---------

@@ -4,3 +4,6 @@ synth_agr28,9499328,synthesis,,,,,,38578,404431,AGREEMENTS 28
 synth_agr26,9499328,synthesis,,,,,,37466,394475,AGREEMENTS 26
 synth_agr25,9499328,synthesis,,,,,,36883,388412,AGREEMENTS 25 chosen; banned-class changes 5.51%
 place_2_first_complete,a2873c8 (record),global placement,-9.152,-5542.9,,,,,554178,32-agreement netlist; density 64 to 72%; lite_clk +9.586 rx_clk +7.045
+synth_1_noabc,4e5fea8,global placement,-2.145,-377.7,,,,54170,523418,delay-mapping synthesis; placed area 523418 um2
+route_trial_1,4e5fea8,trial global route,-3.75,-2515.2,,137819,,54170,523418,route usage 103.4%; reproduced at ba170a0
+place_3_scan_ready_outline,ba170a0 (outline change),trial global route,-1.740,-620.0,,109036,,54170,542736,outline from the scan-ready netlist; 53.8% of rows; route usage 93.6%; 3 regions above 60%

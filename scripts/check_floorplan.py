@@ -406,7 +406,7 @@ def main():
     source = parser.add_mutually_exclusive_group(required=True)
     source.add_argument("--odb")
     source.add_argument("--def", dest="defn")
-    parser.add_argument("--floorplan", help="database at floorplan, for the starting utilization")
+    parser.add_argument("--floorplan", help="scan-ready database before placement, for the starting utilization")
     parser.add_argument("--settings", default="flow/settings.yaml")
     parser.add_argument("--override", help="settings that replace those of the same keys")
     parser.add_argument("--limits", default="signoff/faience_rro.limits.toml")

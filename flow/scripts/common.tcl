@@ -126,6 +126,33 @@ proc macro_instances {} {
   return $found
 }
 
+# Scan twin of a flop master, or NULL for any other cell. dfrtp_1 becomes sdfrtp_1 and edfxtp
+# (with its data enable) sedfxtp. Where the twin has five inputs at drive 1, which the kit
+# update bans, the drive that the settings name is taken instead.
+proc scan_twin {master} {
+  if {![regexp {^sky130_fd_sc_hd__(e?df[a-z]+)_([0-9]+)$} [$master getName] -> base drive]} {
+    return NULL
+  }
+  set db [ord::get_db]
+  set twin [$db findMaster sky130_fd_sc_hd__s${base}_$drive]
+  if {$twin eq "NULL"} {
+    error "[$master getName] has no scan equivalent"
+  }
+  set inputs 0
+  foreach mterm [$twin getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND} && [$mterm getIoType] eq "INPUT"} {
+      incr inputs
+    }
+  }
+  if {$drive == 1 && $inputs >= 5} {
+    set stronger [$db findMaster sky130_fd_sc_hd__s${base}_[setting scan five_input_drive]]
+    if {$stronger ne "NULL"} {
+      set twin $stronger
+    }
+  }
+  return $twin
+}
+
 proc box_um {box} {
   return [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
 }

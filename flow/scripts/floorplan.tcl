@@ -8,17 +8,26 @@ read_verilog $::build/synth.v
 link_design faience_rro
 
 # areas of the synthesized netlist
+# Scan replacement is the last step of synthesis in this flow, so every flop counts at the area
+# of its scan twin, which the scan stage puts in before placement.
 set cell_area 0.0
+set plain_area 0.0
 set macro_area 0.0
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
-  } else {
-    set cell_area [expr {$cell_area + $area}]
+    continue
   }
+  set plain_area [expr {$plain_area + $area}]
+  set twin [scan_twin $master]
+  if {$twin ne "NULL"} {
+    set area [expr {[um [$twin getWidth]] * [um [$twin getHeight]]}]
+  }
+  set cell_area [expr {$cell_area + $area}]
 }
+puts [format "outline: cells %.0f um2 as mapped, %.0f um2 with scan flops" $plain_area $cell_area]
 
 # The core holds the macros plus the cells at the starting utilization. The die is aspect:1,
 # and the core is inset by the margin rounded up to whole sites and rows, so
