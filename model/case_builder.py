@@ -125,6 +125,8 @@ class Case:
             for slot in record.held.values():
                 count += sum(1 for part in slot.parts if not part.no_handle)
         for context in self.model.contexts:
+            if context.complete:
+                continue
             count += sum(1 for part in context.parts if not part.no_handle)
         return count
 

@@ -112,6 +112,24 @@ model.psdu(case.qos_data(station(1), 0, 11, fn=2, length=20), False)
 _, out = model.take()
 check("lost fragment discards the context", statuses(out) == [(11, rm.DISCARD_FRAG), (11, rm.DISCARD_FRAG)])
 
+# a completed MSDU keeps its context until it is released
+case = fresh(size=16, ssn=20)
+case.setup(1, station(2), 0, 0, 16)
+model = case.model
+for sn in range(21, 21 + rm.DEFRAG_CONTEXTS):
+    for fn in range(2):
+        model.psdu(case.qos_data(station(1), 0, sn, fn=fn, more_frag=fn == 0, length=20), False)
+model.psdu(case.qos_data(station(1), 0, 23, fn=1, retry=True, length=20), False)
+model.psdu(case.qos_data(station(2), 0, 0, fn=0, more_frag=True, length=20), False)
+_, out = model.take()
+check("held MSDUs use every context", statuses(out) == [(23, rm.DISCARD_DUP), (0, rm.DISCARD_NO_CTX)])
+model.psdu(case.qos_data(station(1), 0, 20, length=20), False)
+model.psdu(case.qos_data(station(2), 0, 0, fn=0, more_frag=True, length=20), False)
+model.psdu(case.qos_data(station(2), 0, 0, fn=1, length=20), False)
+_, out = model.take()
+check("release frees the contexts", len(out) == 1 + 2 * rm.DEFRAG_CONTEXTS + 2 and not model.contexts
+      and statuses(out)[-2:] == [(0, rm.IN_ORDER), (0, rm.IN_ORDER)])
+
 # parser: resynchronization and the oversize drop
 case = fresh()
 model = case.model

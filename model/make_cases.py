@@ -639,6 +639,28 @@ def case_defrag(root):
     send_single(case, opened[4].data(opened[4].take(), fn=0, length=20))
     case.sync()
 
+    # completed MSDUs keep their contexts until released, so eight held behind a hole leave none
+    flush_with_bars(case, streams)
+    case.sync()
+    assert not case.model.contexts
+    holder, starved = streams[2], streams[3]
+    hole = holder.take()
+    completed = []
+    subframes = []
+    for _ in range(rm.DEFRAG_CONTEXTS):
+        completed.append(holder.take())
+        subframes += fragments(holder, completed[-1], 2, length=20)
+    send_ampdu(case, subframes, gap=0)
+    sn = starved.take()
+    send_ampdu(case, fragments(starved, sn, 3, length=20)
+               + [holder.data(completed[3], fn=1, retry=True, length=20)], gap=0)
+    case.sync()
+    send_single(case, holder.data(hole, length=20))
+    case.sync()
+    starved.next = sn
+    send_ampdu(case, fragments(starved, starved.take(), 3, length=20), gap=0)
+    case.sync()
+
     flush_with_bars(case, streams)
     case.sync()
     check_all(case, streams)

@@ -164,8 +164,9 @@ class Update:
 class Slot:
     """A stored MSDU or MPDU: one descriptor per fragment handle."""
 
-    def __init__(self, parts):
+    def __init__(self, parts, context=None):
         self.parts = parts
+        self.context = context
 
 
 class Agreement:
@@ -186,6 +187,7 @@ class DefragContext:
         self.agreement = agreement
         self.sn = sn
         self.parts = []
+        self.complete = False
 
 
 class RroModel:
@@ -465,10 +467,22 @@ class RroModel:
     # defragmentation
 
     def _context_of(self, index):
+        """The agreement's open context, which still takes fragments."""
         for context in self.contexts:
-            if context.agreement == index:
+            if context.agreement == index and not context.complete:
                 return context
         return None
+
+    def _completed_context(self, index, sn):
+        for context in self.contexts:
+            if context.agreement == index and context.sn == sn and context.complete:
+                return context
+        return None
+
+    def _free_slot(self, slot):
+        # a defragmented MSDU keeps its context until its slot is released or discarded
+        if slot.context is not None:
+            self.contexts.remove(slot.context)
 
     def _close_context(self, index):
         context = self._context_of(index)
@@ -485,6 +499,9 @@ class RroModel:
         self._emit(descriptor)
 
     def _defrag(self, index, update):
+        if self._completed_context(index, update.sn) is not None:
+            self._discard_fragment(update, index, DISCARD_DUP)
+            return None
         context = self._context_of(index)
         if context is not None and context.sn != update.sn:
             self._close_context(index)
@@ -512,11 +529,11 @@ class RroModel:
         context.parts.append(update.descriptor(IN_ORDER))
         if update.more_frag:
             return None
-        self.contexts.remove(context)
+        context.complete = True
         parts = context.parts
         for i, part in enumerate(parts):
             part.more_frag = i < len(parts) - 1
-        return Slot(parts)
+        return Slot(parts, context)
 
     # window
 
@@ -524,6 +541,7 @@ class RroModel:
         slot = self.agreements[index].held.pop(sn)
         for part in slot.parts:
             self._emit(part.with_status(status))
+        self._free_slot(slot)
 
     def _release_run(self, index, status):
         record = self.agreements[index]
@@ -555,11 +573,13 @@ class RroModel:
             for part in slot.parts:
                 self._emit(part.with_status(DISCARD_OLD))
             self._count(index, CNT_OLD)
+            self._free_slot(slot)
             return
         if 0 < offset < record.size and sn in record.held:
             for part in slot.parts:
                 self._emit(part.with_status(DISCARD_DUP))
             self._count(index, CNT_DUP)
+            self._free_slot(slot)
             return
         if offset >= record.size:
             self._move_to(index, sn_add(sn, 1 - record.size), FLUSH_ADVANCE)
