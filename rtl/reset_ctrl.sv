@@ -1,10 +1,12 @@
 // Reset bridge for the core, lite and receive clock domains.
 //
 // The lite and receive domains enter reset at once on their raw port and leave it only after
-// the core side has acknowledged its flush (or the core is itself in reset), then through a
-// two-flop release chain. The core reset is deferred: a raw core reset first takes both peers
-// into their core-down mode, and the core domain enters reset only when both have
-// acknowledged or are in reset. With test_mode set every domain reset is its raw port.
+// the core side has acknowledged its flush (or the core is itself in reset). The core keeps a
+// grant flop for each peer and the peer takes it through a plain two-flop synchronizer, which
+// is the only path from its raw reset to its domain reset. The core reset is deferred: a raw
+// core reset first takes both peers into their core-down mode, and the core domain enters
+// reset only when both have acknowledged or are in reset. With test_mode set every domain
+// reset is its raw port.
 module reset_ctrl (
   input  logic core_clk,
   input  logic lite_clk,
@@ -42,18 +44,18 @@ module reset_ctrl (
   logic requested;
   logic peers_clear;
   logic peers_ready;
+  logic lite_grant;
+  logic lite_down_seen;
+  logic rx_grant;
+  logic rx_down_seen;
+  logic [3:0] rx_settle;
 
   logic lite_released;
-  logic lite_grant;
-  logic lite_flush_acked;
-  logic lite_core_held;
   logic lite_core_raw;
   logic lite_core_notified;
 
   logic rx_released;
-  logic rx_grant;
-  logic rx_flush_acked;
-  logic rx_core_held;
+  logic rx_started;
   logic rx_core_raw;
   logic rx_core_notified;
 
@@ -121,9 +123,31 @@ module reset_ctrl (
 
   assign core_domain_rst_n = test_mode ? core_rst_n : !core_hold;
 
+  // Peer grants
+  // A grant rises once the core has flushed its side of a peer that is down, or while the
+  // core is held, and stays high until the core sees that peer go down again. The peer holds
+  // its reset until the synchronized grant arrives, so a late acknowledge cannot release it.
+  always_ff @(posedge core_clk) begin
+    lite_down_seen <= core_lite_down;
+    rx_down_seen <= core_rx_down;
+    if (core_lite_down && !lite_down_seen) begin
+      lite_grant <= 1'b0;
+    end else begin
+      lite_grant <= lite_grant || core_hold || core_lite_down_ack;
+    end
+    if (core_rx_down && !rx_down_seen) begin
+      rx_grant <= 1'b0;
+    end else begin
+      rx_grant <= rx_grant || core_hold || core_rx_down_ack;
+    end
+    rx_settle <= {rx_settle[2:0], core_rx_down};
+  end
+
   // The receive FIFO read side stays idle from the core reset request until the receive side
-  // has left its core-down mode, because the write pointer may be cleared in that time.
-  assign core_rx_flush = core_rx_down || core_request || core_notify || rx_acked;
+  // has left its core-down mode, because the write pointer may be cleared in that time. After
+  // a receive reset it stays idle four more cycles, because the write pointer is cleared only
+  // in the first rx_clk cycle after release and needs up to three core cycles to arrive.
+  assign core_rx_flush = core_rx_down || (rx_settle != 4'd0) || core_request || core_notify || rx_acked;
 
   // Lite side
   sync_2ff #(.RESET_VALUE(1'b1)) u_lite_core_raw (
@@ -139,28 +163,6 @@ module reset_ctrl (
     .async_in (core_notify),
     .sync_out (lite_core_notified)
   );
-
-  sync_2ff u_lite_flush_ack (
-    .clk      (lite_clk),
-    .rst_n    (lite_rst_n),
-    .async_in (core_lite_down_ack),
-    .sync_out (lite_flush_acked)
-  );
-
-  sync_2ff u_lite_core_held (
-    .clk      (lite_clk),
-    .rst_n    (lite_rst_n),
-    .async_in (core_hold),
-    .sync_out (lite_core_held)
-  );
-
-  always_ff @(posedge lite_clk or negedge lite_rst_n) begin
-    if (!lite_rst_n) begin
-      lite_grant <= 1'b0;
-    end else begin
-      lite_grant <= lite_grant || lite_flush_acked || lite_core_held;
-    end
-  end
 
   sync_2ff u_lite_release (
     .clk      (lite_clk),
@@ -187,28 +189,6 @@ module reset_ctrl (
     .sync_out (rx_core_notified)
   );
 
-  sync_2ff u_rx_flush_ack (
-    .clk      (rx_clk),
-    .rst_n    (rx_rst_n),
-    .async_in (core_rx_down_ack),
-    .sync_out (rx_flush_acked)
-  );
-
-  sync_2ff u_rx_core_held (
-    .clk      (rx_clk),
-    .rst_n    (rx_rst_n),
-    .async_in (core_hold),
-    .sync_out (rx_core_held)
-  );
-
-  always_ff @(posedge rx_clk or negedge rx_rst_n) begin
-    if (!rx_rst_n) begin
-      rx_grant <= 1'b0;
-    end else begin
-      rx_grant <= rx_grant || rx_flush_acked || rx_core_held;
-    end
-  end
-
   sync_2ff u_rx_release (
     .clk      (rx_clk),
     .rst_n    (rx_rst_n),
@@ -216,12 +196,16 @@ module reset_ctrl (
     .sync_out (rx_released)
   );
 
+  always_ff @(posedge rx_clk) begin
+    rx_started <= rx_released;
+  end
+
   assign rx_core_down = rx_core_raw || rx_core_notified;
   assign rx_domain_rst_n = test_mode ? rx_rst_n : rx_released;
 
-  // The write pointer is cleared only while the core side cannot read: in reset once the core
-  // has acknowledged or is held, and in core-down mode. The two release flops after the grant
-  // let the cleared pointer settle in the core before the core sees the receive side return.
-  assign rx_write_clear = rx_released ? rx_core_down : (rx_flush_acked || rx_core_held);
+  // The write pointer is cleared only while the core side cannot read: in the first cycle
+  // after release, while the core still flushes, and in core-down mode. It is left alone
+  // during the reset itself, because the core may still be reading until it sees rx down.
+  assign rx_write_clear = rx_released && (rx_core_down || !rx_started);
 
 endmodule
