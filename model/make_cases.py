@@ -9,7 +9,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import frames
 import rro_model as rm
-from case_builder import (AXI_BACKGROUND, AXI_MAY_FAIL, CORE_PERIOD_PS, HANDLES_BURST, HANDLES_DELAY,
+from case_builder import (AXI_BACKGROUND, AXI_MAY_FAIL, AXI_MUST_FAIL, CORE_PERIOD_PS, HANDLES_BURST, HANDLES_DELAY,
                           LITE_PERIOD_PS, OP_AXI_PENDING, OP_AXI_WAIT, OP_BAR_ARM, OP_DRAIN_CHECK, OP_FIGURES,
                           OP_POLL_START, OP_POLL_STOP, OP_WAIT_MPDUS, OP_WAIT_QUIET, READY_HIGH, READY_LOW,
                           READY_PERIODIC, READY_RANDOM, RESET_CORE, RESET_LITE, RESET_RX, TRIGGER_AXI_AR,
@@ -269,6 +269,21 @@ def case_errors(root):
                       first.data(first.take(), amsdu_parts=[100, 3, 200])])
     case.sync()
 
+    # the same kinds of MPDU while msdu_tready stalls, so MPDUs without an MSDU meet a full output
+    case.msdu_ready(READY_PERIODIC, 1, 3)
+    short_body = amsdu_frame(first.take(), case.payload(10))
+    send_ampdu(case, [first.data(first.take(), length=90), short_body, first.data(first.take(), length=90),
+                      amsdu_frame(first.take(), bytes(none_body)), first.data(first.take(), length=90),
+                      first.null(first.take()), first.data(first.take(), length=90)], gap=0)
+    case.sync()
+    case.msdu_ready(READY_HIGH)
+
+    # an A-MPDU that ends on two padding delimiters, and a four-address A-MSDU
+    data = frames.ampdu([(first.data(first.take(), length=50), {}),
+                         (first.data(first.take(), four_address=True, amsdu_parts=[30, 41, 7]), {})])
+    case.send(data + bytes((-len(data)) % 4) + frames.delimiter(0) * 2, True)
+    case.sync()
+
     # A-MSDU bodies of exactly 3,839 bytes and one byte more
     limit = 3839
     parts = [1000, 1000, 1000, limit - 3 * 1016 - 14]
@@ -415,13 +430,15 @@ def case_window(root):
     case.write(rm.REG_TICK, 63)
     ticking = Stream(case, 4, 3, 2, 0, 8, timeout=20)
     slow = Stream(case, 5, 3, 3, 3000, 64, timeout=30)
+    last = Stream(case, rm.AGREEMENTS - 1, 3, 5, 700, 16, timeout=10)
     case.sync()
     send_ampdu(case, [slow.data(sn) for sn in (3001, 3002)])
     case.sync()
     case.cycles(10 * 64)
     send_single(case, slow.data(3000))
     case.sync()
-    send_ampdu(case, [ticking.data(sn) for sn in (1, 2, 4, 5, 7)] + [slow.data(sn) for sn in (3004, 3006, 3008)])
+    send_ampdu(case, [ticking.data(sn) for sn in (1, 2, 4, 5, 7)] + [slow.data(sn) for sn in (3004, 3006, 3008)]
+               + [last.data(sn) for sn in (702, 703, 706)])
     case.model.timeout_drain()
     case.collect()
     case.cycles((4 + 2) * 30 * 64 + 2000)
@@ -429,8 +446,9 @@ def case_window(root):
     case.read(rm.REG_IRQ_STATUS)
     ticking.next = 8
     slow.next = case.model.agreements[5].window_start
+    last.next = case.model.agreements[last.index].window_start
 
-    check_all(case, [wrap, single, lap, far, ticking, slow])
+    check_all(case, [wrap, single, lap, far, ticking, slow, last])
     case.write_files(root)
     return case
 
@@ -487,6 +505,32 @@ def case_teardown(root):
     case.op(OP_DRAIN_CHECK, 6)
     case.sync()
     del hole
+
+    # teardowns of agreements whose in-order releases still wait behind another walk
+    queued = [Stream(case, 14 + i, 0x46 + i, 3, 0, 16) for i in range(4)]
+    case.sync()
+    for releasing, victim in ((2, 1), (4, 3), (4, 1)):
+        for stream in queued:
+            stream.next = rm.sn_add(stream.next, 1)
+        send_ampdu(case, [stream.data(rm.sn_add(stream.next, k), length=20) for stream in queued for k in range(4)]
+                   + [stream.data(rm.sn_add(stream.next, 6), length=20) for stream in queued])
+        case.sync()
+        case.desc_ready(READY_LOW)
+        send_ampdu(case, [stream.data(rm.sn_add(stream.next, -1), length=20) for stream in queued[:releasing]],
+                   gap=0)
+        case.cycles(300)
+        case.teardown(queued[victim].index, flags=AXI_BACKGROUND)
+        case.cycles(300)
+        case.op(OP_AXI_PENDING, 1)
+        case.desc_ready(READY_HIGH)
+        case.op(OP_AXI_WAIT)
+        case.op(OP_DRAIN_CHECK, queued[victim].index)
+        case.sync()
+        queued[victim] = Stream(case, queued[victim].index, 0x46 + victim, 3, 0, 16)
+        for stream in queued:
+            stream.next = rm.sn_add(case.model.agreements[stream.index].window_start, 8)
+        flush_with_bars(case, queued)
+        case.sync()
 
     # teardown with an open defragmentation context, and commands with no or both bits
     sn = seven.take()
@@ -707,6 +751,14 @@ def case_backpressure(root):
     case.desc_ready(READY_HIGH)
     case.sync()
 
+    # MPDUs without an agreement pile up immediate descriptors while desc_tready is low
+    case.desc_ready(READY_LOW)
+    send_ampdu(case, [case.plain_data(station(0x3A0), sn, length=12) for sn in range(12)], gap=0)
+    case.op(OP_WAIT_QUIET, 0, 600)
+    case.desc_ready(READY_PERIODIC, 1, 2)
+    case.sync()
+    case.desc_ready(READY_HIGH)
+
     # msdu_ back-pressure, random and in long stops
     case.msdu_ready(READY_RANDOM, 90)
     sustained(case, others + [full], 8, body=(60, 300))
@@ -813,7 +865,7 @@ def case_counters(root):
             before[index] = case.model.register_read(address)
             case.snap(slot, address)
         for index in batch:
-            fresh.append(Stream(case, index, 0xD0 + index, index % 8, rng.randrange(4096), 16))
+            fresh.append(Stream(case, index, 0xD0 + index, index % 8, rng.randrange(4096), 16, timeout=100))
             for _ in range(index % 3 + 1):
                 case.write(rm.REG_AGR_CMD, index | 0x100)
         for slot, index in enumerate(batch):
@@ -837,6 +889,21 @@ def case_counters(root):
     case.sync()
     send_ampdu(case, [stream.data(stream.take(), length=16) for stream in fresh[::-1]], gap=0)
     case.sync()
+
+    # A timeout of 100 ticks lets held MPDUs of every agreement wait more than 4,096 cycles, while
+    # an update that lies 64 past its unread release head keeps the engine busy.
+    walker = fresh[0]
+    send_ampdu(case, [stream.data(rm.sn_add(stream.take(2), 1), length=16) for stream in fresh[1:]], gap=0)
+    case.sync()
+    case.desc_ready(READY_LOW)
+    for _ in range(3):
+        send_ampdu(case, [walker.data(walker.take(), length=16) for _ in range(24)], gap=0)
+    case.cycles(9000)
+    case.desc_ready(READY_HIGH)
+    case.sync()
+    flush_with_bars(case, fresh)
+    case.sync()
+
     check_all(case, fresh[:1] + fresh[4:5])
     case.write_files(root)
     return case
@@ -932,6 +999,7 @@ def case_resets(root):
     case.model_core_reset()
     case.strict_again()
     case.read(rm.REG_ID)
+    case.garbage(64)
     case.phy_wait()
     case.op(OP_WAIT_QUIET, 0, 300)
     case.check_globals()
@@ -999,6 +1067,14 @@ def case_reset_crossings(root):
         old = 300 + offset
         case.read(rm.REG_TICK)
 
+    # register-side reset in each half lite_clk cycle of a table read and of a counter read
+    for address in (rm.REG_TABLE_BASE + 12, rm.REG_COUNTER_BASE + 4 * rm.CNT_STORED):
+        for offset in range(8):
+            case.reset(RESET_LITE, TRIGGER_AXI_AR, 0, offset * LITE_PERIOD_PS // 2)
+            case.read(address, flags=AXI_MAY_FAIL)
+            case.reset_wait()
+            case.read(address)
+
     # core reset in each core_clk cycle of a counter read crossing into the core and back
     for offset in range(12):
         send_ampdu(case, [stream.data(stream.take(), length=30) for _ in range(2)])
@@ -1039,6 +1115,25 @@ def case_reset_crossings(root):
         stream = Stream(case, 0, 0xA0, 0, rng.randrange(4096), 32)
         send_single(case, stream.data(stream.take(), length=40), gap=0)
         case.sync()
+
+    # core reset while a teardown waits for its flush: the accepted write is answered with SLVERR
+    stream.take()
+    send_ampdu(case, [stream.data(stream.take(), length=30) for _ in range(3)])
+    case.lenient()
+    case.desc_ready(READY_LOW)
+    case.teardown(stream.index, flags=AXI_BACKGROUND)
+    case.cycles(300)
+    case.op(OP_AXI_PENDING)
+    case.reset(RESET_CORE)
+    case.op(OP_AXI_WAIT, AXI_MAY_FAIL | AXI_MUST_FAIL)
+    case.reset_wait()
+    case.model_core_reset()
+    case.desc_ready(READY_HIGH)
+    case.strict_again()
+    case.read(rm.REG_TABLE_BASE + 12 + 16 * stream.index, mask=1)
+    stream = Stream(case, 0, 0xA0, 0, rng.randrange(4096), 32)
+    send_single(case, stream.data(stream.take(), length=40))
+    case.sync()
 
     check_all(case, [stream])
     case.write_files(root)
