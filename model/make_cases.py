@@ -751,6 +751,21 @@ def case_backpressure(root):
     case.desc_ready(READY_HIGH)
     case.sync()
 
+    # a slot is taken again while its released descriptor still waits for desc_tready
+    for held, reuse in ((31, 8), (20, 30)):
+        base = walk.next
+        send_ampdu(case, [walk.data(rm.sn_add(base, k), length=16) for k in range(1, held + 1)], gap=0)
+        case.sync()
+        case.desc_ready(READY_LOW)
+        send_ampdu(case, [walk.data(base, length=16)]
+                   + [walk.data(rm.sn_add(base, 64 + k), length=16) for k in range(reuse)], gap=0)
+        case.op(OP_WAIT_QUIET, 0, 600)
+        case.desc_ready(READY_HIGH)
+        case.sync()
+        walk.next = rm.sn_add(base, 64 + reuse)
+        flush_with_bars(case, [walk])
+        case.sync()
+
     # MPDUs without an agreement pile up immediate descriptors while desc_tready is low
     case.desc_ready(READY_LOW)
     send_ampdu(case, [case.plain_data(station(0x3A0), sn, length=12) for sn in range(12)], gap=0)
