@@ -151,7 +151,7 @@ Second review
      - high
      - A core reset first lowers the other domains' ready signals, answers accepted AXI4-Lite
        requests with SLVERR, and resets the core only after both domains acknowledge.
-     - ``test=resets``
+     - ``test=resets``, ``test=reset_crossings``
    * - 17
      - The 5% banned-cell gate passes a frozen netlist whose a222oi_1 cells, each rebuilt from
        two, push the ECO past 8%.

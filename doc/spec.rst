@@ -419,6 +419,19 @@ the run.
 The Python reference model (``model/rro_model.py``) works at the ports, in FCS-verdict order, and
 generates the expected results of every bench run. The testbench drives all three clocks and
 plays PHY, buffer manager, host and AXI4-Lite master. Its runs are listed in the review table.
+The model has no cycle timing, so a run only asks for an outcome that the order of verdicts
+decides. For example, the defrag run exhausts the contexts with eight completed MSDUs held
+behind a hole, and checks the ninth fragment 0 before the hole is filled, because a context is
+freed only when its MSDU has been read out.
+
+Coverage and mutants are taken over all twelve runs. Two case arms that no input reaches are
+excluded in the sign-off configuration with their reasons. The remaining uncovered branches are
+races of the register path (a lite reset in the few core cycles of a table read, a write and a
+read waiting together, which the bench's one-access master never issues), the ``test_mode``
+reset multiplexers, which functional runs hold at 0, and a few deep states of the release walk
+and the defragmentation walk. Mutants that survive change a table read of an agreement index
+above ``AGREEMENTS`` (which the register file answers with 0 before it), or change a walk or a
+timeout in ways that no run shows at the ports.
 
 Sign-off and the kit update
 ---------------------------

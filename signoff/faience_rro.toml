@@ -52,3 +52,14 @@ reason = "receive FIFO Gray pointers (synthesis shares each top bit with the bin
 scheme = "qualified"
 from = ["u_rx_fifo.entries"]
 reason = "receive FIFO words, read in core_clk only once the synchronized write pointer has passed them"
+
+# coverage
+[[coverage.exclude]]
+module = "amsdu_splitter"
+text = ["default: begin"]
+reason = "the subframe length field sits in the lane where the body starts, and every MAC header the parser accepts is 24, 26, 30 or 32 bytes long, plus 4 with HT Control, so the body never starts in lane 3"
+
+[[coverage.exclude]]
+module = "regs_core"
+text = ["default: begin"]
+reason = "the access sequencer has six states in a three-bit register that resets to idle, so no input leads to the two unused codes"
