@@ -40,6 +40,7 @@ OP_WAIT_QUIET = 0x1F
 AXI_MAY_FAIL = 1
 AXI_BACKGROUND = 2
 AXI_EITHER = 4
+AXI_MUST_FAIL = 8
 
 # ready patterns
 READY_HIGH = 0
@@ -125,6 +126,8 @@ class Case:
             for slot in record.held.values():
                 count += sum(1 for part in slot.parts if not part.no_handle)
         for context in self.model.contexts:
+            if context.complete:
+                continue
             count += sum(1 for part in context.parts if not part.no_handle)
         return count
 
