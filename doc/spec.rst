@@ -63,7 +63,10 @@ A receive or lite reset works the other way round. The domain resets at once, an
 sees it as "rx down" or "lite down". For rx down the parser aborts the PSDU in progress and the
 FIFO's read half flushes. For lite down the register file abandons the access in flight. The
 core side then acknowledges, and the resetting domain stays in reset until it sees that
-acknowledge, so both FIFO pointers restart together.
+acknowledge, so both FIFO pointers restart together. The acknowledge is a grant flop on the
+core side, which the peer takes through a plain two-flop synchronizer into its release chain.
+The receive write pointer clears in the first ``rx_clk`` cycle after release, and the core's read
+half stays flushed four core cycles longer so that the cleared pointer has arrived.
 
 A synchronizer takes up to three periods of its destination clock. The longest round trip is the
 core reset alone: three periods of the slower peer clock to see "core down", one to answer, three
@@ -77,13 +80,13 @@ covers an AXI4-Lite master that is slow to take its SLVERR responses.
 
    * - Reset
      - Round trip needed
-     - Domain back after release
+     - Domain back after release (from the synchronizer counts, not measured)
    * - ``rx_rst_n`` alone
      - 107 ns
-     - 150 ns (``phy_ready`` one ``rx_clk`` later)
+     - about 75 ns to ``phy_ready``, because the grant is already up when the port rises
    * - ``lite_rst_n`` alone
      - 107 ns plus the register file's return to idle
-     - 160 ns
+     - about 53 ns
    * - ``core_rst_n`` alone
      - 213 ns
      - 53 ns, ``phy_ready`` after 153 ns

@@ -45,7 +45,7 @@ reason = "raw resets, asserted asynchronously and released through each domain's
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_rx_fifo.write_gray", "u_rx_fifo.write_binary[4]", "u_rx_fifo.read_gray", "u_rx_fifo.read_binary[4]", "u_rx_fifo.core_rx_down_ack", "u_rx_fifo.rx_core_down_ack", "u_reset_ctrl.core_hold", "u_reset_ctrl.core_notify", "u_reset_ctrl.u_rx_release.sync_out"]
+from = ["u_rx_fifo.write_gray", "u_rx_fifo.write_binary[4]", "u_rx_fifo.read_gray", "u_rx_fifo.read_binary[4]", "u_rx_fifo.rx_core_down_ack", "u_reset_ctrl.rx_grant", "u_reset_ctrl.core_notify", "u_reset_ctrl.u_rx_release.sync_out"]
 reason = "receive FIFO Gray pointers (synthesis shares each top bit with the binary count) and the reset bridge's handshakes, each into a two-flop synchronizer"
 
 [[crossing]]
