@@ -131,3 +131,21 @@ model:
 .PHONY: bench
 bench:
 	signoff run signoff/faience_rro.toml --only lock,design,bench,mutants
+
+# four-state reset check of a netlist in Icarus
+FOUR_STATE_NETLIST ?= $(BUILD)/synth.v
+
+.PHONY: four-state four-state-cases
+four-state: $(FOUR_STATE_NETLIST)
+	scripts/four_state.sh $(FOUR_STATE_NETLIST) $(BUILD)/four_state/check
+
+# The interrupt flop without its reset must make the check fail with irq unknown in every sample,
+# from the first one after the release.
+four-state-cases: $(BUILD)/synth.v
+	mkdir -p $(BUILD)/four_state/irq_unreset
+	sed -f tests/cases/four_state_irq_unreset.sed $(BUILD)/synth.v > $(BUILD)/four_state/irq_unreset/netlist.v
+	! cmp -s $(BUILD)/synth.v $(BUILD)/four_state/irq_unreset/netlist.v
+	! scripts/four_state.sh $(BUILD)/four_state/irq_unreset/netlist.v $(BUILD)/four_state/irq_unreset \
+	  > $(BUILD)/four_state/irq_unreset.log 2>&1
+	grep -qE '^irq unknown in ([0-9]+) of \1 samples' $(BUILD)/four_state/irq_unreset/together.log
+	@echo "the four-state check failed on the unreset interrupt flop, as it must"

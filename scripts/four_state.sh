@@ -1,0 +1,29 @@
+#!/usr/bin/env bash
+# Four-state reset check of a netlist in Icarus: four_state.sh NETLIST FOLDER
+set -euo pipefail
+
+netlist=$1
+folder=$2
+cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+here=$(dirname "$0")
+mkdir -p "$folder"
+
+iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY= -s four_state_tb -o "$folder/four_state.vvp" \
+  "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" "$here"/../tb/models/*.sv "$netlist" \
+  "$here/four_state_tb.sv"
+
+# Every case must end in its own PASS line; a crash or a missing line counts as a failure.
+failed=0
+for case in together rx lite core; do
+  vvp -n "$folder/four_state.vvp" +case=$case > "$folder/$case.log" 2>&1 || true
+  grep -v '^\S*four_state_tb.sv:[0-9]*: \$finish' "$folder/$case.log" | grep -v ' is [01] ' || true
+  if ! grep -q "^FOURSTATE PASS case=$case," "$folder/$case.log"; then
+    failed=$((failed + 1))
+  fi
+done
+
+if [ $failed -ne 0 ]; then
+  echo "four-state check failed in $failed of 4 cases ($netlist)"
+  exit 1
+fi
+echo "four-state check passed in all 4 cases ($netlist)"
