@@ -73,11 +73,17 @@ $(eval $(call stage,scan,$(BUILD)/pins.odb))
 $(eval $(call stage,taps,$(BUILD)/scan.odb))
 $(eval $(call stage,pdn,$(BUILD)/taps.odb))
 $(eval $(call stage,global,$(BUILD)/pdn.odb $(SDC)))
-$(eval $(call stage,place,$(BUILD)/global.odb $(SDC)))
+$(eval $(call stage,stitch,$(BUILD)/global.odb $(BUILD)/synth.v $(SDC)))
+$(eval $(call stage,place,$(BUILD)/stitch.odb $(SDC)))
 
-.PHONY: synth floorplan place
+# the chain order, written by the stitch stage
+$(BUILD)/scan_chains.txt: $(BUILD)/stitch.odb
+	test -s $@
+
+.PHONY: synth floorplan stitch place
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/pdn.odb
+stitch: $(BUILD)/stitch.odb
 place: $(BUILD)/place.odb
 
 # trial global route of the placed design, for congestion
@@ -149,3 +155,25 @@ four-state-cases: $(BUILD)/synth.v
 	  > $(BUILD)/four_state/irq_unreset.log 2>&1
 	grep -qE '^irq unknown in ([0-9]+) of \1 samples' $(BUILD)/four_state/irq_unreset/together.log
 	@echo "the four-state check failed on the unreset interrupt flop, as it must"
+
+# scan shift simulation of a netlist through every chain
+SCAN_NETLIST ?= $(BUILD)/place.v
+
+$(BUILD)/place.v: $(BUILD)/place.odb
+	ODB=$< NETLIST=$@ openroad -no_init -no_splash -exit scripts/write_netlist.tcl
+
+.PHONY: scan-shift scan-shift-cases
+scan-shift: $(SCAN_NETLIST) $(BUILD)/scan_chains.txt
+	$(TIME) python3 scripts/scan_shift.py --netlist $(SCAN_NETLIST) --chains $(BUILD)/scan_chains.txt \
+	  --folder $(BUILD)/scan_shift/check
+
+# A flop taken out of chain 3 must fail that chain and no other.
+scan-shift-cases: $(BUILD)/place.odb $(BUILD)/scan_chains.txt
+	mkdir -p $(BUILD)/scan_shift/skip_flop
+	ODB=$(BUILD)/place.odb CHAINS=$(BUILD)/scan_chains.txt NETLIST=$(BUILD)/scan_shift/skip_flop/netlist.v \
+	  openroad -no_init -no_splash -exit tests/cases/scan_skip_flop.tcl
+	! python3 scripts/scan_shift.py --netlist $(BUILD)/scan_shift/skip_flop/netlist.v \
+	  --chains $(BUILD)/scan_chains.txt --folder $(BUILD)/scan_shift/skip_flop > $(BUILD)/scan_shift/skip_flop.log 2>&1
+	grep -q '^FAIL chain 3:' $(BUILD)/scan_shift/skip_flop.log
+	test $$(grep -c '^PASS chain' $(BUILD)/scan_shift/skip_flop.log) -eq 7
+	@echo "the scan shift simulation failed on the chain with a skipped flop, as it must"

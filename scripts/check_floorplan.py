@@ -365,40 +365,184 @@ def check_layers(block, top_signal, top_supply):
           f"{len(high)} nets above their layers (signals to {top_signal}, grid to {top_supply}) {sorted(high)[:5]}")
 
 
-def check_scan(block):
-    scan_inputs = [bterm for bterm in block.getBTerms() if bterm.getName().startswith("scan_in")]
-    flops = [inst for inst in block.getInsts() if inst.findITerm("SCD") is not None]
+BUFFER = re.compile(r"__(buf|clkbuf|dlygate4sd\d|dlymetal6s\d)_\d+$")
+INVERTER = re.compile(r"__(inv|clkinv)_\d+$")
+CLOCK_GATE = re.compile(r"__s?dlclkp_\d+$")
+LOCKUP = "sky130_fd_sc_hd__dlxtn"
+
+
+def is_scan_flop(inst):
+    return inst.findITerm("SCD") is not None and inst.findITerm("SCE") is not None
+
+
+def driver(net):
+    return next((iterm for iterm in net.getITerms() if iterm.isOutputSignal()), None)
+
+
+def source_port(net):
+    """Port that drives a net through buffers, inverters and clock gates, with the inversion count."""
+    inversions = 0
+    for _ in range(100):
+        if net is None:
+            return None, inversions
+        if net.getBTerms():
+            return net.getBTerms()[0].getName(), inversions
+        output = driver(net)
+        if output is None:
+            return None, inversions
+        inst = output.getInst()
+        master = inst.getMaster().getName()
+        if CLOCK_GATE.search(master):
+            net = inst.findITerm("CLK").getNet()
+        elif BUFFER.search(master):
+            net = inst.findITerm("A").getNet()
+        elif INVERTER.search(master):
+            net = inst.findITerm("A").getNet()
+            inversions += 1
+        else:
+            return None, inversions
+    return None, inversions
+
+
+def clock_domain(inst):
+    pin = inst.findITerm("CLK") or inst.findITerm("CLK_N") or inst.findITerm("GATE_N")
+    port, inversions = source_port(pin.getNet() if pin else None)
+    falling = (pin is not None and pin.getMTerm().getName() in ("CLK_N", "GATE_N")) != (inversions % 2 == 1)
+    if pin is not None and pin.getMTerm().getName() == "GATE_N":
+        return port
+    return f"{port} falling" if falling else port
+
+
+def chain_successors(net):
+    """Scan inputs, lockup latches and scan ports that a chain net reaches through buffers."""
+    found = []
+    pending = [net]
+    seen = set()
+    while pending:
+        net = pending.pop()
+        if net is None or net.getName() in seen:
+            continue
+        seen.add(net.getName())
+        found += [("port", bterm.getName()) for bterm in net.getBTerms() if bterm.getName().startswith("scan_out")]
+        for iterm in net.getITerms():
+            if not iterm.isInputSignal():
+                continue
+            inst = iterm.getInst()
+            pin = iterm.getMTerm().getName()
+            master = inst.getMaster().getName()
+            if pin == "SCD" and is_scan_flop(inst):
+                found.append(("flop", inst))
+            elif pin == "D" and master.startswith(LOCKUP):
+                found.append(("lockup", inst))
+            elif BUFFER.search(master):
+                pending.append(inst.findITerm("X").getNet())
+    return found
+
+
+def synchronizer_first_stages(netlist):
+    paths = re.findall(r"^module \\sync_2ff\$faience_rro\.(\S+)", Path(netlist).read_text(), re.M)
+    return [path + ".stage1$" for path in paths]
+
+
+def plain_name(name):
+    return name.replace("\\", "").replace("/", ".")
+
+
+def check_scan(block, netlist):
+    flops = [inst for inst in block.getInsts() if is_scan_flop(inst)]
     stitched = [inst for inst in flops if inst.findITerm("SCD").getNet() is not None]
-    if not stitched:
-        print(f"NOTE scan chains: {len(flops)} scan flops, not stitched yet; chain count not judged")
-        return
-    lengths = []
-    for bterm in sorted(scan_inputs, key=lambda b: b.getName()):
-        net = bterm.getNet()
-        length = 0
-        seen = set()
-        while net is not None and net.getName() not in seen:
-            seen.add(net.getName())
-            if any(b.getName().startswith("scan_out") for b in net.getBTerms()):
+    judge("scan flops stitched", flops and len(stitched) == len(flops), f"{len(stitched)} of {len(flops)}")
+
+    domains = {inst.getName(): clock_domain(inst) for inst in flops}
+    counts = {}
+    for domain in domains.values():
+        counts[domain] = counts.get(domain, 0) + 1
+    main = max(counts, key=counts.get) if counts else None
+
+    chains = {}
+    problems = []
+    for index in range(SCAN_CHAINS):
+        bterm = block.findBTerm(f"scan_in[{index}]")
+        net = bterm.getNet() if bterm else None
+        elements = []
+        end = None
+        while net is not None and len(elements) <= len(flops) + 100:
+            successors = chain_successors(net)
+            if len(successors) != 1:
+                problems.append(f"chain {index} has {len(successors)} successors after {len(elements)} elements")
                 break
-            nxt = None
-            for iterm in net.getITerms():
-                pin = iterm.getMTerm().getName()
-                inst = iterm.getInst()
-                if pin == "SCD":
-                    length += 1
-                    nxt = inst.findITerm("Q").getNet()
-                    break
-                if pin == "D" and inst.getMaster().getName().startswith("sky130_fd_sc_hd__dlxtn"):
-                    nxt = inst.findITerm("Q").getNet()
-                    break
-            net = nxt
-        if length:
-            lengths.append(length)
-    spread = (max(lengths) - min(lengths)) / max(lengths) if lengths else 1.0
-    judge("scan chains", len(lengths) == SCAN_CHAINS, f"{len(lengths)} chains of {lengths} (plan {SCAN_CHAINS})")
+            kind, target = successors[0]
+            if kind == "port":
+                end = target
+                break
+            elements.append((kind, target))
+            net = target.findITerm("Q").getNet()
+        if end != f"scan_out[{index}]":
+            problems.append(f"chain {index} from scan_in[{index}] ends at {end}")
+        chains[index] = elements
+
+    lengths = [sum(kind == "flop" for kind, _ in elements) for elements in chains.values()]
+    on_chains = sum(lengths)
+    spread = (max(lengths) - min(lengths)) / max(lengths) if max(lengths, default=0) else 1.0
+    judge("scan chains", not problems and on_chains == len(flops),
+          f"{len(chains)} chains of {lengths} flops, {on_chains} of {len(flops)} scan flops on them (plan {SCAN_CHAINS})"
+          + (f" {problems[:3]}" if problems else ""))
     judge("scan chain balance", spread <= CHAIN_SPREAD, f"lengths within {spread:.1%} (plan {CHAIN_SPREAD:.0%})")
-    judge("scan flops stitched", len(stitched) == len(flops), f"{len(stitched)} of {len(flops)}")
+
+    # a lockup latch, clocked by the launching flop, exactly where a chain changes clock domain
+    wrong = []
+    ends = []
+    lockups = 0
+    for index, elements in chains.items():
+        previous = None
+        latches = []
+        for kind, inst in elements:
+            if kind == "lockup":
+                latches.append(inst)
+                lockups += 1
+                continue
+            if previous is not None:
+                changes = domains[previous.getName()] != domains[inst.getName()]
+                clocked = all(clock_domain(latch) == domains[previous.getName()] for latch in latches)
+                if changes != (len(latches) == 1) or not clocked:
+                    wrong.append(f"chain {index} {domains[previous.getName()]} to {domains[inst.getName()]}"
+                                 f" at {inst.getName()} with {len(latches)} latches")
+            previous = inst
+            latches = []
+        flops_only = [inst for kind, inst in elements if kind == "flop"]
+        if flops_only and (domains[flops_only[0].getName()] != main or domains[flops_only[-1].getName()] != main):
+            ends.append(f"chain {index}")
+    judge("scan lockup latches", not wrong, f"{lockups} latches, {len(wrong)} domain changes without exactly one"
+          f" latch of the launching clock {wrong[:3]}")
+    judge("scan chain ends", not ends, f"chains that start or end off {main}: {ends or 'none'}")
+
+    # A synchronizer's first stage must hand its bit to its own second stage and to no port.
+    if not Path(netlist).exists():
+        judge("scan synchronizers", False, f"no netlist {netlist} to find the synchronizers in")
+    else:
+        stages = synchronizer_first_stages(netlist)
+        firsts = {inst.getName() for inst in flops if any(plain_name(inst.getName()).startswith(stage) for stage in stages)}
+        bad = []
+        for index, elements in chains.items():
+            flops_only = [inst for kind, inst in elements if kind == "flop"]
+            for position, inst in enumerate(flops_only):
+                if inst.getName() not in firsts:
+                    continue
+                following = flops_only[position + 1] if position + 1 < len(flops_only) else None
+                if following is None or following.findITerm("D").getNet() is None \
+                        or following.findITerm("D").getNet().getName() != inst.findITerm("Q").getNet().getName():
+                    bad.append(inst.getName())
+        judge("scan synchronizers", len(firsts) == len(stages) and not bad,
+              f"{len(firsts)} of {len(stages)} first stages found, {len(bad)} not followed by their second stage {bad[:3]}")
+
+    # shift and test enables
+    enables = [inst.getName() for inst in flops if source_port(inst.findITerm("SCE").getNet())[0] != "scan_en"]
+    judge("scan enables", not enables, f"{len(enables)} scan flops whose SCE is not scan_en {enables[:3]}")
+    gates = [inst for inst in block.getInsts() if CLOCK_GATE.search(inst.getMaster().getName())]
+    open_gates = [inst.getName() for inst in gates
+                  if inst.findITerm("SCE") is None or source_port(inst.findITerm("SCE").getNet()) != ("test_mode", 0)]
+    judge("clock gate test enables", gates and not open_gates,
+          f"{len(gates) - len(open_gates)} of {len(gates)} clock gates opened by test_mode {open_gates[:3]}")
 
 
 def main():
@@ -407,6 +551,7 @@ def main():
     source.add_argument("--odb")
     source.add_argument("--def", dest="defn")
     parser.add_argument("--floorplan", help="database at floorplan, for the starting utilization")
+    parser.add_argument("--netlist", help="synthesized netlist, for the synchronizers (default: synth.v beside the database)")
     parser.add_argument("--settings", default="flow/settings.yaml")
     parser.add_argument("--override", help="settings that replace those of the same keys")
     parser.add_argument("--limits", default="signoff/faience_rro.limits.toml")
@@ -436,7 +581,10 @@ def main():
     check_pins(block, um, die)
     check_layers(block, limits["routing"]["top_layer"], limits["routing"]["top_supply_layer"])
     check_density(block, um, plan_regions(core, boxes, settings))
-    check_scan(block)
+    if args.odb:
+        check_scan(block, args.netlist or str(Path(args.odb).parent / "synth.v"))
+    else:
+        print("NOTE scan chains are judged on a database only")
 
     failed = results.count(False)
     if results.count(None):

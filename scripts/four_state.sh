@@ -8,7 +8,9 @@ cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 here=$(dirname "$0")
 mkdir -p "$folder"
 
-iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY= -s four_state_tb -o "$folder/four_state.vvp" \
+# Flops get a unit delay, so that a flop behind a clock gate or clock buffers, which have none,
+# and the SRAM models' input registers still capture the value from before the edge.
+iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY=#1 -s four_state_tb -o "$folder/four_state.vvp" \
   "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" "$here"/../tb/models/*.sv "$netlist" \
   "$here/four_state_tb.sv"
 

@@ -52,3 +52,15 @@ reason = "receive FIFO Gray pointers (synthesis shares each top bit with the bin
 scheme = "qualified"
 from = ["u_rx_fifo.entries"]
 reason = "receive FIFO words, read in core_clk only once the synchronized write pointer has passed them"
+
+# scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement, so the RTL only declares the scan ports and ties scan_out low; shift mode is checked by the project's scan shift simulation"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches (sky130_fd_sc_hd__dlxtn_1) where a scan chain changes clock domain, open while the launching clock is low"

@@ -2,7 +2,7 @@
 
 source [file dirname [info script]]/common.tcl
 
-open_stage $::build/global.odb
+open_stage $::build/stitch.odb
 
 # conb_1 beside some cells breaks the kit's npc.2 rule
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
