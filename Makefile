@@ -105,7 +105,7 @@ check-floorplan: $(BUILD)/place.odb
 	$(CHECK_FLOORPLAN) --odb $(BUILD)/place.odb --floorplan $(BUILD)/floorplan.odb
 
 # Each case under tests/cases must make the check fail, and for its own fault.
-check-floorplan-cases: $(BUILD)/place.odb
+check-floorplan-cases: $(BUILD)/place.odb $(BUILD)/scan_chains.txt
 	mkdir -p $(BUILD)/logs
 	! $(CHECK_FLOORPLAN) --def tests/cases/floorplan_wrong_outline.def \
 	  > $(BUILD)/logs/case_wrong_outline.log 2>&1
@@ -116,7 +116,12 @@ check-floorplan-cases: $(BUILD)/place.odb
 	! $(CHECK_FLOORPLAN) --odb $(BUILD)/place.odb --floorplan $(BUILD)/floorplan.odb \
 	  --override tests/cases/settings_met5_signals.yaml > $(BUILD)/logs/case_met5_signals.log 2>&1
 	grep -q '^FAIL settings signal layers' $(BUILD)/logs/case_met5_signals.log
-	@echo "check_floorplan failed on both bad cases, as it must"
+	ODB=$(BUILD)/place.odb CHAINS=$(BUILD)/scan_chains.txt ODB_OUT=$(BUILD)/case_skip_flop.odb \
+	  openroad -no_init -no_splash -exit tests/cases/scan_skip_flop.tcl > $(BUILD)/logs/case_skip_flop.log 2>&1
+	! $(CHECK_FLOORPLAN) --odb $(BUILD)/case_skip_flop.odb --floorplan $(BUILD)/floorplan.odb --netlist $(BUILD)/synth.v \
+	  >> $(BUILD)/logs/case_skip_flop.log 2>&1
+	grep -q '^FAIL scan chains' $(BUILD)/logs/case_skip_flop.log
+	@echo "check_floorplan failed on all three bad cases, as it must"
 
 # each mode's constraints on the placed design
 MODES := constraints/func.sdc constraints/shift.sdc

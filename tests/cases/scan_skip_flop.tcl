@@ -5,7 +5,7 @@ set block [ord::get_db_block]
 set names {}
 set chains [open $::env(CHAINS)]
 while {[gets $chains line] >= 0} {
-  lassign $line chain position kind name
+  lassign [split $line " "] chain position kind name
   if {$chain eq "3" && $kind eq "flop" && $position in {600 601}} {
     dict set names $position $name
   }
@@ -19,4 +19,9 @@ $next disconnect
 $next connect $net
 puts "chain 3 now skips [$skipped getName]"
 
-write_verilog $::env(NETLIST)
+if {[info exists ::env(NETLIST)]} {
+  write_verilog $::env(NETLIST)
+}
+if {[info exists ::env(ODB_OUT)]} {
+  write_db $::env(ODB_OUT)
+}
