@@ -1,8 +1,17 @@
-# Scan flop swap; the chains are stitched by location after placement
+# Scan flop swap; the chains are stitched by location after global placement
 
 source [file dirname [info script]]/common.tcl
 
-read_db $::build/pins.odb
+# The swap takes the synthesized netlist or any database, placed or not.
+set input [expr {[info exists ::env(SCAN_INPUT)] ? $::env(SCAN_INPUT) : "$::build/pins.odb"}]
+if {[file extension $input] eq ".v"} {
+  read_physical_libraries
+  read_libraries
+  read_verilog $input
+  link_design faience_rro
+} else {
+  read_db $input
+}
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -45,6 +54,9 @@ foreach inst [$block getInsts] {
     continue
   }
   set name [$inst getName]
+  set status [$inst getPlacementStatus]
+  set location [$inst getLocation]
+  set orientation [$inst getOrient]
   set connections {}
   foreach iterm [$inst getITerms] {
     if {[$iterm getNet] ne "NULL"} {
@@ -57,6 +69,11 @@ foreach inst [$block getInsts] {
     [$replacement findITerm $pin] connect $net
   }
   [$replacement findITerm SCE] connect $scan_enable
+  if {$status ne "NONE"} {
+    $replacement setOrient $orientation
+    $replacement setLocation {*}$location
+    $replacement setPlacementStatus $status
+  }
   dict incr swapped [$scan getName]
 }
 
