@@ -403,6 +403,107 @@ Port budgets are taken from the mean clock arrival at the port registers: PHY in
 ``rx_clk``, ``msdu_`` outputs 50% and ``hnd_`` inputs 45% of ``core_clk``, ``desc_`` 40%, and
 AXI4-Lite 50% of ``lite_clk``. Every port is registered on the block side.
 
+Scan
+----
+
+Every flop becomes a scan flop after synthesis. A plain flop takes its scan twin (dfxtp becomes
+sdfxtp, dfrtp becomes sdfrtp), and a scan flop with five inputs is taken at drive 2, because
+sdfrtp_1 and sdfstp_1 are in the kit update's banned class. The swap keeps each instance's name,
+connections and placement, so it can run on the synthesized netlist or on any database.
+
+The chains are stitched after global placement and before legalization, once every flop has a
+location. We cut the scan flops into eight vertical slices of equal flop count, west to east, and
+each slice becomes one chain on the scan port pair of the same rank from the west. Inside its slice
+a chain climbs the west half in bands two rows tall, sweeping east and west in turn, and comes back
+down the east half. It therefore starts and ends near the south edge, where the scan pins are.
+
+A flop's clock domain is the clock port that its clock pin reaches through buffers and clock gates.
+The flops of a slice that run on ``lite_clk`` or ``rx_clk`` stay together as one run for each
+domain, inserted where the chain passes nearest to them but never at either end, so every chain
+starts and ends on a ``core_clk`` flop. The scan ports are timed against ``core_clk`` in both modes
+for that reason. A lockup latch (sky130_fd_sc_hd__dlxtn_1) is placed at every change of domain.
+Its ``GATE_N`` takes the launching flop's clock, so it opens while that clock is low and holds the
+bit across the rising edge. The capturing flop then takes the bit of the previous shift cycle
+whatever the skew between the two clock trees, which gives the crossing half a shift period of hold
+margin. Synthesis maps no falling-edge flop, and the stitch stops with an error if one appears.
+
+Each ``sync_2ff`` instance, found by its module in the synthesized netlist, is stitched as a pair:
+the first stage and then its own second stage. A first stage never ends a chain, and its output
+reaches no flop other than its second stage, in either mode. The RTL ties ``scan_out`` low through
+a buffer from a tie cell. The stitch moves the buffer's input onto the end of the chain and removes
+the tie cell. The long nets to the scan ports then get buffers like any other net, and the chain
+order is written to ``scan_chains.txt`` in the build folder, one line for each flop or latch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Flops
+     - Lockup latches
+     - Flops off ``core_clk``
+   * - 0
+     - 1,249
+     - 2
+     - 612 ``rx_clk``
+   * - 1
+     - 1,249
+     - 0
+     - none
+   * - 2
+     - 1,249
+     - 4
+     - 23 ``lite_clk``, 2 ``rx_clk``
+   * - 3
+     - 1,249
+     - 2
+     - 68 ``lite_clk``
+   * - 4
+     - 1,248
+     - 4
+     - 20 ``lite_clk``, 1 ``rx_clk``
+   * - 5
+     - 1,249
+     - 2
+     - 9 ``rx_clk``
+   * - 6
+     - 1,249
+     - 0
+     - none
+   * - 7
+     - 1,249
+     - 0
+     - none
+
+The table is the first stitched placement: 9,991 scan flops (9,256 on ``core_clk``, 624 on
+``rx_clk`` and 111 on ``lite_clk``) and 14 lockup latches. The lengths lie within 0.1% of each
+other.
+
+Three checks cover the chains. The floorplan check follows every chain on the placed database from
+``scan_in`` to ``scan_out`` through buffers. It requires every scan flop to be on a chain, eight
+chains within 5% of each other, exactly one latch of the launching clock at each change of domain
+and none elsewhere, ``core_clk`` flops at both ends, each synchronizer's first stage followed by its
+own second stage, every scan enable on ``scan_en`` and the test enable of every clock gate on
+``test_mode``. The scan shift simulation (``make scan-shift``) runs the netlist in Icarus with the
+kit's cell models, with ``scan_en`` and ``test_mode`` at 1, the resets released and all three clocks
+driven in phase at 40 ns. It shifts twice the longest chain plus 16 random bits into every chain,
+compares each ``scan_out`` bit with the bit that entered one chain length earlier, and then reads
+every flop in the order of the chain file. Both checks have a bad case in which flop 600 of chain 3
+is left out, and ``make scan-shift-cases`` and ``make check-floorplan-cases`` must see them fail.
+
+The four-state check (``make four-state``) runs a netlist in Icarus from flops and memories that
+start unknown. It resets all three domains together for 32 ``lite_clk`` periods and runs 400 core
+cycles, and in three more cases it then resets one domain alone for the same length and runs 400
+core cycles again. The control outputs (``phy_ready``, ``msdu_tvalid``, ``msdu_tlast``,
+``hnd_ready``, ``desc_tvalid``, ``axil_awready``, ``axil_wready``, ``axil_bvalid``,
+``axil_arready``, ``axil_rvalid`` and ``irq``) must be 0 or 1 at every falling edge of every clock
+from the end of the first reset on. Its bad case (``make four-state-cases``) gives the interrupt flop
+no reset, and ``irq`` must then be unknown from the first sample on. The check fails on the present
+netlist. The core reset's deferral registers in ``reset_ctrl`` (``core_hold``, ``core_notify``,
+``request_pending``, ``lite_ack_cleared`` and ``rx_ack_cleared``) have no reset, and the netlist's
+multiplexer on ``core_hold`` keeps an unknown select unknown, where the RTL's ``if`` takes the
+``else`` branch and settles. In silicon they settle a few core cycles into a reset of all three
+domains, but in simulation the unknown stays and reaches every domain through the reset bridge.
+
 Verification
 ------------
 
