@@ -532,7 +532,7 @@ def check_scan(block, netlist):
                 if following is None or following.findITerm("D").getNet() is None \
                         or following.findITerm("D").getNet().getName() != inst.findITerm("Q").getNet().getName():
                     bad.append(inst.getName())
-        judge("scan synchronizers", len(firsts) == len(stages) and not bad,
+        judge("scan synchronizers", stages and len(firsts) == len(stages) and not bad,
               f"{len(firsts)} of {len(stages)} first stages found, {len(bad)} not followed by their second stage {bad[:3]}")
 
     # shift and test enables

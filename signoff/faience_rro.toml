@@ -36,6 +36,14 @@ modes = ["shift"]
 input_pct = [0, 50]
 output_pct = [0, 50]
 
+# Scan data in functional mode, where scan_en holds every chain still: half the core period, as
+# the SDC gives it, since the specification names no budget for these ports.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+
 # crossings
 [[crossing]]
 scheme = "reset"

@@ -12,10 +12,13 @@ set buffer_master [$db findMaster sky130_fd_sc_hd__buf_2]
 
 # clock of each scan flop
 # A clock pin is traced back through buffers and clock gates to its port. An inverter on the way
-# or a CLK_N pin makes the flop a falling-edge one, which the chains below do not take.
+# stops the stitch, as a CLK_N pin does below, because the chains take rising-edge flops only.
 set clock_of_net {}
 proc clock_port {net} {
   global clock_of_net
+  if {$net eq "NULL"} {
+    error "a scan flop has no clock net"
+  }
   set start $net
   set visited {}
   while {![dict exists $clock_of_net [$net getName]]} {
@@ -65,6 +68,9 @@ while {[gets $netlist line] >= 0} {
   }
 }
 close $netlist
+if {![llength $synchronizers]} {
+  error "$::build/synth.v has no sync_2ff module, so the synchronizers cannot be found"
+}
 
 set flops {}
 set first_stages {}
