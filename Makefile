@@ -162,9 +162,10 @@ four-state-cases: $(BUILD)/synth.v
 	@echo "the four-state check failed on the unreset interrupt flop, as it must"
 
 # scan shift simulation of a netlist through every chain
+# SCAN_NETLIST may name the netlist of any later database, such as $(BUILD)/final.v.
 SCAN_NETLIST ?= $(BUILD)/place.v
 
-$(BUILD)/place.v: $(BUILD)/place.odb
+$(BUILD)/%.v: $(BUILD)/%.odb
 	ODB=$< NETLIST=$@ openroad -no_init -no_splash -exit scripts/write_netlist.tcl
 
 .PHONY: scan-shift scan-shift-cases
