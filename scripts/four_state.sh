@@ -14,10 +14,10 @@ iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY=#1 -s four_state_tb -o "$folder/four_s
   "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" "$here"/../tb/models/*.sv "$netlist" \
   "$here/four_state_tb.sv"
 
-# Every case must end in its own PASS line; a crash or a missing line counts as a failure.
+# A case passes only on its own PASS line, so a crash, a time-out or a missing line fails it.
 failed=0
 for case in together rx lite core; do
-  vvp -n "$folder/four_state.vvp" +case=$case > "$folder/$case.log" 2>&1 || true
+  timeout 600 vvp -n "$folder/four_state.vvp" +case=$case > "$folder/$case.log" 2>&1 || true
   grep -v '^\S*four_state_tb.sv:[0-9]*: \$finish' "$folder/$case.log" | grep -v ' is [01] ' || true
   if ! grep -q "^FOURSTATE PASS case=$case," "$folder/$case.log"; then
     failed=$((failed + 1))

@@ -103,7 +103,8 @@ module four_state_tb;
                               "axil_awready", "axil_wready", "axil_bvalid", "axil_arready",
                               "axil_rvalid", "irq"};
 
-  // Outputs are sampled halfway between edges, because the cell models have no delay.
+  // Outputs are sampled at the falling edge of every clock, clear of the rising edges at which
+  // they change.
   bit checking = 1'b0;
   int samples = 0;
   int unknowns [CONTROLS];
