@@ -489,34 +489,9 @@ def check_scan(block, netlist):
           + (f" {problems[:3]}" if problems else ""))
     judge("scan chain balance", spread <= CHAIN_SPREAD, f"lengths within {spread:.1%} (plan {CHAIN_SPREAD:.0%})")
 
-    # a lockup latch, clocked by the launching flop, exactly where a chain changes clock domain
-    wrong = []
-    ends = []
-    lockups = 0
-    for index, elements in chains.items():
-        previous = None
-        latches = []
-        for kind, inst in elements:
-            if kind == "lockup":
-                latches.append(inst)
-                lockups += 1
-                continue
-            if previous is not None:
-                changes = domains[previous.getName()] != domains[inst.getName()]
-                clocked = all(clock_domain(latch) == domains[previous.getName()] for latch in latches)
-                if changes != (len(latches) == 1) or not clocked:
-                    wrong.append(f"chain {index} {domains[previous.getName()]} to {domains[inst.getName()]}"
-                                 f" at {inst.getName()} with {len(latches)} latches")
-            previous = inst
-            latches = []
-        flops_only = [inst for kind, inst in elements if kind == "flop"]
-        if flops_only and (domains[flops_only[0].getName()] != main or domains[flops_only[-1].getName()] != main):
-            ends.append(f"chain {index}")
-    judge("scan lockup latches", not wrong, f"{lockups} latches, {len(wrong)} domain changes without exactly one"
-          f" latch of the launching clock {wrong[:3]}")
-    judge("scan chain ends", not ends, f"chains that start or end off {main}: {ends or 'none'}")
-
     # A synchronizer's first stage must hand its bit to its own second stage and to no port.
+    firsts = set()
+    seconds = set()
     if not Path(netlist).exists():
         judge("scan synchronizers", False, f"no netlist {netlist} to find the synchronizers in")
     else:
@@ -532,8 +507,44 @@ def check_scan(block, netlist):
                 if following is None or following.findITerm("D").getNet() is None \
                         or following.findITerm("D").getNet().getName() != inst.findITerm("Q").getNet().getName():
                     bad.append(inst.getName())
+                else:
+                    seconds.add(following.getName())
         judge("scan synchronizers", stages and len(firsts) == len(stages) and not bad,
               f"{len(firsts)} of {len(stages)} first stages found, {len(bad)} not followed by their second stage {bad[:3]}")
+
+    # A lockup latch is a functional load, so it must not hang on a synchronizer's first stage
+    # or on another flop that a reset port clears directly.
+    def reset_by_port(inst):
+        pins = [inst.findITerm(pin) for pin in ("RESET_B", "SET_B")]
+        return any(pin is not None and pin.getNet() is not None and source_port(pin.getNet())[0] for pin in pins)
+
+    # a lockup latch, clocked by the launching flop, exactly where a chain changes clock domain
+    wrong = []
+    ends = []
+    lockups = 0
+    for index, elements in chains.items():
+        previous = None
+        latches = []
+        for kind, inst in elements:
+            if kind == "lockup":
+                latches.append(inst)
+                lockups += 1
+                continue
+            if previous is not None:
+                changes = domains[previous.getName()] != domains[inst.getName()]
+                clocked = all(clock_domain(latch) == domains[previous.getName()] for latch in latches)
+                launcher = previous.getName() not in firsts and (previous.getName() in seconds or not reset_by_port(previous))
+                if changes != (len(latches) == 1) or not clocked or (latches and not launcher):
+                    wrong.append(f"chain {index} {domains[previous.getName()]} to {domains[inst.getName()]}"
+                                 f" at {inst.getName()} with {len(latches)} latches")
+            previous = inst
+            latches = []
+        flops_only = [inst for kind, inst in elements if kind == "flop"]
+        if flops_only and (domains[flops_only[0].getName()] != main or domains[flops_only[-1].getName()] != main):
+            ends.append(f"chain {index}")
+    judge("scan lockup latches", not wrong, f"{lockups} latches, {len(wrong)} domain changes without exactly one"
+          f" latch of the launching clock, or with one on a synchronizer or reset stage {wrong[:3]}")
+    judge("scan chain ends", not ends, f"chains that start or end off {main}: {ends or 'none'}")
 
     # shift and test enables
     enables = [inst.getName() for inst in flops if source_port(inst.findITerm("SCE").getNet())[0] != "scan_en"]

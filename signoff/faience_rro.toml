@@ -72,15 +72,3 @@ reason = "scan chains are stitched after global placement, so the RTL only decla
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches (sky130_fd_sc_hd__dlxtn_1) where a scan chain changes clock domain, open while the launching clock is low"
-
-[[crossing]]
-scheme = "other"
-from = ["scan_lockup_*"]
-modes = ["shift"]
-reason = "lockup latches where a scan chain changes clock domain, while the tester drives all three clocks in phase; each latch holds its bit across the capturing edge"
-
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "lite_rst_n", "rx_rst_n"]
-modes = ["shift"]
-reason = "test_mode gives each domain's reset to its port, which the tester holds high while it shifts"

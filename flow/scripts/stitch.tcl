@@ -124,8 +124,46 @@ foreach inst $first_stages {
   dict set second_of [$inst getName] [lindex $seconds 0]
 }
 
-set units {}
+# A lockup latch is a real load in functional mode. The crossing check lets a synchronizer's
+# first stage, or a flop that a reset port clears directly, feed nothing but its next stage, so
+# a latch never takes its data from one of those.
+proc port_driven {net} {
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]]} {
+      return 1
+    }
+    set next NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [regexp {__(clk)?buf_} [[[$iterm getInst] getMaster] getName]]} {
+        set next [[$iterm getInst] findITerm A]
+      }
+    }
+    if {$next eq "NULL"} {
+      return 0
+    }
+    set net [$next getNet]
+  }
+  return 0
+}
+
 set seconds [dict values $second_of]
+set launchers {}
+foreach inst $flops {
+  set safe 1
+  if {$inst in $first_stages} {
+    set safe 0
+  } elseif {$inst ni $seconds} {
+    foreach pin {RESET_B SET_B} {
+      set iterm [$inst findITerm $pin]
+      if {$iterm ne "NULL" && [port_driven [$iterm getNet]]} {
+        set safe 0
+      }
+    }
+  }
+  dict set launchers [$inst getName] $safe
+}
+
+set units {}
 foreach inst $flops {
   if {$inst in $seconds} {
     continue
@@ -137,7 +175,8 @@ foreach inst $flops {
   set box [$inst getBBox]
   set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
   set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
-  lappend units [list $x $y [dict get $domain [$inst getName]] $members]
+  set tail [lindex $members end]
+  lappend units [list $x $y [dict get $domain [$inst getName]] $members [dict get $launchers [$tail getName]]]
 }
 
 # slices
@@ -162,6 +201,37 @@ if {[llength $slice]} {
 }
 if {[llength $slices] != $chain_count} {
   error "[llength $slices] slices for $chain_count chains"
+}
+
+# The flops of another domain in a slice must include one that can end their run. Where none
+# can, they join the nearest slice that has one.
+foreach clock [dict keys $count_of_domain] {
+  if {$clock eq $main_domain} {
+    continue
+  }
+  set enders {}
+  for {set index 0} {$index < $chain_count} {incr index} {
+    foreach unit [lindex $slices $index] {
+      if {[lindex $unit 2] eq $clock && [lindex $unit 4]} {
+        lappend enders $index
+        break
+      }
+    }
+  }
+  for {set index 0} {$index < $chain_count} {incr index} {
+    set slice [lindex $slices $index]
+    set moving [lmap unit $slice {expr {[lindex $unit 2] eq $clock ? $unit : [continue]}}]
+    if {![llength $moving] || $index in $enders} {
+      continue
+    }
+    if {![llength $enders]} {
+      error "no flop on $clock can end a run before a lockup latch"
+    }
+    set target [lindex [lsort -integer -index 1 [lmap ender $enders {list $ender [expr {abs($ender - $index)}]}]] 0 0]
+    lset slices $index [lmap unit $slice {expr {[lindex $unit 2] eq $clock ? [continue] : $unit}}]
+    lset slices $target [concat [lindex $slices $target] $moving]
+    puts "stitch: [llength $moving] units on $clock move from slice $index to slice $target"
+  }
 }
 
 set row_box [[lindex [$block getRows] 0] getBBox]
@@ -211,7 +281,22 @@ proc slice_order {slice main_domain band} {
     set positions [lsort -integer [lmap entry $entries {lindex $entry 0}]]
     set at [lindex $positions [expr {[llength $positions] / 2}]]
     set at [expr {max(1, min($at, [llength $main] - 1))}]
-    lappend inserts [list $at [lmap entry $entries {lindex $entry 1}]]
+    set best {}
+    for {set candidate 1} {$candidate < [llength $main]} {incr candidate} {
+      if {[lindex $main [expr {$candidate - 1}] 4] && ($best eq "" || abs($candidate - $at) < abs($best - $at))} {
+        set best $candidate
+      }
+    }
+    if {$best eq ""} {
+      error "no flop of $main_domain in a slice can launch a lockup latch"
+    }
+    set run [lmap entry $entries {lindex $entry 1}]
+    for {set last [expr {[llength $run] - 1}]} {$last >= 0 && ![lindex $run $last 4]} {incr last -1} {}
+    if {$last < 0} {
+      error "no flop of the $clock run can launch a lockup latch"
+    }
+    set run [concat [lreplace $run $last $last] [list [lindex $run $last]]]
+    lappend inserts [list $best $run]
   }
   foreach insert [lsort -integer -decreasing -index 0 $inserts] {
     lassign $insert at run
