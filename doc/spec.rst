@@ -425,7 +425,10 @@ for that reason. A lockup latch (sky130_fd_sc_hd__dlxtn_1) is placed at every ch
 Its ``GATE_N`` takes the launching flop's clock, so it opens while that clock is low and holds the
 bit across the rising edge. The capturing flop then takes the bit of the previous shift cycle
 whatever the skew between the two clock trees, which gives the crossing half a shift period of hold
-margin. Synthesis maps no falling-edge flop, and the stitch stops with an error if one appears.
+margin. A latch is a real load in functional mode, and the crossing check lets a synchronizer's
+first stage, or a flop that a reset port clears directly, feed only its next stage. A run therefore
+ends on another flop, and a latch never takes its bit from one of those. Synthesis maps no
+falling-edge flop, and the stitch stops with an error if one appears.
 
 Each ``sync_2ff`` instance, found by its module in the synthesized netlist, is stitched as a pair:
 the first stage and then its own second stage. A first stage never ends a chain, and its output
@@ -478,16 +481,17 @@ The table is the first stitched placement: 9,991 scan flops (9,256 on ``core_clk
 ``rx_clk`` and 111 on ``lite_clk``) and 14 lockup latches. The lengths lie within 0.1% of each
 other.
 
-Three checks cover the chains. The floorplan check follows every chain on the placed database from
+Two checks cover the chains. The floorplan check follows every chain on the placed database from
 ``scan_in`` to ``scan_out`` through buffers. It requires every scan flop to be on a chain, eight
 chains within 5% of each other, exactly one latch of the launching clock at each change of domain
-and none elsewhere, ``core_clk`` flops at both ends, each synchronizer's first stage followed by its
+and none elsewhere, no latch behind a synchronizer or reset stage, ``core_clk`` flops at both ends, each synchronizer's first stage followed by its
 own second stage, every scan enable on ``scan_en`` and the test enable of every clock gate on
 ``test_mode``. The scan shift simulation (``make scan-shift``) runs the netlist in Icarus with the
 kit's cell models, with ``scan_en`` and ``test_mode`` at 1, the resets released and all three clocks
 driven in phase at 40 ns. It shifts twice the longest chain plus 16 random bits into every chain,
-compares each ``scan_out`` bit with the bit that entered one chain length earlier, and then reads
-every flop in the order of the chain file. Both checks have a bad case in which flop 600 of chain 3
+compares each ``scan_out`` bit with the bit that entered one chain length earlier, and once the
+chains are full compares every flop with the order of the chain file every 32 cycles. A single
+comparison at the end would miss a few flops out of order about as often as their bits agree. Both checks have a bad case in which flop 600 of chain 3
 is left out, and ``make scan-shift-cases`` and ``make check-floorplan-cases`` must see them fail.
 
 The four-state check (``make four-state``) runs a netlist in Icarus from flops and memories that

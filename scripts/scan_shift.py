@@ -14,6 +14,7 @@ from pathlib import Path
 
 SHIFT_PERIOD = 40.0
 EXTRA_CYCLES = 16
+SNAPSHOT_CYCLES = 32
 TIMEOUT = 900
 ROOT = Path(__file__).resolve().parent.parent
 
@@ -53,10 +54,12 @@ def escaped(name):
 def testbench(chains, cycles, patterns):
     count = max(chains) + 1
     lines = ["`timescale 1ns/1ps", "", "module scan_shift_tb;", ""]
-    lines += [f"  localparam int CYCLES = {cycles};", f"  localparam int CHAINS = {count};", ""]
+    full = max(len(flops) for flops in chains.values()) - 1
+    lines += [f"  localparam int CYCLES = {cycles};", f"  localparam int CHAINS = {count};",
+              f"  localparam int FULL = {full};", f"  localparam int SNAPSHOT = {SNAPSHOT_CYCLES};", ""]
     lines += ["  reg clock = 1'b0;", f"  reg [{count - 1}:0] scan_in = '0;", "  wire [7:0] scan_out;", ""]
     lines += [f"  bit [CYCLES-1:0] pattern [CHAINS];", "  int length [CHAINS];",
-              "  int output_errors [CHAINS];", "  int content_errors [CHAINS];", ""]
+              "  int output_errors [CHAINS];", "  int content_errors [CHAINS];", "  int snapshots = 0;", ""]
 
     ports = [".core_clk(clock)", ".lite_clk(clock)", ".rx_clk(clock)",
              ".core_rst_n(1'b1)", ".lite_rst_n(1'b1)", ".rx_rst_n(1'b1)",
@@ -68,13 +71,21 @@ def testbench(chains, cycles, patterns):
 
     lines.append(f"  always #{SHIFT_PERIOD / 2} clock = !clock;")
     lines.append("")
-    lines.append("  task automatic check(input int chain, input int position, input logic value);")
-    lines.append("    if (value !== pattern[chain][CYCLES-1-position]) begin")
+    lines.append("  task automatic check(input int chain, input int position, input logic value, input int cycle);")
+    lines.append("    if (value !== pattern[chain][cycle - position]) begin")
     lines.append("      if (content_errors[chain] < 3)")
-    lines.append('        $display("chain %0d position %0d holds %b, expected %b", chain, position, value,')
-    lines.append("                 pattern[chain][CYCLES-1-position]);")
+    lines.append('        $display("chain %0d position %0d holds %b after cycle %0d, expected %b", chain, position,')
+    lines.append("                 value, cycle, pattern[chain][cycle - position]);")
     lines.append("      content_errors[chain]++;")
     lines.append("    end")
+    lines.append("  endtask")
+    lines.append("")
+    lines.append("  // contents of every flop, in the order of the chain file")
+    lines.append("  task automatic snapshot(input int cycle);")
+    lines.append("    snapshots++;")
+    for index in sorted(chains):
+        for position, name, _ in chains[index]:
+            lines.append(f"    check({index}, {position}, dut.{escaped(name)}.Q, cycle);")
     lines.append("  endtask")
     lines.append("")
 
@@ -84,7 +95,9 @@ def testbench(chains, cycles, patterns):
         lines.append(f"    length[{index}] = {len(chains[index])};")
     lines.append("")
     lines.append("    // One bit enters every chain at each rising edge, and the outputs are read halfway")
-    lines.append("    // through the cycle, when the chain ends have settled.")
+    lines.append("    // through the cycle, when the chain ends have settled. Once every chain is full, all")
+    lines.append("    // flops are compared every SNAPSHOT cycles, so a few flops out of order cannot pass")
+    lines.append("    // by chance.")
     lines.append("    for (int chain = 0; chain < CHAINS; chain++)")
     lines.append("      scan_in[chain] = pattern[chain][0];")
     lines.append("    for (int cycle = 0; cycle < CYCLES; cycle++) begin")
@@ -95,16 +108,14 @@ def testbench(chains, cycles, patterns):
     lines.append("        if (cycle + 1 < CYCLES)")
     lines.append("          scan_in[chain] = pattern[chain][cycle + 1];")
     lines.append("      end")
+    lines.append("      if (cycle >= FULL && ((cycle - FULL) % SNAPSHOT == 0 || cycle == CYCLES - 1))")
+    lines.append("        snapshot(cycle);")
     lines.append("    end")
     lines.append("")
-    lines.append("    // contents of every flop, in the order of the chain file")
-    for index in sorted(chains):
-        for position, name, _ in chains[index]:
-            lines.append(f"    check({index}, {position}, dut.{escaped(name)}.Q);")
-    lines.append("")
     lines.append("    for (int chain = 0; chain < CHAINS; chain++)")
-    lines.append('      $display("chain %0d: %0d flops, %0d output errors in %0d cycles, %0d content errors", chain,')
-    lines.append("               length[chain], output_errors[chain], CYCLES - length[chain] + 1, content_errors[chain]);")
+    lines.append('      $display("chain %0d: %0d flops, %0d output errors in %0d cycles, %0d content errors in %0d snapshots",')
+    lines.append("               chain, length[chain], output_errors[chain], CYCLES - length[chain] + 1, content_errors[chain],")
+    lines.append("               snapshots);")
     lines.append("    $finish;")
     lines.append("  end")
     lines.append("")
@@ -146,7 +157,8 @@ def main():
 
     reported = {}
     for line in run.stdout.splitlines():
-        match = re.match(r"chain (\d+): (\d+) flops, (\d+) output errors in (\d+) cycles, (\d+) content errors", line)
+        match = re.match(r"chain (\d+): (\d+) flops, (\d+) output errors in (\d+) cycles, (\d+) content errors"
+                         r" in (\d+) snapshots", line)
         if match:
             reported[int(match[1])] = [int(value) for value in match.groups()[1:]]
         elif line.startswith("chain "):
@@ -158,11 +170,12 @@ def main():
             print(f"FAIL chain {index}: no result (simulation exit {run.returncode})")
             failed += 1
             continue
-        length, output_errors, compared, content_errors = reported[index]
-        ok = run.returncode == 0 and output_errors == 0 and content_errors == 0 and compared > 0
+        length, output_errors, compared, content_errors, snapshots = reported[index]
+        ok = run.returncode == 0 and output_errors == 0 and content_errors == 0 and compared > 0 and snapshots > 0
         failed += not ok
         print(f"{'PASS' if ok else 'FAIL'} chain {index}: {length} flops, {len(lockups.get(index, []))} lockup latches,"
-              f" {output_errors} output errors in {compared} cycles, {content_errors} content errors")
+              f" {output_errors} output errors in {compared} cycles, {content_errors} content errors"
+              f" in {snapshots} snapshots")
     print(f"scan shift: {len(chains) - failed} of {len(chains)} chains passed at {SHIFT_PERIOD:.0f} ns")
     sys.stdout.flush()
     if failed:
