@@ -111,17 +111,17 @@ dict for {clock count} $count_of_domain {
 set second_of {}
 foreach inst $first_stages {
   set output [[$inst findITerm Q] getNet]
-  set seconds {}
+  set loads {}
   foreach iterm [$output getITerms] {
     set load [$iterm getInst]
     if {[[$iterm getMTerm] getName] eq "D" && [$load findITerm SCD] ne "NULL"} {
-      lappend seconds $load
+      lappend loads $load
     }
   }
-  if {[llength $seconds] != 1} {
-    error "synchronizer stage [$inst getName] drives [llength $seconds] scan flops"
+  if {[llength $loads] != 1} {
+    error "synchronizer stage [$inst getName] drives [llength $loads] scan flops"
   }
-  dict set second_of [$inst getName] [lindex $seconds 0]
+  dict set second_of [$inst getName] [lindex $loads 0]
 }
 
 # A lockup latch is a real load in functional mode. The crossing check lets a synchronizer's
