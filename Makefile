@@ -73,11 +73,17 @@ $(eval $(call stage,scan,$(BUILD)/pins.odb))
 $(eval $(call stage,taps,$(BUILD)/scan.odb))
 $(eval $(call stage,pdn,$(BUILD)/taps.odb))
 $(eval $(call stage,global,$(BUILD)/pdn.odb $(SDC)))
-$(eval $(call stage,place,$(BUILD)/global.odb $(SDC)))
+$(eval $(call stage,stitch,$(BUILD)/global.odb $(BUILD)/synth.v $(SDC)))
+$(eval $(call stage,place,$(BUILD)/stitch.odb $(SDC)))
 
-.PHONY: synth floorplan place
+# the chain order, written by the stitch stage
+$(BUILD)/scan_chains.txt: $(BUILD)/stitch.odb
+	test -s $@
+
+.PHONY: synth floorplan stitch place
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/pdn.odb
+stitch: $(BUILD)/stitch.odb
 place: $(BUILD)/place.odb
 
 # trial global route of the placed design, for congestion
@@ -99,7 +105,7 @@ check-floorplan: $(BUILD)/place.odb
 	$(CHECK_FLOORPLAN) --odb $(BUILD)/place.odb --floorplan $(BUILD)/scan.odb
 
 # Each case under tests/cases must make the check fail, and for its own fault.
-check-floorplan-cases: $(BUILD)/place.odb
+check-floorplan-cases: $(BUILD)/place.odb $(BUILD)/scan_chains.txt
 	mkdir -p $(BUILD)/logs
 	! $(CHECK_FLOORPLAN) --def tests/cases/floorplan_wrong_outline.def \
 	  > $(BUILD)/logs/case_wrong_outline.log 2>&1
@@ -110,7 +116,12 @@ check-floorplan-cases: $(BUILD)/place.odb
 	! $(CHECK_FLOORPLAN) --odb $(BUILD)/place.odb --floorplan $(BUILD)/scan.odb \
 	  --override tests/cases/settings_met5_signals.yaml > $(BUILD)/logs/case_met5_signals.log 2>&1
 	grep -q '^FAIL settings signal layers' $(BUILD)/logs/case_met5_signals.log
-	@echo "check_floorplan failed on both bad cases, as it must"
+	ODB=$(BUILD)/place.odb CHAINS=$(BUILD)/scan_chains.txt ODB_OUT=$(BUILD)/case_skip_flop.odb \
+	  openroad -no_init -no_splash -exit tests/cases/scan_skip_flop.tcl > $(BUILD)/logs/case_skip_flop.log 2>&1
+	! $(CHECK_FLOORPLAN) --odb $(BUILD)/case_skip_flop.odb --floorplan $(BUILD)/scan.odb --netlist $(BUILD)/synth.v \
+	  >> $(BUILD)/logs/case_skip_flop.log 2>&1
+	grep -q '^FAIL scan chains' $(BUILD)/logs/case_skip_flop.log
+	@echo "check_floorplan failed on all three bad cases, as it must"
 
 # each mode's constraints on the placed design
 MODES := constraints/func.sdc constraints/shift.sdc
@@ -131,3 +142,44 @@ model:
 .PHONY: bench
 bench:
 	signoff run signoff/faience_rro.toml --only lock,design,bench,mutants
+
+# four-state reset check of a netlist in Icarus
+FOUR_STATE_NETLIST ?= $(BUILD)/synth.v
+
+.PHONY: four-state four-state-cases
+four-state: $(FOUR_STATE_NETLIST)
+	scripts/four_state.sh $(FOUR_STATE_NETLIST) $(BUILD)/four_state/check
+
+# The interrupt flop without its reset must make the check fail with irq unknown in every sample,
+# from the first one after the release.
+four-state-cases: $(BUILD)/synth.v
+	mkdir -p $(BUILD)/four_state/irq_unreset
+	sed -f tests/cases/four_state_irq_unreset.sed $(BUILD)/synth.v > $(BUILD)/four_state/irq_unreset/netlist.v
+	! cmp -s $(BUILD)/synth.v $(BUILD)/four_state/irq_unreset/netlist.v
+	! scripts/four_state.sh $(BUILD)/four_state/irq_unreset/netlist.v $(BUILD)/four_state/irq_unreset \
+	  > $(BUILD)/four_state/irq_unreset.log 2>&1
+	grep -qE '^irq unknown in ([0-9]+) of \1 samples' $(BUILD)/four_state/irq_unreset/together.log
+	@echo "the four-state check failed on the unreset interrupt flop, as it must"
+
+# scan shift simulation of a netlist through every chain
+# SCAN_NETLIST may name the netlist of any later database, such as $(BUILD)/final.v.
+SCAN_NETLIST ?= $(BUILD)/place.v
+
+$(BUILD)/%.v: $(BUILD)/%.odb
+	ODB=$< NETLIST=$@ openroad -no_init -no_splash -exit scripts/write_netlist.tcl
+
+.PHONY: scan-shift scan-shift-cases
+scan-shift: $(SCAN_NETLIST) $(BUILD)/scan_chains.txt
+	$(TIME) python3 scripts/scan_shift.py --netlist $(SCAN_NETLIST) --chains $(BUILD)/scan_chains.txt \
+	  --folder $(BUILD)/scan_shift/check
+
+# A flop taken out of chain 3 must fail that chain and no other.
+scan-shift-cases: $(BUILD)/place.odb $(BUILD)/scan_chains.txt
+	mkdir -p $(BUILD)/scan_shift/skip_flop
+	ODB=$(BUILD)/place.odb CHAINS=$(BUILD)/scan_chains.txt NETLIST=$(BUILD)/scan_shift/skip_flop/netlist.v \
+	  openroad -no_init -no_splash -exit tests/cases/scan_skip_flop.tcl
+	! python3 scripts/scan_shift.py --netlist $(BUILD)/scan_shift/skip_flop/netlist.v \
+	  --chains $(BUILD)/scan_chains.txt --folder $(BUILD)/scan_shift/skip_flop > $(BUILD)/scan_shift/skip_flop.log 2>&1
+	grep -q '^FAIL chain 3:' $(BUILD)/scan_shift/skip_flop.log
+	test $$(grep -c '^PASS chain' $(BUILD)/scan_shift/skip_flop.log) -eq 7
+	@echo "the scan shift simulation failed on the chain with a skipped flop, as it must"

@@ -36,6 +36,14 @@ modes = ["shift"]
 input_pct = [0, 50]
 output_pct = [0, 50]
 
+# Scan data in functional mode, where scan_en holds every chain still: half the core period, as
+# the SDC gives it, since the specification names no budget for these ports.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+
 # crossings
 [[crossing]]
 scheme = "reset"
@@ -63,3 +71,15 @@ reason = "the subframe length field sits in the lane where the body starts, and 
 module = "regs_core"
 text = ["default: begin"]
 reason = "the access sequencer has six states in a three-bit register that resets to idle, so no input leads to the two unused codes"
+
+# scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement, so the RTL only declares the scan ports and ties scan_out low; shift mode is checked by the project's scan shift simulation"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches (sky130_fd_sc_hd__dlxtn_1) where a scan chain changes clock domain, open while the launching clock is low"
