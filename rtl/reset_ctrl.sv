@@ -105,8 +105,17 @@ module reset_ctrl (
   assign peers_ready = (core_lite_down || (lite_acked && lite_ack_cleared))
                     && (core_rx_down || (rx_acked && rx_ack_cleared));
 
+  // With all three raw resets low the peers count as acknowledged, so the core goes into reset
+  // at once. This also settles the deferral from an unknown power-up state, since these flops
+  // have no reset of their own.
   always_ff @(posedge core_clk) begin
-    if (core_hold) begin
+    if (core_request && core_lite_down && core_rx_down) begin
+      core_hold <= 1'b1;
+      core_notify <= 1'b1;
+      request_pending <= 1'b0;
+      lite_ack_cleared <= 1'b0;
+      rx_ack_cleared <= 1'b0;
+    end else if (core_hold) begin
       core_hold <= core_request;
       core_notify <= core_request;
       request_pending <= 1'b0;
