@@ -83,3 +83,14 @@ reason = "scan chains are stitched after global placement, so the RTL only decla
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches (sky130_fd_sc_hd__dlxtn_1) where a scan chain changes clock domain, open while the launching clock is low"
+
+# AXI4-Lite boundary
+[[allow]]
+what = "constant_output"
+names = ["axil_bresp[0]", "axil_rresp[0]"]
+reason = "the block answers only OKAY (00) and SLVERR (10), so the low response bit is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["axil_awaddr[0]", "axil_awaddr[1]", "axil_araddr[0]", "axil_araddr[1]"]
+reason = "every register is a 32-bit word, so the byte offset within the word is not decoded"
