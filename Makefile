@@ -141,7 +141,7 @@ model:
 # sign-off of the sources and the testbench, as CI runs it
 .PHONY: bench
 bench:
-	signoff run signoff/faience_rro.toml --only lock,design,bench,mutants
+	signoff run signoff/faience_rro.toml --only lock,design,bench,coverage,mutants
 
 # four-state reset check of a netlist in Icarus
 FOUR_STATE_NETLIST ?= $(BUILD)/synth.v
