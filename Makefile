@@ -92,6 +92,12 @@ $(eval $(call stage,route_trial,$(BUILD)/place.odb $(SDC)))
 .PHONY: route-trial
 route-trial: $(BUILD)/route_trial.odb
 
+# picture of the trial route's overflowing gcells, for the run records
+.PHONY: congestion-picture
+congestion-picture: $(BUILD)/route_trial.odb
+	openroad -python -no_init -no_splash flow/scripts/congestion_map.py $(BUILD)/place.odb \
+	  $(BUILD)/reports/route_trial_congestion.rpt $(BUILD)/reports/route_trial_congestion.png
+
 # small picture of the placement for the run records
 .PHONY: picture
 picture: $(BUILD)/place.odb

@@ -30,7 +30,11 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts [format "place: cells %.0f um2 in %.0f um2 of rows (%.1f%%)" $placed $placeable [expr {100.0 * $placed / $placeable}]]
 
-global_placement -timing_driven -density [setting placement density]
+set placement_options [list -timing_driven -density [setting placement density]]
+if {[setting placement routability_driven]} {
+  lappend placement_options -routability_driven
+}
+global_placement {*}$placement_options
 
 estimate_parasitics -placement
 repair_design
