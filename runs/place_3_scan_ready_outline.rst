@@ -29,7 +29,7 @@ threads, and both went through the trial global route (``flow/scripts/route_tria
    * - mapped netlist (``ba170a0``)
      - 2174.9 x 1444.3
      - 62.6%
-     - all 14
+     - all 13
      - -2.145 / -377.7
      - 103.4%
      - 137,819
@@ -63,7 +63,7 @@ reorder engine's 24,500 nets spread along the 1.4 mm east strip.
 Decision and what is left
 -------------------------
 
-The scan-ready sizing stays: it meets the region limit in 11 of 14 regions and is the
+The scan-ready sizing stays: it meets the region limit in 10 of 13 regions and is the
 synthesized netlist of this flow. The route needs about 20% less demand again. The delay-mapping
 synthesis gives 54,179 cells, mostly two-input gates (16,242 ``nand2_1``), where the stock
 script gave 36,883 with complex cells, so the next step is RTL that closes timing with fewer,

@@ -105,6 +105,7 @@ The target density and the routability option do not remove the overflow. It tak
 across the centre column, which is a matter of the floorplan and the RTL: the agreement lookup
 next to the agreement table (so that only the frame's address crosses), all four descriptor
 banks on the east side of the centre column, and the ``msdu_`` output registers at the east
-edge. We keep the target density at 0.55 for the frozen flow, because the plan's 60% limit per
-region holds in 11 of 14 regions there and in 6 of 14 at 0.80 (east strip 65.5%, the street
-between F and B 78.6%). Detailed routing was not tried on any of these placements.
+edge. The plan's 60% limit per region holds in 10 of 13 regions at 0.55, where the worst is 62.0%,
+and in 9 of 13 at 0.80, where the east strip reaches 65.5%, W1 74.4% and the streets on both
+faces of B 78.6% and 75.6%. We keep 0.55 for the frozen flow, because the ECO must upsize cells
+in those regions. Detailed routing was not tried on any of these placements.

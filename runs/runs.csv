@@ -9,6 +9,6 @@ route_trial_1,4e5fea8,trial global route,-3.75,-2515.2,,137819,,54170,523418,rou
 place_3_scan_ready_outline,ba170a0 (outline change),trial global route,-1.740,-620.0,,109036,,54170,542736,outline from the scan-ready netlist; 53.8% of rows; route usage 93.6%; 3 regions above 60%
 place_4_density,3347483,trial global route,-6.218,-3142.9,,129523,,36883,,stock synthesis script at density 0.55; route usage 98.7%
 place_4_density,3347483,trial global route,-1.847,-226.0,,103199,,54170,,density 0.70; route usage 86.5%
-place_4_density,3347483,trial global route,-0.740,-56.9,,109847,,54170,,density 0.80; route usage 85.1%; 8 regions above 60%
+place_4_density,3347483,trial global route,-0.740,-56.9,,109847,,54170,,density 0.80; route usage 85.1%; 4 regions above 60%
 place_4_density,3347483,global placement,-2.496,-649.5,,,,54170,,routability-driven at 0.70; global route stopped with GRT-0229
 place_4_density,3347483,global placement,,,,,,54170,,soft blockages at 50% over pockets and streets; legalization failed (DPL-0036)
