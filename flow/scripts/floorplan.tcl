@@ -61,6 +61,14 @@ foreach count [list [expr {floor($rows)}] [expr {ceil($rows)}]] {
     set core_width $width
   }
 }
+
+# From RTL freeze on, the core is the frozen one, and the rule's figure is only reported.
+set frozen [setting floorplan frozen_core]
+if {[llength $frozen]} {
+  puts [format "outline: the rule gives a core of %.2f x %.2f um, the frozen core is %.2f x %.2f um" \
+    $core_width $core_height {*}$frozen]
+  lassign $frozen core_width core_height
+}
 set die_height [expr {$core_height + 2.0 * $margin_y}]
 set die_width [expr {$core_width + 2.0 * $margin_x}]
 
