@@ -63,12 +63,12 @@ module descriptor_store
   end
 
   // read side
+  // The bank of each read is kept one-hot, so that the late bank data meets only an AND-OR
+  // before it leaves the store.
   logic [BANK_W-1:0] read_bank;
   logic [8:0]        read_row;
-  // The bank of the last read comes straight from the sequencer's priority encoder, which
-  // would otherwise be taken for a state machine's next-state logic.
-  (* fsm_encoding = "none" *)
-  logic [BANK_W-1:0] read_bank_q;
+  logic [BANKS-1:0]  read_select;
+  logic [BANKS-1:0]  bank_select_q;
   logic              bypass_q;
   logic [31:0]       bypass_data;
   logic              bypass_now;
@@ -79,6 +79,10 @@ module descriptor_store
   assign read_row = row_of(read_index);
   assign bypass_now = read_valid && pending_valid && read_index == pending_index;
 
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_select
+    assign read_select[bank] = read_bank == BANK_W'(bank) && !bypass_now;
+  end
+
   clock_gate u_read_gate (
     .clk         (clk),
     .enable      (read_valid),
@@ -87,7 +91,7 @@ module descriptor_store
   );
 
   always_ff @(posedge read_clock) begin
-    read_bank_q <= read_bank;
+    bank_select_q <= read_select;
     bypass_q <= bypass_now;
   end
 
@@ -128,17 +132,11 @@ module descriptor_store
     );
   end
 
-  // The bank data settles after the falling edge; the select and the bypass are both known
-  // from the rising edge.
+  // read data
   always_comb begin
-    read_entry = bank_rdata[0];
-    for (int bank = 1; bank < BANKS; bank++) begin
-      if (read_bank_q == BANK_W'(bank)) begin
-        read_entry = bank_rdata[bank];
-      end
-    end
-    if (bypass_q) begin
-      read_entry = bypass_data;
+    read_entry = bypass_data & {32{bypass_q}};
+    for (int bank = 0; bank < BANKS; bank++) begin
+      read_entry = read_entry | (bank_rdata[bank] & {32{bank_select_q[bank]}});
     end
   end
 

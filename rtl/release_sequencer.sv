@@ -53,7 +53,8 @@ module release_sequencer
   // while nothing waits is issued in the cycle it is decided. The slot entry comes back from
   // the descriptor store in the next cycle and goes to a three-entry output queue, whose head
   // register drives desc_. A slot or immediate that holds a reassembled MSDU is expanded
-  // into one descriptor per fragment through the defrag read port instead.
+  // into one descriptor per fragment through the defrag read port, and leaves a marker in
+  // the output queue that is dropped when it reaches the head.
 
   localparam int OUTPUT_DEPTH = 3;
 
@@ -438,7 +439,10 @@ module release_sequencer
     endcase
   end
 
-  assign source_output = source_valid && !source_expand;
+  // The slot entry arrives late in the cycle from banks across the block, so every stage
+  // is pushed whatever its entry holds, and an expansion only marks the pushed entry. No
+  // clock enable waits for the entry.
+  assign source_output = source_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -471,6 +475,7 @@ module release_sequencer
   // fragment expansion
   // ---------------------------------------------------------------------------------------
   logic        expand_start;
+  logic        expand_load;
   logic [2:0]  expand_ctx;
   logic [3:0]  expand_fn;
   logic [3:0]  expand_last;
@@ -488,6 +493,7 @@ module release_sequencer
   logic        fragment_second_clock;
 
   assign expand_start = source_valid && source_expand;
+  assign expand_load = source_valid;
   assign fragment_issue = expanding && !expand_issued && credit;
 
   assign frag_rd_valid = fragment_issue;
@@ -518,7 +524,7 @@ module release_sequencer
 
   clock_gate u_expand_gate (
     .clk         (clk),
-    .enable      (expand_start),
+    .enable      (expand_load),
     .test_enable (test_enable),
     .gated_clk   (expand_clock)
   );
@@ -532,13 +538,13 @@ module release_sequencer
 
   clock_gate u_expand_fn_gate (
     .clk         (clk),
-    .enable      (expand_start || fragment_issue),
+    .enable      (expand_load || fragment_issue),
     .test_enable (test_enable),
     .gated_clk   (expand_fn_clock)
   );
 
   always_ff @(posedge expand_fn_clock) begin
-    if (expand_start) begin
+    if (expand_load) begin
       expand_fn <= 4'd0;
     end else begin
       expand_fn <= expand_fn + 4'd1;
@@ -588,20 +594,40 @@ module release_sequencer
   // ---------------------------------------------------------------------------------------
   host_desc_t [OUTPUT_DEPTH-1:0] output_desc;
   logic [OUTPUT_DEPTH-1:0]       output_end;
+  logic [OUTPUT_DEPTH-1:0]       output_marker;
   logic                          output_push;
   host_desc_t                    push_desc;
   logic                          push_end;
+  logic                          push_marker;
   logic                          output_pop;
+  logic                          marker_drop;
   logic [1:0]                    push_slot;
   logic [1:0]                    output_count_next;
+  logic [1:0]                    output_left;
+  logic                          head_marker_next;
 
   assign output_push = source_output || fragment_second_valid;
   assign push_desc = fragment_second_valid ? fragment_desc : source_out;
-  assign push_end = fragment_second_valid ? (expand_end && fragment_second_last) : source_end;
-  assign output_pop = desc_tvalid && desc_tready;
+  assign push_marker = !fragment_second_valid && source_expand;
+  assign push_end = fragment_second_valid ? (expand_end && fragment_second_last) : (source_end && !source_expand);
+  assign marker_drop = output_count != '0 && output_marker[0];
+  assign output_pop = (desc_tvalid && desc_tready) || marker_drop;
   assign push_slot = output_count - 2'(output_pop);
   assign output_count_next = output_count + 2'(output_push) - 2'(output_pop);
   assign teardown_leaves = output_pop && output_end[0];
+
+  // head after this edge, to keep desc_tvalid low for a marker
+  assign output_left = output_count - 2'(output_pop);
+
+  always_comb begin
+    if (output_left == '0) begin
+      head_marker_next = push_marker;
+    end else if (output_pop) begin
+      head_marker_next = output_marker[1];
+    end else begin
+      head_marker_next = output_marker[0];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -615,7 +641,7 @@ module release_sequencer
     if (!rst_n) begin
       desc_tvalid <= 1'b0;
     end else begin
-      desc_tvalid <= output_count_next != '0;
+      desc_tvalid <= output_count_next != '0 && !head_marker_next;
     end
   end
 
@@ -625,6 +651,7 @@ module release_sequencer
     logic       take_shift;
     host_desc_t stored_desc;
     logic       stored_end;
+    logic       stored_marker;
 
     assign take_push = output_push && push_slot == 2'(slot);
     if (slot == OUTPUT_DEPTH - 1) begin : g_last
@@ -644,16 +671,19 @@ module release_sequencer
       always_ff @(posedge output_clock) begin
         stored_desc <= push_desc;
         stored_end <= push_end;
+        stored_marker <= push_marker;
       end
     end else begin : g_inner_data
       always_ff @(posedge output_clock) begin
         stored_desc <= take_push ? push_desc : output_desc[slot+1];
         stored_end <= take_push ? push_end : output_end[slot+1];
+        stored_marker <= take_push ? push_marker : output_marker[slot+1];
       end
     end
 
     assign output_desc[slot] = stored_desc;
     assign output_end[slot] = stored_end;
+    assign output_marker[slot] = stored_marker;
   end
 
   assign desc_tdata = output_desc[0];

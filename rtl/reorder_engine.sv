@@ -232,8 +232,12 @@ module reorder_engine
   command_state_e         command_state;
   logic [A-1:0]           expired;
 
+  // A command is seen by the idle test one cycle late, from a register, because cmd_valid
+  // comes from the register file across the block and the slot phase fans out everywhere.
+  logic command_waiting;
+
   assign b_idle = !stage_valid && !walk_active && entry_count == '0 && !clear_valid && !hold_valid
-               && !cmd_valid && command_state == COMMAND_IDLE && !expired_any;
+               && !command_waiting && command_state == COMMAND_IDLE && !expired_any;
   assign cycle_a = !slot_b || b_idle;
   assign cycle_b = !cycle_a;
 
@@ -241,9 +245,11 @@ module reorder_engine
     if (!rst_n) begin
       slot_b <= 1'b0;
       expired_any <= 1'b0;
+      command_waiting <= 1'b0;
     end else begin
       slot_b <= cycle_a;
       expired_any <= expired != '0;
+      command_waiting <= cmd_valid;
     end
   end
 
@@ -956,16 +962,43 @@ module reorder_engine
   assign walk_read = walk_active && cycle_b && !walk_leave && (read_cursor || read_other);
   assign walk_read_addr = 8'({walk_agr, read_other ? !walk_block[0] : walk_block[0]});
 
+  // The head entry's table values are read in cycle A and used by a start in the next cycle
+  // B. Neither the head entry nor those values can change at the edge between the two. An
+  // entry that this cycle A pushes into an empty queue belongs to the update's agreement.
+  logic [SN_W-1:0] head_rh_lookup;
+  logic [5:0]      head_size_lookup;
+  logic [3:0]      head_tid_lookup;
+  logic            head_clock;
+
   always_comb begin
-    head_rh = '0;
-    head_size = '0;
-    head_tid = '0;
+    head_rh_lookup = '0;
+    head_size_lookup = '0;
+    head_tid_lookup = '0;
     for (int index = 0; index < A; index++) begin
       if (head_entry.agr == AGR_FIELD_W'(index)) begin
-        head_rh = rh_q[index];
-        head_size = size_q[index];
-        head_tid = tid_q[index];
+        head_rh_lookup = rh_q[index];
+        head_size_lookup = size_q[index];
+        head_tid_lookup = tid_q[index];
       end
+    end
+  end
+
+  clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (cycle_a),
+    .test_enable (test_enable),
+    .gated_clk   (head_clock)
+  );
+
+  always_ff @(posedge head_clock) begin
+    if (entry_count == '0) begin
+      head_rh <= sel_rh;
+      head_size <= sel_size;
+      head_tid <= sel_tid;
+    end else begin
+      head_rh <= head_rh_lookup;
+      head_size <= head_size_lookup;
+      head_tid <= head_tid_lookup;
     end
   end
 
@@ -997,7 +1030,9 @@ module reorder_engine
     start_block1 = start_block + 7'd1;
     start_block2 = start_block + 7'd2;
     start_target_block = start_target[SN_W-1:5];
-    start_passed = start_kind != WALK_TEARDOWN && (start_ptr - start_target) <= SN_W'(128);
+    // A direct start is a BAR ahead of a window that lags its release head by less than
+    // 1,024, so its target lies over 1,024 ahead of the head and is never passed.
+    start_passed = !start_direct && start_kind != WALK_TEARDOWN && (start_ptr - start_target) <= SN_W'(128);
     if (!start_passed) begin
       start_phase = PHASE_FLUSH;
     end else if (start_kind == WALK_TIMEOUT) begin
