@@ -81,19 +81,24 @@ module release_sequencer
     KIND_DISCARD   = 2'd2
   } stage_kind_e;
 
-  // index of the lowest set bit of a word that has one
-  function automatic logic [4:0] lowest_one(input logic [31:0] bits);
+  // for each bit, whether any lower bit is set, as a prefix tree
+  function automatic logic [31:0] lower_set(input logic [31:0] bits);
     logic [31:0] seen;
-    logic [31:0] first;
-    logic [4:0]  result;
-    seen[0] = 1'b0;
-    for (int index = 1; index < 32; index++) begin
-      seen[index] = seen[index-1] | bits[index-1];
+    seen = {bits[30:0], 1'b0};
+    for (int span = 1; span < 32; span = span * 2) begin
+      for (int index = 31; index >= span; index--) begin
+        seen[index] = seen[index] | seen[index-span];
+      end
     end
-    first = bits & ~seen;
+    return seen;
+  endfunction
+
+  // index of the one set bit of a one-hot word
+  function automatic logic [4:0] one_hot_index(input logic [31:0] bits);
+    logic [4:0] result;
     result = 5'd0;
     for (int index = 0; index < 32; index++) begin
-      if (first[index]) begin
+      if (bits[index]) begin
         result = result | 5'(index);
       end
     end
@@ -109,6 +114,7 @@ module release_sequencer
   release_entry_t       head;
   logic                 head_valid;
   logic [4:0]           head_bit;
+  logic [31:0]          head_below;
   logic [31:0]          head_rest;
   logic                 head_done;
   release_entry_t [1:0] queue_next;
@@ -125,8 +131,9 @@ module release_sequencer
 
   assign head = (queue_count != 2'd0) ? queue[0] : incoming;
   assign head_valid = queue_count != 2'd0 || release_valid;
-  assign head_bit = lowest_one(head.mask);
-  assign head_rest = head.mask & ~(32'd1 << head_bit);
+  assign head_below = lower_set(head.mask);
+  assign head_bit = one_hot_index(head.mask & ~head_below);
+  assign head_rest = head.mask & head_below;
   assign head_done = head_rest == '0;
   assign release_space = queue_count != 2'd2;
 

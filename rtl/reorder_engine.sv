@@ -184,6 +184,29 @@ module reorder_engine
     return less[0];
   endfunction
 
+  // x + y + carry over 12 bits with a parallel prefix carry, for sums on decision paths. An
+  // adder operator would be mapped to a ripple chain of full-adder cells.
+  function automatic logic [11:0] prefix_sum(input logic [11:0] x, input logic [11:0] y, input logic carry);
+    logic [11:0] generated;
+    logic [11:0] propagated;
+    logic [11:0] half;
+    logic [12:0] carries;
+    half = x ^ y;
+    generated = x & y;
+    propagated = half;
+    for (int span = 1; span < 12; span = span * 2) begin
+      for (int index = 11; index >= span; index--) begin
+        generated[index] = generated[index] | (propagated[index] & generated[index-span]);
+        propagated[index] = propagated[index] & propagated[index-span];
+      end
+    end
+    carries[0] = carry;
+    for (int index = 0; index < 12; index++) begin
+      carries[index+1] = generated[index] | (propagated[index] & carry);
+    end
+    return half ^ carries[11:0];
+  endfunction
+
   // ---------------------------------------------------------------------------------------
   // agreement table
   // ---------------------------------------------------------------------------------------
@@ -290,6 +313,8 @@ module reorder_engine
   logic [SN_W-1:0]        sel_rh;
   logic [5:0]             sel_size;
   logic [3:0]             sel_tid;
+  logic [1:0]             sel_used;
+  logic                   skip_first;
   logic                   agreement_ok;
   logic                   is_bar;
   logic [SN_W-1:0]        sn;
@@ -346,6 +371,7 @@ module reorder_engine
     sel_rh = '0;
     sel_size = '0;
     sel_tid = '0;
+    sel_used = '0;
     for (int index = 0; index < A; index++) begin
       select[index] = current.info.agr_index == AGR_FIELD_W'(index);
       sel_valid = sel_valid | (select[index] & valid_q[index]);
@@ -356,6 +382,7 @@ module reorder_engine
       sel_rh = sel_rh | (rh_q[index] & {SN_W{select[index]}});
       sel_size = sel_size | (size_q[index] & {6{select[index]}});
       sel_tid = sel_tid | (tid_q[index] & {4{select[index]}});
+      sel_used = sel_used | (word_used_q[index] & {2{select[index]}});
     end
   end
 
@@ -375,7 +402,7 @@ module reorder_engine
   assign lag_high = sel_ws[SN_W-1:SN_W-2] - sel_rh[SN_W-1:SN_W-2]
                   - 2'(less_than(12'(sel_ws[SN_W-3:0]), 12'(sel_rh[SN_W-3:0])));
   assign lagging = lag_high >= LAG_BLOCK;
-  assign advance_start = sn - SN_W'(sel_size);
+  assign advance_start = prefix_sum(sn, ~SN_W'(sel_size), 1'b1);
 
   assign in_range = |select;
   assign agreement_ok = current.info.agr_hit && in_range && sel_valid && sel_gen == current.info.agr_gen;
@@ -406,6 +433,11 @@ module reorder_engine
   assign move_target = is_bar ? sn : advance_start;
   assign move_end = is_bar ? 7'(sn[5:0]) + 7'(sel_size) : {sn[5:0] < sel_size, sn[5:0]};
   assign direct_start = bar_move && !walk_active && entry_count == '0;
+
+  // A BAR whose release head sits in a bitmap word that holds nothing, with its target in a
+  // later block, reads the next word straight away. Its walk then starts on that block, so
+  // the empty word costs no read slot.
+  assign skip_first = !sel_used[sel_rh[5]] && sn[SN_W-1:5] != sel_rh[SN_W-1:5];
 
   // hold and store stage
   logic hold_clock;
@@ -497,7 +529,7 @@ module reorder_engine
     if (cycle_a) begin
       read_enable = evaluate;
       if (is_bar) begin
-        read_addr = 8'({current.info.agr_index, sel_rh[5]});
+        read_addr = 8'({current.info.agr_index, sel_rh[5] ^ skip_first});
       end else begin
         read_addr = 8'({current.info.agr_index, sn[5]});
       end
@@ -1056,9 +1088,11 @@ module reorder_engine
 
   // The window start follows the pointer once the walk has passed it, which is a compare
   // of the new pointer against the window start (the pointer never runs 2,048 ahead).
-  assign follow = walk_active && cycle_b && ptr_next != walk_ws
-               && !(ptr_next[SN_W-1] ^ walk_ws[SN_W-1] ^ less_than(12'(ptr_next[SN_W-2:0]), 12'(walk_ws[SN_W-2:0])))
-               && (ptr_next - walk_ws) <= SN_W'(64);
+  logic [SN_W-1:0] follow_distance;
+
+  assign follow_distance = prefix_sum(ptr_next, ~walk_ws, 1'b1);
+  assign follow = walk_active && cycle_b && follow_distance != '0 && follow_distance[SN_W-1:7] == '0
+               && !(follow_distance[6] && follow_distance[5:0] != '0);
 
   // walk state registers
   logic walk_pointer_clock;
@@ -1158,7 +1192,15 @@ module reorder_engine
   );
 
   always_ff @(posedge walk_pointer_clock) begin
-    if (start_any) begin
+    if (start_direct && skip_first) begin
+      walk_ptr <= {start_block1, 5'd0};
+      walk_block <= start_block1;
+      walk_block1 <= start_block2;
+      walk_block2 <= start_block2 + 7'd1;
+      walk_low <= 5'd0;
+      walk_visit <= 2'd1;
+      walk_origin_bit <= start_ptr[4:0];
+    end else if (start_any) begin
       walk_ptr <= start_ptr;
       walk_block <= start_block;
       walk_block1 <= start_block1;
