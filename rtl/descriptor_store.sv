@@ -12,6 +12,7 @@ module descriptor_store
 
   input  logic                      read_valid,
   input  logic [AGR_FIELD_W+5:0]    read_index,
+  input  logic                      read_hold,
   output slot_entry_t               read_entry
 );
 
@@ -132,11 +133,11 @@ module descriptor_store
     );
   end
 
-  // read data
+  // read data, forced to 0 while the reader holds an older entry of its own
   always_comb begin
-    read_entry = bypass_data & {32{bypass_q}};
+    read_entry = bypass_data & {32{bypass_q && !read_hold}};
     for (int bank = 0; bank < BANKS; bank++) begin
-      read_entry = read_entry | (bank_rdata[bank] & {32{bank_select_q[bank]}});
+      read_entry = read_entry | (bank_rdata[bank] & {32{bank_select_q[bank] && !read_hold}});
     end
   end
 

@@ -33,6 +33,7 @@ module release_sequencer
 
   output logic                      slot_read_valid,
   output logic [AGR_FIELD_W+5:0]    slot_read_index,
+  output logic                      slot_read_hold,
   input  slot_entry_t               slot_read_entry,
 
   output logic                      frag_rd_valid,
@@ -386,6 +387,9 @@ module release_sequencer
 
   assign park = stage_valid && expanding;
 
+  // The store gives 0 while an entry is parked, so the parked entry joins its AND-OR.
+  assign slot_read_hold = parked_valid;
+
   // source of the descriptor stage in this cycle
   logic        source_valid;
   stage_kind_e source_kind;
@@ -411,7 +415,7 @@ module release_sequencer
       source_ctx = parked_ctx;
       source_last = parked_last;
       source_end = parked_end;
-      source_entry = parked_entry;
+      source_entry = slot_read_entry | parked_entry;
     end else begin
       source_valid = stage_valid && !expanding;
       source_kind = stage_kind;
@@ -430,7 +434,7 @@ module release_sequencer
     case (source_kind)
       KIND_SLOT: begin
         source_expand = source_entry.defrag;
-        source_out.handle = source_entry.no_msdu ? 16'd0 : source_entry.handle;
+        source_out.handle = source_entry.handle;
         source_out.fn = source_entry.frag_last;
         source_out.no_handle = source_entry.no_msdu;
         source_out.amsdu = source_entry.amsdu;

@@ -240,8 +240,8 @@ module reorder_engine
   logic slot_b;
   logic cycle_a;
   logic cycle_b;
-  logic b_idle;
-  logic expired_any;
+  logic idle;
+  logic evaluate;
 
   logic                   hold_valid;
   update_t                hold;
@@ -255,26 +255,22 @@ module reorder_engine
   command_state_e         command_state;
   logic [A-1:0]           expired;
 
-  // A command is seen by the idle test one cycle late, from a register, because cmd_valid
-  // comes from the register file across the block and the slot phase fans out everywhere.
-  logic command_waiting;
-
-  assign b_idle = !stage_valid && !walk_active && entry_count == '0 && !clear_valid && !hold_valid
-               && !command_waiting && command_state == COMMAND_IDLE && !expired_any;
-  assign cycle_a = !slot_b || b_idle;
-  assign cycle_b = !cycle_a;
-
+  // The idle test comes from a register, because the slot phase reaches nearly every
+  // decision. An engine that had no work, took no update and saw no command or timeout in
+  // the last cycle still has no work, so the register only misses the first idle cycle.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot_b <= 1'b0;
-      expired_any <= 1'b0;
-      command_waiting <= 1'b0;
+      idle <= 1'b0;
     end else begin
       slot_b <= cycle_a;
-      expired_any <= expired != '0;
-      command_waiting <= cmd_valid;
+      idle <= !stage_valid && !walk_active && entry_count == '0 && !clear_valid && !hold_valid
+           && command_state == COMMAND_IDLE && !evaluate && !cmd_valid && expired == '0;
     end
   end
+
+  assign cycle_a = !slot_b || idle;
+  assign cycle_b = !cycle_a;
 
   // walk entry queue
   walk_entry_t [ENTRIES-1:0] entries;
@@ -302,7 +298,6 @@ module reorder_engine
   // ---------------------------------------------------------------------------------------
   update_t                current;
   logic                   space_ok;
-  logic                   evaluate;
   logic [A-1:0]           select;
   logic                   in_range;
   logic                   sel_valid;
@@ -679,7 +674,7 @@ module reorder_engine
     slot_write_entry.defrag = stage.defrag;
     slot_write_entry.frag_last = stage.defrag ? stage.frag_count : stage.info.fn;
     slot_write_entry.defrag_ctx = stage.defrag_ctx;
-    slot_write_entry.handle = stage.handle;
+    slot_write_entry.handle = slot_write_entry.no_msdu ? 16'd0 : stage.handle;
   end
 
   // ---------------------------------------------------------------------------------------
@@ -794,7 +789,36 @@ module reorder_engine
   logic [31:0]            skip_candidates;
   logic [31:0]            from_low;
 
-  assign stage_same = stage_valid && stage_agr == walk_agr;
+  // Both the store of this cycle B and the walk's window start are known in cycle A, and
+  // the follow and give-way decisions take them from registers loaded then. A direct start
+  // never comes with a store, and a move in cycle A of the walk's agreement, or of the
+  // agreement that it starts, is the only change the window start can see before cycle B.
+  logic walk_ws_clock;
+  logic [SN_W-1:0] walk_ws_table;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_same <= 1'b0;
+    end else begin
+      stage_same <= cycle_a && store_now && current.info.agr_index == walk_agr;
+    end
+  end
+
+  clock_gate u_walk_ws_gate (
+    .clk         (clk),
+    .enable      (cycle_a),
+    .test_enable (test_enable),
+    .gated_clk   (walk_ws_clock)
+  );
+
+  always_ff @(posedge walk_ws_clock) begin
+    if (move_now && (direct_start || current.info.agr_index == walk_agr)) begin
+      walk_ws <= move_target;
+    end else begin
+      walk_ws <= walk_ws_table;
+    end
+  end
+
   assign skip_allowed = cycle_b && !stage_same;
   assign word_ok = live_valid && live_word == walk_block[0];
   assign available = live & ~mask;
@@ -808,11 +832,11 @@ module reorder_engine
 
   always_comb begin
     walk_first_bits = '0;
-    walk_ws = '0;
+    walk_ws_table = '0;
     for (int index = 0; index < A; index++) begin
       walk_select[index] = walk_agr == AGR_FIELD_W'(index);
       walk_first_bits = walk_first_bits | (first_bit_q[index] & {2{walk_select[index]}});
-      walk_ws = walk_ws | (ws_q[index] & {SN_W{walk_select[index]}});
+      walk_ws_table = walk_ws_table | (ws_q[index] & {SN_W{walk_select[index]}});
     end
   end
 
@@ -964,6 +988,7 @@ module reorder_engine
   logic [6:0]       start_block2;
   logic [6:0]       start_target_block;
   logic             start_passed;
+  logic             head_passed;
   walk_phase_e      start_phase;
   logic [5:0]       start_size;
   logic [3:0]       start_tid;
@@ -1062,9 +1087,7 @@ module reorder_engine
     start_block1 = start_block + 7'd1;
     start_block2 = start_block + 7'd2;
     start_target_block = start_target[SN_W-1:5];
-    // A direct start is a BAR ahead of a window that lags its release head by less than
-    // 1,024, so its target lies over 1,024 ahead of the head and is never passed.
-    start_passed = !start_direct && start_kind != WALK_TEARDOWN && (start_ptr - start_target) <= SN_W'(128);
+    start_passed = !start_direct && head_passed;
     if (!start_passed) begin
       start_phase = PHASE_FLUSH;
     end else if (start_kind == WALK_TIMEOUT) begin
@@ -1074,13 +1097,22 @@ module reorder_engine
     end
   end
 
+  // A direct start is a BAR ahead of a window that lags its release head by less than 1,024,
+  // so its target lies over 1,024 ahead of the head and is never passed. A queued start has
+  // passed its target when the head is at most 128 past it.
+  logic [SN_W-1:0] head_distance;
+
+  assign head_distance = prefix_sum(head_rh, ~head_entry.target, 1'b1);
+  assign head_passed = head_entry.kind != WALK_TEARDOWN && head_distance[SN_W-1:8] == '0
+                    && !(head_distance[7] && head_distance[6:0] != '0);
+
   // a start whose first word is the one being stored takes the store's data directly
   assign start_live = walk_start && stage_valid && stage_agr == head_entry.agr && stage_word == head_rh[5];
   assign walk_start_read = walk_start && !start_live;
   assign walk_start_addr = 8'({head_entry.agr, head_rh[5]});
 
   // fold of decided bits in cycle B
-  assign store_same_word = stage_valid && stage_agr == walk_agr && stage_word == live_word;
+  assign store_same_word = stage_same && stage_word == live_word;
   assign fold = walk_active && cycle_b && live_valid;
   assign decided_all = mask | decided;
   assign latest = store_same_word ? store_data : live;
