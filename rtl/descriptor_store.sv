@@ -12,7 +12,6 @@ module descriptor_store
 
   input  logic                      read_valid,
   input  logic [AGR_FIELD_W+5:0]    read_index,
-  input  logic                      read_hold,
   output slot_entry_t               read_entry
 );
 
@@ -65,7 +64,8 @@ module descriptor_store
 
   // read side
   // The bank of each read is kept one-hot, so that the late bank data meets only an AND-OR
-  // before it leaves the store.
+  // before it leaves the store. The selects clear in a cycle after no read, so the store
+  // gives 0 unless it answers a read.
   logic [BANK_W-1:0] read_bank;
   logic [8:0]        read_row;
   logic [BANKS-1:0]  read_select;
@@ -73,7 +73,6 @@ module descriptor_store
   logic              bypass_q;
   logic [31:0]       bypass_data;
   logic              bypass_now;
-  logic              read_clock;
   logic              bypass_clock;
 
   assign read_bank = bank_of(read_index);
@@ -84,16 +83,14 @@ module descriptor_store
     assign read_select[bank] = read_bank == BANK_W'(bank) && !bypass_now;
   end
 
-  clock_gate u_read_gate (
-    .clk         (clk),
-    .enable      (read_valid),
-    .test_enable (test_enable),
-    .gated_clk   (read_clock)
-  );
-
-  always_ff @(posedge read_clock) begin
-    bank_select_q <= read_select;
-    bypass_q <= bypass_now;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bank_select_q <= '0;
+      bypass_q <= 1'b0;
+    end else begin
+      bank_select_q <= read_valid ? read_select : '0;
+      bypass_q <= bypass_now;
+    end
   end
 
   clock_gate u_bypass_gate (
@@ -133,11 +130,11 @@ module descriptor_store
     );
   end
 
-  // read data, forced to 0 while the reader holds an older entry of its own
+  // read data
   always_comb begin
-    read_entry = bypass_data & {32{bypass_q && !read_hold}};
+    read_entry = bypass_data & {32{bypass_q}};
     for (int bank = 0; bank < BANKS; bank++) begin
-      read_entry = read_entry | (bank_rdata[bank] & {32{bank_select_q[bank] && !read_hold}});
+      read_entry = read_entry | (bank_rdata[bank] & {32{bank_select_q[bank]}});
     end
   end
 

@@ -33,7 +33,6 @@ module release_sequencer
 
   output logic                      slot_read_valid,
   output logic [AGR_FIELD_W+5:0]    slot_read_index,
-  output logic                      slot_read_hold,
   input  slot_entry_t               slot_read_entry,
 
   output logic                      frag_rd_valid,
@@ -387,9 +386,6 @@ module release_sequencer
 
   assign park = stage_valid && expanding;
 
-  // The store gives 0 while an entry is parked, so the parked entry joins its AND-OR.
-  assign slot_read_hold = parked_valid;
-
   // source of the descriptor stage in this cycle
   logic        source_valid;
   stage_kind_e source_kind;
@@ -415,7 +411,6 @@ module release_sequencer
       source_ctx = parked_ctx;
       source_last = parked_last;
       source_end = parked_end;
-      source_entry = slot_read_entry | parked_entry;
     end else begin
       source_valid = stage_valid && !expanding;
       source_kind = stage_kind;
@@ -424,31 +419,26 @@ module release_sequencer
       source_ctx = stage_ctx;
       source_last = stage_last;
       source_end = stage_end;
-      source_entry = slot_read_entry;
     end
   end
 
+  // The store answers only the cycle after a slot read and gives 0 otherwise, and a stage
+  // that is not a slot leaves the entry's fields of its descriptor at 0. The late entry
+  // therefore joins the descriptor through an OR, and never through a multiplexer.
+  assign source_entry = slot_read_entry | (parked_entry & {$bits(slot_entry_t){parked_valid}});
+
   always_comb begin
-    source_expand = 1'b0;
     source_out = source_desc;
-    case (source_kind)
-      KIND_SLOT: begin
-        source_expand = source_entry.defrag;
-        source_out.handle = source_entry.handle;
-        source_out.fn = source_entry.frag_last;
-        source_out.no_handle = source_entry.no_msdu;
-        source_out.amsdu = source_entry.amsdu;
-      end
-      KIND_IMMEDIATE: begin
-        source_expand = source_defrag;
-        if (source_desc.no_handle) begin
-          source_out.handle = 16'd0;
-        end
-      end
-      default: begin
-      end
-    endcase
+    if (source_desc.no_handle) begin
+      source_out.handle = 16'd0;
+    end
+    source_out.handle = source_out.handle | source_entry.handle;
+    source_out.fn = source_out.fn | source_entry.frag_last;
+    source_out.no_handle = source_out.no_handle | source_entry.no_msdu;
+    source_out.amsdu = source_out.amsdu | source_entry.amsdu;
   end
+
+  assign source_expand = source_entry.defrag || source_defrag;
 
   // The slot entry arrives late in the cycle from banks across the block, so every stage
   // is pushed whatever its entry holds, and an expansion only marks the pushed entry. No
@@ -603,48 +593,71 @@ module release_sequencer
   // ---------------------------------------------------------------------------------------
   // output queue
   // ---------------------------------------------------------------------------------------
-  host_desc_t [OUTPUT_DEPTH-1:0] output_desc;
-  logic [OUTPUT_DEPTH-1:0]       output_end;
-  logic [OUTPUT_DEPTH-1:0]       output_marker;
-  logic                          output_push;
-  host_desc_t                    push_desc;
-  logic                          push_end;
-  logic                          push_marker;
-  logic                          output_pop;
-  logic                          marker_drop;
-  logic [1:0]                    push_slot;
-  logic [1:0]                    output_count_next;
-  logic [1:0]                    output_left;
-  logic                          head_marker_next;
+  // The front register drives desc_ and a two-entry FIFO holds the rest, so a pushed
+  // descriptor passes at most one multiplexer before its register.
+  host_desc_t       front_desc;
+  logic             front_end;
+  logic             front_marker;
+  logic             front_valid;
+  host_desc_t [1:0] fifo_desc;
+  logic [1:0]       fifo_end;
+  logic [1:0]       fifo_marker;
+  logic [1:0]       fifo_count;
+  logic             fifo_read;
+  logic             fifo_write;
+  logic             output_push;
+  host_desc_t       push_desc;
+  logic             push_end;
+  logic             push_marker;
+  logic             output_pop;
+  logic             marker_drop;
+  logic             front_open;
+  logic             front_from_fifo;
+  logic             front_from_push;
+  logic             fifo_push;
+  logic [1:0]       output_count_next;
+  logic             front_marker_next;
 
   assign output_push = source_output || fragment_second_valid;
   assign push_desc = fragment_second_valid ? fragment_desc : source_out;
   assign push_marker = !fragment_second_valid && source_expand;
   assign push_end = fragment_second_valid ? (expand_end && fragment_second_last) : (source_end && !source_expand);
-  assign marker_drop = output_count != '0 && output_marker[0];
+
+  assign front_valid = output_count != '0;
+  assign fifo_count = output_count - 2'(front_valid);
+  assign marker_drop = front_valid && front_marker;
   assign output_pop = (desc_tvalid && desc_tready) || marker_drop;
-  assign push_slot = output_count - 2'(output_pop);
+  assign front_open = !front_valid || output_pop;
+  assign front_from_fifo = front_open && fifo_count != '0;
+  assign front_from_push = front_open && fifo_count == '0 && output_push;
+  assign fifo_push = output_push && !front_from_push;
   assign output_count_next = output_count + 2'(output_push) - 2'(output_pop);
-  assign teardown_leaves = output_pop && output_end[0];
+  assign teardown_leaves = output_pop && front_end;
 
-  // head after this edge, to keep desc_tvalid low for a marker
-  assign output_left = output_count - 2'(output_pop);
-
+  // desc_tvalid stays low for a marker at the front
   always_comb begin
-    if (output_left == '0) begin
-      head_marker_next = push_marker;
-    end else if (output_pop) begin
-      head_marker_next = output_marker[1];
+    if (front_from_fifo) begin
+      front_marker_next = fifo_marker[fifo_read];
+    end else if (front_from_push) begin
+      front_marker_next = push_marker;
     end else begin
-      head_marker_next = output_marker[0];
+      front_marker_next = front_marker;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       output_count <= '0;
+      fifo_read <= 1'b0;
+      fifo_write <= 1'b0;
     end else begin
       output_count <= output_count_next;
+      if (front_from_fifo) begin
+        fifo_read <= !fifo_read;
+      end
+      if (fifo_push) begin
+        fifo_write <= !fifo_write;
+      end
     end
   end
 
@@ -652,51 +665,57 @@ module release_sequencer
     if (!rst_n) begin
       desc_tvalid <= 1'b0;
     end else begin
-      desc_tvalid <= output_count_next != '0 && !head_marker_next;
+      desc_tvalid <= output_count_next != '0 && !front_marker_next;
     end
   end
 
-  for (genvar slot = 0; slot < OUTPUT_DEPTH; slot++) begin : g_output
-    logic       output_clock;
-    logic       take_push;
-    logic       take_shift;
+  // front register
+  logic front_clock;
+
+  clock_gate u_front_gate (
+    .clk         (clk),
+    .enable      (front_from_fifo || front_from_push),
+    .test_enable (test_enable),
+    .gated_clk   (front_clock)
+  );
+
+  always_ff @(posedge front_clock) begin
+    if (front_from_fifo) begin
+      front_desc <= fifo_desc[fifo_read];
+      front_end <= fifo_end[fifo_read];
+      front_marker <= fifo_marker[fifo_read];
+    end else begin
+      front_desc <= push_desc;
+      front_end <= push_end;
+      front_marker <= push_marker;
+    end
+  end
+
+  // FIFO behind the front
+  for (genvar slot = 0; slot < 2; slot++) begin : g_fifo
+    logic       fifo_clock;
     host_desc_t stored_desc;
     logic       stored_end;
     logic       stored_marker;
 
-    assign take_push = output_push && push_slot == 2'(slot);
-    if (slot == OUTPUT_DEPTH - 1) begin : g_last
-      assign take_shift = 1'b0;
-    end else begin : g_inner
-      assign take_shift = output_pop && 2'(slot + 1) < output_count;
-    end
-
-    clock_gate u_output_gate (
+    clock_gate u_fifo_gate (
       .clk         (clk),
-      .enable      (take_push || take_shift),
+      .enable      (fifo_push && fifo_write == 1'(slot)),
       .test_enable (test_enable),
-      .gated_clk   (output_clock)
+      .gated_clk   (fifo_clock)
     );
 
-    if (slot == OUTPUT_DEPTH - 1) begin : g_last_data
-      always_ff @(posedge output_clock) begin
-        stored_desc <= push_desc;
-        stored_end <= push_end;
-        stored_marker <= push_marker;
-      end
-    end else begin : g_inner_data
-      always_ff @(posedge output_clock) begin
-        stored_desc <= take_push ? push_desc : output_desc[slot+1];
-        stored_end <= take_push ? push_end : output_end[slot+1];
-        stored_marker <= take_push ? push_marker : output_marker[slot+1];
-      end
+    always_ff @(posedge fifo_clock) begin
+      stored_desc <= push_desc;
+      stored_end <= push_end;
+      stored_marker <= push_marker;
     end
 
-    assign output_desc[slot] = stored_desc;
-    assign output_end[slot] = stored_end;
-    assign output_marker[slot] = stored_marker;
+    assign fifo_desc[slot] = stored_desc;
+    assign fifo_end[slot] = stored_end;
+    assign fifo_marker[slot] = stored_marker;
   end
 
-  assign desc_tdata = output_desc[0];
+  assign desc_tdata = front_desc;
 
 endmodule

@@ -96,7 +96,6 @@ module reorder_core
   slot_entry_t            slot_write_entry;
   logic                   slot_read_valid;
   logic [AGR_FIELD_W+5:0] slot_read_index;
-  logic                   slot_read_hold;
   slot_entry_t            slot_read_entry;
 
   reorder_engine u_reorder_engine (
@@ -171,7 +170,6 @@ module reorder_core
     .write_entry (slot_write_entry),
     .read_valid  (slot_read_valid),
     .read_index  (slot_read_index),
-    .read_hold   (slot_read_hold),
     .read_entry  (slot_read_entry)
   );
 
@@ -203,7 +201,6 @@ module reorder_core
     .defrag_desc          (defrag_desc),
     .slot_read_valid      (slot_read_valid),
     .slot_read_index      (slot_read_index),
-    .slot_read_hold       (slot_read_hold),
     .slot_read_entry      (slot_read_entry),
     .frag_rd_valid        (frag_rd_valid),
     .frag_rd_ctx          (frag_rd_ctx),

@@ -1658,11 +1658,13 @@ module reorder_engine
   // ---------------------------------------------------------------------------------------
   logic [A-1:0] held;
   logic [A-1:0] timeout_candidates;
+  logic [A-1:0] restart_q;
 
   always_comb begin
     for (int index = 0; index < A; index++) begin
       held[index] = |word_used_q[index];
-      expired[index] = valid_q[index] && timeout_q[index] != '0 && tick_q[index] == timeout_q[index];
+      expired[index] = valid_q[index] && timeout_q[index] != '0 && tick_q[index] == timeout_q[index]
+                    && !restart_q[index];
     end
   end
 
@@ -1866,16 +1868,27 @@ module reorder_engine
       end
     end
 
+    // The timeout counter restarts one cycle after its window move, because the move is
+    // decided late in the cycle. Meanwhile the agreement counts as not expired, and the
+    // tick of that one cycle is counted, so the count matches an immediate restart.
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        restart_q[index] <= 1'b0;
+      end else begin
+        restart_q[index] <= tick_restart;
+      end
+    end
+
     clock_gate u_tick_gate (
       .clk         (clk),
-      .enable      (tick_restart || tick_count),
+      .enable      (restart_q[index] || tick_count),
       .test_enable (test_enable),
       .gated_clk   (tick_clock)
     );
 
     always_ff @(posedge tick_clock) begin
-      if (tick_restart) begin
-        tick_r <= '0;
+      if (restart_q[index]) begin
+        tick_r <= 12'(tick_count);
       end else begin
         tick_r <= tick_r + 12'd1;
       end
