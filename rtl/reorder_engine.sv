@@ -1587,8 +1587,9 @@ module reorder_engine
     entry_in.target = move_target;
     entry_in.status = is_bar ? STATUS_FLUSH_BAR : STATUS_FLUSH_ADVANCE;
     if (cycle_a) begin
+      // An extend comes only from a data SN at the window start, and a move never does.
       entry_push = (move_now && !direct_start) || extend_push;
-      if (extend_push) begin
+      if (at_start && !is_bar) begin
         entry_in.kind = WALK_EXTEND;
         entry_in.target = sn;
         entry_in.status = STATUS_IN_ORDER;
@@ -1628,10 +1629,15 @@ module reorder_engine
     logic        entry_clock;
     logic        push_here;
     logic        shift_here;
+    logic        take_in;
     walk_entry_t stored_entry;
 
     assign push_here = entry_push && ENTRY_W'(slot) == entry_count - ENTRY_W'(entry_pop);
     assign shift_here = entry_pop && ENTRY_W'(slot + 1) < entry_count;
+
+    // Cycle A never pops, so its push can only land at the count, and the late push
+    // decision needs to reach the clock enable only.
+    assign take_in = cycle_a ? ENTRY_W'(slot) == entry_count : push_here;
 
     clock_gate u_entry_gate (
       .clk         (clk),
@@ -1646,7 +1652,7 @@ module reorder_engine
       end
     end else begin : g_inner
       always_ff @(posedge entry_clock) begin
-        stored_entry <= push_here ? entry_in : entries[slot+1];
+        stored_entry <= take_in ? entry_in : entries[slot+1];
       end
     end
 
@@ -1659,12 +1665,39 @@ module reorder_engine
   logic [A-1:0] held;
   logic [A-1:0] timeout_candidates;
   logic [A-1:0] restart_q;
+  logic         move_restart_q;
+  logic [A-1:0] move_select_q;
+  logic [A-1:0] restart;
+  logic         move_select_clock;
+
+  // A window move in cycle A is kept as one flag and the agreement's select, so the late
+  // move decision ends at a single flop rather than at every agreement's counter.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      move_restart_q <= 1'b0;
+    end else begin
+      move_restart_q <= cycle_a && move_now;
+    end
+  end
+
+  clock_gate u_move_select_gate (
+    .clk         (clk),
+    .enable      (cycle_a),
+    .test_enable (test_enable),
+    .gated_clk   (move_select_clock)
+  );
+
+  always_ff @(posedge move_select_clock) begin
+    move_select_q <= select;
+  end
+
+  assign restart = restart_q | (move_select_q & {A{move_restart_q}});
 
   always_comb begin
     for (int index = 0; index < A; index++) begin
       held[index] = |word_used_q[index];
       expired[index] = valid_q[index] && timeout_q[index] != '0 && tick_q[index] == timeout_q[index]
-                    && !restart_q[index];
+                    && !restart[index];
     end
   end
 
@@ -1816,7 +1849,7 @@ module reorder_engine
     assign store_here = store_active && stage_agr == AGR_FIELD_W'(index);
     assign ws_load = setup_select[index] || move_select[index] || (follow && walk_select[index]);
     assign rh_load = setup_select[index] || walk_here_b;
-    assign tick_restart = ws_load || (timeout_push && timeout_pick[index]);
+    assign tick_restart = setup_select[index] || (follow && walk_select[index]) || (timeout_push && timeout_pick[index]);
     assign tick_count = timeout_tick && valid_q[index] && held[index] && timeout_q[index] != '0 && !expired[index];
 
     clock_gate u_config_gate (
@@ -1881,13 +1914,13 @@ module reorder_engine
 
     clock_gate u_tick_gate (
       .clk         (clk),
-      .enable      (restart_q[index] || tick_count),
+      .enable      (restart[index] || tick_count),
       .test_enable (test_enable),
       .gated_clk   (tick_clock)
     );
 
     always_ff @(posedge tick_clock) begin
-      if (restart_q[index]) begin
+      if (restart[index]) begin
         tick_r <= 12'(tick_count);
       end else begin
         tick_r <= tick_r + 12'd1;
