@@ -237,6 +237,12 @@ priority. A command that loses waits for the next slot, and its AXI4-Lite respon
 it. Both cycles hold the table for one cycle only, so no state is ever read by one owner while
 another writes it.
 
+An idle engine treats every cycle as a cycle A, so that an update never waits for the phase.
+The idle flag is a register. The engine counts as idle in a cycle when, in the cycle before, it
+had no work, took no update and saw no command and no expired timeout. The flag therefore misses
+only the first cycle in which the engine falls idle, and the slot phase, which reaches nearly
+every decision, comes straight from two flops.
+
 Each agreement's entry holds valid, TA, TID, generation, window start, size, timeout, timeout
 counter and release head (the oldest SN whose descriptor has not yet been read out). An update
 whose generation differs from its agreement's, or that found no agreement at lookup, goes out at
@@ -253,6 +259,15 @@ that merges every write and clear still in flight to the same word. A walk ends 
 read through the bypass after the agreement's last update has left cycle A, which closes the race
 of design-review finding 1.
 
+Walks start and follow the window from values that the cycle A before has read. In cycle A the
+engine registers the release head, size and TID of the entry at the head of the walk queue,
+the walk's window start (with the move of that cycle when it hits the walk's agreement) and
+whether the update being stored belongs to the walking agreement. A walk start and the test
+that moves the window start behind the walk's pointer then need no table lookup in cycle B.
+A BAR that starts its walk directly, whose release head lies in a bitmap word that holds
+nothing and whose starting number lies in a later 32-SN block, reads the next word at once and
+starts its walk on that block. An empty word therefore costs the BAR no read slot.
+
 The four window moves follow the recipient rules of IEEE 802.11 for HT-immediate block ack, as
 the interface specification lists them. An update whose SN lies 64 or more past its agreement's
 release head would overwrite a descriptor that has not been read out. Cycle A still moves the
@@ -264,7 +279,9 @@ catch up with a move that only the waiting update can start, which was the secon
 case.
 
 A timeout moves the window start to the oldest held SN, skipping every hole before it, and
-releases the run from there. Teardown moves the window start past the newest held SN, releasing
+releases the run from there. A timeout counter restarts in the cycle after the move that
+restarts it. In that cycle the agreement never counts as expired, and a tick in it is counted,
+so the count equals that of an immediate restart. Teardown moves the window start past the newest held SN, releasing
 everything with ``FLUSH_TEARDOWN``, and its response waits until no queued update of that
 agreement still carries the old generation.
 
@@ -279,13 +296,21 @@ because the macro leaves that read undefined. With one port each way, a release 
 that stays in one bank (SN 0, 4, 8 to 60) keeps its one descriptor a cycle while other agreements
 write to the same bank every second cycle.
 
+The read data arrives after the falling edge from banks that stand up to 1.7 mm apart, so the
+bank of each read is kept one-hot in a register, and the banks' data and the bypass meet in
+one AND-OR. A slot without a handle is written with handle 0, so the read side never masks it.
+
 Release sequencer
 ~~~~~~~~~~~~~~~~~
 
 The sequencer reads one bitmap word per walk step and finds the next set bit with a priority
 encoder, so holes cost no cycles. For each set bit it reads the descriptor and sends one 64-bit
 descriptor on ``desc_``. A slot that holds a defragmented MSDU is expanded into one descriptor per
-fragment, read from the defragmentation unit. Immediate descriptors (discards and
+fragment, read from the defragmentation unit. Every slot read is pushed into the three-entry
+output queue before its entry is known, because the entry arrives late in the cycle and must
+not reach a clock enable. A slot that turns out to hold a defragmented MSDU leaves a marker in
+the queue instead of a descriptor. The marker never shows on ``desc_``, it is dropped when it
+reaches the head, and the fragments follow it. Immediate descriptors (discards and
 ``NO_AGREEMENT``) and the defragmentation unit's discards are merged between walk descriptors.
 ``desc_tvalid`` comes from a flop. A BAR's first descriptor leaves four cycles after its update
 reaches the engine: cycle A, the bitmap read, the descriptor read and the output register.
@@ -396,8 +421,18 @@ The SRAMs register their inputs at the rising edge and deliver read data after t
 Their typical-only Liberty gives 0.38 to 0.53 ns from the falling edge, or about 0.6 ns with the
 10% derate that a typical-only view takes. Read data is therefore valid about 7.3 ns into the
 cycle, leaving about 5.5 ns for logic before the next rising edge (an estimate, since it rests on
-the typical view). Every SRAM output goes into at most a bypass multiplexer and a priority encoder
-before a register.
+the typical view). The bitmap data passes the bypass multiplexer before its first register. The
+descriptor data comes from banks up to 1.7 mm apart (D3 in the west column, D0 to D2 in the
+east), and at placement the wire alone took up to 3.3 ns of that time. It therefore passes only
+the store's AND-OR, one OR and one multiplexer before the output registers, and no clock enable
+depends on it.
+
+Wires set the rest of the budget. A path that crosses the block spends 2 to 3 ns in wire buffers
+after placement, so it starts and ends at a register. A decision that reaches every agreement
+(the slot phase, a timeout counter restart) starts or ends at a single flop, and values that a
+cycle-B decision needs from the table are registered in the cycle A before it. Sums and compares
+on decision paths are written as prefix trees or as compares with registered values, because a
+full-adder map turns an adder operator into a ripple chain.
 
 Port budgets are taken from the mean clock arrival at the port registers: PHY inputs 45% of
 ``rx_clk``, ``msdu_`` outputs 50% and ``hnd_`` inputs 45% of ``core_clk``, ``desc_`` 40%, and
