@@ -10,6 +10,8 @@ module release_sequencer
   input  logic [AGR_FIELD_W-1:0]    release_agr,
   input  logic                      release_word,
   input  logic [31:0]               release_mask,
+  input  logic [4:0]                release_first,
+  input  logic [31:0]               release_below,
   input  logic [SN_W-6:0]           release_base,
   input  desc_status_e              release_status,
   input  logic [3:0]                release_tid,
@@ -131,8 +133,9 @@ module release_sequencer
 
   assign head = (queue_count != 2'd0) ? queue[0] : incoming;
   assign head_valid = queue_count != 2'd0 || release_valid;
-  assign head_below = lower_set(head.mask);
-  assign head_bit = one_hot_index(head.mask & ~head_below);
+  // A word issued in the cycle it is decided comes with its first bit and lower-bit mask.
+  assign head_below = (queue_count != 2'd0) ? lower_set(queue[0].mask) : release_below;
+  assign head_bit = (queue_count != 2'd0) ? one_hot_index(queue[0].mask & ~head_below) : release_first;
   assign head_rest = head.mask & head_below;
   assign head_done = head_rest == '0;
   assign release_space = queue_count != 2'd2;

@@ -72,6 +72,8 @@ module reorder_core
   logic [AGR_FIELD_W-1:0] release_agr;
   logic                   release_word;
   logic [31:0]            release_mask;
+  logic [4:0]             release_first;
+  logic [31:0]            release_below;
   logic [SN_W-6:0]        release_base;
   desc_status_e           release_status;
   logic [3:0]             release_tid;
@@ -141,6 +143,8 @@ module reorder_core
     .release_agr           (release_agr),
     .release_word          (release_word),
     .release_mask          (release_mask),
+    .release_first         (release_first),
+    .release_below         (release_below),
     .release_base          (release_base),
     .release_status        (release_status),
     .release_tid           (release_tid),
@@ -181,6 +185,8 @@ module reorder_core
     .release_agr          (release_agr),
     .release_word         (release_word),
     .release_mask         (release_mask),
+    .release_first        (release_first),
+    .release_below        (release_below),
     .release_base         (release_base),
     .release_status       (release_status),
     .release_tid          (release_tid),

@@ -52,6 +52,8 @@ module reorder_engine
   output logic [AGR_FIELD_W-1:0]              release_agr,
   output logic                                release_word,
   output logic [31:0]                         release_mask,
+  output logic [4:0]                          release_first,
+  output logic [31:0]                         release_below,
   output logic [SN_W-6:0]                     release_base,
   output desc_status_e                        release_status,
   output logic [3:0]                          release_tid,
@@ -137,16 +139,23 @@ module reorder_engine
     return result;
   endfunction
 
+  // for each bit, whether any lower bit is set, as a prefix tree
+  function automatic logic [31:0] lower_set(input logic [31:0] bits);
+    logic [31:0] seen;
+    seen = {bits[30:0], 1'b0};
+    for (int span = 1; span < 32; span = span * 2) begin
+      for (int index = 31; index >= span; index--) begin
+        seen[index] = seen[index] | seen[index-span];
+      end
+    end
+    return seen;
+  endfunction
+
   // index of the lowest set bit, 32 when none
   function automatic logic [5:0] lowest_one(input logic [31:0] bits);
-    logic [31:0] seen;
     logic [31:0] first;
     logic [5:0]  result;
-    seen[0] = 1'b0;
-    for (int index = 1; index < 32; index++) begin
-      seen[index] = seen[index-1] | bits[index-1];
-    end
-    first = bits & ~seen;
+    first = bits & ~lower_set(bits);
     result = {~|bits, 5'd0};
     for (int index = 0; index < 32; index++) begin
       if (first[index]) begin
@@ -299,6 +308,8 @@ module reorder_engine
   update_t                current;
   logic                   space_ok;
   logic [A-1:0]           select;
+  logic [A-1:0]           update_select;
+  logic [A-1:0]           hold_select;
   logic                   in_range;
   logic                   sel_valid;
   logic [GEN_W-1:0]       sel_gen;
@@ -368,7 +379,8 @@ module reorder_engine
     sel_tid = '0;
     sel_used = '0;
     for (int index = 0; index < A; index++) begin
-      select[index] = current.info.agr_index == AGR_FIELD_W'(index);
+      update_select[index] = update.info.agr_index == AGR_FIELD_W'(index);
+      select[index] = hold_valid ? hold_select[index] : update_select[index];
       sel_valid = sel_valid | (select[index] & valid_q[index]);
       sel_gen = sel_gen | (gen_q[index] & {GEN_W{select[index]}});
       sel_ws = sel_ws | (ws_q[index] & {SN_W{select[index]}});
@@ -463,6 +475,7 @@ module reorder_engine
 
   always_ff @(posedge hold_clock) begin
     hold <= update;
+    hold_select <= update_select;
   end
 
   clock_gate u_stage_gate (
@@ -1028,15 +1041,15 @@ module reorder_engine
   logic            head_clock;
 
   always_comb begin
+    logic select_here;
     head_rh_lookup = '0;
     head_size_lookup = '0;
     head_tid_lookup = '0;
     for (int index = 0; index < A; index++) begin
-      if (head_entry.agr == AGR_FIELD_W'(index)) begin
-        head_rh_lookup = rh_q[index];
-        head_size_lookup = size_q[index];
-        head_tid_lookup = tid_q[index];
-      end
+      select_here = head_entry.agr == AGR_FIELD_W'(index);
+      head_rh_lookup = head_rh_lookup | (rh_q[index] & {SN_W{select_here}});
+      head_size_lookup = head_size_lookup | (size_q[index] & {6{select_here}});
+      head_tid_lookup = head_tid_lookup | (tid_q[index] & {4{select_here}});
     end
   end
 
@@ -1313,6 +1326,15 @@ module reorder_engine
   assign release_agr = walk_agr;
   assign release_word = live_word;
   assign release_mask = decided;
+
+  // The first bit and the lower-bit mask of a decided word follow from the bits still to look
+  // at, because a decided word is their lowest run. The sequencer then needs no priority
+  // encoder behind the decision for a word that it issues at once.
+  logic [5:0] from_low_first;
+
+  assign from_low_first = lowest_one(from_low);
+  assign release_first = from_low_first[4:0];
+  assign release_below = lower_set(from_low);
   assign release_base = walk_block;
   assign release_status = push_status;
   assign release_tid = walk_tid;
@@ -1983,27 +2005,49 @@ module reorder_engine
   // ---------------------------------------------------------------------------------------
   // table read port
   // ---------------------------------------------------------------------------------------
-  always_ff @(posedge clk) begin
-    table_rd_agr_valid <= 1'b0;
-    table_rd_generation <= '0;
-    table_rd_ta <= '0;
-    table_rd_tid <= '0;
-    table_rd_window_start <= '0;
-    table_rd_size_m1 <= '0;
-    table_rd_timeout <= '0;
-    table_rd_release_head <= '0;
+  // The address comes from the register file across the block, so the read is an AND-OR
+  // with a one-hot select rather than a chain of compares.
+  logic                  table_valid_next;
+  logic [GEN_W-1:0]      table_generation_next;
+  logic [47:0]           table_ta_next;
+  logic [3:0]            table_tid_next;
+  logic [SN_W-1:0]       table_window_start_next;
+  logic [5:0]            table_size_next;
+  logic [11:0]           table_timeout_next;
+  logic [SN_W-1:0]       table_release_head_next;
+
+  always_comb begin
+    logic select_here;
+    table_valid_next = 1'b0;
+    table_generation_next = '0;
+    table_ta_next = '0;
+    table_tid_next = '0;
+    table_window_start_next = '0;
+    table_size_next = '0;
+    table_timeout_next = '0;
+    table_release_head_next = '0;
     for (int index = 0; index < A; index++) begin
-      if (table_rd_agr == AGR_FIELD_W'(index)) begin
-        table_rd_agr_valid <= valid_q[index];
-        table_rd_generation <= gen_q[index];
-        table_rd_ta <= ta_q[index];
-        table_rd_tid <= tid_q[index];
-        table_rd_window_start <= ws_q[index];
-        table_rd_size_m1 <= size_q[index];
-        table_rd_timeout <= timeout_q[index];
-        table_rd_release_head <= rh_q[index];
-      end
+      select_here = table_rd_agr == AGR_FIELD_W'(index);
+      table_valid_next = table_valid_next | (valid_q[index] & select_here);
+      table_generation_next = table_generation_next | (gen_q[index] & {GEN_W{select_here}});
+      table_ta_next = table_ta_next | (ta_q[index] & {48{select_here}});
+      table_tid_next = table_tid_next | (tid_q[index] & {4{select_here}});
+      table_window_start_next = table_window_start_next | (ws_q[index] & {SN_W{select_here}});
+      table_size_next = table_size_next | (size_q[index] & {6{select_here}});
+      table_timeout_next = table_timeout_next | (timeout_q[index] & {12{select_here}});
+      table_release_head_next = table_release_head_next | (rh_q[index] & {SN_W{select_here}});
     end
+  end
+
+  always_ff @(posedge clk) begin
+    table_rd_agr_valid <= table_valid_next;
+    table_rd_generation <= table_generation_next;
+    table_rd_ta <= table_ta_next;
+    table_rd_tid <= table_tid_next;
+    table_rd_window_start <= table_window_start_next;
+    table_rd_size_m1 <= table_size_next;
+    table_rd_timeout <= table_timeout_next;
+    table_rd_release_head <= table_release_head_next;
   end
 
   // ---------------------------------------------------------------------------------------
