@@ -304,7 +304,9 @@ Release sequencer
 ~~~~~~~~~~~~~~~~~
 
 The sequencer reads one bitmap word per walk step and finds the next set bit with a priority
-encoder, so holes cost no cycles. For each set bit it reads the descriptor and sends one 64-bit
+encoder, so holes cost no cycles. A word that it issues in the cycle of its decision comes with
+its first bit and lower-bit mask from the walk, which finds them in parallel with the decision,
+so no priority encoder follows it. For each set bit it reads the descriptor and sends one 64-bit
 descriptor on ``desc_``. A slot that holds a defragmented MSDU is expanded into one descriptor per
 fragment, read from the defragmentation unit. Every slot read is pushed into the three-entry
 output queue before its entry is known, because the entry arrives late in the cycle and must
