@@ -1141,6 +1141,9 @@ module reorder_engine
 
   // walk state registers
   logic walk_pointer_clock;
+  logic walk_target_clock;
+  logic direct_fixup;
+  logic fixup_skip;
   logic walk_live_clock;
   logic walk_mask_clock;
   logic walk_static_clock;
@@ -1156,7 +1159,7 @@ module reorder_engine
   assign walk_data = (cycle_b && stage_valid && write_addr == read_pending_addr) ? store_data : bypassed;
   assign live_load = live_from_read || fold || start_live;
   assign mask_load = (decide && push) || fold || start_any;
-  assign pointer_load = decide || probe_reset || start_any;
+  assign pointer_load = decide || probe_reset || start_any || direct_fixup;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -1204,6 +1207,21 @@ module reorder_engine
     end
   end
 
+  // A direct start takes its release head and target straight from cycle A, and the block
+  // numbers and target compares derived from them are filled in during the first cycle B, in
+  // which the walk only waits for its bitmap word.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      direct_fixup <= 1'b0;
+    end else begin
+      direct_fixup <= start_direct;
+    end
+  end
+
+  always_ff @(posedge walk_static_clock) begin
+    fixup_skip <= start_direct && skip_first;
+  end
+
   clock_gate u_walk_static_gate (
     .clk         (clk),
     .enable      (start_any),
@@ -1221,12 +1239,31 @@ module reorder_engine
     walk_size <= start_size;
     walk_advance <= start_kind == WALK_MOVE && start_status == STATUS_FLUSH_ADVANCE && !start_passed;
     walk_passed <= start_passed;
-    target_visit[0] <= start_target_block == start_block;
-    target_visit[1] <= start_target_block == start_block1;
-    target_visit[2] <= start_target_block == start_block2;
-    target_short <= start_target[4:0] <= start_ptr[4:0];
-    target_block1 <= start_target_block + 7'd1;
-    target_block2 <= start_target_block + 7'd2;
+  end
+
+  clock_gate u_walk_target_gate (
+    .clk         (clk),
+    .enable      (walk_start || direct_fixup),
+    .test_enable (test_enable),
+    .gated_clk   (walk_target_clock)
+  );
+
+  always_ff @(posedge walk_target_clock) begin
+    if (direct_fixup) begin
+      target_visit[0] <= walk_target[SN_W-1:5] == walk_origin[SN_W-1:5];
+      target_visit[1] <= walk_target[SN_W-1:5] == walk_origin[SN_W-1:5] + 7'd1;
+      target_visit[2] <= walk_target[SN_W-1:5] == walk_origin[SN_W-1:5] + 7'd2;
+      target_short <= walk_target[4:0] <= walk_origin[4:0];
+      target_block1 <= walk_target[SN_W-1:5] + 7'd1;
+      target_block2 <= walk_target[SN_W-1:5] + 7'd2;
+    end else begin
+      target_visit[0] <= start_target_block == start_block;
+      target_visit[1] <= start_target_block == start_block1;
+      target_visit[2] <= start_target_block == start_block2;
+      target_short <= start_target[4:0] <= start_ptr[4:0];
+      target_block1 <= start_target_block + 7'd1;
+      target_block2 <= start_target_block + 7'd2;
+    end
   end
 
   clock_gate u_walk_pointer_gate (
@@ -1237,14 +1274,22 @@ module reorder_engine
   );
 
   always_ff @(posedge walk_pointer_clock) begin
-    if (start_direct && skip_first) begin
-      walk_ptr <= {start_block1, 5'd0};
-      walk_block <= start_block1;
-      walk_block1 <= start_block2;
-      walk_block2 <= start_block2 + 7'd1;
+    if (start_direct) begin
+      walk_ptr <= start_ptr;
+      walk_block <= start_ptr[SN_W-1:5];
+      walk_low <= start_ptr[4:0];
+      walk_visit <= 2'd0;
+      walk_origin_bit <= start_ptr[4:0];
+    end else if (direct_fixup && fixup_skip) begin
+      walk_ptr <= {walk_block + 7'd1, 5'd0};
+      walk_block <= walk_block + 7'd1;
+      walk_block1 <= walk_block + 7'd2;
+      walk_block2 <= walk_block + 7'd3;
       walk_low <= 5'd0;
       walk_visit <= 2'd1;
-      walk_origin_bit <= start_ptr[4:0];
+    end else if (direct_fixup) begin
+      walk_block1 <= walk_block + 7'd1;
+      walk_block2 <= walk_block + 7'd2;
     end else if (start_any) begin
       walk_ptr <= start_ptr;
       walk_block <= start_block;
@@ -1713,7 +1758,23 @@ module reorder_engine
     move_select_q <= select;
   end
 
-  assign restart = restart_q | (move_select_q & {A{move_restart_q}});
+  // The walk's window-follow restart is registered the same way.
+  logic         follow_restart_q;
+  logic [A-1:0] follow_select_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      follow_restart_q <= 1'b0;
+    end else begin
+      follow_restart_q <= follow;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    follow_select_q <= walk_select;
+  end
+
+  assign restart = restart_q | (move_select_q & {A{move_restart_q}}) | (follow_select_q & {A{follow_restart_q}});
 
   always_comb begin
     for (int index = 0; index < A; index++) begin
@@ -1871,7 +1932,7 @@ module reorder_engine
     assign store_here = store_active && stage_agr == AGR_FIELD_W'(index);
     assign ws_load = setup_select[index] || move_select[index] || (follow && walk_select[index]);
     assign rh_load = setup_select[index] || walk_here_b;
-    assign tick_restart = setup_select[index] || (follow && walk_select[index]) || (timeout_push && timeout_pick[index]);
+    assign tick_restart = setup_select[index] || (timeout_push && timeout_pick[index]);
     assign tick_count = timeout_tick && valid_q[index] && held[index] && timeout_q[index] != '0 && !expired[index];
 
     clock_gate u_config_gate (
