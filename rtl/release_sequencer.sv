@@ -53,10 +53,10 @@ module release_sequencer
   // descriptor, then a discard from defrag, then the next held slot of the oldest decided
   // bitmap word, picked by a priority encoder so that holes cost nothing. A word that arrives
   // while nothing waits is issued in the cycle it is decided. The slot entry comes back from
-  // the descriptor store in the next cycle and goes to a three-entry output queue, whose head
+  // the descriptor store in the next cycle and goes to a three-entry output queue, whose front
   // register drives desc_. A slot or immediate that holds a reassembled MSDU is expanded
   // into one descriptor per fragment through the defrag read port, and leaves a marker in
-  // the output queue that is dropped when it reaches the head.
+  // the output queue that is dropped when it reaches the front.
 
   localparam int OUTPUT_DEPTH = 3;
 
