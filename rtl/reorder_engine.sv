@@ -283,6 +283,10 @@ module reorder_engine
 
   // walk entry queue
   walk_entry_t [ENTRIES-1:0] entries;
+  // Each entry also keeps its agreement one-hot, so that the busy tests of updates, commands
+  // and timeouts need no compares.
+  logic [ENTRIES-1:0][A-1:0] entry_onehot;
+  logic [A-1:0]              entry_in_onehot;
   logic [ENTRIES-1:0][A-1:0] entry_select;
   logic [A-1:0]              entry_agreements;
   logic                      entry_push;
@@ -296,7 +300,7 @@ module reorder_engine
     entry_agreements = '0;
     for (int slot = 0; slot < ENTRIES; slot++) begin
       for (int index = 0; index < A; index++) begin
-        entry_select[slot][index] = entries[slot].agr == AGR_FIELD_W'(index) && ENTRY_W'(slot) < entry_count;
+        entry_select[slot][index] = entry_onehot[slot][index] && ENTRY_W'(slot) < entry_count;
       end
       entry_agreements = entry_agreements | entry_select[slot];
     end
@@ -1046,7 +1050,7 @@ module reorder_engine
     head_size_lookup = '0;
     head_tid_lookup = '0;
     for (int index = 0; index < A; index++) begin
-      select_here = head_entry.agr == AGR_FIELD_W'(index);
+      select_here = entry_onehot[0][index];
       head_rh_lookup = head_rh_lookup | (rh_q[index] & {SN_W{select_here}});
       head_size_lookup = head_size_lookup | (size_q[index] & {6{select_here}});
       head_tid_lookup = head_tid_lookup | (tid_q[index] & {4{select_here}});
@@ -1643,12 +1647,14 @@ module reorder_engine
   // ---------------------------------------------------------------------------------------
   logic             timeout_push;
   logic [A-1:0]     timeout_pick;
+  logic [A-1:0]     cmd_select;
   logic [AGR_FIELD_W-1:0] timeout_agr;
   logic [SN_W-1:0]  timeout_ws;
   logic             command_push;
 
   always_comb begin
     entry_push = 1'b0;
+    entry_in_onehot = select;
     entry_in.agr = current.info.agr_index;
     entry_in.kind = WALK_MOVE;
     entry_in.target = move_target;
@@ -1663,18 +1669,21 @@ module reorder_engine
       end
     end else if (give_way) begin
       entry_push = 1'b1;
+      entry_in_onehot = walk_select;
       entry_in.agr = walk_agr;
       entry_in.kind = WALK_EXTEND;
       entry_in.target = ptr_next;
       entry_in.status = STATUS_IN_ORDER;
     end else if (timeout_push) begin
       entry_push = 1'b1;
+      entry_in_onehot = timeout_pick;
       entry_in.agr = timeout_agr;
       entry_in.kind = WALK_TIMEOUT;
       entry_in.target = timeout_ws;
       entry_in.status = STATUS_FLUSH_TIMEOUT;
     end else if (command_push) begin
       entry_push = 1'b1;
+      entry_in_onehot = cmd_select;
       entry_in.agr = cmd_agr;
       entry_in.kind = WALK_TEARDOWN;
       entry_in.target = '0;
@@ -1698,6 +1707,7 @@ module reorder_engine
     logic        shift_here;
     logic        take_in;
     walk_entry_t stored_entry;
+    logic [A-1:0] stored_onehot;
 
     assign push_here = entry_push && ENTRY_W'(slot) == entry_count - ENTRY_W'(entry_pop);
     assign shift_here = entry_pop && ENTRY_W'(slot + 1) < entry_count;
@@ -1716,14 +1726,17 @@ module reorder_engine
     if (slot == ENTRIES - 1) begin : g_last
       always_ff @(posedge entry_clock) begin
         stored_entry <= entry_in;
+        stored_onehot <= entry_in_onehot;
       end
     end else begin : g_inner
       always_ff @(posedge entry_clock) begin
         stored_entry <= take_in ? entry_in : entries[slot+1];
+        stored_onehot <= take_in ? entry_in_onehot : entry_onehot[slot+1];
       end
     end
 
     assign entries[slot] = stored_entry;
+    assign entry_onehot[slot] = stored_onehot;
   end
 
   // ---------------------------------------------------------------------------------------
@@ -1806,7 +1819,6 @@ module reorder_engine
   // ---------------------------------------------------------------------------------------
   // register commands
   // ---------------------------------------------------------------------------------------
-  logic [A-1:0] cmd_select;
   logic         cmd_in_range;
   logic         command_known;
   logic         cmd_agr_valid;
