@@ -264,6 +264,8 @@ engine registers the release head, size and TID of the entry at the head of the 
 the walk's window start (with the move of that cycle when it hits the walk's agreement) and
 whether the update being stored belongs to the walking agreement. A walk start and the test
 that moves the window start behind the walk's pointer then need no table lookup in cycle B.
+The walk queue keeps each entry's agreement one-hot as well, so the tests whether an agreement
+has a walk queued need no compares.
 A BAR that finds no walk running and no queued walk starts its walk directly in cycle A. It
 takes the release head and the target as they are and fills in the block numbers and target
 compares in its first cycle B, in which the walk only waits for its bitmap word. When its
