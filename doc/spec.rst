@@ -264,14 +264,9 @@ engine registers the release head, size and TID of the entry at the head of the 
 the walk's window start (with the move of that cycle when it hits the walk's agreement) and
 whether the update being stored belongs to the walking agreement. A walk start and the test
 that moves the window start behind the walk's pointer then need no table lookup in cycle B.
-The walk queue keeps each entry's agreement one-hot as well, so the tests whether an agreement
-has a walk queued need no compares.
-A BAR that finds no walk running and no queued walk starts its walk directly in cycle A. It
-takes the release head and the target as they are and fills in the block numbers and target
-compares in its first cycle B, in which the walk only waits for its bitmap word. When its
-release head lies in a bitmap word that holds nothing and its starting number lies in a later
-32-SN block, it reads the next word at once and starts its walk on that block. An empty word
-therefore costs the BAR no read slot.
+A BAR that starts its walk directly, whose release head lies in a bitmap word that holds
+nothing and whose starting number lies in a later 32-SN block, reads the next word at once and
+starts its walk on that block. An empty word therefore costs the BAR no read slot.
 
 The four window moves follow the recipient rules of IEEE 802.11 for HT-immediate block ack, as
 the interface specification lists them. An update whose SN lies 64 or more past its agreement's

@@ -283,10 +283,6 @@ module reorder_engine
 
   // walk entry queue
   walk_entry_t [ENTRIES-1:0] entries;
-  // Each entry also keeps its agreement one-hot, so that the busy tests of updates, commands
-  // and timeouts need no compares.
-  logic [ENTRIES-1:0][A-1:0] entry_onehot;
-  logic [A-1:0]              entry_in_onehot;
   logic [ENTRIES-1:0][A-1:0] entry_select;
   logic [A-1:0]              entry_agreements;
   logic                      entry_push;
@@ -300,7 +296,7 @@ module reorder_engine
     entry_agreements = '0;
     for (int slot = 0; slot < ENTRIES; slot++) begin
       for (int index = 0; index < A; index++) begin
-        entry_select[slot][index] = entry_onehot[slot][index] && ENTRY_W'(slot) < entry_count;
+        entry_select[slot][index] = entries[slot].agr == AGR_FIELD_W'(index) && ENTRY_W'(slot) < entry_count;
       end
       entry_agreements = entry_agreements | entry_select[slot];
     end
@@ -1050,7 +1046,7 @@ module reorder_engine
     head_size_lookup = '0;
     head_tid_lookup = '0;
     for (int index = 0; index < A; index++) begin
-      select_here = entry_onehot[0][index];
+      select_here = head_entry.agr == AGR_FIELD_W'(index);
       head_rh_lookup = head_rh_lookup | (rh_q[index] & {SN_W{select_here}});
       head_size_lookup = head_size_lookup | (size_q[index] & {6{select_here}});
       head_tid_lookup = head_tid_lookup | (tid_q[index] & {4{select_here}});
@@ -1145,9 +1141,6 @@ module reorder_engine
 
   // walk state registers
   logic walk_pointer_clock;
-  logic walk_target_clock;
-  logic direct_fixup;
-  logic fixup_skip;
   logic walk_live_clock;
   logic walk_mask_clock;
   logic walk_static_clock;
@@ -1163,7 +1156,7 @@ module reorder_engine
   assign walk_data = (cycle_b && stage_valid && write_addr == read_pending_addr) ? store_data : bypassed;
   assign live_load = live_from_read || fold || start_live;
   assign mask_load = (decide && push) || fold || start_any;
-  assign pointer_load = decide || probe_reset || start_any || direct_fixup;
+  assign pointer_load = decide || probe_reset || start_any;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -1211,21 +1204,6 @@ module reorder_engine
     end
   end
 
-  // A direct start takes its release head and target straight from cycle A, and the block
-  // numbers and target compares derived from them are filled in during the first cycle B, in
-  // which the walk only waits for its bitmap word.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      direct_fixup <= 1'b0;
-    end else begin
-      direct_fixup <= start_direct;
-    end
-  end
-
-  always_ff @(posedge walk_static_clock) begin
-    fixup_skip <= start_direct && skip_first;
-  end
-
   clock_gate u_walk_static_gate (
     .clk         (clk),
     .enable      (start_any),
@@ -1243,31 +1221,12 @@ module reorder_engine
     walk_size <= start_size;
     walk_advance <= start_kind == WALK_MOVE && start_status == STATUS_FLUSH_ADVANCE && !start_passed;
     walk_passed <= start_passed;
-  end
-
-  clock_gate u_walk_target_gate (
-    .clk         (clk),
-    .enable      (walk_start || direct_fixup),
-    .test_enable (test_enable),
-    .gated_clk   (walk_target_clock)
-  );
-
-  always_ff @(posedge walk_target_clock) begin
-    if (direct_fixup) begin
-      target_visit[0] <= walk_target[SN_W-1:5] == walk_origin[SN_W-1:5];
-      target_visit[1] <= walk_target[SN_W-1:5] == walk_origin[SN_W-1:5] + 7'd1;
-      target_visit[2] <= walk_target[SN_W-1:5] == walk_origin[SN_W-1:5] + 7'd2;
-      target_short <= walk_target[4:0] <= walk_origin[4:0];
-      target_block1 <= walk_target[SN_W-1:5] + 7'd1;
-      target_block2 <= walk_target[SN_W-1:5] + 7'd2;
-    end else begin
-      target_visit[0] <= start_target_block == start_block;
-      target_visit[1] <= start_target_block == start_block1;
-      target_visit[2] <= start_target_block == start_block2;
-      target_short <= start_target[4:0] <= start_ptr[4:0];
-      target_block1 <= start_target_block + 7'd1;
-      target_block2 <= start_target_block + 7'd2;
-    end
+    target_visit[0] <= start_target_block == start_block;
+    target_visit[1] <= start_target_block == start_block1;
+    target_visit[2] <= start_target_block == start_block2;
+    target_short <= start_target[4:0] <= start_ptr[4:0];
+    target_block1 <= start_target_block + 7'd1;
+    target_block2 <= start_target_block + 7'd2;
   end
 
   clock_gate u_walk_pointer_gate (
@@ -1278,22 +1237,14 @@ module reorder_engine
   );
 
   always_ff @(posedge walk_pointer_clock) begin
-    if (start_direct) begin
-      walk_ptr <= start_ptr;
-      walk_block <= start_ptr[SN_W-1:5];
-      walk_low <= start_ptr[4:0];
-      walk_visit <= 2'd0;
-      walk_origin_bit <= start_ptr[4:0];
-    end else if (direct_fixup && fixup_skip) begin
-      walk_ptr <= {walk_block + 7'd1, 5'd0};
-      walk_block <= walk_block + 7'd1;
-      walk_block1 <= walk_block + 7'd2;
-      walk_block2 <= walk_block + 7'd3;
+    if (start_direct && skip_first) begin
+      walk_ptr <= {start_block1, 5'd0};
+      walk_block <= start_block1;
+      walk_block1 <= start_block2;
+      walk_block2 <= start_block2 + 7'd1;
       walk_low <= 5'd0;
       walk_visit <= 2'd1;
-    end else if (direct_fixup) begin
-      walk_block1 <= walk_block + 7'd1;
-      walk_block2 <= walk_block + 7'd2;
+      walk_origin_bit <= start_ptr[4:0];
     end else if (start_any) begin
       walk_ptr <= start_ptr;
       walk_block <= start_block;
@@ -1647,14 +1598,12 @@ module reorder_engine
   // ---------------------------------------------------------------------------------------
   logic             timeout_push;
   logic [A-1:0]     timeout_pick;
-  logic [A-1:0]     cmd_select;
   logic [AGR_FIELD_W-1:0] timeout_agr;
   logic [SN_W-1:0]  timeout_ws;
   logic             command_push;
 
   always_comb begin
     entry_push = 1'b0;
-    entry_in_onehot = select;
     entry_in.agr = current.info.agr_index;
     entry_in.kind = WALK_MOVE;
     entry_in.target = move_target;
@@ -1669,21 +1618,18 @@ module reorder_engine
       end
     end else if (give_way) begin
       entry_push = 1'b1;
-      entry_in_onehot = walk_select;
       entry_in.agr = walk_agr;
       entry_in.kind = WALK_EXTEND;
       entry_in.target = ptr_next;
       entry_in.status = STATUS_IN_ORDER;
     end else if (timeout_push) begin
       entry_push = 1'b1;
-      entry_in_onehot = timeout_pick;
       entry_in.agr = timeout_agr;
       entry_in.kind = WALK_TIMEOUT;
       entry_in.target = timeout_ws;
       entry_in.status = STATUS_FLUSH_TIMEOUT;
     end else if (command_push) begin
       entry_push = 1'b1;
-      entry_in_onehot = cmd_select;
       entry_in.agr = cmd_agr;
       entry_in.kind = WALK_TEARDOWN;
       entry_in.target = '0;
@@ -1707,7 +1653,6 @@ module reorder_engine
     logic        shift_here;
     logic        take_in;
     walk_entry_t stored_entry;
-    logic [A-1:0] stored_onehot;
 
     assign push_here = entry_push && ENTRY_W'(slot) == entry_count - ENTRY_W'(entry_pop);
     assign shift_here = entry_pop && ENTRY_W'(slot + 1) < entry_count;
@@ -1726,17 +1671,14 @@ module reorder_engine
     if (slot == ENTRIES - 1) begin : g_last
       always_ff @(posedge entry_clock) begin
         stored_entry <= entry_in;
-        stored_onehot <= entry_in_onehot;
       end
     end else begin : g_inner
       always_ff @(posedge entry_clock) begin
         stored_entry <= take_in ? entry_in : entries[slot+1];
-        stored_onehot <= take_in ? entry_in_onehot : entry_onehot[slot+1];
       end
     end
 
     assign entries[slot] = stored_entry;
-    assign entry_onehot[slot] = stored_onehot;
   end
 
   // ---------------------------------------------------------------------------------------
@@ -1771,23 +1713,7 @@ module reorder_engine
     move_select_q <= select;
   end
 
-  // The walk's window-follow restart is registered the same way.
-  logic         follow_restart_q;
-  logic [A-1:0] follow_select_q;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      follow_restart_q <= 1'b0;
-    end else begin
-      follow_restart_q <= follow;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    follow_select_q <= walk_select;
-  end
-
-  assign restart = restart_q | (move_select_q & {A{move_restart_q}}) | (follow_select_q & {A{follow_restart_q}});
+  assign restart = restart_q | (move_select_q & {A{move_restart_q}});
 
   always_comb begin
     for (int index = 0; index < A; index++) begin
@@ -1819,6 +1745,7 @@ module reorder_engine
   // ---------------------------------------------------------------------------------------
   // register commands
   // ---------------------------------------------------------------------------------------
+  logic [A-1:0] cmd_select;
   logic         cmd_in_range;
   logic         command_known;
   logic         cmd_agr_valid;
@@ -1944,7 +1871,7 @@ module reorder_engine
     assign store_here = store_active && stage_agr == AGR_FIELD_W'(index);
     assign ws_load = setup_select[index] || move_select[index] || (follow && walk_select[index]);
     assign rh_load = setup_select[index] || walk_here_b;
-    assign tick_restart = setup_select[index] || (timeout_push && timeout_pick[index]);
+    assign tick_restart = setup_select[index] || (follow && walk_select[index]) || (timeout_push && timeout_pick[index]);
     assign tick_count = timeout_tick && valid_q[index] && held[index] && timeout_q[index] != '0 && !expired[index];
 
     clock_gate u_config_gate (
