@@ -10,6 +10,8 @@ module release_sequencer
   input  logic [AGR_FIELD_W-1:0]    release_agr,
   input  logic                      release_word,
   input  logic [31:0]               release_mask,
+  input  logic [4:0]                release_first,
+  input  logic [31:0]               release_below,
   input  logic [SN_W-6:0]           release_base,
   input  desc_status_e              release_status,
   input  logic [3:0]                release_tid,
@@ -51,9 +53,10 @@ module release_sequencer
   // descriptor, then a discard from defrag, then the next held slot of the oldest decided
   // bitmap word, picked by a priority encoder so that holes cost nothing. A word that arrives
   // while nothing waits is issued in the cycle it is decided. The slot entry comes back from
-  // the descriptor store in the next cycle and goes to a three-entry output queue, whose head
+  // the descriptor store in the next cycle and goes to a three-entry output queue, whose front
   // register drives desc_. A slot or immediate that holds a reassembled MSDU is expanded
-  // into one descriptor per fragment through the defrag read port instead.
+  // into one descriptor per fragment through the defrag read port, and leaves a marker in
+  // the output queue that is dropped when it reaches the front.
 
   localparam int OUTPUT_DEPTH = 3;
 
@@ -80,19 +83,24 @@ module release_sequencer
     KIND_DISCARD   = 2'd2
   } stage_kind_e;
 
-  // index of the lowest set bit of a word that has one
-  function automatic logic [4:0] lowest_one(input logic [31:0] bits);
+  // for each bit, whether any lower bit is set, as a prefix tree
+  function automatic logic [31:0] lower_set(input logic [31:0] bits);
     logic [31:0] seen;
-    logic [31:0] first;
-    logic [4:0]  result;
-    seen[0] = 1'b0;
-    for (int index = 1; index < 32; index++) begin
-      seen[index] = seen[index-1] | bits[index-1];
+    seen = {bits[30:0], 1'b0};
+    for (int span = 1; span < 32; span = span * 2) begin
+      for (int index = 31; index >= span; index--) begin
+        seen[index] = seen[index] | seen[index-span];
+      end
     end
-    first = bits & ~seen;
+    return seen;
+  endfunction
+
+  // index of the one set bit of a one-hot word
+  function automatic logic [4:0] one_hot_index(input logic [31:0] bits);
+    logic [4:0] result;
     result = 5'd0;
     for (int index = 0; index < 32; index++) begin
-      if (first[index]) begin
+      if (bits[index]) begin
         result = result | 5'(index);
       end
     end
@@ -108,6 +116,7 @@ module release_sequencer
   release_entry_t       head;
   logic                 head_valid;
   logic [4:0]           head_bit;
+  logic [31:0]          head_below;
   logic [31:0]          head_rest;
   logic                 head_done;
   release_entry_t [1:0] queue_next;
@@ -124,8 +133,10 @@ module release_sequencer
 
   assign head = (queue_count != 2'd0) ? queue[0] : incoming;
   assign head_valid = queue_count != 2'd0 || release_valid;
-  assign head_bit = lowest_one(head.mask);
-  assign head_rest = head.mask & ~(32'd1 << head_bit);
+  // A word issued in the cycle it is decided comes with its first bit and lower-bit mask.
+  assign head_below = (queue_count != 2'd0) ? lower_set(queue[0].mask) : release_below;
+  assign head_bit = (queue_count != 2'd0) ? one_hot_index(queue[0].mask & ~head_below) : release_first;
+  assign head_rest = head.mask & head_below;
   assign head_done = head_rest == '0;
   assign release_space = queue_count != 2'd2;
 
@@ -403,7 +414,6 @@ module release_sequencer
       source_ctx = parked_ctx;
       source_last = parked_last;
       source_end = parked_end;
-      source_entry = parked_entry;
     end else begin
       source_valid = stage_valid && !expanding;
       source_kind = stage_kind;
@@ -412,33 +422,31 @@ module release_sequencer
       source_ctx = stage_ctx;
       source_last = stage_last;
       source_end = stage_end;
-      source_entry = slot_read_entry;
     end
   end
 
+  // The store answers only the cycle after a slot read and gives 0 otherwise, and a stage
+  // that is not a slot leaves the entry's fields of its descriptor at 0. The late entry
+  // therefore joins the descriptor through an OR, and never through a multiplexer.
+  assign source_entry = slot_read_entry | (parked_entry & {$bits(slot_entry_t){parked_valid}});
+
   always_comb begin
-    source_expand = 1'b0;
     source_out = source_desc;
-    case (source_kind)
-      KIND_SLOT: begin
-        source_expand = source_entry.defrag;
-        source_out.handle = source_entry.no_msdu ? 16'd0 : source_entry.handle;
-        source_out.fn = source_entry.frag_last;
-        source_out.no_handle = source_entry.no_msdu;
-        source_out.amsdu = source_entry.amsdu;
-      end
-      KIND_IMMEDIATE: begin
-        source_expand = source_defrag;
-        if (source_desc.no_handle) begin
-          source_out.handle = 16'd0;
-        end
-      end
-      default: begin
-      end
-    endcase
+    if (source_desc.no_handle) begin
+      source_out.handle = 16'd0;
+    end
+    source_out.handle = source_out.handle | source_entry.handle;
+    source_out.fn = source_out.fn | source_entry.frag_last;
+    source_out.no_handle = source_out.no_handle | source_entry.no_msdu;
+    source_out.amsdu = source_out.amsdu | source_entry.amsdu;
   end
 
-  assign source_output = source_valid && !source_expand;
+  assign source_expand = source_entry.defrag || source_defrag;
+
+  // The slot entry arrives late in the cycle from banks across the block, so every stage
+  // is pushed whatever its entry holds, and an expansion only marks the pushed entry. No
+  // clock enable waits for the entry.
+  assign source_output = source_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -471,6 +479,7 @@ module release_sequencer
   // fragment expansion
   // ---------------------------------------------------------------------------------------
   logic        expand_start;
+  logic        expand_load;
   logic [2:0]  expand_ctx;
   logic [3:0]  expand_fn;
   logic [3:0]  expand_last;
@@ -488,6 +497,7 @@ module release_sequencer
   logic        fragment_second_clock;
 
   assign expand_start = source_valid && source_expand;
+  assign expand_load = source_valid;
   assign fragment_issue = expanding && !expand_issued && credit;
 
   assign frag_rd_valid = fragment_issue;
@@ -518,7 +528,7 @@ module release_sequencer
 
   clock_gate u_expand_gate (
     .clk         (clk),
-    .enable      (expand_start),
+    .enable      (expand_load),
     .test_enable (test_enable),
     .gated_clk   (expand_clock)
   );
@@ -532,13 +542,13 @@ module release_sequencer
 
   clock_gate u_expand_fn_gate (
     .clk         (clk),
-    .enable      (expand_start || fragment_issue),
+    .enable      (expand_load || fragment_issue),
     .test_enable (test_enable),
     .gated_clk   (expand_fn_clock)
   );
 
   always_ff @(posedge expand_fn_clock) begin
-    if (expand_start) begin
+    if (expand_load) begin
       expand_fn <= 4'd0;
     end else begin
       expand_fn <= expand_fn + 4'd1;
@@ -586,28 +596,71 @@ module release_sequencer
   // ---------------------------------------------------------------------------------------
   // output queue
   // ---------------------------------------------------------------------------------------
-  host_desc_t [OUTPUT_DEPTH-1:0] output_desc;
-  logic [OUTPUT_DEPTH-1:0]       output_end;
-  logic                          output_push;
-  host_desc_t                    push_desc;
-  logic                          push_end;
-  logic                          output_pop;
-  logic [1:0]                    push_slot;
-  logic [1:0]                    output_count_next;
+  // The front register drives desc_ and a two-entry FIFO holds the rest, so a pushed
+  // descriptor passes at most one multiplexer before its register.
+  host_desc_t       front_desc;
+  logic             front_end;
+  logic             front_marker;
+  logic             front_valid;
+  host_desc_t [1:0] fifo_desc;
+  logic [1:0]       fifo_end;
+  logic [1:0]       fifo_marker;
+  logic [1:0]       fifo_count;
+  logic             fifo_read;
+  logic             fifo_write;
+  logic             output_push;
+  host_desc_t       push_desc;
+  logic             push_end;
+  logic             push_marker;
+  logic             output_pop;
+  logic             marker_drop;
+  logic             front_open;
+  logic             front_from_fifo;
+  logic             front_from_push;
+  logic             fifo_push;
+  logic [1:0]       output_count_next;
+  logic             front_marker_next;
 
   assign output_push = source_output || fragment_second_valid;
   assign push_desc = fragment_second_valid ? fragment_desc : source_out;
-  assign push_end = fragment_second_valid ? (expand_end && fragment_second_last) : source_end;
-  assign output_pop = desc_tvalid && desc_tready;
-  assign push_slot = output_count - 2'(output_pop);
+  assign push_marker = !fragment_second_valid && source_expand;
+  assign push_end = fragment_second_valid ? (expand_end && fragment_second_last) : (source_end && !source_expand);
+
+  assign front_valid = output_count != '0;
+  assign fifo_count = output_count - 2'(front_valid);
+  assign marker_drop = front_valid && front_marker;
+  assign output_pop = (desc_tvalid && desc_tready) || marker_drop;
+  assign front_open = !front_valid || output_pop;
+  assign front_from_fifo = front_open && fifo_count != '0;
+  assign front_from_push = front_open && fifo_count == '0 && output_push;
+  assign fifo_push = output_push && !front_from_push;
   assign output_count_next = output_count + 2'(output_push) - 2'(output_pop);
-  assign teardown_leaves = output_pop && output_end[0];
+  assign teardown_leaves = output_pop && front_end;
+
+  // desc_tvalid stays low for a marker at the front
+  always_comb begin
+    if (front_from_fifo) begin
+      front_marker_next = fifo_marker[fifo_read];
+    end else if (front_from_push) begin
+      front_marker_next = push_marker;
+    end else begin
+      front_marker_next = front_marker;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       output_count <= '0;
+      fifo_read <= 1'b0;
+      fifo_write <= 1'b0;
     end else begin
       output_count <= output_count_next;
+      if (front_from_fifo) begin
+        fifo_read <= !fifo_read;
+      end
+      if (fifo_push) begin
+        fifo_write <= !fifo_write;
+      end
     end
   end
 
@@ -615,47 +668,57 @@ module release_sequencer
     if (!rst_n) begin
       desc_tvalid <= 1'b0;
     end else begin
-      desc_tvalid <= output_count_next != '0;
+      desc_tvalid <= output_count_next != '0 && !front_marker_next;
     end
   end
 
-  for (genvar slot = 0; slot < OUTPUT_DEPTH; slot++) begin : g_output
-    logic       output_clock;
-    logic       take_push;
-    logic       take_shift;
+  // front register
+  logic front_clock;
+
+  clock_gate u_front_gate (
+    .clk         (clk),
+    .enable      (front_from_fifo || front_from_push),
+    .test_enable (test_enable),
+    .gated_clk   (front_clock)
+  );
+
+  always_ff @(posedge front_clock) begin
+    if (front_from_fifo) begin
+      front_desc <= fifo_desc[fifo_read];
+      front_end <= fifo_end[fifo_read];
+      front_marker <= fifo_marker[fifo_read];
+    end else begin
+      front_desc <= push_desc;
+      front_end <= push_end;
+      front_marker <= push_marker;
+    end
+  end
+
+  // FIFO behind the front
+  for (genvar slot = 0; slot < 2; slot++) begin : g_fifo
+    logic       fifo_clock;
     host_desc_t stored_desc;
     logic       stored_end;
+    logic       stored_marker;
 
-    assign take_push = output_push && push_slot == 2'(slot);
-    if (slot == OUTPUT_DEPTH - 1) begin : g_last
-      assign take_shift = 1'b0;
-    end else begin : g_inner
-      assign take_shift = output_pop && 2'(slot + 1) < output_count;
-    end
-
-    clock_gate u_output_gate (
+    clock_gate u_fifo_gate (
       .clk         (clk),
-      .enable      (take_push || take_shift),
+      .enable      (fifo_push && fifo_write == 1'(slot)),
       .test_enable (test_enable),
-      .gated_clk   (output_clock)
+      .gated_clk   (fifo_clock)
     );
 
-    if (slot == OUTPUT_DEPTH - 1) begin : g_last_data
-      always_ff @(posedge output_clock) begin
-        stored_desc <= push_desc;
-        stored_end <= push_end;
-      end
-    end else begin : g_inner_data
-      always_ff @(posedge output_clock) begin
-        stored_desc <= take_push ? push_desc : output_desc[slot+1];
-        stored_end <= take_push ? push_end : output_end[slot+1];
-      end
+    always_ff @(posedge fifo_clock) begin
+      stored_desc <= push_desc;
+      stored_end <= push_end;
+      stored_marker <= push_marker;
     end
 
-    assign output_desc[slot] = stored_desc;
-    assign output_end[slot] = stored_end;
+    assign fifo_desc[slot] = stored_desc;
+    assign fifo_end[slot] = stored_end;
+    assign fifo_marker[slot] = stored_marker;
   end
 
-  assign desc_tdata = output_desc[0];
+  assign desc_tdata = front_desc;
 
 endmodule

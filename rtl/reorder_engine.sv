@@ -52,6 +52,8 @@ module reorder_engine
   output logic [AGR_FIELD_W-1:0]              release_agr,
   output logic                                release_word,
   output logic [31:0]                         release_mask,
+  output logic [4:0]                          release_first,
+  output logic [31:0]                         release_below,
   output logic [SN_W-6:0]                     release_base,
   output desc_status_e                        release_status,
   output logic [3:0]                          release_tid,
@@ -137,16 +139,23 @@ module reorder_engine
     return result;
   endfunction
 
+  // for each bit, whether any lower bit is set, as a prefix tree
+  function automatic logic [31:0] lower_set(input logic [31:0] bits);
+    logic [31:0] seen;
+    seen = {bits[30:0], 1'b0};
+    for (int span = 1; span < 32; span = span * 2) begin
+      for (int index = 31; index >= span; index--) begin
+        seen[index] = seen[index] | seen[index-span];
+      end
+    end
+    return seen;
+  endfunction
+
   // index of the lowest set bit, 32 when none
   function automatic logic [5:0] lowest_one(input logic [31:0] bits);
-    logic [31:0] seen;
     logic [31:0] first;
     logic [5:0]  result;
-    seen[0] = 1'b0;
-    for (int index = 1; index < 32; index++) begin
-      seen[index] = seen[index-1] | bits[index-1];
-    end
-    first = bits & ~seen;
+    first = bits & ~lower_set(bits);
     result = {~|bits, 5'd0};
     for (int index = 0; index < 32; index++) begin
       if (first[index]) begin
@@ -184,6 +193,29 @@ module reorder_engine
     return less[0];
   endfunction
 
+  // x + y + carry over 12 bits with a parallel prefix carry, for sums on decision paths. An
+  // adder operator would be mapped to a ripple chain of full-adder cells.
+  function automatic logic [11:0] prefix_sum(input logic [11:0] x, input logic [11:0] y, input logic carry);
+    logic [11:0] generated;
+    logic [11:0] propagated;
+    logic [11:0] half;
+    logic [12:0] carries;
+    half = x ^ y;
+    generated = x & y;
+    propagated = half;
+    for (int span = 1; span < 12; span = span * 2) begin
+      for (int index = 11; index >= span; index--) begin
+        generated[index] = generated[index] | (propagated[index] & generated[index-span]);
+        propagated[index] = propagated[index] & propagated[index-span];
+      end
+    end
+    carries[0] = carry;
+    for (int index = 0; index < 12; index++) begin
+      carries[index+1] = generated[index] | (propagated[index] & carry);
+    end
+    return half ^ carries[11:0];
+  endfunction
+
   // ---------------------------------------------------------------------------------------
   // agreement table
   // ---------------------------------------------------------------------------------------
@@ -217,8 +249,8 @@ module reorder_engine
   logic slot_b;
   logic cycle_a;
   logic cycle_b;
-  logic b_idle;
-  logic expired_any;
+  logic idle;
+  logic evaluate;
 
   logic                   hold_valid;
   update_t                hold;
@@ -232,20 +264,22 @@ module reorder_engine
   command_state_e         command_state;
   logic [A-1:0]           expired;
 
-  assign b_idle = !stage_valid && !walk_active && entry_count == '0 && !clear_valid && !hold_valid
-               && !cmd_valid && command_state == COMMAND_IDLE && !expired_any;
-  assign cycle_a = !slot_b || b_idle;
-  assign cycle_b = !cycle_a;
-
+  // The idle test comes from a register, because the slot phase reaches nearly every
+  // decision. An engine that had no work, took no update and saw no command or timeout in
+  // the last cycle still has no work, so the register only misses the first idle cycle.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot_b <= 1'b0;
-      expired_any <= 1'b0;
+      idle <= 1'b0;
     end else begin
       slot_b <= cycle_a;
-      expired_any <= expired != '0;
+      idle <= !stage_valid && !walk_active && entry_count == '0 && !clear_valid && !hold_valid
+           && command_state == COMMAND_IDLE && !evaluate && !cmd_valid && expired == '0;
     end
   end
+
+  assign cycle_a = !slot_b || idle;
+  assign cycle_b = !cycle_a;
 
   // walk entry queue
   walk_entry_t [ENTRIES-1:0] entries;
@@ -273,8 +307,9 @@ module reorder_engine
   // ---------------------------------------------------------------------------------------
   update_t                current;
   logic                   space_ok;
-  logic                   evaluate;
   logic [A-1:0]           select;
+  logic [A-1:0]           update_select;
+  logic [A-1:0]           hold_select;
   logic                   in_range;
   logic                   sel_valid;
   logic [GEN_W-1:0]       sel_gen;
@@ -284,6 +319,8 @@ module reorder_engine
   logic [SN_W-1:0]        sel_rh;
   logic [5:0]             sel_size;
   logic [3:0]             sel_tid;
+  logic [1:0]             sel_used;
+  logic                   skip_first;
   logic                   agreement_ok;
   logic                   is_bar;
   logic [SN_W-1:0]        sn;
@@ -340,8 +377,10 @@ module reorder_engine
     sel_rh = '0;
     sel_size = '0;
     sel_tid = '0;
+    sel_used = '0;
     for (int index = 0; index < A; index++) begin
-      select[index] = current.info.agr_index == AGR_FIELD_W'(index);
+      update_select[index] = update.info.agr_index == AGR_FIELD_W'(index);
+      select[index] = hold_valid ? hold_select[index] : update_select[index];
       sel_valid = sel_valid | (select[index] & valid_q[index]);
       sel_gen = sel_gen | (gen_q[index] & {GEN_W{select[index]}});
       sel_ws = sel_ws | (ws_q[index] & {SN_W{select[index]}});
@@ -350,6 +389,7 @@ module reorder_engine
       sel_rh = sel_rh | (rh_q[index] & {SN_W{select[index]}});
       sel_size = sel_size | (size_q[index] & {6{select[index]}});
       sel_tid = sel_tid | (tid_q[index] & {4{select[index]}});
+      sel_used = sel_used | (word_used_q[index] & {2{select[index]}});
     end
   end
 
@@ -369,7 +409,7 @@ module reorder_engine
   assign lag_high = sel_ws[SN_W-1:SN_W-2] - sel_rh[SN_W-1:SN_W-2]
                   - 2'(less_than(12'(sel_ws[SN_W-3:0]), 12'(sel_rh[SN_W-3:0])));
   assign lagging = lag_high >= LAG_BLOCK;
-  assign advance_start = sn - SN_W'(sel_size);
+  assign advance_start = prefix_sum(sn, ~SN_W'(sel_size), 1'b1);
 
   assign in_range = |select;
   assign agreement_ok = current.info.agr_hit && in_range && sel_valid && sel_gen == current.info.agr_gen;
@@ -401,6 +441,11 @@ module reorder_engine
   assign move_end = is_bar ? 7'(sn[5:0]) + 7'(sel_size) : {sn[5:0] < sel_size, sn[5:0]};
   assign direct_start = bar_move && !walk_active && entry_count == '0;
 
+  // A BAR whose release head sits in a bitmap word that holds nothing, with its target in a
+  // later block, reads the next word straight away. Its walk then starts on that block, so
+  // the empty word costs no read slot.
+  assign skip_first = !sel_used[sel_rh[5]] && sn[SN_W-1:5] != sel_rh[SN_W-1:5];
+
   // hold and store stage
   logic hold_clock;
   logic stage_clock;
@@ -430,6 +475,7 @@ module reorder_engine
 
   always_ff @(posedge hold_clock) begin
     hold <= update;
+    hold_select <= update_select;
   end
 
   clock_gate u_stage_gate (
@@ -491,7 +537,7 @@ module reorder_engine
     if (cycle_a) begin
       read_enable = evaluate;
       if (is_bar) begin
-        read_addr = 8'({current.info.agr_index, sel_rh[5]});
+        read_addr = 8'({current.info.agr_index, sel_rh[5] ^ skip_first});
       end else begin
         read_addr = 8'({current.info.agr_index, sn[5]});
       end
@@ -641,7 +687,7 @@ module reorder_engine
     slot_write_entry.defrag = stage.defrag;
     slot_write_entry.frag_last = stage.defrag ? stage.frag_count : stage.info.fn;
     slot_write_entry.defrag_ctx = stage.defrag_ctx;
-    slot_write_entry.handle = stage.handle;
+    slot_write_entry.handle = slot_write_entry.no_msdu ? 16'd0 : stage.handle;
   end
 
   // ---------------------------------------------------------------------------------------
@@ -756,7 +802,36 @@ module reorder_engine
   logic [31:0]            skip_candidates;
   logic [31:0]            from_low;
 
-  assign stage_same = stage_valid && stage_agr == walk_agr;
+  // Both the store of this cycle B and the walk's window start are known in cycle A, and
+  // the follow and give-way decisions take them from registers loaded then. A direct start
+  // never comes with a store, and a move in cycle A of the walk's agreement, or of the
+  // agreement that it starts, is the only change the window start can see before cycle B.
+  logic walk_ws_clock;
+  logic [SN_W-1:0] walk_ws_table;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_same <= 1'b0;
+    end else begin
+      stage_same <= cycle_a && store_now && current.info.agr_index == walk_agr;
+    end
+  end
+
+  clock_gate u_walk_ws_gate (
+    .clk         (clk),
+    .enable      (cycle_a),
+    .test_enable (test_enable),
+    .gated_clk   (walk_ws_clock)
+  );
+
+  always_ff @(posedge walk_ws_clock) begin
+    if (move_now && (direct_start || current.info.agr_index == walk_agr)) begin
+      walk_ws <= move_target;
+    end else begin
+      walk_ws <= walk_ws_table;
+    end
+  end
+
   assign skip_allowed = cycle_b && !stage_same;
   assign word_ok = live_valid && live_word == walk_block[0];
   assign available = live & ~mask;
@@ -770,11 +845,11 @@ module reorder_engine
 
   always_comb begin
     walk_first_bits = '0;
-    walk_ws = '0;
+    walk_ws_table = '0;
     for (int index = 0; index < A; index++) begin
       walk_select[index] = walk_agr == AGR_FIELD_W'(index);
       walk_first_bits = walk_first_bits | (first_bit_q[index] & {2{walk_select[index]}});
-      walk_ws = walk_ws | (ws_q[index] & {SN_W{walk_select[index]}});
+      walk_ws_table = walk_ws_table | (ws_q[index] & {SN_W{walk_select[index]}});
     end
   end
 
@@ -926,6 +1001,7 @@ module reorder_engine
   logic [6:0]       start_block2;
   logic [6:0]       start_target_block;
   logic             start_passed;
+  logic             head_passed;
   walk_phase_e      start_phase;
   logic [5:0]       start_size;
   logic [3:0]       start_tid;
@@ -956,16 +1032,43 @@ module reorder_engine
   assign walk_read = walk_active && cycle_b && !walk_leave && (read_cursor || read_other);
   assign walk_read_addr = 8'({walk_agr, read_other ? !walk_block[0] : walk_block[0]});
 
+  // The head entry's table values are read in cycle A and used by a start in the next cycle
+  // B. Neither the head entry nor those values can change at the edge between the two. An
+  // entry that this cycle A pushes into an empty queue belongs to the update's agreement.
+  logic [SN_W-1:0] head_rh_lookup;
+  logic [5:0]      head_size_lookup;
+  logic [3:0]      head_tid_lookup;
+  logic            head_clock;
+
   always_comb begin
-    head_rh = '0;
-    head_size = '0;
-    head_tid = '0;
+    logic select_here;
+    head_rh_lookup = '0;
+    head_size_lookup = '0;
+    head_tid_lookup = '0;
     for (int index = 0; index < A; index++) begin
-      if (head_entry.agr == AGR_FIELD_W'(index)) begin
-        head_rh = rh_q[index];
-        head_size = size_q[index];
-        head_tid = tid_q[index];
-      end
+      select_here = head_entry.agr == AGR_FIELD_W'(index);
+      head_rh_lookup = head_rh_lookup | (rh_q[index] & {SN_W{select_here}});
+      head_size_lookup = head_size_lookup | (size_q[index] & {6{select_here}});
+      head_tid_lookup = head_tid_lookup | (tid_q[index] & {4{select_here}});
+    end
+  end
+
+  clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (cycle_a),
+    .test_enable (test_enable),
+    .gated_clk   (head_clock)
+  );
+
+  always_ff @(posedge head_clock) begin
+    if (entry_count == '0) begin
+      head_rh <= sel_rh;
+      head_size <= sel_size;
+      head_tid <= sel_tid;
+    end else begin
+      head_rh <= head_rh_lookup;
+      head_size <= head_size_lookup;
+      head_tid <= head_tid_lookup;
     end
   end
 
@@ -997,7 +1100,7 @@ module reorder_engine
     start_block1 = start_block + 7'd1;
     start_block2 = start_block + 7'd2;
     start_target_block = start_target[SN_W-1:5];
-    start_passed = start_kind != WALK_TEARDOWN && (start_ptr - start_target) <= SN_W'(128);
+    start_passed = !start_direct && head_passed;
     if (!start_passed) begin
       start_phase = PHASE_FLUSH;
     end else if (start_kind == WALK_TIMEOUT) begin
@@ -1007,13 +1110,22 @@ module reorder_engine
     end
   end
 
+  // A direct start is a BAR ahead of a window that lags its release head by less than 1,024,
+  // so its target lies over 1,024 ahead of the head and is never passed. A queued start has
+  // passed its target when the head is at most 128 past it.
+  logic [SN_W-1:0] head_distance;
+
+  assign head_distance = prefix_sum(head_rh, ~head_entry.target, 1'b1);
+  assign head_passed = head_entry.kind != WALK_TEARDOWN && head_distance[SN_W-1:8] == '0
+                    && !(head_distance[7] && head_distance[6:0] != '0);
+
   // a start whose first word is the one being stored takes the store's data directly
   assign start_live = walk_start && stage_valid && stage_agr == head_entry.agr && stage_word == head_rh[5];
   assign walk_start_read = walk_start && !start_live;
   assign walk_start_addr = 8'({head_entry.agr, head_rh[5]});
 
   // fold of decided bits in cycle B
-  assign store_same_word = stage_valid && stage_agr == walk_agr && stage_word == live_word;
+  assign store_same_word = stage_same && stage_word == live_word;
   assign fold = walk_active && cycle_b && live_valid;
   assign decided_all = mask | decided;
   assign latest = store_same_word ? store_data : live;
@@ -1021,9 +1133,11 @@ module reorder_engine
 
   // The window start follows the pointer once the walk has passed it, which is a compare
   // of the new pointer against the window start (the pointer never runs 2,048 ahead).
-  assign follow = walk_active && cycle_b && ptr_next != walk_ws
-               && !(ptr_next[SN_W-1] ^ walk_ws[SN_W-1] ^ less_than(12'(ptr_next[SN_W-2:0]), 12'(walk_ws[SN_W-2:0])))
-               && (ptr_next - walk_ws) <= SN_W'(64);
+  logic [SN_W-1:0] follow_distance;
+
+  assign follow_distance = prefix_sum(ptr_next, ~walk_ws, 1'b1);
+  assign follow = walk_active && cycle_b && follow_distance != '0 && follow_distance[SN_W-1:7] == '0
+               && !(follow_distance[6] && follow_distance[5:0] != '0);
 
   // walk state registers
   logic walk_pointer_clock;
@@ -1123,7 +1237,15 @@ module reorder_engine
   );
 
   always_ff @(posedge walk_pointer_clock) begin
-    if (start_any) begin
+    if (start_direct && skip_first) begin
+      walk_ptr <= {start_block1, 5'd0};
+      walk_block <= start_block1;
+      walk_block1 <= start_block2;
+      walk_block2 <= start_block2 + 7'd1;
+      walk_low <= 5'd0;
+      walk_visit <= 2'd1;
+      walk_origin_bit <= start_ptr[4:0];
+    end else if (start_any) begin
       walk_ptr <= start_ptr;
       walk_block <= start_block;
       walk_block1 <= start_block1;
@@ -1204,6 +1326,15 @@ module reorder_engine
   assign release_agr = walk_agr;
   assign release_word = live_word;
   assign release_mask = decided;
+
+  // The first bit and the lower-bit mask of a decided word follow from the bits still to look
+  // at, because a decided word is their lowest run. The sequencer then needs no priority
+  // encoder behind the decision for a word that it issues at once.
+  logic [5:0] from_low_first;
+
+  assign from_low_first = lowest_one(from_low);
+  assign release_first = from_low_first[4:0];
+  assign release_below = lower_set(from_low);
   assign release_base = walk_block;
   assign release_status = push_status;
   assign release_tid = walk_tid;
@@ -1478,8 +1609,9 @@ module reorder_engine
     entry_in.target = move_target;
     entry_in.status = is_bar ? STATUS_FLUSH_BAR : STATUS_FLUSH_ADVANCE;
     if (cycle_a) begin
+      // An extend comes only from a data SN at the window start, and a move never does.
       entry_push = (move_now && !direct_start) || extend_push;
-      if (extend_push) begin
+      if (at_start && !is_bar) begin
         entry_in.kind = WALK_EXTEND;
         entry_in.target = sn;
         entry_in.status = STATUS_IN_ORDER;
@@ -1519,10 +1651,15 @@ module reorder_engine
     logic        entry_clock;
     logic        push_here;
     logic        shift_here;
+    logic        take_in;
     walk_entry_t stored_entry;
 
     assign push_here = entry_push && ENTRY_W'(slot) == entry_count - ENTRY_W'(entry_pop);
     assign shift_here = entry_pop && ENTRY_W'(slot + 1) < entry_count;
+
+    // Cycle A never pops, so its push can only land at the count, and the late push
+    // decision needs to reach the clock enable only.
+    assign take_in = cycle_a ? ENTRY_W'(slot) == entry_count : push_here;
 
     clock_gate u_entry_gate (
       .clk         (clk),
@@ -1537,7 +1674,7 @@ module reorder_engine
       end
     end else begin : g_inner
       always_ff @(posedge entry_clock) begin
-        stored_entry <= push_here ? entry_in : entries[slot+1];
+        stored_entry <= take_in ? entry_in : entries[slot+1];
       end
     end
 
@@ -1549,11 +1686,40 @@ module reorder_engine
   // ---------------------------------------------------------------------------------------
   logic [A-1:0] held;
   logic [A-1:0] timeout_candidates;
+  logic [A-1:0] restart_q;
+  logic         move_restart_q;
+  logic [A-1:0] move_select_q;
+  logic [A-1:0] restart;
+  logic         move_select_clock;
+
+  // A window move in cycle A is kept as one flag and the agreement's select, so the late
+  // move decision ends at a single flop rather than at every agreement's counter.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      move_restart_q <= 1'b0;
+    end else begin
+      move_restart_q <= cycle_a && move_now;
+    end
+  end
+
+  clock_gate u_move_select_gate (
+    .clk         (clk),
+    .enable      (cycle_a),
+    .test_enable (test_enable),
+    .gated_clk   (move_select_clock)
+  );
+
+  always_ff @(posedge move_select_clock) begin
+    move_select_q <= select;
+  end
+
+  assign restart = restart_q | (move_select_q & {A{move_restart_q}});
 
   always_comb begin
     for (int index = 0; index < A; index++) begin
       held[index] = |word_used_q[index];
-      expired[index] = valid_q[index] && timeout_q[index] != '0 && tick_q[index] == timeout_q[index];
+      expired[index] = valid_q[index] && timeout_q[index] != '0 && tick_q[index] == timeout_q[index]
+                    && !restart[index];
     end
   end
 
@@ -1705,7 +1871,7 @@ module reorder_engine
     assign store_here = store_active && stage_agr == AGR_FIELD_W'(index);
     assign ws_load = setup_select[index] || move_select[index] || (follow && walk_select[index]);
     assign rh_load = setup_select[index] || walk_here_b;
-    assign tick_restart = ws_load || (timeout_push && timeout_pick[index]);
+    assign tick_restart = setup_select[index] || (follow && walk_select[index]) || (timeout_push && timeout_pick[index]);
     assign tick_count = timeout_tick && valid_q[index] && held[index] && timeout_q[index] != '0 && !expired[index];
 
     clock_gate u_config_gate (
@@ -1757,16 +1923,27 @@ module reorder_engine
       end
     end
 
+    // The timeout counter restarts one cycle after its window move, because the move is
+    // decided late in the cycle. Meanwhile the agreement counts as not expired, and the
+    // tick of that one cycle is counted, so the count matches an immediate restart.
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        restart_q[index] <= 1'b0;
+      end else begin
+        restart_q[index] <= tick_restart;
+      end
+    end
+
     clock_gate u_tick_gate (
       .clk         (clk),
-      .enable      (tick_restart || tick_count),
+      .enable      (restart[index] || tick_count),
       .test_enable (test_enable),
       .gated_clk   (tick_clock)
     );
 
     always_ff @(posedge tick_clock) begin
-      if (tick_restart) begin
-        tick_r <= '0;
+      if (restart[index]) begin
+        tick_r <= 12'(tick_count);
       end else begin
         tick_r <= tick_r + 12'd1;
       end
@@ -1828,27 +2005,49 @@ module reorder_engine
   // ---------------------------------------------------------------------------------------
   // table read port
   // ---------------------------------------------------------------------------------------
-  always_ff @(posedge clk) begin
-    table_rd_agr_valid <= 1'b0;
-    table_rd_generation <= '0;
-    table_rd_ta <= '0;
-    table_rd_tid <= '0;
-    table_rd_window_start <= '0;
-    table_rd_size_m1 <= '0;
-    table_rd_timeout <= '0;
-    table_rd_release_head <= '0;
+  // The address comes from the register file across the block, so the read is an AND-OR
+  // with a one-hot select rather than a chain of compares.
+  logic                  table_valid_next;
+  logic [GEN_W-1:0]      table_generation_next;
+  logic [47:0]           table_ta_next;
+  logic [3:0]            table_tid_next;
+  logic [SN_W-1:0]       table_window_start_next;
+  logic [5:0]            table_size_next;
+  logic [11:0]           table_timeout_next;
+  logic [SN_W-1:0]       table_release_head_next;
+
+  always_comb begin
+    logic select_here;
+    table_valid_next = 1'b0;
+    table_generation_next = '0;
+    table_ta_next = '0;
+    table_tid_next = '0;
+    table_window_start_next = '0;
+    table_size_next = '0;
+    table_timeout_next = '0;
+    table_release_head_next = '0;
     for (int index = 0; index < A; index++) begin
-      if (table_rd_agr == AGR_FIELD_W'(index)) begin
-        table_rd_agr_valid <= valid_q[index];
-        table_rd_generation <= gen_q[index];
-        table_rd_ta <= ta_q[index];
-        table_rd_tid <= tid_q[index];
-        table_rd_window_start <= ws_q[index];
-        table_rd_size_m1 <= size_q[index];
-        table_rd_timeout <= timeout_q[index];
-        table_rd_release_head <= rh_q[index];
-      end
+      select_here = table_rd_agr == AGR_FIELD_W'(index);
+      table_valid_next = table_valid_next | (valid_q[index] & select_here);
+      table_generation_next = table_generation_next | (gen_q[index] & {GEN_W{select_here}});
+      table_ta_next = table_ta_next | (ta_q[index] & {48{select_here}});
+      table_tid_next = table_tid_next | (tid_q[index] & {4{select_here}});
+      table_window_start_next = table_window_start_next | (ws_q[index] & {SN_W{select_here}});
+      table_size_next = table_size_next | (size_q[index] & {6{select_here}});
+      table_timeout_next = table_timeout_next | (timeout_q[index] & {12{select_here}});
+      table_release_head_next = table_release_head_next | (rh_q[index] & {SN_W{select_here}});
     end
+  end
+
+  always_ff @(posedge clk) begin
+    table_rd_agr_valid <= table_valid_next;
+    table_rd_generation <= table_generation_next;
+    table_rd_ta <= table_ta_next;
+    table_rd_tid <= table_tid_next;
+    table_rd_window_start <= table_window_start_next;
+    table_rd_size_m1 <= table_size_next;
+    table_rd_timeout <= table_timeout_next;
+    table_rd_release_head <= table_release_head_next;
   end
 
   // ---------------------------------------------------------------------------------------
