@@ -158,3 +158,35 @@ Second review
      - medium
      - The gate counts each a222oi_1 twice, so it bounds the ECO's changes.
      - ``scripts/banned_cells.py`` and its failing case in ``tests/cases``
+
+Changes after the first placements
+----------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 18
+     - The core is sized at 48% on the netlist as mapped. The scan stage then turns about
+       10,000 ``dfxtp_1`` of 20.0 um2 into ``sdfxtp_1`` of 26.3 um2, and repair adds buffers,
+       so every region is 64 to 72% full at placement against the plan's 60%.
+     - high
+     - Scan replacement is the last step of synthesis, so the 48% rule counts every flop at its
+       scan twin's area. Three regions stay between 60.4% and 62.0%.
+     - ``place_3_scan_ready_outline``; ``make check-floorplan``
+   * - 19
+     - West-to-east traffic (the ``msdu_`` outputs, the 1,200 TA bits of the agreement lookup and
+       the nets of bank D3) crosses the centre column through its four streets. At the street
+       between B and C it meets the reorder engine's own logic, and the trial global route
+       overflows there and over the macros beside it.
+     - high
+     - Open. Target density and routability-driven placement do not remove it
+       (``place_4_density``). The candidates are the lookup next to the agreement table, a
+       floorplan with D3 east of the centre column and the ``msdu_`` registers at the east
+       edge.
+     - ``route_trial`` runs in ``runs/``

@@ -102,10 +102,10 @@ What follows
 ------------
 
 The target density and the routability option do not remove the overflow. It takes fewer wires
-across the centre column, which is a matter of the floorplan and the RTL: the agreement lookup
-next to the agreement table (so that only the frame's address crosses), all four descriptor
-banks on the east side of the centre column, and the ``msdu_`` output registers at the east
-edge. The plan's 60% limit per region holds in 10 of 13 regions at 0.55, where the worst is 62.0%,
+across the centre column, which is a matter of the floorplan and the RTL. The candidates are the
+agreement lookup next to the agreement table (so that only the frame's address crosses), a
+floorplan that puts all four descriptor banks east of the centre column, and the ``msdu_``
+output registers at the east edge. None of them has been tried. The plan's 60% limit per region holds in 10 of 13 regions at 0.55, where the worst is 62.0%,
 and in 9 of 13 at 0.80, where the east strip reaches 65.5%, W1 74.4% and the streets on both
 faces of B 78.6% and 75.6%. We keep 0.55 for the frozen flow, because the ECO must upsize cells
 in those regions. Detailed routing was not tried on any of these placements.
