@@ -12,3 +12,4 @@ place_4_density,3347483,trial global route,-1.847,-226.0,,103199,,54170,,density
 place_4_density,3347483,trial global route,-0.740,-56.9,,109847,,54170,,density 0.80; route usage 85.1%; 4 regions above 60%
 place_4_density,3347483,global placement,-2.496,-649.5,,,,54170,,routability-driven at 0.70; global route stopped with GRT-0229
 place_4_density,3347483,global placement,,,,,,54170,,soft blockages at 50% over pockets and streets; legalization failed (DPL-0036)
+place_5_reorder_rework,96d50e8,global placement,-0.652,-9.40,,,,53770,416231,reworked reorder core on the mapped-netlist outline; 80 of 10106 endpoints failing
