@@ -131,3 +131,86 @@ model:
 .PHONY: bench
 bench:
 	signoff run signoff/faience_rro.toml --only lock,design,bench,mutants
+
+# stages after placement, timed at the slow and fast corners
+LATE_SCRIPTS := flow/scripts/corners.tcl
+
+$(eval $(call stage,cts,$(BUILD)/place.odb $(SDC) $(LATE_SCRIPTS)))
+
+.PHONY: cts
+cts: $(BUILD)/cts.odb
+
+# A trial on a netlist that is known not to route sets ALLOW_ROUTING_FAULTS=1 and a bound on the
+# detailed route's iterations, so that every later stage can be proved on it. Both enter the
+# stamps of the routing stages, so a strict run redoes them.
+export ALLOW_ROUTING_FAULTS ?= 0
+export ROUTE_ITERATIONS ?= 64
+
+define routing_stage
+$(BUILD)/stamps/$(1): $(2) $(FLOW_SCRIPTS) $(LATE_SCRIPTS) flow/scripts/$(1).tcl FORCE
+	$$(call stamp,$$(filter-out FORCE,$$^),$(ALLOW_ROUTING_FAULTS) $(ROUTE_ITERATIONS))
+
+$(BUILD)/$(1).odb: $(BUILD)/stamps/$(1)
+	mkdir -p $(BUILD)/logs $(BUILD)/reports
+	$(TIME) $(OPENROAD) flow/scripts/$(1).tcl 2>&1 | tee $(BUILD)/logs/$(1).log
+endef
+
+$(eval $(call routing_stage,grt,$(BUILD)/cts.odb $(SDC)))
+$(eval $(call routing_stage,route,$(BUILD)/grt.odb $(SDC)))
+$(eval $(call stage,fill,$(BUILD)/route.odb $(SDC) $(LATE_SCRIPTS)))
+$(eval $(call stage,final,$(BUILD)/fill.odb $(SDC) $(LATE_SCRIPTS)))
+
+.PHONY: grt route final
+grt: $(BUILD)/grt.odb
+route: $(BUILD)/route.odb
+final: $(BUILD)/final.odb
+
+# GDS from the final DEF, with the kit's cell layouts and the SRAMs'
+SRAM_GDS := $(foreach m,sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8,$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(m).gds)
+STREAM_LEFS := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+  $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(filter %.lef,$(SRAM_VIEWS))
+STREAM_GDS := $(FLOW_HOME)/platforms/sky130hd/gds/sky130_fd_sc_hd.gds $(SRAM_GDS)
+
+$(BUILD)/final.gds: $(BUILD)/final.odb flow/scripts/stream_gds.py
+	$(TIME) klayout -zz -r flow/scripts/stream_gds.py -rd def=$(BUILD)/final.def \
+	  -rd lefs="$(STREAM_LEFS)" -rd gds="$(STREAM_GDS)" -rd out=$@ 2>&1 | tee $(BUILD)/logs/gds.log
+
+.PHONY: gds
+gds: $(BUILD)/final.gds
+
+# hand-off views: GDS, abstract, Liberty and SPEF per corner, netlist and SDC
+HANDOFF := $(BUILD)/handoff
+VIEW_CORNERS := ss_100C_1v60:max tt_025C_1v80:nom ff_n40C_1v95:min
+
+define view
+$(HANDOFF)/faience_rro_$(1).lib: $(BUILD)/final.odb flow/scripts/views.tcl $(FLOW_SCRIPTS) $(LATE_SCRIPTS)
+	mkdir -p $(HANDOFF)
+	VIEW_CORNER=$(1) VIEW_RC=$(2) $(TIME) $(OPENROAD) flow/scripts/views.tcl 2>&1 | tee $(BUILD)/logs/views_$(1).log
+endef
+$(foreach c,$(VIEW_CORNERS),$(eval $(call view,$(word 1,$(subst :, ,$(c))),$(word 2,$(subst :, ,$(c))))))
+
+$(HANDOFF)/faience_rro.gds: $(BUILD)/final.gds
+	mkdir -p $(HANDOFF)
+	cp $< $@
+
+.PHONY: views
+views: $(HANDOFF)/faience_rro.gds $(foreach c,$(VIEW_CORNERS),$(HANDOFF)/faience_rro_$(word 1,$(subst :, ,$(c))).lib)
+
+# the whole flow to GDS and the views, then sign-off of every check in both modes
+.PHONY: signoff
+signoff: views check-floorplan check-feed-points
+	signoff run signoff/faience_rro.toml
+
+# The feed points in the sign-off configuration must be the ends of the built met5 straps.
+FEED_TOML ?= signoff/faience_rro.toml
+
+.PHONY: check-feed-points
+check-feed-points: $(BUILD)/pdn.odb
+	mkdir -p $(BUILD)/reports
+	$(OPENROAD) flow/scripts/feed_points.tcl | grep '^sources' > $(BUILD)/reports/feed_points.toml
+	python3 -c 'import sys, tomllib; \
+	  built = tomllib.load(open(sys.argv[1], "rb"))["sources"]; \
+	  given = tomllib.load(open(sys.argv[2], "rb"))["power"]["sources"]; \
+	  same = {n: sorted(map(tuple, p)) for n, p in built.items()} == {n: sorted(map(tuple, p)) for n, p in given.items()}; \
+	  print("feed points: " + ("equal to" if same else "DIFFERENT from") + " the built grid"); \
+	  sys.exit(0 if same else 1)' $(BUILD)/reports/feed_points.toml $(FEED_TOML)

@@ -1,0 +1,43 @@
+# Final database, DEF and netlist, extracted parasitics per corner and the closing reports
+
+source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/corners.tcl
+
+open_late_stage $::build/fill.odb
+require_constrained
+
+global_connect
+foreach net [list [setting power nets power] [setting power nets ground]] {
+  check_power_grid -net $net
+}
+
+# The database and the DEF are written ahead of extraction, which drops the router's patches.
+save_stage $::build/final.odb
+write_def $::build/final.def
+
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[regexp {__(fill|tapvpwrvgnd|decap)_} [$master getName]]} {
+      lappend physical [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical $::build/final.v
+
+# one extraction for each rule set, as sign-off takes them
+define_process_corner -ext_model_index 0 X
+foreach rc {max nom min} {
+  extract_parasitics -ext_model_file $::rcx_rules_dir/rules.openrcx.sky130A.$rc.calibre
+  write_spef $::build/final_$rc.spef
+}
+read_spef -corner $::slow_corner $::build/final_max.spef
+read_spef -corner $::fast_corner $::build/final_min.spef
+
+report_clock_skew
+report_corner_slack final
+report_checks -path_delay max -scenes $::slow_corner -group_path_count 3 -fields {slew cap fanout}
+report_checks -path_delay min -scenes $::fast_corner -group_path_count 3 -fields {slew cap fanout}
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+puts "final: [check_antennas] nets break the antenna rules"
+report_design_area

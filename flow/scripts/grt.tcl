@@ -1,0 +1,73 @@
+# Global route on met1 to met4, repair on its parasitics, antenna repair
+
+source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/corners.tcl
+
+open_late_stage $::build/cts.odb
+require_constrained
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# The stock adjustment of 0.2 on every signal layer
+set_global_routing_layer_adjustment [join [setting routing signal_layers] -] 0.2
+
+set congestion $::build/reports/grt_congestion.rpt
+file delete $congestion
+global_route -congestion_iterations 30 -allow_congestion -verbose -congestion_report_file $congestion
+
+# FastRoute writes the report only where gcells overflow. A trial run on a netlist that is
+# known not to route goes on, so that the later stages can be proved on it.
+proc overflow_markers {file} {
+  if {![file exists $file]} {
+    return 0
+  }
+  set channel [open $file]
+  set count [regexp -all -line {^\s*violation type} [read $channel]]
+  close $channel
+  return [expr {$count ? $count : [file size $file] > 0}]
+}
+
+proc require_no_overflow {file} {
+  set markers [overflow_markers $file]
+  puts "grt: $markers overflow markers in $file"
+  if {$markers && !$::env(ALLOW_ROUTING_FAULTS)} {
+    save_stage $::build/grt_failed.odb
+    error "global route overflows"
+  }
+}
+require_no_overflow $congestion
+
+# repair on the global route's parasitics, each followed by legalization and a reroute of the
+# nets that moved
+estimate_parasitics -global_routing
+report_corner_slack routed
+repair_design
+global_route -start_incremental
+detailed_placement -max_displacement {1000 200}
+global_route -end_incremental -allow_congestion
+
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 50 -max_passes 10 -verbose
+repair_timing -hold -hold_margin 0.05 -verbose
+global_route -start_incremental
+detailed_placement -max_displacement {1000 200}
+global_route -end_incremental -allow_congestion -congestion_report_file $congestion
+require_no_overflow $congestion
+
+# Antennas, including the SRAM inputs that the run-time LEFs give a gate area. A margin of 30%
+# leaves room for the detailed route's longer wires.
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+check_placement -verbose
+check_antennas -report_file $::build/reports/grt_antennas.rpt
+
+global_connect
+foreach net [list [setting power nets power] [setting power nets ground]] {
+  check_power_grid -net $net
+}
+
+estimate_parasitics -global_routing
+report_clock_skew
+report_corner_slack grt
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+
+save_stage $::build/grt.odb
