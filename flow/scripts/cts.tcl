@@ -103,6 +103,61 @@ foreach {iterm root} $sram_clocks {
 # constraints again, now with the tree
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
+
+# lite_clk is core_clk divided outside the block with edges aligned at the pins, and every path
+# between them is timed as a single-cycle path. The core tree is much deeper, because its delay
+# buffers balance the gated branches, so lite_clk gets a chain of clock buffers after its port
+# until both mean register arrivals agree at the slow corner.
+proc clock_offset {} {
+  estimate_parasitics -placement
+  return [expr {[mean_clock_arrival core_clk $::slow_corner] - [mean_clock_arrival lite_clk $::slow_corner]}]
+}
+
+proc lengthen_clock {port count} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
+  set net [[$block findBTerm $port] getNet]
+  set end $net
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] - x y
+    }
+  }
+  set existing [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] ${port}_balance_*]]
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  for {set i 0} {$i < $count} {incr i} {
+    set name ${port}_balance_[expr {$existing + $i}]
+    set buffer [odb::dbInst_create $block $master $name]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set next [odb::dbNet_create $block $name]
+    $next setSigType CLOCK
+    [$buffer findITerm A] connect $end
+    [$buffer findITerm X] connect $next
+    set end $next
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $end
+  }
+}
+
+set offset [clock_offset]
+puts [format "cts: core_clk registers %.3f ns after lite_clk's at %s" $offset $::slow_corner]
+if {$offset > 0.1} {
+  set trial [expr {max(1, int($offset / 0.3))}]
+  lengthen_clock lite_clk $trial
+  set left [clock_offset]
+  set step [expr {($offset - $left) / $trial}]
+  set more [expr {int(round($left / $step))}]
+  if {$more > 0} {
+    lengthen_clock lite_clk $more
+  }
+  puts [format "cts: %d buffers of %.3f ns on lite_clk, %.3f ns left" [expr {$trial + $more}] $step [clock_offset]]
+}
+
+# and once more, so that port budgets count from the balanced trees
+read_constraints $::env(SDC)
 require_constrained
 
 estimate_parasitics -placement
