@@ -36,6 +36,15 @@ read_spef -corner $::fast_corner $::build/final_min.spef
 
 report_clock_skew
 report_corner_slack final
+
+# hold at the slow corner and setup at the fast one, which sign-off checks as well
+foreach {corner delay} [list $::slow_corner min $::fast_corner max] {
+  set paths [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 100000 \
+    -endpoint_path_count 1 -sort_by_slack]
+  set failing [llength [lsearch -all -not [lmap path $paths {expr {[get_property $path slack] < 0}}] 0]]
+  set worst [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : "none"}]
+  puts "final: $delay $corner wns $worst failing $failing of [llength $paths]"
+}
 report_checks -path_delay max -scenes $::slow_corner -group_path_count 3 -fields {slew cap fanout}
 report_checks -path_delay min -scenes $::fast_corner -group_path_count 3 -fields {slew cap fanout}
 report_check_types -max_slew -max_capacitance -max_fanout -violators

@@ -36,34 +36,40 @@ proc require_no_overflow {file} {
 }
 require_no_overflow $congestion
 
-# repair on the global route's parasitics, each followed by legalization and a reroute of the
-# nets that moved
-estimate_parasitics -global_routing
-report_corner_slack routed
-repair_design
-global_route -start_incremental
-detailed_placement -max_displacement {1000 200}
-global_route -end_incremental -allow_congestion
+# Repair on the global route's parasitics, each followed by legalization and a reroute of the
+# nets that moved. An overflowing route is not repaired, because its detours are not the wires
+# that the design will have, and sizing to them took longer than the route itself.
+if {![overflow_markers $congestion]} {
+  estimate_parasitics -global_routing
+  report_corner_slack routed
+  repair_design
+  global_route -start_incremental
+  detailed_placement -max_displacement {1000 200}
+  global_route -end_incremental
 
-estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 50 -max_passes 10 -verbose
-repair_timing -hold -hold_margin 0.05 -verbose
-global_route -start_incremental
-detailed_placement -max_displacement {1000 200}
-global_route -end_incremental -allow_congestion -congestion_report_file $congestion
-require_no_overflow $congestion
+  estimate_parasitics -global_routing
+  repair_timing -setup -repair_tns 50 -max_passes 10 -verbose
+  repair_timing -hold -hold_margin 0.05 -verbose
+  global_route -start_incremental
+  detailed_placement -max_displacement {1000 200}
+  global_route -end_incremental -congestion_report_file $congestion
+  require_no_overflow $congestion
+}
 
 # Antennas, including the SRAM inputs that the run-time LEFs give a gate area. A margin of 30%
-# leaves room for the detailed route's longer wires.
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+# leaves room for the detailed route's longer wires. On an overflowing route only jumpers are
+# used: the diodes for its 1,696 nets found no room in pocket E1 and legalization failed
+# (DPL-0036), and those wires will change anyway.
+if {[overflow_markers $congestion]} {
+  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30 -jumper_only
+} else {
+  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+}
 check_placement -verbose
 check_antennas -report_file $::build/reports/grt_antennas.rpt
 
-global_connect
-foreach net [list [setting power nets power] [setting power nets ground]] {
-  check_power_grid -net $net
-}
-
+# The supply check comes with the detailed route: global_connect here drops the global route
+# that the parasitics below are estimated from (EST-0005).
 estimate_parasitics -global_routing
 report_clock_skew
 report_corner_slack grt
