@@ -57,23 +57,19 @@ if {![overflow_markers $congestion]} {
 }
 
 # Antennas, including the SRAM inputs that the run-time LEFs give a gate area. A margin of 30%
-# leaves room for the detailed route's longer wires. On an overflowing route only jumpers are
-# used: the diodes for its 1,696 nets found no room in pocket E1 and legalization failed
-# (DPL-0036), and those wires will change anyway.
-if {[overflow_markers $congestion]} {
-  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30 -jumper_only
-} else {
+# leaves room for the detailed route's longer wires. An overflowing route is not repaired: the
+# diodes for its 1,696 nets found no room in pocket E1 (DPL-0036), jumpers alone left the route
+# unusable for parasitics (EST-0005), and those wires will change anyway.
+if {![overflow_markers $congestion]} {
   repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
 }
 check_placement -verbose
 check_antennas -report_file $::build/reports/grt_antennas.rpt
 
-# The supply check comes with the detailed route: global_connect here drops the global route
-# that the parasitics below are estimated from (EST-0005).
+save_stage $::build/grt.odb
+
 estimate_parasitics -global_routing
 report_clock_skew
 report_corner_slack grt
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
-
-save_stage $::build/grt.odb

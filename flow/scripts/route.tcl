@@ -8,11 +8,9 @@ if {![grt::have_routes]} {
   error "grt.odb holds no global route"
 }
 
-lassign [setting routing signal_layers] bottom top
 set iterations $::env(ROUTE_ITERATIONS)
 set markers $::build/reports/route_drc.rpt
-set route_options [list -bottom_routing_layer $bottom -top_routing_layer $top \
-  -droute_end_iter $iterations -or_seed 1 -output_drc $markers -verbose 1]
+set route_options [list -droute_end_iter $iterations -or_seed 1 -output_drc $markers -verbose 1]
 
 detailed_route {*}$route_options
 set violations [drt::detailed_route_num_drvs]
