@@ -345,7 +345,10 @@ Sizes and outline
 number ``ceil(AGREEMENTS / 8)``, and the counter memory holds eight counters per agreement up to
 32 agreements and six above. Each agreement costs about 460 standard cells. At the planned 32 the
 block synthesized to 40,233 cells. We set ``AGREEMENTS = 25``, the value nearest 36,000 that still
-keeps four descriptor banks and so nine SRAMs, which gave 36,883 cells and 388,412 um2.
+keeps four descriptor banks and so nine SRAMs, which gave 36,883 cells and 388,412 um2 with the
+stock synthesis script. Timing needs the delay-mapping synthesis (two-input gates, no adder
+map), which gives about 54,000 cells at the same setting, within the limit of 72,000. A lower
+setting would cost the ninth SRAM, so 25 stays.
 
 .. list-table::
    :header-rows: 1
@@ -369,9 +372,32 @@ netlist is the scan-ready one, and every flop counts at the area of its scan twi
 (``sdfxtp_1`` is 26.3 um2 against 20.0 um2 for ``dfxtp_1``). About 10,000 flops make this a 15%
 difference, and sizing on the plain mapped netlist left every region near 68% at placement,
 above the 60% that the ECO needs. The core is the macro area plus the cell area divided by 0.48.
-The die is a 1.5:1 rectangle, wider than tall, with the core inset 10 um on each side. The
-figures are provisional until RTL freeze, when the outline is fixed from the synthesized area at
-that commit.
+The die is a 1.5:1 rectangle, wider than tall, with the core inset 10 um on each side, rounded
+up to whole sites (0.46 um) and rows (2.72 um).
+
+The outline was fixed at RTL freeze (commit ``bb892f8``) from the synthesized netlist of that
+commit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - standard cells, as mapped
+     - 53,933 cells, 416,621 um2
+   * - standard-cell area, scan-ready
+     - 479,927 um2
+   * - macro area
+     - 2,279,368 um2
+   * - core area, macros plus cells / 0.48
+     - 3,279,216 um2 (3,279,535 um2 in whole rows and sites)
+   * - core
+     - 2,224.56 x 1,474.24 um
+   * - die, core inset 10.12 x 10.88 um
+     - 2,244.80 x 1,496.00 um (aspect 1.5005)
+
+``frozen_core`` in ``flow/settings.yaml`` holds the core from here on, and the floorplan stage
+only reports what the rule would give for a later netlist.
 
 Floorplan
 ---------
@@ -592,3 +618,13 @@ routed database is signed off as ``faience_rro_eco`` with the same limits. The f
 not apply the update's list, but the synthesized netlist is held below 5% of standard cells in the
 changes that the ECO will need, counting each a222oi_1 twice because it has no larger drive and
 must be rebuilt from two cells (``scripts/banned_cells.py``).
+
+RTL freeze
+----------
+
+The RTL was frozen at commit ``bb892f8``. From there on, a change to ``rtl/`` needs a reason from
+a report, a review finding or a failing test, and its commit message gives that reason. The
+synthesized netlist of the freeze has 1,281 instances in the banned class, 2.38% of standard
+cells. Two findings were open at freeze and may bring RTL changes with their reasons: the
+west-to-east congestion of review finding 19 and ``update_interval_cycles`` of 2.19 against the
+goal of 2.
