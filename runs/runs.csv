@@ -13,3 +13,4 @@ place_4_density,3347483,trial global route,-0.740,-56.9,,109847,,54170,,density 
 place_4_density,3347483,global placement,-2.496,-649.5,,,,54170,,routability-driven at 0.70; global route stopped with GRT-0229
 place_4_density,3347483,global placement,,,,,,54170,,soft blockages at 50% over pockets and streets; legalization failed (DPL-0036)
 place_5_reorder_rework,96d50e8,global placement,-0.652,-9.40,,,,53770,416231,reworked reorder core on the mapped-netlist outline; 80 of 10106 endpoints failing
+flow_1_stages,62a53fa,detailed route (stopped),-1.864,-34.3,0.100,167746,,54170,,stages after placement on the ba170a0 netlist; GRT usage 110.8%; 1118 antenna nets; detailed route stopped in its first iteration

@@ -39,6 +39,10 @@ global_placement {*}$placement_options
 estimate_parasitics -placement
 repair_design
 
+# Setup repair on the placement estimate, in functional mode, before legalization. Without it
+# the placed core_clk paths missed by 1.2 ns (runs/place_6_freeze.rst).
+repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer" -max_passes 10
+
 # Functional mode holds scan_en and test_mode constant, and the resizer leaves constant nets
 # unrepaired, so their buffer trees are built with the case analysis lifted. The next stage
 # reads the constraints afresh.
