@@ -14,3 +14,6 @@ place_4_density,3347483,global placement,-2.496,-649.5,,,,54170,,routability-dri
 place_4_density,3347483,global placement,,,,,,54170,,soft blockages at 50% over pockets and streets; legalization failed (DPL-0036)
 place_5_reorder_rework,96d50e8,global placement,-0.652,-9.40,,,,53770,416231,reworked reorder core on the mapped-netlist outline; 80 of 10106 endpoints failing
 flow_1_stages,62a53fa,detailed route (stopped),-1.864,-34.3,0.100,167746,,54170,,stages after placement on the ba170a0 netlist; GRT usage 110.8%; 1118 antenna nets; detailed route stopped in its first iteration
+place_6_freeze,bb892f8,placement,-1.225,-65.1,,,,53933,,freeze RTL without the placement setup repair
+place_6_freeze,55697c4,placement,-0.334,-0.96,,,,53933,544315,freeze RTL with setup repair in the global placement stage; CI clean clone; 2 regions above 60%
+place_6_freeze,bb892f8,global route,-1.560,-18.5,0.095,164280,,53933,,after the tree (setup from placement estimate, hold at ff); GRT usage 105.8%

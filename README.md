@@ -6,52 +6,63 @@ the FCS, splits A-MSDUs and sends every MSDU to the chip's buffer manager, and g
 64-bit descriptor for every MPDU, in sequence-number order within each block-ack agreement. It is
 one flat hard block on sky130_fd_sc_hd with nine OpenRAM SRAM macros, at 75 MHz (ss_100C_1v60).
 
-![placed layout: three SRAM columns with the logic strips between them](runs/place_first.png)
+![placed layout: three SRAM columns with the logic strips between them](runs/place_freeze.png)
 
-The design is **not signed off**, and RTL freeze has not been declared. It has been synthesized
-and placed, but not yet routed. The bench figures below are from commit `c88803a`, the synthesis
-figures from `22989f2`, and the placement figures from the run recorded in
-`runs/place_2_first_complete.rst`, which placed the netlist of 32 agreements before the sizing
-parameter was set to 25. Slack and drop figures that rest on the SRAMs' typical-only Liberty are
-estimates.
+The design is **not signed off**. RTL freeze was declared at commit `bb892f8`, and the outline
+is fixed from that netlist (core 2,224.56 x 1,474.24 um). The block is placed, stitched into eight
+scan chains and given its clock trees, but it does not route yet: the global route overflows, so
+there is no routed database, GDS or complete sign-off run. The figures below come from the runs
+named in the last column, all on the RTL of `bb892f8` unless that column says otherwise. Slack
+and drop figures that rest on the SRAMs' typical-only Liberty are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Standard cells | about 36,000 | 36,883 with the default ABC script, which set `AGREEMENTS` to 25; 54,179 with the delay-mapping settings now in `flow/config.mk` | `runs/synth_agreements.rst`, `runs/synth_1_noabc.rst` |
-| Starting utilization, aspect | 48%, 1.5:1 | 48.0%, 1.501 | `runs/place_2_first_complete.rst` |
-| Density before the clock tree | at most 60% per region (plan) | 64 to 72% | `runs/place_2_first_complete.rst` |
-| core_clk setup at placement, ss_100C_1v60 | WNS no worse than -0.67 ns | -2.145 ns (estimate; -9.15 ns with the default script) | `runs/synth_1_noabc.rst` |
-| Trial global route | no overflow | 137,819 overflow, 103% of capacity | `runs/route_trial_1.rst` |
-| lite_clk and rx_clk setup at placement | met | +9.59 ns, +7.05 ns | `runs/place_2_first_complete.rst` |
-| update_interval_cycles | at most 2 | 2.19 | `signoff run --only bench`, `+test=workload` |
+| Standard cells | about 36,000 (limit 72,000) | 53,933 with the delay-mapping synthesis that timing needs; `AGREEMENTS` = 25 was chosen at 36,883 on the stock script | `runs/synth_agreements.rst`, `runs/place_5_reorder_rework.rst` |
+| Starting utilization, aspect | 48%, 1.5:1 | 48.0% of the scan-ready netlist, 1.5005 | `doc/spec.rst` (Sizes and outline), `runs/place_3_scan_ready_outline.rst` |
+| Density before the clock tree | at most 60% per region (plan) | 11 of 13 regions within; W1 61.9%, centre north street 61.6% | `runs/place_6_freeze.rst` |
+| core_clk setup at placement, ss_100C_1v60 | WNS no worse than -0.67 ns | -0.334 ns, TNS -0.96 ns, 5 of 19,506 endpoints (estimate) | `runs/place_6_freeze.rst` |
+| core_clk setup after the tree, ss_100C_1v60 | met | -1.560 ns, TNS -18.5 ns, 48 endpoints (placement without setup repair) | `runs/place_6_freeze.rst` |
+| Hold after the tree, ff_n40C_1v95 | met | +0.095 ns core_clk, +0.119 ns lite_clk, +0.113 ns rx_clk | `runs/place_6_freeze.rst` |
+| Global route | no overflow | 164,280 overflow, 105.8% of capacity, after the tree (placement without setup repair) | `runs/place_6_freeze.rst` |
+| Scan chains | 8 within 5%, lockups at domain changes | 8 chains within 0.1%, lockup latches at each change; the shift simulation flushes every chain | `doc/spec.rst` (Scan), `make scan-shift` |
+| Four-state check after each reset | no unknown control output | all 11 control outputs known in all 4 cases | `make four-state` |
+| update_interval_cycles | at most 2 | 2.19 | `+test=workload` |
 | release_interval_cycles | at most 1 | 1.00 | `+test=workload` |
-| bar_latency_cycles | at most 7 | 10 (eleven of twelve trials take 7) | `+test=bar_latency` |
-| Bench runs | all pass | 12 of 12 | `signoff run --only lock,design,bench,mutants` |
-| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 14 of 20 | same run |
-| Banned-class ECO changes at synthesis | under 5% | 5.51% | `scripts/banned_cells.py` on the 25-agreement netlist |
-| Hold, clock trees, routing, IR drop, DRC, LVS, scan chains | sign-off | not run yet | |
+| bar_latency_cycles | at most 7 | 7 in all twelve trials | `+test=bar_latency` |
+| Bench runs | all pass | 12 of 12 | `signoff run --only lock,design,bench,coverage,mutants` |
+| Coverage | 90% of lines and branches | 98.3% of lines, 97.2% of branches | same run |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 | same run |
+| Banned-class ECO changes at freeze | under 5% | 2.38% (1,281 instances) | `scripts/banned_cells.py` on `build/synth.v` |
+| Detailed route, DRC, LVS, antennas, IR drop, power, extracted timing | sign-off | not run: no routed database | |
 
 ## What is closed and what is open
 
 Closed: the specification, the interface specification and the review table; both Murphi models
 (`make model`); the Python reference model and the twelve-run self-checking testbench, which
-passes on the RTL and catches enough mutants; the whole RTL at full size with its nine SRAMs;
-the choice of `AGREEMENTS`; the constraints of both modes; the flow from synthesis through the
-floorplan, macro placement, pins, power grid, taps, scan flop swap and global placement; and the
-floorplan and scan check with its failing cases.
+passes on the RTL with coverage above 90% and catches enough mutants; the whole RTL at full size
+with its nine SRAMs, frozen at `bb892f8`; the outline from the 48% rule on the scan-ready
+netlist; the constraints of both modes; the flow from synthesis through floorplan, macros, pins,
+scan swap, taps, power grid, global placement with repair, scan stitching by placement,
+detailed placement, clock trees and global route; the stages for detailed route, fill, final
+database, GDS, hand-off views and `make signoff`, which are written but have not run on a routed
+design; the floorplan and scan check, the scan shift simulation and the four-state check, each
+with its failing case; the bar latency goal; the banned-class share.
 
 Open, each in `signoff/pending` with its figure:
 
-- Placed timing of `core_clk` misses by 2.145 ns with the delay-mapping synthesis. The worst paths
-  run from the descriptor banks' read data into the release sequencer, through the reorder engine,
-  and from the counter sweep; each needs a register in the RTL. The trial global route overflows
-  (103% of capacity), so the floorplan does not route at 48% yet.
-- Density before the tree is 64 to 72% against the plan's 60%, because the scan swap and repair
-  add 31% of cell area to an outline that the 48% rule sizes on the synthesized netlist.
-- `bar_latency_cycles` is 10 in one trial and `update_interval_cycles` is 2.19.
-- The banned-class share is 5.51%. The next synthesis keeps a222oi_1 out of the mapping.
-- Routing, the clock trees, hold, scan stitching and every later sign-off check have not run.
-  Coverage joins CI at RTL freeze.
+- The global route overflows. The overflow sits in one band across the centre column at the
+  street between B and C, where the `msdu_` outputs, the agreement lookup's TA bits and the nets
+  of bank D3 cross the block (review finding 19, `runs/place_4_density.rst`). Density and
+  routability settings did not remove it, so the next step is a floorplan and RTL change that
+  takes these wires off the centre column. Until then the detailed route, fill, GDS, hand-off
+  views and the whole sign-off run cannot be done; the detailed route of the earlier netlist
+  was stopped in its first iteration (`runs/flow_1_stages.rst`).
+- core_clk setup after the tree reads -1.560 ns on the placement before the setup repair was
+  added to the flow; the tree has not been rebuilt on the repaired placement.
+- Two regions lie above the plan's 60% before the tree (W1 61.9%, centre north street 61.6%).
+- `update_interval_cycles` is 2.19 against 2.
+- The clock tree spreads core_clk register arrivals over about 2 ns, which the port-skew check
+  will probably reject, and port 1 of S0 hangs on a leaf 870 um away.
 
 ## Layout of the repository
 
@@ -62,8 +73,8 @@ Open, each in `signoff/pending` with its figure:
 | `model/` | Python reference model, stimulus generator, Murphi models |
 | `tests/cases/` | generated stimulus and expected results, and bad inputs for the project's own checks |
 | `constraints/` | SDC for the functional and shift modes |
-| `flow/` | ORFS synthesis settings and the project's Tcl stages from floorplan to placement |
-| `scripts/` | floorplan and scan check, banned-cell count |
+| `flow/` | ORFS synthesis settings and the project's Tcl stages from floorplan to GDS and the hand-off views |
+| `scripts/` | floorplan and scan check, scan shift simulation, four-state check, banned-cell count |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | specification, interface specification, design review |
 | `runs/` | run table and records |
@@ -71,7 +82,7 @@ Open, each in `signoff/pending` with its figure:
 ## Tools
 
 The build uses the tools installed on the machine: Yosys with read_slang, OpenROAD and
-OpenROAD-flow-scripts (`$FLOW_HOME`), Verilator, KLayout and the sky130A PDK with its SRAM macros
+OpenROAD-flow-scripts (`$FLOW_HOME`), Verilator, Icarus Verilog, KLayout and the sky130A PDK with its SRAM macros
 (`$PDK_ROOT`). Sign-off is the installed `signoff` command, which the project needs and does not
 contain. `make model` needs rumur (Debian package `rumur`) and runs outside CI.
 
@@ -79,6 +90,8 @@ contain. `make model` needs rumur (Debian package `rumur`) and runs outside CI.
 
     bash .ci/run
 
-It runs `signoff run signoff/faience_rro.toml --only lock,design,bench,mutants`, the flow through global
-placement (`make ci-flow`), `signoff run signoff/faience_rro.toml --early build/place.odb` and the
-floorplan and scan check with its failing cases.
+It runs `signoff run signoff/faience_rro.toml --only lock,design,bench,coverage,mutants`, the
+flow through global placement, scan stitching and detailed placement with both modes' constraints
+(`make ci-flow`), `signoff run signoff/faience_rro.toml --early build/place.odb`, the floorplan
+and scan check with its failing cases, and the four-state check with its failing case. The full
+build to GDS and the whole sign-off run is `make signoff`, which takes hours and runs outside CI.
