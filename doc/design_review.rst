@@ -180,13 +180,14 @@ Changes after the first placements
        scan twin's area. Three regions stay between 60.4% and 62.0%.
      - ``place_3_scan_ready_outline``; ``make check-floorplan``
    * - 19
-     - West-to-east traffic (the ``msdu_`` outputs, the 1,200 TA bits of the agreement lookup and
-       the nets of bank D3) crosses the centre column through its four streets. At the street
-       between B and C it meets the reorder engine's own logic, and the trial global route
-       overflows there and over the macros beside it.
+     - The reorder engine packs beside B, and the read trees of its agreement table (every
+       release-head bit feeds several) fill the street between B and C and the east strip
+       beside it. West-to-east traffic (``msdu_`` outputs, the agreement lookup's TA bits, the
+       nets of bank D3) crosses there too. The global route overflows in that band and over
+       the macros beside it.
      - high
      - Open. Target density and routability-driven placement do not remove it
-       (``place_4_density``). The candidates are the lookup next to the agreement table, a
-       floorplan with D3 east of the centre column and the ``msdu_`` registers at the east
-       edge.
-     - ``route_trial`` runs in ``runs/``
+       (``place_4_density``). The candidates are fewer table read ports in the engine (shared or
+       registered reads), a spread of the engine's table along the east strip, the lookup next
+       to the agreement table and a floorplan with D3 east of the centre column.
+     - ``place_4_density``, ``place_6_freeze``

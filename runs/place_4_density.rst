@@ -98,6 +98,9 @@ D3, which is the only descriptor bank in the west column. These are the paths th
 block from west to east. The four centre streets are their only way across, and the placer
 loads the street between B and C with the reorder engine's own logic as well.
 
+A later count of only the gcells inside that band, on the freeze netlist's global route
+(``place_6_freeze``), found the reorder engine's own nets far ahead of these crossing nets.
+
 What follows
 ------------
 

@@ -82,7 +82,17 @@ buffers add wire:
    [INFO GRT-0018] Total wirelength: 7134096 um
 
 With the overflowing route's parasitics, core_clk read -14.55 ns at ss_100C_1v60, a figure of
-the detours rather than of the design. The route is not usable, so no detailed route was
+the detours rather than of the design.
+
+We looked again at the hot band at the height of the street between B and C (y from 440 to
+590 um, x from the west strip to pocket E2), this time counting the nets in its overflowing
+gcells by unit. The reorder engine's own nets make up 10,871 of the entries (2,803 distinct
+nets), against 484 for the descriptor store, 410 for the counters, 54 for ``msdu_tdata`` and 93
+for ``agr_gen``. Among the named ones, the release-head flops ``g_agreement[*].rh_r`` appear
+1,429 times: every bit of the 25 release heads feeds several read trees of the agreement table
+(the head check at the queue head, the walk, the table read port). The band is therefore mostly
+the engine's own table reads, packed beside B, and less the traffic that crosses the block,
+which the die-wide count in ``place_4_density`` had put first. The route is not usable, so no detailed route was
 started on this netlist.
 
 Logic checks on the stitched placement

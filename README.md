@@ -50,11 +50,12 @@ with its failing case; the bar latency goal; the banned-class share.
 
 Open, each in `signoff/pending` with its figure:
 
-- The global route overflows. The overflow sits in one band across the centre column at the
-  street between B and C, where the `msdu_` outputs, the agreement lookup's TA bits and the nets
-  of bank D3 cross the block (review finding 19, `runs/place_4_density.rst`). Density and
-  routability settings did not remove it, so the next step is a floorplan and RTL change that
-  takes these wires off the centre column. Until then the detailed route, fill, GDS, hand-off
+- The global route overflows. The overflow sits in one band at the street between B and C and
+  the east strip beside it, where the reorder engine's agreement-table reads pack beside the
+  bitmap and the block's west-to-east nets cross (review finding 19, `runs/place_4_density.rst`,
+  `runs/place_6_freeze.rst`). Density and routability settings did not remove it, so the next
+  step is an RTL and floorplan change: fewer table read ports and fewer wires across that
+  band. Until then the detailed route, fill, GDS, hand-off
   views and the whole sign-off run cannot be done; the detailed route of the earlier netlist
   was stopped in its first iteration (`runs/flow_1_stages.rst`).
 - core_clk setup after the tree reads -1.560 ns on the placement before the setup repair was
