@@ -1,9 +1,10 @@
 Design review
 =============
 
-The plan was reviewed twice against the requirements alone. Each row gives the failing case
-that a reviewer worked through, its severity, the change to the plan (or the reason for none),
-and the test or run that covers it. Bench runs are named by their plusargs.
+The plan was reviewed twice against the requirements alone, and the findings of the first
+placements were added later. Each row gives the failing case, worked through step by step, its
+severity, the change to the plan (or the reason for none), and the test or run that covers it.
+Bench runs are named by their plusargs.
 
 First review
 ------------
