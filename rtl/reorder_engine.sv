@@ -1019,6 +1019,7 @@ module reorder_engine
   logic [5:0]       head_size;
   logic [3:0]       head_tid;
   logic             walk_teardown_end;
+  logic             tally_load;
 
   assign head_entry = entries[0];
   assign stop_effective = decide && stop_now;
@@ -1346,7 +1347,6 @@ module reorder_engine
   // The released, skipped and lost counts of a walk are summed in a pipeline of their own,
   // one decision per stage, so that no count sits on the decision path. Each walk leaves a
   // record that waits in a small queue until its increments have been sent.
-  logic                   tally_load;
   logic                   tally1_valid;
   logic                   tally1_first;
   logic                   tally1_flush;
