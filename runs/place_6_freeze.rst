@@ -104,7 +104,19 @@ run of the logic checks (a copy at the configuration's ``files.odb`` path, remov
 rows. The netlist holds the 12 listed lockup latches, the two AXI4-Lite response bits that are
 always 0 and the four undecoded address bits, and every crossing matches its listed scheme.
 Equivalence was proved with scan_en and test_mode at 0, and the bench passed on the synthesized
-and the placed netlist. These do not stand for the routed netlist.
+and the placed netlist. The ``rtl`` check did not pass: synthesis re-encodes three state machines
+(``u_regs.u_core.state``, ``u_defrag.job_phase``, ``u_amsdu_splitter.state``, as Yosys's FSM
+passes find them) and renames or merges some output registers, so 40 registers of the RTL and 25
+of the netlist found no partner, and over random cycles from those unmatched states
+``axil_awready`` and ``msdu_tkeep`` differed:
+
+.. code-block:: text
+
+   fail outputs: 5 of 148 outputs differ from the RTL: axil_awready, msdu_tkeep[0], msdu_tkeep[1], msdu_tkeep[2], msdu_tkeep[3]
+   fail registers: 3916 of 10111 registers' next states differ from the RTL
+
+Keeping the state encodings (an ``fsm_encoding`` attribute on those three registers) is the next
+step. None of this stands for the routed netlist.
 
 Not run
 -------
