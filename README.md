@@ -24,7 +24,7 @@ and drop figures that rest on the SRAMs' typical-only Liberty are estimates.
 | core_clk setup after the tree, ss_100C_1v60 | met | -1.560 ns, TNS -18.5 ns, 48 endpoints (placement without setup repair) | `runs/place_6_freeze.rst` |
 | Hold after the tree, ff_n40C_1v95 | met | +0.095 ns core_clk, +0.119 ns lite_clk, +0.113 ns rx_clk | `runs/place_6_freeze.rst` |
 | Global route | no overflow | 164,280 overflow, 105.8% of capacity, after the tree (placement without setup repair) | `runs/place_6_freeze.rst` |
-| Scan chains | 8 within 5%, lockups at domain changes | 8 chains within 0.1%, lockup latches at each change; the shift simulation flushes every chain | `doc/spec.rst` (Scan), `make scan-shift` |
+| Scan chains | 8 within 5%, lockups at domain changes | 8 chains of 1,263 or 1,264 flops, 12 lockup latches; the shift simulation flushed all 8 on the placed netlist | `make check-floorplan`, `make scan-shift` on the CI build of `55697c4` |
 | Four-state check after each reset | no unknown control output | all 11 control outputs known in all 4 cases | `make four-state` |
 | update_interval_cycles | at most 2 | 2.19 | `+test=workload` |
 | release_interval_cycles | at most 1 | 1.00 | `+test=workload` |
@@ -41,12 +41,13 @@ Closed: the specification, the interface specification and the review table; bot
 (`make model`); the Python reference model and the twelve-run self-checking testbench, which
 passes on the RTL with coverage above 90% and catches enough mutants; the whole RTL at full size
 with its nine SRAMs, frozen at `bb892f8`; the outline from the 48% rule on the scan-ready
-netlist; the constraints of both modes; the flow from synthesis through floorplan, macros, pins,
-scan swap, taps, power grid, global placement with repair, scan stitching by placement,
-detailed placement, clock trees and global route; the stages for detailed route, fill, final
-database, GDS, hand-off views and `make signoff`, which are written but have not run on a routed
-design; the floorplan and scan check, the scan shift simulation and the four-state check, each
-with its failing case; the bar latency goal; the banned-class share.
+netlist; the constraints of both modes; the flow stages from synthesis through floorplan, macros,
+pins, scan swap, taps, power grid, global placement with setup repair, scan stitching by
+placement, detailed placement and clock trees, and a global route stage that runs but overflows;
+the placed timing target; the floorplan and scan check, the scan shift simulation and the
+four-state check, each with its failing case; the bar latency goal; the banned-class share. The
+stages for detailed route, fill, final database, GDS, hand-off views and `make signoff` are
+written but have not run on a routed design.
 
 Open, each in `signoff/pending` with its figure:
 
@@ -61,7 +62,14 @@ Open, each in `signoff/pending` with its figure:
 - core_clk setup after the tree reads -1.560 ns on the placement before the setup repair was
   added to the flow; the tree has not been rebuilt on the repaired placement.
 - Two regions lie above the plan's 60% before the tree (W1 61.9%, centre north street 61.6%).
-- `update_interval_cycles` is 2.19 against 2.
+- `update_interval_cycles` is 2.19 against 2. The interface specification's measure counts
+  the handle-to-descriptor latency of about 6 cycles in 31 intervals, so it reads 2 + 6/31 for
+  a two-cycle slot, and it needs a latency-corrected form.
+- The `rtl` check's proof is incomplete on the placed netlist, because synthesis re-encodes three
+  state machines (`runs/place_6_freeze.rst`).
+- Three mutants survive (the bench still passes both thresholds): an AND in
+  `g_agreement[6].first_next`, `cycle_b` stuck in `walk_here_b`, and `head_waits` in the update
+  queue.
 - The clock tree spreads core_clk register arrivals over about 2 ns, which the port-skew check
   will probably reject, and port 1 of S0 hangs on a leaf 870 um away.
 
