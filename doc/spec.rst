@@ -570,12 +570,11 @@ core cycles again. The control outputs (``phy_ready``, ``msdu_tvalid``, ``msdu_t
 ``hnd_ready``, ``desc_tvalid``, ``axil_awready``, ``axil_wready``, ``axil_bvalid``,
 ``axil_arready``, ``axil_rvalid`` and ``irq``) must be 0 or 1 at every falling edge of every clock
 from the end of the first reset on. Its bad case (``make four-state-cases``) gives the interrupt flop
-no reset, and ``irq`` must then be unknown from the first sample on. The check fails on the present
-netlist. The core reset's deferral registers in ``reset_ctrl`` (``core_hold``, ``core_notify``,
-``request_pending``, ``lite_ack_cleared`` and ``rx_ack_cleared``) have no reset, and the netlist's
-multiplexer on ``core_hold`` keeps an unknown select unknown, where the RTL's ``if`` takes the
-``else`` branch and settles. In silicon they settle a few core cycles into a reset of all three
-domains, but in simulation the unknown stays and reaches every domain through the reset bridge.
+no reset, and ``irq`` must then be unknown from the first sample on. The deferral registers of the
+core reset in ``reset_ctrl`` have no reset of their own. With all three raw resets low the bridge
+sets them directly, so they settle in a reset of all three domains even from an unknown start,
+and the check passes on the synthesized netlist and on the stitched placement of commit
+``55697c4``.
 
 Verification
 ------------

@@ -25,7 +25,7 @@ and drop figures that rest on the SRAMs' typical-only Liberty are estimates.
 | Hold after the tree, ff_n40C_1v95 | met | +0.095 ns core_clk, +0.119 ns lite_clk, +0.113 ns rx_clk | `runs/place_6_freeze.rst` |
 | Global route | no overflow | 164,280 overflow, 105.8% of capacity, after the tree (placement without setup repair) | `runs/place_6_freeze.rst` |
 | Scan chains | 8 within 5%, lockups at domain changes | 8 chains of 1,263 or 1,264 flops, 12 lockup latches; the shift simulation flushed all 8 on the placed netlist | `make check-floorplan`, `make scan-shift` on the CI build of `55697c4` |
-| Four-state check after each reset | no unknown control output | all 11 control outputs known in all 4 cases | `make four-state` |
+| Four-state check after each reset | no unknown control output | all 11 control outputs known in all 4 cases, on the synthesized and the placed netlist | `make four-state` on the CI build of `55697c4` |
 | update_interval_cycles | at most 2 | 2.19 | `+test=workload` |
 | release_interval_cycles | at most 1 | 1.00 | `+test=workload` |
 | bar_latency_cycles | at most 7 | 7 in all twelve trials | `+test=bar_latency` |
