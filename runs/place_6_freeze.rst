@@ -118,8 +118,25 @@ of the netlist found no partner, and over random cycles from those unmatched sta
 Keeping the state encodings (an ``fsm_encoding`` attribute on those three registers) is the next
 step. None of this stands for the routed netlist.
 
+Tree and route on the repaired placement
+----------------------------------------
+
+The CI build of ``55697c4`` then ran ``make grt THREADS=8 ALLOW_ROUTING_FAULTS=1`` (tree 319 s,
+global route 1,169 s). The figures hardly moved:
+
+.. code-block:: text
+
+   tree: setup ss_100C_1v60 core_clk wns -4.328 tns -232.892 failing 634 of 19506
+   cts: setup ss_100C_1v60 core_clk wns -1.546 tns -18.952 failing 52 of 19506
+   cts: hold ff_n40C_1v95 core_clk wns 0.095 tns 0.000 failing 0 of 19506
+   Total           697931        737864          105.72%            24 / 22 / 164283
+
+The tree costs about 4 ns of setup before its repair, because the core_clk register arrivals
+spread over about 2 ns (``flow_1_stages``), so the tree, and not the placement, is now the first
+timing item.
+
 Not run
 -------
 
 Detailed route, fill, the final database, the GDS, the hand-off views, extraction, power, IR
-drop, DRC, LVS and the whole sign-off run. The tree was not rebuilt on the repaired placement.
+drop, DRC, LVS and the whole sign-off run.

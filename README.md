@@ -21,9 +21,9 @@ and drop figures that rest on the SRAMs' typical-only Liberty are estimates.
 | Starting utilization, aspect | 48%, 1.5:1 | 48.0% of the scan-ready netlist, 1.5005 | `doc/spec.rst` (Sizes and outline), `runs/place_3_scan_ready_outline.rst` |
 | Density before the clock tree | at most 60% per region (plan) | 11 of 13 regions within; W1 61.9%, centre north street 61.6% | `runs/place_6_freeze.rst` |
 | core_clk setup at placement, ss_100C_1v60 | WNS no worse than -0.67 ns | -0.334 ns, TNS -0.96 ns, 5 of 19,506 endpoints (estimate) | `runs/place_6_freeze.rst` |
-| core_clk setup after the tree, ss_100C_1v60 | met | -1.560 ns, TNS -18.5 ns, 48 endpoints (placement without setup repair) | `runs/place_6_freeze.rst` |
+| core_clk setup after the tree, ss_100C_1v60 | met | -1.546 ns, TNS -19.0 ns, 52 endpoints (estimate, placement parasitics) | `runs/place_6_freeze.rst` |
 | Hold after the tree, ff_n40C_1v95 | met | +0.095 ns core_clk, +0.119 ns lite_clk, +0.113 ns rx_clk | `runs/place_6_freeze.rst` |
-| Global route | no overflow | 164,280 overflow, 105.8% of capacity, after the tree (placement without setup repair) | `runs/place_6_freeze.rst` |
+| Global route | no overflow | 164,283 overflow, 105.7% of capacity, after the tree | `runs/place_6_freeze.rst` |
 | Scan chains | 8 within 5%, lockups at domain changes | 8 chains of 1,263 or 1,264 flops, 12 lockup latches; the shift simulation flushed all 8 on the placed netlist | `make check-floorplan`, `make scan-shift` on the CI build of `55697c4` |
 | Four-state check after each reset | no unknown control output | all 11 control outputs known in all 4 cases, on the synthesized and the placed netlist | `make four-state` on the CI build of `55697c4` |
 | update_interval_cycles | at most 2 | 2.19 | `+test=workload` |
@@ -59,8 +59,8 @@ Open, each in `signoff/pending` with its figure:
   band. Until then the detailed route, fill, GDS, hand-off
   views and the whole sign-off run cannot be done; the detailed route of the earlier netlist
   was stopped in its first iteration (`runs/flow_1_stages.rst`).
-- core_clk setup after the tree reads -1.560 ns on the placement before the setup repair was
-  added to the flow; the tree has not been rebuilt on the repaired placement.
+- core_clk setup after the tree and its repair reads -1.546 ns. The tree alone takes the
+  placed -0.334 ns to -4.33 ns, because it spreads core_clk register arrivals over about 2 ns.
 - Two regions lie above the plan's 60% before the tree (W1 61.9%, centre north street 61.6%).
 - `update_interval_cycles` is 2.19 against 2. The interface specification's measure counts
   the handle-to-descriptor latency of about 6 cycles in 31 intervals, so it reads 2 + 6/31 for
@@ -70,8 +70,8 @@ Open, each in `signoff/pending` with its figure:
 - Three mutants survive (the bench still passes both thresholds): an AND in
   `g_agreement[6].first_next`, `cycle_b` stuck in `walk_here_b`, and `head_waits` in the update
   queue.
-- The clock tree spreads core_clk register arrivals over about 2 ns, which the port-skew check
-  will probably reject, and port 1 of S0 hangs on a leaf 870 um away.
+- The same spread will probably fail the port-skew check, and port 1 of S0 hangs on a clock
+  leaf 870 um away.
 
 ## Layout of the repository
 
