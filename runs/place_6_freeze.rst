@@ -131,9 +131,9 @@ global route 1,169 s). The figures hardly moved:
    cts: hold ff_n40C_1v95 core_clk wns 0.095 tns 0.000 failing 0 of 19506
    Total           697931        737864          105.72%            24 / 22 / 164283
 
-The tree costs about 4 ns of setup before its repair, because the core_clk register arrivals
-spread over about 2 ns (``flow_1_stages``), so the tree, and not the placement, is now the first
-timing item.
+The tree costs about 4 ns of setup before its repair. On the earlier netlist the core_clk
+register arrivals spread over about 2 ns (``flow_1_stages``); the spread was not measured here.
+The tree, and not the placement, is now the first timing item.
 
 Not run
 -------

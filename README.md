@@ -60,7 +60,8 @@ Open, each in `signoff/pending` with its figure:
   views and the whole sign-off run cannot be done; the detailed route of the earlier netlist
   was stopped in its first iteration (`runs/flow_1_stages.rst`).
 - core_clk setup after the tree and its repair reads -1.546 ns. The tree alone takes the
-  placed -0.334 ns to -4.33 ns, because it spreads core_clk register arrivals over about 2 ns.
+  placed -0.334 ns to -4.33 ns. On the earlier netlist the tree spread core_clk register
+  arrivals over about 2 ns (`runs/flow_1_stages.rst`); it was not measured on this one.
 - Two regions lie above the plan's 60% before the tree (W1 61.9%, centre north street 61.6%).
 - `update_interval_cycles` is 2.19 against 2. The interface specification's measure counts
   the handle-to-descriptor latency of about 6 cycles in 31 intervals, so it reads 2 + 6/31 for
