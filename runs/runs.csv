@@ -18,3 +18,5 @@ place_6_freeze,bb892f8,placement,-1.225,-65.1,,,,53933,,freeze RTL without the p
 place_6_freeze,55697c4,placement,-0.334,-0.96,,,,53933,544315,freeze RTL with setup repair in the global placement stage; CI clean clone; 2 regions above 60%
 place_6_freeze,bb892f8,global route,-1.560,-18.5,0.095,164280,,53933,,after the tree (setup from placement estimate, hold at ff); GRT usage 105.8%
 place_6_freeze,55697c4,global route,-1.546,-19.0,0.095,164283,,53933,,repaired placement; tree and GRT on the CI build; GRT usage 105.7%
+place_7_street,55697c4,trial global route,-0.334,-0.96,,141808,,53933,,freeze placement with equal centre streets; route usage 100.9%
+place_7_street,56f0c23,trial global route,-0.357,-1.56,,135022,,53933,,B-C street 113 um tall; route usage 100.2%
