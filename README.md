@@ -54,7 +54,7 @@ Open, each in `signoff/pending` with its figure:
 - The global route overflows. The overflow sits in one band at the street between B and C and
   the east strip beside it, where the reorder engine's agreement-table reads pack beside the
   bitmap and the block's west-to-east nets cross (review finding 19, `runs/place_4_density.rst`,
-  `runs/place_6_freeze.rst`). Density and routability settings did not remove it, so the next
+  `runs/place_6_freeze.rst`). Density and routability settings and a taller street did not remove it (`runs/place_7_street.rst`), so the next
   step is an RTL and floorplan change: fewer table read ports and fewer wires across that
   band. Until then the detailed route, fill, GDS, hand-off
   views and the whole sign-off run cannot be done; the detailed route of the earlier netlist
