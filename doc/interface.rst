@@ -505,10 +505,12 @@ The testbench measures three figures at the ports. All are counted in ``core_clk
 ``update_interval_cycles`` is measured while handles are offered back to back on ``hnd_``
 over a mix of agreements, with ``desc_tready`` and ``msdu_tready`` high. The buffer manager
 holds back the handles of at least 24 MPDUs of at least four agreements (no more than the 32
-that the block can hold) and then offers them back to back. The figure is the number of core
-cycles from the first accepted handle to the last of their updates that leaves the block as a
-descriptor, divided by the number of handles minus one, so it counts the reorder engine's rate
-and not only the handshake.
+that the block can hold) and then offers them back to back. Every one of these MPDUs is in
+order, so each update releases its own descriptor. The figure is the number of core cycles from
+the first to the last of their descriptors on ``desc_``, divided by the number of handles minus
+one. It therefore counts the reorder engine's rate and not only the handshake, which takes a
+handle every cycle while the update queue has room. Both ends of the span are descriptors, so
+the latency from a handle to its descriptor (about six cycles) does not enter the figure.
 
 ``release_interval_cycles`` is the number of core cycles from the first to the last descriptor
 of one release burst of at least 32 descriptors with ``desc_tready`` high, divided by the
