@@ -98,6 +98,13 @@ congestion-picture: $(BUILD)/route_trial.odb
 	openroad -python -no_init -no_splash flow/scripts/congestion_map.py $(BUILD)/place.odb \
 	  $(BUILD)/reports/route_trial_congestion.rpt $(BUILD)/reports/route_trial_congestion.png
 
+# spanning-tree wire length of the placement by unit, against the track capacity
+.PHONY: wire-demand
+wire-demand: $(BUILD)/place.odb
+	mkdir -p $(BUILD)/reports
+	openroad -python -no_init -no_splash -exit flow/scripts/wire_demand.py $< | grep '^wire' \
+	  | tee $(BUILD)/reports/wire_demand.txt
+
 # small picture of the placement for the run records
 .PHONY: picture
 picture: $(BUILD)/place.odb
@@ -199,14 +206,16 @@ $(eval $(call stage,cts,$(BUILD)/place.odb $(SDC) $(LATE_SCRIPTS)))
 cts: $(BUILD)/cts.odb
 
 # A trial on a netlist that is known not to route sets ALLOW_ROUTING_FAULTS=1 and a bound on the
-# detailed route's iterations, so that every later stage can be proved on it. Both enter the
-# stamps of the routing stages, so a strict run redoes them.
+# detailed route's iterations, so that every later stage can be proved on it. A capacity trial
+# sets the global route's layer adjustment. All three enter the stamps of the routing stages, so
+# a strict run redoes them.
 export ALLOW_ROUTING_FAULTS ?= 0
 export ROUTE_ITERATIONS ?= 64
+export ROUTING_ADJUSTMENT ?= 0.2
 
 define routing_stage
 $(BUILD)/stamps/$(1): $(2) $(FLOW_SCRIPTS) $(LATE_SCRIPTS) flow/scripts/$(1).tcl FORCE
-	$$(call stamp,$$(filter-out FORCE,$$^),$(ALLOW_ROUTING_FAULTS) $(ROUTE_ITERATIONS))
+	$$(call stamp,$$(filter-out FORCE,$$^),$(ALLOW_ROUTING_FAULTS) $(ROUTE_ITERATIONS) $(ROUTING_ADJUSTMENT))
 
 $(BUILD)/$(1).odb: $(BUILD)/stamps/$(1)
 	mkdir -p $(BUILD)/logs $(BUILD)/reports

@@ -20,3 +20,6 @@ place_6_freeze,bb892f8,global route,-1.560,-18.5,0.095,164280,,53933,,after the 
 place_6_freeze,55697c4,global route,-1.546,-19.0,0.095,164283,,53933,,repaired placement; tree and GRT on the CI build; GRT usage 105.7%
 place_7_street,55697c4,trial global route,-0.334,-0.96,,141808,,53933,,freeze placement with equal centre streets; route usage 100.9%
 place_7_street,56f0c23,trial global route,-0.357,-1.56,,135022,,53933,,B-C street 113 um tall; route usage 100.2%
+route_1_capacity,55697c4,global route,,,,138587,,53933,,layer adjustment 0.1 after the tree; usage 97.0%
+route_1_capacity,55697c4,global route,,,,111920,,53933,,layer adjustment 0.0 after the tree; usage 87.3%; met4 at 56%
+route_1_capacity,55697c4,trial global route,-0.456,-7.03,,159379,,53933,,two rows of SRAMs; usage 105.7%; spanning length 4.056 m against 3.900 m

@@ -7,8 +7,8 @@ open_late_stage $::build/cts.odb
 require_constrained
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
-# The stock adjustment of 0.2 on every signal layer
-set_global_routing_layer_adjustment [join [setting routing signal_layers] -] 0.2
+# The stock adjustment of 0.2 on every signal layer. Capacity trials set ROUTING_ADJUSTMENT.
+set_global_routing_layer_adjustment [join [setting routing signal_layers] -] $::env(ROUTING_ADJUSTMENT)
 
 set congestion $::build/reports/grt_congestion.rpt
 file delete $congestion
