@@ -10,114 +10,116 @@ gds = "build/final.gds"
 # SoC's met5 grid continues them. make check-feed-points holds them to the built grid.
 [power]
 sources.VDD = [
-  ["met5", 0.800, 1452.480], ["met5", 2194.320, 1452.480],
-  ["met5", 0.800, 1425.280], ["met5", 2194.320, 1425.280],
-  ["met5", 0.800, 1398.080], ["met5", 2194.320, 1398.080],
-  ["met5", 0.800, 1370.880], ["met5", 2194.320, 1370.880],
-  ["met5", 0.800, 1343.680], ["met5", 2194.320, 1343.680],
-  ["met5", 0.800, 1316.480], ["met5", 2194.320, 1316.480],
-  ["met5", 0.800, 1289.280], ["met5", 2194.320, 1289.280],
-  ["met5", 0.800, 1262.080], ["met5", 2194.320, 1262.080],
-  ["met5", 0.800, 1234.880], ["met5", 2194.320, 1234.880],
-  ["met5", 0.800, 1207.680], ["met5", 2194.320, 1207.680],
-  ["met5", 0.800, 1180.480], ["met5", 2194.320, 1180.480],
-  ["met5", 0.800, 1153.280], ["met5", 2194.320, 1153.280],
-  ["met5", 0.800, 1126.080], ["met5", 2194.320, 1126.080],
-  ["met5", 0.800, 1098.880], ["met5", 2194.320, 1098.880],
-  ["met5", 0.800, 1071.680], ["met5", 2194.320, 1071.680],
-  ["met5", 0.800, 1044.480], ["met5", 2194.320, 1044.480],
-  ["met5", 0.800, 1017.280], ["met5", 2194.320, 1017.280],
-  ["met5", 0.800, 990.080], ["met5", 2194.320, 990.080],
-  ["met5", 0.800, 962.880], ["met5", 2194.320, 962.880],
-  ["met5", 0.800, 935.680], ["met5", 2194.320, 935.680],
-  ["met5", 0.800, 908.480], ["met5", 2194.320, 908.480],
-  ["met5", 0.800, 881.280], ["met5", 2194.320, 881.280],
-  ["met5", 0.800, 854.080], ["met5", 2194.320, 854.080],
-  ["met5", 0.800, 826.880], ["met5", 2194.320, 826.880],
-  ["met5", 0.800, 799.680], ["met5", 2194.320, 799.680],
-  ["met5", 0.800, 772.480], ["met5", 2194.320, 772.480],
-  ["met5", 0.800, 745.280], ["met5", 2194.320, 745.280],
-  ["met5", 0.800, 718.080], ["met5", 2194.320, 718.080],
-  ["met5", 0.800, 690.880], ["met5", 2194.320, 690.880],
-  ["met5", 0.800, 663.680], ["met5", 2194.320, 663.680],
-  ["met5", 0.800, 636.480], ["met5", 2194.320, 636.480],
-  ["met5", 0.800, 609.280], ["met5", 2194.320, 609.280],
-  ["met5", 0.800, 582.080], ["met5", 2194.320, 582.080],
-  ["met5", 0.800, 554.880], ["met5", 2194.320, 554.880],
-  ["met5", 0.800, 527.680], ["met5", 2194.320, 527.680],
-  ["met5", 0.800, 500.480], ["met5", 2194.320, 500.480],
-  ["met5", 0.800, 473.280], ["met5", 2194.320, 473.280],
-  ["met5", 0.800, 446.080], ["met5", 2194.320, 446.080],
-  ["met5", 0.800, 418.880], ["met5", 2194.320, 418.880],
-  ["met5", 0.800, 391.680], ["met5", 2194.320, 391.680],
-  ["met5", 0.800, 364.480], ["met5", 2194.320, 364.480],
-  ["met5", 0.800, 337.280], ["met5", 2194.320, 337.280],
-  ["met5", 0.800, 310.080], ["met5", 2194.320, 310.080],
-  ["met5", 0.800, 282.880], ["met5", 2194.320, 282.880],
-  ["met5", 0.800, 255.680], ["met5", 2194.320, 255.680],
-  ["met5", 0.800, 228.480], ["met5", 2194.320, 228.480],
-  ["met5", 0.800, 201.280], ["met5", 2194.320, 201.280],
-  ["met5", 0.800, 174.080], ["met5", 2194.320, 174.080],
-  ["met5", 0.800, 146.880], ["met5", 2194.320, 146.880],
-  ["met5", 0.800, 119.680], ["met5", 2194.320, 119.680],
-  ["met5", 0.800, 92.480], ["met5", 2194.320, 92.480],
-  ["met5", 0.800, 65.280], ["met5", 2194.320, 65.280],
-  ["met5", 0.800, 38.080], ["met5", 2194.320, 38.080],
+  ["met5", 0.800, 1479.680], ["met5", 2244.000, 1479.680],
+  ["met5", 0.800, 1452.480], ["met5", 2244.000, 1452.480],
+  ["met5", 0.800, 1425.280], ["met5", 2244.000, 1425.280],
+  ["met5", 0.800, 1398.080], ["met5", 2244.000, 1398.080],
+  ["met5", 0.800, 1370.880], ["met5", 2244.000, 1370.880],
+  ["met5", 0.800, 1343.680], ["met5", 2244.000, 1343.680],
+  ["met5", 0.800, 1316.480], ["met5", 2244.000, 1316.480],
+  ["met5", 0.800, 1289.280], ["met5", 2244.000, 1289.280],
+  ["met5", 0.800, 1262.080], ["met5", 2244.000, 1262.080],
+  ["met5", 0.800, 1234.880], ["met5", 2244.000, 1234.880],
+  ["met5", 0.800, 1207.680], ["met5", 2244.000, 1207.680],
+  ["met5", 0.800, 1180.480], ["met5", 2244.000, 1180.480],
+  ["met5", 0.800, 1153.280], ["met5", 2244.000, 1153.280],
+  ["met5", 0.800, 1126.080], ["met5", 2244.000, 1126.080],
+  ["met5", 0.800, 1098.880], ["met5", 2244.000, 1098.880],
+  ["met5", 0.800, 1071.680], ["met5", 2244.000, 1071.680],
+  ["met5", 0.800, 1044.480], ["met5", 2244.000, 1044.480],
+  ["met5", 0.800, 1017.280], ["met5", 2244.000, 1017.280],
+  ["met5", 0.800, 990.080], ["met5", 2244.000, 990.080],
+  ["met5", 0.800, 962.880], ["met5", 2244.000, 962.880],
+  ["met5", 0.800, 935.680], ["met5", 2244.000, 935.680],
+  ["met5", 0.800, 908.480], ["met5", 2244.000, 908.480],
+  ["met5", 0.800, 881.280], ["met5", 2244.000, 881.280],
+  ["met5", 0.800, 854.080], ["met5", 2244.000, 854.080],
+  ["met5", 0.800, 826.880], ["met5", 2244.000, 826.880],
+  ["met5", 0.800, 799.680], ["met5", 2244.000, 799.680],
+  ["met5", 0.800, 772.480], ["met5", 2244.000, 772.480],
+  ["met5", 0.800, 745.280], ["met5", 2244.000, 745.280],
+  ["met5", 0.800, 718.080], ["met5", 2244.000, 718.080],
+  ["met5", 0.800, 690.880], ["met5", 2244.000, 690.880],
+  ["met5", 0.800, 663.680], ["met5", 2244.000, 663.680],
+  ["met5", 0.800, 636.480], ["met5", 2244.000, 636.480],
+  ["met5", 0.800, 609.280], ["met5", 2244.000, 609.280],
+  ["met5", 0.800, 582.080], ["met5", 2244.000, 582.080],
+  ["met5", 0.800, 554.880], ["met5", 2244.000, 554.880],
+  ["met5", 0.800, 527.680], ["met5", 2244.000, 527.680],
+  ["met5", 0.800, 500.480], ["met5", 2244.000, 500.480],
+  ["met5", 0.800, 473.280], ["met5", 2244.000, 473.280],
+  ["met5", 0.800, 446.080], ["met5", 2244.000, 446.080],
+  ["met5", 0.800, 418.880], ["met5", 2244.000, 418.880],
+  ["met5", 0.800, 391.680], ["met5", 2244.000, 391.680],
+  ["met5", 0.800, 364.480], ["met5", 2244.000, 364.480],
+  ["met5", 0.800, 337.280], ["met5", 2244.000, 337.280],
+  ["met5", 0.800, 310.080], ["met5", 2244.000, 310.080],
+  ["met5", 0.800, 282.880], ["met5", 2244.000, 282.880],
+  ["met5", 0.800, 255.680], ["met5", 2244.000, 255.680],
+  ["met5", 0.800, 228.480], ["met5", 2244.000, 228.480],
+  ["met5", 0.800, 201.280], ["met5", 2244.000, 201.280],
+  ["met5", 0.800, 174.080], ["met5", 2244.000, 174.080],
+  ["met5", 0.800, 146.880], ["met5", 2244.000, 146.880],
+  ["met5", 0.800, 119.680], ["met5", 2244.000, 119.680],
+  ["met5", 0.800, 92.480], ["met5", 2244.000, 92.480],
+  ["met5", 0.800, 65.280], ["met5", 2244.000, 65.280],
+  ["met5", 0.800, 38.080], ["met5", 2244.000, 38.080],
 ]
 sources.VSS = [
-  ["met5", 0.800, 1438.880], ["met5", 2194.320, 1438.880],
-  ["met5", 0.800, 1411.680], ["met5", 2194.320, 1411.680],
-  ["met5", 0.800, 1384.480], ["met5", 2194.320, 1384.480],
-  ["met5", 0.800, 1357.280], ["met5", 2194.320, 1357.280],
-  ["met5", 0.800, 1330.080], ["met5", 2194.320, 1330.080],
-  ["met5", 0.800, 1302.880], ["met5", 2194.320, 1302.880],
-  ["met5", 0.800, 1275.680], ["met5", 2194.320, 1275.680],
-  ["met5", 0.800, 1248.480], ["met5", 2194.320, 1248.480],
-  ["met5", 0.800, 1221.280], ["met5", 2194.320, 1221.280],
-  ["met5", 0.800, 1194.080], ["met5", 2194.320, 1194.080],
-  ["met5", 0.800, 1166.880], ["met5", 2194.320, 1166.880],
-  ["met5", 0.800, 1139.680], ["met5", 2194.320, 1139.680],
-  ["met5", 0.800, 1112.480], ["met5", 2194.320, 1112.480],
-  ["met5", 0.800, 1085.280], ["met5", 2194.320, 1085.280],
-  ["met5", 0.800, 1058.080], ["met5", 2194.320, 1058.080],
-  ["met5", 0.800, 1030.880], ["met5", 2194.320, 1030.880],
-  ["met5", 0.800, 1003.680], ["met5", 2194.320, 1003.680],
-  ["met5", 0.800, 976.480], ["met5", 2194.320, 976.480],
-  ["met5", 0.800, 949.280], ["met5", 2194.320, 949.280],
-  ["met5", 0.800, 922.080], ["met5", 2194.320, 922.080],
-  ["met5", 0.800, 894.880], ["met5", 2194.320, 894.880],
-  ["met5", 0.800, 867.680], ["met5", 2194.320, 867.680],
-  ["met5", 0.800, 840.480], ["met5", 2194.320, 840.480],
-  ["met5", 0.800, 813.280], ["met5", 2194.320, 813.280],
-  ["met5", 0.800, 786.080], ["met5", 2194.320, 786.080],
-  ["met5", 0.800, 758.880], ["met5", 2194.320, 758.880],
-  ["met5", 0.800, 731.680], ["met5", 2194.320, 731.680],
-  ["met5", 0.800, 704.480], ["met5", 2194.320, 704.480],
-  ["met5", 0.800, 677.280], ["met5", 2194.320, 677.280],
-  ["met5", 0.800, 650.080], ["met5", 2194.320, 650.080],
-  ["met5", 0.800, 622.880], ["met5", 2194.320, 622.880],
-  ["met5", 0.800, 595.680], ["met5", 2194.320, 595.680],
-  ["met5", 0.800, 568.480], ["met5", 2194.320, 568.480],
-  ["met5", 0.800, 541.280], ["met5", 2194.320, 541.280],
-  ["met5", 0.800, 514.080], ["met5", 2194.320, 514.080],
-  ["met5", 0.800, 486.880], ["met5", 2194.320, 486.880],
-  ["met5", 0.800, 459.680], ["met5", 2194.320, 459.680],
-  ["met5", 0.800, 432.480], ["met5", 2194.320, 432.480],
-  ["met5", 0.800, 405.280], ["met5", 2194.320, 405.280],
-  ["met5", 0.800, 378.080], ["met5", 2194.320, 378.080],
-  ["met5", 0.800, 350.880], ["met5", 2194.320, 350.880],
-  ["met5", 0.800, 323.680], ["met5", 2194.320, 323.680],
-  ["met5", 0.800, 296.480], ["met5", 2194.320, 296.480],
-  ["met5", 0.800, 269.280], ["met5", 2194.320, 269.280],
-  ["met5", 0.800, 242.080], ["met5", 2194.320, 242.080],
-  ["met5", 0.800, 214.880], ["met5", 2194.320, 214.880],
-  ["met5", 0.800, 187.680], ["met5", 2194.320, 187.680],
-  ["met5", 0.800, 160.480], ["met5", 2194.320, 160.480],
-  ["met5", 0.800, 133.280], ["met5", 2194.320, 133.280],
-  ["met5", 0.800, 106.080], ["met5", 2194.320, 106.080],
-  ["met5", 0.800, 78.880], ["met5", 2194.320, 78.880],
-  ["met5", 0.800, 51.680], ["met5", 2194.320, 51.680],
-  ["met5", 0.800, 24.480], ["met5", 2194.320, 24.480],
+  ["met5", 0.800, 1466.080], ["met5", 2244.000, 1466.080],
+  ["met5", 0.800, 1438.880], ["met5", 2244.000, 1438.880],
+  ["met5", 0.800, 1411.680], ["met5", 2244.000, 1411.680],
+  ["met5", 0.800, 1384.480], ["met5", 2244.000, 1384.480],
+  ["met5", 0.800, 1357.280], ["met5", 2244.000, 1357.280],
+  ["met5", 0.800, 1330.080], ["met5", 2244.000, 1330.080],
+  ["met5", 0.800, 1302.880], ["met5", 2244.000, 1302.880],
+  ["met5", 0.800, 1275.680], ["met5", 2244.000, 1275.680],
+  ["met5", 0.800, 1248.480], ["met5", 2244.000, 1248.480],
+  ["met5", 0.800, 1221.280], ["met5", 2244.000, 1221.280],
+  ["met5", 0.800, 1194.080], ["met5", 2244.000, 1194.080],
+  ["met5", 0.800, 1166.880], ["met5", 2244.000, 1166.880],
+  ["met5", 0.800, 1139.680], ["met5", 2244.000, 1139.680],
+  ["met5", 0.800, 1112.480], ["met5", 2244.000, 1112.480],
+  ["met5", 0.800, 1085.280], ["met5", 2244.000, 1085.280],
+  ["met5", 0.800, 1058.080], ["met5", 2244.000, 1058.080],
+  ["met5", 0.800, 1030.880], ["met5", 2244.000, 1030.880],
+  ["met5", 0.800, 1003.680], ["met5", 2244.000, 1003.680],
+  ["met5", 0.800, 976.480], ["met5", 2244.000, 976.480],
+  ["met5", 0.800, 949.280], ["met5", 2244.000, 949.280],
+  ["met5", 0.800, 922.080], ["met5", 2244.000, 922.080],
+  ["met5", 0.800, 894.880], ["met5", 2244.000, 894.880],
+  ["met5", 0.800, 867.680], ["met5", 2244.000, 867.680],
+  ["met5", 0.800, 840.480], ["met5", 2244.000, 840.480],
+  ["met5", 0.800, 813.280], ["met5", 2244.000, 813.280],
+  ["met5", 0.800, 786.080], ["met5", 2244.000, 786.080],
+  ["met5", 0.800, 758.880], ["met5", 2244.000, 758.880],
+  ["met5", 0.800, 731.680], ["met5", 2244.000, 731.680],
+  ["met5", 0.800, 704.480], ["met5", 2244.000, 704.480],
+  ["met5", 0.800, 677.280], ["met5", 2244.000, 677.280],
+  ["met5", 0.800, 650.080], ["met5", 2244.000, 650.080],
+  ["met5", 0.800, 622.880], ["met5", 2244.000, 622.880],
+  ["met5", 0.800, 595.680], ["met5", 2244.000, 595.680],
+  ["met5", 0.800, 568.480], ["met5", 2244.000, 568.480],
+  ["met5", 0.800, 541.280], ["met5", 2244.000, 541.280],
+  ["met5", 0.800, 514.080], ["met5", 2244.000, 514.080],
+  ["met5", 0.800, 486.880], ["met5", 2244.000, 486.880],
+  ["met5", 0.800, 459.680], ["met5", 2244.000, 459.680],
+  ["met5", 0.800, 432.480], ["met5", 2244.000, 432.480],
+  ["met5", 0.800, 405.280], ["met5", 2244.000, 405.280],
+  ["met5", 0.800, 378.080], ["met5", 2244.000, 378.080],
+  ["met5", 0.800, 350.880], ["met5", 2244.000, 350.880],
+  ["met5", 0.800, 323.680], ["met5", 2244.000, 323.680],
+  ["met5", 0.800, 296.480], ["met5", 2244.000, 296.480],
+  ["met5", 0.800, 269.280], ["met5", 2244.000, 269.280],
+  ["met5", 0.800, 242.080], ["met5", 2244.000, 242.080],
+  ["met5", 0.800, 214.880], ["met5", 2244.000, 214.880],
+  ["met5", 0.800, 187.680], ["met5", 2244.000, 187.680],
+  ["met5", 0.800, 160.480], ["met5", 2244.000, 160.480],
+  ["met5", 0.800, 133.280], ["met5", 2244.000, 133.280],
+  ["met5", 0.800, 106.080], ["met5", 2244.000, 106.080],
+  ["met5", 0.800, 78.880], ["met5", 2244.000, 78.880],
+  ["met5", 0.800, 51.680], ["met5", 2244.000, 51.680],
+  ["met5", 0.800, 24.480], ["met5", 2244.000, 24.480],
 ]
 
 # SRAMs: the layout is made with run-time LEFs that give every input pin an antenna gate area

@@ -11,6 +11,19 @@ foreach net [list [setting power nets power] [setting power nets ground]] {
   check_power_grid -net $net
 }
 
+# The clock tree stage gives its balance buffers and their output nets the same names, and a
+# Verilog netlist cannot hold a net and an instance of one name, so such nets are renamed.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    $net rename ${name}_net
+    incr renamed
+  }
+}
+puts "final: $renamed nets renamed apart from instances of the same name"
+
 # The database and the DEF are written ahead of extraction, which drops the router's patches.
 save_stage $::build/final.odb
 write_def $::build/final.def

@@ -8,9 +8,10 @@ if {![grt::have_routes]} {
   error "grt.odb holds no global route"
 }
 
+# The router counts its iterations from 0 and stops after the one numbered -droute_end_iter.
 set iterations $::env(ROUTE_ITERATIONS)
 set markers $::build/reports/route_drc.rpt
-set route_options [list -droute_end_iter $iterations -or_seed 1 -output_drc $markers -verbose 1]
+set route_options [list -droute_end_iter [expr {$iterations - 1}] -or_seed 1 -output_drc $markers -verbose 1]
 
 detailed_route {*}$route_options
 set violations [drt::detailed_route_num_drvs]
