@@ -105,6 +105,11 @@ wire-demand: $(BUILD)/place.odb
 	openroad -python -no_init -no_splash -exit flow/scripts/wire_demand.py $< | grep '^wire' \
 	  | tee $(BUILD)/reports/wire_demand.txt
 
+# small picture of the routed GDS for the run records
+.PHONY: routed-picture
+routed-picture: $(BUILD)/final.gds
+	klayout -zz -r flow/scripts/gds_png.py -rd gds=$< -rd png=$(BUILD)/reports/final_gds.png
+
 # small picture of the placement for the run records
 .PHONY: picture
 picture: $(BUILD)/place.odb

@@ -181,14 +181,16 @@ Changes after the first placements
        scan twin's area. Three regions stay between 60.4% and 62.0%.
      - ``place_3_scan_ready_outline``; ``make check-floorplan``
    * - 19
-     - The reorder engine packs beside B, and the read trees of its agreement table (every
-       release-head bit feeds several) fill the street between B and C and the east strip
-       beside it. West-to-east traffic (``msdu_`` outputs, the agreement lookup's TA bits, the
-       nets of bank D3) crosses there too. The global route overflows in that band and over
-       the macros beside it.
+     - The freeze netlist asks for more wire than met1 to met4 carry in the frozen outline. Its
+       spanning-tree length is 3.90 m, 81% of the global router's derated track resource before
+       any via or detour, so the route overflows by more than 100,000 gcell edges across the
+       whole logic area. The reorder engine's agreement table (25 agreements of about 123 flop
+       bits, four read ports and the export to the parser's lookup) is 36% of that wire.
      - high
-     - Open. Target density and routability-driven placement do not remove it
-       (``place_4_density``). The candidates are fewer table read ports in the engine (shared or
-       registered reads), a spread of the engine's table along the east strip, the lookup next
-       to the agreement table and a floorplan with D3 east of the centre column.
-     - ``place_4_density``, ``place_6_freeze``
+     - Open. Target density, routability-driven placement, a taller street, smaller layer
+       adjustments and a floorplan with two rows of SRAMs all leave the overflow above 100,000.
+       The demand has to fall by about a quarter, which takes an RTL change of the engine's
+       table reads (a narrower host read port, shared or registered reads) and of the other
+       wide structures that the wire figures name.
+     - ``place_4_density``, ``place_6_freeze``, ``place_7_street``, ``route_1_capacity``;
+       ``make wire-demand``

@@ -624,6 +624,5 @@ RTL freeze
 The RTL was frozen at commit ``bb892f8``. From there on, a change to ``rtl/`` needs a reason from
 a report, a review finding or a failing test, and its commit message gives that reason. The
 synthesized netlist of the freeze has 1,281 instances in the banned class, 2.38% of standard
-cells. Two findings were open at freeze and may bring RTL changes with their reasons: the
-west-to-east congestion of review finding 19 and ``update_interval_cycles`` of 2.19 against the
-goal of 2.
+cells. Review finding 19 was open at freeze and will bring RTL changes with their reason: the
+netlist needs about a quarter less wire to route in the frozen outline.

@@ -23,3 +23,4 @@ place_7_street,56f0c23,trial global route,-0.357,-1.56,,135022,,53933,,B-C stree
 route_1_capacity,55697c4,global route,,,,138587,,53933,,layer adjustment 0.1 after the tree; usage 97.0%
 route_1_capacity,55697c4,global route,,,,111920,,53933,,layer adjustment 0.0 after the tree; usage 87.3%; met4 at 56%
 route_1_capacity,55697c4,trial global route,-0.456,-7.03,,159379,,53933,,two rows of SRAMs; usage 105.7%; spanning length 4.056 m against 3.900 m
+flow_2_first_pass,55697c4,GDS and sign-off,-12.702,-3980,-1.452,164283,231461,62845,605140,first whole sign-off run; 988881 router violations after 3 iterations; 929 antenna nets; 934 LVS shorts; IR 0.115% (estimate)
