@@ -92,3 +92,7 @@ The picture (``make routed-picture``) shows the top cell's wires on met1 to met4
 laid met1 and met2 across every SRAM, which is what the LVS check reads as wires touching the
 macros' inner met1. Nothing here changes the conclusion of ``route_1_capacity``: the netlist
 needs about a quarter less wire before a clean route can be expected.
+
+A second whole run on the same database, with ``--record`` and the stale rows removed, gave
+``SIGNOFF OPEN``: 21 checks passed and rtl, routing, antenna, drc, lvs, slack, clocks and
+electrical stayed open. It wrote ``runs/signoff.csv``.

@@ -39,7 +39,7 @@ Slack, power and drop figures that rest on the SRAMs' typical-only Liberty are e
 | Extracted timing, ss_100C_1v60 | met | core_clk setup -12.702 ns on detour parasitics; hold -1.452 ns in shift mode | `runs/flow_2_first_pass.rst` |
 | Static IR drop | at most 3% per rail | 0.112% VDD, 0.115% VSS (estimate) | `runs/flow_2_first_pass.rst` |
 | Power, workload | reported | 80.66 mW at tt_025C_1v80 (estimate) | `runs/flow_2_first_pass.rst` |
-| Whole sign-off run | SIGNOFF PASS | first run SIGNOFF FAIL on stale pending rows only; those removed, open items in `signoff/pending` | `runs/flow_2_first_pass.rst` |
+| Whole sign-off run | SIGNOFF PASS | SIGNOFF OPEN after the stale pending rows were removed: 21 checks pass, 8 open in `signoff/pending` | `runs/flow_2_first_pass.rst` |
 | Banned-class share, routed netlist | under 5% | 1.83% (1,153 of 62,845) | `runs/flow_2_first_pass.rst` |
 
 ## What is closed and what is open
@@ -69,7 +69,7 @@ Open, each in `signoff/pending` with its figure:
   to -4.33 ns on placement estimates, so the clock tree needs its own work.
 - Two regions lie above the plan's 60% before the tree (W1 61.9%, centre north street 61.6%).
 - The `rtl` check's proof is incomplete, because synthesis re-encodes three state machines.
-- The `record` check waits for a run with `--record`.
+- The run with `--record` (SIGNOFF OPEN, 21 checks passed) wrote `runs/signoff.csv`.
 - Three mutants survive (the bench still passes both thresholds): an AND in
   `g_agreement[6].first_next`, `cycle_b` stuck in `walk_here_b`, and `head_waits` in the update
   queue.
