@@ -172,9 +172,11 @@ frame type, ToDS and FromDS, more fragments, the addresses, the sequence control
 data, the TID and the A-MSDU bit. The destination and source addresses of the MSDU header follow
 from ToDS and FromDS. A BAR gives its TID and starting sequence number. The FCS is checked at 32
 bits a cycle, with partial last words. The agreement lookup compares TA and TID with every
-table entry in the cycle after the TID word arrives, and keeps the entry's index and
-generation. If two entries match, the lowest index wins, although the host must never set up
-two such entries.
+table entry over two cycles, through one set of comparators. It compares TA bytes 0 to 3 in the
+cycle of the TID word, and TA bytes 4 and 5 and the TID in the cycle after, when it keeps the
+entry's index and generation. An entry must be valid in both cycles. Its TA is written only
+while it is invalid, so both parts always come from the same set-up. If two entries match, the
+lowest index wins, although the host must never set up two such entries.
 
 Every MPDU word from frame control to the FCS is written to the staging buffer. At the verdict
 the parser commits the words (good FCS) or rolls the write pointer back (bad FCS, or a frame
@@ -238,7 +240,11 @@ with 2,048, and writes the new window start, release head and timeout counter ba
 the release walk, the timeout scan and register commands own the table, in that order of
 priority. A command that loses waits for the next slot, and its AXI4-Lite response waits with
 it. Both cycles hold the table for one cycle only, so no state is ever read by one owner while
-another writes it.
+another writes it. Cycle B lends the read port of cycle A to a timeout push, a teardown push or
+a host table read, in that order, so none of them has a table read of its own. Cycle A never
+reads TA and timeout, so the host gets the TA from images in the bitmap memory and the timeout
+through a 12-bit AND-OR of its own. A host table read keeps the engine out of idle until it has
+been served.
 
 An idle engine treats every cycle as a cycle A, so that an update never waits for the phase.
 The idle flag is a register. The engine counts as idle in a cycle when, in the cycle before, it
@@ -255,21 +261,25 @@ never be taken for the agreement's new traffic.
 The receive bitmaps are 64 bits per agreement in the 256x32 (agreement ``a``, word ``2a`` for
 slots 0 to 31 and ``2a + 1`` for 32 to 63). The engine is the memory's only user. Writes go on
 port 0 and reads on port 1. A read issued at the end of cycle A returns after the falling edge
-of cycle B, and the set bit is written back in the next cycle. The release walk does not write
-the bitmap itself: it posts a clear mask for the bits it releases, and the engine writes it in a
-cycle that updates leave free. Every read, by an update or by the walk, passes through one bypass
-that merges every write and clear still in flight to the same word. A walk ends only on a bit
-read through the bypass after the agreement's last update has left cycle A, which closes the race
-of design-review finding 1.
+of cycle B, and the set bit is written back in the next cycle. Words ``128 + 2a`` and
+``129 + 2a`` hold the ``AGR_TA_LO`` and ``AGR_TA_HI`` images of agreement ``a`` for host reads.
+Set-up writes them in cycles A without a clear. A host read of either register reads its word
+in a cycle A that has no update to take, and under a steady stream of updates it takes one slot
+from them after waiting 16. The release walk does not write the bitmap itself: it posts a clear
+mask for the bits it releases, and the engine writes it in a cycle that updates leave free. Every
+read, by an update or by the walk, passes through one bypass that merges every write and clear
+still in flight to the same word. A walk ends only on a bit read through the bypass after the
+agreement's last update has left cycle A, which closes the race of design-review finding 1.
 
-Walks start and follow the window from values that the cycle A before has read. In cycle A the
-engine registers the release head, size and TID of the entry at the head of the walk queue,
-the walk's window start (with the move of that cycle when it hits the walk's agreement) and
-whether the update being stored belongs to the walking agreement. A walk start and the test
-that moves the window start behind the walk's pointer then need no table lookup in cycle B.
-A BAR that starts its walk directly, whose release head lies in a bitmap word that holds
-nothing and whose starting number lies in a later 32-SN block, reads the next word at once and
-starts its walk on that block. An empty word therefore costs the BAR no read slot.
+Walks start and follow the window from values read before the start. Every entry of the walk
+queue carries the release head, size and TID of its agreement, read when it is pushed, and the
+release head of a queued entry follows the write-backs of its agreement's walk. In cycle A the
+engine registers the walk's window start (with the move of that cycle when it hits the walk's
+agreement) and whether the update being stored belongs to the walking agreement. A walk start
+and the test that moves the window start behind the walk's pointer then need no table lookup in
+cycle B. A BAR that starts its walk directly, whose release head lies in a bitmap word that
+holds nothing and whose starting number lies in a later 32-SN block, reads the next word at once
+and starts its walk on that block. An empty word therefore costs the BAR no read slot.
 
 The four window moves follow the recipient rules of IEEE 802.11 for HT-immediate block ack, as
 the interface specification lists them. An update whose SN lies 64 or more past its agreement's
@@ -282,11 +292,21 @@ catch up with a move that only the waiting update can start, which was the secon
 case.
 
 A timeout moves the window start to the oldest held SN, skipping every hole before it, and
-releases the run from there. A timeout counter restarts in the cycle after the move that
-restarts it. In that cycle the agreement never counts as expired, and a tick in it is counted,
-so the count equals that of an immediate restart. Teardown moves the window start past the newest held SN, releasing
-everything with ``FLUSH_TEARDOWN``, and its response waits until no queued update of that
-agreement still carries the old generation.
+releases the run from there. The timeout counter runs down from the agreement's timeout, so
+expiry is a test for zero. Cycle A picks the lowest expired agreement that has no walk and no
+queued entry, and the cycle B after it pushes the timeout walk if that agreement is still such a
+candidate. The counter restarts in the cycle after the move that restarts it. In that cycle the
+agreement never counts as expired, and a tick in it is counted, so the count equals that of an
+immediate restart. Teardown moves the window start past the newest held SN, releasing everything
+with ``FLUSH_TEARDOWN``, and its response waits until no queued update of that agreement still
+carries the old generation.
+
+Set-up writes the agreement in two steps. While the agreement is invalid and no walk of it is
+left, the engine takes TA, TID, size and timeout from the staging registers one register a step
+over a 32-bit bus, and writes the two TA images for host reads into the bitmap memory. The
+set-up is then decided in a cycle B and written in the cycle A after it (valid, window start,
+release head and the bitmap flags). That cycle A takes no update, so no other agreement writes
+its window start or release head in it, and every agreement loads them from one shared value.
 
 Descriptor store
 ~~~~~~~~~~~~~~~~
@@ -328,8 +348,9 @@ Because the clocks are related, the crossing uses no synchronizer. The core side
 lite-domain toggle register to know which core cycle ends on a lite edge, and it takes requests
 and returns responses only in that cycle, so every path between the domains is a single-cycle
 path of ``core_clk``. A write is accepted with address and data together, and the response
-comes one lite cycle after the handshake for local registers, two for table reads, three for
-counters, and after the command has taken effect for ``AGR_CMD``.
+comes one lite cycle after the handshake for local registers, three for counters, after the
+command has taken effect for ``AGR_CMD``, and for table reads once the engine has served them,
+which takes a few core cycles more than a local register.
 
 The per-agreement counters live in a 256x32, eight words per agreement. Increments arrive at
 most one per update slot, with releases added up per walk. Each increment is a read on port 1, an
@@ -602,9 +623,9 @@ excluded in the sign-off configuration with their reasons. The remaining uncover
 races of the register path (a lite reset in the few core cycles of a table read, a write and a
 read waiting together, which the bench's one-access master never issues), the ``test_mode``
 reset multiplexers, which functional runs hold at 0, and a few deep states of the release walk
-and the defragmentation walk. Mutants that survive change a table read of an agreement index
-above ``AGREEMENTS`` (which the register file answers with 0 before it), or change a walk or a
-timeout in ways that no run shows at the ports.
+and the defragmentation walk. Mutants that survive change a walk, a timeout restart or pick,
+the release head that a queued entry of the walking agreement carries, or the update queue's
+head wait, in ways that no run shows at the ports.
 
 Sign-off and the kit update
 ---------------------------

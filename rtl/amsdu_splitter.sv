@@ -480,6 +480,9 @@ module amsdu_splitter
   end
 
   // output side
+  // Kept in its declared encoding, so that the register keeps its name and its states
+  // through synthesis and the equivalence proof can pair it with the RTL.
+  (* fsm_encoding = "none" *)
   out_state_e  state;
   out_state_e  state_next;
   logic [1:0]  lane;

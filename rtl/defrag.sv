@@ -114,6 +114,9 @@ module defrag
 
   // walk job
   logic               job_valid;
+  // Kept in its declared encoding, so that the register keeps its name and its states
+  // through synthesis and the equivalence proof can pair it with the RTL.
+  (* fsm_encoding = "none" *)
   walk_phase_e        job_phase;
   logic [2:0]         job_slot;
   logic [3:0]         job_fn;

@@ -350,20 +350,13 @@ module faience_rro
   logic [AGR_FIELD_W-1:0] cmd_agr;
   logic                   cmd_setup;
   logic                   cmd_teardown;
-  logic [47:0]            cmd_ta;
-  logic [3:0]             cmd_tid;
-  logic [SN_W-1:0]        cmd_ssn;
-  logic [5:0]             cmd_size_m1;
-  logic [11:0]            cmd_timeout;
+  logic [1:0]             cmd_field;
+  logic [31:0]            cmd_word;
+  logic                   table_rd_request;
   logic [AGR_FIELD_W-1:0] table_rd_agr;
-  logic                   table_rd_agr_valid;
-  logic [GEN_W-1:0]       table_rd_generation;
-  logic [47:0]            table_rd_ta;
-  logic [3:0]             table_rd_tid;
-  logic [SN_W-1:0]        table_rd_window_start;
-  logic [5:0]             table_rd_size_m1;
-  logic [11:0]            table_rd_timeout;
-  logic [SN_W-1:0]        table_rd_release_head;
+  logic [1:0]             table_rd_field;
+  logic                   table_rd_done;
+  logic [31:0]            table_rd_data;
   logic                   agreement_timeout;
   logic                   timeout_tick;
 
@@ -400,20 +393,13 @@ module faience_rro
     .cmd_agr               (cmd_agr),
     .cmd_setup             (cmd_setup),
     .cmd_teardown          (cmd_teardown),
-    .cmd_ta                (cmd_ta),
-    .cmd_tid               (cmd_tid),
-    .cmd_ssn               (cmd_ssn),
-    .cmd_size_m1           (cmd_size_m1),
-    .cmd_timeout           (cmd_timeout),
+    .cmd_field             (cmd_field),
+    .cmd_word              (cmd_word),
+    .table_rd_request      (table_rd_request),
     .table_rd_agr          (table_rd_agr),
-    .table_rd_agr_valid    (table_rd_agr_valid),
-    .table_rd_generation   (table_rd_generation),
-    .table_rd_ta           (table_rd_ta),
-    .table_rd_tid          (table_rd_tid),
-    .table_rd_window_start (table_rd_window_start),
-    .table_rd_size_m1      (table_rd_size_m1),
-    .table_rd_timeout      (table_rd_timeout),
-    .table_rd_release_head (table_rd_release_head),
+    .table_rd_field        (table_rd_field),
+    .table_rd_done         (table_rd_done),
+    .table_rd_data         (table_rd_data),
     .count_rd_valid        (count_rd_valid),
     .count_rd_ready        (count_rd_ready),
     .count_rd_addr         (count_rd_addr),
@@ -447,20 +433,13 @@ module faience_rro
     .cmd_agr               (cmd_agr),
     .cmd_setup             (cmd_setup),
     .cmd_teardown          (cmd_teardown),
-    .cmd_ta                (cmd_ta),
-    .cmd_tid               (cmd_tid),
-    .cmd_ssn               (cmd_ssn),
-    .cmd_size_m1           (cmd_size_m1),
-    .cmd_timeout           (cmd_timeout),
+    .cmd_field             (cmd_field),
+    .cmd_word              (cmd_word),
+    .table_rd_request      (table_rd_request),
     .table_rd_agr          (table_rd_agr),
-    .table_rd_agr_valid    (table_rd_agr_valid),
-    .table_rd_generation   (table_rd_generation),
-    .table_rd_ta           (table_rd_ta),
-    .table_rd_tid          (table_rd_tid),
-    .table_rd_window_start (table_rd_window_start),
-    .table_rd_size_m1      (table_rd_size_m1),
-    .table_rd_timeout      (table_rd_timeout),
-    .table_rd_release_head (table_rd_release_head),
+    .table_rd_field        (table_rd_field),
+    .table_rd_done         (table_rd_done),
+    .table_rd_data         (table_rd_data),
     .timeout_tick          (timeout_tick),
     .count_valid           (count_valid),
     .count_agr             (count_agr),

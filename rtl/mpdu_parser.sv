@@ -432,12 +432,36 @@ module mpdu_parser
   end
 
   // Agreement lookup
-  // The lookup runs once, in the cycle after the TID word, and samples valid, TA, TID and
-  // generation of the table together. Should two entries match, the lowest index wins.
+  // One set of comparators takes TA bytes 0 to 3 in the cycle of the TID word and bytes 4
+  // and 5 with the TID in the cycle after, when the generation is sampled. An entry must be
+  // valid in both cycles. Its TA changes only while it is invalid, so both parts come from
+  // one set-up. Should two entries match, the lowest index wins.
+  logic [15:0]           ta_shared;
+  logic [AGREEMENTS-1:0] half_match;
+  logic [AGREEMENTS-1:0] low_match;
+  logic                  low_match_clock;
+
+  assign ta_shared = lookup_now ? ta[47:32] : ta[15:0];
+
   always_comb begin
+    logic [15:0] stored_shared;
     for (int index = 0; index < AGREEMENTS; index++) begin
-      match[index] = agr_valid[index] && (agr_ta[index] == ta) && (agr_tid[index] == tid);
+      stored_shared = lookup_now ? agr_ta[index][47:32] : agr_ta[index][15:0];
+      half_match[index] = agr_valid[index] && stored_shared == ta_shared
+                          && (lookup_now || agr_ta[index][31:16] == ta[31:16]);
+      match[index] = half_match[index] && low_match[index] && agr_tid[index] == tid;
     end
+  end
+
+  clock_gate u_low_match_gate (
+    .clk         (clk),
+    .enable      (tid_word),
+    .test_enable (test_mode),
+    .gated_clk   (low_match_clock)
+  );
+
+  always_ff @(posedge low_match_clock) begin
+    low_match <= half_match;
   end
 
   assign winning_match = match & (~match + AGREEMENTS'(1));

@@ -1,9 +1,9 @@
 // Register file on core_clk. It serves the request level from the lite side
-// one at a time: local registers in the first cycle, table reads one cycle
-// later, counter reads through the counters unit and agreement commands once
-// the reorder engine has executed them. The answer is a one-cycle pulse on
-// response_valid, placed in a core cycle that ends on a lite_clk edge, which
-// we know from the lite side's toggle register.
+// one at a time: local registers in the first cycle, table reads and agreement
+// commands once the reorder engine has served them, and counter reads through
+// the counters unit. The answer is a one-cycle pulse on response_valid, placed
+// in a core cycle that ends on a lite_clk edge, which we know from the lite
+// side's toggle register.
 
 module regs_core
   import rro_pkg::*;
@@ -30,21 +30,14 @@ module regs_core
   output logic [AGR_FIELD_W-1:0] cmd_agr,
   output logic                   cmd_setup,
   output logic                   cmd_teardown,
-  output logic [47:0]            cmd_ta,
-  output logic [3:0]             cmd_tid,
-  output logic [SN_W-1:0]        cmd_ssn,
-  output logic [5:0]             cmd_size_m1,
-  output logic [11:0]            cmd_timeout,
+  input  logic [1:0]             cmd_field,
+  output logic [31:0]            cmd_word,
 
+  output logic                   table_rd_request,
   output logic [AGR_FIELD_W-1:0] table_rd_agr,
-  input  logic                   table_rd_agr_valid,
-  input  logic [GEN_W-1:0]       table_rd_generation,
-  input  logic [47:0]            table_rd_ta,
-  input  logic [3:0]             table_rd_tid,
-  input  logic [SN_W-1:0]        table_rd_window_start,
-  input  logic [5:0]             table_rd_size_m1,
-  input  logic [11:0]            table_rd_timeout,
-  input  logic [SN_W-1:0]        table_rd_release_head,
+  output logic [1:0]             table_rd_field,
+  input  logic                   table_rd_done,
+  input  logic [31:0]            table_rd_data,
 
   output logic                   count_rd_valid,
   input  logic                   count_rd_ready,
@@ -91,6 +84,9 @@ module regs_core
     STATE_RESPOND
   } state_e;
 
+  // Kept in its declared encoding, so that the register keeps its name and its states
+  // through synthesis and the equivalence proof can pair it with the RTL.
+  (* fsm_encoding = "none" *)
   state_e state;
 
   // lite phase
@@ -279,10 +275,7 @@ module regs_core
         STATE_TABLE: begin
           if (!request_live) begin
             state <= STATE_IDLE;
-          end else if (respond_now) begin
-            response_valid <= 1'b1;
-            state <= STATE_IDLE;
-          end else begin
+          end else if (table_rd_done) begin
             state <= STATE_RESPOND;
           end
         end
@@ -339,7 +332,6 @@ module regs_core
 
   // read data
   logic [31:0] local_data;
-  logic [31:0] table_data;
   logic        table_present;
   logic        response_load;
   logic        response_clock;
@@ -360,17 +352,8 @@ module regs_core
 
   assign table_present = int'(request_addr[7:2]) < AGREEMENTS;
 
-  always_comb begin
-    case (request_addr[1:0])
-      2'd0:    table_data = table_rd_ta[31:0];
-      2'd1:    table_data = {12'd0, table_rd_tid, table_rd_ta[47:32]};
-      2'd2:    table_data = {table_rd_timeout, 2'd0, table_rd_size_m1, table_rd_window_start};
-      default: table_data = {4'd0, table_rd_release_head, 11'd0, table_rd_generation, table_rd_agr_valid};
-    endcase
-  end
-
   assign response_load = (request_start && !access_counter && !access_table)
-                         || (state == STATE_TABLE)
+                         || ((state == STATE_TABLE) && table_rd_done)
                          || ((state == STATE_COUNTER_WAIT) && count_rd_data_valid);
 
   clock_gate u_response_gate (
@@ -384,7 +367,7 @@ module regs_core
     if (state == STATE_COUNTER_WAIT) begin
       response_data <= count_rd_data;
     end else if (state == STATE_TABLE) begin
-      response_data <= table_present ? table_data : 32'd0;
+      response_data <= table_present ? table_rd_data : 32'd0;
     end else begin
       response_data <= local_data;
     end
@@ -395,14 +378,20 @@ module regs_core
   assign cmd_agr = request_data[5:0];
   assign cmd_setup = request_data[8];
   assign cmd_teardown = request_data[9];
-  assign cmd_ta = {agr_ta_high, agr_ta_low};
-  assign cmd_tid = agr_tid;
-  assign cmd_ssn = agr_ssn;
-  assign cmd_size_m1 = agr_size_m1;
-  assign cmd_timeout = agr_timeout;
+
+  // set-up values, one staging register at a time as the reorder engine asks for them
+  always_comb begin
+    case (cmd_field)
+      2'd0:    cmd_word = agr_ta_low;
+      2'd1:    cmd_word = {12'd0, agr_tid, agr_ta_high};
+      default: cmd_word = {agr_timeout, 2'd0, agr_size_m1, agr_ssn};
+    endcase
+  end
 
   // table and counter reads
+  assign table_rd_request = (state == STATE_TABLE);
   assign table_rd_agr = request_addr[7:2];
+  assign table_rd_field = request_addr[1:0];
   assign count_rd_valid = (state == STATE_COUNTER_REQUEST);
   assign count_rd_addr = request_addr;
 

@@ -20,21 +20,14 @@ module reorder_engine
   input  logic [AGR_FIELD_W-1:0]              cmd_agr,
   input  logic                                cmd_setup,
   input  logic                                cmd_teardown,
-  input  logic [47:0]                         cmd_ta,
-  input  logic [3:0]                          cmd_tid,
-  input  logic [SN_W-1:0]                     cmd_ssn,
-  input  logic [5:0]                          cmd_size_m1,
-  input  logic [11:0]                         cmd_timeout,
+  output logic [1:0]                          cmd_field,
+  input  logic [31:0]                         cmd_word,
 
+  input  logic                                table_rd_request,
   input  logic [AGR_FIELD_W-1:0]              table_rd_agr,
-  output logic                                table_rd_agr_valid,
-  output logic [GEN_W-1:0]                    table_rd_generation,
-  output logic [47:0]                         table_rd_ta,
-  output logic [3:0]                          table_rd_tid,
-  output logic [SN_W-1:0]                     table_rd_window_start,
-  output logic [5:0]                          table_rd_size_m1,
-  output logic [11:0]                         table_rd_timeout,
-  output logic [SN_W-1:0]                     table_rd_release_head,
+  input  logic [1:0]                          table_rd_field,
+  output logic                                table_rd_done,
+  output logic [31:0]                         table_rd_data,
 
   input  logic                                timeout_tick,
 
@@ -113,6 +106,9 @@ module reorder_engine
     walk_kind_e             kind;
     logic [SN_W-1:0]        target;
     desc_status_e           status;
+    logic [SN_W-1:0]        release_head;
+    logic [5:0]             size;
+    logic [3:0]             tid;
   } walk_entry_t;
 
   typedef enum logic [1:0] {
@@ -232,7 +228,7 @@ module reorder_engine
   logic [A-1:0][5:0]            end_low_q;
   logic [A-1:0]                 end_wrap_q;
   logic [A-1:0][SN_W-1:0]       rh_q;
-  logic [A-1:0][11:0]           tick_q;
+  logic [A-1:0][11:0]           ticks_left_q;
   logic [A-1:0][1:0]            first_bit_q;
   logic [A-1:0][1:0]            word_used_q;
 
@@ -263,6 +259,7 @@ module reorder_engine
   logic [ENTRY_W-1:0]     entry_count;
   command_state_e         command_state;
   logic [A-1:0]           expired;
+  logic                   setup_go;
 
   // The idle test comes from a register, because the slot phase reaches nearly every
   // decision. An engine that had no work, took no update and saw no command or timeout in
@@ -274,7 +271,8 @@ module reorder_engine
     end else begin
       slot_b <= cycle_a;
       idle <= !stage_valid && !walk_active && entry_count == '0 && !clear_valid && !hold_valid
-           && command_state == COMMAND_IDLE && !evaluate && !cmd_valid && expired == '0;
+           && command_state == COMMAND_IDLE && !evaluate && !cmd_valid && expired == '0
+           && !table_rd_request;
     end
   end
 
@@ -310,6 +308,20 @@ module reorder_engine
   logic [A-1:0]           select;
   logic [A-1:0]           update_select;
   logic [A-1:0]           hold_select;
+  logic [A-1:0]           table_select;
+  logic [A-1:0]           port_b_select;
+  logic [A-1:0]           timeout_pick_q;
+  logic                   timeout_wanted;
+  logic [A-1:0]           cmd_select_q;
+  logic                   cmd_valid_q;
+  logic [1:0]             table_field;
+  logic [AGR_FIELD_W-1:0] table_agr;
+  logic                   table_armed;
+  logic                   table_take;
+  logic                   word_pending;
+  logic                   word_force;
+  logic                   word_now;
+  logic                   fill_write;
   logic                   in_range;
   logic                   sel_valid;
   logic [GEN_W-1:0]       sel_gen;
@@ -365,8 +377,9 @@ module reorder_engine
   assign current = hold_valid ? hold : update;
   assign sn = current.info.sn;
   assign space_ok = entry_space && immediate_space;
-  assign update_ready = cycle_a && !hold_valid && space_ok;
-  assign evaluate = cycle_a && space_ok && (hold_valid || update_valid);
+  assign update_ready = cycle_a && !hold_valid && space_ok && !setup_go && !(word_pending && word_force);
+  assign evaluate = cycle_a && space_ok && (hold_valid || update_valid) && !setup_go
+                 && !(word_pending && word_force);
 
   always_comb begin
     sel_valid = 1'b0;
@@ -380,7 +393,13 @@ module reorder_engine
     sel_used = '0;
     for (int index = 0; index < A; index++) begin
       update_select[index] = update.info.agr_index == AGR_FIELD_W'(index);
-      select[index] = hold_valid ? hold_select[index] : update_select[index];
+      if (cycle_b) begin
+        select[index] = port_b_select[index];
+      end else if (hold_valid) begin
+        select[index] = hold_select[index];
+      end else begin
+        select[index] = update_select[index];
+      end
       sel_valid = sel_valid | (select[index] & valid_q[index]);
       sel_gen = sel_gen | (gen_q[index] & {GEN_W{select[index]}});
       sel_ws = sel_ws | (ws_q[index] & {SN_W{select[index]}});
@@ -549,6 +568,10 @@ module reorder_engine
       read_valid_next = walk_read || walk_start_read;
       read_owner_next = OWNER_WALK;
     end
+    if (word_now) begin
+      read_enable = 1'b1;
+      read_addr = {1'b1, 6'(table_agr), table_field[0]};
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -576,9 +599,16 @@ module reorder_engine
   // Port 0 writes: the walk's clear in cycle A, the store in cycle B.
   logic [31:0] store_data;
 
-  assign write_enable = cycle_a ? clear_valid : stage_valid;
-  assign write_addr = cycle_a ? clear_addr : 8'({stage_agr, stage_word});
-  assign write_data = cycle_a ? clear_data : store_data;
+  // Words 128 and up hold the AGR_TA_LO and AGR_TA_HI images of every agreement for host
+  // reads, written by set-up in cycles A without a clear.
+  logic [7:0]  clear_or_fill_addr;
+  logic [31:0] clear_or_fill_data;
+
+  assign clear_or_fill_addr = clear_valid ? clear_addr : {1'b1, 6'(cmd_agr), fill_count[0]};
+  assign clear_or_fill_data = clear_valid ? clear_data : cmd_word;
+  assign write_enable = cycle_a ? clear_valid || fill_write : stage_valid;
+  assign write_addr = cycle_a ? clear_or_fill_addr : 8'({stage_agr, stage_word});
+  assign write_data = cycle_a ? clear_or_fill_data : store_data;
 
   sram_256x32 u_bitmap (
     .clk          (clk),
@@ -1033,45 +1063,12 @@ module reorder_engine
   assign walk_read = walk_active && cycle_b && !walk_leave && (read_cursor || read_other);
   assign walk_read_addr = 8'({walk_agr, read_other ? !walk_block[0] : walk_block[0]});
 
-  // The head entry's table values are read in cycle A and used by a start in the next cycle
-  // B. Neither the head entry nor those values can change at the edge between the two. An
-  // entry that this cycle A pushes into an empty queue belongs to the update's agreement.
-  logic [SN_W-1:0] head_rh_lookup;
-  logic [5:0]      head_size_lookup;
-  logic [3:0]      head_tid_lookup;
-  logic            head_clock;
-
-  always_comb begin
-    logic select_here;
-    head_rh_lookup = '0;
-    head_size_lookup = '0;
-    head_tid_lookup = '0;
-    for (int index = 0; index < A; index++) begin
-      select_here = head_entry.agr == AGR_FIELD_W'(index);
-      head_rh_lookup = head_rh_lookup | (rh_q[index] & {SN_W{select_here}});
-      head_size_lookup = head_size_lookup | (size_q[index] & {6{select_here}});
-      head_tid_lookup = head_tid_lookup | (tid_q[index] & {4{select_here}});
-    end
-  end
-
-  clock_gate u_head_gate (
-    .clk         (clk),
-    .enable      (cycle_a),
-    .test_enable (test_enable),
-    .gated_clk   (head_clock)
-  );
-
-  always_ff @(posedge head_clock) begin
-    if (entry_count == '0) begin
-      head_rh <= sel_rh;
-      head_size <= sel_size;
-      head_tid <= sel_tid;
-    end else begin
-      head_rh <= head_rh_lookup;
-      head_size <= head_size_lookup;
-      head_tid <= head_tid_lookup;
-    end
-  end
+  // Each entry carries the release head, size and TID of its agreement, taken when it is
+  // pushed. The release head of a queued entry follows the write-backs of its agreement's
+  // walk, so a start needs no table lookup.
+  assign head_rh = head_entry.release_head;
+  assign head_size = head_entry.size;
+  assign head_tid = head_entry.tid;
 
   // A queued entry starts in cycle B once the walk is free. An entry of the agreement whose
   // walk leaves in this cycle waits one slot, so that it starts from the written-back head.
@@ -1599,7 +1596,6 @@ module reorder_engine
   logic             timeout_push;
   logic [A-1:0]     timeout_pick;
   logic [AGR_FIELD_W-1:0] timeout_agr;
-  logic [SN_W-1:0]  timeout_ws;
   logic             command_push;
 
   always_comb begin
@@ -1608,6 +1604,9 @@ module reorder_engine
     entry_in.kind = WALK_MOVE;
     entry_in.target = move_target;
     entry_in.status = is_bar ? STATUS_FLUSH_BAR : STATUS_FLUSH_ADVANCE;
+    entry_in.release_head = sel_rh;
+    entry_in.size = sel_size;
+    entry_in.tid = sel_tid;
     if (cycle_a) begin
       // An extend comes only from a data SN at the window start, and a move never does.
       entry_push = (move_now && !direct_start) || extend_push;
@@ -1622,11 +1621,14 @@ module reorder_engine
       entry_in.kind = WALK_EXTEND;
       entry_in.target = ptr_next;
       entry_in.status = STATUS_IN_ORDER;
+      entry_in.release_head = ptr_next;
+      entry_in.size = walk_size;
+      entry_in.tid = walk_tid;
     end else if (timeout_push) begin
       entry_push = 1'b1;
       entry_in.agr = timeout_agr;
       entry_in.kind = WALK_TIMEOUT;
-      entry_in.target = timeout_ws;
+      entry_in.target = sel_ws;
       entry_in.status = STATUS_FLUSH_TIMEOUT;
     end else if (command_push) begin
       entry_push = 1'b1;
@@ -1647,11 +1649,14 @@ module reorder_engine
     end
   end
 
+  walk_entry_t [ENTRIES-1:0] tracked;
+
   for (genvar slot = 0; slot < ENTRIES; slot++) begin : g_entry
     logic        entry_clock;
     logic        push_here;
     logic        shift_here;
     logic        take_in;
+    logic        follow_here;
     walk_entry_t stored_entry;
 
     assign push_here = entry_push && ENTRY_W'(slot) == entry_count - ENTRY_W'(entry_pop);
@@ -1661,20 +1666,36 @@ module reorder_engine
     // decision needs to reach the clock enable only.
     assign take_in = cycle_a ? ENTRY_W'(slot) == entry_count : push_here;
 
+    // the walk of this entry's agreement writes its release head back in every cycle B
+    assign follow_here = walk_active && cycle_b && ENTRY_W'(slot) < entry_count && entries[slot].agr == walk_agr;
+
+    always_comb begin
+      tracked[slot] = entries[slot];
+      if (follow_here) begin
+        tracked[slot].release_head = ptr_next;
+      end
+    end
+
     clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      (push_here || shift_here),
+      .enable      (push_here || shift_here || follow_here),
       .test_enable (test_enable),
       .gated_clk   (entry_clock)
     );
 
     if (slot == ENTRIES - 1) begin : g_last
       always_ff @(posedge entry_clock) begin
-        stored_entry <= entry_in;
+        stored_entry <= take_in ? entry_in : tracked[slot];
       end
     end else begin : g_inner
       always_ff @(posedge entry_clock) begin
-        stored_entry <= take_in ? entry_in : entries[slot+1];
+        if (take_in) begin
+          stored_entry <= entry_in;
+        end else if (shift_here) begin
+          stored_entry <= tracked[slot+1];
+        end else begin
+          stored_entry <= tracked[slot];
+        end
       end
     end
 
@@ -1688,17 +1709,36 @@ module reorder_engine
   logic [A-1:0] timeout_candidates;
   logic [A-1:0] restart_q;
   logic         move_restart_q;
+  logic         follow_restart_q;
+  logic         timeout_restart_q;
+  logic [AGR_FIELD_W-1:0] follow_agr_q;
+  logic [A-1:0] follow_select_q;
   logic [A-1:0] move_select_q;
   logic [A-1:0] restart;
   logic         move_select_clock;
 
-  // A window move in cycle A is kept as one flag and the agreement's select, so the late
-  // move decision ends at a single flop rather than at every agreement's counter.
+  // A window move in cycle A, a follow of the walk and a timeout push in cycle B are each
+  // kept as one flag and the agreement's select, so these late decisions end at a single
+  // flop rather than at every agreement's counter.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       move_restart_q <= 1'b0;
+      follow_restart_q <= 1'b0;
+      timeout_restart_q <= 1'b0;
     end else begin
       move_restart_q <= cycle_a && move_now;
+      follow_restart_q <= follow;
+      timeout_restart_q <= timeout_push;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    follow_agr_q <= walk_agr;
+  end
+
+  always_comb begin
+    for (int index = 0; index < A; index++) begin
+      follow_select_q[index] = follow_agr_q == AGR_FIELD_W'(index);
     end
   end
 
@@ -1713,12 +1753,13 @@ module reorder_engine
     move_select_q <= select;
   end
 
-  assign restart = restart_q | (move_select_q & {A{move_restart_q}});
+  assign restart = restart_q | (move_select_q & {A{move_restart_q}}) | (follow_select_q & {A{follow_restart_q}})
+                 | (timeout_pick_q & {A{timeout_restart_q}});
 
   always_comb begin
     for (int index = 0; index < A; index++) begin
       held[index] = |word_used_q[index];
-      expired[index] = valid_q[index] && timeout_q[index] != '0 && tick_q[index] == timeout_q[index]
+      expired[index] = valid_q[index] && timeout_q[index] != '0 && ticks_left_q[index] == '0
                     && !restart[index];
     end
   end
@@ -1728,19 +1769,50 @@ module reorder_engine
   always_comb begin
     logic seen;
     seen = 1'b0;
-    timeout_agr = '0;
-    timeout_ws = '0;
     for (int index = 0; index < A; index++) begin
       timeout_pick[index] = timeout_candidates[index] && !seen;
       seen = seen || timeout_candidates[index];
-      if (timeout_pick[index]) begin
-        timeout_agr = AGR_FIELD_W'(index);
-        timeout_ws = ws_q[index];
-      end
     end
   end
 
-  assign timeout_push = cycle_b && timeout_candidates != '0 && !give_way && entry_space;
+  // The pick of cycle A is kept for the cycle B after it, where the cycle-A read gives its
+  // window start, release head, size and TID. The push checks that it is still a candidate.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      timeout_pick_q <= '0;
+    end else if (cycle_a) begin
+      timeout_pick_q <= timeout_pick;
+    end
+  end
+
+  always_comb begin
+    timeout_agr = '0;
+    for (int index = 0; index < A; index++) begin
+      timeout_agr = timeout_agr | (AGR_FIELD_W'(index) & {AGR_FIELD_W{timeout_pick_q[index]}});
+    end
+  end
+
+  assign timeout_wanted = timeout_pick_q != '0;
+  assign timeout_push = cycle_b && (timeout_pick_q & timeout_candidates) != '0 && !give_way && entry_space;
+
+  // Cycle B lends the cycle-A read to a timeout push first, then to a teardown push, then to
+  // a host table read. The command's select is registered so that every input of the lent
+  // read comes from a flop.
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < A; index++) begin
+      cmd_select_q[index] <= cmd_agr == AGR_FIELD_W'(index);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cmd_valid_q <= 1'b0;
+    end else begin
+      cmd_valid_q <= cmd_valid;
+    end
+  end
+
+  assign port_b_select = timeout_wanted ? timeout_pick_q : (cmd_valid_q ? cmd_select_q : table_select);
 
   // ---------------------------------------------------------------------------------------
   // register commands
@@ -1752,11 +1824,16 @@ module reorder_engine
   logic         cmd_busy;
   logic         command_start;
   logic         teardown_now;
-  logic         setup_now;
+  logic         setup_decide;
   logic         command_finish;
   logic         flush_walk_done;
   logic         setup_pending;
   logic         count_idle;
+  logic [1:0]   fill_count;
+  logic         fill_wanted;
+  logic         fill_run;
+  logic         fill_done;
+  logic         fill_needs_memory;
 
   always_comb begin
     cmd_agr_valid = 1'b0;
@@ -1770,17 +1847,53 @@ module reorder_engine
   assign command_known = cmd_in_range && cmd_setup != cmd_teardown;
   assign cmd_busy = hold_valid || (walk_active && walk_agr == cmd_agr) || |(entry_agreements & cmd_select);
   assign command_start = cycle_b && command_state == COMMAND_IDLE && cmd_valid && !cmd_busy && !give_way
-                      && !timeout_push && entry_space;
+                      && !timeout_wanted && cmd_valid_q && entry_space && (fill_done || !fill_wanted);
   assign teardown_now = command_start && command_known && cmd_agr_valid;
   assign command_push = teardown_now;
 
   // A teardown answers once its flush walk has ended, every descriptor it released has left
   // on desc_ and its counts have been issued.
   assign command_finish = cycle_b && command_state != COMMAND_IDLE && flush_walk_done && !teardown_busy
-                       && count_idle;
-  assign setup_now = (command_start && command_known && !cmd_agr_valid && cmd_setup)
+                       && count_idle && (fill_done || !fill_wanted);
+  assign setup_decide = (command_start && command_known && !cmd_agr_valid && cmd_setup)
                   || (command_finish && command_state == COMMAND_FLUSH && setup_pending && cmd_valid);
-  assign cmd_ready = (command_start && !teardown_now) || (command_finish && command_state == COMMAND_FLUSH);
+  assign cmd_ready = (command_start && !teardown_now && !setup_decide)
+                  || (command_finish && command_state == COMMAND_FLUSH && !setup_decide) || setup_go;
+
+  // A set-up decided in a cycle B is written in the cycle A after it, which takes no update.
+  // No other agreement then writes its window start or release head, so every agreement
+  // loads them from one shared value.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      setup_go <= 1'b0;
+    end else begin
+      setup_go <= setup_decide;
+    end
+  end
+
+  // set-up fill
+  // TA, TID, size and timeout are written one staging register a step before the set-up,
+  // while the agreement is invalid and no walk of it is left, so a 32-bit bus reaches the
+  // table instead of the whole staging set. The two TA steps also write their register
+  // images into the bitmap memory for host reads, and wait for a cycle A without a clear.
+  // The set-up itself then takes the window start and size from the last register, which
+  // the bus keeps showing.
+  assign fill_wanted = (command_state == COMMAND_IDLE)
+                       ? cmd_setup && !cmd_teardown && cmd_in_range && !cmd_agr_valid
+                       : command_state == COMMAND_FLUSH && setup_pending && flush_walk_done;
+  assign fill_done = fill_count == 2'd3;
+  assign fill_needs_memory = fill_count != 2'd2;
+  assign fill_run = cmd_valid && fill_wanted && !fill_done && (!fill_needs_memory || (cycle_a && !clear_valid));
+  assign fill_write = fill_run && fill_needs_memory;
+  assign cmd_field = fill_done ? 2'd2 : fill_count;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !cmd_valid) begin
+      fill_count <= 2'd0;
+    end else if (fill_run) begin
+      fill_count <= fill_count + 2'd1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -1837,14 +1950,38 @@ module reorder_engine
   logic [A-1:0] move_select;
   logic [6:0]   setup_end;
   logic [6:0]   follow_end;
+  logic         fold_empties;
+  logic         fold_first;
+  logic [SN_W-1:0] ws_next;
+  logic [6:0]   end_next;
+  logic [SN_W-1:0] rh_next;
 
-  assign setup_select = setup_now ? cmd_select : '0;
+  assign setup_select = setup_go ? cmd_select : '0;
+  assign fold_empties = fold && available == decided && !store_same_word;
+  assign fold_first = fold && decided_all[0];
   assign teardown_select = teardown_now ? cmd_select : '0;
   assign move_select = (cycle_a && move_now) ? select : '0;
-  assign setup_end = 7'(cmd_ssn[5:0]) + 7'(cmd_size_m1);
+  assign setup_end = 7'(cmd_word[5:0]) + 7'(cmd_word[17:12]);
   assign follow_end = 7'(ptr_next[5:0]) + 7'(walk_size);
 
+  always_comb begin
+    if (setup_go) begin
+      ws_next = cmd_word[11:0];
+      end_next = setup_end;
+    end else if (cycle_a) begin
+      ws_next = move_target;
+      end_next = move_end;
+    end else begin
+      ws_next = ptr_next;
+      end_next = follow_end;
+    end
+  end
+
+  assign rh_next = cycle_a ? cmd_word[11:0] : ptr_next;
+
   for (genvar index = 0; index < A; index++) begin : g_agreement
+    logic address_low_clock;
+    logic address_high_clock;
     logic config_clock;
     logic ws_clock;
     logic rh_clock;
@@ -1865,27 +2002,48 @@ module reorder_engine
     logic [SN_W-1:0] ws_r;
     logic [6:0]      end_r;
     logic [SN_W-1:0] rh_r;
-    logic [11:0]     tick_r;
+    logic [11:0]     ticks_left;
 
     assign walk_here_b = walk_active && cycle_b && walk_select[index];
     assign store_here = store_active && stage_agr == AGR_FIELD_W'(index);
     assign ws_load = setup_select[index] || move_select[index] || (follow && walk_select[index]);
     assign rh_load = setup_select[index] || walk_here_b;
-    assign tick_restart = setup_select[index] || (follow && walk_select[index]) || (timeout_push && timeout_pick[index]);
+    assign tick_restart = setup_select[index];
     assign tick_count = timeout_tick && valid_q[index] && held[index] && timeout_q[index] != '0 && !expired[index];
+
+    clock_gate u_address_low_gate (
+      .clk         (clk),
+      .enable      (fill_run && fill_count == 2'd0 && cmd_select[index]),
+      .test_enable (test_enable),
+      .gated_clk   (address_low_clock)
+    );
+
+    always_ff @(posedge address_low_clock) begin
+      ta_r[31:0] <= cmd_word;
+    end
+
+    clock_gate u_address_high_gate (
+      .clk         (clk),
+      .enable      (fill_run && fill_count == 2'd1 && cmd_select[index]),
+      .test_enable (test_enable),
+      .gated_clk   (address_high_clock)
+    );
+
+    always_ff @(posedge address_high_clock) begin
+      ta_r[47:32] <= cmd_word[15:0];
+      tid_r <= cmd_word[19:16];
+    end
 
     clock_gate u_config_gate (
       .clk         (clk),
-      .enable      (setup_select[index]),
+      .enable      (fill_run && fill_count == 2'd2 && cmd_select[index]),
       .test_enable (test_enable),
       .gated_clk   (config_clock)
     );
 
     always_ff @(posedge config_clock) begin
-      ta_r <= cmd_ta;
-      tid_r <= cmd_tid;
-      size_r <= cmd_size_m1;
-      timeout_r <= cmd_timeout;
+      size_r <= cmd_word[17:12];
+      timeout_r <= cmd_word[31:20];
     end
 
     clock_gate u_ws_gate (
@@ -1896,16 +2054,8 @@ module reorder_engine
     );
 
     always_ff @(posedge ws_clock) begin
-      if (setup_select[index]) begin
-        ws_r <= cmd_ssn;
-        end_r <= setup_end;
-      end else if (cycle_a) begin
-        ws_r <= move_target;
-        end_r <= move_end;
-      end else begin
-        ws_r <= ptr_next;
-        end_r <= follow_end;
-      end
+      ws_r <= ws_next;
+      end_r <= end_next;
     end
 
     clock_gate u_rh_gate (
@@ -1916,11 +2066,7 @@ module reorder_engine
     );
 
     always_ff @(posedge rh_clock) begin
-      if (setup_select[index]) begin
-        rh_r <= cmd_ssn;
-      end else begin
-        rh_r <= ptr_next;
-      end
+      rh_r <= rh_next;
     end
 
     // The timeout counter restarts one cycle after its window move, because the move is
@@ -1941,12 +2087,10 @@ module reorder_engine
       .gated_clk   (tick_clock)
     );
 
+    // The counter runs down from the timeout, so expiry is a test for zero rather than a
+    // compare with the timeout.
     always_ff @(posedge tick_clock) begin
-      if (restart[index]) begin
-        tick_r <= 12'(tick_count);
-      end else begin
-        tick_r <= tick_r + 12'd1;
-      end
+      ticks_left <= (restart[index] ? timeout_q[index] : ticks_left) - 12'(tick_count);
     end
 
     assign ta_q[index] = ta_r;
@@ -1957,7 +2101,7 @@ module reorder_engine
     assign end_low_q[index] = end_r[5:0];
     assign end_wrap_q[index] = end_r[6];
     assign rh_q[index] = rh_r;
-    assign tick_q[index] = tick_r;
+    assign ticks_left_q[index] = ticks_left;
 
     // validity, generation and the per-word flags
     always_comb begin
@@ -1969,13 +2113,11 @@ module reorder_engine
           first_next[stage_word] = 1'b1;
         end
       end
-      if (fold && walk_select[index]) begin
-        if (available == decided && !store_same_word) begin
-          used_next[live_word] = 1'b0;
-        end
-        if (decided_all[0]) begin
-          first_next[live_word] = 1'b0;
-        end
+      if (fold_empties && walk_select[index]) begin
+        used_next[live_word] = 1'b0;
+      end
+      if (fold_first && walk_select[index]) begin
+        first_next[live_word] = 1'b0;
       end
       if (setup_select[index]) begin
         used_next = '0;
@@ -2005,49 +2147,93 @@ module reorder_engine
   // ---------------------------------------------------------------------------------------
   // table read port
   // ---------------------------------------------------------------------------------------
-  // The address comes from the register file across the block, so the read is an AND-OR
-  // with a one-hot select rather than a chain of compares.
-  logic                  table_valid_next;
-  logic [GEN_W-1:0]      table_generation_next;
-  logic [47:0]           table_ta_next;
-  logic [3:0]            table_tid_next;
-  logic [SN_W-1:0]       table_window_start_next;
-  logic [5:0]            table_size_next;
-  logic [11:0]           table_timeout_next;
-  logic [SN_W-1:0]       table_release_head_next;
+  // Valid, generation, window start, size, TID and release head come through the cycle-A
+  // read in a cycle B, and the timeout through an AND-OR of its own. AGR_TA_LO and AGR_TA_HI
+  // come from their images in the bitmap memory, read in a cycle A that has no update to
+  // take. Under a steady stream of updates a read waits at most 16 slots and then takes one.
+  logic        table_clock;
+  logic        word_ready;
+  logic        word_arriving;
+  logic [3:0]  word_wait;
+  logic [31:0] table_word;
+  logic [11:0] table_timeout;
+  logic        table_word_clock;
+
+  clock_gate u_table_gate (
+    .clk         (clk),
+    .enable      (table_rd_request && !table_armed && !table_rd_done),
+    .test_enable (test_enable),
+    .gated_clk   (table_clock)
+  );
+
+  always_ff @(posedge table_clock) begin
+    for (int index = 0; index < A; index++) begin
+      table_select[index] <= table_rd_agr == AGR_FIELD_W'(index);
+    end
+    table_agr <= table_rd_agr;
+    table_field <= table_rd_field;
+  end
 
   always_comb begin
-    logic select_here;
-    table_valid_next = 1'b0;
-    table_generation_next = '0;
-    table_ta_next = '0;
-    table_tid_next = '0;
-    table_window_start_next = '0;
-    table_size_next = '0;
-    table_timeout_next = '0;
-    table_release_head_next = '0;
+    table_timeout = '0;
     for (int index = 0; index < A; index++) begin
-      select_here = table_rd_agr == AGR_FIELD_W'(index);
-      table_valid_next = table_valid_next | (valid_q[index] & select_here);
-      table_generation_next = table_generation_next | (gen_q[index] & {GEN_W{select_here}});
-      table_ta_next = table_ta_next | (ta_q[index] & {48{select_here}});
-      table_tid_next = table_tid_next | (tid_q[index] & {4{select_here}});
-      table_window_start_next = table_window_start_next | (ws_q[index] & {SN_W{select_here}});
-      table_size_next = table_size_next | (size_q[index] & {6{select_here}});
-      table_timeout_next = table_timeout_next | (timeout_q[index] & {12{select_here}});
-      table_release_head_next = table_release_head_next | (rh_q[index] & {SN_W{select_here}});
+      table_timeout = table_timeout | (timeout_q[index] & {12{table_select[index]}});
     end
   end
 
+  assign word_pending = table_armed && !table_field[1] && !word_ready && !word_arriving;
+  assign word_force = word_wait == 4'd15;
+  assign word_now = cycle_a && word_pending && (word_force || !space_ok || !(hold_valid || update_valid));
+  assign table_take = table_armed && cycle_b && !timeout_wanted && !cmd_valid_q
+                      && (word_ready || table_field[1]);
+
   always_ff @(posedge clk) begin
-    table_rd_agr_valid <= table_valid_next;
-    table_rd_generation <= table_generation_next;
-    table_rd_ta <= table_ta_next;
-    table_rd_tid <= table_tid_next;
-    table_rd_window_start <= table_window_start_next;
-    table_rd_size_m1 <= table_size_next;
-    table_rd_timeout <= table_timeout_next;
-    table_rd_release_head <= table_release_head_next;
+    if (!rst_n) begin
+      table_armed <= 1'b0;
+      table_rd_done <= 1'b0;
+      word_arriving <= 1'b0;
+      word_ready <= 1'b0;
+      word_wait <= 4'd0;
+    end else begin
+      table_armed <= table_rd_request && !table_take && (table_armed || !table_rd_done);
+      table_rd_done <= table_take;
+      word_arriving <= word_now;
+      word_ready <= table_armed && table_rd_request && !table_take && (word_ready || word_arriving);
+      if (!word_pending) begin
+        word_wait <= 4'd0;
+      end else if (cycle_a && !word_now) begin
+        word_wait <= word_wait + 4'd1;
+      end
+    end
+  end
+
+  clock_gate u_table_word_gate (
+    .clk         (clk),
+    .enable      (word_arriving),
+    .test_enable (test_enable),
+    .gated_clk   (table_word_clock)
+  );
+
+  always_ff @(posedge table_word_clock) begin
+    table_word <= bitmap_rdata;
+  end
+
+  logic table_data_clock;
+
+  clock_gate u_table_data_gate (
+    .clk         (clk),
+    .enable      (table_take),
+    .test_enable (test_enable),
+    .gated_clk   (table_data_clock)
+  );
+
+  always_ff @(posedge table_data_clock) begin
+    case (table_field)
+      2'd0:    table_rd_data <= table_word;
+      2'd1:    table_rd_data <= table_word;
+      2'd2:    table_rd_data <= {table_timeout, 2'd0, sel_size, sel_ws};
+      default: table_rd_data <= {4'd0, sel_rh, 11'd0, sel_gen, sel_valid};
+    endcase
   end
 
   // ---------------------------------------------------------------------------------------
