@@ -623,9 +623,11 @@ excluded in the sign-off configuration with their reasons. The remaining uncover
 races of the register path (a lite reset in the few core cycles of a table read, a write and a
 read waiting together, which the bench's one-access master never issues), the ``test_mode``
 reset multiplexers, which functional runs hold at 0, and a few deep states of the release walk
-and the defragmentation walk. Mutants that survive change a walk, a timeout restart or pick,
-the release head that a queued entry of the walking agreement carries, or the update queue's
-head wait, in ways that no run shows at the ports.
+and the defragmentation walk. The one mutant that survives sets an agreement's
+first-bit flag on a fold of its walk. The walk then reads one more bitmap word through the
+bypass, finds bit 0 clear and stops at the same pointer, so it only stays active about one slot
+longer. That shifts descriptor timing, which the interface specification leaves free, and the
+untimed reference model cannot see it.
 
 Sign-off and the kit update
 ---------------------------

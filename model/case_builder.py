@@ -52,6 +52,7 @@ READY_PERIODIC = 3
 HANDLES_DELAY = 0
 HANDLES_HOLD = 1
 HANDLES_BURST = 2
+HANDLES_COUNTED = 3
 
 # reset masks and triggers
 RESET_CORE = 1
@@ -180,6 +181,21 @@ class Case:
         self.model.run_updates()
         self.collect()
         self.op(OP_HANDLES, mode, low, high)
+
+    def return_handles(self, count):
+        """Let the next count held handles go back. The updates up to the next one that waits for a
+        handle leave, and the rest stay held."""
+        pending = self.model.pending
+        taken = 0
+        returned = 0
+        while taken < len(pending) and (returned < count or pending[taken].no_handle):
+            returned += int(not pending[taken].no_handle)
+            taken += 1
+        self.model.pending = pending[:taken]
+        self.model.run_updates()
+        self.model.pending = pending[taken:]
+        self.collect()
+        self.op(OP_HANDLES, HANDLES_COUNTED, count)
 
     def hold_handles(self):
         self.op(OP_HANDLES, HANDLES_HOLD)

@@ -449,6 +449,63 @@ def case_window(root):
     last.next = case.model.agreements[last.index].window_start
 
     check_all(case, [wrap, single, lap, far, ticking, slow, last])
+
+    # One tick a cycle from here on. Two agreements fill at slow ticks, so they count in step, and
+    # the higher index falls due one cycle before the lower. Both time out at once, and the hole
+    # of the lower one then comes long before it could fall due again.
+    case.write(rm.REG_TICK, 0xFFFF)
+    late = Stream(case, 6, 4, 0, 900, 16, timeout=1601)
+    early = Stream(case, 7, 4, 1, 1300, 16, timeout=1600)
+    even = Stream(case, 8, 4, 2, 400, 16, timeout=2000)
+    case.sync()
+    send_ampdu(case, [late.data(901, length=20), early.data(1301, length=20)], gap=0)
+    case.sync()
+    case.write(rm.REG_TICK, 0)
+    case.model.timeout_drain([late.index, early.index])
+    case.collect()
+    case.cycles(2200)
+    send_single(case, late.data(900, length=20))
+    case.sync()
+
+    # an in-order arrival moves the window and restarts the timeout, so the next hole still fits
+    send_single(case, even.data(402, length=20))
+    case.phy_wait()
+    case.cycles(1200)
+    send_single(case, even.data(400, length=20))
+    case.phy_wait()
+    case.cycles(1200)
+    send_single(case, even.data(401, length=20))
+    case.sync()
+    late.next, early.next, even.next = 902, 1302, 403
+
+    # Timeouts fall due while another agreement's moves keep the walk queue busy. With desc_tready
+    # low the queue stays full, and for about 150 cycles after it rises the walk gives way to its
+    # own queued moves in every other slot and the queue is full in the slots between. Each
+    # timeout must wait for a slot that is free of both and still move its window before the hole
+    # arrives. The four agreements fall due two cycles apart, from 20 cycles before desc_tready
+    # rises, which lies in the middle of the span in which the waits happen.
+    case.write(rm.REG_TICK, 0xFFFF)
+    walker = Stream(case, 10, 5, 0, 0, 16)
+    waiters = [Stream(case, 12 + k, 5, 1 + k, 3000, 16, timeout=580 + 2 * k) for k in range(4)]
+    case.sync()
+    send_ampdu(case, [waiter.null(3001) for waiter in waiters], gap=0)
+    case.sync()
+    case.desc_ready(READY_LOW)
+    for _ in range(3):
+        send_ampdu(case, [walker.data(walker.take(), length=16) for _ in range(24)], gap=0)
+    case.cycles(3000)
+    case.write(rm.REG_TICK, 0)
+    case.cycles(600)
+    case.desc_ready(READY_HIGH)
+    case.model.timeout_drain([waiter.index for waiter in waiters])
+    case.collect()
+    case.cycles(400)
+    send_ampdu(case, [waiter.data(3000, length=20) for waiter in waiters], gap=0)
+    case.sync()
+    for waiter in waiters:
+        waiter.next = 3002
+
+    check_all(case, [late, early, even, walker] + waiters)
     case.write_files(root)
     return case
 
@@ -794,6 +851,65 @@ def case_backpressure(root):
     flush_with_bars(case, [full, walk, small] + others)
     case.sync()
     check_all(case, [full, walk, small] + others)
+
+    # Handles come back one at a time, and each MPDU leaves once its own handle is back. Two
+    # batches fill the update queue one entry apart, so every queue entry waits behind a head
+    # that may leave.
+    stepped = Stream(case, 12, 0x6C, 4, 2000, 64)
+    case.sync()
+    for _ in range(2):
+        case.hold_handles()
+        for _ in range(2):
+            send_ampdu(case, [stepped.data(stepped.take(), length=16) for _ in range(16)], gap=0, hold=True)
+        wait_mpdus(case)
+        case.cycles(100)
+        for _ in range(32):
+            case.return_handles(1)
+            case.sync(2000)
+        case.handles(2, 6)
+        send_single(case, stepped.null(stepped.take()))
+        case.sync()
+
+    # A host read of the release head while its walk waits for room in the release queue, which
+    # the walk of another agreement has filled. Nothing of the walk has been read out yet.
+    filler = Stream(case, 10, 0x6A, 2, 0, 64)
+    nine = Stream(case, 9, 0x69, 5, 700, 16)
+    case.sync()
+    send_ampdu(case, [filler.data(sn, length=16) for sn in range(1, 41)], gap=0)
+    send_ampdu(case, [nine.data(sn, length=16) for sn in range(701, 706)], gap=0)
+    case.sync()
+    case.desc_ready(READY_LOW)
+    send_single(case, filler.data(0, length=16))
+    wait_mpdus(case)
+    case.cycles(100)
+    send_single(case, nine.data(700, length=16))
+    wait_mpdus(case)
+    case.cycles(100)
+    status = rm.REG_TABLE_BASE + 16 * nine.index + 12
+    case.read(status, mask=0x0FFF0001, expected=(case.model.register_read(status) & 0xFFFF) | (700 << 16))
+    case.desc_ready(READY_HIGH)
+    case.sync()
+    filler.next, nine.next = 41, 706
+
+    # A BAR arrives while the in-order walk of its agreement waits on the host. The queued move
+    # starts from where that walk ends, so it counts only the SNs that it skips itself as lost.
+    mover = Stream(case, 11, 0x6B, 1, 16, 64)
+    case.sync()
+    send_ampdu(case, [mover.data(sn, length=16) for sn in range(17, 49)], gap=0)
+    send_ampdu(case, [mover.data(sn, length=16) for sn in range(49, 80)], gap=0)
+    case.sync()
+    case.desc_ready(READY_LOW)
+    send_single(case, mover.data(16, length=16))
+    wait_mpdus(case)
+    case.cycles(100)
+    send_single(case, mover.bar(90))
+    case.phy_wait()
+    case.cycles(100)
+    case.desc_ready(READY_HIGH)
+    case.sync()
+    mover.next = 90
+
+    check_all(case, [stepped, filler, nine, mover])
     case.write_files(root)
     return case
 
