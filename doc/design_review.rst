@@ -189,8 +189,9 @@ Changes after the first placements
      - high
      - Open. Target density, routability-driven placement, a taller street, smaller layer
        adjustments and a floorplan with two rows of SRAMs all leave the overflow above 100,000.
-       The demand has to fall by about a quarter, which takes an RTL change of the engine's
-       table reads (a narrower host read port, shared or registered reads) and of the other
-       wide structures that the wire figures name.
-     - ``place_4_density``, ``place_6_freeze``, ``place_7_street``, ``route_1_capacity``;
-       ``make wire-demand``
+       The engine's head, timeout and host table reads are gone and set-up runs over a 32-bit
+       bus (``1be2e21``): spanning length 3.17 m, and 73,670 overflow after the tree instead
+       of 164,283. The clock wire under the per-agreement gates and another round of RTL are
+       next.
+     - ``place_4_density``, ``place_6_freeze``, ``place_7_street``, ``route_1_capacity``,
+       ``route_2_table_reads``; ``make wire-demand``

@@ -16,7 +16,7 @@ place_5_reorder_rework,96d50e8,global placement,-0.652,-9.40,,,,53770,416231,rew
 flow_1_stages,62a53fa,detailed route (stopped),-1.864,-34.3,0.100,167746,,54170,,stages after placement on the ba170a0 netlist; GRT usage 110.8%; 1118 antenna nets; detailed route stopped in its first iteration
 place_6_freeze,bb892f8,placement,-1.225,-65.1,,,,53933,,freeze RTL without the placement setup repair
 place_6_freeze,55697c4,placement,-0.334,-0.96,,,,53933,544315,freeze RTL with setup repair in the global placement stage; CI clean clone; 2 regions above 60%
-place_6_freeze,bb892f8,global route,-1.560,-18.5,0.095,164280,,53933,,after the tree (setup from placement estimate, hold at ff); GRT usage 105.8%
+place_6_freeze,bb892f8,global route,-1.560,-18.5,0.095,164280,,53933,,"after the tree (setup from placement estimate, hold at ff); GRT usage 105.8%"
 place_6_freeze,55697c4,global route,-1.546,-19.0,0.095,164283,,53933,,repaired placement; tree and GRT on the CI build; GRT usage 105.7%
 place_7_street,55697c4,trial global route,-0.334,-0.96,,141808,,53933,,freeze placement with equal centre streets; route usage 100.9%
 place_7_street,56f0c23,trial global route,-0.357,-1.56,,135022,,53933,,B-C street 113 um tall; route usage 100.2%
@@ -24,3 +24,5 @@ route_1_capacity,55697c4,global route,,,,138587,,53933,,layer adjustment 0.1 aft
 route_1_capacity,55697c4,global route,,,,111920,,53933,,layer adjustment 0.0 after the tree; usage 87.3%; met4 at 56%
 route_1_capacity,55697c4,trial global route,-0.456,-7.03,,159379,,53933,,two rows of SRAMs; usage 105.7%; spanning length 4.056 m against 3.900 m
 flow_2_first_pass,55697c4,GDS and sign-off,-12.702,-3980,-1.452,164283,231461,62845,605140,first whole sign-off run; 988881 router violations after 3 iterations; 929 antenna nets; 934 LVS shorts; IR 0.115% (estimate)
+route_2_table_reads,1be2e21,trial global route,-0.186,-1.38,,48535,,49603,521360,fewer table reads; spanning length 3.173 m; route usage 79.7%
+route_2_table_reads,1be2e21,global route,-0.769,-3.65,0.087,73670,,49603,604512,"after the tree (setup from placement estimate, hold at ff); GRT usage 86.8%"
