@@ -82,6 +82,39 @@ global route after the tree reads:
 After the tree, core_clk setup is -0.769 ns (TNS -3.65 ns, 30 endpoints) at ss_100C_1v60 on
 placement parasitics, and hold is met at ff_n40C_1v95 (+0.087 ns) with 2,614 hold buffers.
 
+Clock tree
+----------
+
+The tree builder balanced every gate's subtree into the top tree, which put the registers 4.9
+to 6.1 ns down the tree (10th to 90th percentile at ss_100C_1v60) and the gates' clock pins
+3.6 ns ahead of the registers that launch their enables. ``clock_tree_synthesis
+-no_insertion_delay`` on the same placement gives 4.5 to 5.2 ns, and before repair setup
+-3.26 ns instead of -4.01 ns and 412 hold misses at ff_n40C_1v95 instead of 1,774. We kept it.
+The whole ``cts`` and ``grt`` stages again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Setup after repair (ns)
+     - Hold buffers
+     - Cell area (um2)
+     - Overflow after the tree (usage)
+   * - gates balanced
+     - -0.769 (30 endpoints)
+     - 2,614
+     - 604,512
+     - 73,670 (86.8%)
+   * - ``-no_insertion_delay``
+     - -0.075 (5 endpoints)
+     - 1,065
+     - 585,776
+     - 69,423 (85.5%)
+
+Without the balancing, more registers on port paths lie over 0.5 ns from their clock's mean
+arrival on placement parasitics (255 against 121 of 1,434, counted with a script of our own
+that is not part of the flow), so the ``clocks`` check's port skew still needs its own fix.
+
 What is left
 ------------
 

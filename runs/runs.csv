@@ -26,3 +26,4 @@ route_1_capacity,55697c4,trial global route,-0.456,-7.03,,159379,,53933,,two row
 flow_2_first_pass,55697c4,GDS and sign-off,-12.702,-3980,-1.452,164283,231461,62845,605140,first whole sign-off run; 988881 router violations after 3 iterations; 929 antenna nets; 934 LVS shorts; IR 0.115% (estimate)
 route_2_table_reads,1be2e21,trial global route,-0.186,-1.38,,48535,,49603,521360,fewer table reads; spanning length 3.173 m; route usage 79.7%
 route_2_table_reads,1be2e21,global route,-0.769,-3.65,0.087,73670,,49603,604512,"after the tree (setup from placement estimate, hold at ff); GRT usage 86.8%"
+route_2_table_reads,1be2e21,global route,-0.075,-0.09,0.100,69423,,49603,585776,"tree without insertion-delay balancing of the gates; 1,065 hold buffers (2,614 before); GRT usage 85.5%"

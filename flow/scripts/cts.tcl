@@ -38,8 +38,12 @@ foreach inst [$block getInsts] {
 }
 puts "cts: $gates clock gates taken at drive 4"
 
+# The tree builder counts each gate's subtree into the top tree's balancing, which put the
+# registers 4.9 to 6.1 ns down the tree (10th to 90th percentile) and the gates' enables 3.6 ns
+# ahead of the registers that launch them. Without that, the same placement took 4.5 to 5.2 ns,
+# setup -3.26 ns instead of -4.01 before repair and a quarter of the hold misses.
 repair_clock_inverters
-clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
+clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -no_insertion_delay \
   -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
   -root_buf sky130_fd_sc_hd__clkbuf_16 -apply_ndr none
 
