@@ -128,6 +128,7 @@ check-floorplan-cases: $(BUILD)/place.odb $(BUILD)/scan_chains.txt
 	! $(CHECK_FLOORPLAN) --def tests/cases/floorplan_wrong_outline.def \
 	  > $(BUILD)/logs/case_wrong_outline.log 2>&1
 	grep -q '^FAIL aspect' $(BUILD)/logs/case_wrong_outline.log
+	grep -q '^FAIL frozen core' $(BUILD)/logs/case_wrong_outline.log
 	grep -q '^FAIL pin sides' $(BUILD)/logs/case_wrong_outline.log
 	grep -q '^FAIL pin layers' $(BUILD)/logs/case_wrong_outline.log
 	grep -q '^FAIL macro S0 orientation' $(BUILD)/logs/case_wrong_outline.log

@@ -191,7 +191,9 @@ Changes after the first placements
        adjustments and a floorplan with two rows of SRAMs all leave the overflow above 100,000.
        The engine's head, timeout and host table reads are gone and set-up runs over a 32-bit
        bus (``1be2e21``): spanning length 3.17 m, and 73,670 overflow after the tree instead
-       of 164,283. The clock wire under the per-agreement gates and another round of RTL are
-       next.
+       of 164,283. A 100 um west strip and a tree without insertion-delay balancing bring it to
+       63,558. SRAMs in two rows with a band of logic nearly halve the trial overflow but need
+       another answer for the descriptor banks' outer pin faces.
      - ``place_4_density``, ``place_6_freeze``, ``place_7_street``, ``route_1_capacity``,
-       ``route_2_table_reads``; ``make wire-demand``
+       ``route_2_table_reads``,
+       ``route_3_floorplan_trials``; ``make wire-demand``

@@ -418,7 +418,9 @@ commit:
      - 2,244.80 x 1,496.00 um (aspect 1.5005)
 
 ``frozen_core`` in ``flow/settings.yaml`` holds the core from here on, and the floorplan stage
-only reports what the rule would give for a later netlist.
+only reports what the rule would give for a later netlist. ``make check-floorplan`` then checks
+that the core is the frozen one and that a later netlist fills it to no more than 48.5%. The
+netlist of ``1be2e21`` fills it to 46.3%.
 
 Floorplan
 ---------
@@ -443,16 +445,19 @@ sits against the macro faces it uses.
      - D0, D1, D2
      - pockets E1 and E2 hold the update queue beside the ``hnd_`` pins
 
-The west strip holds the splitter and staging control, with the parser spilling into it. The east
-strip holds the agreement table and update pipeline beside B, the release sequencer and the
-``desc_`` outputs at its north end, and the register file and ``lite_clk`` logic at its south end
-beside C. The descriptor banks are read on port 1 and written on port 0, so both pin faces of D0
-to D3 face a pocket, a strip or the 8 um channel at the core edge. The outer columns stand 8 um off
-the core edge so that one row of tie cells reaches the unused inputs that face outward. No region
-is planned above 60% cell density before the clock tree, because the ECO must later upsize cells
-in place. Pins follow the data flow: ``phy_`` west, ``msdu_`` and ``hnd_`` east, ``desc_`` north,
-and ``axil_``, ``irq``, clocks, resets and scan south, with ``core_clk`` at the foot of the east
-strip, ``rx_clk`` at the foot of the west strip and ``lite_clk`` by the register file.
+The west strip is 100 um wide and the east strip 263 um. The west strip was first planned at 60
+um, but its met2 ran at 100 to 111% of its tracks in the global route, and 100 um took 8% off
+the overflow (``route_3_floorplan_trials``). It holds the splitter and staging control, with the
+parser spilling into it. The east strip holds the agreement table and update pipeline beside B,
+the release sequencer and the ``desc_`` outputs at its north end, and the register file and
+``lite_clk`` logic at its south end beside C. The descriptor banks are read on port 1 and
+written on port 0, so both pin faces of D0 to D3 face a pocket, a strip or the 8 um channel at
+the core edge. The outer columns stand 8 um off the core edge so that one row of tie cells
+reaches the unused inputs that face outward. No region is planned above 60% cell density before
+the clock tree, because the ECO must later upsize cells in place. Pins follow the data flow:
+``phy_`` west, ``msdu_`` and ``hnd_`` east, ``desc_`` north, and ``axil_``, ``irq``, clocks,
+resets and scan south, with ``core_clk`` at the foot of the east strip, ``rx_clk`` at the foot
+of the west strip and ``lite_clk`` by the register file.
 
 The power grid has met1 followpins, met4 vertical straps in the strips and pockets and met5
 horizontal straps over the whole block, macros included, strapping the macros' met4 supply pins

@@ -27,3 +27,8 @@ flow_2_first_pass,55697c4,GDS and sign-off,-12.702,-3980,-1.452,164283,231461,62
 route_2_table_reads,1be2e21,trial global route,-0.186,-1.38,,48535,,49603,521360,fewer table reads; spanning length 3.173 m; route usage 79.7%
 route_2_table_reads,1be2e21,global route,-0.769,-3.65,0.087,73670,,49603,604512,"after the tree (setup from placement estimate, hold at ff); GRT usage 86.8%"
 route_2_table_reads,1be2e21,global route,-0.075,-0.09,0.100,69423,,49603,585776,"tree without insertion-delay balancing of the gates; 1,065 hold buffers (2,614 before); GRT usage 85.5%"
+route_3_floorplan_trials,1be2e21,trial global route,-0.053,-0.14,,44814,,49603,,west strip 100 um; usage 79.9%; spanning length 3.101 m
+route_3_floorplan_trials,1be2e21,global route,-0.015,-0.02,0.097,63558,,49603,,"west strip 100 um, after the tree; usage 85.2%"
+route_3_floorplan_trials,1be2e21,trial global route,-0.483,-2.11,,27131,,49603,,SRAM rows at the core edges and a band (one-off script); usage 73.4%; breaks the 40 um face rule
+route_3_floorplan_trials,1be2e21,trial global route,-0.323,-0.53,,39692,,49603,,SRAM rows with band SRAMs against alternate rows (one-off script); usage 77.0%
+route_3_floorplan_trials,1be2e21,trial global route,-0.131,-1.63,,53529,,49603,,SRAM rows 42 um off the core edges (one-off script); usage 81.5%

@@ -176,9 +176,13 @@ def find_macros(block, settings):
     return found
 
 
-def check_outline(block, um):
+def check_outline(block, um, frozen):
     die = box(block.getDieArea(), um)
     core = box(block.getCoreArea(), um)
+    if frozen:
+        size = (core[2] - core[0], core[3] - core[1])
+        judge("frozen core", all(abs(a - b) < 0.01 for a, b in zip(size, frozen)),
+              f"{size[0]:.2f} x {size[1]:.2f} um (frozen {frozen[0]} x {frozen[1]} um)")
     width, height = die[2] - die[0], die[3] - die[1]
     aspect = width / height
     judge("aspect", abs(aspect / ASPECT - 1) <= ASPECT_TOLERANCE,
@@ -190,7 +194,7 @@ def check_outline(block, um):
     return die, core
 
 
-def check_utilization(block, um, core, macros):
+def check_utilization(block, um, core, frozen):
     cell_area = 0.0
     macro_area = 0.0
     for inst in block.getInsts():
@@ -202,9 +206,15 @@ def check_utilization(block, um, core, macros):
             cell_area += area
     free = (core[2] - core[0]) * (core[3] - core[1]) - macro_area
     utilization = cell_area / free if free > 0 else 1.0
-    judge("utilization at floorplan", abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
-          f"{cell_area:.0f} um2 of cells in {free:.0f} um2 beside the macros, {utilization:.2%}"
-          f" (plan {UTILIZATION:.0%} within {UTILIZATION_TOLERANCE:.1%})")
+    detail = f"{cell_area:.0f} um2 of cells in {free:.0f} um2 beside the macros, {utilization:.2%}"
+    if frozen:
+        # The rule sized the core at RTL freeze. A later netlist may fill the frozen core less,
+        # but never more.
+        judge("utilization at floorplan", utilization <= UTILIZATION + UTILIZATION_TOLERANCE,
+              detail + f" (frozen core, at most {UTILIZATION:.0%} plus {UTILIZATION_TOLERANCE:.1%})")
+    else:
+        judge("utilization at floorplan", abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
+              detail + f" (plan {UTILIZATION:.0%} within {UTILIZATION_TOLERANCE:.1%})")
 
 
 def port_faces(label, orientation):
@@ -578,14 +588,15 @@ def main():
 
     db, block = load_design(args)
     um = microns(block)
-    die, core = check_outline(block, um)
+    frozen = settings["floorplan"].get("frozen_core") or None
+    die, core = check_outline(block, um, frozen)
     if args.floorplan:
         start = odb.dbDatabase.create()
         odb.read_db(start, args.floorplan)
         start_block = start.getChip().getBlock()
-        check_utilization(start_block, um, box(start_block.getCoreArea(), um), None)
+        check_utilization(start_block, um, box(start_block.getCoreArea(), um), frozen)
     else:
-        check_utilization(block, um, core, None)
+        check_utilization(block, um, core, frozen)
     macros = find_macros(block, settings)
     boxes = check_macros(block, um, core, macros, settings)
     check_keepouts(block, um, boxes, settings)
