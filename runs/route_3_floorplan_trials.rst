@@ -98,15 +98,18 @@ Router settings
      - adjustment 0.2, 0.2, 0.0, 0.0
      - 52,493 (77.7%)
    * - after the tree
+     - 100 congestion iterations instead of 30
+     - 62,888 (84.2%)
+   * - after the tree
      - stock (``grt`` stage)
      - 69,423 (85.5%)
 
-The rows marked placement used a placement of the same RTL before the encoding attributes were
-added, whose stock trial route gave 49,748. Taking capacity from met1 and met2 costs more than
-met3 and met4 give back. More iterations and no margin on met3 and met4 both help, but neither
-reaches zero, and a route planned on all of met3 and met4 leaves the detailed router nothing
-to spare. OpenROAD's other global router (``-use_cugr``) ran in 9 s and left 39,452 nets with
-overflow.
+The rows after the tree are on the 60 um west strip. The rows marked placement used a placement
+of the same RTL before the encoding attributes were added, whose stock trial route gave 49,748.
+Taking capacity from met1 and met2 costs more than met3 and met4 give back. More iterations and
+no margin on met3 and met4 both help, but neither reaches zero, and a route planned on all of
+met3 and met4 leaves the detailed router nothing to spare. OpenROAD's other global router
+(``-use_cugr``) ran in 9 s and left 39,452 nets with overflow.
 
 A second round of RTL
 ---------------------
