@@ -68,13 +68,20 @@ the band keeps an open block of about 610 x 625 um between B and C.
      - -0.131
      - 53,529 (81.5%)
 
-The first arrangement nearly halves the overflow, and the open block stays free of it. It
-breaks a rule of the plan, though. The descriptor banks use both ports, so one pin face of each
-of D0 to D3 looks onto the 7.7 um channel at the core edge, and much of what is left of the
-overflow sits over D0 and D2 where their read data reaches the band. Moving the rows 42 um off
-the edges, with the write faces in that channel, meets the 40 um rule but squeezes the strips
-above and below F, B and C to 80 um and does worse than the columns. A row arrangement needs
-another answer for the banks' outer faces before it can replace the columns.
+The first arrangement nearly halves the overflow, and the open block stays free of it. It breaks
+a rule of the plan, though. The descriptor banks use both ports, so one pin face of each of D0
+to D3 looks onto the 7.7 um channel at the core edge, and much of what is left of the overflow
+sits over D0 and D2 where their read data reaches the band. Moving the rows 42 um off the edges,
+with the write faces in that channel, meets the 40 um rule but squeezes the strips above and
+below F, B and C to 80 um and does worse than the columns. A row arrangement needs another
+answer for the banks' outer faces before it can replace the columns. To estimate that answer, we
+swapped the banks' dout0 and dout1 connections in a copy of the synthesized netlist, so that
+their read data leaves on the face towards the band, and placed and trial-routed it in the first
+arrangement. That netlist does not work, because it only moves pins. It gave 21,133 overflow at
+71.2% usage, a spanning length of 2.851 m and a placed WNS of -0.554 ns. The plan uses each
+descriptor bank through its read-write port only, with write buffers that release reads bypass.
+RTL that does so would leave the outer face of every row SRAM unused, so the rows could stay at
+the core edges.
 
 Router settings
 ---------------

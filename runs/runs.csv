@@ -32,3 +32,4 @@ route_3_floorplan_trials,1be2e21,global route,-0.015,-0.02,0.097,63558,,49603,,"
 route_3_floorplan_trials,1be2e21,trial global route,-0.483,-2.11,,27131,,49603,,SRAM rows at the core edges and a band (one-off script); usage 73.4%; breaks the 40 um face rule
 route_3_floorplan_trials,1be2e21,trial global route,-0.323,-0.53,,39692,,49603,,SRAM rows with band SRAMs against alternate rows (one-off script); usage 77.0%
 route_3_floorplan_trials,1be2e21,trial global route,-0.131,-1.63,,53529,,49603,,SRAM rows 42 um off the core edges (one-off script); usage 81.5%
+route_3_floorplan_trials,1be2e21,trial global route,-0.554,-0.81,,21133,,49603,,"first SRAM-row arrangement with the banks' read pins moved to their band face (netlist edited for the estimate, not functional); usage 71.2%"
