@@ -64,7 +64,9 @@ Open, each in `signoff/pending` with its figure:
   settings and several floorplans followed (`runs/route_3_floorplan_trials.rst`). SRAMs in two
   rows with a band of logic nearly halve the trial overflow but leave one pin face of each
   descriptor bank on the 7.7 um edge channel, against the plan's 40 um rule; the version that
-  meets the rule does worse than the columns. That arrangement is the next step.
+  meets the rule does worse than the columns. With the banks read on their band face (an
+  estimate on an edited netlist) the rows give 21,133. The next step is RTL that uses each bank
+  through its read-write port only, as the plan has it, and then that floorplan.
 - No detailed route has been run on the current netlist, so routing, DRC, LVS, antennas,
   extracted slack, slew and capacitance stand at the freeze netlist's figures
   (`runs/flow_2_first_pass.rst`).
