@@ -42,3 +42,8 @@ route_4_rows,c028cf7,trial global route,-0.22,-14.22,,39506,,51060,410381,"F and
 route_4_rows,c028cf7,global route,-1.247,-6.62,0.095,28321,,51060,410381,"after the balanced tree, channels held to 50% (settings), 100 congestion iterations; usage 78.2%"
 route_4_rows,c028cf7,trial global route,-0.20,-0.39,,24884,,51060,410381,"B 100 um further east; usage 75.8%; not kept"
 route_4_rows,c028cf7,trial global route,-2.76,-5.08,,27807,,51060,410381,"B 200 um further east; usage 76.6%; not kept"
+route_5_row_route,c028cf7,GDS and sign-off,-9.741,-2988,-2.531,28321,31326,59198,593867,"flow of 19291ef on the databases of route_4_rows; 100421 router violations after 4 iterations; 979 antenna nets; 1003 LVS shorts; IR 0.122% (estimate)"
+route_5_row_route,c028cf7,trial global route,-0.28,-6.11,,13297,,51060,410381,"streets beside F and B held to 45%; open block between B and C 73.7%, streets around C 72 to 76%; usage 70.7%; not kept"
+route_5_row_route,c028cf7,global route,-2.242,-176.36,0.098,66673,,51060,410381,"streets held to 45%, after the tree; 2507 hold buffers; usage 85.3%; not kept"
+route_5_row_route,c028cf7,trial global route,,,,,,51060,410381,"streets held to 40%; global route stopped with GRT-0229"
+route_5_row_route,c028cf7,clock tree,-2.174,-64.99,0.097,,,51060,410381,"a clock-gate copy for each register cluster of 150 um (421 copies); 2013 hold buffers; not kept"
