@@ -243,10 +243,12 @@ requirements and the changed plan alone.
      - Pipeline model; ``test=workload`` (every in-order update releases its own descriptor)
    * - 23
      - The row floorplan still does not route. Its global route after the tree overflows by
-       28,321, most of it over F, B, D0 and D2.
+       28,321, most of it spilled over F, B, D0 and D2 from streets that their own units' wires
+       fill, and its detailed route leaves 100,421 violations.
      - medium
-     - Open, with finding 19.
-     - ``route_4_rows``
+     - Open, with finding 19. Holding the streets to a lower density moved the crowding into
+       the open block and more than doubled the overflow.
+     - ``route_4_rows``, ``route_5_row_route``
    * - 24
      - The plan gave the banks as 1.7 mm apart in one section and 1.8 mm in another, and the
        edge strips as 6.8 and 9.0 um against a core inset of 10.12 x 10.88 um.

@@ -502,7 +502,9 @@ write buffers.
 No region is planned above 60% cell density before the clock tree, because the ECO must later
 upsize cells in place. The channels between row SRAMs carry the wires of the edge pins, so global
 placement may fill them to half only. The band then holds nearly every cell, and the streets
-around F and B reach 60 to 64%, which is still open. Pins follow the data flow: ``phy_`` west and ``msdu_`` and ``hnd_`` east,
+around F and B reach 60 to 64%, which is still open. The whole band stands near 60%, so holding
+the streets lower only moves their cells into the open block between B and C, which holds the
+timing paths, and the overflow after the tree more than doubled (``route_5_row_route``). Pins follow the data flow: ``phy_`` west and ``msdu_`` and ``hnd_`` east,
 all in the band, ``desc_`` north in the channel between D0 and D1, and ``axil_``, ``irq``,
 ``core_clk``, ``lite_clk`` and their resets south between D2 and D3. ``rx_clk``, its reset and
 the scan ports leave the south edge between S1 and D2.
