@@ -110,8 +110,9 @@ The global route puts guides over the SRAMs for 448 nets, 180 mm of them, and th
 most of the overflow, since the SRAMs block every signal layer. These are not nets that
 need to cross a macro. For example, ``net7125`` runs from a buffer at (792, 953) to
 ``u_mpdu_parser/sn[0]`` at (1321, 1005), both in the street between the band SRAMs and the north
-row, yet its guide climbs over D0. The streets themselves show almost no overflow, because the
-router fills them to capacity and spills the rest over the macros.
+row, yet its guide climbs over D0. Of the overflow in the 20,000 gcells that the congestion
+report lists, 17,727 lies over macros and 5,012 beside them, because the router fills the streets
+to capacity and spills the rest over the macros.
 
 We summed the horizontal guide length inside each street between x = 600 and 1500 um and traced
 each net through its buffers to the units it joins (own script on the route's guides):
