@@ -46,13 +46,20 @@ def netlist_masters(path):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--liberty", required=True)
+    source = parser.add_mutually_exclusive_group(required=True)
+    source.add_argument("--liberty", help="find the banned cells by rule in this Liberty")
+    source.add_argument("--dont-use", help="take the banned cells from this list, one a line")
     parser.add_argument("--netlist", help="mapped Verilog netlist to count")
     parser.add_argument("--limit-pct", type=float, default=5.0)
     parser.add_argument("--list", action="store_true", help="print the banned cells, one a line")
     args = parser.parse_args()
 
-    names = banned(args.liberty)
+    if args.liberty:
+        names = banned(args.liberty)
+    else:
+        names = sorted(set(Path(args.dont_use).read_text().split()))
+        if not names:
+            raise SystemExit(f"no cell read from {args.dont_use}")
     if args.list:
         print("\n".join(names))
         return 0
