@@ -7,6 +7,15 @@ set ::settings [yaml::yaml2dict -file $::env(SETTINGS)]
 set ::platform $::env(FLOW_HOME)/platforms/sky130hd
 set ::sram_masters {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8}
 
+# KIT_DIR names the folder that make kit writes. The stages then read its technology LEF and
+# extraction rules, and keep its do-not-use cells out of every repair.
+set ::tech_lef $::platform/lef/sky130_fd_sc_hd.tlef
+set ::kit_dont_use {}
+if {[info exists ::env(KIT_DIR)]} {
+  set ::tech_lef $::env(KIT_DIR)/sky130_fd_sc_hd.tlef
+  source $::env(KIT_DIR)/dont_use.tcl
+}
+
 proc setting {args} {
   return [dict get $::settings {*}$args]
 }
@@ -28,7 +37,7 @@ proc read_libraries {} {
 }
 
 proc read_physical_libraries {} {
-  read_lef $::platform/lef/sky130_fd_sc_hd.tlef
+  read_lef $::tech_lef
   read_lef $::platform/lef/sky130_fd_sc_hd_merged.lef
   foreach master $::sram_masters {
     read_lef $::env(VIEWS_DIR)/$master.lef
@@ -90,6 +99,9 @@ proc open_stage {input} {
   read_libraries
   read_db $input
   set_dont_use {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
+  if {[llength $::kit_dont_use]} {
+    set_dont_use $::kit_dont_use
+  }
   read_constraints $::env(SDC)
   set_routing_rc
 }

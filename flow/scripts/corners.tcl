@@ -4,6 +4,9 @@ set ::slow_corner ss_100C_1v60
 set ::fast_corner ff_n40C_1v95
 set ::cell_lib_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 set ::rcx_rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+if {[info exists ::env(KIT_DIR)]} {
+  set ::rcx_rules_dir $::env(KIT_DIR)
+}
 
 # Cells at both corners. The SRAMs have a typical view only, which both corners take; the SDC
 # derates it by 10%.
@@ -45,6 +48,7 @@ proc rcx_table {file heading} {
 # estimate errs towards its own corner's pessimism. The rules number li1 as metal 1.
 proc set_corner_rc {corner rules neighbours} {
   set tech [ord::get_db_tech]
+  set figures {}
   foreach layer {met1 met2 met3 met4 met5} index {2 3 4 5 6} {
     set db_layer [$tech findLayer $layer]
     set spacing [expr {[um [$db_layer getPitch]] - [um [$db_layer getWidth]]}]
@@ -66,6 +70,7 @@ proc set_corner_rc {corner rules neighbours} {
     set capacitance [expr {$ground + $neighbours * $coupling}]
     set_layer_rc -corner $corner -layer $layer -resistance $resistance -capacitance $capacitance
     puts [format "rc %s %s: %.4e kohm/um %.4e pF/um" $corner $layer $resistance $capacitance]
+    dict set figures $layer [list $resistance $capacitance]
   }
 
   # vias as the platform gives them
@@ -74,6 +79,7 @@ proc set_corner_rc {corner rules neighbours} {
   }
   set_wire_rc -corner $corner -signal -layer met2
   set_wire_rc -corner $corner -clock -layer met3
+  return $figures
 }
 
 proc set_routing_corners {} {
@@ -91,6 +97,9 @@ proc open_late_stage {input {tree_built 1}} {
   read_corner_libraries
   read_db $input
   set_dont_use {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
+  if {[llength $::kit_dont_use]} {
+    set_dont_use $::kit_dont_use
+  }
   set ::clock_tree_built $tree_built
   read_constraints $::env(SDC)
   set_routing_corners
