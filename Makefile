@@ -15,7 +15,10 @@ export VIEWS_DIR := $(BUILD)/views
 
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 TIME := /usr/bin/time -f 'elapsed %e s, peak memory %M kB'
-FLOW_SCRIPTS := flow/scripts/common.tcl $(SETTINGS)
+# KIT_DIR=build/kit runs the stages on the updated kit that make kit writes, and its files then
+# enter every stage's stamp.
+KIT_NAMES := dont_use.txt dont_use.tcl sky130_fd_sc_hd.tlef $(foreach rc,min nom max,rules.openrcx.sky130A.$(rc).calibre)
+FLOW_SCRIPTS := flow/scripts/common.tcl $(SETTINGS) $(if $(KIT_DIR),$(addprefix $(KIT_DIR)/,$(KIT_NAMES)))
 
 # A stage reruns when the content of its inputs changes, not their time stamps or paths: each
 # stamp holds a hash of the inputs' contents and is rewritten only when that hash moves.
@@ -268,6 +271,35 @@ $(HANDOFF)/faience_rro.gds: $(BUILD)/final.gds
 
 .PHONY: views
 views: $(HANDOFF)/faience_rro.gds $(foreach c,$(VIEW_CORNERS),$(HANDOFF)/faience_rro_$(word 1,$(subst :, ,$(c))).lib)
+
+# kit update, written from the installed kit into the build folder
+KIT := $(BUILD)/kit
+KIT_SOURCES := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+  $(foreach rc,min nom max,$(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$(rc).calibre) \
+  $(foreach c,tt_025C_1v80 ss_100C_1v60 ff_n40C_1v95,$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$(c).lib)
+
+$(BUILD)/stamps/kit: scripts/kit_update.py scripts/banned_cells.py $(KIT_SOURCES) FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+
+$(addprefix $(KIT)/,$(KIT_NAMES)) &: $(BUILD)/stamps/kit
+	mkdir -p $(BUILD)/logs
+	python3 scripts/kit_update.py --out $(KIT) | tee $(BUILD)/logs/kit.log
+
+# The test must pass on the kit and fail on the two bad copies that it writes under kit_cases.
+# The layer RC session must then fail on met2 at both corners of the copy with met2 as installed.
+KIT_RC_SESSION := openroad -no_init -no_splash -threads 1 -exit tests/kit_layer_rc.tcl
+
+.PHONY: kit kit-test
+kit: $(addprefix $(KIT)/,$(KIT_NAMES))
+
+kit-test: kit
+	mkdir -p $(BUILD)/logs
+	python3 tests/kit_update_test.py --kit $(KIT) --cases $(BUILD)/kit_cases | tee $(BUILD)/logs/kit_test.log
+	KIT_DIR=$(KIT) $(KIT_RC_SESSION) 2>&1 | tee $(BUILD)/logs/kit_layer_rc.log
+	! KIT_DIR=$(BUILD)/kit_cases/met2_unchanged $(KIT_RC_SESSION) > $(BUILD)/logs/kit_layer_rc_met2_unchanged.log 2>&1
+	test "$$(grep '^FAIL' $(BUILD)/logs/kit_layer_rc_met2_unchanged.log | cut -d ' ' -f 2-5 | tr '\n' ' ')" = \
+	  "rc ss_100C_1v60 met2 capacitance: rc ff_n40C_1v95 met2 capacitance: "
+	@echo "the layer RC session failed on met2 alone in the copy with met2 as installed, as it must"
 
 # the whole flow to GDS and the views, then sign-off of every check in both modes
 .PHONY: signoff
