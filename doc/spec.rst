@@ -699,11 +699,130 @@ Sign-off and the kit update
 The frozen block is signed off as ``faience_rro``, flat, in both modes at three corners. After
 freeze, the kit update makes every drive-0 and drive-1 cell with five or more input pins and the
 dlymetal6s family do-not-use, and raises met1 to met3 capacitance by 12% in the technology LEF and
-the extraction rules. The update is applied by script into the build folder, and the ECO on the
+the extraction rules. The update is applied by ``make kit`` into the build folder (below), and the ECO on the
 routed database is signed off as ``faience_rro_eco`` with the same limits. The frozen flow does
 not apply the update's list, but the synthesized netlist is held below 5% of standard cells in the
 changes that the ECO will need, counting each a222oi_1 twice because it has no larger drive and
 must be rebuilt from two cells (``scripts/banned_cells.py``).
+
+Kit update
+~~~~~~~~~~
+
+``make kit`` runs ``scripts/kit_update.py``, which writes the updated kit into ``build/kit/``
+from the installed files and changes none of them. Its stamp holds the script and every input
+file, so the folder is written again whenever one of them changes. Nothing in it is committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``dont_use.txt``
+     - the banned cells, one a line
+   * - ``dont_use.tcl``
+     - the same cells as the Tcl list ``::kit_dont_use``
+   * - ``sky130_fd_sc_hd.tlef``
+     - the technology LEF that the flow and sign-off read, with ``CAPACITANCE CPERSQDIST`` and
+       ``EDGECAPACITANCE`` of met1, met2 and met3 raised 12%
+   * - ``rules.openrcx.sky130A.min.calibre`` and the ``nom`` and ``max`` rules
+     - the OpenRCX rules of each corner, with met1 to met3 capacitance raised 12%
+
+A cell is banned if its name ends in drive ``_0`` or ``_1`` and its Liberty cell has five or
+more input pins, or if it is one of the dlymetal6s delay cells. The script counts the pins in
+the Liberty of tt_025C_1v80, and stops unless ss_100C_1v60 and ff_n40C_1v95 give the same list.
+All three give 36 cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cells
+     - Examples
+   * - AND-OR and OR-AND gates
+     - 23
+     - a2111o_1, a2111oi_0, a221oi_1, a222oi_1, o2111ai_1, o311ai_0
+   * - 4-to-1 multiplexer
+     - 1
+     - mux4_1
+   * - scan flops
+     - 9
+     - sdfrtp_1, sdfstp_1, sdfbbp_1, sedfxtp_1
+   * - delay cells
+     - 3
+     - dlymetal6s2s_1, dlymetal6s4s_1, dlymetal6s6s_1
+
+``scripts/banned_cells.py --dont-use build/kit/dont_use.txt`` counts them in a netlist. The
+routed netlist of ``c028cf7`` has 766 instances of 17 of these masters among 59,198 standard
+cells (1.29%), 336 of them a221oi_1, and no banned scan flop.
+
+Each raised figure is written with every digit of the product, so it is exactly 1.12 times the
+installed one, and every other byte of the file stays as installed. For example, the met1
+``EDGECAPACITANCE`` of 40.567E-6 becomes 45.43504E-6.
+
+The rules number li1 as metal 1, so met1 to met3 are metals 2 to 4 there. A row of a table
+gives the distance to the neighbour, the coupling to it, the capacitance to the planes above and
+below (area and fringe together) and the resistance, all per micron of wire. We raise the
+coupling and the ground figure of every ``OVER``, ``UNDER``, ``OVER n UNDER m`` and ``DIAGUNDER``
+table whose wire is metal 2, 3 or 4, whatever layer its plane or diagonal neighbour lies on,
+because the update gives the capacitance per unit length of a met1 to met3 wire, as the LEF's
+figures of each layer do. The tables of an li1, met4 or met5 wire stay as installed, even where
+their plane is met1 to met3, so that a met4 wire has the same capacitance in the rules as in the
+LEF. The ``RESOVER`` tables and every resistance figure stay too. In each of the three rule sets
+899 figures move (282 on met1, 315 on met2 and 302 on met3), and the zeros stay zero. For
+example, the first row of ``Metal 2 OVER 0`` in the max rules (met1 over the substrate, 0.14 um
+apart) goes from coupling 9.88048e-05 and ground 1.0111e-05 pF/um to 1.10661376e-04 and
+1.132432e-05, with its resistance of 0.000832338 unchanged.
+
+With ``KIT_DIR=build/kit`` the stages read the kit's technology LEF, take their layer RC and
+their extraction from its rules, and keep its cells out of every repair. The kit's files then
+enter every stage's stamp. Two things stay as installed. The stages before the clock tree take
+their RC from the platform's ``setRC.tcl``, and a stage that opens a database keeps the LEF
+figures that the database was made with. The layer RC that the later stages set, as ``make
+kit-test`` printed it (pF/um, resistance unchanged):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - ss_100C_1v60, installed
+     - ss_100C_1v60, kit
+     - ff_n40C_1v95, installed
+     - ff_n40C_1v95, kit
+   * - met1
+     - 2.3165e-04
+     - 2.5944e-04
+     - 1.1175e-04
+     - 1.2516e-04
+   * - met2
+     - 1.7848e-04
+     - 1.9990e-04
+     - 8.6297e-05
+     - 9.6653e-05
+   * - met3
+     - 2.5244e-04
+     - 2.8273e-04
+     - 1.2128e-04
+     - 1.3584e-04
+   * - met4
+     - 1.9341e-04
+     - 1.9341e-04
+     - 9.6203e-05
+     - 9.6203e-05
+   * - met5
+     - 2.3685e-04
+     - 2.3685e-04
+     - 1.2151e-04
+     - 1.2151e-04
+
+``make kit-test`` holds every output to its input. ``tests/kit_update_test.py`` reads the
+Liberty group by group and applies the rule itself, and compares the LEF and the rules line by
+line, with every figure that must move at 1.12 times within half a unit of its last printed
+digit and every other figure and character unchanged. It then writes two bad copies of the kit
+under ``build/kit_cases/`` and must see each fail for its own fault: rules with met2 as
+installed (945 figures off, 315 in each rule set), and a list without a2111o_1.
+``tests/kit_layer_rc.tcl`` compares, in one OpenROAD session, the layer RC of the installed
+rules and of the kit's at both corners, and the LEF figures of li1 to met5. It must pass on the
+kit and fail on met2 alone, at both corners, on the copy with met2 as installed.
 
 RTL freeze
 ----------
