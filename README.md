@@ -98,10 +98,11 @@ Open, each in `signoff/pending` or the review table with its figure:
 | `rtl/` | SystemVerilog of the block, one module per file; `rro_pkg.sv` holds the sizing parameter `AGREEMENTS` |
 | `tb/` | self-checking testbench and behavioural models of the two SRAM macros |
 | `model/` | Python reference model, stimulus generator, Murphi models |
+| `tests/` | test of the kit update and its layer RC session |
 | `tests/cases/` | generated stimulus and expected results, and bad inputs for the project's own checks |
 | `constraints/` | SDC for the functional and shift modes |
 | `flow/` | ORFS synthesis settings and the project's Tcl stages from floorplan to GDS and the hand-off views |
-| `scripts/` | floorplan and scan check, scan shift simulation, four-state check, banned-cell count |
+| `scripts/` | floorplan and scan check, scan shift simulation, four-state check, banned-cell count, kit update |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | specification, interface specification, design review |
 | `runs/` | run table and records |
@@ -120,5 +121,6 @@ contain. `make model` needs rumur (Debian package `rumur`) and runs outside CI.
 It runs `signoff run signoff/faience_rro.toml --only lock,design,bench,coverage,mutants`, the
 flow through global placement, scan stitching and detailed placement with both modes' constraints
 (`make ci-flow`), `signoff run signoff/faience_rro.toml --early build/place.odb`, the floorplan
-and scan check with its failing cases, and the four-state check with its failing case. The full
+and scan check with its failing cases, the kit update with its test and failing cases
+(`make kit kit-test`), and the four-state check with its failing case. The full
 build to GDS and the whole sign-off run is `make signoff`, which takes hours and runs outside CI.
