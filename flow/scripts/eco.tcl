@@ -71,16 +71,20 @@ foreach net [$block getNets] {
 }
 
 remove_fillers
+
+# the layer adjustment of the frozen global route, so that the rerouted nets see its capacity
+set_global_routing_layer_adjustment [join [setting routing signal_layers] -] $::env(ROUTING_ADJUSTMENT)
 global_route -start_incremental
 
 # Banned cells. Each takes the lowest allowed drive of its own function. The dlymetal6s
-# family has no allowed drive, so each delay cell becomes the dlygate4sd cell of its length.
+# family has no allowed drive, so each delay cell becomes the allowed buffer nearest to it in
+# delay at tt_025C_1v80, and hold repair mends the difference.
 # a222oi_1 has no larger drive at all: it keeps its name as an a21oi_1 whose third input is an
 # a22o_1 of the first two pairs, which makes two changed instances.
 set delay_twins {
-  sky130_fd_sc_hd__dlymetal6s2s_1 sky130_fd_sc_hd__dlygate4sd1_1
-  sky130_fd_sc_hd__dlymetal6s4s_1 sky130_fd_sc_hd__dlygate4sd2_1
-  sky130_fd_sc_hd__dlymetal6s6s_1 sky130_fd_sc_hd__dlygate4sd3_1
+  sky130_fd_sc_hd__dlymetal6s2s_1 sky130_fd_sc_hd__buf_2
+  sky130_fd_sc_hd__dlymetal6s4s_1 sky130_fd_sc_hd__dlygate4sd1_1
+  sky130_fd_sc_hd__dlymetal6s6s_1 sky130_fd_sc_hd__clkdlybuf4s25_1
 }
 
 proc allowed_twin {master_name} {
