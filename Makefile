@@ -167,10 +167,11 @@ bench:
 
 # four-state reset check of a netlist in Icarus
 FOUR_STATE_NETLIST ?= $(BUILD)/synth.v
+FOUR_STATE_FOLDER ?= $(BUILD)/four_state/check
 
 .PHONY: four-state four-state-cases
 four-state: $(FOUR_STATE_NETLIST)
-	scripts/four_state.sh $(FOUR_STATE_NETLIST) $(BUILD)/four_state/check
+	scripts/four_state.sh $(FOUR_STATE_NETLIST) $(FOUR_STATE_FOLDER)
 
 # The interrupt flop without its reset must make the check fail with irq unknown in every sample,
 # from the first one after the release.
@@ -186,6 +187,7 @@ four-state-cases: $(BUILD)/synth.v
 # scan shift simulation of a netlist through every chain
 # SCAN_NETLIST may name the netlist of any later database, such as $(BUILD)/final.v.
 SCAN_NETLIST ?= $(BUILD)/place.v
+SCAN_FOLDER ?= $(BUILD)/scan_shift/check
 
 $(BUILD)/%.v: $(BUILD)/%.odb
 	ODB=$< NETLIST=$@ openroad -no_init -no_splash -exit scripts/write_netlist.tcl
@@ -193,7 +195,7 @@ $(BUILD)/%.v: $(BUILD)/%.odb
 .PHONY: scan-shift scan-shift-cases
 scan-shift: $(SCAN_NETLIST) $(BUILD)/scan_chains.txt
 	$(TIME) python3 scripts/scan_shift.py --netlist $(SCAN_NETLIST) --chains $(BUILD)/scan_chains.txt \
-	  --folder $(BUILD)/scan_shift/check
+	  --folder $(SCAN_FOLDER)
 
 # A flop taken out of chain 3 must fail that chain and no other.
 scan-shift-cases: $(BUILD)/place.odb $(BUILD)/scan_chains.txt
@@ -301,12 +303,83 @@ kit-test: kit
 	  "rc ss_100C_1v60 met2 capacitance: rc ff_n40C_1v95 met2 capacitance: "
 	@echo "the layer RC session failed on met2 alone in the copy with met2 as installed, as it must"
 
+# Kit-update ECO on the frozen routed database, in a folder of its own. Only these stages are
+# given KIT_DIR, so the frozen stages keep the installed kit.
+KIT_FILES := $(addprefix $(KIT)/,$(KIT_NAMES))
+ECO := $(BUILD)/eco
+ECO_SCRIPTS := $(FLOW_SCRIPTS) $(LATE_SCRIPTS) flow/scripts/kit.tcl
+ECO_ENV := BUILD=$(ECO) KIT_DIR=$(KIT) FROZEN_ODB=$(BUILD)/final.odb
+
+# output, inputs, script
+define eco_stage
+$(ECO)/stamps/$(3): $(2) $(KIT_FILES) $(ECO_SCRIPTS) flow/scripts/$(3).tcl FORCE
+	$$(call stamp,$$(filter-out FORCE,$$^),$(ALLOW_ROUTING_FAULTS) $(ROUTE_ITERATIONS) $(ROUTING_ADJUSTMENT))
+
+$(ECO)/$(1): $(ECO)/stamps/$(3)
+	mkdir -p $(ECO)/logs $(ECO)/reports
+	$(ECO_ENV) $(TIME) $(OPENROAD) flow/scripts/$(3).tcl 2>&1 | tee $(ECO)/logs/$(3).log
+endef
+
+# The frozen database on the updated kit first, whose parasitics the repair reads. Route,
+# fill and final are the frozen flow's own stages, run in the ECO's folder.
+$(eval $(call eco_stage,frozen_max.spef,$(BUILD)/final.odb $(SDC),eco_extract))
+$(eval $(call eco_stage,grt.odb,$(ECO)/frozen_max.spef $(BUILD)/final.odb $(SDC),eco))
+$(eval $(call eco_stage,route.odb,$(ECO)/grt.odb $(SDC),route))
+$(eval $(call eco_stage,fill.odb,$(ECO)/route.odb $(SDC),fill))
+$(eval $(call eco_stage,final.odb,$(ECO)/fill.odb $(SDC),final))
+
+ECO_LEFS := $(KIT)/sky130_fd_sc_hd.tlef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+  $(filter %.lef,$(SRAM_VIEWS))
+
+# KLayout resolves the LEF paths from the DEF's real folder, which a linked build folder moves.
+$(ECO)/final.gds: $(ECO)/final.odb flow/scripts/stream_gds.py
+	$(TIME) klayout -zz -r flow/scripts/stream_gds.py -rd def=$$(realpath $(ECO)/final.def) \
+	  -rd lefs="$(ECO_LEFS)" -rd gds="$(STREAM_GDS)" -rd out=$@ 2>&1 | tee $(ECO)/logs/gds.log
+
+.PHONY: eco
+eco: $(ECO)/final.gds
+
+# the ECO against the frozen database: banned cells, changed share, outline, pins and macros
+CHECK_ECO := openroad -python scripts/check_eco.py --settings $(SETTINGS) --dont-use $(KIT)/dont_use.txt
+
+.PHONY: check-eco check-eco-cases
+check-eco: $(ECO)/final.odb $(BUILD)/final.odb
+	$(CHECK_ECO) --frozen $(BUILD)/final.odb --eco $(ECO)/final.odb 2>&1 | tee $(ECO)/logs/check_eco.log
+
+# A copy with SRAM B one site off its place, one with a banned cell back in and one with 9% of
+# the cells resized must each fail for their own fault and pass the other items.
+check-eco-cases: $(ECO)/final.odb $(BUILD)/final.odb
+	mkdir -p $(ECO)/cases
+	ODB=$(ECO)/final.odb FAULT=macro ODB_OUT=$(ECO)/cases/macro.odb \
+	  openroad -no_init -no_splash -exit tests/cases/eco_bad_copy.tcl > $(ECO)/cases/macro.log 2>&1
+	! $(CHECK_ECO) --frozen $(BUILD)/final.odb --eco $(ECO)/cases/macro.odb >> $(ECO)/cases/macro.log 2>&1
+	grep -q '^FAIL macros: 1 macros differ' $(ECO)/cases/macro.log
+	grep -q '^PASS banned cells' $(ECO)/cases/macro.log
+	grep -q '^PASS pins' $(ECO)/cases/macro.log
+	ODB=$(ECO)/final.odb FAULT=banned ODB_OUT=$(ECO)/cases/banned.odb \
+	  openroad -no_init -no_splash -exit tests/cases/eco_bad_copy.tcl > $(ECO)/cases/banned.log 2>&1
+	! $(CHECK_ECO) --frozen $(BUILD)/final.odb --eco $(ECO)/cases/banned.odb >> $(ECO)/cases/banned.log 2>&1
+	grep -q '^FAIL banned cells: 1 instances' $(ECO)/cases/banned.log
+	grep -q '^PASS macros' $(ECO)/cases/banned.log
+	grep -q '^PASS pins' $(ECO)/cases/banned.log
+	ODB=$(ECO)/final.odb FAULT=share ODB_OUT=$(ECO)/cases/share.odb \
+	  openroad -no_init -no_splash -exit tests/cases/eco_bad_copy.tcl > $(ECO)/cases/share.log 2>&1
+	! $(CHECK_ECO) --frozen $(BUILD)/final.odb --eco $(ECO)/cases/share.odb >> $(ECO)/cases/share.log 2>&1
+	grep -q '^FAIL changed share' $(ECO)/cases/share.log
+	grep -q '^PASS banned cells' $(ECO)/cases/share.log
+	@echo "check_eco failed on the moved SRAM, the banned cell and the resized 9%, as it must"
+
 # the whole flow to GDS and the views, then sign-off of every check in both modes
 .PHONY: signoff
 signoff: views check-floorplan check-feed-points
 	$(MAKE) four-state FOUR_STATE_NETLIST=$(BUILD)/final.v
 	$(MAKE) scan-shift SCAN_NETLIST=$(BUILD)/final.v
 	signoff run signoff/faience_rro.toml
+	$(MAKE) eco check-eco check-eco-cases
+	$(MAKE) check-feed-points FEED_TOML=signoff/faience_rro_eco.toml
+	$(MAKE) four-state FOUR_STATE_NETLIST=$(ECO)/final.v FOUR_STATE_FOLDER=$(ECO)/four_state
+	$(MAKE) scan-shift SCAN_NETLIST=$(ECO)/final.v SCAN_FOLDER=$(ECO)/scan_shift
+	signoff run signoff/faience_rro_eco.toml
 
 # The feed points in the sign-off configuration must be the ends of the built met5 straps.
 FEED_TOML ?= signoff/faience_rro.toml
