@@ -824,6 +824,115 @@ installed (945 figures off, 315 in each rule set), and a list without a2111o_1.
 rules and of the kit's at both corners, and the LEF figures of li1 to met5. It must pass on the
 kit and fail on met2 alone, at both corners, on the copy with met2 as installed.
 
+Kit-update ECO
+~~~~~~~~~~~~~~
+
+The ECO starts from the frozen routed database (``build/final.odb``) and changes neither the
+RTL nor the frozen scripts, so ``make`` still rebuilds that database. ``make eco`` runs it in
+``build/eco/`` on the kit of ``make kit``, and only these stages are given ``KIT_DIR``. The
+route, fill and final stages are the frozen flow's own, run in the ECO's folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - ``eco_extract``
+     - extracts the frozen database with the kit's max and min rules and reports its slack,
+       slew and capacitance misses on the kit; writes no database, because extraction drops the
+       router's patches
+   * - ``eco``
+     - reads the frozen database with the kit's layer RC and those parasitics, removes the
+       fillers, replaces every banned instance, repairs slew, capacitance, setup and hold,
+       legalizes, takes the wires off every net whose pins changed or moved, and routes those
+       nets globally
+   * - ``route``, ``fill``, ``final``
+     - detailed route with antenna repair, fill, and the database, DEF, netlist and the SPEF of
+       each corner, extracted with the kit's rules
+   * - GDS
+     - streamed from the ECO's DEF with the kit's technology LEF
+
+The database keeps the technology LEF that it was made with, and OpenROAD cannot read a second
+one over it, so the ``eco`` stage copies the kit LEF's resistance and capacitance of every layer
+onto the database's own. A banned instance takes the lowest allowed drive of its own cell (for
+example a221oi_1 becomes a221oi_2, a2111oi_0 becomes a2111oi_2, since a2111oi_1 is banned too).
+The dlymetal6s cells have no allowed drive, so each becomes the allowed buffer nearest to it in
+delay, and hold repair mends the difference:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Banned
+     - Delay (ps)
+     - Replacement
+     - Delay (ps)
+   * - dlymetal6s2s_1
+     - 118
+     - buf_2
+     - 105
+   * - dlymetal6s4s_1
+     - 214
+     - dlygate4sd1_1
+     - 210
+   * - dlymetal6s6s_1
+     - 300
+     - clkdlybuf4s25_1
+     - 245
+
+The delays are the mean of rise and fall at tt_025C_1v80 for a 0.05 ns input slew and a 3 fF
+load, read from the kit's Liberty tables. a222oi_1 has no other drive at all. It keeps its name
+as an a21oi_1 whose third input is a new a22o_1 of its first two pairs, which is two changes.
+Repair then sizes, buffers and clones on the kit's parasitics. Nets that it leaves alone keep
+their extracted parasitics, and the resizer estimates the ones it changes.
+
+Legalization must not move the frozen placement, so every instance that is neither new nor
+resized is locked while ``detailed_placement`` runs, and gets its own status back after it. New
+and resized cells may move 100 um across and 30 um up or down (``eco.max_displacement`` in the
+settings). Where one finds no gap among the locked cells, legalization is run again with
+400 by 100 um.
+
+The ECO may change at most 8% of the standard cells, counted in one way only. A standard cell
+is an instance of a sky130_fd_sc_hd cell other than fill, decap, tap and antenna diode, none of
+which carries logic. A change is a standard cell that the ECO adds, one that it removes, or one
+whose cell (master) differs, each matched by instance name against the frozen database. A cell
+that legalization moves but keeps its master is no change. The share is the number of changes
+over the standard cells of the frozen database. On the routed database of ``c028cf7`` that is
+59,198 cells, so the ECO may make 4,735 changes, and replacing its 766 banned instances makes
+766. The ``eco`` stage prints the share after each step, and ``make check-eco`` judges it.
+
+``make check-eco`` runs ``scripts/check_eco.py``, which reads both databases in
+``openroad -python`` and compares them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Passes when
+   * - banned cells
+     - no instance of a cell in the kit's ``dont_use.txt`` is left
+   * - changed share
+     - at most 8%, counted as above
+   * - die area, core area
+     - equal to the frozen ones
+   * - pins
+     - every port has the frozen direction, shapes, layers and placement status
+   * - macros
+     - every SRAM has the frozen master, location, orientation and placement status
+
+``make check-eco-cases`` writes two bad copies of the ECO database under ``build/eco/cases/``
+and must see each fail for its own fault and pass the other items: SRAM B one site (0.46 um) east
+of its frozen place, and one a221oi_2 turned back into the banned a221oi_1.
+
+The ECO is signed off as ``faience_rro_eco`` with the frozen limits, the kit's technology LEF
+(``platform.lef``) and the kit's extraction rules for each corner. Its ``[frozen]`` table starts
+from the frozen database and holds the ports, the logic, the clock tree, the pins and their
+order, and the outline. Sign-off's own figures ``cells_added``, ``cells_removed`` and
+``cells_resized`` over its ``placed_cells`` feed a second goal of at most 8%. Those placed cells
+include antenna diodes, so that share can differ slightly from ours. ``make signoff`` builds the
+frozen block and signs it off, then builds the ECO and runs ``check-eco`` and its cases, the
+feed-point check, the four-state check and the scan shift simulation on the ECO's netlist, and
+its sign-off.
+
 RTL freeze
 ----------
 
