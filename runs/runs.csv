@@ -47,3 +47,4 @@ route_5_row_route,c028cf7,trial global route,-0.28,-6.11,,13297,,51060,410381,"s
 route_5_row_route,c028cf7,global route,-2.242,-176.36,0.098,66673,,51060,410381,"streets held to 45%, after the tree; 2507 hold buffers; usage 85.3%; not kept"
 route_5_row_route,c028cf7,trial global route,,,,,,51060,410381,"streets held to 40%; global route stopped with GRT-0229"
 route_5_row_route,c028cf7,clock tree,-2.174,-64.99,0.097,,,51060,410381,"a clock-gate copy for each register cluster of 150 um (421 copies); 2013 hold buffers; not kept"
+eco_1_trial,c028cf7,ECO to GDS and sign-off,-7.404,-5850,-2.587,,81412,59607,611802,"kit-update ECO on the routed database of route_5_row_route, 1 route iteration; 766 banned replaced, 2864 changes (4.84%); 294794 router violations; 838 antenna nets; 716 LVS shorts"
