@@ -45,6 +45,7 @@ estimates.
 | Power, workload | reported | `c028cf7`: 81.25 mW at tt_025C_1v80, 60.63 mW of it in the SRAMs (estimate) | `runs/route_5_row_route.rst` |
 | Whole sign-off run | SIGNOFF PASS | `c028cf7`: SIGNOFF OPEN, 21 checks pass, 8 open in `signoff/pending` | `runs/route_5_row_route.rst`, `runs/signoff.csv` |
 | Banned-class share, routed netlist | under 5% | `c028cf7`: 1.29% (766 of 59,198); freeze netlist 1.83% | `runs/route_5_row_route.rst` |
+| Kit-update ECO | no banned instance, at most 8% of standard cells changed, frozen outline, pins and SRAM places | trial on the routed database of `c028cf7`: 766 banned instances replaced, none left, 2,864 changes (4.84% of 59,198), outline, pins and SRAMs as frozen; its sign-off fails where that route fails | `make check-eco`, `runs/eco_1_trial.rst` |
 
 ## What is closed and what is open
 
@@ -90,6 +91,10 @@ Open, each in `signoff/pending` or the review table with its figure:
   60% (`floorplan.density_*` in `signoff/pending`).
 - One mutant survives: the first-bit flag of agreement 6 set on a fold, which only lengthens a
   walk by about a slot.
+- The kit-update ECO has run only as a trial on the routed database of `c028cf7`. It changes
+  4.84% of the standard cells and leaves no banned instance, and its netlist is proved equal to
+  the synthesis, but routing, antennas, DRC, LVS, slack, clocks and slew fail as the frozen
+  route does (`runs/eco_1_trial.rst`).
 
 ## Layout of the repository
 
@@ -102,7 +107,7 @@ Open, each in `signoff/pending` or the review table with its figure:
 | `tests/cases/` | generated stimulus and expected results, and bad inputs for the project's own checks |
 | `constraints/` | SDC for the functional and shift modes |
 | `flow/` | ORFS synthesis settings and the project's Tcl stages from floorplan to GDS and the hand-off views |
-| `scripts/` | floorplan and scan check, scan shift simulation, four-state check, banned-cell count, kit update |
+| `scripts/` | floorplan and scan check, scan shift simulation, four-state check, banned-cell count, kit update, ECO check |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | specification, interface specification, design review |
 | `runs/` | run table and records |
@@ -124,3 +129,5 @@ flow through global placement, scan stitching and detailed placement with both m
 and scan check with its failing cases, the kit update with its test and failing cases
 (`make kit kit-test`), and the four-state check with its failing case. The full
 build to GDS and the whole sign-off run is `make signoff`, which takes hours and runs outside CI.
+It signs off the frozen block, then builds the kit-update ECO on its routed database (`make
+eco`) and signs that off too, with `make check-eco` and the project's own checks on both.
