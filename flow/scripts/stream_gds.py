@@ -21,7 +21,9 @@ def fail(message):
 
 # KLayout reads the LEF paths of a technology relative to the DEF's folder. A path that does
 # not resolve there loses the signal vias with only a warning, so each one is checked first.
-def_folder = os.path.dirname(os.path.abspath(def_file))
+# The folder is taken with its links resolved, because ".." from a linked build folder leads
+# out of the link's target.
+def_folder = os.path.dirname(os.path.realpath(def_file))
 relative = [os.path.relpath(os.path.realpath(path), def_folder) for path in lef_files]
 for path in relative:
     if not os.path.isfile(os.path.join(def_folder, path)):
