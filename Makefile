@@ -238,40 +238,77 @@ grt: $(BUILD)/grt.odb
 route: $(BUILD)/route.odb
 final: $(BUILD)/final.odb
 
-# GDS from the final DEF, with the kit's cell layouts and the SRAMs'
+# GDS from a routed database's DEF, with the kit's cell layouts and the SRAMs'
 SRAM_GDS := $(foreach m,sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8,$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(m).gds)
 STREAM_LEFS := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
   $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(filter %.lef,$(SRAM_VIEWS))
 STREAM_GDS := $(FLOW_HOME)/platforms/sky130hd/gds/sky130_fd_sc_hd.gds $(SRAM_GDS)
 
-$(BUILD)/final.gds: $(BUILD)/final.odb flow/scripts/stream_gds.py
-	$(TIME) klayout -zz -r flow/scripts/stream_gds.py -rd def=$(BUILD)/final.def \
-	  -rd lefs="$(STREAM_LEFS)" -rd gds="$(STREAM_GDS)" -rd out=$@ 2>&1 | tee $(BUILD)/logs/gds.log
+$(BUILD)/%.gds: $(BUILD)/%.odb flow/scripts/stream_gds.py
+	mkdir -p $(BUILD)/logs
+	$(TIME) klayout -zz -r flow/scripts/stream_gds.py -rd def=$(BUILD)/$*.def \
+	  -rd lefs="$(STREAM_LEFS)" -rd gds="$(STREAM_GDS)" -rd out=$@ 2>&1 | tee $(BUILD)/logs/gds_$(subst /,_,$*).log
 
 .PHONY: gds
 gds: $(BUILD)/final.gds
 
-# hand-off views: GDS, abstract, Liberty and SPEF per corner, netlist and SDC
+# hand-off views of a routed design
+# The stage that writes a database also writes its DEF and the SPEF of each extraction beside it,
+# under the same stem (final.odb, final.def, final_max.spef), so a design's views need only the
+# path of its database. They go to $(HANDOFF)/DESIGN, named after the block as the chip sees it.
 HANDOFF := $(BUILD)/handoff
-VIEW_CORNERS := ss_100C_1v60:max tt_025C_1v80:nom ff_n40C_1v95:min
+HANDOFF_CORNERS := ss_100C_1v60:max tt_025C_1v80:nom ff_n40C_1v95:min
+HANDOFF_SLOW := ss_100C_1v60
+HANDOFF_MODES := func shift
+HANDOFF_SCRIPTS := flow/scripts/views.tcl $(FLOW_SCRIPTS) $(LATE_SCRIPTS) $(SRAM_VIEWS)
 
-define view
-$(HANDOFF)/faience_rro_$(1).lib: $(BUILD)/final.odb flow/scripts/views.tcl $(FLOW_SCRIPTS) $(LATE_SCRIPTS)
-	mkdir -p $(HANDOFF)
-	VIEW_CORNER=$(1) VIEW_RC=$(2) $(TIME) $(OPENROAD) flow/scripts/views.tcl 2>&1 | tee $(BUILD)/logs/views_$(1).log
+corner_name = $(word 1,$(subst :, ,$(1)))
+corner_extraction = $(word 2,$(subst :, ,$(1)))
+handoff_corners = $(foreach c,$(HANDOFF_CORNERS),$(call corner_name,$(c)))
+handoff_files = $(addprefix $(HANDOFF)/$(1)/faience_rro,.gds .lef .v $(foreach c,$(handoff_corners),_$(c).lib _$(c).spef) $(foreach m,$(HANDOFF_MODES),_$(m).sdc))
+
+# The slow corner's functional session also writes the abstract, the netlist and the SDC.
+session_files = $(HANDOFF)/$(1)/faience_rro_$(2).lib $(if $(filter $(HANDOFF_SLOW),$(2)),$(addprefix $(HANDOFF)/$(1)/faience_rro,.lef .v _func.sdc))
+
+$(BUILD)/%_max.spef $(BUILD)/%_nom.spef $(BUILD)/%_min.spef: $(BUILD)/%.odb
+	test -s $(BUILD)/$*_max.spef -a -s $(BUILD)/$*_nom.spef -a -s $(BUILD)/$*_min.spef
+
+# $(1) design, $(2) database, $(3) corner, $(4) extraction, $(5) mode, $(6) files
+define handoff_session
+$(6) &: $(2) $(basename $(2))_$(4).spef constraints/$(5).sdc $(HANDOFF_SCRIPTS)
+	mkdir -p $(BUILD)/logs
+	VIEW_DESIGN=$(1) VIEW_DB=$(2) VIEW_SPEF=$(basename $(2))_$(4).spef VIEW_CORNER=$(3) \
+	  VIEW_FOLDER=$(HANDOFF)/$(1) SDC=constraints/$(5).sdc \
+	  $(TIME) $(OPENROAD) flow/scripts/views.tcl 2>&1 | tee $(BUILD)/logs/handoff_$(1)_$(3)_$(5).log
 endef
-$(foreach c,$(VIEW_CORNERS),$(eval $(call view,$(word 1,$(subst :, ,$(c))),$(word 2,$(subst :, ,$(c))))))
 
-$(HANDOFF)/faience_rro.gds: $(BUILD)/final.gds
-	mkdir -p $(HANDOFF)
-	cp $< $@
+define handoff_spef
+$(HANDOFF)/$(1)/faience_rro_$(3).spef: $(basename $(2))_$(4).spef
+	mkdir -p $$(@D)
+	cp $$< $$@
+endef
 
-.PHONY: views
-views: $(HANDOFF)/faience_rro.gds $(foreach c,$(VIEW_CORNERS),$(HANDOFF)/faience_rro_$(word 1,$(subst :, ,$(c))).lib)
+# $(1) design, $(2) database
+define handoff
+$(foreach c,$(HANDOFF_CORNERS),$(eval $(call handoff_session,$(1),$(2),$(call corner_name,$(c)),$(call corner_extraction,$(c)),func,$(call session_files,$(1),$(call corner_name,$(c))))))
+$(eval $(call handoff_session,$(1),$(2),$(HANDOFF_SLOW),max,shift,$(HANDOFF)/$(1)/faience_rro_shift.sdc))
+$(foreach c,$(HANDOFF_CORNERS),$(eval $(call handoff_spef,$(1),$(2),$(call corner_name,$(c)),$(call corner_extraction,$(c)))))
 
-# the whole flow to GDS and the views, then sign-off of every check in both modes
+$(HANDOFF)/$(1)/faience_rro.gds: $(basename $(2)).gds
+	mkdir -p $$(@D)
+	cp $$< $$@
+endef
+
+$(eval $(call handoff,faience_rro,$(BUILD)/final.odb))
+$(eval $(call handoff,faience_rro_eco,$(BUILD)/eco/final.odb))
+
+.PHONY: handoff handoff-eco
+handoff: $(call handoff_files,faience_rro)
+handoff-eco: $(call handoff_files,faience_rro_eco)
+
+# the whole flow to GDS and the hand-off views, then sign-off of every check in both modes
 .PHONY: signoff
-signoff: views check-floorplan check-feed-points
+signoff: handoff check-floorplan check-feed-points
 	$(MAKE) four-state FOUR_STATE_NETLIST=$(BUILD)/final.v
 	$(MAKE) scan-shift SCAN_NETLIST=$(BUILD)/final.v
 	signoff run signoff/faience_rro.toml
