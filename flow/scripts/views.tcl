@@ -24,10 +24,19 @@ if {$corner eq $::slow_corner} {
 }
 
 if {$mode eq "func"} {
-  # The model would count the SDC's port driver and the clock's source latency into every arc,
-  # which the chip's own timing adds again.
-  set_drive 0 [get_ports {core_clk lite_clk rx_clk}]
+  # The model would count the SDC's clock port driver and the clock's source latency into every
+  # arc, which the chip's own timing adds again. set_drive leaves a driving cell in place (about
+  # 1.3 ns of clock-to-output at the slow corner), so the cell itself is cleared.
+  set clock_ports [get_ports {core_clk lite_clk rx_clk}]
+  foreach port $clock_ports {
+    sta::set_drive_cell_cmd NULL NULL $port NULL 0 0 NULL rise_fall all
+  }
+  set_drive 0 $clock_ports
   set_clock_latency -source 0 [all_clocks]
+
+  # The arcs do not follow the edge at the clock pins, so they are taken at 150 ps, the slew
+  # that sign-off allows at a clock pin.
+  set_input_transition 0.15 $clock_ports
   write_timing_model -library_name $::env(VIEW_DESIGN)_$corner -cell_name faience_rro \
     $folder/faience_rro_$corner.lib
 }
