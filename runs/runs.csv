@@ -47,3 +47,4 @@ route_5_row_route,c028cf7,trial global route,-0.28,-6.11,,13297,,51060,410381,"s
 route_5_row_route,c028cf7,global route,-2.242,-176.36,0.098,66673,,51060,410381,"streets held to 45%, after the tree; 2507 hold buffers; usage 85.3%; not kept"
 route_5_row_route,c028cf7,trial global route,,,,,,51060,410381,"streets held to 40%; global route stopped with GRT-0229"
 route_5_row_route,c028cf7,clock tree,-2.174,-64.99,0.097,,,51060,410381,"a clock-gate copy for each register cluster of 150 um (421 copies); 2013 hold buffers; not kept"
+handoff_1_views,c028cf7,hand-off views,,,,,,59198,593867,"views of the route_5_row_route database with the views script of 8cbd989; clock-port driving cell cleared; Liberty against flat timing at ss_100C_1v60: outputs -0.020 to +0.161 ns, input setup +0.088 to +2.374 ns (estimate)"
