@@ -103,7 +103,7 @@ Open, each in `signoff/pending` or the review table with its figure:
 | `flow/` | ORFS synthesis settings and the project's Tcl stages from floorplan to GDS and the hand-off views |
 | `scripts/` | floorplan and scan check, scan shift simulation, four-state check, banned-cell count |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
-| `doc/` | specification, interface specification, design review |
+| `doc/` | specification, interface specification, design review, integration notes |
 | `runs/` | run table and records |
 
 ## Tools
