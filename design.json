@@ -5,6 +5,7 @@
     "rtl/sync_2ff.sv",
     "rtl/clock_gate.sv",
     "rtl/sram_512x32_rw.sv",
+    "rtl/sram_512x32_write_read.sv",
     "rtl/sram_256x32.sv",
     "rtl/reset_ctrl.sv",
     "rtl/rx_fifo.sv",

@@ -12,16 +12,15 @@ module descriptor_store
 
   input  logic                      read_valid,
   input  logic [AGR_FIELD_W+5:0]    read_index,
-  output logic                      read_blocked,
   output slot_entry_t               read_entry
 );
 
   // Global slot g = agreement * 64 + SN mod 64 lives in bank g mod DESC_BANKS, row
-  // g / DESC_BANKS, so a walk over consecutive slots visits the banks in turn. Each bank is
-  // used through port 0 alone. A write is registered once, moves on to its bank's two-entry
-  // buffer at the next edge, and goes to the macro in the first cycle in which that bank has no
-  // read. Reads take the port at once and see the registered and buffered writes through a
-  // bypass.
+  // g / DESC_BANKS, so a walk over consecutive slots visits the banks in turn. Each bank takes
+  // writes on port 0 and release reads on port 1. A write passes the write register beside the
+  // engine and its bank's own register, and reaches port 0 at the edge after that, so every
+  // write takes the same three edges and nothing waits. A read takes port 1 at once and sees
+  // both writes still in flight through a bypass.
 
   localparam int BANKS = DESC_BANKS;
   localparam int BANK_W = (BANKS > 1) ? $clog2(BANKS) : 1;
@@ -41,21 +40,26 @@ module descriptor_store
   assign read_bank = bank_of(read_index);
   assign read_row = row_of(read_index);
 
-  // write stage
+  // write register beside the engine
   // The engine decides a write late in its cycle B, from bitmap data that arrives after the
-  // falling edge, so the write is registered next to the engine before it fans out to banks
-  // that stand up to 1.8 mm apart.
-  logic              pending_valid;
-  logic [BANK_W-1:0] pending_bank;
-  logic [8:0]        pending_row;
-  logic [31:0]       pending_data;
-  logic              pending_clock;
+  // falling edge, so the write is registered here before it travels to banks that stand up
+  // to 1.8 mm apart. The engine writes only in cycle B, so the register keeps each write for
+  // the cycle after as well, while the write sits in its bank's register.
+  logic               pending_valid;
+  logic               pending_held;
+  logic [INDEX_W-1:0] pending_index;
+  logic [BANK_W-1:0]  pending_bank;
+  logic [8:0]         pending_row;
+  logic [31:0]        pending_data;
+  logic               pending_clock;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pending_valid <= 1'b0;
+      pending_held <= 1'b0;
     end else begin
       pending_valid <= write_valid;
+      pending_held <= pending_valid;
     end
   end
 
@@ -67,110 +71,75 @@ module descriptor_store
   );
 
   always_ff @(posedge pending_clock) begin
+    pending_index <= write_index;
     pending_bank <= bank_of(write_index);
     pending_row <= row_of(write_index);
     pending_data <= write_entry;
   end
 
-  // banks and write buffers
-  // A full buffer in any bank holds every read for a cycle, so that it drains and can take the
-  // next write. A buffer therefore never holds more than two writes. The hold comes from
-  // registers alone, because the read's bank is known only late in the cycle.
-  logic [BANKS-1:0]       buffer_full;
-  logic [BANKS-1:0]       buffer_hit;
-  logic [BANKS-1:0][31:0] buffer_entry;
+  // banks with their write registers
+  // Each bank register stands where the write nets reach its bank, and drives port 0 at the
+  // next edge.
   logic [BANKS-1:0][31:0] bank_rdata;
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
-    logic [1:0]       count;
-    logic [1:0][8:0]  rows;
-    logic [1:0][31:0] entries;
-    logic             bank_read;
-    logic             bank_drain;
-    logic             bank_push;
-    logic [1:0]       load;
-    logic [1:0]       load_clock;
+    logic        bank_load;
+    logic        bank_write;
+    logic [8:0]  bank_row;
+    logic [31:0] bank_data;
+    logic        bank_clock;
+    logic        bank_read;
 
+    assign bank_load = pending_valid && pending_bank == BANK_W'(bank);
     assign bank_read = read_valid && read_bank == BANK_W'(bank);
-    assign bank_drain = count != 2'd0 && !bank_read;
-    assign bank_push = pending_valid && pending_bank == BANK_W'(bank);
-    assign buffer_full[bank] = count == 2'd2;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        count <= '0;
+        bank_write <= 1'b0;
       end else begin
-        count <= count - 2'(bank_drain) + 2'(bank_push);
+        bank_write <= bank_load;
       end
     end
 
-    // entry 0 is the older
-    always_comb begin
-      load = '0;
-      if (bank_drain) begin
-        load[0] = count == 2'd2 || bank_push;
-        load[1] = count == 2'd2 && bank_push;
-      end else if (bank_push) begin
-        load[0] = count == 2'd0;
-        load[1] = count == 2'd1;
-      end
+    clock_gate u_bank_gate (
+      .clk         (clk),
+      .enable      (bank_load),
+      .test_enable (test_enable),
+      .gated_clk   (bank_clock)
+    );
+
+    always_ff @(posedge bank_clock) begin
+      bank_row <= pending_row;
+      bank_data <= pending_data;
     end
 
-    for (genvar entry = 0; entry < 2; entry++) begin : g_entry
-      clock_gate u_entry_gate (
-        .clk         (clk),
-        .enable      (load[entry]),
-        .test_enable (test_enable),
-        .gated_clk   (load_clock[entry])
-      );
-    end
-
-    always_ff @(posedge load_clock[0]) begin
-      if (bank_drain && count == 2'd2) begin
-        rows[0] <= rows[1];
-        entries[0] <= entries[1];
-      end else begin
-        rows[0] <= pending_row;
-        entries[0] <= pending_data;
-      end
-    end
-
-    always_ff @(posedge load_clock[1]) begin
-      rows[1] <= pending_row;
-      entries[1] <= pending_data;
-    end
-
-    // No read passes while a buffer is full, so a read meets at most the older entry.
-    assign buffer_hit[bank] = count != 2'd0 && rows[0] == read_row;
-    assign buffer_entry[bank] = entries[0];
-
-    sram_512x32_rw u_bank (
-      .clk    (clk),
-      .enable (bank_read || bank_drain),
-      .write  (!bank_read),
-      .mask   (4'b1111),
-      .addr   (bank_read ? read_row : rows[0]),
-      .wdata  (entries[0]),
-      .rdata  (bank_rdata[bank])
+    sram_512x32_write_read u_bank (
+      .clk          (clk),
+      .write_enable (bank_write),
+      .write_addr   (bank_row),
+      .write_data   (bank_data),
+      .read_enable  (bank_read),
+      .read_addr    (read_row),
+      .read_data    (bank_rdata[bank])
     );
   end
 
-  assign read_blocked = |buffer_full;
-
   // read side
-  // The bank of each read is kept one-hot, so that the late bank data meets only an AND-OR
-  // before it leaves the store. The selects clear in a cycle after no read, so the store
-  // gives 0 unless it answers a read. The registered write is younger than any buffered one.
-  logic             pending_hit;
+  // A read misses two writes: the one in the write register, which reaches the macro an edge
+  // after the read, and the one in the bank registers, which the macro takes at the read's
+  // own edge and for which it returns no defined data. The write register still holds the
+  // second one, since writes come at most every second cycle, so the bypass compares with it
+  // alone. The bank of each read is kept one-hot, so that the late bank data meets only an
+  // AND-OR before it leaves the store. The selects clear in a cycle after no read, so the
+  // store gives 0 unless it answers a read.
+  logic             bypass_now;
   logic [BANKS-1:0] read_select;
   logic [BANKS-1:0] bank_select_q;
-  logic             bypass_now;
   logic             bypass_q;
   logic [31:0]      bypass_data;
   logic             bypass_clock;
 
-  assign pending_hit = pending_valid && pending_bank == read_bank && pending_row == read_row;
-  assign bypass_now = read_valid && (pending_hit || buffer_hit[read_bank]);
+  assign bypass_now = read_valid && (pending_valid || pending_held) && read_index == pending_index;
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_select
     assign read_select[bank] = read_bank == BANK_W'(bank) && !bypass_now;
@@ -194,7 +163,7 @@ module descriptor_store
   );
 
   always_ff @(posedge bypass_clock) begin
-    bypass_data <= pending_hit ? pending_data : buffer_entry[read_bank];
+    bypass_data <= pending_data;
   end
 
   // read data

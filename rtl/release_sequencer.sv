@@ -35,7 +35,6 @@ module release_sequencer
 
   output logic                      slot_read_valid,
   output logic [AGR_FIELD_W+5:0]    slot_read_index,
-  input  logic                      slot_read_blocked,
   input  slot_entry_t               slot_read_entry,
 
   output logic                      frag_rd_valid,
@@ -187,8 +186,7 @@ module release_sequencer
   assign issue_open = credit && !expanding && !parked_valid;
   assign take_immediate = issue_open && immediate_count != 2'd0;
   assign take_discard = issue_open && immediate_count == 2'd0 && defrag_desc_valid;
-  assign take_release = issue_open && immediate_count == 2'd0 && !defrag_desc_valid && head_valid
-                      && !slot_read_blocked;
+  assign take_release = issue_open && immediate_count == 2'd0 && !defrag_desc_valid && head_valid;
   assign defrag_desc_ready = take_discard;
 
   assign slot_read_valid = take_release;

@@ -91,7 +91,6 @@ module reorder_core
   slot_entry_t            slot_write_entry;
   logic                   slot_read_valid;
   logic [AGR_FIELD_W+5:0] slot_read_index;
-  logic                   slot_read_blocked;
   slot_entry_t            slot_read_entry;
 
   reorder_engine u_reorder_engine (
@@ -153,16 +152,15 @@ module reorder_core
   );
 
   descriptor_store u_descriptor_store (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .test_enable  (test_enable),
-    .write_valid  (slot_write_valid),
-    .write_index  (slot_write_index),
-    .write_entry  (slot_write_entry),
-    .read_valid   (slot_read_valid),
-    .read_index   (slot_read_index),
-    .read_blocked (slot_read_blocked),
-    .read_entry   (slot_read_entry)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (test_enable),
+    .write_valid (slot_write_valid),
+    .write_index (slot_write_index),
+    .write_entry (slot_write_entry),
+    .read_valid  (slot_read_valid),
+    .read_index  (slot_read_index),
+    .read_entry  (slot_read_entry)
   );
 
   release_sequencer u_release_sequencer (
@@ -195,7 +193,6 @@ module reorder_core
     .defrag_desc          (defrag_desc),
     .slot_read_valid      (slot_read_valid),
     .slot_read_index      (slot_read_index),
-    .slot_read_blocked    (slot_read_blocked),
     .slot_read_entry      (slot_read_entry),
     .frag_rd_valid        (frag_rd_valid),
     .frag_rd_ctx          (frag_rd_ctx),
