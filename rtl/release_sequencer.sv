@@ -719,6 +719,16 @@ module release_sequencer
     assign fifo_marker[slot] = stored_marker;
   end
 
-  assign desc_tdata = front_desc;
+  // output
+  // Bits 63 to 49 are reserved and always 0, so they are driven as constants here. The
+  // registers' copies of them then have no loads, and synthesis removes them.
+  host_desc_t desc_out;
+
+  always_comb begin
+    desc_out = front_desc;
+    desc_out.reserved = '0;
+  end
+
+  assign desc_tdata = desc_out;
 
 endmodule
