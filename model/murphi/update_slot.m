@@ -11,28 +11,23 @@
 -- lands at the edge that ends its cycle, and a read that meets a write to the
 -- same word at the same edge returns nothing usable.
 --
--- Each descriptor bank is used through port 0 alone. A descriptor write is
--- registered in one write stage shared by the banks, moves into its bank's
--- two-entry buffer at the next edge and reaches the macro in a later cycle in
--- which that bank has no read. Release reads take the port at once and see
--- the write stage, then the older buffer entry, through a bypass. A full
--- buffer in any bank holds back every release read for that cycle, which
--- lets it drain, and no read ever needs the younger entry. A value whose
--- handle has already left is undefined in the bank, so a read of stale data
--- shows up as undefined.
---
--- With two handles and two-bit words our own reads never hit one bank in
--- two cycles running, so our own writes alone never fill a buffer. We add
--- the descriptor traffic of the agreements outside the model, in bank 0
--- only and in cycles with no offer and the host ready: a write in a cycle B
--- that stores nothing of ours, or a release read in a cycle in which the
--- sequencer reads nothing of ours, never both in one cycle. Their reads obey
--- the same hold. Only their place in the write stage and the buffer is
--- modelled.
+-- Each descriptor bank takes writes on port 0 and release reads on port 1.
+-- A descriptor write is registered in the write register beside the engine,
+-- moves into its bank's own register at the next edge, and the macro takes
+-- it at the edge after that. The write register keeps its content until the
+-- next write and marks it held for the cycle after it was valid. A release
+-- read takes port 1 at once and is bypassed from the write register while
+-- that register's write is valid or held, as in the RTL. A read that meets
+-- the bank register's write to the same row at the same edge returns nothing
+-- usable. A value whose handle has already left is undefined in the bank,
+-- so a read of stale data shows up as undefined.
 --
 -- A cycle B with nothing for its owners to do is taken as a cycle A, as in
 -- the engine. Left out: teardown and setup, the generation number,
--- defragmented slots, status values (carried but not checked) and the rates.
+-- defragmented slots, status values (carried but not checked), the rates,
+-- and the descriptor traffic of agreements outside the model. Their reads
+-- share no port with ours, and their writes take the write register only in
+-- cycles B that store nothing of ours, at a slot that we never read.
 -- Queues are one or two deep. A move waits while the walk lags by LAG or more
 -- (1024 in the design); LAG is 1 here because 16 sequence numbers cannot keep
 -- a larger lag apart from a target that an earlier entry already passed.
@@ -53,8 +48,6 @@ const
   RDEPTH: 1;
   IDEPTH: 1;
   ODEPTH: 1;
-  BDEPTH: 2;
-  FBANK: 0;
   DRAIN: 64;
 
 type
@@ -137,23 +130,20 @@ type
     status: status_t;
   end;
 
-  -- buffered descriptor write, entry 0 the oldest
-  buffered_r: record
-    foreign: boolean;
+  -- descriptor write in the write register beside the engine
+  wreg_r: record
+    valid: boolean;
+    held: boolean;
+    bank: bank_t;
     row: row_t;
     handle: handle_t;
   end;
 
-  buffer_r: record
-    count: 0..BDEPTH;
-    entry: array [0..BDEPTH-1] of buffered_r;
-  end;
-
-  -- registered descriptor write on its way to a buffer
-  staged_r: record
+  -- descriptor write in a bank's own register
+  breg_r: record
     valid: boolean;
-    bank: bank_t;
-    write: buffered_r;
+    row: row_t;
+    handle: handle_t;
   end;
 
   ghost_r: record
@@ -171,8 +161,8 @@ var
   bitmap: array [agr_t] of array [word_t] of bits_t;
   mirror: array [agr_t] of array [word_t] of boolean;
   macro: array [bank_t] of array [row_t] of handle_t;
-  wstage: staged_r;
-  buffer: array [bank_t] of buffer_r;
+  wreg: wreg_r;
+  breg: array [bank_t] of breg_r;
   last_write: array [bank_t] of array [row_t] of handle_t;
 
   hold: update_r;
@@ -361,93 +351,72 @@ end;
 
 -- descriptor banks
 
-function read_blocked(): boolean;
+function in_write_register(b: bank_t; r: row_t): boolean;
 begin
-  return exists b: bank_t do buffer[b].count = BDEPTH end;
+  return wreg.valid & wreg.bank = b & wreg.row = r;
 end;
 
-function written(w: buffered_r; h: handle_t): boolean;
+function in_bank_register(b: bank_t; r: row_t): boolean;
 begin
-  return !isundefined(w.handle) & w.handle = h;
+  return breg[b].valid & breg[b].row = r;
 end;
 
--- whether a read of the row now returns h: the write stage, then the older
--- buffered write, then the macro
+function same(h0: handle_t; h: handle_t): boolean;
+begin
+  return !isundefined(h0) & h0 = h;
+end;
+
+-- whether a release read of the row now returns h: the bypass from the write
+-- register while its write is valid or held, else port 1 of the macro
 function reads_as(b: bank_t; r: row_t; h: handle_t): boolean;
 begin
-  if wstage.valid & wstage.bank = b & !wstage.write.foreign & wstage.write.row = r then
-    return written(wstage.write, h);
+  if (wreg.valid | wreg.held) & wreg.bank = b & wreg.row = r then
+    return same(wreg.handle, h);
   endif;
-  if buffer[b].count > 0 & !buffer[b].entry[0].foreign & buffer[b].entry[0].row = r then
-    return written(buffer[b].entry[0], h);
+  if in_bank_register(b, r) then
+    error "release read meets the write that its bank takes at the same edge";
   endif;
-  return !isundefined(macro[b][r]) & macro[b][r] = h;
+  return same(macro[b][r], h);
 end;
 
 -- whether the youngest write of the row, wherever it waits, is h
 function holds(b: bank_t; r: row_t; h: handle_t): boolean;
 begin
-  if wstage.valid & wstage.bank = b & !wstage.write.foreign & wstage.write.row = r then
-    return written(wstage.write, h);
+  if in_write_register(b, r) then
+    return same(wreg.handle, h);
   endif;
-  for i: 0..BDEPTH-1 do
-    if BDEPTH - 1 - i < buffer[b].count then
-      if !buffer[b].entry[BDEPTH - 1 - i].foreign & buffer[b].entry[BDEPTH - 1 - i].row = r then
-        return written(buffer[b].entry[BDEPTH - 1 - i], h);
-      endif;
-    endif;
-  endfor;
-  return !isundefined(macro[b][r]) & macro[b][r] = h;
+  if in_bank_register(b, r) then
+    return same(breg[b].handle, h);
+  endif;
+  return same(macro[b][r], h);
 end;
 
 -- a slot whose handle has left keeps nothing that a read may use
 procedure forget(b: bank_t; r: row_t);
 begin
   undefine macro[b][r];
-  for i: 0..BDEPTH-1 do
-    if i < buffer[b].count & !buffer[b].entry[i].foreign & buffer[b].entry[i].row = r then
-      undefine buffer[b].entry[i].handle;
-    endif;
-  endfor;
-  if wstage.valid & wstage.bank = b & !wstage.write.foreign & wstage.write.row = r then
-    undefine wstage.write.handle;
+  if in_bank_register(b, r) then
+    undefine breg[b].handle;
+  endif;
+  if (wreg.valid | wreg.held) & wreg.bank = b & wreg.row = r then
+    undefine wreg.handle;
   endif;
 end;
 
-procedure drain(b: bank_t);
-var r: row_t;
+procedure write_register_idle();
 begin
-  if !buffer[b].entry[0].foreign then
-    r := buffer[b].entry[0].row;
-    if isundefined(buffer[b].entry[0].handle) then
-      undefine macro[b][r];
-    else
-      macro[b][r] := buffer[b].entry[0].handle;
-    endif;
-  endif;
-  for i: 0..BDEPTH-2 do
-    if i + 1 < buffer[b].count then
-      buffer[b].entry[i] := buffer[b].entry[i + 1];
-    endif;
-  endfor;
-  undefine buffer[b].entry[buffer[b].count - 1];
-  buffer[b].count := buffer[b].count - 1;
+  wreg.valid := false;
+  wreg.held := false;
+  undefine wreg.bank;
+  undefine wreg.row;
+  undefine wreg.handle;
 end;
 
-procedure push_write(b: bank_t; w: buffered_r);
+procedure bank_register_idle(b: bank_t);
 begin
-  if buffer[b].count = BDEPTH then
-    error "descriptor write meets a full buffer that does not drain";
-  endif;
-  buffer[b].entry[buffer[b].count] := w;
-  buffer[b].count := buffer[b].count + 1;
-end;
-
-procedure stage_idle();
-begin
-  wstage.valid := false;
-  undefine wstage.bank;
-  undefine wstage.write;
+  breg[b].valid := false;
+  undefine breg[b].row;
+  undefine breg[b].handle;
 end;
 
 -- walk
@@ -723,7 +692,7 @@ function quiet(): boolean;
 begin
   return !hold.valid & !mstage.valid & ecount = 0 & !wk.active & rcount = 0
        & icount = 0 & !issued & ocount = 0 & !clr.valid & !rd.valid
-       & !wstage.valid & forall b: bank_t do buffer[b].count = 0 end;
+       & !wreg.valid & !wreg.held & forall b: bank_t do !breg[b].valid end;
 end;
 
 -- Every sequence number of one agreement can be rotated by a multiple of the
@@ -768,8 +737,7 @@ end;
 
 -- one core cycle
 
-procedure cycle(offer: offer_t; oa: agr_t; osn: sn_t; oh: handle_t; ready: boolean; timeout: boolean; ta: agr_t;
-                foreign_read: boolean; foreign_write: boolean);
+procedure cycle(offer: offer_t; oa: agr_t; osn: sn_t; oh: handle_t; ready: boolean; timeout: boolean; ta: agr_t);
 var u: update_r;
     take: boolean;
     stored: boolean;
@@ -786,7 +754,6 @@ var u: update_r;
     dw_row: row_t;
     dw_handle: handle_t;
     dr_valid: boolean;
-    dr_foreign: boolean;
     dr_bank: bank_t;
     dr_row: row_t;
     live_next_valid: boolean;
@@ -800,7 +767,7 @@ var u: update_r;
     w0: word_t;
     e: entry_r;
 begin
-  if idle_b() & !timeout & !foreign_write then
+  if idle_b() & !timeout then
     phase_a := true;
   endif;
   wr.valid := false;
@@ -815,7 +782,6 @@ begin
   next_rd.collided := false;
   desc_write := false;
   dr_valid := false;
-  dr_foreign := false;
   live_next_valid := false;
   undefine dw_bank;
   undefine dw_row;
@@ -1065,67 +1031,70 @@ begin
     a := releases[0].agr;
     dr_bank := bank_of(a, s);
     dr_row := row_of(a, s);
-    -- a full buffer in any bank holds the read back, so that it drains
-    if !read_blocked() then
-      dr_valid := true;
-      if isundefined(last_write[dr_bank][dr_row]) then
-        error "release of a slot that holds no descriptor";
-      endif;
-      if !ghost[last_write[dr_bank][dr_row]].live then
-        error "released slot holds a stale descriptor";
-      endif;
-      if !reads_as(dr_bank, dr_row, last_write[dr_bank][dr_row]) then
-        error "release read does not return the slot's last write";
-      endif;
-      host_take(a, s, last_write[dr_bank][dr_row]);
-      undefine last_write[dr_bank][dr_row];
-      forget(dr_bank, dr_row);
-      issued := true;
-      releases[0].mask[i0] := false;
-      if !any_bit(releases[0].mask) then
-        for i: 0..RDEPTH-1 do
-          if i + 1 < rcount then releases[i] := releases[i + 1]; endif;
-        endfor;
-        undefine releases[rcount - 1];
-        rcount := rcount - 1;
-      endif;
-    else
-      undefine dr_bank;
-      undefine dr_row;
+    dr_valid := true;
+    if isundefined(last_write[dr_bank][dr_row]) then
+      error "release of a slot that holds no descriptor";
+    endif;
+    if !ghost[last_write[dr_bank][dr_row]].live then
+      error "released slot holds a stale descriptor";
+    endif;
+    if !reads_as(dr_bank, dr_row, last_write[dr_bank][dr_row]) then
+      error "release read does not return the slot's last write";
+    endif;
+    host_take(a, s, last_write[dr_bank][dr_row]);
+    undefine last_write[dr_bank][dr_row];
+    forget(dr_bank, dr_row);
+    issued := true;
+    releases[0].mask[i0] := false;
+    if !any_bit(releases[0].mask) then
+      for i: 0..RDEPTH-1 do
+        if i + 1 < rcount then releases[i] := releases[i + 1]; endif;
+      endfor;
+      undefine releases[rcount - 1];
+      rcount := rcount - 1;
     endif;
   endif;
-  if foreign_read & !issued & !dr_valid & rcount = 0 & !read_blocked() then
-    dr_valid := true;
-    dr_foreign := true;
-    dr_bank := FBANK;
-  endif;
 
-  if desc_write & dr_valid & !dr_foreign then
+  -- the bypass does not look at a write offered in the read's own cycle
+  if desc_write & dr_valid then
     if dw_bank = dr_bank & dw_row = dr_row then
       error "descriptor read meets a write to the same address";
     endif;
   endif;
 
-  -- edge: banks drain, the write stage moves on, the new write is registered
+  -- edge: each macro takes its bank register's write, each bank register the
+  -- write register's, and the write register the new write
   for b: bank_t do
-    if buffer[b].count > 0 & !(dr_valid & dr_bank = b) then
-      drain(b);
+    if breg[b].valid then
+      if isundefined(breg[b].handle) then
+        undefine macro[b][breg[b].row];
+      else
+        macro[b][breg[b].row] := breg[b].handle;
+      endif;
     endif;
-    if wstage.valid & wstage.bank = b then
-      push_write(b, wstage.write);
+    if wreg.valid & wreg.bank = b then
+      breg[b].valid := true;
+      breg[b].row := wreg.row;
+      if isundefined(wreg.handle) then
+        undefine breg[b].handle;
+      else
+        breg[b].handle := wreg.handle;
+      endif;
+    else
+      bank_register_idle(b);
     endif;
   endfor;
-  stage_idle();
   if desc_write then
-    wstage.valid := true;
-    wstage.bank := dw_bank;
-    wstage.write.foreign := false;
-    wstage.write.row := dw_row;
-    wstage.write.handle := dw_handle;
-  elsif foreign_write & !phase_a then
-    wstage.valid := true;
-    wstage.bank := FBANK;
-    wstage.write.foreign := true;
+    wreg.held := wreg.valid;
+    wreg.valid := true;
+    wreg.bank := dw_bank;
+    wreg.row := dw_row;
+    wreg.handle := dw_handle;
+  elsif wreg.valid then
+    wreg.valid := false;
+    wreg.held := true;
+  else
+    write_register_idle();
   endif;
 
   -- edge: port-1 sample, port-0 write, history
@@ -1166,10 +1135,9 @@ begin
   endfor;
   undefine macro;
   undefine last_write;
-  stage_idle();
+  write_register_idle();
   for b: bank_t do
-    buffer[b].count := 0;
-    undefine buffer[b].entry;
+    bank_register_idle(b);
   endfor;
   hold.valid := false;
   undefine hold.bar;
@@ -1229,13 +1197,13 @@ ruleset oa: agr_t; d: 0..SLOTS+1; oh: handle_t do
     d <= size_of(oa) + 1 & !ghost[oh].live & can_take()
   ==>
   begin
-    cycle(OFFER_DATA, oa, dist(add(ws[oa], d), 1), oh, true, false, 0, false, false);
+    cycle(OFFER_DATA, oa, dist(add(ws[oa], d), 1), oh, true, false, 0);
   end;
   rule "data offered, host stalls"
     ocount > 0 & d <= size_of(oa) + 1 & !ghost[oh].live & can_take()
   ==>
   begin
-    cycle(OFFER_DATA, oa, dist(add(ws[oa], d), 1), oh, false, false, 0, false, false);
+    cycle(OFFER_DATA, oa, dist(add(ws[oa], d), 1), oh, false, false, 0);
   end;
 end;
 
@@ -1246,7 +1214,7 @@ ruleset d: 1..SLOTS+2 do
   var oh: handle_t;
   begin
     undefine oh;
-    cycle(OFFER_BAR, 0, add(ws[0], d), oh, true, false, 0, false, false);
+    cycle(OFFER_BAR, 0, add(ws[0], d), oh, true, false, 0);
   end;
 end;
 
@@ -1257,29 +1225,8 @@ ruleset ready: boolean do
   var oh: handle_t;
   begin
     undefine oh;
-    cycle(OFFER_NONE, 0, 0, oh, ready, false, 0, false, false);
+    cycle(OFFER_NONE, 0, 0, oh, ready, false, 0);
   end;
-end;
-
--- agreements outside the model
--- A read of a bank whose buffer is empty changes nothing, so it is not tried.
-
-rule "another agreement writes the bank"
-  !phase_a & !mstage.valid
-==>
-var oh: handle_t;
-begin
-  undefine oh;
-  cycle(OFFER_NONE, 0, 0, oh, true, false, 0, false, true);
-end;
-
-rule "another agreement reads the bank"
-  rcount = 0 & buffer[FBANK].count > 0 & !read_blocked()
-==>
-var oh: handle_t;
-begin
-  undefine oh;
-  cycle(OFFER_NONE, 0, 0, oh, true, false, 0, true, false);
 end;
 
 rule "timeout"
@@ -1289,17 +1236,17 @@ rule "timeout"
 var oh: handle_t;
 begin
   undefine oh;
-  cycle(OFFER_NONE, 0, 0, oh, true, true, 0, false, false);
+  cycle(OFFER_NONE, 0, 0, oh, true, true, 0);
 end;
 
 -- From every state the pipeline must drain, with no new offer and the host
 -- always ready, within a bound well above the longest legal drain. A state
 -- drains exactly when its no-offer successor does, so only cycle-A states
--- with an empty write stage are tried. Without offers only the update in
--- the store stage and a held one can still write a descriptor, so a path
--- that never drains still passes through such states.
+-- with no valid write in the write register are tried. Without offers only
+-- the update in the store stage and a held one can still write a
+-- descriptor, so a path that never drains still passes through such states.
 rule "drain"
-  phase_a & !wstage.valid & !quiet()
+  phase_a & !wreg.valid & !quiet()
 ==>
 var oh: handle_t;
     n: 0..DRAIN;
@@ -1307,7 +1254,7 @@ begin
   undefine oh;
   n := 0;
   while !quiet() & n < DRAIN do
-    cycle(OFFER_NONE, 0, 0, oh, true, false, 0, false, false);
+    cycle(OFFER_NONE, 0, 0, oh, true, false, 0);
     n := n + 1;
   end;
   if !quiet() then
@@ -1323,7 +1270,7 @@ var b: bank_t;
 begin
   b := bank_of(ghost[h].agr, ghost[h].sn);
   r := row_of(ghost[h].agr, ghost[h].sn);
-  return !isundefined(last_write[b][r]) & last_write[b][r] = h & holds(b, r, h);
+  return same(last_write[b][r], h) & holds(b, r, h);
 end;
 
 invariant "a stored handle stays in its slot until read"
