@@ -142,9 +142,10 @@ Second review
        other agreements write multiples of 4 to the same bank. One port cannot take 1.5
        accesses a cycle, so a two-entry write buffer overflows.
      - high
-     - First, descriptor banks were written on port 0 and read on port 1. Since finding 20
-       they use port 0 alone again, and a full write buffer in any bank holds every release
-       read for a cycle, so no write is lost. The rate shortfall that remains is finding 20.
+     - Descriptor banks are written on port 0 and read on port 1. For the row floorplan they
+       used port 0 alone for a time, with write buffers and a read hold, which missed the rate
+       (finding 20). With both ports again every write reaches its macro at a fixed edge, so no
+       buffer remains.
      - Pipeline model; ``test=bank``
    * - 16
      - ``core_rst_n`` falls alone and the AXI4-Lite and PHY ready signals stay high for about
@@ -220,11 +221,15 @@ requirements and the changed plan alone.
        The buffer is full after three reads, and the walk then gives one descriptor every two
        cycles, so 16 descriptors take 29 cycles. The requirement asks for one a cycle.
      - high
-     - Open. One port cannot take a read every cycle and a write every second cycle, and a
-       bank in a row at the core edge has only one face onto the logic. The columns gave both
-       faces but did not route (finding 19). The miss is named in the README and the
-       specification (Descriptor store).
-     - ``test=bank`` (outcome only, the rate is not measured there); pipeline model
+     - Fixed. Each bank takes writes on port 0 and release reads on port 1 again. A write
+       passes the write register beside the engine and a register beside its bank, and the
+       macro takes it at the third edge after it is offered, so the store has no buffer and no
+       read hold. A read is bypassed from the write register for the two cycles in which its
+       write is in flight (specification, Descriptor store). The walk of this case gives its
+       descriptors one a cycle. The floorplan must give each bank's port 1 a route to the band.
+     - ``test=bank``, whose last step is this case. The run checks the outcome. Its walk of 15
+       descriptors is too short for the bench's release figure, so the rate (15 in 15 cycles,
+       28 before) comes from a trace of the run. Pipeline model (update_slot)
    * - 21
      - The ``desc_`` group has 66 pins and the south group (AXI4-Lite, ``irq``, two clocks and
        two resets) 111 pins, each in a 56 um channel mouth. At two tracks a pin the mouth holds
@@ -239,7 +244,8 @@ requirements and the changed plan alone.
        writes, would return the slot's old handle.
      - medium
      - The write is offered in the update's cycle B, and the walk reads the slot in a later
-       cycle at the earliest, when the write is buffered (specification, Descriptor store).
+       cycle at the earliest, when the write is in one of the two write registers or in the
+       macro (specification, Descriptor store).
      - Pipeline model; ``test=workload`` (every in-order update releases its own descriptor)
    * - 23
      - The row floorplan still does not route. Its global route after the tree overflows by

@@ -334,9 +334,12 @@ only while the agreement holds at least one MPDU. When it reaches the agreement'
 ``timeout`` counter counts. A tick is ``TICK + 1`` core cycles.
 
 The block takes one MPDU update every two core cycles from any mix of agreements and releases
-one descriptor per core cycle while ``desc_tready`` is high. An update whose SN lies 64 or more
-past its agreement's oldest unreleased SN waits until the release of that slot has left, so a
-slot is never overwritten. While it waits, later updates wait behind it.
+one descriptor per core cycle while ``desc_tready`` is high. Both rates hold together, whatever
+the agreements and SNs. For example, a BAR that releases the held SNs 4, 8, 12 and so on up to
+60 of one agreement gives one descriptor a cycle while MPDUs of other agreements are stored one
+every two cycles. An update whose SN lies 64 or more past its agreement's oldest unreleased SN
+waits until the release of that slot has left, so a slot is never overwritten. While it waits,
+later updates wait behind it.
 
 Defragmentation
 ---------------

@@ -313,36 +313,87 @@ Descriptor store
 ~~~~~~~~~~~~~~~~
 
 Slot ``g = agreement x 64 + (SN mod 64)`` lives in bank ``g mod 4`` at row ``g / 4``. A release
-walks consecutive slots, so it visits the banks in turn. Each bank is used through port 0 alone,
-so its port 1 pins face no logic. A release read takes the port in the cycle it is issued. An
-update write is offered in the update's cycle B, late, because it depends on bitmap data that
-arrives after the falling edge. It is registered once beside the engine, moves into its bank's
-two-entry write buffer at the next edge, and reaches the macro in the first cycle in which that
-bank has no read. The walk decides a slot in a cycle A after the update that set its bit, so
-its read always finds the write in the register, in the buffer or in the macro. Reads see the
-registered and the buffered writes through a bypass, and the registered write, being the
-younger, wins.
+walks consecutive slots, so it visits the banks in turn. Each bank takes update writes on port 0
+and release reads on port 1, so a bank can serve a read every cycle and a write every second
+cycle at once, which a walk that stays in one bank needs while other agreements write that bank.
 
-A full buffer in any bank holds every release read for that cycle (``slot_read_blocked`` holds
-the sequencer's issue), so the bank drains one write and the buffer can always take the next
-one. A buffer therefore never holds more than two writes, and no write is lost or reordered. No
-read passes while a buffer is full, so the bypass compares only the older entry. The hold is
-taken from the buffer counts alone, because the bank of the next read is decided late in the
-cycle, after the walk's priority encoder. A buffer fills only while reads keep to its own bank,
-so holding the other banks' reads as well costs at most a cycle when the walk leaves it.
+An update write is offered in the update's cycle B, late, because it depends on bitmap data that
+arrives after the falling edge. It is registered beside the engine, then in a register of its
+own bank, which stands where the write nets reach that bank, and the macro takes it from there
+at the next edge. The banks stand up to 1.8 mm apart, so the wire from the engine gets a whole
+cycle. Every write reaches the macro at the third edge after it is offered, and nothing in the
+store waits, so the store has no buffer and never holds a read. A release read takes port 1 in
+the cycle it is issued and its data arrives after the falling edge of the next cycle.
 
-The rate of one descriptor a cycle holds while a release walk moves through the banks. A walk
-that stays in one bank (held SNs 0, 4, 8 to 60 and nothing between) while updates of other
-agreements write that same bank every second cycle fills the buffer after three reads, and from
-then on gives one descriptor every two cycles until the walk leaves the bank or the writes stop.
-Its 16 descriptors then take 29 cycles instead of 16, so for such traffic the block misses the
-rate of one descriptor per cycle. One port cannot take a read every cycle and a write every
-second cycle, and a second port would need a second pin face onto the logic, which the row
-floorplan does not give (Floorplan). The ``bank`` run drives this case and checks the outcome.
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Holds
+     - Loaded
+   * - ``pending_*``, beside the engine
+     - the last write: slot index, bank, row and entry
+     - at the end of the cycle that offers a write
+   * - ``pending_valid``, ``pending_held``
+     - the write is one or two cycles old
+     - every cycle, from reset
+   * - ``g_bank[b].bank_write``, ``bank_row``, ``bank_data``, beside bank ``b``
+     - the write that port 0 of bank ``b`` takes at the next edge
+     - one edge after ``pending_*``, for a write of bank ``b``
+   * - ``bank_select_q``, ``bypass_q``, ``bypass_data``
+     - the one-hot bank of the last read, or its bypassed entry
+     - at the end of each read cycle
+
+A read samples the macro at the edge that ends its issue cycle, so it misses the writes that are
+still in the two registers, and the bypass supplies them. For a write offered in cycle ``W`` and
+a read of the same slot issued in cycle ``R``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``R``
+     - Where the write is during ``R``
+     - Read data
+   * - ``W``
+     - offered, not yet registered
+     - does not occur: the walk decides a slot only from bitmap data read after the cycle B
+       that stored it (second review, finding 22)
+   * - ``W + 1``
+     - in the write register. The bank register takes it at the read's edge and the macro one
+       edge later
+     - the write register, through the bypass
+   * - ``W + 2``
+     - in the bank register. The macro takes it at the read's own edge, and the macro does not
+       define a read of the address that it writes at the same edge
+     - the write register, through the bypass
+   * - ``W + 3`` or later
+     - in the macro, written after the edge before the read's
+     - port 1
+
+For example, an in-order SN is stored in cycle B and its own walk can read the slot in the next
+cycle A (``W + 1``), or one cycle later (``W + 2``) when the walk or the sequencer is busy in that
+cycle A. A trace of the ``window`` run, taken outside the bench, has 191 slot reads bypassed at
+``W + 1`` and 14 at ``W + 2``.
+
+The engine writes only in cycle B, and a cycle B is always followed by a cycle A, so at most one
+write is in flight at any time and the write register still holds it while it sits in its bank
+register. The bypass therefore compares the read's slot index with the write register alone,
+while ``pending_valid`` or ``pending_held`` is set, and it never has to choose between two writes.
+Had both registers held writes of the slot, the write register's would be the younger and would
+win. A read that takes the bypass leaves its bank unselected, so the macro's undefined data in
+case ``W + 2`` never reaches the output. A slot is rewritten only after the release of its old
+descriptor has been read, so a read never needs a write that is offered after it.
 
 The read data arrives after the falling edge from banks that stand up to 1.8 mm apart, so the
 bank of each read is kept one-hot in a register, and the banks' data and the bypass meet in
-one AND-OR. A slot without a handle is written with handle 0, so the read side never masks it.
+one AND-OR. No clock enable depends on it. A slot without a handle is written with handle 0, so
+the read side never masks it.
+
+The rate of one descriptor a cycle therefore holds for any mix of banks. The ``bank`` run drives
+the case that a single port could not serve. Agreement 0 holds 15 SNs that all fall in bank 0,
+and a BAR releases them while three other agreements store SNs of bank 0, one update a slot. The
+walk gives its 15 descriptors in 15 consecutive cycles, against 28 cycles with the write buffers
+of commit ``c028cf7`` (a trace of that run, outside the bench).
 
 Release sequencer
 ~~~~~~~~~~~~~~~~~
@@ -358,7 +409,8 @@ not reach a clock enable. A slot that turns out to hold a defragmented MSDU leav
 the queue instead of a descriptor. The marker never shows on ``desc_``, it is dropped when it
 reaches the head, and the fragments follow it. Immediate descriptors (discards and
 ``NO_AGREEMENT``) and the defragmentation unit's discards are merged between walk descriptors.
-``desc_tvalid`` comes from a flop. A BAR's first descriptor leaves four cycles after its update
+``desc_tvalid`` comes from a flop. Bits 63 to 49 of ``desc_tdata``, which the interface gives as
+0, are driven as constants, so no register carries them. A BAR's first descriptor leaves four cycles after its update
 reaches the engine: cycle A, the bitmap read, the descriptor read and the output register.
 
 Host side
@@ -663,16 +715,18 @@ entry awaits a handle (a full queue otherwise deadlocks), that a BAR with a star
 the window start must change nothing, that a move putting the window start 2,048 or more past the
 release head must wait, and that teardown and set-up must wait until the agreement's stores and
 flushes have left. The pipeline model checks the update slot cycle by cycle with its bitmap, clear
-masks, bypass and descriptor banks. Every descriptor write passes the shared write stage and its
-bank's two-entry buffer, a release read must return the slot's last write from the stage, the
-older entry or the macro, and a write that meets a full buffer that does not drain is an error.
-With two handles the model's own reads never reach one bank in two cycles running, so it adds
-the descriptor traffic of other agreements in bank 0, which fills that buffer and holds the
-reads of both banks. Without the hold it finds a read that misses the younger entry, and with
-the write stage left out of the bypass it finds a slot read in the cycle A right after its
-store. It leaves out teardown and set-up, the generation number, defragmented slots and the
-rates, and explores 9.4 million states in about 3.5 minutes on three threads. Each finding is a
-bench scenario, and the review table names the run.
+masks, bypass and descriptor banks. Every descriptor write passes the write register and its
+bank's register before the macro takes it, and release reads use port 1 in their issue cycle. A
+release read must return the slot's last write, through the bypass from the write register or
+from the macro, and a read that meets its bank register's write of the same row at one edge is
+an error, because the macro leaves that read undefined. With the two-cycle case left out of the
+bypass the model finds such a read in 82 states, and with the one-cycle case left out a read that
+misses the slot's last write. It leaves out teardown and set-up, the generation number,
+defragmented slots, the rates and the descriptor traffic of other agreements, which shares no
+port with the model's own and takes the write register only in cycles B that store nothing of
+the model's. It explores 5.4 million states in about 1.5 minutes on three threads. Each finding
+is a bench scenario, and the review table names the run. With either case left out of the RTL's
+bypass, the ``window``, ``backpressure`` and ``random_mix`` runs fail.
 
 The Python reference model (``model/rro_model.py``) works at the ports, in FCS-verdict order, and
 generates the expected results of every bench run. The testbench drives all three clocks and
