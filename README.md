@@ -32,7 +32,7 @@ estimates.
 | Scan chains | 8 within 5%, lockups at domain changes | 8 chains of 1,324 or 1,325 flops on `c028cf7`; the shift simulation flushed all 8 on its routed netlist | `make check-floorplan`, `runs/route_5_row_route.rst` |
 | Four-state check after each reset | no unknown control output | all 11 control outputs known in all 4 cases, on the synthesized and routed netlists of `c028cf7` and on the freeze netlists | `make four-state`, `runs/route_5_row_route.rst` |
 | update_interval_cycles | at most 2 | 2.00 | `+test=workload` |
-| release_interval_cycles | at most 1 | 1.00 in the workload; one descriptor every two cycles while a one-bank walk meets one-bank writes (review finding 20) | `+test=workload`, `+test=bank` |
+| release_interval_cycles | at most 1 | 1.00 in the workload; the one-bank walk of the bank run, which `c028cf7` gave one descriptor every two cycles (review finding 20), gives 15 descriptors in 15 cycles with both bank ports in use (a trace of that run, not a bench figure) | `+test=workload`, `+test=bank` |
 | bar_latency_cycles | at most 7 | 7 in all twelve trials | `+test=bar_latency` |
 | Bench runs | all pass | 12 of 12 | `signoff run --only lock,design,bench,coverage,mutants` |
 | Coverage | 90% of lines and branches | 98.7% of lines, 97.7% of branches | same run |
@@ -79,13 +79,11 @@ Open, each in `signoff/pending` or the review table with its figure:
   against 150 at tt_025C_1v80, on the routed database.
 - Electrical: 1,438 pins over the slew limit and 417 over capacitance at ss_100C_1v60 on detoured
   nets, and 70 ports without a port buffer, which the flow does not insert yet.
-- The `rtl` check's random runs find 56 differences, led by the reserved descriptor bits
-  `desc_tdata[63:49]` in cycle 0, although the proof now holds for all 148 outputs.
-- The release rate misses one descriptor per cycle in one case (review finding 20): a walk that
-  stays in one descriptor bank while other agreements write that bank every second cycle gives
-  one descriptor every two cycles once the bank's write buffer is full (16 descriptors in 29
-  cycles). One port per bank cannot serve both, and a bank in an edge row has only one pin face
-  onto the logic. The workload figure is 1.00.
+- The `rtl` check's random runs on the routed netlist of `c028cf7` find 56 differences, led by
+  the reserved descriptor bits `desc_tdata[63:49]` in cycle 0, although the proof now holds for
+  all 148 outputs. The RTL now drives those bits as constants, which a new netlist must show.
+- The descriptor banks use both ports again for the release rate (review finding 20), so each
+  bank's port 1 needs a route to the band, which the row floorplan of `c028cf7` does not give.
 - Density before the tree: the streets around F, B and C reach 60.4 to 64.2% against the plan's
   60% (`floorplan.density_*` in `signoff/pending`).
 - One mutant survives: the first-bit flag of agreement 6 set on a fold, which only lengthens a
