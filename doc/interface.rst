@@ -333,10 +333,19 @@ only while the agreement holds at least one MPDU. When it reaches the agreement'
 (nonzero), the timeout move happens, ``IRQ_STATUS`` bit 5 is set and the agreement's
 ``timeout`` counter counts. A tick is ``TICK + 1`` core cycles.
 
-The block takes one MPDU update every two core cycles from any mix of agreements and releases
-one descriptor per core cycle while ``desc_tready`` is high. An update whose SN lies 64 or more
-past its agreement's oldest unreleased SN waits until the release of that slot has left, so a
-slot is never overwritten. While it waits, later updates wait behind it.
+The block takes one MPDU update every two core cycles from any mix of agreements, and it releases
+one descriptor per core cycle whenever the release is back to back. A release (an in-order
+arrival, a move past the window end, a BAR, a timeout or a teardown) is back to back when every
+descriptor that it gives was stored before it took effect, apart from that of the MPDU that makes
+the move, and ``desc_tready`` is high from then until its last descriptor has left. This holds
+for every fragment of a defragmented MSDU and for held SNs with holes between them. Other
+descriptors that leave in between, such as discards, take cycles of their own. For example, with
+the window at SN 1 and SNs 4, 8 to 60 held, a BAR to SN 64 gives its 15 descriptors in 15
+consecutive cycles.
+
+An update whose SN lies 64 or more past its agreement's oldest unreleased SN waits until the
+release of that slot has left, so a slot is never overwritten. While it waits, later updates wait
+behind it.
 
 Defragmentation
 ---------------
@@ -512,9 +521,10 @@ one. It therefore counts the reorder engine's rate and not only the handshake, w
 handle every cycle while the update queue has room. Both ends of the span are descriptors, so
 the latency from a handle to its descriptor (about six cycles) does not enter the figure.
 
-``release_interval_cycles`` is the number of core cycles from the first to the last descriptor
-of one release burst of at least 32 descriptors with ``desc_tready`` high, divided by the
-number of descriptors minus one.
+``release_interval_cycles`` is taken over every back-to-back release of two or more descriptors
+in a run (Block-ack agreements). For each one, the number of core cycles from its first to its
+last descriptor is divided by the number of descriptors that left on ``desc_`` in that span,
+other ones included, minus one. The figure is the largest of these.
 
 ``bar_latency_cycles`` is measured with no other traffic in the block. The BAR's FCS verdict
 is taken at the third ``core_clk`` rising edge after the ``rx_clk`` edge that accepts the BAR's

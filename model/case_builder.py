@@ -64,6 +64,7 @@ TRIGGER_AXI_AW = 2
 TRIGGER_AXI_AR = 3
 
 CLASS_NONE = 32
+MOVE_LIMIT = 1 << 20
 CORE_PERIOD_PS = 13333
 LITE_PERIOD_PS = 26666
 RX_PERIOD_PS = 25000
@@ -88,6 +89,8 @@ class Case:
         self.snap_slots = {}
         self.next_sn = {}
         self.strict = True
+        self.desc_mode = READY_HIGH
+        self.timed = []
         self.op(OP_CONFIG, 0, self.rng.randrange(RX_PERIOD_PS), self.rng.getrandbits(32) | 1, 0)
 
     # raw program
@@ -100,7 +103,7 @@ class Case:
 
     # expectations
 
-    def collect(self, optional=False, burst=False):
+    def collect(self, optional=False):
         msdus, descriptors = self.model.take()
         if not self.strict:
             return
@@ -112,13 +115,17 @@ class Case:
         for descriptor in descriptors:
             group = descriptor.group()
             klass = CLASS_NONE if group[0] == "none" else descriptor.agreement
-            flags = (int(burst) << 3) | (int(descriptor.loose_more_frag) << 2) | (int(optional) << 1) \
-                | int(group[0] == "discard")
-            self.desc.append((klass << 88) | (flags << 84) | descriptor.value())
+            flags = (int(descriptor.loose_more_frag) << 2) | (int(optional) << 1) | int(group[0] == "discard")
+            move = 0
+            if descriptor.move and not optional and self.desc_mode == READY_HIGH:
+                move = (descriptor.move - 1) % (MOVE_LIMIT - 1) + 1
+                self.timed.append(len(self.desc))
+            self.desc.append((klass << 88) | (flags << 84) | (move << 64) | descriptor.value())
         self.op(OP_EXPECT, 0, len(self.msdu), len(self.desc))
 
     def sync(self, timeout=40000):
         self.op(OP_SYNC, 0, timeout, self.outstanding())
+        self.timed = []
 
     def outstanding(self):
         """Handles that the block holds at a quiet point: stored MPDUs and open fragment contexts."""
@@ -162,9 +169,9 @@ class Case:
             self.phy.append((1 << 40) | self.rng.getrandbits(32))
         self.op(OP_PHY_SEND, len(self.phy) - start, start)
 
-    def send(self, psdu, ampdu, gap=2, hold=False, optional=False, burst=False):
+    def send(self, psdu, ampdu, gap=2, hold=False, optional=False):
         self.model.psdu(psdu, ampdu, hold=hold)
-        self.collect(optional=optional, burst=burst)
+        self.collect(optional=optional)
         start, count = self._words(psdu, ampdu, gap)
         self.op(OP_PHY_SEND, count, start)
         return start, count
@@ -204,6 +211,12 @@ class Case:
         self.op(OP_HANDLES, HANDLES_DELAY, low, high)
 
     def desc_ready(self, mode, first=0, second=0):
+        # A release is timed only if desc_tready stays high from its update to the next sync.
+        if mode != READY_HIGH:
+            for index in self.timed:
+                self.desc[index] &= ~((MOVE_LIMIT - 1) << 64)
+            self.timed = []
+        self.desc_mode = mode
         self.op(OP_DESC_READY, mode, first, second)
 
     def msdu_ready(self, mode, first=0, second=0):

@@ -148,7 +148,7 @@ def case_workload(root):
     for _ in range(3):
         send_ampdu(case, [stream.data(stream.take(), length=24) for _ in range(21)], gap=1)
     case.sync()
-    send_single(case, stream.data(hole, length=24), burst=True)
+    send_single(case, stream.data(hole, length=24))
     case.sync()
     case.op(OP_FIGURES, 0, 2)
 

@@ -80,7 +80,7 @@ def sn_offset(sn, start):
 
 class Descriptor:
     __slots__ = ("handle", "sn", "fn", "tid", "agreement", "status", "no_handle", "more_frag", "amsdu",
-                 "loose_more_frag")
+                 "loose_more_frag", "move")
 
     def __init__(self, handle, sn, fn, tid, agreement, status, no_handle, more_frag, amsdu,
                  loose_more_frag=False):
@@ -94,6 +94,7 @@ class Descriptor:
         self.more_frag = more_frag
         self.amsdu = amsdu
         self.loose_more_frag = loose_more_frag
+        self.move = 0
 
     def value(self):
         agreement = 0 if self.status == NO_AGREEMENT else self.agreement
@@ -193,6 +194,7 @@ class DefragContext:
 class RroModel:
     def __init__(self):
         self.next_mpdu_id = 0
+        self.move = 0
         self.reset_core()
 
     # resets
@@ -262,6 +264,7 @@ class RroModel:
         record = self.agreements[index]
         if not record.valid:
             return
+        self.move += 1
         released = 0
         for offset in range(record.size):
             sn = sn_add(record.window_start, offset)
@@ -537,10 +540,14 @@ class RroModel:
 
     # window
 
+    # The descriptors of one release (a window move or a teardown) carry its number, by which the
+    # testbench times the release rate.
     def _release_slot(self, index, sn, status):
         slot = self.agreements[index].held.pop(sn)
         for part in slot.parts:
-            self._emit(part.with_status(status))
+            descriptor = part.with_status(status)
+            descriptor.move = self.move
+            self._emit(descriptor)
         self._free_slot(slot)
 
     def _release_run(self, index, status):
@@ -581,6 +588,7 @@ class RroModel:
             self._count(index, CNT_DUP)
             self._free_slot(slot)
             return
+        self.move += 1
         if offset >= record.size:
             self._move_to(index, sn_add(sn, 1 - record.size), FLUSH_ADVANCE)
             self._count(index, CNT_ADVANCE)
@@ -594,6 +602,7 @@ class RroModel:
         offset = sn_offset(ssn, record.window_start)
         if offset == 0 or offset >= 2048:
             return
+        self.move += 1
         self._move_to(index, ssn, FLUSH_BAR)
         self._release_run(index, IN_ORDER)
 
@@ -605,6 +614,7 @@ class RroModel:
             if not record.valid or record.timeout == 0:
                 continue
             while record.held:
+                self.move += 1
                 skipped = 0
                 while record.window_start not in record.held:
                     record.window_start = sn_add(record.window_start, 1)
