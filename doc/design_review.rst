@@ -224,7 +224,7 @@ requirements and the changed plan alone.
        bank in a row at the core edge has only one face onto the logic. The columns gave both
        faces but did not route (finding 19). The miss is named in the README and the
        specification (Descriptor store).
-     - ``test=bank`` (outcome and release figure); pipeline model
+     - ``test=bank`` and ``test=workload`` (outcome and release figure); pipeline model
    * - 21
      - The ``desc_`` group has 66 pins and the south group (AXI4-Lite, ``irq``, two clocks and
        two resets) 111 pins, each in a 56 um channel mouth. At two tracks a pin the mouth holds

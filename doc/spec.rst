@@ -338,8 +338,9 @@ then on gives one descriptor every two cycles until the walk leaves the bank or 
 Its 16 descriptors then take 29 cycles instead of 16, so for such traffic the block misses the
 rate of one descriptor per cycle. One port cannot take a read every cycle and a write every
 second cycle, and a second port would need a second pin face onto the logic, which the row
-floorplan does not give (Floorplan). The ``bank`` run drives this case, and the release figure
-counts it: the BAR's flush of SNs 4 to 60 gives 15 descriptors in 28 cycles (1.93 cycles each).
+floorplan does not give (Floorplan). The ``bank`` and ``workload`` runs drive this case, and the
+release figure counts it: the BAR's flush of SNs 4 to 60 gives 15 descriptors in 28 cycles (1.93
+cycles each).
 
 The read data arrives after the falling edge from banks that stand up to 1.8 mm apart, so the
 bank of each read is kept one-hot in a register, and the banks' data and the bypass meet in

@@ -117,6 +117,35 @@ def flush_with_bars(case, streams):
     send_ampdu(case, frames_out)
 
 
+def one_bank_walk(case, releasing, writers, handles=HANDLES_DELAY):
+    """A BAR walk over SNs 4, 8 to 60 of one 64-SN block, which share a descriptor bank, while the
+    writers' MPDUs to that bank enter from held handles in every update slot."""
+    # An SN equal to the window start releases only the run behind it, so the walk over slots 4 to 60
+    # comes from a BAR queued right behind that SN.
+    start = rm.sn_add(releasing.next, -releasing.next % 64)
+    send_single(case, releasing.bar(start))
+    send_ampdu(case, [releasing.data(rm.sn_add(start, 4 * k), length=16) for k in range(1, 16)])
+    case.sync()
+    case.hold_handles()
+    subframes = [releasing.data(start, length=16), releasing.bar(rm.sn_add(start, 64))]
+    for k in range(9):
+        for writer in writers:
+            offset = 1 + (start - writer.next - 1) % 4
+            subframes.append(writer.data(rm.sn_add(writer.next, offset + 4 * k), length=16))
+    send_ampdu(case, subframes, gap=0, hold=True)
+    releasing.next = rm.sn_add(start, 64)
+    wait_mpdus(case)
+    case.cycles(200)
+    case.release_updates(handles, 2, 6)
+    case.sync()
+
+    # the writers' descriptors, read back from the macro
+    for writer in writers:
+        send_single(case, writer.bar(rm.sn_add(writer.next, 40)))
+        writer.next = rm.sn_add(writer.next, 40)
+    case.sync()
+
+
 # runs
 
 
@@ -150,6 +179,9 @@ def case_workload(root):
     case.sync()
     send_single(case, stream.data(hole, length=24))
     case.sync()
+
+    # the walk over one descriptor bank while others write it, the hardest case for the release rate
+    one_bank_walk(case, streams[10], [streams[12], streams[16], streams[19]])
     case.op(OP_FIGURES, 0, 2)
 
     # more traffic, then a full check
@@ -1071,30 +1103,7 @@ def case_bank(root):
         del round_number
 
     # full write buffer under a walk of one bank
-    # An SN equal to the window start releases only the run behind it, so the walk over slots 4 to 60
-    # comes from a BAR queued right behind that SN. Both wait with the writers' MPDUs for held handles.
-    # The handles then come back to back, and the writers write bank 0 in every update slot of the walk.
-    start = rm.sn_add(releasing.next, -releasing.next % 64)
-    send_single(case, releasing.bar(start))
-    send_ampdu(case, [releasing.data(rm.sn_add(start, 4 * k), length=16) for k in range(1, 16)])
-    case.sync()
-    case.hold_handles()
-    subframes = [releasing.data(start, length=16), releasing.bar(rm.sn_add(start, 64))]
-    for k in range(9):
-        for writer in writers:
-            subframes.append(writer.data(rm.sn_add(writer.next, 3 + 4 * k), length=16))
-    send_ampdu(case, subframes, gap=0, hold=True)
-    releasing.next = rm.sn_add(start, 64)
-    wait_mpdus(case)
-    case.cycles(200)
-    case.release_updates(HANDLES_BURST, 2, 6)
-    case.sync()
-
-    # the writers' descriptors, read back from the macro
-    for writer in writers:
-        send_single(case, writer.bar(rm.sn_add(writer.next, 40)))
-        writer.next = rm.sn_add(writer.next, 40)
-    case.sync()
+    one_bank_walk(case, releasing, writers, HANDLES_BURST)
 
     check_all(case, [releasing] + writers)
     case.write_files(root)

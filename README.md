@@ -32,7 +32,8 @@ estimates.
 | Scan chains | 8 within 5%, lockups at domain changes | 8 chains of 1,324 or 1,325 flops on `c028cf7`; the shift simulation flushed all 8 on its routed netlist | `make check-floorplan`, `runs/route_5_row_route.rst` |
 | Four-state check after each reset | no unknown control output | all 11 control outputs known in all 4 cases, on the synthesized and routed netlists of `c028cf7` and on the freeze netlists | `make four-state`, `runs/route_5_row_route.rst` |
 | update_interval_cycles | at most 2 | 2.00 | `+test=workload` |
-| release_interval_cycles | at most 1 | 1.00 in the workload; one descriptor every two cycles while a one-bank walk meets one-bank writes (review finding 20) | `+test=workload`, `+test=bank` |
+| release_interval_cycles, workload | at most 1 | 1.93 on the RTL of `c028cf7`: a walk over one descriptor bank while other agreements write it gives 15 descriptors in 28 cycles (review finding 20) | `+test=workload` |
+| release_interval_cycles, slowest run | at most 1 | 3.12 in `defrag` (defragmented MSDUs), 2.00 in `window` and `resets`, 1.93 in `bank`, 1.75 in `random_mix`, 1.00 in `backpressure`, `counters`, `errors` and `teardown`; `bar_latency` and `reset_crossings` time no release | every run, `bench_max_release_interval_cycles` |
 | bar_latency_cycles | at most 7 | 7 in all twelve trials | `+test=bar_latency` |
 | Bench runs | all pass | 12 of 12 | `signoff run --only lock,design,bench,coverage,mutants` |
 | Coverage | 90% of lines and branches | 98.7% of lines, 97.7% of branches | same run |
@@ -81,11 +82,15 @@ Open, each in `signoff/pending` or the review table with its figure:
   nets, and 70 ports without a port buffer, which the flow does not insert yet.
 - The `rtl` check's random runs find 56 differences, led by the reserved descriptor bits
   `desc_tdata[63:49]` in cycle 0, although the proof now holds for all 148 outputs.
-- The release rate misses one descriptor per cycle in one case (review finding 20): a walk that
-  stays in one descriptor bank while other agreements write that bank every second cycle gives
-  one descriptor every two cycles once the bank's write buffer is full (16 descriptors in 29
-  cycles). One port per bank cannot serve both, and a bank in an edge row has only one pin face
-  onto the logic. The workload figure is 1.00.
+- The release rate misses one descriptor per cycle in three kinds of back-to-back release, which
+  the testbench times in every run. A walk that stays in one descriptor bank while other
+  agreements write that bank every second cycle gives one descriptor every two cycles once the
+  bank's write buffer is full (review finding 20), so the workload's figure, which the locked goal
+  reads, is 1.93. One port per bank cannot serve both, and a bank in an edge row has only one pin
+  face onto the logic. A defragmented MSDU waits four to five cycles before its first fragment,
+  and its fragments leave three in every four cycles (3.12 in `defrag`). A walk whose first
+  bitmap word gives only one descriptor reaches the next word two cycles later (2.00 in `window`
+  and `resets`). The slowest run is held to the rate by a goal of the sign-off configuration.
 - Density before the tree: the streets around F, B and C reach 60.4 to 64.2% against the plan's
   60% (`floorplan.density_*` in `signoff/pending`).
 - One mutant survives: the first-bit flag of agreement 6 set on a fold, which only lengthens a
