@@ -684,16 +684,31 @@ decides. For example, the defrag run exhausts the contexts with eight completed 
 behind a hole, and checks the ninth fragment 0 before the hole is filled, because a context is
 freed only when its MSDU has been read out.
 
+Timing is judged at the ports, and only for the three figures of the interface specification.
+The model numbers every release, and the case builder marks the descriptors of each release that
+is back to back, so the testbench times a release without knowing how the walks run. Every run
+prints its slowest back-to-back release as its release figure, and the workload run also fails
+when its update figure exceeds two cycles.
+
 Coverage and mutants are taken over all twelve runs. Two case arms that no input reaches are
 excluded in the sign-off configuration with their reasons. The remaining uncovered branches are
 races of the register path (a lite reset in the few core cycles of a table read, a write and a
 read waiting together, which the bench's one-access master never issues), the ``test_mode``
 reset multiplexers, which functional runs hold at 0, and a few deep states of the release walk
-and the defragmentation walk. The one mutant that survives sets an agreement's
-first-bit flag on a fold of its walk. The walk then reads one more bitmap word through the
-bypass, finds bit 0 clear and stops at the same pointer, so it only stays active about one slot
-longer. That shifts descriptor timing, which the interface specification leaves free, and the
-untimed reference model cannot see it.
+and the defragmentation walk.
+
+Two mutants of the draw are hard to reach. One sets the first-bit flag of an agreement's first
+bitmap word whenever its walk folds a word whose bit 0 it released. A walk of that agreement that
+ends on a word boundary then reads one more bitmap word, finds bit 0 clear and stays active one
+slot longer. At one update a slot the walks need every slot, so that slot delays every later
+descriptor of a handle run. In the workload's handle run each of the eight agreements therefore
+first releases the SN at bit 0 of a word and then crosses into the next 64-SN block, and the
+mutant takes the update figure from 2.00 to 2.10, which fails the run. The other lets slot 3 of
+the walk queue follow a walk that is no longer active. Sign-off sets it aside as changing no used
+output when its analysis finishes in time, and otherwise it stays a survivor. We found no sequence
+in which that changes a queued release head. A cycle B with no walk and four queued entries comes
+only after a walk has left while the head entry belongs to the same agreement, and every queued
+entry of that agreement then already holds the head that the walk wrote back.
 
 Sign-off and the kit update
 ---------------------------

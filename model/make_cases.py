@@ -193,9 +193,20 @@ def case_workload(root):
     case.sync()
     check_all(case, streams[:8] + streams[16:20])
 
+    # Each agreement of the handle run releases the first SN of a bitmap word and then starts the
+    # run two SNs before the next 64-SN block, so every walk of the run that ends on a word boundary
+    # must still keep up with one update a slot.
+    chosen = streams[:8]
+    for stream in chosen:
+        block = rm.sn_add(stream.next, 64 - stream.next % 64)
+        send_single(case, stream.bar(rm.sn_add(block, 32)))
+        send_single(case, stream.data(rm.sn_add(block, 32), length=16))
+        send_single(case, stream.bar(rm.sn_add(block, 62)))
+        stream.next = rm.sn_add(block, 62)
+    case.sync()
+
     # handles back to back: 32 in-order MPDUs of eight agreements fill the block, then all handles come at once
     case.hold_handles()
-    chosen = streams[:8]
     for _ in range(2):
         subframes = []
         for _ in range(2):
