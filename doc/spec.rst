@@ -704,8 +704,8 @@ slot longer. At one update a slot the walks need every slot, so that slot delays
 descriptor of a handle run. In the workload's handle run each of the eight agreements therefore
 first releases the SN at bit 0 of a word and then crosses into the next 64-SN block, and the
 mutant takes the update figure from 2.00 to 2.10, which fails the run. The other lets slot 3 of
-the walk queue follow a walk that is no longer active. Sign-off sets it aside as changing no used
-output when its analysis finishes in time, and otherwise it stays a survivor. We found no sequence
+the walk queue follow a walk that is no longer active. Sign-off sets it aside by rule, without a
+proof, when its analysis finishes in time, and otherwise it stays a survivor. We found no sequence
 in which that changes a queued release head. A cycle B with no walk and four queued entries comes
 only after a walk has left while the head entry belongs to the same agreement, and every queued
 entry of that agreement then already holds the head that the walk wrote back.
