@@ -227,9 +227,8 @@ requirements and the changed plan alone.
        read hold. A read is bypassed from the write register for the two cycles in which its
        write is in flight (specification, Descriptor store). The walk of this case gives its
        descriptors one a cycle. The floorplan must give each bank's port 1 a route to the band.
-     - ``test=bank``, whose last step is this case. The run checks the outcome. Its walk of 15
-       descriptors is too short for the bench's release figure, so the rate (15 in 15 cycles,
-       28 before) comes from a trace of the run. Pipeline model (update_slot)
+     - ``test=bank`` and ``test=workload``, whose one-bank walk sets the release figure that
+       the goal reads (15 descriptors in 28 cycles before the fix); pipeline model (update_slot)
    * - 21
      - The ``desc_`` group has 66 pins and the south group (AXI4-Lite, ``irq``, two clocks and
        two resets) 111 pins, each in a 56 um channel mouth. At two tracks a pin the mouth holds
