@@ -1,7 +1,8 @@
 // PHY receive FIFO, rx_clk to core_clk.
 //
-// The sixteen entries are the PHY input registers: an accepted word is written straight into
-// the entry at the write pointer, and the Gray write pointer moves on the same rx_clk edge.
+// The sixteen entries are the PHY input registers. While phy_ready is high the entry at the
+// write pointer takes the PHY inputs at every rx_clk edge, and the Gray write pointer moves
+// past it at the edge that accepts a word, so no entry is written while the core can read it.
 // The core side compares the synchronized write pointer with its read pointer and presents the
 // entry at the read pointer without a register, so rxw_valid rises no later than the third
 // core_clk edge after the rx_clk edge that accepted the word.
@@ -47,8 +48,6 @@ module rx_fifo
   logic [4:0]  read_binary_next;
   logic [4:0]  read_gray_synced;
   logic        write_fire;
-  logic        write_pointer_enable;
-  logic        write_pointer_clock;
   logic        full_next;
   logic        read_fire;
   logic        read_pointer_enable;
@@ -64,13 +63,16 @@ module rx_fifo
 
   assign write_fire = phy_valid && phy_ready;
 
+  // The entry at the pointer is free while phy_ready is high, so it is clocked then whatever
+  // phy_valid says. A gate enabled from an input port would sit early in the clock tree and
+  // break the skew limit at the port registers.
   for (genvar index = 0; index < DEPTH; index++) begin : g_entry
     logic     entry_clock;
     rx_word_t entry;
 
     clock_gate u_entry_gate (
       .clk         (rx_clk),
-      .enable      (write_fire && (write_binary[3:0] == 4'(index))),
+      .enable      (phy_ready && (write_binary[3:0] == 4'(index))),
       .test_enable (test_mode),
       .gated_clk   (entry_clock)
     );
@@ -84,19 +86,12 @@ module rx_fifo
 
   // Write pointer
   // The pointer is cleared by rx_write_clear rather than by the domain reset, so that it never
-  // jumps while the core side may still read.
+  // jumps while the core side may still read. It runs on the free clock and holds through its
+  // increment, which keeps phy_valid off every clock enable.
   assign write_binary_next = write_binary + 5'(write_fire);
   assign write_gray_next = write_binary_next ^ (write_binary_next >> 1);
-  assign write_pointer_enable = write_fire || rx_write_clear;
 
-  clock_gate u_write_pointer_gate (
-    .clk         (rx_clk),
-    .enable      (write_pointer_enable),
-    .test_enable (test_mode),
-    .gated_clk   (write_pointer_clock)
-  );
-
-  always_ff @(posedge write_pointer_clock) begin
+  always_ff @(posedge rx_clk) begin
     if (rx_write_clear) begin
       write_binary <= '0;
       write_gray <= '0;
