@@ -137,9 +137,12 @@ module update_queue
       .gated_clk   (info_clock)
     );
 
+    // The entry that the next handle goes to takes hnd_data in every cycle in which hnd_ready
+    // is high, so the gate needs no input port. An entry's handle is read only after it has
+    // stopped waiting.
     clock_gate u_handle_gate (
       .clk         (clk),
-      .enable      (handle_take && handle_target[index]),
+      .enable      (hnd_ready && handle_target[index]),
       .test_enable (test_enable),
       .gated_clk   (handle_clock)
     );
