@@ -500,7 +500,6 @@ module amsdu_splitter
   beat_t       out_beat;
   logic        out_advance;
   logic        out_load;
-  logic        skid_load;
   logic        out_clock;
   logic        skid_clock;
   logic        space;
@@ -731,8 +730,7 @@ module amsdu_splitter
 
   assign space = !skid_valid;
   assign out_advance = !msdu_tvalid || msdu_tready;
-  assign out_load = out_advance && (skid_valid || push);
-  assign skid_load = !out_advance && push;
+  assign out_load = skid_valid || push;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -752,6 +750,10 @@ module amsdu_splitter
     end
   end
 
+  // msdu_tready reaches the output register only as a hold on its data inputs, because a gate
+  // enabled from an input port would sit early in the clock tree and break the skew limit at
+  // the port registers. The skid register takes every pushed beat, and it matters only once
+  // skid_valid is set.
   clock_gate u_out_gate (
     .clk         (clk),
     .enable      (out_load || !rst_n),
@@ -761,7 +763,7 @@ module amsdu_splitter
 
   clock_gate u_skid_gate (
     .clk         (clk),
-    .enable      (skid_load),
+    .enable      (push),
     .test_enable (test_enable),
     .gated_clk   (skid_clock)
   );
@@ -771,10 +773,12 @@ module amsdu_splitter
   end
 
   always_ff @(posedge out_clock) begin
-    if (skid_valid) begin
-      out_beat.data <= skid_beat.data;
-    end else begin
-      out_beat.data <= push_beat.data;
+    if (out_advance || !rst_n) begin
+      if (skid_valid) begin
+        out_beat.data <= skid_beat.data;
+      end else begin
+        out_beat.data <= push_beat.data;
+      end
     end
   end
 
@@ -784,14 +788,16 @@ module amsdu_splitter
       out_beat.keep <= 4'd0;
       out_beat.last <= 1'b0;
       out_beat.user <= 1'b0;
-    end else if (skid_valid) begin
-      out_beat.keep <= skid_beat.keep;
-      out_beat.last <= skid_beat.last;
-      out_beat.user <= skid_beat.user;
-    end else begin
-      out_beat.keep <= push_beat.keep;
-      out_beat.last <= push_beat.last;
-      out_beat.user <= push_beat.user;
+    end else if (out_advance) begin
+      if (skid_valid) begin
+        out_beat.keep <= skid_beat.keep;
+        out_beat.last <= skid_beat.last;
+        out_beat.user <= skid_beat.user;
+      end else begin
+        out_beat.keep <= push_beat.keep;
+        out_beat.last <= push_beat.last;
+        out_beat.user <= push_beat.user;
+      end
     end
   end
 
