@@ -114,9 +114,12 @@ module regs_lite (
   logic        write_clock;
   logic        read_clock;
 
+  // The holding registers load in every cycle in which their ready is high, with or without
+  // the valids, so no gate is enabled from an input port. A ready is high only while its
+  // channel holds no transfer, so nothing reads the registers then.
   clock_gate u_write_gate (
     .clk         (lite_clk),
-    .enable      (write_accept),
+    .enable      (axil_awready),
     .test_enable (test_enable),
     .gated_clk   (write_clock)
   );
@@ -129,7 +132,7 @@ module regs_lite (
 
   clock_gate u_read_gate (
     .clk         (lite_clk),
-    .enable      (read_accept),
+    .enable      (axil_arready),
     .test_enable (test_enable),
     .gated_clk   (read_clock)
   );
