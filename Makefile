@@ -165,6 +165,29 @@ model:
 bench:
 	signoff run signoff/faience_rro.toml --only lock,design,bench,coverage,mutants
 
+# clock gates whose enable an input port reaches, on the synthesized netlist in the functional mode
+CHECK_PORT_GATES := sta -no_init -no_splash -threads 1 -exit scripts/check_port_gates.tcl
+
+.PHONY: check-port-gates check-port-gates-cases
+check-port-gates: $(BUILD)/synth.v $(SRAM_VIEWS)
+	mkdir -p $(BUILD)/logs
+	NETLIST=$(BUILD)/synth.v $(CHECK_PORT_GATES) 2>&1 | tee $(BUILD)/logs/check_port_gates.log
+
+# With the AXI4-Lite read holding register enabled from axil_arvalid, the check must list that gate
+# in addition to what it lists for the synthesized netlist, and nothing else.
+check-port-gates-cases: $(BUILD)/synth.v $(SRAM_VIEWS)
+	mkdir -p $(BUILD)/port_gates
+	sed '/u_regs\.u_lite\.u_read_gate  u_read_gate (/,/);/ s/\.enable(axil_arready)/.enable(axil_arvalid)/' \
+	  $(BUILD)/synth.v > $(BUILD)/port_gates/read_gate_from_port.v
+	! cmp -s $(BUILD)/synth.v $(BUILD)/port_gates/read_gate_from_port.v
+	NETLIST=$(BUILD)/synth.v $(CHECK_PORT_GATES) > $(BUILD)/port_gates/synth.log 2>&1 || true
+	! NETLIST=$(BUILD)/port_gates/read_gate_from_port.v $(CHECK_PORT_GATES) > $(BUILD)/port_gates/read_gate_from_port.log 2>&1
+	grep -q '^FAIL port gates: [0-9]* of' $(BUILD)/port_gates/read_gate_from_port.log
+	test "$$(diff <(grep '^port_gate' $(BUILD)/port_gates/synth.log) \
+	  <(grep '^port_gate' $(BUILD)/port_gates/read_gate_from_port.log) | grep '^[<>]')" = \
+	  "> port_gate u_regs/u_lite/u_read_gate from axil_arvalid"
+	@echo "the port gate check listed the read gate enabled from axil_arvalid, as it must"
+
 # four-state reset check of a netlist in Icarus
 FOUR_STATE_NETLIST ?= $(BUILD)/synth.v
 
