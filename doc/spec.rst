@@ -162,6 +162,11 @@ and the parser takes it at the fourth. In simulation, which has no metastability
 the second edge. ``phy_ready`` comes from a flop and falls while either side is in reset or the
 FIFO is within the headroom that the registered ready needs.
 
+The entries are the PHY input registers. While ``phy_ready`` is high, the entry at the write
+pointer is free and takes the PHY inputs at every ``rx_clk`` edge, whether ``phy_valid`` is high
+or not. The write pointer, which runs on the free clock, moves past that entry only at an edge
+that accepts a word. Its gate is therefore enabled from ``phy_ready`` and the pointer alone.
+
 Parser
 ~~~~~~
 
@@ -207,6 +212,11 @@ beat is accepted, or after the MPDU is found to give no MSDU, so a handle can ne
 before its MPDU has been sent. It is registered because ``msdu_tready`` and the update queue
 are at the east edge and the splitter by the staging banks at the west end.
 
+The output register and a one-beat skid register stand in front of ``msdu_``. The output gate
+opens whenever a beat is ready to load, and ``msdu_tready`` only selects, at the inputs of the
+38 output flops, between the new beat and the one they hold. The skid register takes every
+pushed beat, which matters only once ``skid_valid`` is set.
+
 Update queue
 ~~~~~~~~~~~~
 
@@ -217,6 +227,15 @@ queue never refuses the handles that empty it. A full queue stops the parser thr
 ``info_ready`` instead. Thirty-two entries hold a full staging buffer of 128-byte MPDUs and cover
 64 core cycles from verdict to handle at the full update rate. An entry that waits for nothing is
 offered to the defragmentation unit in the cycle after its push.
+
+Handles go to the oldest entry that waits for one. That entry takes ``hnd_data`` in every cycle
+in which ``hnd_ready`` is high, whether ``hnd_valid`` is high or not, and its handle is read only
+once it has stopped waiting, so a cycle without a handle leaves nothing that is used. The 32
+handle gates are therefore enabled from registers, and a handle reaches the head in the cycle
+after it is accepted, as before. A hold multiplexer on each of the 512 handle flops would cost
+about 512 cells. Registering the handle once and writing the entry a cycle later would cost 22
+flops and a multiplexer on the head's 16 handle bits, to keep the latency from a handle to its
+descriptor.
 
 Defragmentation
 ~~~~~~~~~~~~~~~
@@ -423,7 +442,9 @@ and returns responses only in that cycle, so every path between the domains is a
 path of ``core_clk``. A write is accepted with address and data together, and the response
 comes one lite cycle after the handshake for local registers, three for counters, after the
 command has taken effect for ``AGR_CMD``, and for table reads once the engine has served them,
-which takes a few core cycles more than a local register.
+which takes a few core cycles more than a local register. The write and read holding registers
+load in every cycle in which ``axil_awready`` or ``axil_arready`` is high. A ready is high only
+while its channel holds no transfer, so nothing reads the holding register in that cycle.
 
 The per-agreement counters live in a 256x32, eight words per agreement. Increments arrive at
 most one per update slot, with releases added up per walk. Each increment is a read on port 1, an
@@ -600,6 +621,17 @@ full-adder map turns an adder operator into a ripple chain.
 Port budgets are taken from the mean clock arrival at the port registers: PHY inputs 45% of
 ``rx_clk``, ``msdu_`` outputs 50% and ``hnd_`` inputs 45% of ``core_clk``, ``desc_`` 40%, and
 AXI4-Lite 50% of ``lite_clk``. Every port is registered on the block side.
+
+No clock gate takes an input port into its enable. A gate whose enable a port reaches is a
+register on a port path, and it sits early in the clock tree, ahead of the registers it gates,
+so it breaks the skew limit that sign-off sets for port registers. Where a port decides whether
+a register loads, it does so at the register's data inputs (``msdu_tready`` at the splitter's
+output register), or the register loads in every cycle in which the port could hand it something
+(the receive FIFO entries, the handles and the AXI4-Lite holding registers). ``make
+check-port-gates`` lists every clock gate that an input port reaches in the functional mode of
+the synthesized netlist, and ``make check-port-gates-cases`` must see it list the AXI4-Lite read
+gate once that gate's enable is moved onto ``axil_arvalid``. It still lists the release
+sequencer's output register and its two FIFO entries, which take ``desc_tready``.
 
 Scan
 ----

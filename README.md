@@ -107,7 +107,7 @@ Open, each in `signoff/pending` or the review table with its figure:
 | `tests/cases/` | generated stimulus and expected results, and bad inputs for the project's own checks |
 | `constraints/` | SDC for the functional and shift modes |
 | `flow/` | ORFS synthesis settings and the project's Tcl stages from floorplan to GDS and the hand-off views |
-| `scripts/` | floorplan and scan check, scan shift simulation, four-state check, banned-cell count |
+| `scripts/` | floorplan and scan check, scan shift simulation, four-state check, banned-cell count, clock gates enabled from input ports |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | specification, interface specification, design review |
 | `runs/` | run table and records |
