@@ -47,3 +47,5 @@ route_5_row_route,c028cf7,trial global route,-0.28,-6.11,,13297,,51060,410381,"s
 route_5_row_route,c028cf7,global route,-2.242,-176.36,0.098,66673,,51060,410381,"streets held to 45%, after the tree; 2507 hold buffers; usage 85.3%; not kept"
 route_5_row_route,c028cf7,trial global route,,,,,,51060,410381,"streets held to 40%; global route stopped with GRT-0229"
 route_5_row_route,c028cf7,clock tree,-2.174,-64.99,0.097,,,51060,410381,"a clock-gate copy for each register cluster of 150 um (421 copies); 2013 hold buffers; not kept"
+synth_2_port_gates,2f3f6c4,synthesis,,,,,,49416,398844,"main before the change; 56 of 367 clock gates enabled from input ports; banned-class changes 1.55%"
+synth_2_port_gates,40f14b7,synthesis,,,,,,49703,399393,"3 of 366 clock gates enabled from input ports (release sequencer, desc_tready); banned-class changes 1.66%"
