@@ -122,7 +122,6 @@ module release_sequencer
   logic                 head_done;
   release_entry_t [1:0] queue_next;
   logic [1:0]           queue_count_next;
-  logic [1:0]           queue_load;
 
   assign incoming.agr = release_agr;
   assign incoming.word = release_word;
@@ -198,37 +197,30 @@ module release_sequencer
   always_comb begin
     queue_next = queue;
     queue_count_next = queue_count;
-    queue_load = '0;
     if (queue_count != 2'd0) begin
       if (take_release) begin
         if (head_done) begin
           queue_next[0] = queue[1];
           queue_count_next = queue_count - 2'd1;
-          queue_load[0] = queue_count == 2'd2;
         end else begin
           queue_next[0].mask = head_rest;
-          queue_load[0] = 1'b1;
         end
       end
       if (release_valid) begin
         if (queue_count_next == 2'd0) begin
           queue_next[0] = incoming;
-          queue_load[0] = 1'b1;
         end else begin
           queue_next[1] = incoming;
-          queue_load[1] = 1'b1;
         end
         queue_count_next = queue_count_next + 2'd1;
       end
     end else if (release_valid) begin
       if (!take_release) begin
         queue_next[0] = incoming;
-        queue_load[0] = 1'b1;
         queue_count_next = 2'd1;
       end else if (!head_done) begin
         queue_next[0] = incoming;
         queue_next[0].mask = head_rest;
-        queue_load[0] = 1'b1;
         queue_count_next = 2'd1;
       end
     end
@@ -242,13 +234,20 @@ module release_sequencer
     end
   end
 
+  // The walk's word arrives late in the cycle, so each slot is clocked whenever it can change
+  // and queue_next holds it otherwise. Only registers reach the gates.
+  logic [1:0] queue_open;
+
+  assign queue_open[0] = queue_count == 2'd0 || (issue_open && immediate_count == 2'd0 && !defrag_desc_valid);
+  assign queue_open[1] = queue_count != 2'd0;
+
   for (genvar slot = 0; slot < 2; slot++) begin : g_queue
     logic           queue_clock;
     release_entry_t stored;
 
     clock_gate u_queue_gate (
       .clk         (clk),
-      .enable      (queue_load[slot]),
+      .enable      (queue_open[slot]),
       .test_enable (test_enable),
       .gated_clk   (queue_clock)
     );
@@ -261,22 +260,6 @@ module release_sequencer
   end
 
   // immediate queue update
-  logic [1:0] immediate_load;
-
-  always_comb begin
-    immediate_load = '0;
-    if (immediate_valid) begin
-      if (immediate_count == 2'd0 || (immediate_count == 2'd1 && take_immediate)) begin
-        immediate_load[0] = 1'b1;
-      end else begin
-        immediate_load[1] = 1'b1;
-      end
-    end
-    if (take_immediate && immediate_count == 2'd2) begin
-      immediate_load[0] = 1'b1;
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       immediate_count <= '0;
@@ -285,13 +268,20 @@ module release_sequencer
     end
   end
 
+  // An immediate descriptor is decided late, after the bitmap read, so a slot is clocked
+  // whenever it is free or refilled and only immediate_count follows immediate_valid.
+  logic [1:0] immediate_open;
+
+  assign immediate_open[0] = immediate_count == 2'd0 || take_immediate;
+  assign immediate_open[1] = (immediate_count == 2'd1 && !take_immediate) || (immediate_count == 2'd2 && take_immediate);
+
   for (genvar slot = 0; slot < 2; slot++) begin : g_immediate
     logic       immediate_clock;
     immediate_t stored;
 
     clock_gate u_immediate_gate (
       .clk         (clk),
-      .enable      (immediate_load[slot]),
+      .enable      (immediate_open[slot]),
       .test_enable (test_enable),
       .gated_clk   (immediate_clock)
     );
