@@ -485,9 +485,11 @@ module reorder_engine
     end
   end
 
+  // The hold register takes every update offered while it holds none, so its gate sees only
+  // registers. Whether the update stays is decided late in cycle A and reaches hold_valid alone.
   clock_gate u_hold_gate (
     .clk         (clk),
-    .enable      (evaluate && hold_next && !hold_valid),
+    .enable      (update_valid && !hold_valid),
     .test_enable (test_enable),
     .gated_clk   (hold_clock)
   );
@@ -584,9 +586,11 @@ module reorder_engine
 
   logic read_clock;
 
+  // The owner and address are only looked at while read_valid is set, so they are clocked in
+  // every cycle that can issue a read, and the late decision goes to read_valid alone.
   clock_gate u_read_gate (
     .clk         (clk),
-    .enable      (read_valid_next),
+    .enable      (evaluate || walk_active || entry_count != '0),
     .test_enable (test_enable),
     .gated_clk   (read_clock)
   );
@@ -1878,8 +1882,18 @@ module reorder_engine
   // images into the bitmap memory for host reads, and wait for a cycle A without a clear.
   // The set-up itself then takes the window start and size from the last register, which
   // the bus keeps showing.
+  // The set-up test of an idle command is registered, like the command's select, because
+  // cmd_agr comes straight from the lite side and the valid test is a read of every agreement.
+  // cmd_agr is already held in the cycle before cmd_valid rises, and only the command itself
+  // changes its agreement's valid flag, so both registers are current while cmd_valid is set.
+  logic setup_fill_q;
+
+  always_ff @(posedge clk) begin
+    setup_fill_q <= cmd_setup && !cmd_teardown && cmd_in_range && !cmd_agr_valid;
+  end
+
   assign fill_wanted = (command_state == COMMAND_IDLE)
-                       ? cmd_setup && !cmd_teardown && cmd_in_range && !cmd_agr_valid
+                       ? setup_fill_q
                        : command_state == COMMAND_FLUSH && setup_pending && flush_walk_done;
   assign fill_done = fill_count == 2'd3;
   assign fill_needs_memory = fill_count != 2'd2;
@@ -2013,7 +2027,7 @@ module reorder_engine
 
     clock_gate u_address_low_gate (
       .clk         (clk),
-      .enable      (fill_run && fill_count == 2'd0 && cmd_select[index]),
+      .enable      (fill_run && fill_count == 2'd0 && cmd_select_q[index]),
       .test_enable (test_enable),
       .gated_clk   (address_low_clock)
     );
@@ -2024,7 +2038,7 @@ module reorder_engine
 
     clock_gate u_address_high_gate (
       .clk         (clk),
-      .enable      (fill_run && fill_count == 2'd1 && cmd_select[index]),
+      .enable      (fill_run && fill_count == 2'd1 && cmd_select_q[index]),
       .test_enable (test_enable),
       .gated_clk   (address_high_clock)
     );
@@ -2036,7 +2050,7 @@ module reorder_engine
 
     clock_gate u_config_gate (
       .clk         (clk),
-      .enable      (fill_run && fill_count == 2'd2 && cmd_select[index]),
+      .enable      (fill_run && fill_count == 2'd2 && cmd_select_q[index]),
       .test_enable (test_enable),
       .gated_clk   (config_clock)
     );
