@@ -858,13 +858,20 @@ module reorder_engine
     .gated_clk   (walk_ws_clock)
   );
 
+  // The move is decided late in cycle A, so the table's value, the move target and whether the
+  // move hits the walk are registered apart and meet in cycle B. A move while no walk is active
+  // counts as a hit, because the only walk that can start in this cycle is its own.
+  logic            walk_ws_moved;
+  logic [SN_W-1:0] walk_ws_target;
+  logic [SN_W-1:0] walk_ws_held;
+
   always_ff @(posedge walk_ws_clock) begin
-    if (move_now && (direct_start || current.info.agr_index == walk_agr)) begin
-      walk_ws <= move_target;
-    end else begin
-      walk_ws <= walk_ws_table;
-    end
+    walk_ws_moved <= move_now && (!walk_active || current.info.agr_index == walk_agr);
+    walk_ws_target <= move_target;
+    walk_ws_held <= walk_ws_table;
   end
+
+  assign walk_ws = walk_ws_moved ? walk_ws_target : walk_ws_held;
 
   assign skip_allowed = cycle_b && !stage_same;
   assign word_ok = live_valid && live_word == walk_block[0];
@@ -1027,6 +1034,8 @@ module reorder_engine
   logic             walk_start;
   logic             start_direct;
   logic             start_any;
+  logic             direct_possible;
+  logic             start_load;
   walk_entry_t      head_entry;
   logic [SN_W-1:0]  start_ptr;
   logic [SN_W-1:0]  start_target;
@@ -1080,8 +1089,14 @@ module reorder_engine
   assign start_direct = cycle_a && direct_start;
   assign start_any = walk_start || start_direct;
 
+  // The start registers are loaded for every BAR taken while no walk runs or waits, and the
+  // late test of a direct start reaches walk_active alone. A start in cycle A can only be a
+  // direct one and a start in cycle B only a queued one, so the phase picks the start values.
+  assign direct_possible = evaluate && is_bar && !walk_active && entry_count == '0;
+  assign start_load = walk_start || direct_possible;
+
   always_comb begin
-    if (start_direct) begin
+    if (cycle_a) begin
       start_agr = current.info.agr_index;
       start_kind = WALK_MOVE;
       start_status = STATUS_FLUSH_BAR;
@@ -1102,7 +1117,7 @@ module reorder_engine
     start_block1 = start_block + 7'd1;
     start_block2 = start_block + 7'd2;
     start_target_block = start_target[SN_W-1:5];
-    start_passed = !start_direct && head_passed;
+    start_passed = !cycle_a && head_passed;
     if (!start_passed) begin
       start_phase = PHASE_FLUSH;
     end else if (start_kind == WALK_TIMEOUT) begin
@@ -1158,7 +1173,7 @@ module reorder_engine
   assign walk_data = (cycle_b && stage_valid && write_addr == read_pending_addr) ? store_data : bypassed;
   assign live_load = live_from_read || fold || start_live;
   assign mask_load = (decide && push) || fold || start_any;
-  assign pointer_load = decide || probe_reset || start_any;
+  assign pointer_load = decide || probe_reset || start_load;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -1208,7 +1223,7 @@ module reorder_engine
 
   clock_gate u_walk_static_gate (
     .clk         (clk),
-    .enable      (start_any),
+    .enable      (start_load),
     .test_enable (test_enable),
     .gated_clk   (walk_static_clock)
   );
@@ -1239,7 +1254,7 @@ module reorder_engine
   );
 
   always_ff @(posedge walk_pointer_clock) begin
-    if (start_direct && skip_first) begin
+    if (direct_possible && skip_first) begin
       walk_ptr <= {start_block1, 5'd0};
       walk_block <= start_block1;
       walk_block1 <= start_block2;
@@ -1247,7 +1262,7 @@ module reorder_engine
       walk_low <= 5'd0;
       walk_visit <= 2'd1;
       walk_origin_bit <= start_ptr[4:0];
-    end else if (start_any) begin
+    end else if (start_load) begin
       walk_ptr <= start_ptr;
       walk_block <= start_block;
       walk_block1 <= start_block1;
@@ -1800,8 +1815,8 @@ module reorder_engine
   assign timeout_push = cycle_b && (timeout_pick_q & timeout_candidates) != '0 && !give_way && entry_space;
 
   // Cycle B lends the cycle-A read to a timeout push first, then to a teardown push, then to
-  // a host table read. The command's select is registered so that every input of the lent
-  // read comes from a flop.
+  // a host table read. Its select is formed in the cycle A before it (table read port), so the
+  // lent read starts at a register. The command's select is also kept for the set-up fill.
   always_ff @(posedge clk) begin
     for (int index = 0; index < A; index++) begin
       cmd_select_q[index] <= cmd_agr == AGR_FIELD_W'(index);
@@ -1815,8 +1830,6 @@ module reorder_engine
       cmd_valid_q <= cmd_valid;
     end
   end
-
-  assign port_b_select = timeout_wanted ? timeout_pick_q : (cmd_valid_q ? cmd_select_q : table_select);
 
   // ---------------------------------------------------------------------------------------
   // register commands
@@ -2173,19 +2186,39 @@ module reorder_engine
   logic [11:0] table_timeout;
   logic        table_word_clock;
 
+  logic         table_load;
+  logic [A-1:0] table_select_next;
+
+  assign table_load = table_rd_request && !table_armed && !table_rd_done;
+
   clock_gate u_table_gate (
     .clk         (clk),
-    .enable      (table_rd_request && !table_armed && !table_rd_done),
+    .enable      (table_load),
     .test_enable (test_enable),
     .gated_clk   (table_clock)
   );
 
-  always_ff @(posedge table_clock) begin
+  always_comb begin
     for (int index = 0; index < A; index++) begin
-      table_select[index] <= table_rd_agr == AGR_FIELD_W'(index);
+      table_select_next[index] = table_load ? table_rd_agr == AGR_FIELD_W'(index) : table_select[index];
     end
+  end
+
+  always_ff @(posedge table_clock) begin
+    table_select <= table_select_next;
     table_agr <= table_rd_agr;
     table_field <= table_rd_field;
+  end
+
+  // the select of the lent read, for the cycle B after this cycle A
+  always_ff @(posedge move_select_clock) begin
+    if (timeout_pick != '0) begin
+      port_b_select <= timeout_pick;
+    end else if (cmd_valid) begin
+      port_b_select <= cmd_select;
+    end else begin
+      port_b_select <= table_select_next;
+    end
   end
 
   always_comb begin
