@@ -212,6 +212,13 @@ module reorder_engine
     return half ^ carries[11:0];
   endfunction
 
+  // point lies 1 to 64 past start
+  function automatic logic past_start(input logic [11:0] point, input logic [11:0] start);
+    logic [11:0] distance;
+    distance = prefix_sum(point, ~start, 1'b1);
+    return distance != '0 && distance[11:7] == '0 && !(distance[6] && distance[5:0] != '0);
+  endfunction
+
   // ---------------------------------------------------------------------------------------
   // agreement table
   // ---------------------------------------------------------------------------------------
@@ -828,6 +835,7 @@ module reorder_engine
   logic                   flush_end;
   logic                   skip_found;
   logic                   skip_in_order;
+  logic                   ptr_follows;
 
   logic [5:0]             flush_limit;
   logic [5:0]             run_end;
@@ -908,6 +916,37 @@ module reorder_engine
   assign skip_candidates = from_low & below(skip_limit);
   assign skip_index = lowest_one(skip_candidates);
 
+  // The window start follows the pointer once the walk has passed it (the pointer never runs
+  // 2,048 ahead). The test is taken from registers for each value that the pointer can take,
+  // and the decision only picks one. A pointer that stays in its block gets late low bits x,
+  // which meet two five-bit compares: with b = {block, 0} - window start, {block, x} is 1 to
+  // 64 past the start when b <= 64 and 1 <= b + x <= 64, or when b >= 4,065 and b + x >= 4,097.
+  logic            pointer_follows;
+  logic            target_follows;
+  logic            next_block_follows;
+  logic            skip_follows;
+  logic            run_follows;
+  logic [SN_W-1:0] block_distance;
+  logic            block_near;
+  logic            block_wrap;
+  logic [6:0]      block_room;
+  logic [5:0]      block_need;
+
+  assign pointer_follows = past_start(walk_ptr, walk_ws);
+  assign target_follows = past_start(walk_target, walk_ws);
+  assign next_block_follows = past_start({walk_block1, 5'd0}, walk_ws);
+  assign block_distance = prefix_sum({walk_block, 5'd0}, ~walk_ws, 1'b1);
+  assign block_near = block_distance[SN_W-1:7] == '0 && !(block_distance[6] && block_distance[5:0] != '0);
+  assign block_room = 7'd64 - block_distance[6:0];
+  assign block_wrap = block_distance[SN_W-1:5] == '1 && block_distance[4:0] != '0;
+  assign block_need = 6'd33 - 6'(block_distance[4:0]);
+  assign skip_follows = (block_near && !less_than(12'(block_room), 12'(skip_index[4:0]))
+                         && (block_distance != '0 || skip_index[4:0] != '0))
+                     || (block_wrap && !less_than(12'(skip_index[4:0]), 12'(block_need)));
+  assign run_follows = (block_near && !less_than(12'(block_room), 12'(run_end[4:0]))
+                        && (block_distance != '0 || run_end[4:0] != '0))
+                    || (block_wrap && !less_than(12'(run_end[4:0]), 12'(block_need)));
+
   always_comb begin
     decided = '0;
     push = 1'b0;
@@ -926,6 +965,7 @@ module reorder_engine
     flush_end = 1'b0;
     skip_found = 1'b0;
     skip_in_order = 1'b0;
+    ptr_follows = pointer_follows;
 
     if (probe_reset) begin
       block_next = walk_ptr[SN_W-1:5];
@@ -947,6 +987,7 @@ module reorder_engine
               // Nothing is stored a full slot span past the release head, so a flush that
               // has looked at one span goes straight to its target.
               ptr_next = walk_target;
+              ptr_follows = target_follows;
               block_next = walk_target[SN_W-1:5];
               block1_next = target_block1;
               block2_next = target_block2;
@@ -960,6 +1001,7 @@ module reorder_engine
               endcase
             end else begin
               ptr_next = {walk_block1, 5'd0};
+              ptr_follows = next_block_follows;
               block_next = walk_block1;
               block1_next = walk_block2;
               block2_next = walk_block2 + 7'd1;
@@ -977,6 +1019,7 @@ module reorder_engine
             skip_found = 1'b1;
             skip_in_order = walk_visit == 2'd0 && skip_index[4:0] == walk_origin_bit;
             ptr_next = {walk_block, skip_index[4:0]};
+            ptr_follows = skip_follows;
             low_next = skip_index[4:0];
             visit_next = 2'd0;
             phase_next = PHASE_EXTEND;
@@ -1005,6 +1048,7 @@ module reorder_engine
             push = decided != '0;
             if (run_end[5]) begin
               ptr_next = {walk_block1, 5'd0};
+              ptr_follows = next_block_follows;
               block_next = walk_block1;
               block1_next = walk_block2;
               block2_next = walk_block2 + 7'd1;
@@ -1016,6 +1060,7 @@ module reorder_engine
               end
             end else begin
               ptr_next = {walk_block, run_end[4:0]};
+              ptr_follows = run_follows;
               low_next = run_end[4:0];
               stop_now = 1'b1;
             end
@@ -1148,13 +1193,8 @@ module reorder_engine
   assign latest = store_same_word ? store_data : live;
   assign folded = latest & ~decided_all;
 
-  // The window start follows the pointer once the walk has passed it, which is a compare
-  // of the new pointer against the window start (the pointer never runs 2,048 ahead).
-  logic [SN_W-1:0] follow_distance;
-
-  assign follow_distance = prefix_sum(ptr_next, ~walk_ws, 1'b1);
-  assign follow = walk_active && cycle_b && follow_distance != '0 && follow_distance[SN_W-1:7] == '0
-               && !(follow_distance[6] && follow_distance[5:0] != '0);
+  // window start follows the walk
+  assign follow = walk_active && cycle_b && ptr_follows;
 
   // walk state registers
   logic walk_pointer_clock;
