@@ -242,7 +242,8 @@ the release walk, the timeout scan and register commands own the table, in that 
 priority. A command that loses waits for the next slot, and its AXI4-Lite response waits with
 it. Both cycles hold the table for one cycle only, so no state is ever read by one owner while
 another writes it. Cycle B lends the read port of cycle A to a timeout push, a teardown push or
-a host table read, in that order, so none of them has a table read of its own. Cycle A never
+a host table read, in that order, so none of them has a table read of its own. The select of that
+read is formed in the cycle A before, so the lent read starts at a register. Cycle A never
 reads TA and timeout, so the host gets the TA from images in the bitmap memory and the timeout
 through a 12-bit AND-OR of its own. A host table read keeps the engine out of idle until it has
 been served.
@@ -275,12 +276,18 @@ agreement's last update has left cycle A, which closes the race of design-review
 Walks start and follow the window from values read before the start. Every entry of the walk
 queue carries the release head, size and TID of its agreement, read when it is pushed, and the
 release head of a queued entry follows the write-backs of its agreement's walk. In cycle A the
-engine registers the walk's window start (with the move of that cycle when it hits the walk's
-agreement) and whether the update being stored belongs to the walking agreement. A walk start
-and the test that moves the window start behind the walk's pointer then need no table lookup in
-cycle B. A BAR that starts its walk directly, whose release head lies in a bitmap word that
-holds nothing and whose starting number lies in a later 32-SN block, reads the next word at once
-and starts its walk on that block. An empty word therefore costs the BAR no read slot.
+engine registers the walking agreement's window start from the table, the move target of that
+cycle with a flag for a move that hits the walk, and whether the update being stored belongs to
+the walking agreement. Cycle B takes the walk's window start from the first two by the flag, so
+the late move decision reaches a single flop. A walk start and the test that moves the window
+start behind the walk's pointer then need no table lookup in cycle B. That test is taken from
+registers for every value that the pointer can take, and the walk's decision only picks one, so
+a pointer that stays in its block meets two five-bit compares with its late low bits instead of
+a 12-bit subtraction. The start registers of a walk are loaded for every BAR taken while no walk
+runs or waits, and only the walk's active flag follows the late test of a direct start. A BAR
+that starts its walk directly, whose release head lies in a bitmap word that holds nothing and
+whose starting number lies in a later 32-SN block, reads the next word at once and starts its
+walk on that block. An empty word therefore costs the BAR no read slot.
 
 The four window moves follow the recipient rules of IEEE 802.11 for HT-immediate block ack, as
 the interface specification lists them. An update whose SN lies 64 or more past its agreement's
@@ -305,6 +312,8 @@ carries the old generation.
 Set-up writes the agreement in two steps. While the agreement is invalid and no walk of it is
 left, the engine takes TA, TID, size and timeout from the staging registers one register a step
 over a 32-bit bus, and writes the two TA images for host reads into the bitmap memory. The
+fill steps take the command's agreement select and set-up test from registers, because
+``cmd_agr`` comes straight from the lite side and is held from the cycle before ``cmd_valid``. The
 set-up is then decided in a cycle B and written in the cycle A after it (valid, window start,
 release head and the bitmap flags). That cycle A takes no update, so no other agreement writes
 its window start or release head in it, and every agreement loads them from one shared value.
@@ -358,6 +367,9 @@ not reach a clock enable. A slot that turns out to hold a defragmented MSDU leav
 the queue instead of a descriptor. The marker never shows on ``desc_``, it is dropped when it
 reaches the head, and the fragments follow it. Immediate descriptors (discards and
 ``NO_AGREEMENT``) and the defragmentation unit's discards are merged between walk descriptors.
+The slots of the release queue and of the immediate queue are clocked whenever they can change,
+so the walk's word and an immediate descriptor, both decided late, reach only their data inputs
+and the two counts.
 ``desc_tvalid`` comes from a flop. A BAR's first descriptor leaves four cycles after its update
 reaches the engine: cycle A, the bitmap read, the descriptor read and the output register.
 
@@ -544,6 +556,19 @@ after placement, so it starts and ends at a register. A decision that reaches ev
 cycle-B decision needs from the table are registered in the cycle A before it. Sums and compares
 on decision paths are written as prefix trees or as compares with registered values, because a
 full-adder map turns an adder operator into a ripple chain.
+
+The balanced tree clocks each clock gate well ahead of the registers behind it. On the row
+floorplan the gates of the reorder engine stood about 2.7 ns ahead of the registers that decide
+their enables (``route_4_rows``), so an enable has that much less time than a path between
+registers, and no late decision may reach a gate. A register group whose load is decided late is
+clocked in every cycle in which it may load and keeps its value through its data input (the hold
+register, the bitmap read's owner and address, the walk's start registers, the sequencer's queue
+slots), and the decision itself reaches only a valid flag or a count. The window-start gates of
+the agreement table are the exception. A window move and a follow are decided in the cycle of
+their write, and keeping the 19 bits of every agreement through a multiplexer would put the same
+decision, with a wider fan-out, on data inputs that are clocked only a gate delay after the
+gate. Their enables therefore take the outcome of cycle A and the walk's follow test, which is
+taken from registers (Reorder engine).
 
 Port budgets are taken from the mean clock arrival at the port registers: PHY inputs 45% of
 ``rx_clk``, ``msdu_`` outputs 50% and ``hnd_`` inputs 45% of ``core_clk``, ``desc_`` 40%, and
