@@ -212,6 +212,13 @@ module reorder_engine
     return half ^ carries[11:0];
   endfunction
 
+  // point lies 1 to 64 past start
+  function automatic logic past_start(input logic [11:0] point, input logic [11:0] start);
+    logic [11:0] distance;
+    distance = prefix_sum(point, ~start, 1'b1);
+    return distance != '0 && distance[11:7] == '0 && !(distance[6] && distance[5:0] != '0);
+  endfunction
+
   // ---------------------------------------------------------------------------------------
   // agreement table
   // ---------------------------------------------------------------------------------------
@@ -485,9 +492,11 @@ module reorder_engine
     end
   end
 
+  // The hold register takes every update offered while it holds none, so its gate sees only
+  // registers. Whether the update stays is decided late in cycle A and reaches hold_valid alone.
   clock_gate u_hold_gate (
     .clk         (clk),
-    .enable      (evaluate && hold_next && !hold_valid),
+    .enable      (update_valid && !hold_valid),
     .test_enable (test_enable),
     .gated_clk   (hold_clock)
   );
@@ -584,9 +593,11 @@ module reorder_engine
 
   logic read_clock;
 
+  // The owner and address are only looked at while read_valid is set, so they are clocked in
+  // every cycle that can issue a read, and the late decision goes to read_valid alone.
   clock_gate u_read_gate (
     .clk         (clk),
-    .enable      (read_valid_next),
+    .enable      (evaluate || walk_active || entry_count != '0),
     .test_enable (test_enable),
     .gated_clk   (read_clock)
   );
@@ -824,6 +835,7 @@ module reorder_engine
   logic                   flush_end;
   logic                   skip_found;
   logic                   skip_in_order;
+  logic                   ptr_follows;
 
   logic [5:0]             flush_limit;
   logic [5:0]             run_end;
@@ -854,13 +866,20 @@ module reorder_engine
     .gated_clk   (walk_ws_clock)
   );
 
+  // The move is decided late in cycle A, so the table's value, the move target and whether the
+  // move hits the walk are registered apart and meet in cycle B. A move while no walk is active
+  // counts as a hit, because the only walk that can start in this cycle is its own.
+  logic            walk_ws_moved;
+  logic [SN_W-1:0] walk_ws_target;
+  logic [SN_W-1:0] walk_ws_held;
+
   always_ff @(posedge walk_ws_clock) begin
-    if (move_now && (direct_start || current.info.agr_index == walk_agr)) begin
-      walk_ws <= move_target;
-    end else begin
-      walk_ws <= walk_ws_table;
-    end
+    walk_ws_moved <= move_now && (!walk_active || current.info.agr_index == walk_agr);
+    walk_ws_target <= move_target;
+    walk_ws_held <= walk_ws_table;
   end
+
+  assign walk_ws = walk_ws_moved ? walk_ws_target : walk_ws_held;
 
   assign skip_allowed = cycle_b && !stage_same;
   assign word_ok = live_valid && live_word == walk_block[0];
@@ -897,6 +916,37 @@ module reorder_engine
   assign skip_candidates = from_low & below(skip_limit);
   assign skip_index = lowest_one(skip_candidates);
 
+  // The window start follows the pointer once the walk has passed it (the pointer never runs
+  // 2,048 ahead). The test is taken from registers for each value that the pointer can take,
+  // and the decision only picks one. A pointer that stays in its block gets late low bits x,
+  // which meet two five-bit compares: with b = {block, 0} - window start, {block, x} is 1 to
+  // 64 past the start when b <= 64 and 1 <= b + x <= 64, or when b >= 4,065 and b + x >= 4,097.
+  logic            pointer_follows;
+  logic            target_follows;
+  logic            next_block_follows;
+  logic            skip_follows;
+  logic            run_follows;
+  logic [SN_W-1:0] block_distance;
+  logic            block_near;
+  logic            block_wrap;
+  logic [6:0]      block_room;
+  logic [5:0]      block_need;
+
+  assign pointer_follows = past_start(walk_ptr, walk_ws);
+  assign target_follows = past_start(walk_target, walk_ws);
+  assign next_block_follows = past_start({walk_block1, 5'd0}, walk_ws);
+  assign block_distance = prefix_sum({walk_block, 5'd0}, ~walk_ws, 1'b1);
+  assign block_near = block_distance[SN_W-1:7] == '0 && !(block_distance[6] && block_distance[5:0] != '0);
+  assign block_room = 7'd64 - block_distance[6:0];
+  assign block_wrap = block_distance[SN_W-1:5] == '1 && block_distance[4:0] != '0;
+  assign block_need = 6'd33 - 6'(block_distance[4:0]);
+  assign skip_follows = (block_near && !less_than(12'(block_room), 12'(skip_index[4:0]))
+                         && (block_distance != '0 || skip_index[4:0] != '0))
+                     || (block_wrap && !less_than(12'(skip_index[4:0]), 12'(block_need)));
+  assign run_follows = (block_near && !less_than(12'(block_room), 12'(run_end[4:0]))
+                        && (block_distance != '0 || run_end[4:0] != '0))
+                    || (block_wrap && !less_than(12'(run_end[4:0]), 12'(block_need)));
+
   always_comb begin
     decided = '0;
     push = 1'b0;
@@ -915,6 +965,7 @@ module reorder_engine
     flush_end = 1'b0;
     skip_found = 1'b0;
     skip_in_order = 1'b0;
+    ptr_follows = pointer_follows;
 
     if (probe_reset) begin
       block_next = walk_ptr[SN_W-1:5];
@@ -936,6 +987,7 @@ module reorder_engine
               // Nothing is stored a full slot span past the release head, so a flush that
               // has looked at one span goes straight to its target.
               ptr_next = walk_target;
+              ptr_follows = target_follows;
               block_next = walk_target[SN_W-1:5];
               block1_next = target_block1;
               block2_next = target_block2;
@@ -949,6 +1001,7 @@ module reorder_engine
               endcase
             end else begin
               ptr_next = {walk_block1, 5'd0};
+              ptr_follows = next_block_follows;
               block_next = walk_block1;
               block1_next = walk_block2;
               block2_next = walk_block2 + 7'd1;
@@ -966,6 +1019,7 @@ module reorder_engine
             skip_found = 1'b1;
             skip_in_order = walk_visit == 2'd0 && skip_index[4:0] == walk_origin_bit;
             ptr_next = {walk_block, skip_index[4:0]};
+            ptr_follows = skip_follows;
             low_next = skip_index[4:0];
             visit_next = 2'd0;
             phase_next = PHASE_EXTEND;
@@ -994,6 +1048,7 @@ module reorder_engine
             push = decided != '0;
             if (run_end[5]) begin
               ptr_next = {walk_block1, 5'd0};
+              ptr_follows = next_block_follows;
               block_next = walk_block1;
               block1_next = walk_block2;
               block2_next = walk_block2 + 7'd1;
@@ -1005,6 +1060,7 @@ module reorder_engine
               end
             end else begin
               ptr_next = {walk_block, run_end[4:0]};
+              ptr_follows = run_follows;
               low_next = run_end[4:0];
               stop_now = 1'b1;
             end
@@ -1023,6 +1079,8 @@ module reorder_engine
   logic             walk_start;
   logic             start_direct;
   logic             start_any;
+  logic             direct_possible;
+  logic             start_load;
   walk_entry_t      head_entry;
   logic [SN_W-1:0]  start_ptr;
   logic [SN_W-1:0]  start_target;
@@ -1076,8 +1134,14 @@ module reorder_engine
   assign start_direct = cycle_a && direct_start;
   assign start_any = walk_start || start_direct;
 
+  // The start registers are loaded for every BAR taken while no walk runs or waits, and the
+  // late test of a direct start reaches walk_active alone. A start in cycle A can only be a
+  // direct one and a start in cycle B only a queued one, so the phase picks the start values.
+  assign direct_possible = evaluate && is_bar && !walk_active && entry_count == '0;
+  assign start_load = walk_start || direct_possible;
+
   always_comb begin
-    if (start_direct) begin
+    if (cycle_a) begin
       start_agr = current.info.agr_index;
       start_kind = WALK_MOVE;
       start_status = STATUS_FLUSH_BAR;
@@ -1098,7 +1162,7 @@ module reorder_engine
     start_block1 = start_block + 7'd1;
     start_block2 = start_block + 7'd2;
     start_target_block = start_target[SN_W-1:5];
-    start_passed = !start_direct && head_passed;
+    start_passed = !cycle_a && head_passed;
     if (!start_passed) begin
       start_phase = PHASE_FLUSH;
     end else if (start_kind == WALK_TIMEOUT) begin
@@ -1129,13 +1193,8 @@ module reorder_engine
   assign latest = store_same_word ? store_data : live;
   assign folded = latest & ~decided_all;
 
-  // The window start follows the pointer once the walk has passed it, which is a compare
-  // of the new pointer against the window start (the pointer never runs 2,048 ahead).
-  logic [SN_W-1:0] follow_distance;
-
-  assign follow_distance = prefix_sum(ptr_next, ~walk_ws, 1'b1);
-  assign follow = walk_active && cycle_b && follow_distance != '0 && follow_distance[SN_W-1:7] == '0
-               && !(follow_distance[6] && follow_distance[5:0] != '0);
+  // window start follows the walk
+  assign follow = walk_active && cycle_b && ptr_follows;
 
   // walk state registers
   logic walk_pointer_clock;
@@ -1154,7 +1213,7 @@ module reorder_engine
   assign walk_data = (cycle_b && stage_valid && write_addr == read_pending_addr) ? store_data : bypassed;
   assign live_load = live_from_read || fold || start_live;
   assign mask_load = (decide && push) || fold || start_any;
-  assign pointer_load = decide || probe_reset || start_any;
+  assign pointer_load = decide || probe_reset || start_load;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -1204,7 +1263,7 @@ module reorder_engine
 
   clock_gate u_walk_static_gate (
     .clk         (clk),
-    .enable      (start_any),
+    .enable      (start_load),
     .test_enable (test_enable),
     .gated_clk   (walk_static_clock)
   );
@@ -1235,7 +1294,7 @@ module reorder_engine
   );
 
   always_ff @(posedge walk_pointer_clock) begin
-    if (start_direct && skip_first) begin
+    if (direct_possible && skip_first) begin
       walk_ptr <= {start_block1, 5'd0};
       walk_block <= start_block1;
       walk_block1 <= start_block2;
@@ -1243,7 +1302,7 @@ module reorder_engine
       walk_low <= 5'd0;
       walk_visit <= 2'd1;
       walk_origin_bit <= start_ptr[4:0];
-    end else if (start_any) begin
+    end else if (start_load) begin
       walk_ptr <= start_ptr;
       walk_block <= start_block;
       walk_block1 <= start_block1;
@@ -1796,8 +1855,8 @@ module reorder_engine
   assign timeout_push = cycle_b && (timeout_pick_q & timeout_candidates) != '0 && !give_way && entry_space;
 
   // Cycle B lends the cycle-A read to a timeout push first, then to a teardown push, then to
-  // a host table read. The command's select is registered so that every input of the lent
-  // read comes from a flop.
+  // a host table read. Its select is formed in the cycle A before it (table read port), so the
+  // lent read starts at a register. The command's select is also kept for the set-up fill.
   always_ff @(posedge clk) begin
     for (int index = 0; index < A; index++) begin
       cmd_select_q[index] <= cmd_agr == AGR_FIELD_W'(index);
@@ -1811,8 +1870,6 @@ module reorder_engine
       cmd_valid_q <= cmd_valid;
     end
   end
-
-  assign port_b_select = timeout_wanted ? timeout_pick_q : (cmd_valid_q ? cmd_select_q : table_select);
 
   // ---------------------------------------------------------------------------------------
   // register commands
@@ -1878,8 +1935,18 @@ module reorder_engine
   // images into the bitmap memory for host reads, and wait for a cycle A without a clear.
   // The set-up itself then takes the window start and size from the last register, which
   // the bus keeps showing.
+  // The set-up test of an idle command is registered, like the command's select, because
+  // cmd_agr comes straight from the lite side and the valid test is a read of every agreement.
+  // cmd_agr is already held in the cycle before cmd_valid rises, and only the command itself
+  // changes its agreement's valid flag, so both registers are current while cmd_valid is set.
+  logic setup_fill_q;
+
+  always_ff @(posedge clk) begin
+    setup_fill_q <= cmd_setup && !cmd_teardown && cmd_in_range && !cmd_agr_valid;
+  end
+
   assign fill_wanted = (command_state == COMMAND_IDLE)
-                       ? cmd_setup && !cmd_teardown && cmd_in_range && !cmd_agr_valid
+                       ? setup_fill_q
                        : command_state == COMMAND_FLUSH && setup_pending && flush_walk_done;
   assign fill_done = fill_count == 2'd3;
   assign fill_needs_memory = fill_count != 2'd2;
@@ -2013,7 +2080,7 @@ module reorder_engine
 
     clock_gate u_address_low_gate (
       .clk         (clk),
-      .enable      (fill_run && fill_count == 2'd0 && cmd_select[index]),
+      .enable      (fill_run && fill_count == 2'd0 && cmd_select_q[index]),
       .test_enable (test_enable),
       .gated_clk   (address_low_clock)
     );
@@ -2024,7 +2091,7 @@ module reorder_engine
 
     clock_gate u_address_high_gate (
       .clk         (clk),
-      .enable      (fill_run && fill_count == 2'd1 && cmd_select[index]),
+      .enable      (fill_run && fill_count == 2'd1 && cmd_select_q[index]),
       .test_enable (test_enable),
       .gated_clk   (address_high_clock)
     );
@@ -2036,7 +2103,7 @@ module reorder_engine
 
     clock_gate u_config_gate (
       .clk         (clk),
-      .enable      (fill_run && fill_count == 2'd2 && cmd_select[index]),
+      .enable      (fill_run && fill_count == 2'd2 && cmd_select_q[index]),
       .test_enable (test_enable),
       .gated_clk   (config_clock)
     );
@@ -2159,19 +2226,39 @@ module reorder_engine
   logic [11:0] table_timeout;
   logic        table_word_clock;
 
+  logic         table_load;
+  logic [A-1:0] table_select_next;
+
+  assign table_load = table_rd_request && !table_armed && !table_rd_done;
+
   clock_gate u_table_gate (
     .clk         (clk),
-    .enable      (table_rd_request && !table_armed && !table_rd_done),
+    .enable      (table_load),
     .test_enable (test_enable),
     .gated_clk   (table_clock)
   );
 
-  always_ff @(posedge table_clock) begin
+  always_comb begin
     for (int index = 0; index < A; index++) begin
-      table_select[index] <= table_rd_agr == AGR_FIELD_W'(index);
+      table_select_next[index] = table_load ? table_rd_agr == AGR_FIELD_W'(index) : table_select[index];
     end
+  end
+
+  always_ff @(posedge table_clock) begin
+    table_select <= table_select_next;
     table_agr <= table_rd_agr;
     table_field <= table_rd_field;
+  end
+
+  // the select of the lent read, for the cycle B after this cycle A
+  always_ff @(posedge move_select_clock) begin
+    if (timeout_pick != '0) begin
+      port_b_select <= timeout_pick;
+    end else if (cmd_valid) begin
+      port_b_select <= cmd_select;
+    end else begin
+      port_b_select <= table_select_next;
+    end
   end
 
   always_comb begin
