@@ -253,6 +253,8 @@ module reorder_engine
   logic cycle_a;
   logic cycle_b;
   logic idle;
+  logic idle_next;
+  logic select_phase_a;
   logic evaluate;
 
   logic                   hold_valid;
@@ -271,15 +273,21 @@ module reorder_engine
   // The idle test comes from a register, because the slot phase reaches nearly every
   // decision. An engine that had no work, took no update and saw no command or timeout in
   // the last cycle still has no work, so the register only misses the first idle cycle.
+  assign idle_next = !stage_valid && !walk_active && entry_count == '0 && !clear_valid && !hold_valid
+                  && command_state == COMMAND_IDLE && !evaluate && !cmd_valid && expired == '0
+                  && !table_rd_request;
+
+  // The table read takes the phase from a copy of its own, so that the phase's fan-out to
+  // nearly every decision is not buffered in front of the read.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot_b <= 1'b0;
       idle <= 1'b0;
+      select_phase_a <= 1'b1;
     end else begin
       slot_b <= cycle_a;
-      idle <= !stage_valid && !walk_active && entry_count == '0 && !clear_valid && !hold_valid
-           && command_state == COMMAND_IDLE && !evaluate && !cmd_valid && expired == '0
-           && !table_rd_request;
+      idle <= idle_next;
+      select_phase_a <= !cycle_a || idle_next;
     end
   end
 
@@ -400,7 +408,7 @@ module reorder_engine
     sel_used = '0;
     for (int index = 0; index < A; index++) begin
       update_select[index] = update.info.agr_index == AGR_FIELD_W'(index);
-      if (cycle_b) begin
+      if (!select_phase_a) begin
         select[index] = port_b_select[index];
       end else if (hold_valid) begin
         select[index] = hold_select[index];
@@ -754,13 +762,15 @@ module reorder_engine
       immediate_defrag = stage.defrag;
       immediate_defrag_ctx = stage.defrag_ctx;
       immediate_frag_last = stage.frag_count;
-    end else if (data_old || no_agreement_now) begin
-      immediate_valid = 1'b1;
+    end else begin
+      // The fields are taken whether or not the update is discarded, because the sequencer
+      // clocks a free slot in every cycle and counts it only with immediate_valid.
+      immediate_valid = data_old || no_agreement_now;
       immediate_desc.amsdu = current.info.amsdu;
       immediate_desc.more_frag = current.info.more_frag;
       immediate_desc.no_handle = no_handle;
-      immediate_desc.status = data_old ? STATUS_DISCARD_OLD : STATUS_NO_AGREEMENT;
-      immediate_desc.agr_index = data_old ? current.info.agr_index : '0;
+      immediate_desc.status = agreement_ok ? STATUS_DISCARD_OLD : STATUS_NO_AGREEMENT;
+      immediate_desc.agr_index = agreement_ok ? current.info.agr_index : '0;
       immediate_desc.tid = current.info.tid;
       immediate_desc.fn = current.info.fn;
       immediate_desc.sn = sn;
