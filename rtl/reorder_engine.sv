@@ -710,10 +710,9 @@ module reorder_engine
   logic        store_decided;
   logic [31:0] store_bit_mask;
 
-  logic                   live_valid;
-  logic                   live_word;
-  logic [31:0]            live;
-  logic [31:0]            mask;
+  logic [1:0][31:0]       walk_word;
+  logic [1:0][31:0]       walk_mask;
+  logic [1:0]             walk_have;
 
   assign store_active = cycle_b && stage_valid;
   assign store_old = bypassed;
@@ -723,8 +722,8 @@ module reorder_engine
 
   // A repeat of an SN that the walk decided in this slot's cycle A but has not cleared yet is
   // behind the window already, so it is reported old.
-  assign store_decided = walk_active && walk_agr == stage_agr && live_valid && live_word == stage_word
-                      && mask[stage_bit];
+  assign store_decided = walk_active && walk_agr == stage_agr && walk_have[stage_word]
+                      && walk_mask[stage_word][stage_bit];
 
   assign slot_write_valid = store_active && !store_duplicate;
   assign slot_write_index = {stage_agr, stage.info.sn[5:0]};
@@ -815,7 +814,6 @@ module reorder_engine
   logic                   target_short;
   logic [6:0]             target_block1;
   logic [6:0]             target_block2;
-  logic                   waiting;
 
   logic                   stage_same;
   logic                   skip_allowed;
@@ -840,8 +838,9 @@ module reorder_engine
   logic [4:0]             origin_bit_next;
   walk_phase_e            phase_next;
   logic                   stop_now;
-  logic                   read_other;
-  logic                   read_cursor;
+  logic                   needs_other;
+  logic                   to_target;
+  logic                   extend_target;
   logic                   flush_end;
   logic                   skip_found;
   logic                   skip_in_order;
@@ -853,6 +852,24 @@ module reorder_engine
   logic [5:0]             skip_index;
   logic [31:0]            skip_candidates;
   logic [31:0]            from_low;
+  logic [31:0]            from_target;
+  logic [5:0]             run_end_target;
+
+  // the visits after this one, for a flush that passes over empty ones
+  logic                   live_from_read;
+  logic                   current_word;
+  logic                   other_word;
+  logic                   current_arriving;
+  logic                   other_arriving;
+  logic                   other_ready;
+  logic [31:0]            other_available;
+  logic [1:0]             walk_used_bits;
+  logic [5:0]             next_limit;
+  logic                   next_ends;
+  logic                   next_empty;
+  logic [5:0]             last_limit;
+  logic                   last_empty;
+  logic                   target_here;
 
   // Both the store of this cycle B and the walk's window start are known in cycle A, and
   // the follow and give-way decisions take them from registers loaded then. A direct start
@@ -892,10 +909,16 @@ module reorder_engine
   assign walk_ws = walk_ws_moved ? walk_ws_target : walk_ws_held;
 
   assign skip_allowed = cycle_b && !stage_same;
-  assign word_ok = live_valid && live_word == walk_block[0];
-  assign available = live & ~mask;
+  assign current_word = walk_block[0];
+  assign other_word = !walk_block[0];
+  assign current_arriving = live_from_read && read_pending_addr[0] == current_word;
+  assign other_arriving = live_from_read && read_pending_addr[0] == other_word;
+  assign other_ready = walk_have[other_word] || other_arriving;
+  assign word_ok = walk_have[current_word];
+  assign available = walk_word[current_word] & ~walk_mask[current_word];
+  assign other_available = walk_word[other_word] & ~walk_mask[other_word];
   assign extend_status = walk_timeout_run ? STATUS_FLUSH_TIMEOUT : STATUS_IN_ORDER;
-  assign decide = walk_active && !waiting && release_space && walk_phase != PHASE_DONE
+  assign decide = walk_active && release_space && walk_phase != PHASE_DONE
                && (walk_phase != PHASE_SKIP || skip_allowed);
 
   // A store of the walk's agreement may fill a hole that the timeout probe has passed, so
@@ -904,10 +927,12 @@ module reorder_engine
 
   always_comb begin
     walk_first_bits = '0;
+    walk_used_bits = '0;
     walk_ws_table = '0;
     for (int index = 0; index < A; index++) begin
       walk_select[index] = walk_agr == AGR_FIELD_W'(index);
       walk_first_bits = walk_first_bits | (first_bit_q[index] & {2{walk_select[index]}});
+      walk_used_bits = walk_used_bits | (word_used_q[index] & {2{walk_select[index]}});
       walk_ws_table = walk_ws_table | (ws_q[index] & {SN_W{walk_select[index]}});
     end
   end
@@ -926,6 +951,33 @@ module reorder_engine
   assign skip_candidates = from_low & below(skip_limit);
   assign skip_index = lowest_one(skip_candidates);
 
+  // A flush visit that holds nothing would cost a decision of its own and leave the
+  // sequencer a cycle without a descriptor, so each flush decision also looks at the visits
+  // after it and goes to the first one that holds something. The other word is judged by
+  // its used flag until it has been read, which is exact for a whole word.
+  always_comb begin
+    if (walk_visit == 2'd0) begin
+      next_limit = target_visit[1] ? 6'(walk_target[4:0]) : 6'd32;
+    end else begin
+      next_limit = last_limit;
+    end
+    case (walk_visit)
+      2'd0:    target_here = target_visit[0];
+      2'd1:    target_here = target_visit[1];
+      default: target_here = target_visit[2];
+    endcase
+  end
+
+  assign last_limit = (target_visit[2] && target_short) ? 6'(walk_target[4:0]) : 6'(walk_origin_bit);
+  assign next_ends = (walk_visit == 2'd0 && target_visit[1]) || walk_visit != 2'd0;
+  assign next_empty = walk_have[other_word] ? (other_available & below(next_limit)) == '0 : !walk_used_bits[other_word];
+  assign last_empty = (available & below(last_limit)) == '0;
+
+  // A flush that ends in this block with nothing left to flush releases the run from its
+  // target in the same decision.
+  assign from_target = available & ~below(6'(walk_target[4:0]));
+  assign run_end_target = lowest_one(~(available | below(6'(walk_target[4:0]))));
+
   // The window start follows the pointer once the walk has passed it (the pointer never runs
   // 2,048 ahead). The test is taken from registers for each value that the pointer can take,
   // and the decision only picks one. A pointer that stays in its block gets late low bits x,
@@ -934,8 +986,10 @@ module reorder_engine
   logic            pointer_follows;
   logic            target_follows;
   logic            next_block_follows;
+  logic            last_block_follows;
   logic            skip_follows;
   logic            run_follows;
+  logic            run_target_follows;
   logic [SN_W-1:0] block_distance;
   logic            block_near;
   logic            block_wrap;
@@ -945,6 +999,7 @@ module reorder_engine
   assign pointer_follows = past_start(walk_ptr, walk_ws);
   assign target_follows = past_start(walk_target, walk_ws);
   assign next_block_follows = past_start({walk_block1, 5'd0}, walk_ws);
+  assign last_block_follows = past_start({walk_block2, 5'd0}, walk_ws);
   assign block_distance = prefix_sum({walk_block, 5'd0}, ~walk_ws, 1'b1);
   assign block_near = block_distance[SN_W-1:7] == '0 && !(block_distance[6] && block_distance[5:0] != '0);
   assign block_room = 7'd64 - block_distance[6:0];
@@ -956,6 +1011,9 @@ module reorder_engine
   assign run_follows = (block_near && !less_than(12'(block_room), 12'(run_end[4:0]))
                         && (block_distance != '0 || run_end[4:0] != '0))
                     || (block_wrap && !less_than(12'(run_end[4:0]), 12'(block_need)));
+  assign run_target_follows = (block_near && !less_than(12'(block_room), 12'(run_end_target[4:0]))
+                               && (block_distance != '0 || run_end_target[4:0] != '0))
+                           || (block_wrap && !less_than(12'(run_end_target[4:0]), 12'(block_need)));
 
   always_comb begin
     decided = '0;
@@ -970,8 +1028,9 @@ module reorder_engine
     origin_bit_next = walk_origin_bit;
     phase_next = walk_phase;
     stop_now = 1'b0;
-    read_other = 1'b0;
-    read_cursor = 1'b0;
+    needs_other = 1'b0;
+    to_target = 1'b0;
+    extend_target = 1'b0;
     flush_end = 1'b0;
     skip_found = 1'b0;
     skip_in_order = 1'b0;
@@ -983,49 +1042,80 @@ module reorder_engine
       block2_next = walk_ptr[SN_W-1:5] + 7'd2;
       low_next = walk_origin_bit;
       visit_next = 2'd0;
-    end else if (decide) begin
+    end else if (decide && word_ok) begin
       case (walk_phase)
         PHASE_FLUSH: begin
-          if (!word_ok) begin
-            read_cursor = 1'b1;
-          end else begin
-            decided = from_low & below(flush_limit);
-            push = decided != '0;
-            flush_end = (walk_visit == 2'd0 && target_visit[0]) || (walk_visit == 2'd1 && target_visit[1])
-                     || walk_visit == 2'd2;
-            if (flush_end) begin
-              // Nothing is stored a full slot span past the release head, so a flush that
-              // has looked at one span goes straight to its target.
-              ptr_next = walk_target;
-              ptr_follows = target_follows;
-              block_next = walk_target[SN_W-1:5];
-              block1_next = target_block1;
-              block2_next = target_block2;
-              low_next = walk_target[4:0];
-              visit_next = 2'd0;
-              origin_bit_next = walk_target[4:0];
-              case (walk_kind)
-                WALK_TIMEOUT:  phase_next = PHASE_SKIP;
-                WALK_TEARDOWN: phase_next = PHASE_DONE;
-                default:       phase_next = PHASE_EXTEND;
-              endcase
-            end else begin
+          decided = from_low & below(flush_limit);
+          flush_end = (walk_visit == 2'd0 && target_visit[0]) || (walk_visit == 2'd1 && target_visit[1])
+                   || walk_visit == 2'd2;
+          if (flush_end && decided == '0 && target_here && walk_kind != WALK_TIMEOUT
+              && walk_kind != WALK_TEARDOWN) begin
+            extend_target = 1'b1;
+            decided = from_target & below(run_end_target);
+            push_status = extend_status;
+            visit_next = 2'd0;
+            origin_bit_next = walk_target[4:0];
+            phase_next = PHASE_EXTEND;
+            if (run_end_target[5]) begin
               ptr_next = {walk_block1, 5'd0};
               ptr_follows = next_block_follows;
               block_next = walk_block1;
               block1_next = walk_block2;
               block2_next = walk_block2 + 7'd1;
               low_next = 5'd0;
-              visit_next = walk_visit + 2'd1;
-              read_other = 1'b1;
+              if (walk_first_bits[other_word]) begin
+                needs_other = 1'b1;
+              end else begin
+                stop_now = 1'b1;
+              end
+            end else begin
+              ptr_next = {walk_block, run_end_target[4:0]};
+              ptr_follows = run_target_follows;
+              low_next = run_end_target[4:0];
+              stop_now = 1'b1;
             end
+          end else if (flush_end || (next_empty && (next_ends || last_empty))) begin
+            // Nothing is stored a full slot span past the release head, so a flush that
+            // has looked at one span goes straight to its target.
+            to_target = 1'b1;
+          end else if (!next_empty) begin
+            ptr_next = {walk_block1, 5'd0};
+            ptr_follows = next_block_follows;
+            block_next = walk_block1;
+            block1_next = walk_block2;
+            block2_next = walk_block2 + 7'd1;
+            low_next = 5'd0;
+            visit_next = walk_visit + 2'd1;
+            needs_other = 1'b1;
+          end else begin
+            ptr_next = {walk_block2, 5'd0};
+            ptr_follows = last_block_follows;
+            block_next = walk_block2;
+            block1_next = walk_block2 + 7'd1;
+            block2_next = walk_block2 + 7'd2;
+            low_next = 5'd0;
+            visit_next = 2'd2;
+          end
+          if (to_target) begin
+            ptr_next = walk_target;
+            ptr_follows = target_follows;
+            block_next = walk_target[SN_W-1:5];
+            block1_next = target_block1;
+            block2_next = target_block2;
+            low_next = walk_target[4:0];
+            visit_next = 2'd0;
+            origin_bit_next = walk_target[4:0];
+            case (walk_kind)
+              WALK_TIMEOUT:  phase_next = PHASE_SKIP;
+              WALK_TEARDOWN: phase_next = PHASE_DONE;
+              default:       phase_next = PHASE_EXTEND;
+            endcase
+            needs_other = walk_kind != WALK_TEARDOWN && walk_target[5] != walk_block[0];
           end
         end
 
         PHASE_SKIP: begin
-          if (!word_ok) begin
-            read_cursor = 1'b1;
-          end else if (!skip_index[5]) begin
+          if (!skip_index[5]) begin
             skip_found = 1'b1;
             skip_in_order = walk_visit == 2'd0 && skip_index[4:0] == walk_origin_bit;
             ptr_next = {walk_block, skip_index[4:0]};
@@ -1041,42 +1131,56 @@ module reorder_engine
             block2_next = walk_block2 + 7'd1;
             low_next = 5'd0;
             visit_next = walk_visit + 2'd1;
-            read_other = 1'b1;
           end
         end
 
         default: begin
           push_status = extend_status;
-          if (!word_ok) begin
-            if (walk_low != 5'd0 || walk_first_bits[walk_block[0]]) begin
-              read_cursor = 1'b1;
+          decided = from_low & below(run_end);
+          if (run_end[5]) begin
+            ptr_next = {walk_block1, 5'd0};
+            ptr_follows = next_block_follows;
+            block_next = walk_block1;
+            block1_next = walk_block2;
+            block2_next = walk_block2 + 7'd1;
+            low_next = 5'd0;
+            if (walk_first_bits[other_word]) begin
+              needs_other = 1'b1;
             end else begin
               stop_now = 1'b1;
             end
           end else begin
-            decided = from_low & below(run_end);
-            push = decided != '0;
-            if (run_end[5]) begin
-              ptr_next = {walk_block1, 5'd0};
-              ptr_follows = next_block_follows;
-              block_next = walk_block1;
-              block1_next = walk_block2;
-              block2_next = walk_block2 + 7'd1;
-              low_next = 5'd0;
-              if (walk_first_bits[!walk_block[0]]) begin
-                read_other = 1'b1;
-              end else begin
-                stop_now = 1'b1;
-              end
-            end else begin
-              ptr_next = {walk_block, run_end[4:0]};
-              ptr_follows = run_follows;
-              low_next = run_end[4:0];
-              stop_now = 1'b1;
-            end
+            ptr_next = {walk_block, run_end[4:0]};
+            ptr_follows = run_follows;
+            low_next = run_end[4:0];
+            stop_now = 1'b1;
           end
         end
       endcase
+
+      // A decision that moves into the other word waits until that word has been read, so
+      // that the next decision finds it in place.
+      if (needs_other && !other_ready) begin
+        decided = '0;
+        push_status = walk_status;
+        ptr_next = walk_ptr;
+        ptr_follows = pointer_follows;
+        block_next = walk_block;
+        block1_next = walk_block1;
+        block2_next = walk_block2;
+        low_next = walk_low;
+        visit_next = walk_visit;
+        origin_bit_next = walk_origin_bit;
+        phase_next = walk_phase;
+        stop_now = 1'b0;
+        extend_target = 1'b0;
+        skip_found = 1'b0;
+        skip_in_order = 1'b0;
+      end
+      push = decided != '0;
+    end else if (decide && walk_phase == PHASE_EXTEND && walk_low == 5'd0 && !walk_first_bits[current_word]) begin
+      // An extension that starts a block whose bit 0 is clear stops without its word.
+      stop_now = 1'b1;
     end
   end
 
@@ -1108,10 +1212,13 @@ module reorder_engine
   walk_kind_e       start_kind;
   desc_status_e     start_status;
   logic             fold;
+  logic             fold_word;
+  logic             masks_settle;
   logic [31:0]      latest;
   logic [31:0]      decided_all;
   logic [31:0]      folded;
-  logic             store_same_word;
+  logic [1:0]       store_same_word;
+  logic             current_missing;
   logic             follow;
   logic [SN_W-1:0]  head_rh;
   logic [5:0]       head_size;
@@ -1121,15 +1228,17 @@ module reorder_engine
 
   assign head_entry = entries[0];
   assign stop_effective = decide && stop_now;
-  assign walk_end = walk_active && cycle_b && leave_allowed
+  assign walk_end = walk_active && cycle_b && leave_allowed && masks_settle
                  && (phase_next == PHASE_DONE || (stop_effective && !stage_same));
-  assign give_way = walk_active && cycle_b && leave_allowed && !walk_end && stop_effective && stage_same
-                 && entry_count != '0 && entry_space;
+  assign give_way = walk_active && cycle_b && leave_allowed && masks_settle && !walk_end && stop_effective
+                 && stage_same && entry_count != '0 && entry_space;
   assign walk_leave = walk_end || give_way;
   assign walk_teardown_end = walk_end && walk_kind == WALK_TEARDOWN;
 
-  assign walk_read = walk_active && cycle_b && !walk_leave && (read_cursor || read_other);
-  assign walk_read_addr = 8'({walk_agr, read_other ? !walk_block[0] : walk_block[0]});
+  // Every cycle B of a walk reads the word that it does not hold yet, the pointer's own first.
+  assign current_missing = !walk_have[current_word] && !current_arriving;
+  assign walk_read = walk_active && cycle_b && !walk_leave && (current_missing || !walk_have[other_word]);
+  assign walk_read_addr = 8'({walk_agr, current_missing ? current_word : other_word});
 
   // Each entry carries the release head, size and TID of its agreement, taken when it is
   // pushed. The release head of a queued entry follows the write-backs of its agreement's
@@ -1191,46 +1300,51 @@ module reorder_engine
   assign head_passed = head_entry.kind != WALK_TEARDOWN && head_distance[SN_W-1:8] == '0
                     && !(head_distance[7] && head_distance[6:0] != '0);
 
-  // a start whose first word is the one being stored takes the store's data directly
+  // A start whose first word is the one being stored takes the store's data directly and
+  // reads the other word at once.
   assign start_live = walk_start && stage_valid && stage_agr == head_entry.agr && stage_word == head_rh[5];
-  assign walk_start_read = walk_start && !start_live;
-  assign walk_start_addr = 8'({head_entry.agr, head_rh[5]});
+  assign walk_start_read = walk_start;
+  assign walk_start_addr = 8'({head_entry.agr, head_rh[5] ^ start_live});
 
   // fold of decided bits in cycle B
-  assign store_same_word = stage_same && stage_word == live_word;
-  assign fold = walk_active && cycle_b && live_valid;
-  assign decided_all = mask | decided;
-  assign latest = store_same_word ? store_data : live;
+  // One word is folded in each cycle B, the one left behind first. Its clear takes the
+  // single write of the next cycle A, and the other word keeps its decided bits until the
+  // next cycle B. A walk leaves only once both words are folded.
+  assign store_same_word[0] = stage_same && !stage_word;
+  assign store_same_word[1] = stage_same && stage_word;
+  assign fold_word = (walk_mask[other_word] != '0) ? other_word : current_word;
+  assign fold = walk_active && cycle_b && walk_have[fold_word];
+  assign decided_all = walk_mask[fold_word] | ((fold_word == current_word) ? decided : '0);
+  assign latest = store_same_word[fold_word] ? store_data : walk_word[fold_word];
   assign folded = latest & ~decided_all;
+  assign masks_settle = fold_word == current_word || (walk_mask[current_word] == '0 && !push);
 
   // window start follows the walk
   assign follow = walk_active && cycle_b && ptr_follows;
 
   // walk state registers
   logic walk_pointer_clock;
-  logic walk_live_clock;
-  logic walk_mask_clock;
+  logic walk_word_clock;
   logic walk_static_clock;
-  logic live_load;
-  logic live_from_read;
+  logic word_load;
   logic [31:0] walk_data;
-  logic mask_load;
   logic pointer_load;
+  logic [1:0][31:0] word_next;
+  logic [1:0][31:0] mask_next;
+  logic [1:0]       have_next;
 
   assign live_from_read = read_valid && read_owner == OWNER_WALK;
 
   // Walk data that arrives in cycle B also takes that cycle's store.
   assign walk_data = (cycle_b && stage_valid && write_addr == read_pending_addr) ? store_data : bypassed;
-  assign live_load = live_from_read || fold || start_live;
-  assign mask_load = (decide && push) || fold || start_any;
+  assign word_load = walk_active || start_load;
   assign pointer_load = decide || probe_reset || start_load;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       walk_active <= 1'b0;
       walk_phase <= PHASE_FLUSH;
-      waiting <= 1'b0;
-      live_valid <= 1'b0;
+      walk_have <= '0;
       walk_first <= 1'b0;
       walk_timed_out <= 1'b0;
       walk_timeout_run <= 1'b0;
@@ -1238,25 +1352,14 @@ module reorder_engine
       if (start_any) begin
         walk_active <= 1'b1;
         walk_phase <= start_phase;
-        waiting <= !start_live;
-        live_valid <= start_live;
-          walk_first <= 1'b1;
+        walk_first <= 1'b1;
         walk_timed_out <= 1'b0;
         walk_timeout_run <= start_kind == WALK_TIMEOUT;
       end else if (walk_leave) begin
         walk_active <= 1'b0;
-        waiting <= 1'b0;
-        live_valid <= 1'b0;
-        end else begin
+      end else begin
         if (decide) begin
           walk_phase <= phase_next;
-        end
-        if (walk_read) begin
-          waiting <= 1'b1;
-          live_valid <= 1'b0;
-        end else if (live_from_read) begin
-          waiting <= 1'b0;
-          live_valid <= 1'b1;
         end
         if (skip_found && !skip_in_order) begin
           walk_timed_out <= 1'b1;
@@ -1268,6 +1371,7 @@ module reorder_engine
       if (tally_load && !start_any) begin
         walk_first <= 1'b0;
       end
+      walk_have <= have_next;
     end
   end
 
@@ -1331,38 +1435,45 @@ module reorder_engine
     end
   end
 
-  clock_gate u_walk_live_gate (
-    .clk         (clk),
-    .enable      (live_load),
-    .test_enable (test_enable),
-    .gated_clk   (walk_live_clock)
-  );
-
-  always_ff @(posedge walk_live_clock) begin
-    if (start_live) begin
-      live <= store_data;
-      live_word <= stage_word;
-    end else if (live_from_read) begin
-      live <= walk_data;
-      live_word <= read_pending_addr[0];
-    end else begin
-      live <= folded;
+  // both words of the walk
+  always_comb begin
+    for (int word = 0; word < 2; word++) begin
+      word_next[word] = walk_word[word];
+      mask_next[word] = walk_mask[word];
+      have_next[word] = walk_have[word];
+      if (start_any) begin
+        word_next[word] = store_data;
+        mask_next[word] = '0;
+        have_next[word] = start_live && stage_word == 1'(word);
+      end else if (walk_leave) begin
+        have_next[word] = 1'b0;
+      end else if (live_from_read && read_pending_addr[0] == 1'(word)) begin
+        word_next[word] = walk_data;
+        have_next[word] = 1'b1;
+      end else if (cycle_b && fold && fold_word == 1'(word)) begin
+        word_next[word] = folded;
+        mask_next[word] = '0;
+      end else begin
+        if (cycle_b && store_same_word[word]) begin
+          word_next[word] = store_data;
+        end
+        if (current_word == 1'(word)) begin
+          mask_next[word] = walk_mask[word] | decided;
+        end
+      end
     end
   end
 
-  clock_gate u_walk_mask_gate (
+  clock_gate u_walk_word_gate (
     .clk         (clk),
-    .enable      (mask_load),
+    .enable      (word_load),
     .test_enable (test_enable),
-    .gated_clk   (walk_mask_clock)
+    .gated_clk   (walk_word_clock)
   );
 
-  always_ff @(posedge walk_mask_clock) begin
-    if (fold || start_any) begin
-      mask <= '0;
-    end else begin
-      mask <= decided_all;
-    end
+  always_ff @(posedge walk_word_clock) begin
+    walk_word <= word_next;
+    walk_mask <= mask_next;
   end
 
   // clear write in the next cycle A
@@ -1384,14 +1495,14 @@ module reorder_engine
   );
 
   always_ff @(posedge clear_clock) begin
-    clear_addr <= 8'({walk_agr, live_word});
+    clear_addr <= 8'({walk_agr, fold_word});
     clear_data <= folded;
   end
 
   // releases to the sequencer
   assign release_valid = push;
   assign release_agr = walk_agr;
-  assign release_word = live_word;
+  assign release_word = current_word;
   assign release_mask = decided;
 
   // The first bit and the lower-bit mask of a decided word follow from the bits still to look
@@ -1400,8 +1511,8 @@ module reorder_engine
   logic [5:0] from_low_first;
 
   assign from_low_first = lowest_one(from_low);
-  assign release_first = from_low_first[4:0];
-  assign release_below = lower_set(from_low);
+  assign release_first = extend_target ? walk_target[4:0] : from_low_first[4:0];
+  assign release_below = extend_target ? ~below(6'(walk_target[4:0]) + 6'd1) : lower_set(from_low);
   assign release_base = walk_block;
   assign release_status = push_status;
   assign release_tid = walk_tid;
@@ -1489,7 +1600,7 @@ module reorder_engine
 
   always_ff @(posedge tally1_clock) begin
     tally1_first <= walk_first;
-    tally1_flush <= walk_phase == PHASE_FLUSH;
+    tally1_flush <= walk_phase == PHASE_FLUSH && !extend_target;
     tally1_skip <= skip_found;
     tally1_leave <= walk_leave;
     tally1_mask <= decided;
@@ -2034,7 +2145,7 @@ module reorder_engine
   logic [SN_W-1:0] rh_next;
 
   assign setup_select = setup_go ? cmd_select : '0;
-  assign fold_empties = fold && available == decided && !store_same_word;
+  assign fold_empties = fold && (walk_word[fold_word] & ~decided_all) == '0 && !store_same_word[fold_word];
   assign fold_first = fold && decided_all[0];
   assign teardown_select = teardown_now ? cmd_select : '0;
   assign move_select = (cycle_a && move_now) ? select : '0;
@@ -2191,10 +2302,10 @@ module reorder_engine
         end
       end
       if (fold_empties && walk_select[index]) begin
-        used_next[live_word] = 1'b0;
+        used_next[fold_word] = 1'b0;
       end
       if (fold_first && walk_select[index]) begin
-        first_next[live_word] = 1'b0;
+        first_next[fold_word] = 1'b0;
       end
       if (setup_select[index]) begin
         used_next = '0;
