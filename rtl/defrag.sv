@@ -18,10 +18,15 @@ module defrag
   input  logic                   defrag_desc_ready,
   output host_desc_t             defrag_desc,
 
+  output logic [DEFRAG_CONTEXTS-1:0][AGR_FIELD_W-1:0] context_agr,
+  output logic [DEFRAG_CONTEXTS-1:0][SN_W-1:0]        context_sn,
+  output logic [DEFRAG_CONTEXTS-1:0][3:0]             context_count,
+
   input  logic                   frag_rd_valid,
   input  logic [2:0]             frag_rd_ctx,
   input  logic [3:0]             frag_rd_fn,
   output logic [15:0]            frag_rd_handle,
+  output logic                   frag_rd_amsdu,
 
   input  logic                   frag_free_valid,
   input  logic [2:0]             frag_free_ctx,
@@ -121,6 +126,7 @@ module defrag
   logic [2:0]         job_slot;
   logic [3:0]         job_fn;
   logic [15:0]        job_handle;
+  logic               job_amsdu;
   retired_t           job_retired;
   logic               job_load;
   logic               job_read;
@@ -141,16 +147,19 @@ module defrag
   logic               write_valid;
   logic [7:0]         write_addr;
   logic [15:0]        write_handle;
+  logic               write_amsdu;
   logic               store;
   logic [7:0]         store_addr;
   logic               read_enable;
   logic [7:0]         read_addr;
   logic               read_issued;
-  // Only the low half of each word holds a handle.
+  logic               release_read;
+  // Each word holds a handle and the A-MSDU bit of its fragment in its low 17 bits.
   /* verilator lint_off UNUSEDSIGNAL */
   logic [31:0]        read_data;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [15:0]        read_handle;
+  logic               read_amsdu;
 
   // input and stage
   logic                stage_valid;
@@ -481,6 +490,7 @@ module defrag
 
   always_ff @(posedge job_handle_clock) begin
     job_handle <= read_handle;
+    job_amsdu <= read_amsdu;
   end
 
   // handle memory
@@ -498,15 +508,18 @@ module defrag
   always_ff @(posedge write_clock) begin
     write_addr <= store_addr;
     write_handle <= stage_update.handle;
+    write_amsdu <= stage_update.info.amsdu;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_valid <= 1'b0;
       read_issued <= 1'b0;
+      release_read <= 1'b0;
     end else begin
       write_valid <= store;
       read_issued <= read_enable;
+      release_read <= frag_rd_valid;
     end
   end
 
@@ -517,9 +530,9 @@ module defrag
     .clk          (clk),
     .port0_enable (write_valid),
     .port0_write  (write_valid),
-    .port0_mask   (4'b0011),
+    .port0_mask   (4'b0111),
     .port0_addr   (write_addr),
-    .port0_wdata  ({16'd0, write_handle}),
+    .port0_wdata  ({15'd0, write_amsdu, write_handle}),
     /* verilator lint_off PINCONNECTEMPTY */
     .port0_rdata  (),
     /* verilator lint_on PINCONNECTEMPTY */
@@ -540,9 +553,22 @@ module defrag
 
   always_ff @(posedge read_clock) begin
     read_handle <= read_data[15:0];
+    read_amsdu <= read_data[16];
   end
 
-  assign frag_rd_handle = read_handle;
+  // A release read goes to the sequencer straight from the macro, as the descriptor store's
+  // data does, and is 0 in every other cycle.
+  assign frag_rd_handle = read_data[15:0] & {16{release_read}};
+  assign frag_rd_amsdu = read_data[16] && release_read;
+
+  // contexts as the sequencer matches its slots against them
+  always_comb begin
+    for (int index = 0; index < CONTEXTS; index++) begin
+      context_agr[index] = key[index].agr;
+      context_sn[index] = key[index].sn;
+      context_count[index] = count[index];
+    end
+  end
 
   // engine output
   assign out_load = (accept && !input_absorb) || complete;
@@ -600,6 +626,7 @@ module defrag
       desc_next.sn = stage_update.info.sn;
       desc_next.handle = stage_update.handle;
     end else begin
+      desc_next.amsdu = job_amsdu;
       desc_next.more_frag = 1'b1;
       desc_next.status = STATUS_DISCARD_FRAG;
       desc_next.agr_index = job_retired.agr;

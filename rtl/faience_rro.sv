@@ -274,6 +274,10 @@ module faience_rro
   logic [2:0]             frag_rd_ctx;
   logic [3:0]             frag_rd_fn;
   logic [15:0]            frag_rd_handle;
+  logic                   frag_rd_amsdu;
+  logic [DEFRAG_CONTEXTS-1:0][AGR_FIELD_W-1:0] context_agr;
+  logic [DEFRAG_CONTEXTS-1:0][SN_W-1:0]        context_sn;
+  logic [DEFRAG_CONTEXTS-1:0][3:0]             context_count;
   logic                   frag_free_valid;
   logic [2:0]             frag_free_ctx;
   logic                   frag_teardown_valid;
@@ -294,10 +298,14 @@ module faience_rro
     .defrag_desc_valid   (defrag_desc_valid),
     .defrag_desc_ready   (defrag_desc_ready),
     .defrag_desc         (defrag_desc),
+    .context_agr         (context_agr),
+    .context_sn          (context_sn),
+    .context_count       (context_count),
     .frag_rd_valid       (frag_rd_valid),
     .frag_rd_ctx         (frag_rd_ctx),
     .frag_rd_fn          (frag_rd_fn),
     .frag_rd_handle      (frag_rd_handle),
+    .frag_rd_amsdu       (frag_rd_amsdu),
     .frag_free_valid     (frag_free_valid),
     .frag_free_ctx       (frag_free_ctx),
     .frag_teardown_valid (frag_teardown_valid),
@@ -450,10 +458,14 @@ module faience_rro
     .defrag_desc_valid     (defrag_desc_valid),
     .defrag_desc_ready     (defrag_desc_ready),
     .defrag_desc           (defrag_desc),
+    .context_agr           (context_agr),
+    .context_sn            (context_sn),
+    .context_count         (context_count),
     .frag_rd_valid         (frag_rd_valid),
     .frag_rd_ctx           (frag_rd_ctx),
     .frag_rd_fn            (frag_rd_fn),
     .frag_rd_handle        (frag_rd_handle),
+    .frag_rd_amsdu         (frag_rd_amsdu),
     .frag_free_valid       (frag_free_valid),
     .frag_free_ctx         (frag_free_ctx),
     .frag_teardown_valid   (frag_teardown_valid),

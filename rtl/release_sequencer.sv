@@ -37,10 +37,17 @@ module release_sequencer
   output logic [AGR_FIELD_W+5:0]    slot_read_index,
   input  slot_entry_t               slot_read_entry,
 
+  input  logic                      stored_defrag,
+  input  logic [2:0]                stored_defrag_ctx,
+  input  logic [DEFRAG_CONTEXTS-1:0][AGR_FIELD_W-1:0] context_agr,
+  input  logic [DEFRAG_CONTEXTS-1:0][SN_W-1:0]        context_sn,
+  input  logic [DEFRAG_CONTEXTS-1:0][3:0]             context_count,
+
   output logic                      frag_rd_valid,
   output logic [2:0]                frag_rd_ctx,
   output logic [3:0]                frag_rd_fn,
   input  logic [15:0]               frag_rd_handle,
+  input  logic                      frag_rd_amsdu,
   output logic                      frag_free_valid,
   output logic [2:0]                frag_free_ctx,
 
@@ -49,14 +56,14 @@ module release_sequencer
   output logic [63:0]               desc_tdata
 );
 
-  // Each cycle one source is issued into the descriptor stage: a waiting immediate
-  // descriptor, then a discard from defrag, then the next held slot of the oldest decided
-  // bitmap word, picked by a priority encoder so that holes cost nothing. A word that arrives
-  // while nothing waits is issued in the cycle it is decided. The slot entry comes back from
-  // the descriptor store in the next cycle and goes to a three-entry output queue, whose front
-  // register drives desc_. A slot or immediate that holds a reassembled MSDU is expanded
-  // into one descriptor per fragment through the defrag read port, and leaves a marker in
-  // the output queue that is dropped when it reaches the front.
+  // Each cycle one descriptor is issued into the descriptor stage: the next fragment of a
+  // reassembled MSDU being expanded, a waiting immediate descriptor, a discard from defrag, or
+  // the next held slot of the oldest decided bitmap word, picked by a priority encoder so that
+  // holes cost nothing. A word that arrives while nothing waits is issued in the cycle it is
+  // decided. A slot's entry, or a fragment's handle, comes back in the next cycle and enters a
+  // three-entry output queue whose front register drives desc_. A slot that holds a
+  // reassembled MSDU is known at its issue from the defragmentation contexts, so its fragments
+  // are read in its place, one a cycle, and its slot entry is never read.
 
   localparam int OUTPUT_DEPTH = 3;
 
@@ -76,12 +83,6 @@ module release_sequencer
     logic [2:0]             ctx;
     logic [3:0]             last;
   } immediate_t;
-
-  typedef enum logic [1:0] {
-    KIND_SLOT      = 2'd0,
-    KIND_IMMEDIATE = 2'd1,
-    KIND_DISCARD   = 2'd2
-  } stage_kind_e;
 
   // for each bit, whether any lower bit is set, as a prefix tree
   function automatic logic [31:0] lower_set(input logic [31:0] bits);
@@ -163,33 +164,105 @@ module release_sequencer
   assign immediate_space = immediate_count != 2'd2;
 
   // ---------------------------------------------------------------------------------------
+  // reassembled MSDUs held in slots
+  // ---------------------------------------------------------------------------------------
+  // A context whose MSDU the engine has stored in a slot is marked here, from a register of
+  // the store's late decision, until its last fragment has been read. The walk can decide
+  // that slot in the cycle after the store, when only the register knows it.
+  logic [DEFRAG_CONTEXTS-1:0] in_slot;
+  logic [DEFRAG_CONTEXTS-1:0] slot_context;
+  logic                       stored_defrag_q;
+  logic [2:0]                 stored_ctx_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stored_defrag_q <= 1'b0;
+    end else begin
+      stored_defrag_q <= stored_defrag;
+    end
+    stored_ctx_q <= stored_defrag_ctx;
+  end
+
+  always_comb begin
+    for (int index = 0; index < DEFRAG_CONTEXTS; index++) begin
+      slot_context[index] = in_slot[index] || (stored_defrag_q && stored_ctx_q == 3'(index));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_slot <= '0;
+    end else begin
+      for (int index = 0; index < DEFRAG_CONTEXTS; index++) begin
+        in_slot[index] <= slot_context[index] && !(frag_free_valid && frag_free_ctx == 3'(index));
+      end
+    end
+  end
+
+  // the head slot against every marked context
+  logic [DEFRAG_CONTEXTS-1:0] head_block_hit;
+  logic [DEFRAG_CONTEXTS-1:0] head_hit;
+  logic                       head_defrag;
+  logic [2:0]                 head_ctx;
+  logic [3:0]                 head_last;
+
+  always_comb begin
+    head_ctx = '0;
+    head_last = '0;
+    for (int index = 0; index < DEFRAG_CONTEXTS; index++) begin
+      head_block_hit[index] = slot_context[index] && context_agr[index] == head.agr
+                           && context_sn[index][SN_W-1:5] == head.base;
+      head_hit[index] = head_block_hit[index] && context_sn[index][4:0] == head_bit;
+      head_ctx = head_ctx | (3'(index) & {3{head_hit[index]}});
+      head_last = head_last | ((context_count[index] - 4'd1) & {4{head_hit[index]}});
+    end
+  end
+
+  assign head_defrag = head_hit != '0;
+
+  // ---------------------------------------------------------------------------------------
   // issue
   // ---------------------------------------------------------------------------------------
   logic [1:0]  output_count;
   logic        stage_valid;
-  logic        parked_valid;
   logic        expanding;
-  logic        fragment_first_valid;
-  logic        fragment_second_valid;
+  logic [2:0]  expand_ctx;
+  logic [3:0]  expand_fn;
+  logic [3:0]  expand_last;
   logic [2:0]  occupancy;
   logic        credit;
   logic        issue_open;
+  logic        release_turn;
+  logic        take_fragment;
   logic        take_immediate;
   logic        take_discard;
   logic        take_release;
+  logic        start_immediate;
+  logic        start_release;
+  logic        expand_start;
 
   // Credits come from registers only, so desc_tready never reaches the memory address.
-  assign occupancy = 3'(output_count) + 3'(stage_valid) + 3'(parked_valid) + 3'(fragment_first_valid)
-                   + 3'(fragment_second_valid);
+  assign occupancy = 3'(output_count) + 3'(stage_valid);
   assign credit = occupancy < 3'(OUTPUT_DEPTH);
-  assign issue_open = credit && !expanding && !parked_valid;
+  assign issue_open = credit && !expanding;
+  assign take_fragment = credit && expanding;
   assign take_immediate = issue_open && immediate_count != 2'd0;
   assign take_discard = issue_open && immediate_count == 2'd0 && defrag_desc_valid;
-  assign take_release = issue_open && immediate_count == 2'd0 && !defrag_desc_valid && head_valid;
+  assign release_turn = issue_open && immediate_count == 2'd0 && !defrag_desc_valid;
+  assign take_release = release_turn && head_valid;
   assign defrag_desc_ready = take_discard;
 
-  assign slot_read_valid = take_release;
+  // A reassembled MSDU has at least two fragments, so its first one always starts an expansion.
+  assign start_immediate = take_immediate && immediates[0].defrag;
+  assign start_release = take_release && head_defrag;
+  assign expand_start = start_immediate || start_release;
+
+  assign slot_read_valid = take_release && !head_defrag;
   assign slot_read_index = {head.agr, head.word, head_bit};
+
+  assign frag_rd_valid = take_fragment || expand_start;
+  assign frag_rd_ctx = expanding ? expand_ctx : (immediate_count != 2'd0 ? immediates[0].ctx : head_ctx);
+  assign frag_rd_fn = expanding ? expand_fn : 4'd0;
 
   // release queue update
   always_comb begin
@@ -236,7 +309,7 @@ module release_sequencer
   // and queue_next holds it otherwise. Only registers reach the gates.
   logic [1:0] queue_open;
 
-  assign queue_open[0] = queue_count == 2'd0 || (issue_open && immediate_count == 2'd0 && !defrag_desc_valid);
+  assign queue_open[0] = queue_count == 2'd0 || release_turn;
   assign queue_open[1] = queue_count != 2'd0;
 
   for (genvar slot = 0; slot < 2; slot++) begin : g_queue
@@ -312,331 +385,168 @@ module release_sequencer
   assign teardown_busy = teardown_words != '0;
 
   // ---------------------------------------------------------------------------------------
-  // descriptor stage
+  // descriptor stage and fragment expansion
   // ---------------------------------------------------------------------------------------
-  stage_kind_e stage_kind;
-  host_desc_t  stage_desc;
-  logic        stage_defrag;
-  logic [2:0]  stage_ctx;
-  logic [3:0]  stage_last;
-  logic        stage_end;
-  logic        stage_load;
-  logic        stage_clock;
+  // Both are clocked in every cycle that can issue, so the walk's late word reaches only
+  // their data inputs. What they hold is looked at only while stage_valid or expanding is set.
+  host_desc_t issue_desc;
+  logic       issue_end;
+  host_desc_t stage_desc;
+  logic       stage_end;
+  host_desc_t expand_desc;
+  logic       expand_end;
+  logic       stage_clock;
+  logic       expand_clock;
+  logic       expand_fn_clock;
+  logic       expand_done;
 
-  assign stage_load = take_immediate || take_discard || take_release;
+  // the issued descriptor without the fields that arrive in the next cycle
+  always_comb begin
+    issue_desc = '0;
+    issue_end = 1'b0;
+    if (expanding) begin
+      issue_desc = expand_desc;
+      issue_desc.fn = expand_fn;
+      issue_desc.more_frag = expand_fn != expand_last;
+      issue_end = expand_end && expand_fn == expand_last;
+    end else if (immediate_count != 2'd0) begin
+      issue_desc = immediates[0].desc;
+      if (immediates[0].defrag) begin
+        issue_desc.handle = '0;
+        issue_desc.fn = 4'd0;
+        issue_desc.more_frag = 1'b1;
+        issue_desc.no_handle = 1'b0;
+        issue_desc.amsdu = 1'b0;
+      end
+    end else if (defrag_desc_valid) begin
+      issue_desc = defrag_desc;
+    end else begin
+      issue_desc.status = head.status;
+      issue_desc.agr_index = head.agr;
+      issue_desc.tid = head.tid;
+      issue_desc.sn = {head.base, head_bit};
+      issue_desc.more_frag = head_defrag;
+      issue_end = head.teardown && head_done && !head_defrag;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stage_valid <= 1'b0;
+      expanding <= 1'b0;
+      frag_free_valid <= 1'b0;
     end else begin
-      stage_valid <= stage_load;
+      stage_valid <= take_fragment || take_immediate || take_discard || take_release;
+      expanding <= expand_start || (expanding && !(take_fragment && expand_done));
+      frag_free_valid <= take_fragment && expand_done;
     end
   end
 
+  assign expand_done = expand_fn == expand_last;
+
   clock_gate u_stage_gate (
     .clk         (clk),
-    .enable      (stage_load),
+    .enable      (credit),
     .test_enable (test_enable),
     .gated_clk   (stage_clock)
   );
 
   always_ff @(posedge stage_clock) begin
-    stage_desc <= '0;
-    stage_defrag <= 1'b0;
-    stage_ctx <= '0;
-    stage_last <= '0;
-    stage_end <= 1'b0;
-    if (take_immediate) begin
-      stage_kind <= KIND_IMMEDIATE;
-      stage_desc <= immediates[0].desc;
-      stage_defrag <= immediates[0].defrag;
-      stage_ctx <= immediates[0].ctx;
-      stage_last <= immediates[0].last;
-    end else if (take_discard) begin
-      stage_kind <= KIND_DISCARD;
-      stage_desc <= defrag_desc;
-    end else begin
-      stage_kind <= KIND_SLOT;
-      stage_desc.status <= head.status;
-      stage_desc.agr_index <= head.agr;
-      stage_desc.tid <= head.tid;
-      stage_desc.sn <= {head.base, head_bit};
-      stage_end <= head.teardown && head_done;
-    end
-  end
-
-  // A stage that arrives while a fragment expansion runs is parked with its slot entry and
-  // taken up once the expansion has finished.
-  stage_kind_e parked_kind;
-  host_desc_t  parked_desc;
-  logic        parked_defrag;
-  logic [2:0]  parked_ctx;
-  logic [3:0]  parked_last;
-  logic        parked_end;
-  slot_entry_t parked_entry;
-  logic        park;
-  logic        parked_clock;
-
-  assign park = stage_valid && expanding;
-
-  // source of the descriptor stage in this cycle
-  logic        source_valid;
-  stage_kind_e source_kind;
-  host_desc_t  source_desc;
-  logic        source_defrag;
-  logic [2:0]  source_ctx;
-  logic [3:0]  source_last;
-  logic        source_end;
-  // The reserved bits of a slot entry are never read.
-  /* verilator lint_off UNUSEDSIGNAL */
-  slot_entry_t source_entry;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic        source_expand;
-  logic        source_output;
-  host_desc_t  source_out;
-
-  always_comb begin
-    if (parked_valid) begin
-      source_valid = !expanding;
-      source_kind = parked_kind;
-      source_desc = parked_desc;
-      source_defrag = parked_defrag;
-      source_ctx = parked_ctx;
-      source_last = parked_last;
-      source_end = parked_end;
-    end else begin
-      source_valid = stage_valid && !expanding;
-      source_kind = stage_kind;
-      source_desc = stage_desc;
-      source_defrag = stage_defrag;
-      source_ctx = stage_ctx;
-      source_last = stage_last;
-      source_end = stage_end;
-    end
-  end
-
-  // The store answers only the cycle after a slot read and gives 0 otherwise, and a stage
-  // that is not a slot leaves the entry's fields of its descriptor at 0. The late entry
-  // therefore joins the descriptor through an OR, and never through a multiplexer.
-  assign source_entry = slot_read_entry | (parked_entry & {$bits(slot_entry_t){parked_valid}});
-
-  always_comb begin
-    source_out = source_desc;
-    if (source_desc.no_handle) begin
-      source_out.handle = 16'd0;
-    end
-    source_out.handle = source_out.handle | source_entry.handle;
-    source_out.fn = source_out.fn | source_entry.frag_last;
-    source_out.no_handle = source_out.no_handle | source_entry.no_msdu;
-    source_out.amsdu = source_out.amsdu | source_entry.amsdu;
-  end
-
-  assign source_expand = source_entry.defrag || source_defrag;
-
-  // The slot entry arrives late in the cycle from banks across the block, so every stage
-  // is pushed whatever its entry holds, and an expansion only marks the pushed entry. No
-  // clock enable waits for the entry.
-  assign source_output = source_valid;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      parked_valid <= 1'b0;
-    end else if (park) begin
-      parked_valid <= 1'b1;
-    end else if (source_valid) begin
-      parked_valid <= 1'b0;
-    end
-  end
-
-  clock_gate u_parked_gate (
-    .clk         (clk),
-    .enable      (park),
-    .test_enable (test_enable),
-    .gated_clk   (parked_clock)
-  );
-
-  always_ff @(posedge parked_clock) begin
-    parked_kind <= stage_kind;
-    parked_desc <= stage_desc;
-    parked_defrag <= stage_defrag;
-    parked_ctx <= stage_ctx;
-    parked_last <= stage_last;
-    parked_end <= stage_end;
-    parked_entry <= slot_read_entry;
-  end
-
-  // ---------------------------------------------------------------------------------------
-  // fragment expansion
-  // ---------------------------------------------------------------------------------------
-  logic        expand_start;
-  logic        expand_load;
-  logic [2:0]  expand_ctx;
-  logic [3:0]  expand_fn;
-  logic [3:0]  expand_last;
-  logic        expand_issued;
-  host_desc_t  expand_desc;
-  logic        expand_end;
-  logic        expand_clock;
-  logic        expand_fn_clock;
-  logic        fragment_issue;
-  logic [3:0]  fragment_first_fn;
-  logic        fragment_first_last;
-  logic [3:0]  fragment_second_fn;
-  logic        fragment_second_last;
-  logic        fragment_first_clock;
-  logic        fragment_second_clock;
-
-  assign expand_start = source_valid && source_expand;
-  assign expand_load = source_valid;
-  assign fragment_issue = expanding && !expand_issued && credit;
-
-  assign frag_rd_valid = fragment_issue;
-  assign frag_rd_ctx = expand_ctx;
-  assign frag_rd_fn = expand_fn;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      expanding <= 1'b0;
-      expand_issued <= 1'b0;
-      fragment_first_valid <= 1'b0;
-      fragment_second_valid <= 1'b0;
-      frag_free_valid <= 1'b0;
-    end else begin
-      if (expand_start) begin
-        expanding <= 1'b1;
-        expand_issued <= 1'b0;
-      end else if (expand_issued && !fragment_first_valid && !fragment_second_valid) begin
-        expanding <= 1'b0;
-      end else if (fragment_issue && expand_fn == expand_last) begin
-        expand_issued <= 1'b1;
-      end
-      fragment_first_valid <= fragment_issue;
-      fragment_second_valid <= fragment_first_valid;
-      frag_free_valid <= fragment_issue && expand_fn == expand_last;
-    end
+    stage_desc <= issue_desc;
+    stage_end <= issue_end;
   end
 
   clock_gate u_expand_gate (
     .clk         (clk),
-    .enable      (expand_load),
+    .enable      (issue_open),
     .test_enable (test_enable),
     .gated_clk   (expand_clock)
   );
 
   always_ff @(posedge expand_clock) begin
-    expand_ctx <= source_kind == KIND_SLOT ? source_entry.defrag_ctx : source_ctx;
-    expand_last <= source_kind == KIND_SLOT ? source_entry.frag_last : source_last;
-    expand_desc <= source_out;
-    expand_end <= source_end;
+    expand_desc <= issue_desc;
+    if (immediate_count != 2'd0) begin
+      expand_ctx <= immediates[0].ctx;
+      expand_last <= immediates[0].last;
+      expand_end <= 1'b0;
+    end else begin
+      expand_ctx <= head_ctx;
+      expand_last <= head_last;
+      expand_end <= head.teardown && head_done;
+    end
   end
 
   clock_gate u_expand_fn_gate (
     .clk         (clk),
-    .enable      (expand_load || fragment_issue),
+    .enable      (credit),
     .test_enable (test_enable),
     .gated_clk   (expand_fn_clock)
   );
 
   always_ff @(posedge expand_fn_clock) begin
-    if (expand_load) begin
-      expand_fn <= 4'd0;
-    end else begin
-      expand_fn <= expand_fn + 4'd1;
-    end
+    expand_fn <= expanding ? expand_fn + 4'd1 : 4'd1;
   end
 
-  // The context stays in expand_ctx until the next expansion, which starts only after the
-  // last fragment handle has come back.
+  // The context stays in expand_ctx until the next expansion, which starts at the earliest in
+  // the cycle that frees this one.
   assign frag_free_ctx = expand_ctx;
 
-  clock_gate u_fragment_first_gate (
-    .clk         (clk),
-    .enable      (fragment_issue),
-    .test_enable (test_enable),
-    .gated_clk   (fragment_first_clock)
-  );
+  // The slot entry and the fragment handle arrive late in the cycle from memories across the
+  // block. Each source gives 0 in a cycle that did not read it, and a field that it fills is 0
+  // in the staged descriptor, so they join the descriptor through ORs and never through a
+  // multiplexer. No clock enable waits for them.
+  // The reserved bits of a slot entry are never read.
+  /* verilator lint_off UNUSEDSIGNAL */
+  slot_entry_t source_entry;
+  /* verilator lint_on UNUSEDSIGNAL */
+  host_desc_t  source_out;
 
-  always_ff @(posedge fragment_first_clock) begin
-    fragment_first_fn <= expand_fn;
-    fragment_first_last <= expand_fn == expand_last;
-  end
-
-  clock_gate u_fragment_second_gate (
-    .clk         (clk),
-    .enable      (fragment_first_valid),
-    .test_enable (test_enable),
-    .gated_clk   (fragment_second_clock)
-  );
-
-  always_ff @(posedge fragment_second_clock) begin
-    fragment_second_fn <= fragment_first_fn;
-    fragment_second_last <= fragment_first_last;
-  end
-
-  host_desc_t fragment_desc;
+  assign source_entry = slot_read_entry;
 
   always_comb begin
-    fragment_desc = expand_desc;
-    fragment_desc.handle = frag_rd_handle;
-    fragment_desc.fn = fragment_second_fn;
-    fragment_desc.more_frag = !fragment_second_last;
-    fragment_desc.no_handle = 1'b0;
+    source_out = stage_desc;
+    if (stage_desc.no_handle) begin
+      source_out.handle = 16'd0;
+    end
+    source_out.handle = source_out.handle | source_entry.handle | frag_rd_handle;
+    source_out.fn = source_out.fn | source_entry.frag_last;
+    source_out.no_handle = source_out.no_handle | source_entry.no_msdu;
+    source_out.amsdu = source_out.amsdu | source_entry.amsdu | frag_rd_amsdu;
   end
 
   // ---------------------------------------------------------------------------------------
   // output queue
   // ---------------------------------------------------------------------------------------
   // The front register drives desc_ and a two-entry FIFO holds the rest, so a pushed
-  // descriptor passes at most one multiplexer before its register.
+  // descriptor passes at most one multiplexer before its register. desc_tready reaches only
+  // the data inputs and the counts: the FIFO slot at the write pointer takes every push, and
+  // the front register is clocked whenever the queue holds or takes a descriptor.
   host_desc_t       front_desc;
   logic             front_end;
-  logic             front_marker;
   logic             front_valid;
   host_desc_t [1:0] fifo_desc;
   logic [1:0]       fifo_end;
-  logic [1:0]       fifo_marker;
   logic [1:0]       fifo_count;
   logic             fifo_read;
   logic             fifo_write;
   logic             output_push;
-  host_desc_t       push_desc;
-  logic             push_end;
-  logic             push_marker;
   logic             output_pop;
-  logic             marker_drop;
   logic             front_open;
   logic             front_from_fifo;
   logic             front_from_push;
   logic             fifo_push;
   logic [1:0]       output_count_next;
-  logic             front_marker_next;
 
-  assign output_push = source_output || fragment_second_valid;
-  assign push_desc = fragment_second_valid ? fragment_desc : source_out;
-  assign push_marker = !fragment_second_valid && source_expand;
-  assign push_end = fragment_second_valid ? (expand_end && fragment_second_last) : (source_end && !source_expand);
-
+  assign output_push = stage_valid;
   assign front_valid = output_count != '0;
   assign fifo_count = output_count - 2'(front_valid);
-  assign marker_drop = front_valid && front_marker;
-  assign output_pop = (desc_tvalid && desc_tready) || marker_drop;
+  assign output_pop = desc_tvalid && desc_tready;
   assign front_open = !front_valid || output_pop;
   assign front_from_fifo = front_open && fifo_count != '0;
   assign front_from_push = front_open && fifo_count == '0 && output_push;
   assign fifo_push = output_push && !front_from_push;
   assign output_count_next = output_count + 2'(output_push) - 2'(output_pop);
   assign teardown_leaves = output_pop && front_end;
-
-  // desc_tvalid stays low for a marker at the front
-  always_comb begin
-    if (front_from_fifo) begin
-      front_marker_next = fifo_marker[fifo_read];
-    end else if (front_from_push) begin
-      front_marker_next = push_marker;
-    end else begin
-      front_marker_next = front_marker;
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -658,7 +568,7 @@ module release_sequencer
     if (!rst_n) begin
       desc_tvalid <= 1'b0;
     end else begin
-      desc_tvalid <= output_count_next != '0 && !front_marker_next;
+      desc_tvalid <= output_count_next != '0;
     end
   end
 
@@ -667,46 +577,44 @@ module release_sequencer
 
   clock_gate u_front_gate (
     .clk         (clk),
-    .enable      (front_from_fifo || front_from_push),
+    .enable      (front_valid || output_push),
     .test_enable (test_enable),
     .gated_clk   (front_clock)
   );
 
+  // the pushed descriptor enters at the last multiplexer
   always_ff @(posedge front_clock) begin
-    if (front_from_fifo) begin
+    if (front_from_push) begin
+      front_desc <= source_out;
+      front_end <= stage_end;
+    end else if (front_from_fifo) begin
       front_desc <= fifo_desc[fifo_read];
       front_end <= fifo_end[fifo_read];
-      front_marker <= fifo_marker[fifo_read];
-    end else begin
-      front_desc <= push_desc;
-      front_end <= push_end;
-      front_marker <= push_marker;
     end
   end
 
   // FIFO behind the front
+  // A push that goes straight to the front also lands in the free slot at the write pointer,
+  // which the pointer does not count.
   for (genvar slot = 0; slot < 2; slot++) begin : g_fifo
     logic       fifo_clock;
     host_desc_t stored_desc;
     logic       stored_end;
-    logic       stored_marker;
 
     clock_gate u_fifo_gate (
       .clk         (clk),
-      .enable      (fifo_push && fifo_write == 1'(slot)),
+      .enable      (output_push && fifo_write == 1'(slot)),
       .test_enable (test_enable),
       .gated_clk   (fifo_clock)
     );
 
     always_ff @(posedge fifo_clock) begin
-      stored_desc <= push_desc;
-      stored_end <= push_end;
-      stored_marker <= push_marker;
+      stored_desc <= source_out;
+      stored_end <= stage_end;
     end
 
     assign fifo_desc[slot] = stored_desc;
     assign fifo_end[slot] = stored_end;
-    assign fifo_marker[slot] = stored_marker;
   end
 
   // output
