@@ -1178,9 +1178,6 @@ module reorder_engine
         skip_in_order = 1'b0;
       end
       push = decided != '0;
-    end else if (decide && walk_phase == PHASE_EXTEND && walk_low == 5'd0 && !walk_first_bits[current_word]) begin
-      // An extension that starts a block whose bit 0 is clear stops without its word.
-      stop_now = 1'b1;
     end
   end
 
