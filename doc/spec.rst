@@ -222,13 +222,14 @@ Defragmentation
 ~~~~~~~~~~~~~~~
 
 Non-fragments pass through one output register. A fragment of an agreement is absorbed. Its
-handle is written to the context's row in the 256x32 (address context, bank, fragment number).
-Context validity, key (agreement, SN, generation) and the next expected fragment number are
-flops, because the memory content is undefined after power-up. When the last fragment completes
-a context, one update goes on with ``defrag`` set, the context number and the last fragment
-number, and the reorder engine treats it as one MPDU. At release the release sequencer reads the
-context's handles back through the read port (two-cycle latency) and frees the context. A context
-that is given up (an out-of-order fragment, a new SN on the agreement, teardown) is walked by the
+handle and its own A-MSDU bit are written to the context's row in the 256x32 (address context,
+bank, fragment number; bits 15 to 0 and 16). Context validity, key (agreement, SN, generation)
+and the fragment count are flops, because the memory content is undefined after power-up. When
+the last fragment completes a context, one update goes on with ``defrag`` set, the context
+number and the last fragment number, and the reorder engine treats it as one MPDU. At release
+the release sequencer reads the handles back through the read port, one a cycle, takes each
+straight from the macro in the next cycle, and frees the context after the last. A context that
+is given up (an out-of-order fragment, a new SN on the agreement, teardown) is walked by the
 unit itself, which sends a ``DISCARD_FRAG`` descriptor for each of its handles.
 
 Reorder engine
@@ -407,23 +408,100 @@ of commit ``c028cf7`` (a trace of that run, outside the bench).
 Release sequencer
 ~~~~~~~~~~~~~~~~~
 
-The sequencer reads one bitmap word per walk step and finds the next set bit with a priority
-encoder, so holes cost no cycles. A word that it issues in the cycle of its decision comes with
-its first bit and lower-bit mask from the walk, which finds them in parallel with the decision,
-so no priority encoder follows it. For each set bit it reads the descriptor and sends one 64-bit
-descriptor on ``desc_``. A slot that holds a defragmented MSDU is expanded into one descriptor per
-fragment, read from the defragmentation unit. Every slot read is pushed into the three-entry
-output queue before its entry is known, because the entry arrives late in the cycle and must
-not reach a clock enable. A slot that turns out to hold a defragmented MSDU leaves a marker in
-the queue instead of a descriptor. The marker never shows on ``desc_``, it is dropped when it
-reaches the head, and the fragments follow it. Immediate descriptors (discards and
-``NO_AGREEMENT``) and the defragmentation unit's discards are merged between walk descriptors.
-The slots of the release queue and of the immediate queue are clocked whenever they can change,
-so the walk's word and an immediate descriptor, both decided late, reach only their data inputs
-and the two counts.
+The walk decides one 32-SN block of its agreement's bitmap at a time, in either cycle of the
+slot, and pushes every word with set bits to the sequencer. The sequencer issues one slot a cycle
+from the oldest decided word and finds the next set bit with a priority encoder, so holes cost
+no cycles. A word that it issues in the cycle of its decision comes with its first bit and
+lower-bit mask from the walk, which finds them in parallel with the decision, so no priority
+encoder follows it. For each issued slot the descriptor is read, and in the next cycle, when the
+entry arrives, one 64-bit descriptor enters the three-entry output queue, whose front register
+drives ``desc_``. Immediate descriptors (discards and ``NO_AGREEMENT``) and the defragmentation
+unit's discards are merged between walk descriptors. The slots of the release queue and of the
+immediate queue are clocked whenever they can change, so the walk's word and an immediate
+descriptor, both decided late, reach only their data inputs and the two counts. In the same way
+the front register is clocked whenever the queue holds or takes a descriptor, and the FIFO slot
+at the write pointer takes every push, so ``desc_tready`` reaches no clock gate.
 ``desc_tvalid`` comes from a flop. Bits 63 to 49 of ``desc_tdata``, which the interface gives as
-0, are driven as constants, so no register carries them. A BAR's first descriptor leaves four cycles after its update
-reaches the engine: cycle A, the bitmap read, the descriptor read and the output register.
+0, are driven as constants, so no register carries them. A BAR's first descriptor leaves four
+cycles after its update reaches the engine: cycle A, the bitmap read, the descriptor read and
+the output register.
+
+A word with k set bits keeps the sequencer busy for k cycles, so in a back-to-back release the
+next word must be decided at most k cycles after the one before it. After a word that gives a
+single descriptor that is the very next cycle. Three rules make it so:
+
+- The walk holds both bitmap words of its agreement (``walk_word``), each with the bits decided
+  since its last fold (``walk_mask``). It reads the word that it lacks in its first cycle B, or
+  in the start cycle itself when the start takes the store's word, and every later store of its
+  agreement is merged into the word that it hits. A decision that moves into the other word
+  waits until that word's data has arrived. This costs a queued walk that has to read its start
+  word one cycle and a BAR that starts its walk directly nothing.
+- A flush decision also looks at the visits after it and goes straight to the first one that
+  holds something. The other word is judged by its used flag until it has been read, which is
+  exact for a whole word. A flush that ends in its block with nothing left to flush releases the
+  run from its target in the same decision.
+- One word is folded in each cycle B, the one left behind first, because its clear takes the
+  single write of the next cycle A. The other word keeps its decided bits until the next cycle B,
+  a store that repeats one of them is reported old, and the walk leaves only once both words are
+  folded.
+
+For example, in the ``window`` run agreement 3 holds SN 2047, 2050 and 2055, and a BAR to SN 2146
+releases them. Cycle 0 is the BAR's cycle A (a trace of that run, taken outside the bench).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Walk
+     - Sequencer
+     - ``desc_``
+   * - 0 (A)
+     - the BAR moves the window and reads word 1 (SN 2016 to 2047)
+     -
+     -
+   * - 1 (B)
+     - the walk starts and reads word 0 (SN 2048 to 2079)
+     -
+     -
+   * - 2 (A)
+     - decides block 63 (SN 2047) while word 0 arrives
+     - reads slot 2047
+     -
+   * - 3 (B)
+     - decides block 64 (SN 2050 and 2055) and, since block 65 holds nothing, goes to the target
+     - reads slot 2050
+     -
+   * - 4 (A)
+     - finds nothing held at the target
+     - reads slot 2055
+     - 2047
+   * - 5, 6
+     -
+     -
+     - 2050, 2055
+
+Before the walk held both words, the decision of block 64 had to wait for a read in cycle 3 and
+came in cycle 5, so the three descriptors took five cycles. An in-order SN at the end of a word
+(SN 703 in the ``resets`` run, with 704 and 705 held) runs the same way: its store in cycle 1
+starts the walk on the store's word, the other word is read in that cycle, and 703, 704 and 705
+leave in cycles 4, 5 and 6.
+
+A slot that holds a reassembled MSDU is known when it is issued, so its fragments follow the
+descriptor before it without a gap. The sequencer marks every context whose MSDU the engine has
+stored in a slot, from a register of the store's late decision, and clears the mark when it
+frees the context. The walk can decide that slot in the cycle after the store, when only the
+register knows it, so the register counts as a mark too. In its issue cycle the head slot is
+compared with the agreement and SN of every marked context. On a match its entry is not read.
+Fragment 0 is read from the defragmentation memory instead, and the fragments after it in the
+cycles that follow, one a cycle, before anything else is issued. Each handle comes from the macro
+in the next cycle and joins the descriptor through the same OR as a slot entry, with 0 in every
+cycle that did not read it. An immediate descriptor of a reassembled MSDU, a duplicate or an old
+one, is expanded in the same way from its own context number. A reassembled MSDU has at least
+two fragments, so its first fragment always starts an expansion. In the ``defrag`` run the hole
+at SN 203 arrives in cycle 0, the walk decides SN 203 to 211 in one word in cycle 2, slot 203 is
+read in cycle 2, and the fragments of SN 204 to 211 are read in cycles 3 to 18. The 17
+descriptors leave in cycles 4 to 20, against 51 cycles when each slot entry was read first and
+its fragments followed through a two-cycle read register.
 
 Host side
 ~~~~~~~~~
@@ -600,7 +678,10 @@ descriptor data comes from banks up to 1.8 mm apart (D0 and D1 in the north row,
 the south row), and in the three-column floorplan, whose banks stood 1.7 mm apart, the wire
 alone took up to 3.3 ns of that time at placement. It therefore passes only
 the store's AND-OR, one OR and one multiplexer before the output registers, and no clock enable
-depends on it.
+depends on it. A fragment handle from F takes the same way, through an AND in the
+defragmentation unit and the same OR. The sequencer matches the head slot against the marked
+contexts in the slot's issue cycle, so the read address of F follows the walk's decision as the
+descriptor banks' read address does, with a 5-bit compare and the context multiplexer more.
 
 Wires set the rest of the budget. A path that crosses the block spends 2 to 3 ns in wire buffers
 after placement, so it starts and ends at a register. A decision that reaches every agreement
@@ -774,14 +855,18 @@ read waiting together, which the bench's one-access master never issues), the ``
 reset multiplexers, which functional runs hold at 0, and a few deep states of the release walk
 and the defragmentation walk.
 
-Two mutants of the draw are hard to reach. One sets the first-bit flag of an agreement's first
-bitmap word whenever its walk folds a word whose bit 0 it released. A walk of that agreement that
-ends on a word boundary then reads one more bitmap word, finds bit 0 clear and stays active one
-slot longer. At one update a slot the walks need every slot, so that slot delays every later
-descriptor of a handle run. In the workload's handle run each of the eight agreements therefore
-first releases the SN at bit 0 of a word and then crosses into the next 64-SN block, and the
-mutant takes the update figure from 2.00 to 2.10, which fails the run. The other lets slot 3 of
-the walk queue follow a walk that is no longer active. Sign-off sets it aside by rule, without a
+Some mutants of the draw are hard to reach. One kind sets the first-bit flag of a bitmap word
+whose bit 0 is clear. A walk of that agreement whose run ends on a word boundary then moves into
+the other word, finds bit 0 clear and stops one decision later. The walk holds both words, so
+this costs no read, and the walk stays active one slot longer only when it would have stopped in
+a cycle B. While the walk still had to read that word, such a mutant took the update figure of
+the workload's handle run from 2.00 to 2.10, because each of its eight agreements first releases
+the SN at bit 0 of a word and then crosses into the next 64-SN block. In the draw of the current
+RTL, bit 0 of agreement 6's flag held at 1 survives every run. Another holds the register of a
+stored reassembled MSDU at 1, which marks as stored the context named by every slot entry that
+the engine offers. It shows only when a plain slot of a walk has the agreement and SN of that
+context's key, which no run produces. A third lets slot 3 of the walk queue follow a walk
+that is no longer active. Sign-off sets it aside by rule, without a
 proof, when its analysis finishes in time, and otherwise it stays a survivor. We found no sequence
 in which that changes a queued release head. A cycle B with no walk and four queued entries comes
 only after a walk has left while the head entry belongs to the same agreement, and every queued

@@ -32,12 +32,12 @@ estimates.
 | Scan chains | 8 within 5%, lockups at domain changes | 8 chains of 1,324 or 1,325 flops on `c028cf7`; the shift simulation flushed all 8 on its routed netlist | `make check-floorplan`, `runs/route_5_row_route.rst` |
 | Four-state check after each reset | no unknown control output | all 11 control outputs known in all 4 cases, on the synthesized and routed netlists of `c028cf7` and on the freeze netlists | `make four-state`, `runs/route_5_row_route.rst` |
 | update_interval_cycles | at most 2 | 2.00 | `+test=workload` |
-| release_interval_cycles, workload | at most 1 | 1.93 on the RTL of `c028cf7`: a walk over one descriptor bank while other agreements write it gives 15 descriptors in 28 cycles (review finding 20) | `+test=workload` |
-| release_interval_cycles, slowest run | at most 1 | 3.12 in `defrag` (defragmented MSDUs), 2.00 in `window` and `resets`, 1.93 in `bank`, 1.75 in `random_mix`, 1.00 in `backpressure`, `counters`, `errors` and `teardown`; `bar_latency` and `reset_crossings` time no release | every run, `bench_max_release_interval_cycles` |
+| release_interval_cycles, workload | at most 1 | 1.00 (1.12 before the walk held both bitmap words, 1.93 before the two-port descriptor banks) | `+test=workload` |
+| release_interval_cycles, slowest run | at most 1 | 1.00 in every run that times a release; before the walk and fragment changes 3.12 in `defrag`, 2.00 in `window` and `resets`, 1.29 in `bank`, 1.75 in `random_mix`; `bar_latency` and `reset_crossings` time no release | every run, `bench_max_release_interval_cycles` |
 | bar_latency_cycles | at most 7 | 7 in all twelve trials | `+test=bar_latency` |
 | Bench runs | all pass | 12 of 12 | `signoff run --only lock,design,bench,coverage,mutants` |
-| Coverage | 90% of lines and branches | 98.7% of lines, 97.7% of branches | same run |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30 (one set aside and redrawn), 20 of 20 | same run |
+| Coverage | 90% of lines and branches | 98.3% of lines, 97.6% of branches | same run |
+| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20; survivors named in the specification (Verification) | same run |
 | Banned-class ECO changes, synthesized netlist | under 5% | 1.60% (819 instances) on `c028cf7`; 2.38% at freeze | `scripts/banned_cells.py` on `build/synth.v` |
 | Detailed route, DRC, LVS, antennas | clean | `c028cf7`: 100,421 router violations after 4 iterations, 31,326 DRC violations, 1,003 LVS shorts, 979 antenna nets (overflowing route; freeze netlist 988,881, 231,461, 934 and 929) | `runs/route_5_row_route.rst` |
 | Extracted timing, ss_100C_1v60 | met | `c028cf7`: core_clk setup -9.741 ns at 1,881 endpoints on detour parasitics, no repair after the tree; hold -0.920 ns (func), -2.531 ns (shift) | `runs/route_5_row_route.rst` |
@@ -56,7 +56,8 @@ with its nine SRAMs, frozen at `bb892f8` and changed since only with a reason fr
 the review table; the outline from the 48% rule; the constraints of both modes; every flow stage
 from synthesis to GDS and the hand-off views, run end to end on the freeze netlist and on
 `c028cf7`; the scan shift simulation, the four-state check and the floorplan and scan check, all
-passing on the routed netlist of `c028cf7`; the update and BAR rate goals (2.00, 7); the
+passing on the routed netlist of `c028cf7`; the update, release and BAR rate goals (2.00, 1.00,
+7, on the RTL only); the
 banned-class share; and, on the routed database of `c028cf7`, the checks size, structure,
 crossings, equiv, gatesim, placement, macros, grid, power, IR drop, corners, parasitics, sdc,
 constrained and exceptions.
@@ -82,20 +83,13 @@ Open, each in `signoff/pending` or the review table with its figure:
   nets, and 70 ports without a port buffer, which the flow does not insert yet.
 - The `rtl` check's random runs find 56 differences, led by the reserved descriptor bits
   `desc_tdata[63:49]` in cycle 0, although the proof now holds for all 148 outputs.
-- The release rate misses one descriptor per cycle in three kinds of back-to-back release, which
-  the testbench times in every run. A walk that stays in one descriptor bank while other
-  agreements write that bank every second cycle gives one descriptor every two cycles once the
-  bank's write buffer is full (review finding 20), so the workload's figure, which the locked goal
-  reads, is 1.93. One port per bank cannot serve both, and a bank in an edge row has only one pin
-  face onto the logic. A defragmented MSDU waits four to five cycles before its first fragment,
-  and its fragments leave three in every four cycles (3.12 in `defrag`). A walk whose first
-  bitmap word gives only one descriptor reaches the next word two cycles later (2.00 in `window`
-  and `resets`). The slowest run is held to the rate by a goal of the sign-off configuration.
 - Density before the tree: the streets around F, B and C reach 60.4 to 64.2% against the plan's
   60% (`floorplan.density_*` in `signoff/pending`).
-- One mutant, slot 3 of the walk queue following a walk that is no longer active, is set aside by
-  sign-off when its analysis finishes in time and otherwise survives. We found no input sequence
-  that it changes (the specification, Verification).
+- Three mutants of the draw survive: slot 3 of the walk queue following a walk that is no longer
+  active, agreement 6's first-bit flag of word 0 held at 1, and the register of a stored
+  reassembled MSDU held at 1; a fourth, in the release head's load of agreement 9, survives in
+  control. Each needs a better test, and the specification (Verification) describes the first
+  three.
 
 ## Layout of the repository
 
