@@ -335,9 +335,11 @@ module release_sequencer
     end
   end
 
+  // The stage is read only while stage_valid is set, so it is clocked whenever a source may
+  // issue, and the walk's late head_valid reaches stage_valid alone.
   clock_gate u_stage_gate (
     .clk         (clk),
-    .enable      (stage_load),
+    .enable      (issue_open),
     .test_enable (test_enable),
     .gated_clk   (stage_clock)
   );
