@@ -387,8 +387,9 @@ module release_sequencer
   // ---------------------------------------------------------------------------------------
   // descriptor stage and fragment expansion
   // ---------------------------------------------------------------------------------------
-  // Both are clocked in every cycle that can issue, so the walk's late word reaches only
-  // their data inputs. What they hold is looked at only while stage_valid or expanding is set.
+  // Both are clocked in every cycle that can issue, so the walk's late word and head_valid
+  // reach only their data inputs and stage_valid. What they hold is looked at only while
+  // stage_valid or expanding is set.
   host_desc_t issue_desc;
   logic       issue_end;
   host_desc_t stage_desc;
