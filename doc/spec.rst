@@ -252,7 +252,8 @@ An idle engine treats every cycle as a cycle A, so that an update never waits fo
 The idle flag is a register. The engine counts as idle in a cycle when, in the cycle before, it
 had no work, took no update and saw no command and no expired timeout. The flag therefore misses
 only the first cycle in which the engine falls idle, and the slot phase, which reaches nearly
-every decision, comes straight from two flops.
+every decision, comes straight from two flops. The table read takes the phase from a third flop
+of its own, so that the buffering of that fan-out does not sit in front of the read.
 
 Each agreement's entry holds valid, TA, TID, generation, window start, size, timeout, timeout
 counter and release head (the oldest SN whose descriptor has not yet been read out). An update
@@ -563,12 +564,12 @@ their enables (``route_4_rows``), so an enable has that much less time than a pa
 registers, and no late decision may reach a gate. A register group whose load is decided late is
 clocked in every cycle in which it may load and keeps its value through its data input (the hold
 register, the bitmap read's owner and address, the walk's start registers, the sequencer's queue
-slots), and the decision itself reaches only a valid flag or a count. The window-start gates of
-the agreement table are the exception. A window move and a follow are decided in the cycle of
-their write, and keeping the 19 bits of every agreement through a multiplexer would put the same
-decision, with a wider fan-out, on data inputs that are clocked only a gate delay after the
-gate. Their enables therefore take the outcome of cycle A and the walk's follow test, which is
-taken from registers (Reorder engine).
+slots and descriptor stage), and the decision itself reaches only a valid flag or a count. The
+window-start gates of the agreement table are the exception. A window move and a follow are
+decided in the cycle of their write, and keeping the 19 bits of every agreement through a
+multiplexer would put the same decision, with a wider fan-out, on data inputs that are clocked
+only a gate delay after the gate. Their enables therefore take the outcome of cycle A and the
+walk's follow test, which is taken from registers (Reorder engine).
 
 Port budgets are taken from the mean clock arrival at the port registers: PHY inputs 45% of
 ``rx_clk``, ``msdu_`` outputs 50% and ``hnd_`` inputs 45% of ``core_clk``, ``desc_`` 40%, and
