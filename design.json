@@ -64,7 +64,8 @@
   "bench": {
     "top": "faience_rro_tb",
     "files": [
-      "tb/faience_rro_tb.sv"
+      "tb/faience_rro_tb.sv",
+      "tb/descriptor_write_check.sv"
     ],
     "inc": [],
     "data": [
