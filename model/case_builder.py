@@ -35,6 +35,7 @@ OP_DRAIN_CHECK = 0x1A
 OP_AXI_PENDING = 0x1C
 OP_CONFIG = 0x1E
 OP_WAIT_QUIET = 0x1F
+OP_DESC_RISE = 0x20
 
 # AXI flags
 AXI_MAY_FAIL = 1
@@ -218,6 +219,12 @@ class Case:
             self.timed = []
         self.desc_mode = mode
         self.op(OP_DESC_READY, mode, first, second)
+
+    def desc_rise(self, handles, delay):
+        """desc_tready, held low, rises delay cycles after the next handles are taken. Releases
+        stay untimed until the next desc_ready."""
+        assert self.desc_mode == READY_LOW
+        self.op(OP_DESC_RISE, handles, delay)
 
     def msdu_ready(self, mode, first=0, second=0):
         self.op(OP_MSDU_READY, mode, first, second)

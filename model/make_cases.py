@@ -146,6 +146,58 @@ def one_bank_walk(case, releasing, writers, handles=HANDLES_DELAY):
     case.sync()
 
 
+def rewritten_slot(case, stream, others, second="", prefill=4, gap=0, anchor=2, delay=0):
+    """SN 64 past an in-order SN takes its descriptor slot while the in-order one still waits on
+    the host: desc_tready is low and the prefill fills the output queue. desc_tready rises delay
+    cycles after the handle of the first update (anchor 1) or of the second (anchor 2). With
+    size 1 the second update moves the window onto itself, and with "bar_first" a BAR moves it
+    there first. Otherwise the second is held, and a BAR, a timeout or an in-order arrival
+    releases it. The other agreements store SNs of the same bank around it, and BARs behind them
+    flush those."""
+    case.handles(2, 6)
+    case.desc_ready(READY_LOW)
+    send_ampdu(case, [stream.data(stream.take(), length=16) for _ in range(prefill)], gap=0)
+    case.op(OP_WAIT_QUIET, 0, 100)
+
+    case.hold_handles()
+    first = stream.take()
+    reuse = rm.sn_add(first, 64)
+    before = [stream.data(first, length=16)]
+    if second == "bar_first":
+        before.append(stream.bar(reuse))
+    after = [stream.data(reuse, length=16)]
+    if second == "bar":
+        after.append(stream.bar(rm.sn_add(reuse, 1)))
+    elif second == "arrival":
+        after.append(stream.data(rm.sn_add(reuse, 1 - stream.size), length=16))
+    stream.next = rm.sn_add(reuse, 1)
+    for other in others:
+        hole = other.next
+        offsets = [k for k in range(1, 24) if (hole + k - first) % 4 == 0]
+        before.append(other.data(rm.sn_add(hole, offsets[0]), length=16))
+        after += [other.data(rm.sn_add(hole, k), length=16) for k in offsets[1:3]]
+        other.next = rm.sn_add(hole, 24)
+    after += [other.bar(other.next) for other in others]
+    send_ampdu(case, before + after, gap=0, hold=True)
+    wait_mpdus(case)
+    case.cycles(30)
+
+    early = 1 + len(others)
+    total = early + 2 * len(others) + 1 + int(second == "arrival")
+    case.desc_rise(1 if anchor == 1 else early + 1, delay)
+    if gap:
+        case.return_handles(early)
+        case.cycles(gap)
+        case.return_handles(total - early)
+    else:
+        case.return_handles(total)
+    if second == "timeout":
+        case.model.timeout_drain([stream.index])
+        case.collect()
+    case.sync()
+    case.desc_ready(READY_HIGH)
+
+
 # runs
 
 
@@ -952,7 +1004,37 @@ def case_backpressure(root):
     case.sync()
     mover.next = 90
 
-    check_all(case, [stepped, filler, nine, mover])
+    # A slot written again after its release: SN 64 past an in-order SN takes its slot while the
+    # old descriptor still waits on the host, and desc_tready rises in each cycle around the
+    # second update. Other agreements write the same bank in between.
+    single = Stream(case, 13, 0x70, 0, 4000, 1)
+    lone = Stream(case, 14, 0x71, 2, 100, 1)
+    pair = Stream(case, 15, 0x72, 1, 300, 2)
+    quad = Stream(case, 16, 0x73, 3, 2000, 4)
+    wide = Stream(case, 17, 0x74, 4, 60, 16)
+    whole = Stream(case, 18, 0x75, 5, 1000, 64)
+    quick = Stream(case, 19, 0x76, 6, 3000, 64, timeout=2)
+    slow = Stream(case, 20, 0x77, 7, 1500, 64, timeout=9)
+    writers = [Stream(case, 21, 0x78, 0, 500, 64), Stream(case, 22, 0x79, 7, 3500, 64)]
+    case.sync()
+    for delay in range(20):
+        rewritten_slot(case, (single, lone)[delay % 2], [], prefill=3, delay=delay)
+    for delay in range(20):
+        rewritten_slot(case, (single, lone)[delay % 2], writers, delay=delay)
+    for delay in range(0, 48, 6):
+        rewritten_slot(case, single, writers, prefill=5, gap=30, anchor=1, delay=delay)
+    for delay in (1, 4, 6, 9):
+        rewritten_slot(case, (lone, wide)[delay % 2], writers, "bar_first", delay=delay)
+        rewritten_slot(case, pair, writers, "arrival", delay=delay)
+        rewritten_slot(case, (quad, whole)[delay % 2], writers, "bar", delay=delay)
+    case.write(rm.REG_TICK, 0)
+    for delay in (1, 4, 7):
+        for timed in (quick, slow):
+            rewritten_slot(case, timed, writers, "timeout", delay=delay)
+    case.write(rm.REG_TICK, rm.TICK_RESET)
+    rewritten = [single, lone, pair, quad, wide, whole, quick, slow] + writers
+
+    check_all(case, [stepped, filler, nine, mover] + rewritten)
     case.write_files(root)
     return case
 
