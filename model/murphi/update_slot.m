@@ -5,7 +5,10 @@
 -- four bitmap slots per agreement held in two 2-bit words (64 slots in 32-bit
 -- words in the design), two descriptor banks and two handles. Agreement 0 has
 -- a window as large as its slot count and agreement 1 a window of one, so slot
--- reuse and the size-one advance are both reachable. Cycle A and cycle B
+-- reuse and the size-one advance are both reachable. Agreement 1 also gets SNs
+-- one slot span past its window start, so a move of the window of one can land
+-- on a slot whose old descriptor has not been read yet, and its store and write
+-- then wait while the walk of the move is already running. Cycle A and cycle B
 -- alternate. Memories keep their real timing: a read is sampled at the edge
 -- that ends its issue cycle and its data is used in the next cycle, a write
 -- lands at the edge that ends its cycle, and a read that meets a write to the
@@ -22,12 +25,16 @@
 -- usable. A value whose handle has already left is undefined in the bank,
 -- so a read of stale data shows up as undefined.
 --
+-- Descriptors of one agreement must leave in SN order, and a frame stored at
+-- the window start must leave IN_ORDER. Other status values are carried but
+-- not checked.
+--
 -- A cycle B with nothing for its owners to do is taken as a cycle A, as in
 -- the engine. Left out: teardown and setup, the generation number,
--- defragmented slots, status values (carried but not checked), the rates,
--- and the descriptor traffic of agreements outside the model. Their reads
--- share no port with ours, and their writes take the write register only in
--- cycles B that store nothing of ours, at a slot that we never read.
+-- defragmented slots, the rates, and the descriptor traffic of agreements
+-- outside the model. Their slots share our banks and ports but never an
+-- address, because slots map one to one onto bank and row, and their writes
+-- take the write register only in cycles B that store nothing of ours.
 -- Queues are one or two deep. A move waits while the walk lags by LAG or more
 -- (1024 in the design); LAG is 1 here because 16 sequence numbers cannot keep
 -- a larger lag apart from a target that an earlier entry already passed.
@@ -152,6 +159,7 @@ type
     sn: sn_t;
     in_desc: boolean;
     decided: boolean;
+    at_start: boolean;
   end;
 
 var
@@ -253,6 +261,23 @@ begin
   undefine ghost[h].sn;
   ghost[h].in_desc := false;
   ghost[h].decided := false;
+  ghost[h].at_start := false;
+end;
+
+-- A release leaves after every stored frame of its agreement with an earlier SN, and a frame
+-- that was stored at the window start leaves IN_ORDER.
+procedure host_release(a: agr_t; sn: sn_t; h: handle_t; s: status_t);
+begin
+  for k: handle_t do
+    if k != h & ghost[k].live & ghost[k].in_desc & ghost[k].agr = a
+       & dist(sn, ghost[k].sn) > 0 & dist(sn, ghost[k].sn) < HALF then
+      error "release leaves ahead of an earlier stored SN";
+    endif;
+  endfor;
+  if ghost[h].at_start & s != ST_IN_ORDER then
+    error "frame stored at the window start leaves with another status";
+  endif;
+  host_take(a, sn, h);
 end;
 
 -- queues
@@ -601,6 +626,20 @@ begin
   endif;
 end;
 
+-- The model's timeout walk takes a frame that is stored at the window start behind a queued
+-- or walking timeout of its agreement into its own run, with FLUSH_TIMEOUT. The RTL releases
+-- such a frame IN_ORDER and counts no timeout, so the status check leaves that frame out.
+function timeout_taken(a: agr_t): boolean;
+begin
+  if wk.active & wk.agr = a & wk.kind = EK_TIMEOUT then
+    return true;
+  endif;
+  for i: 0..EDEPTH-1 do
+    if i < ecount & entries[i].agr = a & entries[i].kind = EK_TIMEOUT then return true; endif;
+  endfor;
+  return false;
+end;
+
 -- cycle-A session-state update; returns the store read it issues, if any
 procedure session_update(u: update_r; var stored: boolean; var direct: boolean; var direct_entry: entry_r);
 var a: agr_t;
@@ -668,6 +707,7 @@ begin
     if dist(u.sn, rh[a]) < SLOTS & !pending(a, u.sn) then
       stored := true;
       mstage := u;
+      ghost[u.handle].at_start := in_order & !timeout_taken(a);
       if in_order & !moved then
         if wk.active & wk.agr = a then
         elsif entry_for(a) then
@@ -837,6 +877,7 @@ begin
         ghost[oh].sn := osn;
         ghost[oh].in_desc := false;
         ghost[oh].decided := false;
+        ghost[oh].at_start := false;
       else
         undefine u.handle;
       endif;
@@ -1041,7 +1082,7 @@ begin
     if !reads_as(dr_bank, dr_row, last_write[dr_bank][dr_row]) then
       error "release read does not return the slot's last write";
     endif;
-    host_take(a, s, last_write[dr_bank][dr_row]);
+    host_release(a, s, last_write[dr_bank][dr_row], releases[0].status);
     undefine last_write[dr_bank][dr_row];
     forget(dr_bank, dr_row);
     issued := true;
@@ -1170,11 +1211,13 @@ begin
     undefine ghost[h].sn;
     ghost[h].in_desc := false;
     ghost[h].decided := false;
+    ghost[h].at_start := false;
   endfor;
 end;
 
 -- environment: one offer, host ready and timeout choice per cycle. Data
--- stays near the window (in it, one past its end, or one behind it), a BAR
+-- stays near the window (in it, one past its end, or one behind it, and for
+-- the window of one also one slot span past its start or one less), a BAR
 -- goes only to the large-window agreement, one or two ahead or past one slot
 -- span (which makes the walk jump), and a timeout is raised only while the
 -- walk is idle, to keep the run short. An offer that cycle A cannot take
@@ -1191,16 +1234,33 @@ begin
   return (phase_a | idle_b()) & !hold.valid & ecount < EDEPTH & icount < IDEPTH;
 end;
 
--- data at d - 1 from the window start
+-- SN d - 1 past the window start. The agreement of window one also gets SNs one slot span
+-- past the window start and one less, but only while their slot still holds a stored frame's
+-- descriptor, which is the case that the move must not overwrite.
+function offered(a: agr_t; d: 0..SLOTS+1): boolean;
+var s: sn_t;
+begin
+  if d <= size_of(a) + 1 then
+    return true;
+  endif;
+  if size_of(a) != 1 | d < SLOTS then
+    return false;
+  endif;
+  s := dist(add(ws[a], d), 1);
+  return exists h: handle_t do
+    ghost[h].live & ghost[h].in_desc & ghost[h].agr = a & ghost[h].sn % SLOTS = s % SLOTS
+  end;
+end;
+
 ruleset oa: agr_t; d: 0..SLOTS+1; oh: handle_t do
   rule "data offered"
-    d <= size_of(oa) + 1 & !ghost[oh].live & can_take()
+    offered(oa, d) & !ghost[oh].live & can_take()
   ==>
   begin
     cycle(OFFER_DATA, oa, dist(add(ws[oa], d), 1), oh, true, false, 0);
   end;
   rule "data offered, host stalls"
-    ocount > 0 & d <= size_of(oa) + 1 & !ghost[oh].live & can_take()
+    ocount > 0 & offered(oa, d) & !ghost[oh].live & can_take()
   ==>
   begin
     cycle(OFFER_DATA, oa, dist(add(ws[oa], d), 1), oh, false, false, 0);
