@@ -722,11 +722,44 @@ from the macro, and a read that meets its bank register's write of the same row 
 an error, because the macro leaves that read undefined. With the two-cycle case left out of the
 bypass the model finds such a read in 82 states, and with the one-cycle case left out a read that
 misses the slot's last write. It leaves out teardown and set-up, the generation number,
-defragmented slots, the rates and the descriptor traffic of other agreements, which shares no
-port with the model's own and takes the write register only in cycles B that store nothing of
-the model's. It explores 5.4 million states in about 1.5 minutes on three threads. Each finding
-is a bench scenario, and the review table names the run. With either case left out of the RTL's
-bypass, the ``window``, ``backpressure`` and ``random_mix`` runs fail.
+defragmented slots, the rates and the descriptor traffic of other agreements. Their slots share
+the model's banks and ports but never an address, because slots map one to one onto bank and
+row, and their writes take the write register only in cycles B that store nothing of the
+model's. Each finding is a bench scenario, and the review table names the run. With either case
+left out of the RTL's bypass, the ``window``, ``backpressure`` and ``random_mix`` runs fail.
+
+The pipeline model also holds the case of a slot written again after its release. Take window
+size 1 at WS 0 with ``desc_tready`` low and the output queue full. SN 0 is stored and released
+in order, but its descriptor cannot be read yet. SN 64 then moves the window to itself and
+falls in the same slot and bitmap bit. Its move and walk go on at once, while its store and
+descriptor write wait until SN 0's slot has been read, so the old walk's clear, the deferred
+store and the new walk's reads must come in that order. In the model the agreement of window one
+also gets SNs one slot span past its window start (and one less) while their slot still holds a
+stored descriptor. Descriptors of one agreement must leave in SN order, and a frame stored at the
+window start must leave ``IN_ORDER``. The model finds no error, and a witness invariant run
+outside ``make model`` shows that it reaches the held move in 484 states. With the release
+queue left out of that agreement's store test the model finds the overwrite in 7,083 states,
+while the model without these offers passes it. One case is left out of the status check. The
+model's timeout walk takes a frame that is stored at the window start just after a timeout of
+its agreement has been queued into its own run, with ``FLUSH_TIMEOUT``. The RTL releases that
+frame ``IN_ORDER`` and counts no timeout (a trace outside the bench). The model explores 6.3 million states in about 2.5 minutes on three
+threads, or 3.5 minutes on the two that ``make model`` takes by default.
+
+The ``backpressure`` run drives the same case at the ports in 66 trials: window sizes 1, 2, 4,
+16 and 64, two other agreements storing SNs of the same bank around the second update, a BAR to
+the new SN before it, or a BAR, a timeout or an in-order arrival that releases it later.
+``desc_tready`` rises a set number of cycles after the first or second handle. A trace of the
+run, outside the bench, puts that rise from 31 cycles before to 17 cycles after the second
+update reaches the engine, in steps of one cycle from four before on. The store waited in the
+54 trials whose rise came at most two cycles before, and the new walk read the slot 1 to 29
+cycles after its write, in 13 of them in the next cycle through the bypass. No trial reads it
+two cycles after the write, which is the bypass case of the bank register.
+
+The testbench binds a check into the descriptor store that stops the run when writes are offered
+in two consecutive cycles, because the bypass compares a read only with the write register. It
+stopped ``test=window`` on a copy of the RTL whose write valid was held a second cycle. Sign-off's
+design check counts the bind as reaching inside the design, so it stands in the pending list
+until the check moves into the store's RTL.
 
 The Python reference model (``model/rro_model.py``) works at the ports, in FCS-verdict order, and
 generates the expected results of every bench run. The testbench drives all three clocks and
