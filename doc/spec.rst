@@ -447,9 +447,10 @@ Floorplan
 ---------
 
 The macros block met1 to met4, and signals may use only met1 to met4, so no signal crosses a
-macro. The six single-port SRAMs stand in two rows along the north and south core edges, and the
-logic and the three dual-port SRAMs fill the band between the rows. Every SRAM turns the faces
-that it uses toward the band.
+macro. The six 2 KB SRAMs stand in two rows along the north and south core edges, and the logic
+and the three 1 KB SRAMs fill the band between the rows. Every SRAM turns the faces that it uses
+toward the band, except the descriptor banks' write ports, which face a strip along the core
+edge.
 
 .. list-table::
    :header-rows: 1
@@ -458,46 +459,73 @@ that it uses toward the band.
      - Macros, west to east
      - Orientation
      - Lower-left corner (um)
-   * - north, top edge 7.7 um below the core edge
+   * - north
      - S0, D0, D1
-     - R0, port 0 faces south
-     - y 1,060.86, x 50.14, 793.50, 1,536.40
+     - S0 R0 (port 0 faces south), D0 and D1 MX (port 1 faces south, port 0 north)
+     - S0 y 1,060.86, D0 and D1 y 1,053.96, x 50.14, 793.50, 1,536.40
    * - band
      - F, B, C
      - R0, both ports face the band
      - y 548.60, x 69.92, 609.96, 1,699.70
-   * - south, bottom edge 8.1 um above the core edge
+   * - south
      - S1, D2, D3
-     - MX, port 0 faces north
-     - y 18.96, x 50.14, 793.50, 1,536.40
+     - S1 MX (port 0 faces north), D2 and D3 R0 (port 1 faces north, port 0 south)
+     - S1 y 18.96, D2 and D3 y 25.86, x 50.14, 793.50, 1,536.40
 
-The band runs from y 435.5 to 1,060.9 um (625 um). F, B and C sit 113 um above the south row
-and 115 um below the north row, so each has a street of that height on both faces. F stands at
-the band's west end with a 60 um channel on each side, B beside it, and C at the east end, so
-the band keeps an open block of 610 x 625 um between B and C. No unit is fenced. At placement
-(``route_4_rows``) the reorder engine fills the open block, the update queue lies along the
-north street east of it by the ``hnd_`` pins, the counters sit by C, and the parser, splitter,
-defragmentation and staging control crowd the streets around F and B, between the PHY pins and
-the staging banks.
+An SRAM's port 0 has its data, mask and two address pins on the R0 south face and the other
+address, chip select, write enable and clock pins on the west side. Port 1 has its data, two
+address pins and the clock on the north face, five address pins and chip select on the east
+side, and two address pins (addr1[7] and addr1[8]) on the south face near the east corner. The
+five east-side address pins lie within 100 um of the R0 south face. The staging banks use port 0
+alone and turn it to the band. The descriptor banks read on port 1,
+which the release rate and the BAR latency depend on, so they turn port 1 to the band. Their
+write port faces the core edge. Writes are registered once beside the engine and once more per
+bank, so a write can take a whole cycle to reach its bank along the channel and the strip.
+
+A descriptor bank's read address therefore reaches it mostly through the channel east of it
+(five pins about 320 um from the band) and the strip (two pins), and only two address pins and
+the data look onto the band. The channel between D0 and D1 also carries the ``desc_`` pins and
+D1's write nets, about 120 nets on 60 um, and the channel between D2 and D3 the AXI4-Lite and
+clock pins and D3's write nets, about 140.
+
+Each write strip is sized from its pin count. A descriptor bank's write face carries 38 pins
+(32 data, 4 mask and 2 address) between 80 and 296 um from the bank's west edge, and the west
+side carries the other 10 write pins within 185 um of the strip. The west channel is nearest, so
+all 38 face nets turn west and cross the strip just east of that channel. met1 (0.34 um pitch)
+and met3 (0.68 um pitch) give 4.41 horizontal tracks per um, and 3.53 at the global router's
+80%, so 38 nets need 10.8 um. The strips are 14.6 um (north) and 15.0 um (south) high, which
+leaves 13.6 um beside the 1 um halo, or 48 tracks. The strips hold no rows, so no cell pin or
+followpin takes a track there, and the two port 1 pins on that face run east along the same
+strip. Moving the descriptor banks 6.9 um toward the band keeps each top edge 0.8 um above a
+multiple of 6.9 um and leaves the streets above and below F, B and C 106 to 108 um high. The
+staging banks stay at the core edges, because their outer face carries only tied port 1 pins.
+
+The band runs from y 442.4 to 1,054.0 um (612 um). F stands at the band's west end with a 60 um
+channel on each side, B beside it, and C at the east end, so the band keeps an open block of
+610 x 612 um between B and C. No unit is fenced. At placement the reorder engine fills the open
+block, the update queue lies along the north street east of it by the ``hnd_`` pins, the
+counters sit by C, and the parser, splitter, defragmentation and staging control crowd the
+streets around F and B, between the PHY pins and the staging banks.
+
+Every face in use has a pin keep-out of two rows (5.44 um) along its pin span, where the rows
+are cut. Each met4 pin must drop through met3 to met2 outside the macro, and with
+the 1 um halo alone a cell row stood against 80 such pins on a 2 KB bank's port 0 face.
 
 The row macros leave 60 um between neighbours, and S0 and S1 stand 40 um off the west core edge,
 so the west-side pins of port 0 (clock, chip select and write enable) look onto a channel at
-least 40 um wide. The strips between the rows and the core edges are 7.7 and 8.1 um high, too
-low for a row with taps, so they hold no cells. The port 1 pins of the row SRAMs face them and
-the 15 um channel at the east core edge. Their clock pin stays on the clock, so that the timer
-sees every macro clock pin clocked. Chip select is tied high and the address low, with a tie
-cell for each pin as near to it as the rows allow. Each
-SRAM's top edge lies 0.8 um above a multiple of 6.9 um, which lines its pins up with the routing
-grid.
+least 40 um wide. The staging banks' strips are 7.7 and 8.1 um high and hold no cells either.
+The port 1 pins of the staging banks face them and the 15 um channel at the east core edge.
+Their clock pin stays on the clock, so that the timer sees every macro clock pin clocked. Chip
+select is tied high and the address low, with a tie cell for each pin as near to it as the rows
+allow.
 
 The macros first stood in three columns (S0, S1 and D3 west, F, B and C in the centre, D0 to D2
 east) with two vertical logic strips between them. The strips could not hold their own wire
 demand, and the global route overflowed by 63,558 after the tree even with a 100 um west strip.
 With the rows at the core edges and every row SRAM's used face turned to the band, the trial
 route fell from 44,814 to 19,518 and the route after the tree from 63,558 to 28,321
-(``route_3_floorplan_trials``, ``route_4_rows``). It still overflows. The banks could turn only
-one face to the band once they used port 0 alone, which is why the descriptor store moved to
-write buffers.
+(``route_3_floorplan_trials``, ``route_4_rows``). It still overflowed, with the descriptor
+banks on port 0 alone (``route_5_row_route``).
 
 No region is planned above 60% cell density before the clock tree, because the ECO must later
 upsize cells in place. The channels between row SRAMs carry the wires of the edge pins, so global

@@ -23,6 +23,7 @@ ASPECT = 1.5
 ASPECT_TOLERANCE = 0.005
 CORE_MARGIN = 10.0
 MIN_FACE_GAP = 40.0
+WRITE_STRIP = 14.0
 REGION_DENSITY = 0.60
 SCAN_CHAINS = 8
 CHAIN_SPREAD = 0.05
@@ -44,14 +45,17 @@ PIN_SIDES = {
 }
 ROWS = {"north": ["S0", "D0", "D1"], "south": ["S1", "D2", "D3"], "band": ["F", "B", "C"]}
 # Port 0 lies on the R0 south face and west side, port 1 on the north face and east side. The
-# staging and descriptor banks use port 0 alone and turn it to the band. Each used face looks
-# onto the band or a channel at least MIN_FACE_GAP wide.
+# staging banks use port 0 alone and turn it to the band. The descriptor banks turn their read
+# port to the band and their write port to a strip along the core edge, at least WRITE_STRIP
+# high and free of rows. Every other used face looks onto the band or a channel at least
+# MIN_FACE_GAP wide.
 ORIENTATIONS = {
-    "S0": "R0", "D0": "R0", "D1": "R0",
-    "S1": "MX", "D2": "MX", "D3": "MX",
+    "S0": "R0", "D0": "MX", "D1": "MX",
+    "S1": "MX", "D2": "R0", "D3": "R0",
     "F": "R0", "B": "R0", "C": "R0",
 }
-SINGLE_PORT = {"S0", "S1", "D0", "D1", "D2", "D3"}
+SINGLE_PORT = {"S0", "S1"}
+WRITE_STRIP_BANKS = {"D0", "D1", "D2", "D3"}
 SRAM_MASTERS = {"sky130_sram_2kbyte_1rw1r_32x512_8", "sky130_sram_1kbyte_1rw1r_32x256_8"}
 NOT_LOGIC = re.compile(r"__(tapvpwrvgnd|fill|decap|fakediode)_")
 
@@ -138,6 +142,8 @@ def check_settings(settings, limits):
     judge("settings face gap", macros["min_face_gap"] >= MIN_FACE_GAP,
           f"{macros['min_face_gap']} um (plan {MIN_FACE_GAP} um at least)")
     judge("settings halo", macros["halo"] > 0, f"{macros['halo']} um")
+    judge("settings write strip", macros["write_strip"] >= WRITE_STRIP,
+          f"{macros['write_strip']} um (plan {WRITE_STRIP} um at least)")
 
     judge("settings pin sides", settings["pins"]["sides"] == PIN_SIDES, f"{settings['pins']['sides']}")
 
@@ -243,6 +249,15 @@ def check_macros(block, um, core, macros, settings):
         below = [b[3] for other, b in boxes.items() if other != label and b[3] <= y0 and b[0] < x1 and x0 < b[2]]
         gaps = {"north": min(above + [core[3]]) - y1, "south": y0 - max(below + [core[1]])}
         faces = port_faces(label, macros[label].getOrient())
+        if label in WRITE_STRIP_BANKS:
+            write_face = "north" if macros[label].getOrient() in ("MX", "R180") else "south"
+            strip = (x0, y1, x1, core[3]) if write_face == "north" else (x0, core[1], x1, y0)
+            rows = [box(row.getBBox(), um) for row in block.getRows()]
+            covered = sum(overlap(row, strip) for row in rows)
+            judge(f"macro {label} write strip", gaps[write_face] >= WRITE_STRIP and covered == 0,
+                  f"{write_face} {gaps[write_face]:.1f} um, {covered:.0f} um2 of rows"
+                  f" (plan {WRITE_STRIP} um at least and no rows)")
+            faces = faces - {write_face}
         narrow = {face: gaps[face] for face in faces if gaps[face] < MIN_FACE_GAP}
         judge(f"macro {label} pin faces", not narrow,
               ", ".join(f"{face} {gaps[face]:.1f} um" for face in sorted(faces))
@@ -267,14 +282,15 @@ def plan_regions(core, boxes, settings):
     regions[f"band {len(ROWS['band']) + 1}"] = (x, band_y0, core[2], band_y1)
     for row in ("north", "south"):
         labels = sorted(ROWS[row], key=lambda name: boxes[name][0])
-        y0, y1 = boxes[labels[0]][1], boxes[labels[0]][3]
+        y0 = min(boxes[label][1] for label in labels)
+        y1 = max(boxes[label][3] for label in labels)
         x = core[0]
         for index, label in enumerate(labels):
             regions[f"{row} gap {index}"] = (x, y0, boxes[label][0], y1)
             x = boxes[label][2]
         regions[f"{row} gap {len(labels)}"] = (x, y0, core[2], y1)
-    regions["north edge"] = (core[0], boxes[ROWS["north"][0]][3], core[2], core[3])
-    regions["south edge"] = (core[0], core[1], core[2], boxes[ROWS["south"][0]][1])
+    regions["north edge"] = (core[0], min(boxes[label][3] for label in ROWS["north"]), core[2], core[3])
+    regions["south edge"] = (core[0], core[1], core[2], max(boxes[label][1] for label in ROWS["south"]))
     return regions
 
 

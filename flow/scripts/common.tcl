@@ -191,7 +191,8 @@ proc plan_regions {} {
   # the gaps between the SRAMs of a row and the strip between a row and the core edge
   foreach row {north south} {
     set labels [west_to_east $regions [dict get $rows $row]]
-    lassign [dict get $regions [lindex $labels 0]] - y0 - y1
+    set y0 [tcl::mathfunc::min {*}[lmap label $labels {lindex [dict get $regions $label] 1}]]
+    set y1 [tcl::mathfunc::max {*}[lmap label $labels {lindex [dict get $regions $label] 3}]]
     set x $core_x0
     set index 0
     foreach label $labels {
@@ -201,10 +202,14 @@ proc plan_regions {} {
       incr index
     }
     dict set regions ${row}_gap$index [list $x $y0 $core_x1 $y1]
+    # The edge strip starts at the row's lowest outer face, so that it holds the write strips of
+    # the descriptor banks, which stand further from the edge than the staging banks.
     if {$row eq "north"} {
-      dict set regions north_edge [list $core_x0 $y1 $core_x1 $core_y1]
+      set top [tcl::mathfunc::min {*}[lmap label $labels {lindex [dict get $regions $label] 3}]]
+      dict set regions north_edge [list $core_x0 $top $core_x1 $core_y1]
     } else {
-      dict set regions south_edge [list $core_x0 $core_y0 $core_x1 $y0]
+      set bottom [tcl::mathfunc::max {*}[lmap label $labels {lindex [dict get $regions $label] 1}]]
+      dict set regions south_edge [list $core_x0 $core_y0 $core_x1 $bottom]
     }
   }
   return $regions

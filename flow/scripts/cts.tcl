@@ -46,7 +46,7 @@ puts "cts: $gates clock gates taken at drive 4"
 repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
   -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
-  -root_buf sky130_fd_sc_hd__clkbuf_16 -apply_ndr none
+  -root_buf sky130_fd_sc_hd__clkbuf_16 -apply_ndr none -dont_use_dummy_load
 
 # Nearest leaf for each SRAM clock pin: a tree buffer of the pin's old clock that drives
 # register clock pins directly.

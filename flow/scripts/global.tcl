@@ -47,6 +47,11 @@ foreach blockage [[ord::get_db_block] getBlockages] {
   odb::dbBlockage_destroy $blockage
 }
 
+# Every data port gets a buffer of its own beside its pin. buffer_ports leaves out the clocks
+# and the inputs under case analysis (scan_en and test_mode, which the stitch stage buffers),
+# and it must be given the cell, or it takes a clock delay buffer.
+buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_2
+
 estimate_parasitics -placement
 repair_design
 

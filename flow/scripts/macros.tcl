@@ -97,6 +97,71 @@ foreach {name box} $regions {
   }
 }
 
+# The write strips between the descriptor banks and the core edge carry the write nets on met1
+# and met3, so they hold no rows whatever their height.
+set write_strip [setting macros write_strip]
+foreach label {D0 D1 D2 D3} {
+  lassign [dict get $regions $label] x0 y0 x1 y1
+  set height [expr {$y0 - $core_y0 < $core_y1 - $y1 ? $y0 - $core_y0 : $core_y1 - $y1}]
+  if {$height < $write_strip - 1e-3} {
+    error [format "%s: write strip %.2f um is lower than %.2f um" $label $height $write_strip]
+  }
+  puts [format "write strip of %s: %.2f um" $label $height]
+}
+foreach name {north_edge south_edge} {
+  lassign [dict get $regions $name] x0 y0 x1 y1
+  puts [format "rows cleared from %s (%.1f um high)" $name [expr {$y1 - $y0}]]
+  clear_rows $x0 $y0 $x1 $y1
+}
+
+# Pin keep-outs: the rows along the pin span of every face in use are cut. A row goes when more
+# than half of it lies within the keep-out.
+set keepout [setting macros pin_keepout]
+set row_height [um [[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight]]
+foreach {label inst} $macros {
+  set master [$inst getMaster]
+  set spans {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set iterm [$inst findITerm [$mterm getName]]
+    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getName] eq ""} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    set box [$inst getBBox]
+    if {[$pin yMin] <= [$box yMin] + [dbu 1.1]} {
+      set face south
+    } elseif {[$pin yMax] >= [$box yMax] - [dbu 1.1]} {
+      set face north
+    } else {
+      continue
+    }
+    if {![dict exists $spans $face]} {
+      dict set spans $face [list [$pin xMin] [$pin xMax]]
+    }
+    lassign [dict get $spans $face] lo hi
+    dict set spans $face [list [expr {min($lo, [$pin xMin])}] [expr {max($hi, [$pin xMax])}]]
+  }
+  set box [$inst getBBox]
+  dict for {face span} $spans {
+    lassign $span lo hi
+    set x0 [expr {max([$box xMin], $lo - [dbu $keepout])}]
+    set x1 [expr {min([$box xMax], $hi + [dbu $keepout])}]
+    if {$face eq "south"} {
+      set y0 [expr {[um [$box yMin]] - $keepout + $row_height / 2}]
+      set y1 [um [$box yMin]]
+    } else {
+      set y0 [um [$box yMax]]
+      set y1 [expr {[um [$box yMax]] + $keepout - $row_height / 2}]
+    }
+    clear_rows [um $x0] $y0 [um $x1] $y1
+    puts [format "pin keep-out %-2s %-5s x %.2f to %.2f, y %.2f to %.2f" $label $face \
+      [um $x0] [um $x1] $y0 $y1]
+  }
+}
+
 foreach {name box} $regions {
   if {$name ni {core S0 S1 D0 D1 D2 D3 F B C}} {
     puts [format "region %-16s %8.2f %8.2f %8.2f %8.2f  (%.1f x %.1f)" $name {*}$box \

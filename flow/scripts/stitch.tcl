@@ -387,6 +387,30 @@ proc take_scan_output {bterm chain_end} {
   $buffer setPlacementStatus PLACED
 }
 
+# A buffer beside an input pin takes over every load of the port's net. insert_buffer on these
+# nets crashed OpenROAD on the stitched database, so the buffer is made in the database.
+proc buffer_input {bterm} {
+  global block buffer_master
+  set net [$bterm getNet]
+  set name "input_buffer_[string map {[ {} ] {}} [$bterm getName]]"
+  set buffer [odb::dbInst_create $block $buffer_master $name]
+  set buffered [odb::dbNet_create $block $name]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $buffered
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $buffered
+  set pin [[lindex [$bterm getBPins] 0] getBBox]
+  $buffer setLocation [$pin xMin] [[$block getCoreArea] yMin]
+  $buffer setPlacementStatus PLACED
+  return $buffered
+}
+
+foreach port {scan_en test_mode} {
+  buffer_input [$block findBTerm $port]
+}
+
 # stitching
 set lockups 0
 set chain_file [open $::build/scan_chains.txt w]
@@ -399,6 +423,7 @@ foreach slice $slices index $port_order {
     set net [odb::dbNet_create $block "scan_in\[$index\]"]
     [$block findBTerm "scan_in\[$index\]"] connect $net
   }
+  set net [buffer_input [$block findBTerm "scan_in\[$index\]"]]
   set previous NULL
   set position 0
   foreach unit $order {
