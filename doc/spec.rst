@@ -313,36 +313,87 @@ Descriptor store
 ~~~~~~~~~~~~~~~~
 
 Slot ``g = agreement x 64 + (SN mod 64)`` lives in bank ``g mod 4`` at row ``g / 4``. A release
-walks consecutive slots, so it visits the banks in turn. Each bank is used through port 0 alone,
-so its port 1 pins face no logic. A release read takes the port in the cycle it is issued. An
-update write is offered in the update's cycle B, late, because it depends on bitmap data that
-arrives after the falling edge. It is registered once beside the engine, moves into its bank's
-two-entry write buffer at the next edge, and reaches the macro in the first cycle in which that
-bank has no read. The walk decides a slot in a cycle A after the update that set its bit, so
-its read always finds the write in the register, in the buffer or in the macro. Reads see the
-registered and the buffered writes through a bypass, and the registered write, being the
-younger, wins.
+walks consecutive slots, so it visits the banks in turn. Each bank takes update writes on port 0
+and release reads on port 1, so a bank can serve a read every cycle and a write every second
+cycle at once, which a walk that stays in one bank needs while other agreements write that bank.
 
-A full buffer in any bank holds every release read for that cycle (``slot_read_blocked`` holds
-the sequencer's issue), so the bank drains one write and the buffer can always take the next
-one. A buffer therefore never holds more than two writes, and no write is lost or reordered. No
-read passes while a buffer is full, so the bypass compares only the older entry. The hold is
-taken from the buffer counts alone, because the bank of the next read is decided late in the
-cycle, after the walk's priority encoder. A buffer fills only while reads keep to its own bank,
-so holding the other banks' reads as well costs at most a cycle when the walk leaves it.
+An update write is offered in the update's cycle B, late, because it depends on bitmap data that
+arrives after the falling edge. It is registered beside the engine, then in a register of its
+own bank, which stands where the write nets reach that bank, and the macro takes it from there
+at the next edge. The banks stand up to 1.8 mm apart, so the wire from the engine gets a whole
+cycle. Every write reaches the macro at the third edge after it is offered, and nothing in the
+store waits, so the store has no buffer and never holds a read. A release read takes port 1 in
+the cycle it is issued and its data arrives after the falling edge of the next cycle.
 
-The rate of one descriptor a cycle holds while a release walk moves through the banks. A walk
-that stays in one bank (held SNs 0, 4, 8 to 60 and nothing between) while updates of other
-agreements write that same bank every second cycle fills the buffer after three reads, and from
-then on gives one descriptor every two cycles until the walk leaves the bank or the writes stop.
-Its 16 descriptors then take 29 cycles instead of 16, so for such traffic the block misses the
-rate of one descriptor per cycle. One port cannot take a read every cycle and a write every
-second cycle, and a second port would need a second pin face onto the logic, which the row
-floorplan does not give (Floorplan). The ``bank`` run drives this case and checks the outcome.
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Holds
+     - Loaded
+   * - ``pending_*``, beside the engine
+     - the last write: slot index, bank, row and entry
+     - at the end of the cycle that offers a write
+   * - ``pending_valid``, ``pending_held``
+     - the write is one or two cycles old
+     - every cycle, from reset
+   * - ``g_bank[b].bank_write``, ``bank_row``, ``bank_data``, beside bank ``b``
+     - the write that port 0 of bank ``b`` takes at the next edge
+     - one edge after ``pending_*``, for a write of bank ``b``
+   * - ``bank_select_q``, ``bypass_q``, ``bypass_data``
+     - the one-hot bank of the last read, or its bypassed entry
+     - at the end of each read cycle
+
+A read samples the macro at the edge that ends its issue cycle, so it misses the writes that are
+still in the two registers, and the bypass supplies them. For a write offered in cycle ``W`` and
+a read of the same slot issued in cycle ``R``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``R``
+     - Where the write is during ``R``
+     - Read data
+   * - ``W``
+     - offered, not yet registered
+     - does not occur: the walk decides a slot only from bitmap data read after the cycle B
+       that stored it (second review, finding 22)
+   * - ``W + 1``
+     - in the write register. The bank register takes it at the read's edge and the macro one
+       edge later
+     - the write register, through the bypass
+   * - ``W + 2``
+     - in the bank register. The macro takes it at the read's own edge, and the macro does not
+       define a read of the address that it writes at the same edge
+     - the write register, through the bypass
+   * - ``W + 3`` or later
+     - in the macro, written after the edge before the read's
+     - port 1
+
+For example, an in-order SN is stored in cycle B and its own walk can read the slot in the next
+cycle A (``W + 1``), or one cycle later (``W + 2``) when the walk or the sequencer is busy in that
+cycle A. A trace of the ``window`` run, taken outside the bench, has 191 slot reads bypassed at
+``W + 1`` and 14 at ``W + 2``.
+
+The engine writes only in cycle B, and a cycle B is always followed by a cycle A, so at most one
+write is in flight at any time and the write register still holds it while it sits in its bank
+register. The bypass therefore compares the read's slot index with the write register alone,
+while ``pending_valid`` or ``pending_held`` is set, and it never has to choose between two writes.
+Had both registers held writes of the slot, the write register's would be the younger and would
+win. A read that takes the bypass leaves its bank unselected, so the macro's undefined data in
+case ``W + 2`` never reaches the output. A slot is rewritten only after the release of its old
+descriptor has been read, so a read never needs a write that is offered after it.
 
 The read data arrives after the falling edge from banks that stand up to 1.8 mm apart, so the
 bank of each read is kept one-hot in a register, and the banks' data and the bypass meet in
-one AND-OR. A slot without a handle is written with handle 0, so the read side never masks it.
+one AND-OR. No clock enable depends on it. A slot without a handle is written with handle 0, so
+the read side never masks it.
+
+The rate of one descriptor a cycle therefore holds for any mix of banks. The ``bank`` run drives
+the case that a single port could not serve. Agreement 0 holds 15 SNs that all fall in bank 0,
+and a BAR releases them while three other agreements store SNs of bank 0, one update a slot. The
+walk gives its 15 descriptors in 15 consecutive cycles, against 28 cycles with the write buffers
+of commit ``c028cf7`` (a trace of that run, outside the bench).
 
 Release sequencer
 ~~~~~~~~~~~~~~~~~
@@ -358,7 +409,8 @@ not reach a clock enable. A slot that turns out to hold a defragmented MSDU leav
 the queue instead of a descriptor. The marker never shows on ``desc_``, it is dropped when it
 reaches the head, and the fragments follow it. Immediate descriptors (discards and
 ``NO_AGREEMENT``) and the defragmentation unit's discards are merged between walk descriptors.
-``desc_tvalid`` comes from a flop. A BAR's first descriptor leaves four cycles after its update
+``desc_tvalid`` comes from a flop. Bits 63 to 49 of ``desc_tdata``, which the interface gives as
+0, are driven as constants, so no register carries them. A BAR's first descriptor leaves four cycles after its update
 reaches the engine: cycle A, the bitmap read, the descriptor read and the output register.
 
 Host side
@@ -691,16 +743,18 @@ entry awaits a handle (a full queue otherwise deadlocks), that a BAR with a star
 the window start must change nothing, that a move putting the window start 2,048 or more past the
 release head must wait, and that teardown and set-up must wait until the agreement's stores and
 flushes have left. The pipeline model checks the update slot cycle by cycle with its bitmap, clear
-masks, bypass and descriptor banks. Every descriptor write passes the shared write stage and its
-bank's two-entry buffer, a release read must return the slot's last write from the stage, the
-older entry or the macro, and a write that meets a full buffer that does not drain is an error.
-With two handles the model's own reads never reach one bank in two cycles running, so it adds
-the descriptor traffic of other agreements in bank 0, which fills that buffer and holds the
-reads of both banks. Without the hold it finds a read that misses the younger entry, and with
-the write stage left out of the bypass it finds a slot read in the cycle A right after its
-store. It leaves out teardown and set-up, the generation number, defragmented slots and the
-rates, and explores 9.4 million states in about 3.5 minutes on three threads. Each finding is a
-bench scenario, and the review table names the run.
+masks, bypass and descriptor banks. Every descriptor write passes the write register and its
+bank's register before the macro takes it, and release reads use port 1 in their issue cycle. A
+release read must return the slot's last write, through the bypass from the write register or
+from the macro, and a read that meets its bank register's write of the same row at one edge is
+an error, because the macro leaves that read undefined. With the two-cycle case left out of the
+bypass the model finds such a read in 82 states, and with the one-cycle case left out a read that
+misses the slot's last write. It leaves out teardown and set-up, the generation number,
+defragmented slots, the rates and the descriptor traffic of other agreements, which shares no
+port with the model's own and takes the write register only in cycles B that store nothing of
+the model's. It explores 5.4 million states in about 1.5 minutes on three threads. Each finding
+is a bench scenario, and the review table names the run. With either case left out of the RTL's
+bypass, the ``window``, ``backpressure`` and ``random_mix`` runs fail.
 
 The Python reference model (``model/rro_model.py``) works at the ports, in FCS-verdict order, and
 generates the expected results of every bench run. The testbench drives all three clocks and
@@ -710,16 +764,31 @@ decides. For example, the defrag run exhausts the contexts with eight completed 
 behind a hole, and checks the ninth fragment 0 before the hole is filled, because a context is
 freed only when its MSDU has been read out.
 
+Timing is judged at the ports, and only for the three figures of the interface specification.
+The model numbers every release, and the case builder marks the descriptors of each release that
+is back to back, so the testbench times a release without knowing how the walks run. Every run
+prints its slowest back-to-back release as its release figure, and the workload run also fails
+when its update figure exceeds two cycles.
+
 Coverage and mutants are taken over all twelve runs. Two case arms that no input reaches are
 excluded in the sign-off configuration with their reasons. The remaining uncovered branches are
 races of the register path (a lite reset in the few core cycles of a table read, a write and a
 read waiting together, which the bench's one-access master never issues), the ``test_mode``
 reset multiplexers, which functional runs hold at 0, and a few deep states of the release walk
-and the defragmentation walk. The one mutant that survives sets an agreement's
-first-bit flag on a fold of its walk. The walk then reads one more bitmap word through the
-bypass, finds bit 0 clear and stops at the same pointer, so it only stays active about one slot
-longer. That shifts descriptor timing, which the interface specification leaves free, and the
-untimed reference model cannot see it.
+and the defragmentation walk.
+
+Two mutants of the draw are hard to reach. One sets the first-bit flag of an agreement's first
+bitmap word whenever its walk folds a word whose bit 0 it released. A walk of that agreement that
+ends on a word boundary then reads one more bitmap word, finds bit 0 clear and stays active one
+slot longer. At one update a slot the walks need every slot, so that slot delays every later
+descriptor of a handle run. In the workload's handle run each of the eight agreements therefore
+first releases the SN at bit 0 of a word and then crosses into the next 64-SN block, and the
+mutant takes the update figure from 2.00 to 2.10, which fails the run. The other lets slot 3 of
+the walk queue follow a walk that is no longer active. Sign-off sets it aside by rule, without a
+proof, when its analysis finishes in time, and otherwise it stays a survivor. We found no sequence
+in which that changes a queued release head. A cycle B with no walk and four queued entries comes
+only after a walk has left while the head entry belongs to the same agreement, and every queued
+entry of that agreement then already holds the head that the walk wrote back.
 
 Sign-off and the kit update
 ---------------------------
@@ -727,11 +796,130 @@ Sign-off and the kit update
 The frozen block is signed off as ``faience_rro``, flat, in both modes at three corners. After
 freeze, the kit update makes every drive-0 and drive-1 cell with five or more input pins and the
 dlymetal6s family do-not-use, and raises met1 to met3 capacitance by 12% in the technology LEF and
-the extraction rules. The update is applied by script into the build folder, and the ECO on the
+the extraction rules. The update is applied by ``make kit`` into the build folder (below), and the ECO on the
 routed database is signed off as ``faience_rro_eco`` with the same limits. The frozen flow does
 not apply the update's list, but the synthesized netlist is held below 5% of standard cells in the
 changes that the ECO will need, counting each a222oi_1 twice because it has no larger drive and
 must be rebuilt from two cells (``scripts/banned_cells.py``).
+
+Kit update
+~~~~~~~~~~
+
+``make kit`` runs ``scripts/kit_update.py``, which writes the updated kit into ``build/kit/``
+from the installed files and changes none of them. Its stamp holds the script and every input
+file, so the folder is written again whenever one of them changes. Nothing in it is committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``dont_use.txt``
+     - the banned cells, one a line
+   * - ``dont_use.tcl``
+     - the same cells as the Tcl list ``::kit_dont_use``
+   * - ``sky130_fd_sc_hd.tlef``
+     - the technology LEF that the flow and sign-off read, with ``CAPACITANCE CPERSQDIST`` and
+       ``EDGECAPACITANCE`` of met1, met2 and met3 raised 12%
+   * - ``rules.openrcx.sky130A.min.calibre`` and the ``nom`` and ``max`` rules
+     - the OpenRCX rules of each corner, with met1 to met3 capacitance raised 12%
+
+A cell is banned if its name ends in drive ``_0`` or ``_1`` and its Liberty cell has five or
+more input pins, or if it is one of the dlymetal6s delay cells. The script counts the pins in
+the Liberty of tt_025C_1v80, and stops unless ss_100C_1v60 and ff_n40C_1v95 give the same list.
+All three give 36 cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cells
+     - Examples
+   * - AND-OR and OR-AND gates
+     - 23
+     - a2111o_1, a2111oi_0, a221oi_1, a222oi_1, o2111ai_1, o311ai_0
+   * - 4-to-1 multiplexer
+     - 1
+     - mux4_1
+   * - scan flops
+     - 9
+     - sdfrtp_1, sdfstp_1, sdfbbp_1, sedfxtp_1
+   * - delay cells
+     - 3
+     - dlymetal6s2s_1, dlymetal6s4s_1, dlymetal6s6s_1
+
+``scripts/banned_cells.py --dont-use build/kit/dont_use.txt`` counts them in a netlist. The
+routed netlist of ``c028cf7`` has 766 instances of 17 of these masters among 59,198 standard
+cells (1.29%), 336 of them a221oi_1, and no banned scan flop.
+
+Each raised figure is written with every digit of the product, so it is exactly 1.12 times the
+installed one, and every other byte of the file stays as installed. For example, the met1
+``EDGECAPACITANCE`` of 40.567E-6 becomes 45.43504E-6.
+
+The rules number li1 as metal 1, so met1 to met3 are metals 2 to 4 there. A row of a table
+gives the distance to the neighbour, the coupling to it, the capacitance to the planes above and
+below (area and fringe together) and the resistance, all per micron of wire. We raise the
+coupling and the ground figure of every ``OVER``, ``UNDER``, ``OVER n UNDER m`` and ``DIAGUNDER``
+table whose wire is metal 2, 3 or 4, whatever layer its plane or diagonal neighbour lies on,
+because the update gives the capacitance per unit length of a met1 to met3 wire, as the LEF's
+figures of each layer do. The tables of an li1, met4 or met5 wire stay as installed, even where
+their plane is met1 to met3, so that a met4 wire has the same capacitance in the rules as in the
+LEF. The ``RESOVER`` tables and every resistance figure stay too. In each of the three rule sets
+899 figures move (282 on met1, 315 on met2 and 302 on met3), and the zeros stay zero. For
+example, the first row of ``Metal 2 OVER 0`` in the max rules (met1 over the substrate, 0.14 um
+apart) goes from coupling 9.88048e-05 and ground 1.0111e-05 pF/um to 1.10661376e-04 and
+1.132432e-05, with its resistance of 0.000832338 unchanged.
+
+With ``KIT_DIR=build/kit`` the stages read the kit's technology LEF, take their layer RC and
+their extraction from its rules, and keep its cells out of every repair. The kit's files then
+enter every stage's stamp. Two things stay as installed. The stages before the clock tree take
+their RC from the platform's ``setRC.tcl``, and a stage that opens a database keeps the LEF
+figures that the database was made with. The layer RC that the later stages set, as ``make
+kit-test`` printed it (pF/um, resistance unchanged):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - ss_100C_1v60, installed
+     - ss_100C_1v60, kit
+     - ff_n40C_1v95, installed
+     - ff_n40C_1v95, kit
+   * - met1
+     - 2.3165e-04
+     - 2.5944e-04
+     - 1.1175e-04
+     - 1.2516e-04
+   * - met2
+     - 1.7848e-04
+     - 1.9990e-04
+     - 8.6297e-05
+     - 9.6653e-05
+   * - met3
+     - 2.5244e-04
+     - 2.8273e-04
+     - 1.2128e-04
+     - 1.3584e-04
+   * - met4
+     - 1.9341e-04
+     - 1.9341e-04
+     - 9.6203e-05
+     - 9.6203e-05
+   * - met5
+     - 2.3685e-04
+     - 2.3685e-04
+     - 1.2151e-04
+     - 1.2151e-04
+
+``make kit-test`` holds every output to its input. ``tests/kit_update_test.py`` reads the
+Liberty group by group and applies the rule itself, and compares the LEF and the rules line by
+line, with every figure that must move at 1.12 times within half a unit of its last printed
+digit and every other figure and character unchanged. It then writes two bad copies of the kit
+under ``build/kit_cases/`` and must see each fail for its own fault: rules with met2 as
+installed (945 figures off, 315 in each rule set), and a list without a2111o_1.
+``tests/kit_layer_rc.tcl`` compares, in one OpenROAD session, the layer RC of the installed
+rules and of the kit's at both corners, and the LEF figures of li1 to met5. It must pass on the
+kit and fail on met2 alone, at both corners, on the copy with met2 as installed.
 
 RTL freeze
 ----------
