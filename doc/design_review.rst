@@ -267,3 +267,57 @@ requirements and the changed plan alone.
      - No unit is fenced, so these units spill into the streets of F and B and the channels.
        The density of every region is checked at placement.
      - ``make check-floorplan`` (region density)
+
+Review of the two-port descriptor banks
+---------------------------------------
+
+The return to two ports per descriptor bank, with the write port turned to a cell-free strip at
+the core edge, was reviewed against the requirements and the changed plan alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 26
+     - The channel between D2 and D3 would carry the 111 south pins, 42 to 46 write nets of D3
+       and the seven read address nets of D2, 160 to 164 nets against about 151 vertical
+       tracks at 80%, before the met4 straps and the pin access of the cells in it.
+     - medium
+     - The AXI4-Lite read channels (50 pins) leave by the channel between S1 and D2, which leaves
+       about 115 nets in each channel (specification, Floorplan).
+     - ``make check-floorplan`` (pin sides); the global route after the tree
+   * - 27
+     - The timing budget took 0.45 ns for the flop's clock-to-output and 0.15 ns for its setup
+       at ss_100C_1v60, where the scan flops give 0.66 to 0.74 ns and 0.45 to 0.5 ns. The window
+       after the SRAM read data shrinks from 5.5 to about 4.9 ns.
+     - low
+     - Corrected in the specification (Timing budgets). The paths of the plan still fit.
+     - Setup at ss_100C_1v60 after the tree and in sign-off
+   * - 28
+     - A write net runs up to 340 um along its strip, where no buffer can stand. At drive 1 the
+       load is 84 to 91 fF against 102.5 fF, and 93 to 101 fF after the kit update's 12%,
+       before the SRAM pin.
+     - low
+     - The design repair after global placement sizes each driver for its slew and capacitance
+       at the slow corner, and the ECO repairs again with the updated capacitance.
+     - Sign-off electrical check on the routed database and on the ECO
+   * - 29
+     - Moving the descriptor banks 6.9 um toward the band takes 18,854 um2 of rows from it and
+       the bank registers add about 4,700 um2, so a band near 60% rises to about 61.5%.
+     - low
+     - Kept open with the density rows of the pending list, with the figures measured at
+       placement.
+     - ``make check-floorplan`` (region density)
+   * - 30
+     - The plan said that the staging banks' port 1 pins face the east channel and that their
+       outer face carries only tied pins, and that the pipeline model's other agreements share
+       no port with its own.
+     - low
+     - Corrected: the pins face the channels between S0 and D0 and between S1 and D2, the outer
+       face also carries the clock pin clk1, and the other agreements share the ports but never
+       delay the model's own accesses.
+     - None needed

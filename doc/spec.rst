@@ -537,8 +537,10 @@ bank, so a write can take a whole cycle to reach its bank along the channel and 
 A descriptor bank's read address therefore reaches it mostly through the channel east of it
 (five pins about 320 um from the band) and the strip (two pins), and only two address pins and
 the data look onto the band. The channel between D0 and D1 also carries the ``desc_`` pins and
-D1's write nets, about 120 nets on 60 um, and the channel between D2 and D3 the AXI4-Lite and
-clock pins and D3's write nets, about 140.
+D1's write nets and D0's seven read address nets, about 120 nets on 60 um. The channel between
+D2 and D3 would have carried all 111 south pins beside D3's write nets and D2's read address,
+about 164 nets against about 151 vertical tracks at 80%, so the AXI4-Lite read channels (50 pins)
+leave by the channel between S1 and D2 instead, which leaves about 115 nets in each.
 
 Each write strip is sized from its pin count. A descriptor bank's write face carries 38 pins
 (32 data, 4 mask and 2 address) between 80 and 296 um from the bank's west edge, and the west
@@ -550,7 +552,8 @@ leaves 13.6 um beside the 1 um halo, or 48 tracks. The strips hold no rows, so n
 followpin takes a track there, and the two port 1 pins on that face run east along the same
 strip. Moving the descriptor banks 6.9 um toward the band keeps each top edge 0.8 um above a
 multiple of 6.9 um and leaves the streets above and below F, B and C 106 to 108 um high. The
-staging banks stay at the core edges, because their outer face carries only tied port 1 pins.
+staging banks stay at the core edges, because their outer face carries only tied port 1 pins
+and the clock pin clk1.
 
 The band runs from y 442.4 to 1,054.0 um (612 um). F stands at the band's west end with a 60 um
 channel on each side, B beside it, and C at the east end, so the band keeps an open block of
@@ -566,8 +569,9 @@ the 1 um halo alone a cell row stood against 80 such pins on a 2 KB bank's port 
 The row macros leave 60 um between neighbours, and S0 and S1 stand 40 um off the west core edge,
 so the west-side pins of port 0 (clock, chip select and write enable) look onto a channel at
 least 40 um wide. The staging banks' strips are 7.7 and 8.1 um high and hold no cells either.
-The port 1 pins of the staging banks face them and the 15 um channel at the east core edge.
-Their clock pin stays on the clock, so that the timer sees every macro clock pin clocked. Chip
+The port 1 pins of the staging banks face them and the channels between S0 and D0 and between S1
+and D2. Their clock pin (clk1, on the outer face) stays on the clock, so that the timer sees every
+macro clock pin clocked. Chip
 select is tied high and the address low, with a tie cell for each pin as near to it as the rows
 allow.
 
@@ -584,10 +588,13 @@ upsize cells in place. The channels between row SRAMs carry the wires of the edg
 placement may fill them to half only. The band then holds nearly every cell, and the streets
 around F and B reach 60 to 64%, which is still open. The whole band stands near 60%, so holding
 the streets lower only moves their cells into the open block between B and C, which holds the
-timing paths, and the overflow after the tree more than doubled (``route_5_row_route``). Pins follow the data flow: ``phy_`` west and ``msdu_`` and ``hnd_`` east,
-all in the band, ``desc_`` north in the channel between D0 and D1, and ``axil_``, ``irq``,
-``core_clk``, ``lite_clk`` and their resets south between D2 and D3. ``rx_clk``, its reset and
-the scan ports leave the south edge between S1 and D2.
+timing paths, and the overflow after the tree more than doubled (``route_5_row_route``).
+
+Pins follow the data flow: ``phy_`` west and ``msdu_`` and ``hnd_`` east, all in the band, and
+``desc_`` north in the channel between D0 and D1. On the south edge, ``core_clk``, ``lite_clk``,
+their resets, ``irq`` and the AXI4-Lite write channels (``axil_aw``, ``axil_w``, ``axil_b``) leave
+between D2 and D3, and ``rx_clk``, its reset, the scan ports and the AXI4-Lite read channels
+(``axil_ar``, ``axil_r``) between S1 and D2.
 
 The power grid has met1 followpins, met4 vertical straps between the macros and met5
 horizontal straps over the whole block, macros included, strapping the macros' met4 supply pins
@@ -599,9 +606,9 @@ own.
 Timing budgets
 --------------
 
-At ss_100C_1v60 a core cycle of 13.333 ns loses 0.40 ns to setup uncertainty (3%), about 0.45 ns
-to the flop's clock-to-output and 0.15 ns to its setup, and the 5% derate on cells and nets takes
-about another 0.6 ns, which leaves about 11.7 ns of logic. The session-state update fits in it as
+At ss_100C_1v60 a core cycle of 13.333 ns loses 0.40 ns to setup uncertainty (3%), 0.66 to
+0.74 ns to the scan flop's clock-to-output and 0.45 to 0.5 ns to its setup, and the 5% derate on
+cells and nets takes about another 0.6 ns, which leaves about 11.1 ns of logic. The session-state update fits in it as
 follows: the agreement index fans out to the 32:1 read of about 90 bits (about 2.5 ns with its
 buffering), the 12-bit modular subtraction (about 2 ns), the compares with the window size and
 2,048 (about 1 ns), the outcome decision (about 1.5 ns) and the write-back enables of the
@@ -610,8 +617,8 @@ addressed entry's clock gate (about 1.5 ns), about 8.5 ns in all.
 The SRAMs register their inputs at the rising edge and deliver read data after the falling edge.
 Their typical-only Liberty gives 0.38 to 0.53 ns from the falling edge, or about 0.6 ns with the
 10% derate that a typical-only view takes. Read data is therefore valid about 7.3 ns into the
-cycle, leaving about 5.5 ns for logic before the next rising edge (an estimate, since it rests on
-the typical view). The bitmap data passes the bypass multiplexer before its first register. The
+cycle, and once the flop's setup, the uncertainty and the derate are taken, about 4.9 ns are
+left for logic before the next rising edge (an estimate, since it rests on the typical view). The bitmap data passes the bypass multiplexer before its first register. The
 descriptor data comes from banks up to 1.8 mm apart (D0 and D1 in the north row, D2 and D3 in
 the south row), and in the three-column floorplan, whose banks stood 1.7 mm apart, the wire
 alone took up to 3.3 ns of that time at placement. It therefore passes only

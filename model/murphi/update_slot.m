@@ -26,8 +26,10 @@
 -- the engine. Left out: teardown and setup, the generation number,
 -- defragmented slots, status values (carried but not checked), the rates,
 -- and the descriptor traffic of agreements outside the model. Their reads
--- share no port with ours, and their writes take the write register only in
--- cycles B that store nothing of ours, at a slot that we never read.
+-- and writes use the same bank ports as ours, but every bank port serves a
+-- read or a write in every cycle, so their traffic never delays ours, and
+-- their writes take the write register only in cycles B that store nothing
+-- of ours, at a slot that we never read.
 -- Queues are one or two deep. A move waits while the walk lags by LAG or more
 -- (1024 in the design); LAG is 1 here because 16 sequence numbers cannot keep
 -- a larger lag apart from a target that an earlier entry already passed.
