@@ -537,7 +537,7 @@ edge.
      - S0 R0 (port 0 faces south), D0 and D1 MX (port 1 faces south, port 0 north)
      - S0 y 1,060.86, D0 and D1 y 1,053.96, x 50.14, 793.50, 1,536.40
    * - band
-     - F, B, C
+     - C, B, F
      - R0, both ports face the band
      - y 548.60, x 69.92, 609.96, 1,699.70
    * - south
@@ -572,16 +572,27 @@ and met3 (0.68 um pitch) give 4.41 horizontal tracks per um, and 3.53 at the glo
 leaves 13.6 um beside the 1 um halo, or 48 tracks. The strips hold no rows, so no cell pin or
 followpin takes a track there, and the two port 1 pins on that face run east along the same
 strip. Moving the descriptor banks 6.9 um toward the band keeps each top edge 0.8 um above a
-multiple of 6.9 um and leaves the streets above and below F, B and C 106 to 108 um high. The
+multiple of 6.9 um and leaves the streets above and below C, B and F 106 to 108 um high. The
 staging banks stay at the core edges, because their outer face carries only tied port 1 pins
 and the clock pin clk1.
 
-The band runs from y 442.4 to 1,054.0 um (612 um). F stands at the band's west end with a 60 um
-channel on each side, B beside it, and C at the east end, so the band keeps an open block of
-610 x 612 um between B and C. No unit is fenced. At placement the reorder engine fills the open
-block, the update queue lies along the north street east of it by the ``hnd_`` pins, the
-counters sit by C, and the parser, splitter, defragmentation and staging control crowd the
-streets around F and B, between the PHY pins and the staging banks.
+The band runs from y 442.4 to 1,054.0 um (612 um). C stands at the band's west end with a 60 um
+channel on each side, B beside it, and F at the east end, so the band keeps an open block of
+610 x 612 um between B and F. At placement the reorder engine fills the open block, the update
+queue lies along the north street by the ``hnd_`` pins at the east edge, the defragmentation
+unit sits by F between the update queue and the engine, and the parser, splitter, counters and
+staging control fill the streets around C and B, between the PHY pins and the staging banks.
+F and C first stood the other way round. The defragmentation unit then sat at the west end,
+and every complete update ran the whole north street from the update queue to it and back to
+the engine: on the placement of the two-port banks, 19 of its nets alone spilled 10.3 mm of
+route over D0, and its own nets to both faces of F another 10.1 mm over F (``route_6_two_ports``).
+The counters take only narrow event and read buses, so they can stand far from the engine.
+
+No unit is fenced, except the write registers of each descriptor bank (the ``g_bank[b].bank_*``
+registers and their clock gate), which must stand in a region 40 um high in the band at the
+mouth of the channel west of their bank. Without it the placer put them at the strip end of the channels, so
+the buffer tree of the write register fanned out inside one channel and crossed D2 to reach the
+other.
 
 Every face in use has a pin keep-out of two rows (5.44 um) along its pin span, where the rows
 are cut. Each met4 pin must drop through met3 to met2 outside the macro, and with
@@ -607,8 +618,8 @@ banks on port 0 alone (``route_5_row_route``).
 No region is planned above 60% cell density before the clock tree, because the ECO must later
 upsize cells in place. The channels between row SRAMs carry the wires of the edge pins, so global
 placement may fill them to half only. The band then holds nearly every cell, and the streets
-around F and B reach 60 to 64%, which is still open. The whole band stands near 60%, so holding
-the streets lower only moves their cells into the open block between B and C, which holds the
+around the west SRAMs of the band reach 60 to 64%, which is still open. The whole band stands
+near 60%, so holding the streets lower only moves their cells into the open block, which holds the
 timing paths, and the overflow after the tree more than doubled (``route_5_row_route``).
 
 Pins follow the data flow: ``phy_`` west and ``msdu_`` and ``hnd_`` east, all in the band, and

@@ -123,13 +123,18 @@ foreach row {north south} {
     if {![string match D? $label]} {
       continue
     }
-    lassign [dict get $regions ${row}_gap$index] x0 y0 x1 y1
+    # The region lies in the band just outside the channel, because the channel's soft
+    # blockage leaves the global placer no free area inside it (GPL-0304).
+    lassign [dict get $regions ${row}_gap$index] x0 gap_y0 x1 gap_y1
+    lassign [dict get $regions band] - band_y0 - band_y1
     set x0 [expr {$x0 + $halo}]
     set x1 [expr {$x1 - $halo}]
     if {$row eq "north"} {
-      set y1 [expr {$y0 + $region_height}]
+      set y0 [expr {$band_y1 - $region_height}]
+      set y1 $band_y1
     } else {
-      set y0 [expr {$y1 - $region_height}]
+      set y0 $band_y0
+      set y1 [expr {$band_y0 + $region_height}]
     }
     set bank [string index $label 1]
     set region [odb::dbRegion_create $block write_registers_$label]
