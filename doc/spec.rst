@@ -588,11 +588,12 @@ the engine: on the placement of the two-port banks, 19 of its nets alone spilled
 route over D0, and its own nets to both faces of F another 10.1 mm over F (``route_6_two_ports``).
 The counters take only narrow event and read buses, so they can stand far from the engine.
 
-No unit is fenced, except the write registers of each descriptor bank (the ``g_bank[b].bank_*``
-registers and their clock gate), which must stand in a region 40 um high in the band at the
-mouth of the channel west of their bank. Without it the placer put them at the strip end of the channels, so
-the buffer tree of the write register fanned out inside one channel and crossed D2 to reach the
-other.
+No unit is fenced. The write registers of each descriptor bank (the ``g_bank[b].bank_*``
+registers and their clock gate) are moved after global placement into the 40 um of the band at
+the mouth of the channel west of their bank, and legalized there. Left to the placer, they stood
+at the strip end of the channels, and the buffer tree of the engine's write register fanned out
+inside one channel and crossed D2 to reach the other. A placement region for them made the
+global placer diverge (GPL-0304).
 
 Every face in use has a pin keep-out of two rows (5.44 um) along its pin span, where the rows
 are cut. Each met4 pin must drop through met3 to met2 outside the macro, and with

@@ -47,6 +47,46 @@ foreach blockage [[ord::get_db_block] getBlockages] {
   odb::dbBlockage_destroy $blockage
 }
 
+# Each descriptor bank's write registers go to the band at the mouth of the channel west of the
+# bank, spread over a grid there, before repair and legalization. A region for them made the
+# global placer diverge (GPL-0304), and left free the placer put them at the strip end.
+set region_height [setting macros write_register_region]
+set block [ord::get_db_block]
+set regions [plan_regions]
+lassign [dict get $regions band] - band_y0 - band_y1
+foreach row {north south} {
+  set labels [west_to_east $regions [dict get [setting macros rows] $row]]
+  foreach label $labels index [lsearch -all $labels *] {
+    if {![string match D? $label]} {
+      continue
+    }
+    lassign [dict get $regions ${row}_gap$index] x0 - x1 -
+    set y0 [expr {$row eq "north" ? $band_y1 - $region_height : $band_y0}]
+    set bank [string index $label 1]
+    set members {}
+    foreach inst [$block getInsts] {
+      set name [string map {\\ {}} [$inst getName]]
+      if {[string match "*descriptor_store/g_bank\\\[$bank\\\].bank_*" $name] ||
+          [string match "*descriptor_store/g_bank\\\[$bank\\\].u_bank_gate/*" $name]} {
+        lappend members $inst
+      }
+    }
+    if {![llength $members]} {
+      error "no write register of $label found"
+    }
+    set columns 6
+    set step_x [expr {($x1 - $x0) / $columns}]
+    set step_y [expr {$region_height / ceil(double([llength $members]) / $columns)}]
+    foreach inst $members position [lsearch -all $members *] {
+      set x [expr {$x0 + $step_x * ($position % $columns + 0.25)}]
+      set y [expr {$y0 + $step_y * ($position / $columns)}]
+      $inst setLocation [dbu $x] [dbu $y]
+    }
+    puts [format "write registers of %s: %d cells at x %.2f to %.2f, y %.2f to %.2f" $label \
+      [llength $members] $x0 $x1 $y0 [expr {$y0 + $region_height}]]
+  }
+}
+
 # Every data port gets a buffer of its own beside its pin. buffer_ports leaves out the clocks
 # and the inputs under case analysis (scan_en and test_mode, which the stitch stage buffers),
 # and it must be given the cell, or it takes a clock delay buffer.

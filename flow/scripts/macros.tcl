@@ -114,49 +114,6 @@ foreach name {north_edge south_edge} {
   clear_rows $x0 $y0 $x1 $y1
 }
 
-# Write registers of each descriptor bank at the band end of its west channel
-set region_height [setting macros write_register_region]
-set block [ord::get_db_block]
-foreach row {north south} {
-  set labels [west_to_east $regions [dict get [setting macros rows] $row]]
-  foreach label $labels index [lsearch -all $labels *] {
-    if {![string match D? $label]} {
-      continue
-    }
-    # The region lies in the band just outside the channel, because the channel's soft
-    # blockage leaves the global placer no free area inside it (GPL-0304).
-    lassign [dict get $regions ${row}_gap$index] x0 gap_y0 x1 gap_y1
-    lassign [dict get $regions band] - band_y0 - band_y1
-    set x0 [expr {$x0 + $halo}]
-    set x1 [expr {$x1 - $halo}]
-    if {$row eq "north"} {
-      set y0 [expr {$band_y1 - $region_height}]
-      set y1 $band_y1
-    } else {
-      set y0 $band_y0
-      set y1 [expr {$band_y0 + $region_height}]
-    }
-    set bank [string index $label 1]
-    set region [odb::dbRegion_create $block write_registers_$label]
-    $region setRegionType INCLUSIVE
-    odb::dbBox_create $region [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
-    set group [odb::dbGroup_create $region write_registers_$label]
-    set members 0
-    foreach inst [$block getInsts] {
-      set name [string map {\\ {}} [$inst getName]]
-      if {[string match "*descriptor_store/g_bank\\\[$bank\\\].bank_*" $name] ||
-          [string match "*descriptor_store/g_bank\\\[$bank\\\].u_bank_gate/*" $name]} {
-        $group addInst $inst
-        incr members
-      }
-    }
-    if {$members == 0} {
-      error "no write register of $label found"
-    }
-    puts [format "write registers of %s: %d cells in x %.2f to %.2f, y %.2f to %.2f" $label $members $x0 $x1 $y0 $y1]
-  }
-}
-
 # Pin keep-outs: the rows along the pin span of every face in use are cut. A row goes when more
 # than half of it lies within the keep-out.
 set keepout [setting macros pin_keepout]
