@@ -537,7 +537,7 @@ edge.
      - S0 R0 (port 0 faces south), D0 and D1 MX (port 1 faces south, port 0 north)
      - S0 y 1,060.86, D0 and D1 y 1,053.96, x 50.14, 793.50, 1,536.40
    * - band
-     - C, B, F
+     - F, B, C
      - R0, both ports face the band
      - y 548.60, x 69.92, 609.96, 1,699.70
    * - south
@@ -572,21 +572,21 @@ and met3 (0.68 um pitch) give 4.41 horizontal tracks per um, and 3.53 at the glo
 leaves 13.6 um beside the 1 um halo, or 48 tracks. The strips hold no rows, so no cell pin or
 followpin takes a track there, and the two port 1 pins on that face run east along the same
 strip. Moving the descriptor banks 6.9 um toward the band keeps each top edge 0.8 um above a
-multiple of 6.9 um and leaves the streets above and below C, B and F 106 to 108 um high. The
+multiple of 6.9 um and leaves the streets above and below F, B and C 106 to 108 um high. The
 staging banks stay at the core edges, because their outer face carries only tied port 1 pins
 and the clock pin clk1.
 
-The band runs from y 442.4 to 1,054.0 um (612 um). C stands at the band's west end with a 60 um
-channel on each side, B beside it, and F at the east end, so the band keeps an open block of
-610 x 612 um between B and F. At placement the reorder engine fills the open block, the update
-queue lies along the north street by the ``hnd_`` pins at the east edge, the defragmentation
-unit sits by F between the update queue and the engine, and the parser, splitter, counters and
-staging control fill the streets around C and B, between the PHY pins and the staging banks.
-F and C first stood the other way round. The defragmentation unit then sat at the west end,
-and every complete update ran the whole north street from the update queue to it and back to
-the engine: on the placement of the two-port banks, 19 of its nets alone spilled 10.3 mm of
-route over D0, and its own nets to both faces of F another 10.1 mm over F (``route_6_two_ports``).
-The counters take only narrow event and read buses, so they can stand far from the engine.
+The band runs from y 442.4 to 1,054.0 um (612 um). F stands at the band's west end with a 60 um
+channel on each side, B beside it, and C at the east end, so the band keeps an open block of
+610 x 612 um between B and C. At placement the reorder engine fills the open block, the update
+queue lies along the north street east of it by the ``hnd_`` pins, the counters sit by C, and the
+parser, splitter, defragmentation and staging control crowd the streets around F and B, between
+the PHY pins and the staging banks. Every complete update therefore runs the north street from
+the update queue to the defragmentation unit and back to the engine: on the placement of the
+two-port banks, 19 of its nets alone spilled 10.3 mm of route over D0. With F and C swapped, so
+that the defragmentation unit stood by the update queue, the trial route doubled from 20,881 to
+40,206 and the overflow spread over every SRAM, so F stays at the west end
+(``route_6_two_ports``).
 
 No unit is fenced. The write registers of each descriptor bank (the ``g_bank[b].bank_*``
 registers and their clock gate) are moved after global placement into the 40 um of the band at
