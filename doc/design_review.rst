@@ -321,3 +321,16 @@ the core edge, was reviewed against the requirements and the changed plan alone.
        face also carries the clock pin clk1, and the other agreements share the ports but never
        delay the model's own accesses.
      - None needed
+   * - 31
+     - A slot rewritten after release was not ordered against the walks. With window size 1 and
+       ``desc_tready`` low, SN 0 is stored and released, and SN 64 then moves the window onto
+       the same slot and bit, so its set and write wait. A clear of SN 0's bit after that set,
+       or a walk that reads the slot before the deferred write is in flight, would lose SN 64,
+       change its status or give SN 0's handle twice.
+     - medium
+     - No RTL change. The order is stated in the specification (Verification): the old slot is
+       read, its clear is written, and only then is the deferred set and write offered in one
+       cycle B, which the new walk reads no earlier than one cycle later, through the bypass.
+     - ``test=backpressure`` (66 trials of this case with window sizes 1 to 64, ``desc_tready``
+       rising from 0 to 47 cycles after each update, other agreements' writes to the same bank,
+       and a BAR or timeout as the second event); pipeline model (update_slot), window-1 sequence
