@@ -805,6 +805,17 @@ def case_defrag(root):
     send_ampdu(case, fragments(starved, starved.take(), 3, length=20), gap=0)
     case.sync()
 
+    # A plain MPDU with the agreement and SN of a context that was given up is an ordinary slot.
+    # Fragment 0 of an SN opens a context, the next SN gives it up, and the SN then arrives
+    # unfragmented and releases both in order.
+    plain = streams[7]
+    sn = plain.take()
+    send_ampdu(case, [plain.data(sn, fn=0, more_frag=True, length=20), plain.data(plain.take(), length=20)],
+               gap=0)
+    case.sync()
+    send_single(case, plain.data(sn, length=20))
+    case.sync()
+
     flush_with_bars(case, streams)
     case.sync()
     check_all(case, streams)
