@@ -945,6 +945,21 @@ def case_backpressure(root):
     case.sync()
     filler.next, nine.next = 41, 706
 
+    # Host reads of the release head while the walk of its agreement runs. Thirty in-order MPDUs
+    # enter at one update a slot, and every read lies between the heads before and after them and
+    # never goes back.
+    case.hold_handles()
+    sns = [nine.take() for _ in range(30)]
+    send_ampdu(case, [nine.data(sn, length=16) for sn in sns[:15]], gap=0, hold=True)
+    send_ampdu(case, [nine.data(sn, length=16) for sn in sns[15:]], gap=0, hold=True)
+    wait_mpdus(case)
+    low = case.model.register_read(status)
+    case.op(OP_POLL_START, 0, status)
+    case.cycles(200)
+    case.release_updates(HANDLES_DELAY, 2, 2)
+    case.sync()
+    case.op(OP_POLL_STOP, 1, 0, low, case.model.register_read(status))
+
     # A BAR arrives while the in-order walk of its agreement waits on the host. The queued move
     # starts from where that walk ends, so it counts only the SNs that it skips itself as lost.
     mover = Stream(case, 11, 0x6B, 1, 16, 64)
