@@ -146,6 +146,34 @@ def one_bank_walk(case, releasing, writers, handles=HANDLES_DELAY):
     case.sync()
 
 
+def handle_run(case, chosen, release=None):
+    """Four in-order MPDUs of each chosen agreement, around a 64-SN boundary, with their handles held.
+    A given release frame goes first, while desc_tready is low, so that it is still leaving when the
+    handles come back."""
+    # Each agreement releases the first SN of a bitmap word and then starts the run two SNs before
+    # the next 64-SN block, so every walk of the run that ends on a word boundary must still keep up
+    # with one update a slot.
+    for stream in chosen:
+        block = rm.sn_add(stream.next, 64 - stream.next % 64)
+        send_single(case, stream.bar(rm.sn_add(block, 32)))
+        send_single(case, stream.data(rm.sn_add(block, 32), length=16))
+        send_single(case, stream.bar(rm.sn_add(block, 62)))
+        stream.next = rm.sn_add(block, 62)
+    case.sync()
+    if release is not None:
+        case.desc_ready(READY_LOW)
+        send_single(case, release)
+    case.hold_handles()
+    for _ in range(2):
+        subframes = []
+        for _ in range(2):
+            for stream in chosen:
+                subframes.append(stream.data(stream.take(), length=16))
+        send_ampdu(case, subframes, gap=1, hold=True)
+    wait_mpdus(case)
+    case.cycles(200)
+
+
 # runs
 
 
@@ -193,28 +221,21 @@ def case_workload(root):
     case.sync()
     check_all(case, streams[:8] + streams[16:20])
 
-    # Each agreement of the handle run releases the first SN of a bitmap word and then starts the
-    # run two SNs before the next 64-SN block, so every walk of the run that ends on a word boundary
-    # must still keep up with one update a slot.
+    # handles back to back: 32 in-order MPDUs of eight agreements fill the block, then all handles come at once
     chosen = streams[:8]
-    for stream in chosen:
-        block = rm.sn_add(stream.next, 64 - stream.next % 64)
-        send_single(case, stream.bar(rm.sn_add(block, 32)))
-        send_single(case, stream.data(rm.sn_add(block, 32), length=16))
-        send_single(case, stream.bar(rm.sn_add(block, 62)))
-        stream.next = rm.sn_add(block, 62)
+    handle_run(case, chosen)
+    case.release_updates(HANDLES_BURST, 2, 6)
     case.sync()
 
-    # handles back to back: 32 in-order MPDUs of eight agreements fill the block, then all handles come at once
-    case.hold_handles()
-    for _ in range(2):
-        subframes = []
-        for _ in range(2):
-            for stream in chosen:
-                subframes.append(stream.data(stream.take(), length=16))
-        send_ampdu(case, subframes, gap=1, hold=True)
-    wait_mpdus(case)
-    case.cycles(200)
+    # The same run while a BAR release of 40 held MPDUs still leaves, so the walks of the run start
+    # from the engine's queue, and every part of the run must still keep one update a slot.
+    blocker = streams[10]
+    base = blocker.next
+    send_ampdu(case, [blocker.data(rm.sn_add(base, k), length=16) for k in range(1, 41)], gap=0)
+    case.sync()
+    handle_run(case, chosen, blocker.bar(rm.sn_add(base, 41)))
+    blocker.next = rm.sn_add(base, 41)
+    case.desc_ready(READY_HIGH)
     case.release_updates(HANDLES_BURST, 2, 6)
     case.sync()
 
