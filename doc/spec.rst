@@ -879,7 +879,12 @@ Timing is judged at the ports, and only for the three figures of the interface s
 The model numbers every release, and the case builder marks the descriptors of each release that
 is back to back, so the testbench times a release without knowing how the walks run. Every run
 prints its slowest back-to-back release as its release figure, and the workload run also fails
-when its update figure exceeds two cycles.
+when its update figure exceeds two cycles. The workload has two handle runs. The second starts
+while a BAR release of 40 held MPDUs is still leaving, so its walks start from the engine's queue
+rather than beside their stores. Its first two descriptors leave one cycle apart, which gives it
+a figure of 1.97. Because a burst at the start can hide a slot lost later, the run also fails when
+any part of a handle run is slower than two cycles per update, that is when descriptor j of the
+run leaves more than 2 (j - i) cycles after descriptor i.
 
 Coverage and mutants are taken over all twelve runs. Two case arms that no input reaches are
 excluded in the sign-off configuration with their reasons. The remaining uncovered branches are
@@ -888,22 +893,40 @@ read waiting together, which the bench's one-access master never issues), the ``
 reset multiplexers, which functional runs hold at 0, and a few deep states of the release walk
 and the defragmentation walk.
 
-Some mutants of the draw are hard to reach. One kind sets the first-bit flag of a bitmap word
-whose bit 0 is clear. A walk of that agreement whose run ends on a word boundary then moves into
-the other word, finds bit 0 clear and stops one decision later. The walk holds both words, so
-this costs no read, and the walk stays active one slot longer only when it would have stopped in
-a cycle B. While the walk still had to read that word, such a mutant took the update figure of
-the workload's handle run from 2.00 to 2.10, because each of its eight agreements first releases
-the SN at bit 0 of a word and then crosses into the next 64-SN block. In the draw of the current
-RTL, bit 0 of agreement 6's flag held at 1 survives every run. Another holds the register of a
-stored reassembled MSDU at 1, which marks as stored the context named by every slot entry that
-the engine offers. It shows only when a plain slot of a walk has the agreement and SN of that
-context's key, which no run produces. A third lets slot 3 of the walk queue follow a walk
-that is no longer active. Sign-off sets it aside by rule, without a
-proof, when its analysis finishes in time, and otherwise it stays a survivor. We found no sequence
-in which that changes a queued release head. A cycle B with no walk and four queued entries comes
-only after a walk has left while the head entry belongs to the same agreement, and every queued
-entry of that agreement then already holds the head that the walk wrote back.
+Some mutants of the draw are hard to reach, and three of them needed steps of their own. One
+sets the first-bit flag of a bitmap word whose bit 0 is clear (agreement 6, word 0, in the
+current draw). A walk of that agreement whose run ends at SN 63 of a 64-SN block then moves into
+the next block, finds bit 0 clear and stops one decision later. That costs nothing while the walk
+starts beside its store, because its first decision falls in a cycle A and the walk needs the
+cycle B after it anyway. A walk that starts from the queue reads its first word in its start
+cycle and decides in the next cycle B, before the other word has arrived. The moved decision then
+waits a cycle and the walk leaves one slot late. In the second handle run of the workload,
+agreement 6's walk of SN 63 starts from the queue, and the mutant takes the run from 61 to 63
+cycles, with descriptors 2 to 16 of the run 30 cycles apart.
+
+Another holds the sequencer's register of a stored reassembled MSDU at 1. Plain slot entries
+carry context 0, so context 0 then counts as stored for good, and a plain slot with the agreement
+and SN of context 0's last key is expanded from the defragmentation memory instead of being read.
+The defrag run ends with such a slot. Fragment 0 of an SN opens context 0, the next SN gives it
+up, and the SN then arrives unfragmented. A third loads agreement 9's release head in cycle A as
+well, from the table's write port, which carries a staged set-up register there, so a host read
+in the next cycle B returns that register's low twelve bits. The backpressure run polls the agreement's
+``AGR_STATUS`` while thirty in-order MPDUs keep its walk running, and every read must lie
+between the heads before and after them and never go back.
+
+One survivor is equivalent. It lets slot 3 of the walk queue follow a walk that is no longer
+active, which loads that entry's release head with the walk's pointer in a cycle B. With no walk
+active, no decision or probe reset moves the pointer, so it holds the head that the last walk
+wrote back, and a start reloads it only at the end of the cycle that pops the queue. A cycle B
+with no walk and four queued entries comes only right after a walk has left in the cycle B before
+while the head entry belongs to the same agreement, since otherwise that entry would have started.
+Every queued entry of that agreement then holds the walk's last head. Entries queued during the
+walk followed it in every cycle B, the one in which it left included. An entry pushed when the
+walk gave way took that head, and one pushed in the cycle A between took it from the table, which
+the walk wrote in the same cycle B. No teardown or set-up of the agreement fits in between.
+Holding both bitmap words changed the walk's words and masks but not its pointer, the queue or the
+head write-back, so the argument still holds. Sign-off's proof does not finish for this mutant, so
+it stays a survivor.
 
 Sign-off and the kit update
 ---------------------------

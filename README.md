@@ -31,13 +31,13 @@ estimates.
 | Global route | no overflow | 28,321 overflow at 78.2% usage after the tree on `c028cf7` (63,558 in the columns on `1be2e21`, 164,283 at freeze) | `runs/route_4_rows.rst` |
 | Scan chains | 8 within 5%, lockups at domain changes | 8 chains of 1,324 or 1,325 flops on `c028cf7`; the shift simulation flushed all 8 on its routed netlist | `make check-floorplan`, `runs/route_5_row_route.rst` |
 | Four-state check after each reset | no unknown control output | all 11 control outputs known in all 4 cases, on the synthesized and routed netlists of `c028cf7` and on the freeze netlists | `make four-state`, `runs/route_5_row_route.rst` |
-| update_interval_cycles | at most 2 | 2.00 | `+test=workload` |
+| update_interval_cycles | at most 2 | 2.00, and 1.97 in the second handle run, which starts behind a BAR release; no part of either run is slower than 2 | `+test=workload` |
 | release_interval_cycles, workload | at most 1 | 1.00 (1.12 before the walk held both bitmap words, 1.93 before the two-port descriptor banks) | `+test=workload` |
 | release_interval_cycles, slowest run | at most 1 | 1.00 in every run that times a release; before the walk and fragment changes 3.12 in `defrag`, 2.00 in `window` and `resets`, 1.29 in `bank`, 1.75 in `random_mix`; `bar_latency` and `reset_crossings` time no release | every run, `bench_max_release_interval_cycles` |
 | bar_latency_cycles | at most 7 | 7 in all twelve trials | `+test=bar_latency` |
 | Bench runs | all pass | 12 of 12 | `signoff run --only lock,design,bench,coverage,mutants` |
 | Coverage | 90% of lines and branches | 98.3% of lines, 97.8% of branches | same run |
-| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20; survivors named in the specification (Verification) | same run |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20; the survivor is equivalent, as the specification (Verification) shows | same run |
 | Banned-class ECO changes, synthesized netlist | under 5% | 1.60% (819 instances) on `c028cf7`; 2.38% at freeze | `scripts/banned_cells.py` on `build/synth.v` |
 | Detailed route, DRC, LVS, antennas | clean | `c028cf7`: 100,421 router violations after 4 iterations, 31,326 DRC violations, 1,003 LVS shorts, 979 antenna nets (overflowing route; freeze netlist 988,881, 231,461, 934 and 929) | `runs/route_5_row_route.rst` |
 | Extracted timing, ss_100C_1v60 | met | `c028cf7`: core_clk setup -9.741 ns at 1,881 endpoints on detour parasitics, no repair after the tree; hold -0.920 ns (func), -2.531 ns (shift) | `runs/route_5_row_route.rst` |
@@ -51,7 +51,8 @@ estimates.
 
 Closed: the specification, the interface specification and the review table; both Murphi models
 (`make model`); the Python reference model and the twelve-run self-checking testbench, with
-coverage above 90% and 30 of 30 mutants caught (20 of 20 in control); the whole RTL at full size
+coverage above 90% and 29 of 30 mutants caught (20 of 20 in control), the one survivor shown
+equivalent in the specification (Verification); the whole RTL at full size
 with its nine SRAMs, frozen at `bb892f8` and changed since only with a reason from a report or
 the review table; the outline from the 48% rule; the constraints of both modes; every flow stage
 from synthesis to GDS and the hand-off views, run end to end on the freeze netlist and on
@@ -85,11 +86,6 @@ Open, each in `signoff/pending` or the review table with its figure:
   `desc_tdata[63:49]` in cycle 0, although the proof now holds for all 148 outputs.
 - Density before the tree: the streets around F, B and C reach 60.4 to 64.2% against the plan's
   60% (`floorplan.density_*` in `signoff/pending`).
-- Three mutants of the draw survive: slot 3 of the walk queue following a walk that is no longer
-  active, agreement 6's first-bit flag of word 0 held at 1, and the register of a stored
-  reassembled MSDU held at 1; a fourth, in the release head's load of agreement 9, survives in
-  control. Each needs a better test, and the specification (Verification) describes the first
-  three.
 
 ## Layout of the repository
 
