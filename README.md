@@ -36,7 +36,7 @@ estimates.
 | release_interval_cycles, slowest run | at most 1 | 1.00 in every run that times a release; before the walk and fragment changes 3.12 in `defrag`, 2.00 in `window` and `resets`, 1.29 in `bank`, 1.75 in `random_mix`; `bar_latency` and `reset_crossings` time no release | every run, `bench_max_release_interval_cycles` |
 | bar_latency_cycles | at most 7 | 7 in all twelve trials | `+test=bar_latency` |
 | Bench runs | all pass | 12 of 12 | `signoff run --only lock,design,bench,coverage,mutants` |
-| Coverage | 90% of lines and branches | 98.3% of lines, 97.8% of branches | same run |
+| Coverage | 90% of lines and branches | 98.7% of lines, 98.0% of branches | same run |
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20; the survivor is equivalent, as the specification (Verification) shows | same run |
 | Banned-class ECO changes, synthesized netlist | under 5% | 1.60% (819 instances) on `c028cf7`; 2.38% at freeze | `scripts/banned_cells.py` on `build/synth.v` |
 | Detailed route, DRC, LVS, antennas | clean | `c028cf7`: 100,421 router violations after 4 iterations, 31,326 DRC violations, 1,003 LVS shorts, 979 antenna nets (overflowing route; freeze netlist 988,881, 231,461, 934 and 929) | `runs/route_5_row_route.rst` |
