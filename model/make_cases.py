@@ -146,6 +146,34 @@ def one_bank_walk(case, releasing, writers, handles=HANDLES_DELAY):
     case.sync()
 
 
+def handle_run(case, chosen, release=None):
+    """Four in-order MPDUs of each chosen agreement, around a 64-SN boundary, with their handles held.
+    A given release frame goes first, while desc_tready is low, so that it is still leaving when the
+    handles come back."""
+    # Each agreement releases the first SN of a bitmap word and then starts the run two SNs before
+    # the next 64-SN block, so every walk of the run that ends on a word boundary must still keep up
+    # with one update a slot.
+    for stream in chosen:
+        block = rm.sn_add(stream.next, 64 - stream.next % 64)
+        send_single(case, stream.bar(rm.sn_add(block, 32)))
+        send_single(case, stream.data(rm.sn_add(block, 32), length=16))
+        send_single(case, stream.bar(rm.sn_add(block, 62)))
+        stream.next = rm.sn_add(block, 62)
+    case.sync()
+    if release is not None:
+        case.desc_ready(READY_LOW)
+        send_single(case, release)
+    case.hold_handles()
+    for _ in range(2):
+        subframes = []
+        for _ in range(2):
+            for stream in chosen:
+                subframes.append(stream.data(stream.take(), length=16))
+        send_ampdu(case, subframes, gap=1, hold=True)
+    wait_mpdus(case)
+    case.cycles(200)
+
+
 def rewritten_slot(case, stream, others, second="", prefill=4, gap=0, anchor=2, delay=0):
     """SN 64 past an in-order SN takes its descriptor slot while the in-order one still waits on
     the host: desc_tready is low and the prefill fills the output queue. desc_tready rises delay
@@ -245,28 +273,21 @@ def case_workload(root):
     case.sync()
     check_all(case, streams[:8] + streams[16:20])
 
-    # Each agreement of the handle run releases the first SN of a bitmap word and then starts the
-    # run two SNs before the next 64-SN block, so every walk of the run that ends on a word boundary
-    # must still keep up with one update a slot.
+    # handles back to back: 32 in-order MPDUs of eight agreements fill the block, then all handles come at once
     chosen = streams[:8]
-    for stream in chosen:
-        block = rm.sn_add(stream.next, 64 - stream.next % 64)
-        send_single(case, stream.bar(rm.sn_add(block, 32)))
-        send_single(case, stream.data(rm.sn_add(block, 32), length=16))
-        send_single(case, stream.bar(rm.sn_add(block, 62)))
-        stream.next = rm.sn_add(block, 62)
+    handle_run(case, chosen)
+    case.release_updates(HANDLES_BURST, 2, 6)
     case.sync()
 
-    # handles back to back: 32 in-order MPDUs of eight agreements fill the block, then all handles come at once
-    case.hold_handles()
-    for _ in range(2):
-        subframes = []
-        for _ in range(2):
-            for stream in chosen:
-                subframes.append(stream.data(stream.take(), length=16))
-        send_ampdu(case, subframes, gap=1, hold=True)
-    wait_mpdus(case)
-    case.cycles(200)
+    # The same run while a BAR release of 40 held MPDUs still leaves, so the walks of the run start
+    # from the engine's queue, and every part of the run must still keep one update a slot.
+    blocker = streams[10]
+    base = blocker.next
+    send_ampdu(case, [blocker.data(rm.sn_add(base, k), length=16) for k in range(1, 41)], gap=0)
+    case.sync()
+    handle_run(case, chosen, blocker.bar(rm.sn_add(base, 41)))
+    blocker.next = rm.sn_add(base, 41)
+    case.desc_ready(READY_HIGH)
     case.release_updates(HANDLES_BURST, 2, 6)
     case.sync()
 
@@ -857,6 +878,17 @@ def case_defrag(root):
     send_ampdu(case, fragments(starved, starved.take(), 3, length=20), gap=0)
     case.sync()
 
+    # A plain MPDU with the agreement and SN of a context that was given up is an ordinary slot.
+    # Fragment 0 of an SN opens a context, the next SN gives it up, and the SN then arrives
+    # unfragmented and releases both in order.
+    plain = streams[7]
+    sn = plain.take()
+    send_ampdu(case, [plain.data(sn, fn=0, more_frag=True, length=20), plain.data(plain.take(), length=20)],
+               gap=0)
+    case.sync()
+    send_single(case, plain.data(sn, length=20))
+    case.sync()
+
     flush_with_bars(case, streams)
     case.sync()
     check_all(case, streams)
@@ -985,6 +1017,21 @@ def case_backpressure(root):
     case.desc_ready(READY_HIGH)
     case.sync()
     filler.next, nine.next = 41, 706
+
+    # Host reads of the release head while the walk of its agreement runs. Thirty in-order MPDUs
+    # enter at one update a slot, and every read lies between the heads before and after them and
+    # never goes back.
+    case.hold_handles()
+    sns = [nine.take() for _ in range(30)]
+    send_ampdu(case, [nine.data(sn, length=16) for sn in sns[:15]], gap=0, hold=True)
+    send_ampdu(case, [nine.data(sn, length=16) for sn in sns[15:]], gap=0, hold=True)
+    wait_mpdus(case)
+    low = case.model.register_read(status)
+    case.op(OP_POLL_START, 0, status)
+    case.cycles(200)
+    case.release_updates(HANDLES_DELAY, 2, 2)
+    case.sync()
+    case.op(OP_POLL_STOP, 1, 0, low, case.model.register_read(status))
 
     # A BAR arrives while the in-order walk of its agreement waits on the host. The queued move
     # starts from where that walk ends, so it counts only the SNs that it skips itself as lost.
