@@ -50,3 +50,15 @@ route_5_row_route,c028cf7,clock tree,-2.174,-64.99,0.097,,,51060,410381,"a clock
 handoff_1_views,c028cf7,hand-off views,,,,,,59198,593867,"views of the route_5_row_route database with the views script of 8cbd989; clock-port driving cell cleared; Liberty against flat timing at ss_100C_1v60: outputs -0.020 to +0.161 ns, input setup +0.088 to +2.374 ns (estimate)"
 synth_2_port_gates,2f3f6c4,synthesis,,,,,,49416,398844,"main before the change; 56 of 367 clock gates enabled from input ports; banned-class changes 1.55%"
 synth_2_port_gates,40f14b7,synthesis,,,,,,49703,399393,"3 of 366 clock gates enabled from input ports (release sequencer, desc_tready); banned-class changes 1.66%"
+route_6_two_ports,c028cf7,clock tree,-1.090,-9.02,0.098,,,58350,585216,"placement of route_4_rows, tree without dummy loads: 1880 tree cells (46809 um2) against 2679 (54991 um2); 653 hold insertions; kept"
+route_6_two_ports,c028cf7,trial global route,0.031,,,18684,,54365,513692,"pin keep-outs, port buffers, tree without dummy loads; placement figures"
+route_6_two_ports,c028cf7,clock tree,-0.416,-7.49,0.099,,,58528,585076,"pin keep-outs, port buffers, tree without dummy loads; 2287 hold insertions"
+route_6_two_ports,c028cf7,global route,,,,27678,,58528,585076,"pin keep-outs, port buffers, tree without dummy loads; after the tree; usage 78.1%"
+route_6_two_ports,9b3dfd0,trial global route,-0.128,-0.43,,20881,,52271,496431,"two-port banks, write strips of 14.6 and 15.0 um, and the flow changes; placement figures"
+route_6_two_ports,9b3dfd0,clock tree,-0.297,-0.90,0.100,,,56166,564908,"2049 hold insertions"
+route_6_two_ports,9b3dfd0,global route,,,,29431,,56166,564908,"after the tree; usage 77.3%; 18410 of the overflow over the SRAMs"
+route_6_two_ports,56091f0,trial global route,-0.396,-25.80,,40206,,52998,500571,"F and C swapped, write registers at the channel mouths, AXI4-Lite read pins between S1 and D2; not kept"
+route_6_two_ports,7120173,trial global route,-2.150,-35.72,,42308,,57014,522464,"current netlist (52668 cells synthesized); F back at the west end; placement figures"
+route_6_two_ports,7120173,clock tree,-2.006,-25.10,0.098,,,60866,590857,"1009 hold insertions"
+route_6_two_ports,7120173,global route,,,,56044,,60866,590857,"after the tree; usage 85.7%"
+route_6_two_ports,7120173,trial global route,-1.933,-31.69,,,,,,"without the write-register move; trial route stopped with GRT-0228"
