@@ -107,6 +107,8 @@ module defrag
   logic [CONTEXTS-1:0]           bank;
   logic [CONTEXTS-1:0][3:0]      count;
   context_key_t [CONTEXTS-1:0]   key;
+  logic [CONTEXTS-1:0][15:0]     first_handle;
+  logic [CONTEXTS-1:0]           first_amsdu;
   logic [CONTEXTS-1:0]           retired_valid;
   retired_t [CONTEXTS-1:0]       retired;
 
@@ -385,6 +387,8 @@ module defrag
     logic key_clock;
     logic retired_clock;
     context_key_t stored_key;
+    logic [15:0] stored_first_handle;
+    logic stored_first_amsdu;
     retired_t stored_retired;
     retired_t retired_next;
 
@@ -401,8 +405,11 @@ module defrag
       .gated_clk   (key_clock)
     );
 
+    // A context is opened only by fragment 0.
     always_ff @(posedge key_clock) begin
       stored_key <= update_key;
+      stored_first_handle <= stage_update.handle;
+      stored_first_amsdu <= stage_update.info.amsdu;
     end
 
     clock_gate u_retired_gate (
@@ -417,6 +424,8 @@ module defrag
     end
 
     assign key[index] = stored_key;
+    assign first_handle[index] = stored_first_handle;
+    assign first_amsdu[index] = stored_first_amsdu;
     assign retired[index] = stored_retired;
   end
 
@@ -571,11 +580,16 @@ module defrag
   end
 
   // engine output
+  // A reassembled MSDU goes on with the handle and A-MSDU bit of its fragment 0, which the
+  // release gives from the slot entry or the discard descriptor, so the memory is read back
+  // only from fragment 1 on.
   assign out_load = (accept && !input_absorb) || complete;
 
   always_comb begin
     if (complete) begin
       out_next = stage_update;
+      out_next.handle = first_handle[same_ctx];
+      out_next.info.amsdu = first_amsdu[same_ctx];
       out_next.defrag = 1'b1;
       out_next.defrag_ctx = same_ctx;
       out_next.frag_count = stage_update.info.fn;

@@ -61,9 +61,9 @@ module release_sequencer
   // the next held slot of the oldest decided bitmap word, picked by a priority encoder so that
   // holes cost nothing. A word that arrives while nothing waits is issued in the cycle it is
   // decided. A slot's entry, or a fragment's handle, comes back in the next cycle and enters a
-  // three-entry output queue whose front register drives desc_. A slot that holds a
-  // reassembled MSDU is known at its issue from the defragmentation contexts, so its fragments
-  // are read in its place, one a cycle, and its slot entry is never read.
+  // three-entry output queue whose front register drives desc_. A reassembled MSDU gives its
+  // fragment 0 from its slot entry or immediate descriptor, and the fragments after it are
+  // read from the defragmentation memory in the cycles that follow, one a cycle.
 
   localparam int OUTPUT_DEPTH = 3;
 
@@ -167,10 +167,10 @@ module release_sequencer
   // reassembled MSDUs held in slots
   // ---------------------------------------------------------------------------------------
   // A context whose MSDU the engine has stored in a slot is marked here, from a register of
-  // the store's late decision, until its last fragment has been read. The walk can decide
-  // that slot in the cycle after the store, when only the register knows it.
+  // the store's late decision, until its last fragment has been read. The walk decides that
+  // slot at the earliest in the cycle after the store, and the slot is matched a cycle after
+  // its issue, so the mark is always set by then.
   logic [DEFRAG_CONTEXTS-1:0] in_slot;
-  logic [DEFRAG_CONTEXTS-1:0] slot_context;
   logic                       stored_defrag_q;
   logic [2:0]                 stored_ctx_q;
 
@@ -183,49 +183,32 @@ module release_sequencer
     stored_ctx_q <= stored_defrag_ctx;
   end
 
-  always_comb begin
-    for (int index = 0; index < DEFRAG_CONTEXTS; index++) begin
-      slot_context[index] = in_slot[index] || (stored_defrag_q && stored_ctx_q == 3'(index));
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       in_slot <= '0;
     end else begin
       for (int index = 0; index < DEFRAG_CONTEXTS; index++) begin
-        in_slot[index] <= slot_context[index] && !(frag_free_valid && frag_free_ctx == 3'(index));
+        in_slot[index] <= (in_slot[index] || (stored_defrag_q && stored_ctx_q == 3'(index)))
+                       && !(frag_free_valid && frag_free_ctx == 3'(index));
       end
     end
   end
-
-  // the head slot against every marked context
-  logic [DEFRAG_CONTEXTS-1:0] head_block_hit;
-  logic [DEFRAG_CONTEXTS-1:0] head_hit;
-  logic                       head_defrag;
-  logic [2:0]                 head_ctx;
-  logic [3:0]                 head_last;
-
-  always_comb begin
-    head_ctx = '0;
-    head_last = '0;
-    for (int index = 0; index < DEFRAG_CONTEXTS; index++) begin
-      head_block_hit[index] = slot_context[index] && context_agr[index] == head.agr
-                           && context_sn[index][SN_W-1:5] == head.base;
-      head_hit[index] = head_block_hit[index] && context_sn[index][4:0] == head_bit;
-      head_ctx = head_ctx | (3'(index) & {3{head_hit[index]}});
-      head_last = head_last | ((context_count[index] - 4'd1) & {4{head_hit[index]}});
-    end
-  end
-
-  assign head_defrag = head_hit != '0;
 
   // ---------------------------------------------------------------------------------------
   // issue
   // ---------------------------------------------------------------------------------------
   logic [1:0]  output_count;
   logic        stage_valid;
+  logic        stage_slot;
+  logic        stage_immediate_defrag;
+  logic [2:0]  stage_ctx;
+  logic [3:0]  stage_last;
+  host_desc_t  stage_desc;
   logic        expanding;
+  logic        expand_begin;
+  logic        expand_active;
+  logic [2:0]  begin_ctx;
+  logic [3:0]  begin_last;
   logic [2:0]  expand_ctx;
   logic [3:0]  expand_fn;
   logic [3:0]  expand_last;
@@ -237,32 +220,51 @@ module release_sequencer
   logic        take_immediate;
   logic        take_discard;
   logic        take_release;
-  logic        start_immediate;
-  logic        start_release;
-  logic        expand_start;
+
+  // the staged slot against every marked context
+  // A slot is matched in the cycle after its issue, from the stage register, so the walk's late
+  // decision reaches neither the match nor the defragmentation memory's address. Its entry
+  // then gives fragment 0, and fragment 1 is read in the same cycle.
+  logic [DEFRAG_CONTEXTS-1:0] stage_hit;
+  logic [2:0]                 hit_ctx;
+  logic [3:0]                 hit_last;
+
+  always_comb begin
+    hit_ctx = '0;
+    hit_last = '0;
+    for (int index = 0; index < DEFRAG_CONTEXTS; index++) begin
+      stage_hit[index] = in_slot[index] && context_agr[index] == stage_desc.agr_index
+                      && context_sn[index] == stage_desc.sn;
+      hit_ctx = hit_ctx | (3'(index) & {3{stage_hit[index]}});
+      hit_last = hit_last | ((context_count[index] - 4'd1) & {4{stage_hit[index]}});
+    end
+  end
+
+  // A reassembled MSDU has at least two fragments, so its fragment 0 always begins an
+  // expansion, in the cycle after its issue.
+  assign expand_begin = stage_immediate_defrag || (stage_slot && stage_hit != '0);
+  assign begin_ctx = stage_immediate_defrag ? stage_ctx : hit_ctx;
+  assign begin_last = stage_immediate_defrag ? stage_last : hit_last;
+  assign expand_active = expanding || expand_begin;
 
   // Credits come from registers only, so desc_tready never reaches the memory address.
   assign occupancy = 3'(output_count) + 3'(stage_valid);
   assign credit = occupancy < 3'(OUTPUT_DEPTH);
-  assign issue_open = credit && !expanding;
-  assign take_fragment = credit && expanding;
+  assign issue_open = credit && !expand_active;
+  assign take_fragment = credit && expand_active;
   assign take_immediate = issue_open && immediate_count != 2'd0;
   assign take_discard = issue_open && immediate_count == 2'd0 && defrag_desc_valid;
   assign release_turn = issue_open && immediate_count == 2'd0 && !defrag_desc_valid;
   assign take_release = release_turn && head_valid;
   assign defrag_desc_ready = take_discard;
 
-  // A reassembled MSDU has at least two fragments, so its first one always starts an expansion.
-  assign start_immediate = take_immediate && immediates[0].defrag;
-  assign start_release = take_release && head_defrag;
-  assign expand_start = start_immediate || start_release;
-
-  assign slot_read_valid = take_release && !head_defrag;
+  assign slot_read_valid = take_release;
   assign slot_read_index = {head.agr, head.word, head_bit};
 
-  assign frag_rd_valid = take_fragment || expand_start;
-  assign frag_rd_ctx = expanding ? expand_ctx : (immediate_count != 2'd0 ? immediates[0].ctx : head_ctx);
-  assign frag_rd_fn = expanding ? expand_fn : 4'd0;
+  // fragments 1 and later
+  assign frag_rd_valid = take_fragment;
+  assign frag_rd_ctx = expanding ? expand_ctx : begin_ctx;
+  assign frag_rd_fn = expanding ? expand_fn : 4'd1;
 
   // release queue update
   always_comb begin
@@ -387,37 +389,46 @@ module release_sequencer
   // ---------------------------------------------------------------------------------------
   // descriptor stage and fragment expansion
   // ---------------------------------------------------------------------------------------
-  // Both are clocked in every cycle that can issue, so the walk's late word and head_valid
-  // reach only their data inputs and stage_valid. What they hold is looked at only while
-  // stage_valid or expanding is set.
+  // The stage is clocked in every cycle that can issue and the expansion registers in every
+  // cycle that can begin an expansion, so the walk's late word and head_valid reach only their
+  // data inputs and stage_valid. An expansion takes its descriptor fields from the stage in
+  // its first cycle and from expand_desc after it.
   host_desc_t issue_desc;
   logic       issue_end;
-  host_desc_t stage_desc;
   logic       stage_end;
+  logic       push_end;
   host_desc_t expand_desc;
   logic       expand_end;
+  host_desc_t fragment_desc;
+  logic       fragment_end;
+  logic [3:0] fragment_last;
+  logic       expand_done;
   logic       stage_clock;
   logic       expand_clock;
   logic       expand_fn_clock;
-  logic       expand_done;
+
+  assign fragment_desc = expanding ? expand_desc : stage_desc;
+  assign fragment_end = expanding ? expand_end : stage_end;
+  assign fragment_last = expanding ? expand_last : begin_last;
+  assign expand_done = frag_rd_fn == fragment_last;
 
   // the issued descriptor without the fields that arrive in the next cycle
   always_comb begin
     issue_desc = '0;
     issue_end = 1'b0;
-    if (expanding) begin
-      issue_desc = expand_desc;
-      issue_desc.fn = expand_fn;
-      issue_desc.more_frag = expand_fn != expand_last;
-      issue_end = expand_end && expand_fn == expand_last;
+    if (expand_active) begin
+      issue_desc = fragment_desc;
+      issue_desc.handle = '0;
+      issue_desc.amsdu = 1'b0;
+      issue_desc.fn = frag_rd_fn;
+      issue_desc.more_frag = !expand_done;
+      issue_end = fragment_end && expand_done;
     end else if (immediate_count != 2'd0) begin
       issue_desc = immediates[0].desc;
       if (immediates[0].defrag) begin
-        issue_desc.handle = '0;
         issue_desc.fn = 4'd0;
         issue_desc.more_frag = 1'b1;
         issue_desc.no_handle = 1'b0;
-        issue_desc.amsdu = 1'b0;
       end
     end else if (defrag_desc_valid) begin
       issue_desc = defrag_desc;
@@ -426,24 +437,25 @@ module release_sequencer
       issue_desc.agr_index = head.agr;
       issue_desc.tid = head.tid;
       issue_desc.sn = {head.base, head_bit};
-      issue_desc.more_frag = head_defrag;
-      issue_end = head.teardown && head_done && !head_defrag;
+      issue_end = head.teardown && head_done;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stage_valid <= 1'b0;
+      stage_slot <= 1'b0;
+      stage_immediate_defrag <= 1'b0;
       expanding <= 1'b0;
       frag_free_valid <= 1'b0;
     end else begin
       stage_valid <= take_fragment || take_immediate || take_discard || take_release;
-      expanding <= expand_start || (expanding && !(take_fragment && expand_done));
+      stage_slot <= take_release;
+      stage_immediate_defrag <= take_immediate && immediates[0].defrag;
+      expanding <= expand_active && !(take_fragment && expand_done);
       frag_free_valid <= take_fragment && expand_done;
     end
   end
-
-  assign expand_done = expand_fn == expand_last;
 
   clock_gate u_stage_gate (
     .clk         (clk),
@@ -455,41 +467,40 @@ module release_sequencer
   always_ff @(posedge stage_clock) begin
     stage_desc <= issue_desc;
     stage_end <= issue_end;
+    stage_ctx <= immediates[0].ctx;
+    stage_last <= immediates[0].last;
   end
+
+  // A slot of a reassembled MSDU ends its teardown walk only with its last fragment.
+  assign push_end = stage_end && !expand_begin;
 
   clock_gate u_expand_gate (
     .clk         (clk),
-    .enable      (issue_open),
+    .enable      (!expanding),
     .test_enable (test_enable),
     .gated_clk   (expand_clock)
   );
 
   always_ff @(posedge expand_clock) begin
-    expand_desc <= issue_desc;
-    if (immediate_count != 2'd0) begin
-      expand_ctx <= immediates[0].ctx;
-      expand_last <= immediates[0].last;
-      expand_end <= 1'b0;
-    end else begin
-      expand_ctx <= head_ctx;
-      expand_last <= head_last;
-      expand_end <= head.teardown && head_done;
-    end
+    expand_desc <= stage_desc;
+    expand_ctx <= begin_ctx;
+    expand_last <= begin_last;
+    expand_end <= stage_end;
   end
 
   clock_gate u_expand_fn_gate (
     .clk         (clk),
-    .enable      (credit),
+    .enable      (credit || !expanding),
     .test_enable (test_enable),
     .gated_clk   (expand_fn_clock)
   );
 
   always_ff @(posedge expand_fn_clock) begin
-    expand_fn <= expanding ? expand_fn + 4'd1 : 4'd1;
+    expand_fn <= frag_rd_fn + 4'(take_fragment);
   end
 
-  // The context stays in expand_ctx until the next expansion, which starts at the earliest in
-  // the cycle that frees this one.
+  // expand_ctx takes the context in the first cycle of an expansion and keeps it while
+  // expanding is set, so it still names the context in the cycle after the last read.
   assign frag_free_ctx = expand_ctx;
 
   // The slot entry and the fragment handle arrive late in the cycle from memories across the
@@ -510,9 +521,10 @@ module release_sequencer
       source_out.handle = 16'd0;
     end
     source_out.handle = source_out.handle | source_entry.handle | frag_rd_handle;
-    source_out.fn = source_out.fn | source_entry.frag_last;
+    source_out.fn = source_out.fn | source_entry.fn;
     source_out.no_handle = source_out.no_handle | source_entry.no_msdu;
     source_out.amsdu = source_out.amsdu | source_entry.amsdu | frag_rd_amsdu;
+    source_out.more_frag = source_out.more_frag | expand_begin;
   end
 
   // ---------------------------------------------------------------------------------------
@@ -587,7 +599,7 @@ module release_sequencer
   always_ff @(posedge front_clock) begin
     if (front_from_push) begin
       front_desc <= source_out;
-      front_end <= stage_end;
+      front_end <= push_end;
     end else if (front_from_fifo) begin
       front_desc <= fifo_desc[fifo_read];
       front_end <= fifo_end[fifo_read];
@@ -611,7 +623,7 @@ module release_sequencer
 
     always_ff @(posedge fifo_clock) begin
       stored_desc <= source_out;
-      stored_end <= stage_end;
+      stored_end <= push_end;
     end
 
     assign fifo_desc[slot] = stored_desc;

@@ -728,12 +728,14 @@ module reorder_engine
   assign slot_write_valid = store_active && !store_duplicate;
   assign slot_write_index = {stage_agr, stage.info.sn[5:0]};
 
+  // The entry of a reassembled MSDU holds its fragment 0, whose handle and A-MSDU bit the
+  // update carries, so the release reads the defragmentation memory from fragment 1 on.
   always_comb begin
     slot_write_entry = '0;
     slot_write_entry.amsdu = stage.info.amsdu;
     slot_write_entry.no_msdu = stage.no_msdu || !stage.info.has_body;
     slot_write_entry.defrag = stage.defrag;
-    slot_write_entry.frag_last = stage.defrag ? stage.frag_count : stage.info.fn;
+    slot_write_entry.fn = stage.defrag ? 4'd0 : stage.info.fn;
     slot_write_entry.defrag_ctx = stage.defrag_ctx;
     slot_write_entry.handle = slot_write_entry.no_msdu ? 16'd0 : stage.handle;
   end

@@ -82,7 +82,7 @@ package rro_pkg;
     logic                  amsdu;
     logic                  no_msdu;
     logic                  defrag;
-    logic [3:0]            frag_last;
+    logic [3:0]            fn;
     logic [2:0]            defrag_ctx;
     logic [HANDLE_W-1:0]   handle;
   } slot_entry_t;
