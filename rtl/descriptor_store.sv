@@ -155,9 +155,11 @@ module descriptor_store
     end
   end
 
+  // The bypass register loads while any write is in flight, so the late read index reaches
+  // only bypass_q and the selects, and no clock gate.
   clock_gate u_bypass_gate (
     .clk         (clk),
-    .enable      (bypass_now),
+    .enable      (pending_valid || pending_held),
     .test_enable (test_enable),
     .gated_clk   (bypass_clock)
   );

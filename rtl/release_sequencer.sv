@@ -131,11 +131,18 @@ module release_sequencer
   assign incoming.tid = release_tid;
   assign incoming.teardown = release_teardown;
 
+  // A word issued in the cycle it is decided comes with its first bit and lower-bit mask, which
+  // take only the last multiplexer.
+  logic [31:0] queued_below;
+  logic [4:0]  queued_bit;
+
+  assign queued_below = lower_set(queue[0].mask);
+  assign queued_bit = one_hot_index(queue[0].mask & ~queued_below);
+
   assign head = (queue_count != 2'd0) ? queue[0] : incoming;
   assign head_valid = queue_count != 2'd0 || release_valid;
-  // A word issued in the cycle it is decided comes with its first bit and lower-bit mask.
-  assign head_below = (queue_count != 2'd0) ? lower_set(queue[0].mask) : release_below;
-  assign head_bit = (queue_count != 2'd0) ? one_hot_index(queue[0].mask & ~head_below) : release_first;
+  assign head_below = (queue_count != 2'd0) ? queued_below : release_below;
+  assign head_bit = (queue_count != 2'd0) ? queued_bit : release_first;
   assign head_rest = head.mask & head_below;
   assign head_done = head_rest == '0;
   assign release_space = queue_count != 2'd2;
@@ -267,37 +274,36 @@ module release_sequencer
   assign frag_rd_fn = expanding ? expand_fn : 4'd1;
 
   // release queue update
+  // A slot beyond the count holds nothing that is read, so each slot takes the walk's word
+  // wherever the word would land, and only queue_count waits for release_valid and, for a word
+  // issued in the cycle it is decided, for head_done. The walk pushes nothing while both slots
+  // are full.
   always_comb begin
     queue_next = queue;
-    queue_count_next = queue_count;
-    if (queue_count != 2'd0) begin
-      if (take_release) begin
-        if (head_done) begin
+    case (queue_count)
+      2'd0: begin
+        queue_next[0] = incoming;
+        queue_next[0].mask = release_turn ? head_rest : release_mask;
+      end
+      2'd1: begin
+        if (take_release && head_done) begin
+          queue_next[0] = incoming;
+        end else if (take_release) begin
+          queue_next[0].mask = head_rest;
+        end
+        queue_next[1] = incoming;
+      end
+      default: begin
+        if (take_release && head_done) begin
           queue_next[0] = queue[1];
-          queue_count_next = queue_count - 2'd1;
-        end else begin
+        end else if (take_release) begin
           queue_next[0].mask = head_rest;
         end
       end
-      if (release_valid) begin
-        if (queue_count_next == 2'd0) begin
-          queue_next[0] = incoming;
-        end else begin
-          queue_next[1] = incoming;
-        end
-        queue_count_next = queue_count_next + 2'd1;
-      end
-    end else if (release_valid) begin
-      if (!take_release) begin
-        queue_next[0] = incoming;
-        queue_count_next = 2'd1;
-      end else if (!head_done) begin
-        queue_next[0] = incoming;
-        queue_next[0].mask = head_rest;
-        queue_count_next = 2'd1;
-      end
-    end
+    endcase
   end
+
+  assign queue_count_next = queue_count + 2'(release_valid) - 2'(take_release && head_done);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
