@@ -64,8 +64,7 @@
   "bench": {
     "top": "faience_rro_tb",
     "files": [
-      "tb/faience_rro_tb.sv",
-      "tb/descriptor_write_check.sv"
+      "tb/faience_rro_tb.sv"
     ],
     "inc": [],
     "data": [

@@ -77,6 +77,12 @@ module descriptor_store
     pending_data <= write_entry;
   end
 
+  // one write in flight
+  // The bypass below compares a read with the write register alone, which is exact only while
+  // no writes are offered in consecutive cycles. A run that breaks this stops here.
+  one_write_in_flight: assert property (@(posedge clk) disable iff (!rst_n) !(write_valid && $past(write_valid)))
+    else $error("descriptor store: writes offered in two consecutive cycles");
+
   // banks with their write registers
   // Each bank register stands where the write nets reach its bank, and drives port 0 at the
   // next edge.
