@@ -243,10 +243,12 @@ Defragmentation
 Non-fragments pass through one output register. A fragment of an agreement is absorbed. Its
 handle and its own A-MSDU bit are written to the context's row in the 256x32 (address context,
 bank, fragment number; bits 15 to 0 and 16). Context validity, key (agreement, SN, generation)
-and the fragment count are flops, because the memory content is undefined after power-up. When
-the last fragment completes a context, one update goes on with ``defrag`` set, the context
-number and the last fragment number, and the reorder engine treats it as one MPDU. At release
-the release sequencer reads the handles back through the read port, one a cycle, takes each
+and the fragment count are flops, because the memory content is undefined after power-up. So
+are the handle and A-MSDU bit of fragment 0, which are taken with the key. When the last
+fragment completes a context, one update goes on with ``defrag`` set, the context number, the
+last fragment number and fragment 0's handle and A-MSDU bit, and the reorder engine treats it as
+one MPDU. At release, fragment 0 comes from the slot entry or the discard descriptor, and the
+release sequencer reads the later handles back through the read port, one a cycle, takes each
 straight from the macro in the next cycle, and frees the context after the last. A context that
 is given up (an out-of-order fragment, a new SN on the agreement, teardown) is walked by the
 unit itself, which sends a ``DISCARD_FRAG`` descriptor for each of its handles.
@@ -409,6 +411,8 @@ The engine writes only in cycle B, and a cycle B is always followed by a cycle A
 write is in flight at any time and the write register still holds it while it sits in its bank
 register. The bypass therefore compares the read's slot index with the write register alone,
 while ``pending_valid`` or ``pending_held`` is set, and it never has to choose between two writes.
+An assertion in the store (``one_write_in_flight``) stops any simulation in which writes are
+offered in two consecutive cycles.
 Had both registers held writes of the slot, the write register's would be the younger and would
 win. A read that takes the bypass leaves its bank unselected, so the macro's undefined data in
 case ``W + 2`` never reaches the output. A slot is rewritten only after the release of its old
@@ -438,7 +442,11 @@ entry arrives, one 64-bit descriptor enters the three-entry output queue, whose 
 drives ``desc_``. Immediate descriptors (discards and ``NO_AGREEMENT``) and the defragmentation
 unit's discards are merged between walk descriptors. The slots of the release queue and of the
 immediate queue are clocked whenever they can change, so the walk's word and an immediate
-descriptor, both decided late, reach only their data inputs and the two counts. In the same way
+descriptor, both decided late, reach only their data inputs and the two counts. A release queue
+slot beyond the count is never read, so each slot takes the walk's word wherever that word would
+land, and whether the word is valid or used up at once reaches only the count. A queued word's
+first bit comes from the queue alone, and a word issued in the cycle of its decision meets it at
+one multiplexer. In the same way
 the front register is clocked whenever the queue holds or takes a descriptor, and the FIFO slot
 at the write pointer takes every push, so ``desc_tready`` reaches no clock gate.
 ``desc_tvalid`` comes from a flop. Bits 63 to 49 of ``desc_tdata``, which the interface gives as
@@ -506,22 +514,65 @@ came in cycle 5, so the three descriptors took five cycles. An in-order SN at th
 starts the walk on the store's word, the other word is read in that cycle, and 703, 704 and 705
 leave in cycles 4, 5 and 6.
 
-A slot that holds a reassembled MSDU is known when it is issued, so its fragments follow the
-descriptor before it without a gap. The sequencer marks every context whose MSDU the engine has
-stored in a slot, from a register of the store's late decision, and clears the mark when it
-frees the context. The walk can decide that slot in the cycle after the store, when only the
-register knows it, so the register counts as a mark too. In its issue cycle the head slot is
-compared with the agreement and SN of every marked context. On a match its entry is not read.
-Fragment 0 is read from the defragmentation memory instead, and the fragments after it in the
-cycles that follow, one a cycle, before anything else is issued. Each handle comes from the macro
-in the next cycle and joins the descriptor through the same OR as a slot entry, with 0 in every
-cycle that did not read it. An immediate descriptor of a reassembled MSDU, a duplicate or an old
-one, is expanded in the same way from its own context number. A reassembled MSDU has at least
-two fragments, so its first fragment always starts an expansion. In the ``defrag`` run the hole
-at SN 203 arrives in cycle 0, the walk decides SN 203 to 211 in one word in cycle 2, slot 203 is
-read in cycle 2, and the fragments of SN 204 to 211 are read in cycles 3 to 18. The 17
-descriptors leave in cycles 4 to 20, against 51 cycles when each slot entry was read first and
-its fragments followed through a two-cycle read register.
+A slot that holds a reassembled MSDU is found in the cycle after its issue, and its fragments
+still follow without a gap. The engine stores such an MSDU with the handle and A-MSDU bit of
+fragment 0 and fragment number 0 in its slot entry (Defragmentation), so every issued slot's
+entry is read, and for a reassembled MSDU it gives fragment 0. The sequencer marks every context
+whose MSDU the engine has stored in a slot, from a register of the store's late decision, and
+clears the mark when it frees the context. In the cycle after a slot's issue, while its entry
+arrives, the stage register, which holds the slot's agreement and SN, is compared with the key of
+every marked context. The walk decides a slot at the earliest in the cycle after its store, so
+the mark is always set by then. On a match, fragment 1 is read from the defragmentation memory in
+that same cycle and the later fragments in the cycles after it, one a cycle, before anything else
+is issued. Each handle comes from the macro in the next cycle and joins the descriptor through
+the same OR as a slot entry, with 0 in every cycle that did not read it. An immediate descriptor
+of a reassembled MSDU, a duplicate or an old one, carries fragment 0 itself and is expanded in
+the same way from its own context number. A reassembled MSDU has at least two fragments, so its
+fragment 0 always begins an expansion.
+
+In the ``defrag`` run the hole at SN 203 reaches the engine in cycle 0, and the walk decides SN
+203 to 211 in one word in cycle 2. Each of SN 204 to 211 holds an MSDU of two fragments. A trace
+of that run, taken outside the bench, gives this schedule:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Descriptor store
+     - Defragmentation memory
+     - ``desc_``
+   * - 2
+     - slot 203
+     -
+     -
+   * - 3
+     - slot 204
+     -
+     -
+   * - 4
+     -
+     - SN 204, fragment 1
+     - 203
+   * - 5
+     - slot 205
+     -
+     - 204, fragment 0
+   * - 6
+     -
+     - SN 205, fragment 1
+     - 204, fragment 1
+   * - 7 to 18
+     - slots 206 to 211 in odd cycles
+     - fragment 1 of SN 206 to 211 in even cycles
+     - one descriptor a cycle
+   * - 19, 20
+     -
+     -
+     - 211, fragments 0 and 1
+
+The 17 descriptors leave in cycles 4 to 20, as they did when fragment 0 was read from the
+defragmentation memory at the slot's issue, and against 51 cycles when each slot entry was read
+first and its fragments followed through a two-cycle read register.
 
 Host side
 ~~~~~~~~~
@@ -748,9 +799,13 @@ the south row), and in the three-column floorplan, whose banks stood 1.7 mm apar
 alone took up to 3.3 ns of that time at placement. It therefore passes only
 the store's AND-OR, one OR and one multiplexer before the output registers, and no clock enable
 depends on it. A fragment handle from F takes the same way, through an AND in the
-defragmentation unit and the same OR. The sequencer matches the head slot against the marked
-contexts in the slot's issue cycle, so the read address of F follows the walk's decision as the
-descriptor banks' read address does, with a 5-bit compare and the context multiplexer more.
+defragmentation unit and the same OR. F's read address starts at registers. The slot is matched
+with the defragmentation contexts from the stage register in the cycle after its issue, so the
+address is the 18-bit key compare, the context multiplexer and the address multiplexer behind
+flops, with margin for the wire from the sequencer to F. The match in the slot's issue cycle,
+behind the walk's decision, gave F's address -2.15 ns at placement (``place_8_fragment_reads``).
+The match also stops the issue in its cycle, so it reaches the descriptor banks' read enables and
+the release queue's and immediate queue's clock gates, but only from registers.
 
 Wires set the rest of the budget. A path that crosses the block spends 2 to 3 ns in wire buffers
 after placement, so it starts and ends at a register. A decision that reaches every agreement
@@ -941,11 +996,9 @@ update reaches the engine, in steps of one cycle from four before on. The store 
 cycles after its write, in 13 of them in the next cycle through the bypass. No trial reads it
 two cycles after the write, which is the bypass case of the bank register.
 
-The testbench binds a check into the descriptor store that stops the run when writes are offered
-in two consecutive cycles, because the bypass compares a read only with the write register. It
-stopped ``test=window`` on a copy of the RTL whose write valid was held a second cycle. Sign-off's
-design check counts the bind as reaching inside the design, so it stands in the pending list
-until the check moves into the store's RTL.
+The descriptor store's assertion ``one_write_in_flight`` is part of its RTL, and synthesis reads
+the RTL without assertions. On a copy of the RTL whose write valid was held a second cycle,
+made outside the repository, it stopped ``test=window`` at 6,967 ns with its message.
 
 The Python reference model (``model/rro_model.py``) works at the ports, in FCS-verdict order, and
 generates the expected results of every bench run. The testbench drives all three clocks and
@@ -986,7 +1039,8 @@ cycles, with descriptors 2 to 16 of the run 30 cycles apart.
 
 Another holds the sequencer's register of a stored reassembled MSDU at 1. Plain slot entries
 carry context 0, so context 0 then counts as stored for good, and a plain slot with the agreement
-and SN of context 0's last key is expanded from the defragmentation memory instead of being read.
+and SN of context 0's last key is expanded, with fragments 1 and later from the defragmentation
+memory.
 The defrag run ends with such a slot. Fragment 0 of an SN opens context 0, the next SN gives it
 up, and the SN then arrives unfragmented. A third loads agreement 9's release head in cycle A as
 well, from the table's write port, which carries a staged set-up register there, so a host read
@@ -1007,6 +1061,12 @@ the walk wrote in the same cycle B. No teardown or set-up of the agreement fits 
 Holding both bitmap words changed the walk's words and masks but not its pointer, the queue or the
 head write-back, so the argument still holds. Sign-off's proof does not finish for this mutant, so
 it stays a survivor.
+
+A second survivor, in control, holds the first term of the walk's ``current_missing`` at 0, which
+changes which bitmap word a walk reads first. Sign-off set it aside by rule on the RTL before the
+fragment reads moved to the stage register, as a mutant that changes only the reads of a memory,
+without a proof. On the current RTL that analysis does not finish within its time limit, so it
+stands as a survivor, and no run tells it apart.
 
 Sign-off and the kit update
 ---------------------------

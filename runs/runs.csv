@@ -50,3 +50,6 @@ route_5_row_route,c028cf7,clock tree,-2.174,-64.99,0.097,,,51060,410381,"a clock
 handoff_1_views,c028cf7,hand-off views,,,,,,59198,593867,"views of the route_5_row_route database with the views script of 8cbd989; clock-port driving cell cleared; Liberty against flat timing at ss_100C_1v60: outputs -0.020 to +0.161 ns, input setup +0.088 to +2.374 ns (estimate)"
 synth_2_port_gates,2f3f6c4,synthesis,,,,,,49416,398844,"main before the change; 56 of 367 clock gates enabled from input ports; banned-class changes 1.55%"
 synth_2_port_gates,40f14b7,synthesis,,,,,,49703,399393,"3 of 366 clock gates enabled from input ports (release sequencer, desc_tready); banned-class changes 1.66%"
+place_8_fragment_reads,b19b9a0,placement,-2.150,-35.72,,,,52659,414220,"main with the two-port floorplan; worst path the walk's decision through the fragment match to addr1[4] of F; 35 endpoints"
+place_8_fragment_reads,9bd4861,placement,-0.256,-7.43,,,,52828,416724,"fragment 0 from the slot entry, match from the stage register; 80 endpoints, the walk's late word into the release queue and the store's selects"
+place_8_fragment_reads,a7a9c7d,placement,-0.059,-0.42,,,,52757,416248,"release queue slots and head bit off the late word; 21 endpoints, defrag update register into the engine's walk-queue entries"

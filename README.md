@@ -25,7 +25,7 @@ estimates.
 | Standard cells | about 36,000 (limit 72,000) | 51,060 on `c028cf7` with the delay-mapping synthesis that timing needs; `AGREEMENTS` = 25 was chosen at 36,883 on the stock script | `runs/synth_agreements.rst`, `runs/route_4_rows.rst` |
 | Starting utilization, aspect | 48%, 1.5:1 | 48.0% of the freeze netlist, 1.5005; `c028cf7` fills the frozen core to 47.7% | `doc/spec.rst` (Sizes and outline), `make check-floorplan` |
 | Density before the clock tree | at most 60% per region (plan) | 6 of 17 regions above: the streets around F, B and C at 60.4 to 64.2% (`c028cf7`) | `runs/route_4_rows.rst` |
-| core_clk setup at placement, ss_100C_1v60 | WNS no worse than -0.67 ns | -0.08 ns, TNS -0.32 ns (estimate) | `runs/route_4_rows.rst` |
+| core_clk setup at placement, ss_100C_1v60 | WNS no worse than -0.67 ns | -0.059 ns, TNS -0.42 ns on `a7a9c7d` with the two-port floorplan, against -2.150 ns before the fragment reads moved (estimate) | `runs/place_8_fragment_reads.rst` |
 | core_clk setup after the tree, ss_100C_1v60 | met | -1.247 ns at 52 endpoints: 16 clock-gate enables, the worst of them, and mostly the reorder engine's walk registers (estimate, placement parasitics) | `runs/route_4_rows.rst` |
 | Hold after the tree, ff_n40C_1v95 | met | +0.095 ns core_clk, 482 hold buffers | `runs/route_4_rows.rst` |
 | Global route | no overflow | 28,321 overflow at 78.2% usage after the tree on `c028cf7` (63,558 in the columns on `1be2e21`, 164,283 at freeze) | `runs/route_4_rows.rst` |
@@ -37,7 +37,7 @@ estimates.
 | bar_latency_cycles | at most 7 | 7 in all twelve trials | `+test=bar_latency` |
 | Bench runs | all pass | 12 of 12 | `signoff run --only lock,design,bench,coverage,mutants` |
 | Coverage | 90% of lines and branches | 98.7% of lines, 98.0% of branches | same run |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20; the survivor is equivalent, as the specification (Verification) shows | same run |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20; one survivor is equivalent and the other changes only the walk's bitmap reads, as the specification (Verification) shows | same run |
 | Banned-class ECO changes, synthesized netlist | under 5% | 1.60% (819 instances) on `c028cf7`; 2.38% at freeze | `scripts/banned_cells.py` on `build/synth.v` |
 | Detailed route, DRC, LVS, antennas | clean | `c028cf7`: 100,421 router violations after 4 iterations, 31,326 DRC violations, 1,003 LVS shorts, 979 antenna nets (overflowing route; freeze netlist 988,881, 231,461, 934 and 929) | `runs/route_5_row_route.rst` |
 | Extracted timing, ss_100C_1v60 | met | `c028cf7`: core_clk setup -9.741 ns at 1,881 endpoints on detour parasitics, no repair after the tree; hold -0.920 ns (func), -2.531 ns (shift) | `runs/route_5_row_route.rst` |
@@ -51,8 +51,8 @@ estimates.
 
 Closed: the specification, the interface specification and the review table; both Murphi models
 (`make model`); the Python reference model and the twelve-run self-checking testbench, with
-coverage above 90% and 29 of 30 mutants caught (20 of 20 in control), the one survivor shown
-equivalent in the specification (Verification); the whole RTL at full size
+coverage above 90% and 29 of 30 mutants caught (19 of 20 in control), the two survivors
+described in the specification (Verification); the whole RTL at full size
 with its nine SRAMs, frozen at `bb892f8` and changed since only with a reason from a report or
 the review table; the outline from the 48% rule; the constraints of both modes; every flow stage
 from synthesis to GDS and the hand-off views, run end to end on the freeze netlist and on
@@ -86,6 +86,9 @@ Open, each in `signoff/pending` or the review table with its figure:
   `desc_tdata[63:49]` in cycle 0, although the proof now holds for all 148 outputs.
 - Density before the tree: the streets around F, B and C reach 60.4 to 64.2% against the plan's
   60% (`floorplan.density_*` in `signoff/pending`).
+- A control mutant of the draw survives: the walk's `current_missing` held at 0, which changes
+  only which bitmap word a walk reads first. Sign-off set it aside on the RTL before `9bd4861`,
+  and no run tells it apart, so it needs a better test (specification, Verification).
 
 ## Layout of the repository
 
