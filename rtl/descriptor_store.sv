@@ -77,6 +77,12 @@ module descriptor_store
     pending_data <= write_entry;
   end
 
+  // one write in flight
+  // The bypass below compares a read with the write register alone, which is exact only while
+  // no writes are offered in consecutive cycles. A run that breaks this stops here.
+  one_write_in_flight: assert property (@(posedge clk) disable iff (!rst_n) !(write_valid && $past(write_valid)))
+    else $error("descriptor store: writes offered in two consecutive cycles");
+
   // banks with their write registers
   // Each bank register stands where the write nets reach its bank, and drives port 0 at the
   // next edge.
@@ -155,9 +161,11 @@ module descriptor_store
     end
   end
 
+  // The bypass register loads while any write is in flight, so the late read index reaches
+  // only bypass_q and the selects, and no clock gate.
   clock_gate u_bypass_gate (
     .clk         (clk),
-    .enable      (bypass_now),
+    .enable      (pending_valid || pending_held),
     .test_enable (test_enable),
     .gated_clk   (bypass_clock)
   );

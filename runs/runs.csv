@@ -62,3 +62,6 @@ route_6_two_ports,7120173,trial global route,-2.150,-35.72,,42308,,57014,522464,
 route_6_two_ports,7120173,clock tree,-2.006,-25.10,0.098,,,60866,590857,"1009 hold insertions"
 route_6_two_ports,7120173,global route,,,,56044,,60866,590857,"after the tree; usage 85.7%"
 route_6_two_ports,7120173,trial global route,-1.933,-31.69,,,,,,"without the write-register move; trial route stopped with GRT-0228"
+place_8_fragment_reads,b19b9a0,placement,-2.150,-35.72,,,,52659,414220,"main with the two-port floorplan; worst path the walk's decision through the fragment match to addr1[4] of F; 35 endpoints"
+place_8_fragment_reads,9bd4861,placement,-0.256,-7.43,,,,52828,416724,"fragment 0 from the slot entry, match from the stage register; 80 endpoints, the walk's late word into the release queue and the store's selects"
+place_8_fragment_reads,a7a9c7d,placement,-0.059,-0.42,,,,52757,416248,"release queue slots and head bit off the late word; 21 endpoints, defrag update register into the engine's walk-queue entries"
