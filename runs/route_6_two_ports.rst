@@ -67,6 +67,32 @@ Pictures: ``two_port_congestion.png`` (the route after the tree of ``9b3dfd0``),
 ``current_netlist_congestion.png`` (the route after the tree of ``7120173``), each drawn by
 ``flow/scripts/congestion_map.py`` from its run's congestion report.
 
+The fragment reads then moved off the walk's decision (fragment 0 is kept with its context and
+written into the slot entry, and F's address comes from the stage register), and the walk's late
+word reaches only data inputs of the release queue (``runs/place_8_fragment_reads.rst``). On
+``35ada57``, with 52,766 cells synthesized, the same floorplan and flow gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``7120173``
+     - ``35ada57``
+   * - placement WNS, ss_100C_1v60
+     - -2.150 ns (35 endpoints)
+     - -0.059 ns (21 endpoints)
+   * - densest region at placement
+     - above B 70.0%
+     - above B 68.7%
+   * - trial route overflow
+     - 42,308
+     - 39,333
+   * - setup after the tree and its repair
+     - -2.006 ns (58 endpoints)
+     - -0.484 ns (92 endpoints), 1,842 hold insertions
+
+The route after the tree of ``35ada57`` was still running when this record was written.
+
 What is open and what was not run
 ---------------------------------
 
@@ -75,8 +101,7 @@ What is open and what was not run
   on the current netlist, and the router uses 85.7% of all signal tracks after it. The outline
   is locked, so the remaining ways are fewer cells or wires in the band (a smaller engine walk,
   fewer wide buses across the streets) rather than settings.
-- The fragment read address of F follows the walk decision in the same cycle (-2.150 ns at
-  placement). It must come from registers.
+- Setup after the tree misses by 0.484 ns at 92 endpoints on ``35ada57`` (placement parasitics).
 - The write-register move and the AXI4-Lite pin move were not judged apart from the swap of F and
   C, and the run without the move stopped in the trial route.
 - The pin keep-outs were not judged on their own, only together with the port buffers and the

@@ -65,3 +65,5 @@ route_6_two_ports,7120173,trial global route,-1.933,-31.69,,,,,,"without the wri
 place_8_fragment_reads,b19b9a0,placement,-2.150,-35.72,,,,52659,414220,"main with the two-port floorplan; worst path the walk's decision through the fragment match to addr1[4] of F; 35 endpoints"
 place_8_fragment_reads,9bd4861,placement,-0.256,-7.43,,,,52828,416724,"fragment 0 from the slot entry, match from the stage register; 80 endpoints, the walk's late word into the release queue and the store's selects"
 place_8_fragment_reads,a7a9c7d,placement,-0.059,-0.42,,,,52757,416248,"release queue slots and head bit off the late word; 21 endpoints, defrag update register into the engine's walk-queue entries"
+route_6_two_ports,35ada57,trial global route,-0.059,-0.42,,39333,,56191,518416,"current netlist with the fragment reads from registers (52766 cells synthesized); placement figures"
+route_6_two_ports,35ada57,clock tree,-0.484,-7.74,0.081,,,59863,584239,"1842 hold insertions"
