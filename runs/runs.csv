@@ -67,3 +67,4 @@ place_8_fragment_reads,9bd4861,placement,-0.256,-7.43,,,,52828,416724,"fragment 
 place_8_fragment_reads,a7a9c7d,placement,-0.059,-0.42,,,,52757,416248,"release queue slots and head bit off the late word; 21 endpoints, defrag update register into the engine's walk-queue entries"
 route_6_two_ports,35ada57,trial global route,-0.059,-0.42,,39333,,56191,518416,"current netlist with the fragment reads from registers (52766 cells synthesized); placement figures"
 route_6_two_ports,35ada57,clock tree,-0.484,-7.74,0.081,,,59863,584239,"1842 hold insertions"
+eco_1_trial,c028cf7,kit-update ECO,-6.838,,-2.552,,,59607,,"updated kit; 766 banned swapped, 409 added, 2455 resized (4.84%, sign-off 4.80%); 0 banned left; 294794 router violations after one iteration; SIGNOFF FAIL"

@@ -8,87 +8,93 @@ one flat hard block on sky130_fd_sc_hd with nine OpenRAM SRAM macros, at 75 MHz 
 
 ![routed c028cf7: nine SRAMs, six in rows along the north and south core edges and three in the band of logic between them, with the wires that the overflowing route ran over them](runs/row_routed.png)
 
-The design is **not signed off**. RTL freeze was declared at commit `bb892f8`, and the outline
-is fixed from that netlist (core 2,224.56 x 1,474.24 um). Since then, each RTL change has had a
-reason from a report or the review table: `1be2e21` cut the reorder engine's table reads (review
-finding 19), and `c028cf7` uses the descriptor banks through one port with write buffers, as the
-plan has it, so that the SRAMs can stand in two rows along the core edges (review findings 20 to
-25). That netlist has been taken through every stage to GDS and the whole sign-off with the
-flow of `19291ef` (`runs/route_5_row_route.rst`), as the freeze netlist was before
-(`runs/flow_2_first_pass.rst`). Its global route still overflows, so the routed database is
-full of shorts and the verdict rests on pending rows. The figures below name their run and
-netlist. Slack, power and drop figures that rest on the SRAMs' typical-only Liberty are
-estimates.
+Neither the frozen design nor the kit-update ECO is **signed off**. RTL freeze was declared at
+`bb892f8`, and the outline is fixed from that netlist (die 2,244.80 x 1,496.00 um, a locked
+goal). Each RTL change since has a reason from a report or the review table. The last routed
+database is that of `c028cf7` (`runs/route_5_row_route.rst`), whose global route overflowed and
+whose sign-off run gave SIGNOFF OPEN with 8 checks open. Since then the descriptor banks use
+both ports again, which the release rate needs (review finding 20), the walk and the fragment
+path release one descriptor per cycle in every run, the reserved descriptor bits are constants,
+the clock gates that missed setup after the tree take their enables from registers, and no
+clock gate takes an input port in its enable. That netlist (`35ada57`)
+has been placed and taken through the trial route and the tree in the two-port floorplan, and
+its predecessor `7120173` through the route after the tree (`runs/route_6_two_ports.rst`). Neither
+was routed, because the global route overflows more than before. The kit-update ECO runs as
+scripted stages on the routed database of `c028cf7`, the best that exists
+(`runs/eco_1_trial.rst`). Figures name their run and netlist. Slack, power and drop
+figures that rest on the SRAMs' typical-only Liberty are estimates.
 
-| Target | Specification | Measured | Run |
+## Targets and results
+
+The frozen design's figures come from the runs named, on the netlist named. The ECO's come from
+its trial on the routed database of `c028cf7` with the updated kit (`runs/eco_1_trial.rst`).
+
+| Target | Specification | Frozen design | Kit-update ECO |
 |---|---|---|---|
-| Standard cells | about 36,000 (limit 72,000) | 51,060 on `c028cf7` with the delay-mapping synthesis that timing needs; `AGREEMENTS` = 25 was chosen at 36,883 on the stock script | `runs/synth_agreements.rst`, `runs/route_4_rows.rst` |
-| Starting utilization, aspect | 48%, 1.5:1 | 48.0% of the freeze netlist, 1.5005; `c028cf7` fills the frozen core to 47.7% | `doc/spec.rst` (Sizes and outline), `make check-floorplan` |
-| Density before the clock tree | at most 60% per region (plan) | 6 of 17 regions above: the streets around F, B and C at 60.4 to 64.2% (`c028cf7`) | `runs/route_4_rows.rst` |
-| core_clk setup at placement, ss_100C_1v60 | WNS no worse than -0.67 ns | -0.059 ns, TNS -0.42 ns on `a7a9c7d` with the two-port floorplan, against -2.150 ns before the fragment reads moved (estimate) | `runs/place_8_fragment_reads.rst` |
-| core_clk setup after the tree, ss_100C_1v60 | met | -1.247 ns at 52 endpoints: 16 clock-gate enables, the worst of them, and mostly the reorder engine's walk registers (estimate, placement parasitics) | `runs/route_4_rows.rst` |
-| Hold after the tree, ff_n40C_1v95 | met | +0.095 ns core_clk, 482 hold buffers | `runs/route_4_rows.rst` |
-| Global route | no overflow | 28,321 overflow at 78.2% usage after the tree on `c028cf7` (63,558 in the columns on `1be2e21`, 164,283 at freeze) | `runs/route_4_rows.rst` |
-| Scan chains | 8 within 5%, lockups at domain changes | 8 chains of 1,324 or 1,325 flops on `c028cf7`; the shift simulation flushed all 8 on its routed netlist | `make check-floorplan`, `runs/route_5_row_route.rst` |
-| Four-state check after each reset | no unknown control output | all 11 control outputs known in all 4 cases, on the synthesized and routed netlists of `c028cf7` and on the freeze netlists | `make four-state`, `runs/route_5_row_route.rst` |
-| update_interval_cycles | at most 2 | 2.00, and 1.97 in the second handle run, which starts behind a BAR release; no part of either run is slower than 2 | `+test=workload` |
-| release_interval_cycles, workload | at most 1 | 1.00 (1.12 before the walk held both bitmap words, 1.93 before the two-port descriptor banks) | `+test=workload` |
-| release_interval_cycles, slowest run | at most 1 | 1.00 in every run that times a release; before the walk and fragment changes 3.12 in `defrag`, 2.00 in `window` and `resets`, 1.29 in `bank`, 1.75 in `random_mix`; `bar_latency` and `reset_crossings` time no release | every run, `bench_max_release_interval_cycles` |
-| bar_latency_cycles | at most 7 | 7 in all twelve trials | `+test=bar_latency` |
-| Bench runs | all pass | 12 of 12 | `signoff run --only lock,design,bench,coverage,mutants` |
-| Coverage | 90% of lines and branches | 98.7% of lines, 98.0% of branches | same run |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20; one survivor is equivalent and the other changes only the walk's bitmap reads, as the specification (Verification) shows | same run |
-| Banned-class ECO changes, synthesized netlist | under 5% | 1.60% (819 instances) on `c028cf7`; 2.38% at freeze | `scripts/banned_cells.py` on `build/synth.v` |
-| Detailed route, DRC, LVS, antennas | clean | `c028cf7`: 100,421 router violations after 4 iterations, 31,326 DRC violations, 1,003 LVS shorts, 979 antenna nets (overflowing route; freeze netlist 988,881, 231,461, 934 and 929) | `runs/route_5_row_route.rst` |
-| Extracted timing, ss_100C_1v60 | met | `c028cf7`: core_clk setup -9.741 ns at 1,881 endpoints on detour parasitics, no repair after the tree; hold -0.920 ns (func), -2.531 ns (shift) | `runs/route_5_row_route.rst` |
-| Port skew, clock-pin slew | 0.5 ns at port registers, 150 ps | `c028cf7`: core_clk 1.320 ns at ss_100C_1v60; 309.5 ps at tt_025C_1v80 | `runs/route_5_row_route.rst` |
-| Static IR drop | at most 3% per rail | `c028cf7`: 0.115% VDD, 0.122% VSS (estimate) | `runs/route_5_row_route.rst` |
-| Power, workload | reported | `c028cf7`: 81.25 mW at tt_025C_1v80, 60.63 mW of it in the SRAMs (estimate) | `runs/route_5_row_route.rst` |
-| Whole sign-off run | SIGNOFF PASS | `c028cf7`: SIGNOFF OPEN, 21 checks pass, 8 open in `signoff/pending` | `runs/route_5_row_route.rst`, `runs/signoff.csv` |
-| Banned-class share, routed netlist | under 5% | `c028cf7`: 1.29% (766 of 59,198); freeze netlist 1.83% | `runs/route_5_row_route.rst` |
+| Standard cells | about 36,000 (limit 72,000) | 52,766 after synthesis of `35ada57`, with the delay-mapping script that timing needs (51,060 on `c028cf7`); `AGREEMENTS` = 25 was chosen at 36,883 on the stock script (`runs/synth_agreements.rst`, `runs/route_6_two_ports.rst`) | 59,198 routed cells of `c028cf7`: 409 added, 2,455 changed in master, none removed, 4.84% (`make check-eco` counts them) |
+| Outline | aspect 1.5:1 at 48%, fixed at freeze | die 2,244.80 x 1,496.00 um (3,358,221 um2), 48.0% of the freeze netlist (`make check-floorplan`) | same die, core, pins and SRAM places (`make check-eco`) |
+| Density before the tree | at most 60% per region (plan) | `35ada57`: 9 of 17 regions above, 60.8 to 68.7% (`runs/route_6_two_ports.rst`) | not judged |
+| Setup at placement, ss_100C_1v60 | WNS no worse than -0.67 ns | `35ada57`: -0.059 ns at 21 endpoints (estimate) | |
+| Setup after the tree and its repair, ss_100C_1v60 | met | `35ada57`: -0.484 ns at 92 endpoints; the two-port netlist `9b3dfd0` -0.297 ns at 7 (estimates) | |
+| Global route after the tree | no overflow | 56,044 on `7120173`, 29,431 on `9b3dfd0`, 28,321 on `c028cf7`; the trial route of `35ada57` overflows by 39,333 (`runs/route_6_two_ports.rst`) | reroute of 8,136 nets on the frozen route |
+| Scan chains | 8 within 5%, lockups at domain changes | `35ada57`: 8 chains of 1,307 or 1,308 flops, 10 lockup latches; the shift simulation flushed all 8 on the routed netlist of `c028cf7` | all 8 chains flushed on the ECO netlist |
+| Four-state check after each reset | no unknown control output | all 11 control outputs known in all 4 cases on the synthesized netlist (CI) and on the routed netlist of `c028cf7` | all 4 cases pass on the ECO netlist |
+| update_interval_cycles | at most 2 | 2.00 (`+test=workload`) | RTL unchanged |
+| release_interval_cycles | at most 1 | 1.00 in the workload and in every run that times a back-to-back release (1.93 on `c028cf7`) | RTL unchanged |
+| bar_latency_cycles | at most 7 | 7 (`+test=bar_latency`) | RTL unchanged |
+| Bench, coverage, mutants | all runs pass; 90% of lines and branches; 85% of 30, 70% of 20 in control | 12 of 12 runs; 98.7% of lines, 98.0% of branches; 29 of 30, 19 of 20 (`signoff run --only lock,design,bench,coverage,mutants`) | RTL unchanged |
+| Banned-class cells | none after the ECO, at most 8% changed | 1.67% of the synthesized cells of `35ada57`; 766 of 59,198 (1.29%) in the routed netlist of `c028cf7` | 0 banned instances left, 4.84% changed (sign-off's count 4.80%) |
+| Detailed route, DRC, LVS, antennas | clean | `c028cf7`: 100,421 router violations after 4 iterations, 31,326 DRC violations, 1,003 LVS shorts, 979 antenna nets, from the overflowing route (`runs/route_5_row_route.rst`) | 293,161 router violations after one iteration, 856 antenna nets |
+| Extracted timing, ss_100C_1v60, 5% OCV | met | `c028cf7`: core_clk setup -9.741 ns at 1,881 endpoints on detour parasitics, no repair after the tree; hold -0.920 ns (func), -2.531 ns (shift) | setup -6.838 ns, hold -2.552 ns on the updated kit |
+| Port skew, clock-pin slew | 0.5 ns at port registers, 150 ps at tt_025C_1v80 | `c028cf7`: core_clk 1.320 ns at ss_100C_1v60; 309.5 ps | open (clocks check fails) |
+| Static IR drop | at most 3% per rail | `c028cf7`: 0.115% VDD, 0.122% VSS (estimate) | passes (estimate) |
+| Power, workload | reported | `c028cf7`: 81.25 mW at tt_025C_1v80, 60.63 mW of it in the SRAMs (estimate) | 82.02 mW (estimate) |
+| Whole sign-off run | SIGNOFF PASS | `c028cf7`: SIGNOFF OPEN, 21 checks pass, 8 open in `signoff/pending` (`runs/signoff.csv`) | SIGNOFF FAIL: 15 checks pass; routing, antenna, slack, clocks and electrical fail, and goals could not be judged without the bench |
 
 ## What is closed and what is open
 
-Closed: the specification, the interface specification and the review table; both Murphi models
-(`make model`); the Python reference model and the twelve-run self-checking testbench, with
-coverage above 90% and 29 of 30 mutants caught (19 of 20 in control), the two survivors
-described in the specification (Verification); the whole RTL at full size
-with its nine SRAMs, frozen at `bb892f8` and changed since only with a reason from a report or
-the review table; the outline from the 48% rule; the constraints of both modes; every flow stage
-from synthesis to GDS and the hand-off views, run end to end on the freeze netlist and on
-`c028cf7`; the scan shift simulation, the four-state check and the floorplan and scan check, all
-passing on the routed netlist of `c028cf7`; the update, release and BAR rate goals (2.00, 1.00,
-7, on the RTL only); the
-banned-class share; and, on the routed database of `c028cf7`, the checks size, structure,
-crossings, equiv, gatesim, placement, macros, grid, power, IR drop, corners, parasitics, sdc,
-constrained and exceptions.
+Closed:
 
-Open, each in `signoff/pending` or the review table with its figure:
+- The specification, the interface specification, the review table (31 findings, each with its
+  covering test or run), both Murphi models (`make model`), the Python reference model and the
+  twelve-run self-checking testbench.
+- The RTL at full size with its nine SRAMs. It meets the update, release and BAR figures in
+  every run (2.00, 1.00, 7), with coverage and mutants above their bars.
+- The outline from the 48% rule, the constraints of both modes, and every flow stage from
+  synthesis to GDS and the hand-off views, run end to end on the freeze netlist and on
+  `c028cf7`.
+- The scan shift simulation, the four-state check, the floorplan and scan check, and the check
+  that no clock gate takes an input port in its enable (none of 362 on `35ada57`).
+- The kit-update scripts and their test (`make kit kit-test`), the ECO stages (`make eco`), the
+  ECO's check against the frozen database (`make check-eco`, with its failing copies) and its
+  sign-off configuration (`signoff/faience_rro_eco.toml`).
+- The hand-off views of both designs (`make handoff`, `make handoff-eco`) and the integration
+  notes (`doc/integration.rst`).
+- On the routed database of `c028cf7`, the checks size, structure, crossings, equiv, gatesim,
+  placement, macros, grid, power, IR drop, corners, parasitics, sdc, constrained and exceptions.
 
-- The global route overflows (review findings 19 and 23): 28,321 after the tree on `c028cf7`,
-  against 63,558 in the columns on `1be2e21` and 164,283 at freeze. The streets beside the band
-  SRAMs are filled by the wires of the units placed in them, and the router spills the rest over
-  the SRAMs. The whole band stands at 57 to 64% density before the tree, so no region can take
-  cells from the streets: holding them to 45% moved the crowding east and gave 66,673 after the
-  tree (`runs/route_5_row_route.rst`).
-- Routing, DRC, LVS and antennas follow from that route: 100,421 router violations, 31,326 DRC
-  violations, 1,003 LVS shorts and 979 antenna nets on the routed database of `c028cf7`.
-- Slack: setup after the tree misses by 1.247 ns at 52 endpoints on placement estimates, the
-  worst at clock-gate enables of the reorder engine, whose gates sit about 2.7 ns ahead of the
-  registers that drive their enables. A copy of each gate for every cluster of its registers
-  made it worse (-2.174 ns). On the routed database, with detours and no repair, setup is
-  -9.741 ns and hold -2.531 ns in shift mode.
-- Clocks: core_clk port skew 1.320 ns against 0.5 at ss_100C_1v60, and clock-pin slew 309.5 ps
-  against 150 at tt_025C_1v80, on the routed database.
-- Electrical: 1,438 pins over the slew limit and 417 over capacitance at ss_100C_1v60 on detoured
-  nets, and 70 ports without a port buffer, which the flow does not insert yet.
-- The `rtl` check's random runs find 56 differences, led by the reserved descriptor bits
-  `desc_tdata[63:49]` in cycle 0, although the proof now holds for all 148 outputs.
-- Density before the tree: the streets around F, B and C reach 60.4 to 64.2% against the plan's
-  60% (`floorplan.density_*` in `signoff/pending`).
-- A control mutant of the draw survives: the walk's `current_missing` held at 0, which changes
-  only which bitmap word a walk reads first. Sign-off set it aside on the RTL before `9bd4861`,
-  and no run tells it apart, so it needs a better test (specification, Verification).
+Open, each in `signoff/pending` with its figure:
+
+- The global route overflows on every floorplan and netlist tried: 28,321 after the tree on
+  `c028cf7`, 29,431 with the two-port banks (`9b3dfd0`) and 56,044 on `35ada57`, whose band stands
+  at 62 to 70% before the tree. Three columns, rows at the core edges, streets held to 45%, a
+  clock-gate copy per register cluster, and F and C swapped are recorded
+  (`runs/route_3_floorplan_trials.rst` to `runs/route_6_two_ports.rst`). The block is not
+  routed clean, so routing, DRC, LVS, antennas, extracted slack, port skew, clock slew and the
+  electrical limits stand at the figures of the overflowing route of `c028cf7`.
+- Setup after the tree misses by 0.484 ns at 92 endpoints on `35ada57` (placement parasitics).
+- The `rtl` check's random runs on the routed netlist of `c028cf7` find 56 differences at the
+  reserved descriptor bits, which the RTL now drives as constants. Only a routed netlist of the
+  current RTL can show that.
+- Density before the tree is above the plan's 60% in 9 of 17 regions of `35ada57`.
+- The kit-update ECO on the routed database of `c028cf7` leaves no banned instance and changes
+  4.84% of the standard cells, but it inherits the frozen route's shorts and detours, so its
+  sign-off run fails on routing, antennas, slack, clocks and the electrical limits.
+- One mutant (slot 3 of the walk queue following an inactive walk) is equivalent by the
+  argument in the specification (Verification), and sign-off's proof of it does not finish.
+
+Release 1.0 is not declared: it needs one `make signoff` from a clean checkout, which has not
+run on this commit.
 
 ## Layout of the repository
 
@@ -100,7 +106,7 @@ Open, each in `signoff/pending` or the review table with its figure:
 | `tests/cases/` | generated stimulus and expected results, and bad inputs for the project's own checks |
 | `constraints/` | SDC for the functional and shift modes |
 | `flow/` | ORFS synthesis settings and the project's Tcl stages from floorplan to GDS and the hand-off views |
-| `scripts/` | floorplan and scan check, scan shift simulation, four-state check, banned-cell count, clock gates enabled from input ports |
+| `scripts/` | floorplan and scan check, scan shift simulation, four-state check, banned-cell count and free room beside each banned cell, clock gates enabled from input ports, kit update, ECO check |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | specification, interface specification, design review, integration notes |
 | `runs/` | run table and records |
@@ -119,5 +125,7 @@ contain. `make model` needs rumur (Debian package `rumur`) and runs outside CI.
 It runs `signoff run signoff/faience_rro.toml --only lock,design,bench,coverage,mutants`, the
 flow through global placement, scan stitching and detailed placement with both modes' constraints
 (`make ci-flow`), `signoff run signoff/faience_rro.toml --early build/place.odb`, the floorplan
-and scan check with its failing cases, and the four-state check with its failing case. The full
-build to GDS and the whole sign-off run is `make signoff`, which takes hours and runs outside CI.
+and scan check, the check of clock gates enabled from input ports, the kit update's test and the
+four-state check, each of the project's checks with its failing case. The full build to GDS, the
+ECO, the hand-off views of both designs and the whole sign-off run of both is `make signoff`,
+which takes hours and runs outside CI.
