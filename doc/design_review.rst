@@ -142,9 +142,10 @@ Second review
        other agreements write multiples of 4 to the same bank. One port cannot take 1.5
        accesses a cycle, so a two-entry write buffer overflows.
      - high
-     - First, descriptor banks were written on port 0 and read on port 1. Since finding 20
-       they use port 0 alone again, and a full write buffer in any bank holds every release
-       read for a cycle, so no write is lost. The rate shortfall that remains is finding 20.
+     - Descriptor banks are written on port 0 and read on port 1. For the row floorplan they
+       used port 0 alone for a time, with write buffers and a read hold, which missed the rate
+       (finding 20). With both ports again every write reaches its macro at a fixed edge, so no
+       buffer remains.
      - Pipeline model; ``test=bank``
    * - 16
      - ``core_rst_n`` falls alone and the AXI4-Lite and PHY ready signals stay high for about
@@ -220,11 +221,14 @@ requirements and the changed plan alone.
        The buffer is full after three reads, and the walk then gives one descriptor every two
        cycles, so 16 descriptors take 29 cycles. The requirement asks for one a cycle.
      - high
-     - Open. One port cannot take a read every cycle and a write every second cycle, and a
-       bank in a row at the core edge has only one face onto the logic. The columns gave both
-       faces but did not route (finding 19). The miss is named in the README and the
-       specification (Descriptor store).
-     - ``test=bank`` (outcome only, the rate is not measured there); pipeline model
+     - Fixed. Each bank takes writes on port 0 and release reads on port 1 again. A write
+       passes the write register beside the engine and a register beside its bank, and the
+       macro takes it at the third edge after it is offered, so the store has no buffer and no
+       read hold. A read is bypassed from the write register for the two cycles in which its
+       write is in flight (specification, Descriptor store). The walk of this case gives its
+       descriptors one a cycle. The floorplan must give each bank's port 1 a route to the band.
+     - ``test=bank`` and ``test=workload``, whose one-bank walk sets the release figure that
+       the goal reads (15 descriptors in 28 cycles before the fix); pipeline model (update_slot)
    * - 21
      - The ``desc_`` group has 66 pins and the south group (AXI4-Lite, ``irq``, two clocks and
        two resets) 111 pins, each in a 56 um channel mouth. At two tracks a pin the mouth holds
@@ -239,7 +243,8 @@ requirements and the changed plan alone.
        writes, would return the slot's old handle.
      - medium
      - The write is offered in the update's cycle B, and the walk reads the slot in a later
-       cycle at the earliest, when the write is buffered (specification, Descriptor store).
+       cycle at the earliest, when the write is in one of the two write registers or in the
+       macro (specification, Descriptor store).
      - Pipeline model; ``test=workload`` (every in-order update releases its own descriptor)
    * - 23
      - The row floorplan still does not route. Its global route after the tree overflows by
@@ -262,3 +267,70 @@ requirements and the changed plan alone.
      - No unit is fenced, so these units spill into the streets of F and B and the channels.
        The density of every region is checked at placement.
      - ``make check-floorplan`` (region density)
+
+Review of the two-port descriptor banks
+---------------------------------------
+
+The return to two ports per descriptor bank, with the write port turned to a cell-free strip at
+the core edge, was reviewed against the requirements and the changed plan alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 26
+     - The channel between D2 and D3 would carry the 111 south pins, 42 to 46 write nets of D3
+       and the seven read address nets of D2, 160 to 164 nets against about 151 vertical
+       tracks at 80%, before the met4 straps and the pin access of the cells in it.
+     - medium
+     - The AXI4-Lite read channels (50 pins) leave by the channel between S1 and D2, which leaves
+       about 115 nets in each channel (specification, Floorplan).
+     - ``make check-floorplan`` (pin sides); the global route after the tree
+   * - 27
+     - The timing budget took 0.45 ns for the flop's clock-to-output and 0.15 ns for its setup
+       at ss_100C_1v60, where the scan flops give 0.66 to 0.74 ns and 0.45 to 0.5 ns. The window
+       after the SRAM read data shrinks from 5.5 to about 4.9 ns.
+     - low
+     - Corrected in the specification (Timing budgets). The paths of the plan still fit.
+     - Setup at ss_100C_1v60 after the tree and in sign-off
+   * - 28
+     - A write net runs up to 340 um along its strip, where no buffer can stand. At drive 1 the
+       load is 84 to 91 fF against 102.5 fF, and 93 to 101 fF after the kit update's 12%,
+       before the SRAM pin.
+     - low
+     - The design repair after global placement sizes each driver for its slew and capacitance
+       at the slow corner, and the ECO repairs again with the updated capacitance.
+     - Sign-off electrical check on the routed database and on the ECO
+   * - 29
+     - Moving the descriptor banks 6.9 um toward the band takes 18,854 um2 of rows from it and
+       the bank registers add about 4,700 um2, so a band near 60% rises to about 61.5%.
+     - low
+     - Kept open with the density rows of the pending list, with the figures measured at
+       placement.
+     - ``make check-floorplan`` (region density)
+   * - 30
+     - The plan said that the staging banks' port 1 pins face the east channel and that their
+       outer face carries only tied pins, and that the pipeline model's other agreements share
+       no port with its own.
+     - low
+     - Corrected: the pins face the channels between S0 and D0 and between S1 and D2, the outer
+       face also carries the clock pin clk1, and the other agreements share the ports but never
+       delay the model's own accesses.
+     - None needed
+   * - 31
+     - A slot rewritten after release was not ordered against the walks. With window size 1 and
+       ``desc_tready`` low, SN 0 is stored and released, and SN 64 then moves the window onto
+       the same slot and bit, so its set and write wait. A clear of SN 0's bit after that set,
+       or a walk that reads the slot before the deferred write is in flight, would lose SN 64,
+       change its status or give SN 0's handle twice.
+     - medium
+     - No RTL change. The order is stated in the specification (Verification): the old slot is
+       read, its clear is written, and only then is the deferred set and write offered in one
+       cycle B, which the new walk reads no earlier than one cycle later, through the bypass.
+     - ``test=backpressure`` (66 trials of this case with window sizes 1 to 64, ``desc_tready``
+       rising from 0 to 47 cycles after each update, other agreements' writes to the same bank,
+       and a BAR or timeout as the second event); pipeline model (update_slot), window-1 sequence

@@ -162,6 +162,11 @@ and the parser takes it at the fourth. In simulation, which has no metastability
 the second edge. ``phy_ready`` comes from a flop and falls while either side is in reset or the
 FIFO is within the headroom that the registered ready needs.
 
+The entries are the PHY input registers. While ``phy_ready`` is high, the entry at the write
+pointer is free and takes the PHY inputs at every ``rx_clk`` edge, whether ``phy_valid`` is high
+or not. The write pointer, which runs on the free clock, moves past that entry only at an edge
+that accepts a word. Its gate is therefore enabled from ``phy_ready`` and the pointer alone.
+
 Parser
 ~~~~~~
 
@@ -207,6 +212,11 @@ beat is accepted, or after the MPDU is found to give no MSDU, so a handle can ne
 before its MPDU has been sent. It is registered because ``msdu_tready`` and the update queue
 are at the east edge and the splitter by the staging banks at the west end.
 
+The output register and a one-beat skid register stand in front of ``msdu_``. The output gate
+opens whenever a beat is ready to load, and ``msdu_tready`` only selects, at the inputs of the
+38 output flops, between the new beat and the one they hold. The skid register takes every
+pushed beat, which matters only once ``skid_valid`` is set.
+
 Update queue
 ~~~~~~~~~~~~
 
@@ -218,17 +228,29 @@ queue never refuses the handles that empty it. A full queue stops the parser thr
 64 core cycles from verdict to handle at the full update rate. An entry that waits for nothing is
 offered to the defragmentation unit in the cycle after its push.
 
+Handles go to the oldest entry that waits for one. That entry takes ``hnd_data`` in every cycle
+in which ``hnd_ready`` is high, whether ``hnd_valid`` is high or not, and its handle is read only
+once it has stopped waiting, so a cycle without a handle leaves nothing that is used. The 32
+handle gates are therefore enabled from registers, and a handle reaches the head in the cycle
+after it is accepted, as before. A hold multiplexer on each of the 512 handle flops would cost
+about 512 cells. Registering the handle once and writing the entry a cycle later would cost 22
+flops and a multiplexer on the head's 16 handle bits, to keep the latency from a handle to its
+descriptor.
+
 Defragmentation
 ~~~~~~~~~~~~~~~
 
 Non-fragments pass through one output register. A fragment of an agreement is absorbed. Its
-handle is written to the context's row in the 256x32 (address context, bank, fragment number).
-Context validity, key (agreement, SN, generation) and the next expected fragment number are
-flops, because the memory content is undefined after power-up. When the last fragment completes
-a context, one update goes on with ``defrag`` set, the context number and the last fragment
-number, and the reorder engine treats it as one MPDU. At release the release sequencer reads the
-context's handles back through the read port (two-cycle latency) and frees the context. A context
-that is given up (an out-of-order fragment, a new SN on the agreement, teardown) is walked by the
+handle and its own A-MSDU bit are written to the context's row in the 256x32 (address context,
+bank, fragment number; bits 15 to 0 and 16). Context validity, key (agreement, SN, generation)
+and the fragment count are flops, because the memory content is undefined after power-up. So
+are the handle and A-MSDU bit of fragment 0, which are taken with the key. When the last
+fragment completes a context, one update goes on with ``defrag`` set, the context number, the
+last fragment number and fragment 0's handle and A-MSDU bit, and the reorder engine treats it as
+one MPDU. At release, fragment 0 comes from the slot entry or the discard descriptor, and the
+release sequencer reads the later handles back through the read port, one a cycle, takes each
+straight from the macro in the next cycle, and frees the context after the last. A context that
+is given up (an out-of-order fragment, a new SN on the agreement, teardown) is walked by the
 unit itself, which sends a ``DISCARD_FRAG`` descriptor for each of its handles.
 
 Reorder engine
@@ -242,7 +264,8 @@ the release walk, the timeout scan and register commands own the table, in that 
 priority. A command that loses waits for the next slot, and its AXI4-Lite response waits with
 it. Both cycles hold the table for one cycle only, so no state is ever read by one owner while
 another writes it. Cycle B lends the read port of cycle A to a timeout push, a teardown push or
-a host table read, in that order, so none of them has a table read of its own. Cycle A never
+a host table read, in that order, so none of them has a table read of its own. The select of that
+read is formed in the cycle A before, so the lent read starts at a register. Cycle A never
 reads TA and timeout, so the host gets the TA from images in the bitmap memory and the timeout
 through a 12-bit AND-OR of its own. A host table read keeps the engine out of idle until it has
 been served.
@@ -251,7 +274,8 @@ An idle engine treats every cycle as a cycle A, so that an update never waits fo
 The idle flag is a register. The engine counts as idle in a cycle when, in the cycle before, it
 had no work, took no update and saw no command and no expired timeout. The flag therefore misses
 only the first cycle in which the engine falls idle, and the slot phase, which reaches nearly
-every decision, comes straight from two flops.
+every decision, comes straight from two flops. The table read takes the phase from a third flop
+of its own, so that the buffering of that fan-out does not sit in front of the read.
 
 Each agreement's entry holds valid, TA, TID, generation, window start, size, timeout, timeout
 counter and release head (the oldest SN whose descriptor has not yet been read out). An update
@@ -275,12 +299,18 @@ agreement's last update has left cycle A, which closes the race of design-review
 Walks start and follow the window from values read before the start. Every entry of the walk
 queue carries the release head, size and TID of its agreement, read when it is pushed, and the
 release head of a queued entry follows the write-backs of its agreement's walk. In cycle A the
-engine registers the walk's window start (with the move of that cycle when it hits the walk's
-agreement) and whether the update being stored belongs to the walking agreement. A walk start
-and the test that moves the window start behind the walk's pointer then need no table lookup in
-cycle B. A BAR that starts its walk directly, whose release head lies in a bitmap word that
-holds nothing and whose starting number lies in a later 32-SN block, reads the next word at once
-and starts its walk on that block. An empty word therefore costs the BAR no read slot.
+engine registers the walking agreement's window start from the table, the move target of that
+cycle with a flag for a move that hits the walk, and whether the update being stored belongs to
+the walking agreement. Cycle B takes the walk's window start from the first two by the flag, so
+the late move decision reaches a single flop. A walk start and the test that moves the window
+start behind the walk's pointer then need no table lookup in cycle B. That test is taken from
+registers for every value that the pointer can take, and the walk's decision only picks one, so
+a pointer that stays in its block meets two five-bit compares with its late low bits instead of
+a 12-bit subtraction. The start registers of a walk are loaded for every BAR taken while no walk
+runs or waits, and only the walk's active flag follows the late test of a direct start. A BAR
+that starts its walk directly, whose release head lies in a bitmap word that holds nothing and
+whose starting number lies in a later 32-SN block, reads the next word at once and starts its
+walk on that block. An empty word therefore costs the BAR no read slot.
 
 The four window moves follow the recipient rules of IEEE 802.11 for HT-immediate block ack, as
 the interface specification lists them. An update whose SN lies 64 or more past its agreement's
@@ -305,6 +335,8 @@ carries the old generation.
 Set-up writes the agreement in two steps. While the agreement is invalid and no walk of it is
 left, the engine takes TA, TID, size and timeout from the staging registers one register a step
 over a 32-bit bus, and writes the two TA images for host reads into the bitmap memory. The
+fill steps take the command's agreement select and set-up test from registers, because
+``cmd_agr`` comes straight from the lite side and is held from the cycle before ``cmd_valid``. The
 set-up is then decided in a cycle B and written in the cycle A after it (valid, window start,
 release head and the bitmap flags). That cycle A takes no update, so no other agreement writes
 its window start or release head in it, and every agreement loads them from one shared value.
@@ -313,53 +345,234 @@ Descriptor store
 ~~~~~~~~~~~~~~~~
 
 Slot ``g = agreement x 64 + (SN mod 64)`` lives in bank ``g mod 4`` at row ``g / 4``. A release
-walks consecutive slots, so it visits the banks in turn. Each bank is used through port 0 alone,
-so its port 1 pins face no logic. A release read takes the port in the cycle it is issued. An
-update write is offered in the update's cycle B, late, because it depends on bitmap data that
-arrives after the falling edge. It is registered once beside the engine, moves into its bank's
-two-entry write buffer at the next edge, and reaches the macro in the first cycle in which that
-bank has no read. The walk decides a slot in a cycle A after the update that set its bit, so
-its read always finds the write in the register, in the buffer or in the macro. Reads see the
-registered and the buffered writes through a bypass, and the registered write, being the
-younger, wins.
+walks consecutive slots, so it visits the banks in turn. Each bank takes update writes on port 0
+and release reads on port 1, so a bank can serve a read every cycle and a write every second
+cycle at once, which a walk that stays in one bank needs while other agreements write that bank.
 
-A full buffer in any bank holds every release read for that cycle (``slot_read_blocked`` holds
-the sequencer's issue), so the bank drains one write and the buffer can always take the next
-one. A buffer therefore never holds more than two writes, and no write is lost or reordered. No
-read passes while a buffer is full, so the bypass compares only the older entry. The hold is
-taken from the buffer counts alone, because the bank of the next read is decided late in the
-cycle, after the walk's priority encoder. A buffer fills only while reads keep to its own bank,
-so holding the other banks' reads as well costs at most a cycle when the walk leaves it.
+An update write is offered in the update's cycle B, late, because it depends on bitmap data that
+arrives after the falling edge. It is registered beside the engine, then in a register of its
+own bank, which stands where the write nets reach that bank, and the macro takes it from there
+at the next edge. The banks stand up to 1.8 mm apart, so the wire from the engine gets a whole
+cycle. Every write reaches the macro at the third edge after it is offered, and nothing in the
+store waits, so the store has no buffer and never holds a read. A release read takes port 1 in
+the cycle it is issued and its data arrives after the falling edge of the next cycle.
 
-The rate of one descriptor a cycle holds while a release walk moves through the banks. A walk
-that stays in one bank (held SNs 0, 4, 8 to 60 and nothing between) while updates of other
-agreements write that same bank every second cycle fills the buffer after three reads, and from
-then on gives one descriptor every two cycles until the walk leaves the bank or the writes stop.
-Its 16 descriptors then take 29 cycles instead of 16, so for such traffic the block misses the
-rate of one descriptor per cycle. One port cannot take a read every cycle and a write every
-second cycle, and a second port would need a second pin face onto the logic, which the row
-floorplan does not give (Floorplan). The ``bank`` run drives this case and checks the outcome.
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Holds
+     - Loaded
+   * - ``pending_*``, beside the engine
+     - the last write: slot index, bank, row and entry
+     - at the end of the cycle that offers a write
+   * - ``pending_valid``, ``pending_held``
+     - the write is one or two cycles old
+     - every cycle, from reset
+   * - ``g_bank[b].bank_write``, ``bank_row``, ``bank_data``, beside bank ``b``
+     - the write that port 0 of bank ``b`` takes at the next edge
+     - one edge after ``pending_*``, for a write of bank ``b``
+   * - ``bank_select_q``, ``bypass_q``, ``bypass_data``
+     - the one-hot bank of the last read, or its bypassed entry
+     - at the end of each read cycle
+
+A read samples the macro at the edge that ends its issue cycle, so it misses the writes that are
+still in the two registers, and the bypass supplies them. For a write offered in cycle ``W`` and
+a read of the same slot issued in cycle ``R``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``R``
+     - Where the write is during ``R``
+     - Read data
+   * - ``W``
+     - offered, not yet registered
+     - does not occur: the walk decides a slot only from bitmap data read after the cycle B
+       that stored it (second review, finding 22)
+   * - ``W + 1``
+     - in the write register. The bank register takes it at the read's edge and the macro one
+       edge later
+     - the write register, through the bypass
+   * - ``W + 2``
+     - in the bank register. The macro takes it at the read's own edge, and the macro does not
+       define a read of the address that it writes at the same edge
+     - the write register, through the bypass
+   * - ``W + 3`` or later
+     - in the macro, written after the edge before the read's
+     - port 1
+
+For example, an in-order SN is stored in cycle B and its own walk can read the slot in the next
+cycle A (``W + 1``), or one cycle later (``W + 2``) when the walk or the sequencer is busy in that
+cycle A. A trace of the ``window`` run, taken outside the bench, has 191 slot reads bypassed at
+``W + 1`` and 14 at ``W + 2``.
+
+The engine writes only in cycle B, and a cycle B is always followed by a cycle A, so at most one
+write is in flight at any time and the write register still holds it while it sits in its bank
+register. The bypass therefore compares the read's slot index with the write register alone,
+while ``pending_valid`` or ``pending_held`` is set, and it never has to choose between two writes.
+An assertion in the store (``one_write_in_flight``) stops any simulation in which writes are
+offered in two consecutive cycles.
+Had both registers held writes of the slot, the write register's would be the younger and would
+win. A read that takes the bypass leaves its bank unselected, so the macro's undefined data in
+case ``W + 2`` never reaches the output. A slot is rewritten only after the release of its old
+descriptor has been read, so a read never needs a write that is offered after it.
 
 The read data arrives after the falling edge from banks that stand up to 1.8 mm apart, so the
 bank of each read is kept one-hot in a register, and the banks' data and the bypass meet in
-one AND-OR. A slot without a handle is written with handle 0, so the read side never masks it.
+one AND-OR. No clock enable depends on it. A slot without a handle is written with handle 0, so
+the read side never masks it.
+
+The rate of one descriptor a cycle therefore holds for any mix of banks. The ``bank`` run drives
+the case that a single port could not serve. Agreement 0 holds 15 SNs that all fall in bank 0,
+and a BAR releases them while three other agreements store SNs of bank 0, one update a slot. The
+walk gives its 15 descriptors in 15 consecutive cycles, against 28 cycles with the write buffers
+of commit ``c028cf7`` (a trace of that run, outside the bench).
 
 Release sequencer
 ~~~~~~~~~~~~~~~~~
 
-The sequencer reads one bitmap word per walk step and finds the next set bit with a priority
-encoder, so holes cost no cycles. A word that it issues in the cycle of its decision comes with
-its first bit and lower-bit mask from the walk, which finds them in parallel with the decision,
-so no priority encoder follows it. For each set bit it reads the descriptor and sends one 64-bit
-descriptor on ``desc_``. A slot that holds a defragmented MSDU is expanded into one descriptor per
-fragment, read from the defragmentation unit. Every slot read is pushed into the three-entry
-output queue before its entry is known, because the entry arrives late in the cycle and must
-not reach a clock enable. A slot that turns out to hold a defragmented MSDU leaves a marker in
-the queue instead of a descriptor. The marker never shows on ``desc_``, it is dropped when it
-reaches the head, and the fragments follow it. Immediate descriptors (discards and
-``NO_AGREEMENT``) and the defragmentation unit's discards are merged between walk descriptors.
-``desc_tvalid`` comes from a flop. A BAR's first descriptor leaves four cycles after its update
-reaches the engine: cycle A, the bitmap read, the descriptor read and the output register.
+The walk decides one 32-SN block of its agreement's bitmap at a time, in either cycle of the
+slot, and pushes every word with set bits to the sequencer. The sequencer issues one slot a cycle
+from the oldest decided word and finds the next set bit with a priority encoder, so holes cost
+no cycles. A word that it issues in the cycle of its decision comes with its first bit and
+lower-bit mask from the walk, which finds them in parallel with the decision, so no priority
+encoder follows it. For each issued slot the descriptor is read, and in the next cycle, when the
+entry arrives, one 64-bit descriptor enters the three-entry output queue, whose front register
+drives ``desc_``. Immediate descriptors (discards and ``NO_AGREEMENT``) and the defragmentation
+unit's discards are merged between walk descriptors. The slots of the release queue and of the
+immediate queue are clocked whenever they can change, so the walk's word and an immediate
+descriptor, both decided late, reach only their data inputs and the two counts. A release queue
+slot beyond the count is never read, so each slot takes the walk's word wherever that word would
+land, and whether the word is valid or used up at once reaches only the count. A queued word's
+first bit comes from the queue alone, and a word issued in the cycle of its decision meets it at
+one multiplexer. In the same way
+the front register is clocked whenever the queue holds or takes a descriptor, and the FIFO slot
+at the write pointer takes every push, so ``desc_tready`` reaches no clock gate.
+``desc_tvalid`` comes from a flop. Bits 63 to 49 of ``desc_tdata``, which the interface gives as
+0, are driven as constants, so no register carries them. A BAR's first descriptor leaves four
+cycles after its update reaches the engine: cycle A, the bitmap read, the descriptor read and
+the output register.
+
+A word with k set bits keeps the sequencer busy for k cycles, so in a back-to-back release the
+next word must be decided at most k cycles after the one before it. After a word that gives a
+single descriptor that is the very next cycle. Three rules make it so:
+
+- The walk holds both bitmap words of its agreement (``walk_word``), each with the bits decided
+  since its last fold (``walk_mask``). It reads the word that it lacks in its first cycle B, or
+  in the start cycle itself when the start takes the store's word, and every later store of its
+  agreement is merged into the word that it hits. A decision that moves into the other word
+  waits until that word's data has arrived. This costs a queued walk that has to read its start
+  word one cycle and a BAR that starts its walk directly nothing.
+- A flush decision also looks at the visits after it and goes straight to the first one that
+  holds something. The other word is judged by its used flag until it has been read, which is
+  exact for a whole word. A flush that ends in its block with nothing left to flush releases the
+  run from its target in the same decision.
+- One word is folded in each cycle B, the one left behind first, because its clear takes the
+  single write of the next cycle A. The other word keeps its decided bits until the next cycle B,
+  a store that repeats one of them is reported old, and the walk leaves only once both words are
+  folded.
+
+For example, in the ``window`` run agreement 3 holds SN 2047, 2050 and 2055, and a BAR to SN 2146
+releases them. Cycle 0 is the BAR's cycle A (a trace of that run, taken outside the bench).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Walk
+     - Sequencer
+     - ``desc_``
+   * - 0 (A)
+     - the BAR moves the window and reads word 1 (SN 2016 to 2047)
+     -
+     -
+   * - 1 (B)
+     - the walk starts and reads word 0 (SN 2048 to 2079)
+     -
+     -
+   * - 2 (A)
+     - decides block 63 (SN 2047) while word 0 arrives
+     - reads slot 2047
+     -
+   * - 3 (B)
+     - decides block 64 (SN 2050 and 2055) and, since block 65 holds nothing, goes to the target
+     - reads slot 2050
+     -
+   * - 4 (A)
+     - finds nothing held at the target
+     - reads slot 2055
+     - 2047
+   * - 5, 6
+     -
+     -
+     - 2050, 2055
+
+Before the walk held both words, the decision of block 64 had to wait for a read in cycle 3 and
+came in cycle 5, so the three descriptors took five cycles. An in-order SN at the end of a word
+(SN 703 in the ``resets`` run, with 704 and 705 held) runs the same way: its store in cycle 1
+starts the walk on the store's word, the other word is read in that cycle, and 703, 704 and 705
+leave in cycles 4, 5 and 6.
+
+A slot that holds a reassembled MSDU is found in the cycle after its issue, and its fragments
+still follow without a gap. The engine stores such an MSDU with the handle and A-MSDU bit of
+fragment 0 and fragment number 0 in its slot entry (Defragmentation), so every issued slot's
+entry is read, and for a reassembled MSDU it gives fragment 0. The sequencer marks every context
+whose MSDU the engine has stored in a slot, from a register of the store's late decision, and
+clears the mark when it frees the context. In the cycle after a slot's issue, while its entry
+arrives, the stage register, which holds the slot's agreement and SN, is compared with the key of
+every marked context. The walk decides a slot at the earliest in the cycle after its store, so
+the mark is always set by then. On a match, fragment 1 is read from the defragmentation memory in
+that same cycle and the later fragments in the cycles after it, one a cycle, before anything else
+is issued. Each handle comes from the macro in the next cycle and joins the descriptor through
+the same OR as a slot entry, with 0 in every cycle that did not read it. An immediate descriptor
+of a reassembled MSDU, a duplicate or an old one, carries fragment 0 itself and is expanded in
+the same way from its own context number. A reassembled MSDU has at least two fragments, so its
+fragment 0 always begins an expansion.
+
+In the ``defrag`` run the hole at SN 203 reaches the engine in cycle 0, and the walk decides SN
+203 to 211 in one word in cycle 2. Each of SN 204 to 211 holds an MSDU of two fragments. A trace
+of that run, taken outside the bench, gives this schedule:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Descriptor store
+     - Defragmentation memory
+     - ``desc_``
+   * - 2
+     - slot 203
+     -
+     -
+   * - 3
+     - slot 204
+     -
+     -
+   * - 4
+     -
+     - SN 204, fragment 1
+     - 203
+   * - 5
+     - slot 205
+     -
+     - 204, fragment 0
+   * - 6
+     -
+     - SN 205, fragment 1
+     - 204, fragment 1
+   * - 7 to 18
+     - slots 206 to 211 in odd cycles
+     - fragment 1 of SN 206 to 211 in even cycles
+     - one descriptor a cycle
+   * - 19, 20
+     -
+     -
+     - 211, fragments 0 and 1
+
+The 17 descriptors leave in cycles 4 to 20, as they did when fragment 0 was read from the
+defragmentation memory at the slot's issue, and against 51 cycles when each slot entry was read
+first and its fragments followed through a two-cycle read register.
 
 Host side
 ~~~~~~~~~
@@ -371,7 +584,9 @@ and returns responses only in that cycle, so every path between the domains is a
 path of ``core_clk``. A write is accepted with address and data together, and the response
 comes one lite cycle after the handshake for local registers, three for counters, after the
 command has taken effect for ``AGR_CMD``, and for table reads once the engine has served them,
-which takes a few core cycles more than a local register.
+which takes a few core cycles more than a local register. The write and read holding registers
+load in every cycle in which ``axil_awready`` or ``axil_arready`` is high. A ready is high only
+while its channel holds no transfer, so nothing reads the holding register in that cycle.
 
 The per-agreement counters live in a 256x32, eight words per agreement. Increments arrive at
 most one per update slot, with releases added up per walk. Each increment is a read on port 1, an
@@ -447,9 +662,10 @@ Floorplan
 ---------
 
 The macros block met1 to met4, and signals may use only met1 to met4, so no signal crosses a
-macro. The six single-port SRAMs stand in two rows along the north and south core edges, and the
-logic and the three dual-port SRAMs fill the band between the rows. Every SRAM turns the faces
-that it uses toward the band.
+macro. The six 2 KB SRAMs stand in two rows along the north and south core edges, and the logic
+and the three 1 KB SRAMs fill the band between the rows. Every SRAM turns the faces that it uses
+toward the band, except the descriptor banks' write ports, which face a strip along the core
+edge.
 
 .. list-table::
    :header-rows: 1
@@ -458,56 +674,102 @@ that it uses toward the band.
      - Macros, west to east
      - Orientation
      - Lower-left corner (um)
-   * - north, top edge 7.7 um below the core edge
+   * - north
      - S0, D0, D1
-     - R0, port 0 faces south
-     - y 1,060.86, x 50.14, 793.50, 1,536.40
+     - S0 R0 (port 0 faces south), D0 and D1 MX (port 1 faces south, port 0 north)
+     - S0 y 1,060.86, D0 and D1 y 1,053.96, x 50.14, 793.50, 1,536.40
    * - band
      - F, B, C
      - R0, both ports face the band
      - y 548.60, x 69.92, 609.96, 1,699.70
-   * - south, bottom edge 8.1 um above the core edge
+   * - south
      - S1, D2, D3
-     - MX, port 0 faces north
-     - y 18.96, x 50.14, 793.50, 1,536.40
+     - S1 MX (port 0 faces north), D2 and D3 R0 (port 1 faces north, port 0 south)
+     - S1 y 18.96, D2 and D3 y 25.86, x 50.14, 793.50, 1,536.40
 
-The band runs from y 435.5 to 1,060.9 um (625 um). F, B and C sit 113 um above the south row
-and 115 um below the north row, so each has a street of that height on both faces. F stands at
-the band's west end with a 60 um channel on each side, B beside it, and C at the east end, so
-the band keeps an open block of 610 x 625 um between B and C. No unit is fenced. At placement
-(``route_4_rows``) the reorder engine fills the open block, the update queue lies along the
-north street east of it by the ``hnd_`` pins, the counters sit by C, and the parser, splitter,
-defragmentation and staging control crowd the streets around F and B, between the PHY pins and
-the staging banks.
+An SRAM's port 0 has its data, mask and two address pins on the R0 south face and the other
+address, chip select, write enable and clock pins on the west side. Port 1 has its data, two
+address pins and the clock on the north face, five address pins and chip select on the east
+side, and two address pins (addr1[7] and addr1[8]) on the south face near the east corner. The
+five east-side address pins lie within 100 um of the R0 south face. The staging banks use port 0
+alone and turn it to the band. The descriptor banks read on port 1,
+which the release rate and the BAR latency depend on, so they turn port 1 to the band. Their
+write port faces the core edge. Writes are registered once beside the engine and once more per
+bank, so a write can take a whole cycle to reach its bank along the channel and the strip.
+
+A descriptor bank's read address therefore reaches it mostly through the channel east of it
+(five pins about 320 um from the band) and the strip (two pins), and only two address pins and
+the data look onto the band. The channel between D0 and D1 also carries the ``desc_`` pins and
+D1's write nets and D0's seven read address nets, about 120 nets on 60 um. The channel between
+D2 and D3 would have carried all 111 south pins beside D3's write nets and D2's read address,
+about 164 nets against about 151 vertical tracks at 80%, so the AXI4-Lite read channels (50 pins)
+leave by the channel between S1 and D2 instead, which leaves about 115 nets in each.
+
+Each write strip is sized from its pin count. A descriptor bank's write face carries 38 pins
+(32 data, 4 mask and 2 address) between 80 and 296 um from the bank's west edge, and the west
+side carries the other 10 write pins within 185 um of the strip. The west channel is nearest, so
+all 38 face nets turn west and cross the strip just east of that channel. met1 (0.34 um pitch)
+and met3 (0.68 um pitch) give 4.41 horizontal tracks per um, and 3.53 at the global router's
+80%, so 38 nets need 10.8 um. The strips are 14.6 um (north) and 15.0 um (south) high, which
+leaves 13.6 um beside the 1 um halo, or 48 tracks. The strips hold no rows, so no cell pin or
+followpin takes a track there, and the two port 1 pins on that face run east along the same
+strip. Moving the descriptor banks 6.9 um toward the band keeps each top edge 0.8 um above a
+multiple of 6.9 um and leaves the streets above and below F, B and C 106 to 108 um high. The
+staging banks stay at the core edges, because their outer face carries only tied port 1 pins
+and the clock pin clk1.
+
+The band runs from y 442.4 to 1,054.0 um (612 um). F stands at the band's west end with a 60 um
+channel on each side, B beside it, and C at the east end, so the band keeps an open block of
+610 x 612 um between B and C. At placement the reorder engine fills the open block, the update
+queue lies along the north street east of it by the ``hnd_`` pins, the counters sit by C, and the
+parser, splitter, defragmentation and staging control crowd the streets around F and B, between
+the PHY pins and the staging banks. Every complete update therefore runs the north street from
+the update queue to the defragmentation unit and back to the engine: on the placement of the
+two-port banks, 19 of its nets alone spilled 10.3 mm of route over D0. With F and C swapped, so
+that the defragmentation unit stood by the update queue, the trial route doubled from 20,881 to
+40,206 and the overflow spread over every SRAM, so F stays at the west end
+(``route_6_two_ports``).
+
+No unit is fenced. The write registers of each descriptor bank (the ``g_bank[b].bank_*``
+registers and their clock gate) are moved after global placement into the 40 um of the band at
+the mouth of the channel west of their bank, and legalized there. Left to the placer, they stood
+at the strip end of the channels, and the buffer tree of the engine's write register fanned out
+inside one channel and crossed D2 to reach the other. A placement region for them made the
+global placer diverge (GPL-0304).
+
+Every face in use has a pin keep-out of two rows (5.44 um) along its pin span, where the rows
+are cut. Each met4 pin must drop through met3 to met2 outside the macro, and with
+the 1 um halo alone a cell row stood against 80 such pins on a 2 KB bank's port 0 face.
 
 The row macros leave 60 um between neighbours, and S0 and S1 stand 40 um off the west core edge,
 so the west-side pins of port 0 (clock, chip select and write enable) look onto a channel at
-least 40 um wide. The strips between the rows and the core edges are 7.7 and 8.1 um high, too
-low for a row with taps, so they hold no cells. The port 1 pins of the row SRAMs face them and
-the 15 um channel at the east core edge. Their clock pin stays on the clock, so that the timer
-sees every macro clock pin clocked. Chip select is tied high and the address low, with a tie
-cell for each pin as near to it as the rows allow. Each
-SRAM's top edge lies 0.8 um above a multiple of 6.9 um, which lines its pins up with the routing
-grid.
+least 40 um wide. The staging banks' strips are 7.7 and 8.1 um high and hold no cells either.
+The port 1 pins of the staging banks face them and the channels between S0 and D0 and between S1
+and D2. Their clock pin (clk1, on the outer face) stays on the clock, so that the timer sees every
+macro clock pin clocked. Chip
+select is tied high and the address low, with a tie cell for each pin as near to it as the rows
+allow.
 
 The macros first stood in three columns (S0, S1 and D3 west, F, B and C in the centre, D0 to D2
 east) with two vertical logic strips between them. The strips could not hold their own wire
 demand, and the global route overflowed by 63,558 after the tree even with a 100 um west strip.
 With the rows at the core edges and every row SRAM's used face turned to the band, the trial
 route fell from 44,814 to 19,518 and the route after the tree from 63,558 to 28,321
-(``route_3_floorplan_trials``, ``route_4_rows``). It still overflows. The banks could turn only
-one face to the band once they used port 0 alone, which is why the descriptor store moved to
-write buffers.
+(``route_3_floorplan_trials``, ``route_4_rows``). It still overflowed, with the descriptor
+banks on port 0 alone (``route_5_row_route``).
 
 No region is planned above 60% cell density before the clock tree, because the ECO must later
 upsize cells in place. The channels between row SRAMs carry the wires of the edge pins, so global
 placement may fill them to half only. The band then holds nearly every cell, and the streets
-around F and B reach 60 to 64%, which is still open. The whole band stands near 60%, so holding
-the streets lower only moves their cells into the open block between B and C, which holds the
-timing paths, and the overflow after the tree more than doubled (``route_5_row_route``). Pins follow the data flow: ``phy_`` west and ``msdu_`` and ``hnd_`` east,
-all in the band, ``desc_`` north in the channel between D0 and D1, and ``axil_``, ``irq``,
-``core_clk``, ``lite_clk`` and their resets south between D2 and D3. ``rx_clk``, its reset and
-the scan ports leave the south edge between S1 and D2.
+around the west SRAMs of the band reach 60 to 64%, which is still open. The whole band stands
+near 60%, so holding the streets lower only moves their cells into the open block, which holds the
+timing paths, and the overflow after the tree more than doubled (``route_5_row_route``).
+
+Pins follow the data flow: ``phy_`` west and ``msdu_`` and ``hnd_`` east, all in the band, and
+``desc_`` north in the channel between D0 and D1. On the south edge, ``core_clk``, ``lite_clk``,
+their resets, ``irq`` and the AXI4-Lite write channels (``axil_aw``, ``axil_w``, ``axil_b``) leave
+between D2 and D3, and ``rx_clk``, its reset, the scan ports and the AXI4-Lite read channels
+(``axil_ar``, ``axil_r``) between S1 and D2.
 
 The power grid has met1 followpins, met4 vertical straps between the macros and met5
 horizontal straps over the whole block, macros included, strapping the macros' met4 supply pins
@@ -519,9 +781,9 @@ own.
 Timing budgets
 --------------
 
-At ss_100C_1v60 a core cycle of 13.333 ns loses 0.40 ns to setup uncertainty (3%), about 0.45 ns
-to the flop's clock-to-output and 0.15 ns to its setup, and the 5% derate on cells and nets takes
-about another 0.6 ns, which leaves about 11.7 ns of logic. The session-state update fits in it as
+At ss_100C_1v60 a core cycle of 13.333 ns loses 0.40 ns to setup uncertainty (3%), 0.66 to
+0.74 ns to the scan flop's clock-to-output and 0.45 to 0.5 ns to its setup, and the 5% derate on
+cells and nets takes about another 0.6 ns, which leaves about 11.1 ns of logic. The session-state update fits in it as
 follows: the agreement index fans out to the 32:1 read of about 90 bits (about 2.5 ns with its
 buffering), the 12-bit modular subtraction (about 2 ns), the compares with the window size and
 2,048 (about 1 ns), the outcome decision (about 1.5 ns) and the write-back enables of the
@@ -530,13 +792,20 @@ addressed entry's clock gate (about 1.5 ns), about 8.5 ns in all.
 The SRAMs register their inputs at the rising edge and deliver read data after the falling edge.
 Their typical-only Liberty gives 0.38 to 0.53 ns from the falling edge, or about 0.6 ns with the
 10% derate that a typical-only view takes. Read data is therefore valid about 7.3 ns into the
-cycle, leaving about 5.5 ns for logic before the next rising edge (an estimate, since it rests on
-the typical view). The bitmap data passes the bypass multiplexer before its first register. The
+cycle, and once the flop's setup, the uncertainty and the derate are taken, about 4.9 ns are
+left for logic before the next rising edge (an estimate, since it rests on the typical view). The bitmap data passes the bypass multiplexer before its first register. The
 descriptor data comes from banks up to 1.8 mm apart (D0 and D1 in the north row, D2 and D3 in
 the south row), and in the three-column floorplan, whose banks stood 1.7 mm apart, the wire
 alone took up to 3.3 ns of that time at placement. It therefore passes only
 the store's AND-OR, one OR and one multiplexer before the output registers, and no clock enable
-depends on it.
+depends on it. A fragment handle from F takes the same way, through an AND in the
+defragmentation unit and the same OR. F's read address starts at registers. The slot is matched
+with the defragmentation contexts from the stage register in the cycle after its issue, so the
+address is the 18-bit key compare, the context multiplexer and the address multiplexer behind
+flops, with margin for the wire from the sequencer to F. The match in the slot's issue cycle,
+behind the walk's decision, gave F's address -2.15 ns at placement (``place_8_fragment_reads``).
+The match also stops the issue in its cycle, so it reaches the descriptor banks' read enables and
+the release queue's and immediate queue's clock gates, but only from registers.
 
 Wires set the rest of the budget. A path that crosses the block spends 2 to 3 ns in wire buffers
 after placement, so it starts and ends at a register. A decision that reaches every agreement
@@ -545,9 +814,33 @@ cycle-B decision needs from the table are registered in the cycle A before it. S
 on decision paths are written as prefix trees or as compares with registered values, because a
 full-adder map turns an adder operator into a ripple chain.
 
+The balanced tree clocks each clock gate well ahead of the registers behind it. On the row
+floorplan the gates of the reorder engine stood about 2.7 ns ahead of the registers that decide
+their enables (``route_4_rows``), so an enable has that much less time than a path between
+registers, and no late decision may reach a gate. A register group whose load is decided late is
+clocked in every cycle in which it may load and keeps its value through its data input (the hold
+register, the bitmap read's owner and address, the walk's start registers, the sequencer's queue
+slots and descriptor stage), and the decision itself reaches only a valid flag or a count. The
+window-start gates of the agreement table are the exception. A window move and a follow are
+decided in the cycle of their write, and keeping the 19 bits of every agreement through a
+multiplexer would put the same decision, with a wider fan-out, on data inputs that are clocked
+only a gate delay after the gate. Their enables therefore take the outcome of cycle A and the
+walk's follow test, which is taken from registers (Reorder engine).
+
 Port budgets are taken from the mean clock arrival at the port registers: PHY inputs 45% of
 ``rx_clk``, ``msdu_`` outputs 50% and ``hnd_`` inputs 45% of ``core_clk``, ``desc_`` 40%, and
 AXI4-Lite 50% of ``lite_clk``. Every port is registered on the block side.
+
+No clock gate takes an input port into its enable. A gate whose enable a port reaches is a
+register on a port path, and it sits early in the clock tree, ahead of the registers it gates,
+so it breaks the skew limit that sign-off sets for port registers. Where a port decides whether
+a register loads, it does so at the register's data inputs (``msdu_tready`` at the splitter's
+output register), or the register loads in every cycle in which the port could hand it something
+(the receive FIFO entries, the handles and the AXI4-Lite holding registers). ``make
+check-port-gates`` lists every clock gate that an input port reaches in the functional mode of
+the synthesized netlist, and ``make check-port-gates-cases`` must see it list the AXI4-Lite read
+gate once that gate's enable is moved onto ``axil_arvalid``. It still lists the release
+sequencer's output register and its two FIFO entries, which take ``desc_tready``.
 
 Scan
 ----
@@ -663,16 +956,49 @@ entry awaits a handle (a full queue otherwise deadlocks), that a BAR with a star
 the window start must change nothing, that a move putting the window start 2,048 or more past the
 release head must wait, and that teardown and set-up must wait until the agreement's stores and
 flushes have left. The pipeline model checks the update slot cycle by cycle with its bitmap, clear
-masks, bypass and descriptor banks. Every descriptor write passes the shared write stage and its
-bank's two-entry buffer, a release read must return the slot's last write from the stage, the
-older entry or the macro, and a write that meets a full buffer that does not drain is an error.
-With two handles the model's own reads never reach one bank in two cycles running, so it adds
-the descriptor traffic of other agreements in bank 0, which fills that buffer and holds the
-reads of both banks. Without the hold it finds a read that misses the younger entry, and with
-the write stage left out of the bypass it finds a slot read in the cycle A right after its
-store. It leaves out teardown and set-up, the generation number, defragmented slots and the
-rates, and explores 9.4 million states in about 3.5 minutes on three threads. Each finding is a
-bench scenario, and the review table names the run.
+masks, bypass and descriptor banks. Every descriptor write passes the write register and its
+bank's register before the macro takes it, and release reads use port 1 in their issue cycle. A
+release read must return the slot's last write, through the bypass from the write register or
+from the macro, and a read that meets its bank register's write of the same row at one edge is
+an error, because the macro leaves that read undefined. With the two-cycle case left out of the
+bypass the model finds such a read in 82 states, and with the one-cycle case left out a read that
+misses the slot's last write. It leaves out teardown and set-up, the generation number,
+defragmented slots, the rates and the descriptor traffic of other agreements. Their slots share
+the model's banks and ports but never an address, because slots map one to one onto bank and
+row, and their writes take the write register only in cycles B that store nothing of the
+model's. Each finding is a bench scenario, and the review table names the run. With either case
+left out of the RTL's bypass, the ``window``, ``backpressure`` and ``random_mix`` runs fail.
+
+The pipeline model also holds the case of a slot written again after its release. Take window
+size 1 at WS 0 with ``desc_tready`` low and the output queue full. SN 0 is stored and released
+in order, but its descriptor cannot be read yet. SN 64 then moves the window to itself and
+falls in the same slot and bitmap bit. Its move and walk go on at once, while its store and
+descriptor write wait until SN 0's slot has been read, so the old walk's clear, the deferred
+store and the new walk's reads must come in that order. In the model the agreement of window one
+also gets SNs one slot span past its window start (and one less) while their slot still holds a
+stored descriptor. Descriptors of one agreement must leave in SN order, and a frame stored at the
+window start must leave ``IN_ORDER``. The model finds no error, and a witness invariant run
+outside ``make model`` shows that it reaches the held move in 484 states. With the release
+queue left out of that agreement's store test the model finds the overwrite in 7,083 states,
+while the model without these offers passes it. One case is left out of the status check. The
+model's timeout walk takes a frame that is stored at the window start just after a timeout of
+its agreement has been queued into its own run, with ``FLUSH_TIMEOUT``. The RTL releases that
+frame ``IN_ORDER`` and counts no timeout (a trace outside the bench). The model explores 6.3 million states in about 2.5 minutes on three
+threads, or 3.5 minutes on the two that ``make model`` takes by default.
+
+The ``backpressure`` run drives the same case at the ports in 66 trials: window sizes 1, 2, 4,
+16 and 64, two other agreements storing SNs of the same bank around the second update, a BAR to
+the new SN before it, or a BAR, a timeout or an in-order arrival that releases it later.
+``desc_tready`` rises a set number of cycles after the first or second handle. A trace of the
+run, outside the bench, puts that rise from 31 cycles before to 17 cycles after the second
+update reaches the engine, in steps of one cycle from four before on. The store waited in the
+54 trials whose rise came at most two cycles before, and the new walk read the slot 1 to 29
+cycles after its write, in 13 of them in the next cycle through the bypass. No trial reads it
+two cycles after the write, which is the bypass case of the bank register.
+
+The descriptor store's assertion ``one_write_in_flight`` is part of its RTL, and synthesis reads
+the RTL without assertions. On a copy of the RTL whose write valid was held a second cycle,
+made outside the repository, it stopped ``test=window`` at 6,967 ns with its message.
 
 The Python reference model (``model/rro_model.py``) works at the ports, in FCS-verdict order, and
 generates the expected results of every bench run. The testbench drives all three clocks and
@@ -682,16 +1008,65 @@ decides. For example, the defrag run exhausts the contexts with eight completed 
 behind a hole, and checks the ninth fragment 0 before the hole is filled, because a context is
 freed only when its MSDU has been read out.
 
+Timing is judged at the ports, and only for the three figures of the interface specification.
+The model numbers every release, and the case builder marks the descriptors of each release that
+is back to back, so the testbench times a release without knowing how the walks run. Every run
+prints its slowest back-to-back release as its release figure, and the workload run also fails
+when its update figure exceeds two cycles. The workload has two handle runs. The second starts
+while a BAR release of 40 held MPDUs is still leaving, so its walks start from the engine's queue
+rather than beside their stores. Its first two descriptors leave one cycle apart, which gives it
+a figure of 1.97. Because a burst at the start can hide a slot lost later, the run also fails when
+any part of a handle run is slower than two cycles per update, that is when descriptor j of the
+run leaves more than 2 (j - i) cycles after descriptor i.
+
 Coverage and mutants are taken over all twelve runs. Two case arms that no input reaches are
 excluded in the sign-off configuration with their reasons. The remaining uncovered branches are
 races of the register path (a lite reset in the few core cycles of a table read, a write and a
 read waiting together, which the bench's one-access master never issues), the ``test_mode``
 reset multiplexers, which functional runs hold at 0, and a few deep states of the release walk
-and the defragmentation walk. The one mutant that survives sets an agreement's
-first-bit flag on a fold of its walk. The walk then reads one more bitmap word through the
-bypass, finds bit 0 clear and stops at the same pointer, so it only stays active about one slot
-longer. That shifts descriptor timing, which the interface specification leaves free, and the
-untimed reference model cannot see it.
+and the defragmentation walk.
+
+Some mutants of the draw are hard to reach, and three of them needed steps of their own. One
+sets the first-bit flag of a bitmap word whose bit 0 is clear (agreement 6, word 0, in the
+current draw). A walk of that agreement whose run ends at SN 63 of a 64-SN block then moves into
+the next block, finds bit 0 clear and stops one decision later. That costs nothing while the walk
+starts beside its store, because its first decision falls in a cycle A and the walk needs the
+cycle B after it anyway. A walk that starts from the queue reads its first word in its start
+cycle and decides in the next cycle B, before the other word has arrived. The moved decision then
+waits a cycle and the walk leaves one slot late. In the second handle run of the workload,
+agreement 6's walk of SN 63 starts from the queue, and the mutant takes the run from 61 to 63
+cycles, with descriptors 2 to 16 of the run 30 cycles apart.
+
+Another holds the sequencer's register of a stored reassembled MSDU at 1. Plain slot entries
+carry context 0, so context 0 then counts as stored for good, and a plain slot with the agreement
+and SN of context 0's last key is expanded, with fragments 1 and later from the defragmentation
+memory.
+The defrag run ends with such a slot. Fragment 0 of an SN opens context 0, the next SN gives it
+up, and the SN then arrives unfragmented. A third loads agreement 9's release head in cycle A as
+well, from the table's write port, which carries a staged set-up register there, so a host read
+in the next cycle B returns that register's low twelve bits. The backpressure run polls the agreement's
+``AGR_STATUS`` while thirty in-order MPDUs keep its walk running, and every read must lie
+between the heads before and after them and never go back.
+
+One survivor is equivalent. It lets slot 3 of the walk queue follow a walk that is no longer
+active, which loads that entry's release head with the walk's pointer in a cycle B. With no walk
+active, no decision or probe reset moves the pointer, so it holds the head that the last walk
+wrote back, and a start reloads it only at the end of the cycle that pops the queue. A cycle B
+with no walk and four queued entries comes only right after a walk has left in the cycle B before
+while the head entry belongs to the same agreement, since otherwise that entry would have started.
+Every queued entry of that agreement then holds the walk's last head. Entries queued during the
+walk followed it in every cycle B, the one in which it left included. An entry pushed when the
+walk gave way took that head, and one pushed in the cycle A between took it from the table, which
+the walk wrote in the same cycle B. No teardown or set-up of the agreement fits in between.
+Holding both bitmap words changed the walk's words and masks but not its pointer, the queue or the
+head write-back, so the argument still holds. Sign-off's proof does not finish for this mutant, so
+it stays a survivor.
+
+A second survivor, in control, holds the first term of the walk's ``current_missing`` at 0, which
+changes which bitmap word a walk reads first. Sign-off set it aside by rule on the RTL before the
+fragment reads moved to the stage register, as a mutant that changes only the reads of a memory,
+without a proof. On the current RTL that analysis does not finish within its time limit, so it
+stands as a survivor, and no run tells it apart.
 
 Sign-off and the kit update
 ---------------------------

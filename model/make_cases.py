@@ -117,6 +117,115 @@ def flush_with_bars(case, streams):
     send_ampdu(case, frames_out)
 
 
+def one_bank_walk(case, releasing, writers, handles=HANDLES_DELAY):
+    """A BAR walk over SNs 4, 8 to 60 of one 64-SN block, which share a descriptor bank, while the
+    writers' MPDUs to that bank enter from held handles in every update slot."""
+    # An SN equal to the window start releases only the run behind it, so the walk over slots 4 to 60
+    # comes from a BAR queued right behind that SN.
+    start = rm.sn_add(releasing.next, -releasing.next % 64)
+    send_single(case, releasing.bar(start))
+    send_ampdu(case, [releasing.data(rm.sn_add(start, 4 * k), length=16) for k in range(1, 16)])
+    case.sync()
+    case.hold_handles()
+    subframes = [releasing.data(start, length=16), releasing.bar(rm.sn_add(start, 64))]
+    for k in range(9):
+        for writer in writers:
+            offset = 1 + (start - writer.next - 1) % 4
+            subframes.append(writer.data(rm.sn_add(writer.next, offset + 4 * k), length=16))
+    send_ampdu(case, subframes, gap=0, hold=True)
+    releasing.next = rm.sn_add(start, 64)
+    wait_mpdus(case)
+    case.cycles(200)
+    case.release_updates(handles, 2, 6)
+    case.sync()
+
+    # the writers' descriptors, read back from the macro
+    for writer in writers:
+        send_single(case, writer.bar(rm.sn_add(writer.next, 40)))
+        writer.next = rm.sn_add(writer.next, 40)
+    case.sync()
+
+
+def handle_run(case, chosen, release=None):
+    """Four in-order MPDUs of each chosen agreement, around a 64-SN boundary, with their handles held.
+    A given release frame goes first, while desc_tready is low, so that it is still leaving when the
+    handles come back."""
+    # Each agreement releases the first SN of a bitmap word and then starts the run two SNs before
+    # the next 64-SN block, so every walk of the run that ends on a word boundary must still keep up
+    # with one update a slot.
+    for stream in chosen:
+        block = rm.sn_add(stream.next, 64 - stream.next % 64)
+        send_single(case, stream.bar(rm.sn_add(block, 32)))
+        send_single(case, stream.data(rm.sn_add(block, 32), length=16))
+        send_single(case, stream.bar(rm.sn_add(block, 62)))
+        stream.next = rm.sn_add(block, 62)
+    case.sync()
+    if release is not None:
+        case.desc_ready(READY_LOW)
+        send_single(case, release)
+    case.hold_handles()
+    for _ in range(2):
+        subframes = []
+        for _ in range(2):
+            for stream in chosen:
+                subframes.append(stream.data(stream.take(), length=16))
+        send_ampdu(case, subframes, gap=1, hold=True)
+    wait_mpdus(case)
+    case.cycles(200)
+
+
+def rewritten_slot(case, stream, others, second="", prefill=4, gap=0, anchor=2, delay=0):
+    """SN 64 past an in-order SN takes its descriptor slot while the in-order one still waits on
+    the host: desc_tready is low and the prefill fills the output queue. desc_tready rises delay
+    cycles after the handle of the first update (anchor 1) or of the second (anchor 2). With
+    size 1 the second update moves the window onto itself, and with "bar_first" a BAR moves it
+    there first. Otherwise the second is held, and a BAR, a timeout or an in-order arrival
+    releases it. The other agreements store SNs of the same bank around it, and BARs behind them
+    flush those."""
+    case.handles(2, 6)
+    case.desc_ready(READY_LOW)
+    send_ampdu(case, [stream.data(stream.take(), length=16) for _ in range(prefill)], gap=0)
+    case.op(OP_WAIT_QUIET, 0, 100)
+
+    case.hold_handles()
+    first = stream.take()
+    reuse = rm.sn_add(first, 64)
+    before = [stream.data(first, length=16)]
+    if second == "bar_first":
+        before.append(stream.bar(reuse))
+    after = [stream.data(reuse, length=16)]
+    if second == "bar":
+        after.append(stream.bar(rm.sn_add(reuse, 1)))
+    elif second == "arrival":
+        after.append(stream.data(rm.sn_add(reuse, 1 - stream.size), length=16))
+    stream.next = rm.sn_add(reuse, 1)
+    for other in others:
+        hole = other.next
+        offsets = [k for k in range(1, 24) if (hole + k - first) % 4 == 0]
+        before.append(other.data(rm.sn_add(hole, offsets[0]), length=16))
+        after += [other.data(rm.sn_add(hole, k), length=16) for k in offsets[1:3]]
+        other.next = rm.sn_add(hole, 24)
+    after += [other.bar(other.next) for other in others]
+    send_ampdu(case, before + after, gap=0, hold=True)
+    wait_mpdus(case)
+    case.cycles(30)
+
+    early = 1 + len(others)
+    total = early + 2 * len(others) + 1 + int(second == "arrival")
+    case.desc_rise(1 if anchor == 1 else early + 1, delay)
+    if gap:
+        case.return_handles(early)
+        case.cycles(gap)
+        case.return_handles(total - early)
+    else:
+        case.return_handles(total)
+    if second == "timeout":
+        case.model.timeout_drain([stream.index])
+        case.collect()
+    case.sync()
+    case.desc_ready(READY_HIGH)
+
+
 # runs
 
 
@@ -148,8 +257,11 @@ def case_workload(root):
     for _ in range(3):
         send_ampdu(case, [stream.data(stream.take(), length=24) for _ in range(21)], gap=1)
     case.sync()
-    send_single(case, stream.data(hole, length=24), burst=True)
+    send_single(case, stream.data(hole, length=24))
     case.sync()
+
+    # the walk over one descriptor bank while others write it, the hardest case for the release rate
+    one_bank_walk(case, streams[10], [streams[12], streams[16], streams[19]])
     case.op(OP_FIGURES, 0, 2)
 
     # more traffic, then a full check
@@ -162,16 +274,20 @@ def case_workload(root):
     check_all(case, streams[:8] + streams[16:20])
 
     # handles back to back: 32 in-order MPDUs of eight agreements fill the block, then all handles come at once
-    case.hold_handles()
     chosen = streams[:8]
-    for _ in range(2):
-        subframes = []
-        for _ in range(2):
-            for stream in chosen:
-                subframes.append(stream.data(stream.take(), length=16))
-        send_ampdu(case, subframes, gap=1, hold=True)
-    wait_mpdus(case)
-    case.cycles(200)
+    handle_run(case, chosen)
+    case.release_updates(HANDLES_BURST, 2, 6)
+    case.sync()
+
+    # The same run while a BAR release of 40 held MPDUs still leaves, so the walks of the run start
+    # from the engine's queue, and every part of the run must still keep one update a slot.
+    blocker = streams[10]
+    base = blocker.next
+    send_ampdu(case, [blocker.data(rm.sn_add(base, k), length=16) for k in range(1, 41)], gap=0)
+    case.sync()
+    handle_run(case, chosen, blocker.bar(rm.sn_add(base, 41)))
+    blocker.next = rm.sn_add(base, 41)
+    case.desc_ready(READY_HIGH)
     case.release_updates(HANDLES_BURST, 2, 6)
     case.sync()
 
@@ -762,6 +878,17 @@ def case_defrag(root):
     send_ampdu(case, fragments(starved, starved.take(), 3, length=20), gap=0)
     case.sync()
 
+    # A plain MPDU with the agreement and SN of a context that was given up is an ordinary slot.
+    # Fragment 0 of an SN opens a context, the next SN gives it up, and the SN then arrives
+    # unfragmented and releases both in order.
+    plain = streams[7]
+    sn = plain.take()
+    send_ampdu(case, [plain.data(sn, fn=0, more_frag=True, length=20), plain.data(plain.take(), length=20)],
+               gap=0)
+    case.sync()
+    send_single(case, plain.data(sn, length=20))
+    case.sync()
+
     flush_with_bars(case, streams)
     case.sync()
     check_all(case, streams)
@@ -891,6 +1018,21 @@ def case_backpressure(root):
     case.sync()
     filler.next, nine.next = 41, 706
 
+    # Host reads of the release head while the walk of its agreement runs. Thirty in-order MPDUs
+    # enter at one update a slot, and every read lies between the heads before and after them and
+    # never goes back.
+    case.hold_handles()
+    sns = [nine.take() for _ in range(30)]
+    send_ampdu(case, [nine.data(sn, length=16) for sn in sns[:15]], gap=0, hold=True)
+    send_ampdu(case, [nine.data(sn, length=16) for sn in sns[15:]], gap=0, hold=True)
+    wait_mpdus(case)
+    low = case.model.register_read(status)
+    case.op(OP_POLL_START, 0, status)
+    case.cycles(200)
+    case.release_updates(HANDLES_DELAY, 2, 2)
+    case.sync()
+    case.op(OP_POLL_STOP, 1, 0, low, case.model.register_read(status))
+
     # A BAR arrives while the in-order walk of its agreement waits on the host. The queued move
     # starts from where that walk ends, so it counts only the SNs that it skips itself as lost.
     mover = Stream(case, 11, 0x6B, 1, 16, 64)
@@ -909,7 +1051,37 @@ def case_backpressure(root):
     case.sync()
     mover.next = 90
 
-    check_all(case, [stepped, filler, nine, mover])
+    # A slot written again after its release: SN 64 past an in-order SN takes its slot while the
+    # old descriptor still waits on the host, and desc_tready rises in each cycle around the
+    # second update. Other agreements write the same bank in between.
+    single = Stream(case, 13, 0x70, 0, 4000, 1)
+    lone = Stream(case, 14, 0x71, 2, 100, 1)
+    pair = Stream(case, 15, 0x72, 1, 300, 2)
+    quad = Stream(case, 16, 0x73, 3, 2000, 4)
+    wide = Stream(case, 17, 0x74, 4, 60, 16)
+    whole = Stream(case, 18, 0x75, 5, 1000, 64)
+    quick = Stream(case, 19, 0x76, 6, 3000, 64, timeout=2)
+    slow = Stream(case, 20, 0x77, 7, 1500, 64, timeout=9)
+    writers = [Stream(case, 21, 0x78, 0, 500, 64), Stream(case, 22, 0x79, 7, 3500, 64)]
+    case.sync()
+    for delay in range(20):
+        rewritten_slot(case, (single, lone)[delay % 2], [], prefill=3, delay=delay)
+    for delay in range(20):
+        rewritten_slot(case, (single, lone)[delay % 2], writers, delay=delay)
+    for delay in range(0, 48, 6):
+        rewritten_slot(case, single, writers, prefill=5, gap=30, anchor=1, delay=delay)
+    for delay in (1, 4, 6, 9):
+        rewritten_slot(case, (lone, wide)[delay % 2], writers, "bar_first", delay=delay)
+        rewritten_slot(case, pair, writers, "arrival", delay=delay)
+        rewritten_slot(case, (quad, whole)[delay % 2], writers, "bar", delay=delay)
+    case.write(rm.REG_TICK, 0)
+    for delay in (1, 4, 7):
+        for timed in (quick, slow):
+            rewritten_slot(case, timed, writers, "timeout", delay=delay)
+    case.write(rm.REG_TICK, rm.TICK_RESET)
+    rewritten = [single, lone, pair, quad, wide, whole, quick, slow] + writers
+
+    check_all(case, [stepped, filler, nine, mover] + rewritten)
     case.write_files(root)
     return case
 
@@ -1071,30 +1243,7 @@ def case_bank(root):
         del round_number
 
     # full write buffer under a walk of one bank
-    # An SN equal to the window start releases only the run behind it, so the walk over slots 4 to 60
-    # comes from a BAR queued right behind that SN. Both wait with the writers' MPDUs for held handles.
-    # The handles then come back to back, and the writers write bank 0 in every update slot of the walk.
-    start = rm.sn_add(releasing.next, -releasing.next % 64)
-    send_single(case, releasing.bar(start))
-    send_ampdu(case, [releasing.data(rm.sn_add(start, 4 * k), length=16) for k in range(1, 16)])
-    case.sync()
-    case.hold_handles()
-    subframes = [releasing.data(start, length=16), releasing.bar(rm.sn_add(start, 64))]
-    for k in range(9):
-        for writer in writers:
-            subframes.append(writer.data(rm.sn_add(writer.next, 3 + 4 * k), length=16))
-    send_ampdu(case, subframes, gap=0, hold=True)
-    releasing.next = rm.sn_add(start, 64)
-    wait_mpdus(case)
-    case.cycles(200)
-    case.release_updates(HANDLES_BURST, 2, 6)
-    case.sync()
-
-    # the writers' descriptors, read back from the macro
-    for writer in writers:
-        send_single(case, writer.bar(rm.sn_add(writer.next, 40)))
-        writer.next = rm.sn_add(writer.next, 40)
-    case.sync()
+    one_bank_walk(case, releasing, writers, HANDLES_BURST)
 
     check_all(case, [releasing] + writers)
     case.write_files(root)

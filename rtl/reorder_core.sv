@@ -46,10 +46,14 @@ module reorder_core
   output logic                                defrag_desc_ready,
   input  host_desc_t                          defrag_desc,
 
+  input  logic [DEFRAG_CONTEXTS-1:0][AGR_FIELD_W-1:0] context_agr,
+  input  logic [DEFRAG_CONTEXTS-1:0][SN_W-1:0]        context_sn,
+  input  logic [DEFRAG_CONTEXTS-1:0][3:0]             context_count,
   output logic                                frag_rd_valid,
   output logic [2:0]                          frag_rd_ctx,
   output logic [3:0]                          frag_rd_fn,
   input  logic [15:0]                         frag_rd_handle,
+  input  logic                                frag_rd_amsdu,
   output logic                                frag_free_valid,
   output logic [2:0]                          frag_free_ctx,
   output logic                                frag_teardown_valid,
@@ -91,7 +95,6 @@ module reorder_core
   slot_entry_t            slot_write_entry;
   logic                   slot_read_valid;
   logic [AGR_FIELD_W+5:0] slot_read_index;
-  logic                   slot_read_blocked;
   slot_entry_t            slot_read_entry;
 
   reorder_engine u_reorder_engine (
@@ -153,16 +156,15 @@ module reorder_core
   );
 
   descriptor_store u_descriptor_store (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .test_enable  (test_enable),
-    .write_valid  (slot_write_valid),
-    .write_index  (slot_write_index),
-    .write_entry  (slot_write_entry),
-    .read_valid   (slot_read_valid),
-    .read_index   (slot_read_index),
-    .read_blocked (slot_read_blocked),
-    .read_entry   (slot_read_entry)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (test_enable),
+    .write_valid (slot_write_valid),
+    .write_index (slot_write_index),
+    .write_entry (slot_write_entry),
+    .read_valid  (slot_read_valid),
+    .read_index  (slot_read_index),
+    .read_entry  (slot_read_entry)
   );
 
   release_sequencer u_release_sequencer (
@@ -195,12 +197,17 @@ module reorder_core
     .defrag_desc          (defrag_desc),
     .slot_read_valid      (slot_read_valid),
     .slot_read_index      (slot_read_index),
-    .slot_read_blocked    (slot_read_blocked),
     .slot_read_entry      (slot_read_entry),
+    .stored_defrag        (slot_write_valid && slot_write_entry.defrag),
+    .stored_defrag_ctx    (slot_write_entry.defrag_ctx),
+    .context_agr          (context_agr),
+    .context_sn           (context_sn),
+    .context_count        (context_count),
     .frag_rd_valid        (frag_rd_valid),
     .frag_rd_ctx          (frag_rd_ctx),
     .frag_rd_fn           (frag_rd_fn),
     .frag_rd_handle       (frag_rd_handle),
+    .frag_rd_amsdu        (frag_rd_amsdu),
     .frag_free_valid      (frag_free_valid),
     .frag_free_ctx        (frag_free_ctx),
     .desc_tvalid          (desc_tvalid),

@@ -60,7 +60,9 @@ The ``eco`` stage replaced the 766 banned instances of 17 masters (336 a221oi_1,
    eco: the ECO added 409 removed 0 resized 2455; since the frozen database 2864 changes, 4.84% of 59198 (limit 8%)
    eco: 0 banned instances left
 
-The 82 cells of the setup repair are 81 clones and one buffer. It stopped after its ten passes
+Before the ECO, 630 of the banned instances had room for the wider cell in the free row length
+within 10 um of them and 136 had not (``scripts/banned_room.py`` on the frozen database), so those
+136 had to find a gap further off. The 82 cells of the setup repair are 81 clones and one buffer. It stopped after its ten passes
 at -7.435 ns on its own estimates, with RSZ-0062. With every unchanged cell locked, 9 of the new
 and resized cells found no gap within 100 by 30 um, so legalization ran again within 400 by
 100 um. Seven of them lie in the open block between B and C (x 1,239 to 1,327 um), six of those
