@@ -391,9 +391,8 @@ $(eval $(call eco_stage,final.odb,$(ECO)/fill.odb $(SDC),final))
 ECO_LEFS := $(KIT)/sky130_fd_sc_hd.tlef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
   $(filter %.lef,$(SRAM_VIEWS))
 
-# KLayout resolves the LEF paths from the DEF's real folder, which a linked build folder moves.
 $(ECO)/final.gds: $(ECO)/final.odb flow/scripts/stream_gds.py
-	$(TIME) klayout -zz -r flow/scripts/stream_gds.py -rd def=$$(realpath $(ECO)/final.def) \
+	$(TIME) klayout -zz -r flow/scripts/stream_gds.py -rd def=$(ECO)/final.def \
 	  -rd lefs="$(ECO_LEFS)" -rd gds="$(STREAM_GDS)" -rd out=$@ 2>&1 | tee $(ECO)/logs/gds.log
 
 .PHONY: eco

@@ -220,7 +220,7 @@ a trial on this database cannot take well under an hour at 3 threads. An earlier
 stages took 77 minutes (route 58) on a quieter machine. It ran without the frozen global route's
 layer adjustment and turned the dlymetal6s2s_1 into a dlygate4sd1_1. It made the same counts,
 ended at -6.838 ns with 293,161 router violations, and its first GDS stream stopped on the linked
-build folder, which ``make eco`` now passes to KLayout by its real path.
+build folder, which ``stream_gds.py`` now resolves.
 
 Not run or not checked
 ----------------------
