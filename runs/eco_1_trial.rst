@@ -61,13 +61,13 @@ The ``eco`` stage replaced the 766 banned instances of 17 masters (336 a221oi_1,
    eco: 0 banned instances left
 
 Before the ECO, 630 of the banned instances had room for the wider cell in the free row length
-within 10 um of them and 136 had not (``scripts/banned_room.py`` on the frozen database), so those
-136 had to find a gap further off. The 82 cells of the setup repair are 81 clones and one buffer. It stopped after its ten passes
-at -7.435 ns on its own estimates, with RSZ-0062. With every unchanged cell locked, 9 of the new
-and resized cells found no gap within 100 by 30 um, so legalization ran again within 400 by
-100 um. Seven of them lie in the open block between B and C (x 1,239 to 1,327 um), six of those
-9.2 um clones from the setup repair. The largest move was then 73.9 um, and the 1,845
-frozen instances that moved are all resized ones, 605 um in all.
+within 10 um of them and 136 had not (``scripts/banned_room.py`` on the frozen database), so
+those 136 had to find a gap further off. The 82 cells of the setup repair are 81 clones and one
+buffer. It stopped after its ten passes at -7.435 ns on its own estimates, with RSZ-0062. With
+every unchanged cell locked, 9 of the new and resized cells found no gap within 100 by 30 um, so
+legalization ran again within 400 by 100 um. Seven of them lie in the open block between B and
+C (x 1,239 to 1,327 um), six of those 9.2 um clones from the setup repair. The largest move
+was then 73.9 um, and the 1,845 frozen instances that moved are all resized ones, 605 um in all.
 
 Route and timing after the ECO
 ------------------------------
@@ -108,12 +108,12 @@ frozen flow either. The final stage extracted with the kit's rules:
      - 979
      - 838
    * - changed standard cells
-     - 
+     - none
      - 2,864 of 59,198 (4.84%)
 
-The worst slack improved by 3.9 ns, but the total got worse, because the 8,136 rerouted nets ran
-into streets that were already full and detoured further (signal wire 3.79 m before, 4.03 m
-after, by sign-off's count).
+The worst slack improved by 3.9 ns, but the total got worse. The rerouted nets run 240 mm longer
+in all (signal wire 3.79 m before and 4.03 m after, by sign-off's count), through streets that
+were already full.
 
 Checks and sign-off
 -------------------
