@@ -67,4 +67,5 @@ place_8_fragment_reads,9bd4861,placement,-0.256,-7.43,,,,52828,416724,"fragment 
 place_8_fragment_reads,a7a9c7d,placement,-0.059,-0.42,,,,52757,416248,"release queue slots and head bit off the late word; 21 endpoints, defrag update register into the engine's walk-queue entries"
 route_6_two_ports,35ada57,trial global route,-0.059,-0.42,,39333,,56191,518416,"current netlist with the fragment reads from registers (52766 cells synthesized); placement figures"
 route_6_two_ports,35ada57,clock tree,-0.484,-7.74,0.081,,,59863,584239,"1842 hold insertions"
-eco_1_trial,c028cf7,kit-update ECO,-6.838,,-2.552,,,59607,,"updated kit; 766 banned swapped, 409 added, 2455 resized (4.84%, sign-off 4.80%); 0 banned left; 294794 router violations after one iteration; SIGNOFF FAIL"
+eco_1_trial,c028cf7,ECO to GDS and sign-off,-6.838,-5460,-2.552,,80012,59607,611806,"first pass of the same stages, without the frozen route's layer adjustment; 293161 router violations after 1 iteration; 856 antenna nets; 707 LVS shorts; not kept"
+eco_1_trial,c028cf7,ECO to GDS and sign-off,-7.404,-5850,-2.587,,81412,59607,611802,"kit-update ECO on the routed database of route_5_row_route, 1 route iteration; 766 banned replaced, 2864 changes (4.84%); 294794 router violations; 838 antenna nets; 716 LVS shorts"

@@ -44,12 +44,12 @@ its trial on the routed database of `c028cf7` with the updated kit (`runs/eco_1_
 | bar_latency_cycles | at most 7 | 7 (`+test=bar_latency`) | RTL unchanged |
 | Bench, coverage, mutants | all runs pass; 90% of lines and branches; 85% of 30, 70% of 20 in control | 12 of 12 runs; 98.7% of lines, 98.0% of branches; 29 of 30, 19 of 20 (`signoff run --only lock,design,bench,coverage,mutants`) | RTL unchanged |
 | Banned-class cells | none after the ECO, at most 8% changed | 1.67% of the synthesized cells of `35ada57`; 766 of 59,198 (1.29%) in the routed netlist of `c028cf7` | 0 banned instances left, 4.84% changed (sign-off's count 4.80%) |
-| Detailed route, DRC, LVS, antennas | clean | `c028cf7`: 100,421 router violations after 4 iterations, 31,326 DRC violations, 1,003 LVS shorts, 979 antenna nets, from the overflowing route (`runs/route_5_row_route.rst`) | 293,161 router violations after one iteration, 856 antenna nets |
-| Extracted timing, ss_100C_1v60, 5% OCV | met | `c028cf7`: core_clk setup -9.741 ns at 1,881 endpoints on detour parasitics, no repair after the tree; hold -0.920 ns (func), -2.531 ns (shift) | setup -6.838 ns, hold -2.552 ns on the updated kit |
-| Port skew, clock-pin slew | 0.5 ns at port registers, 150 ps at tt_025C_1v80 | `c028cf7`: core_clk 1.320 ns at ss_100C_1v60; 309.5 ps | open (clocks check fails) |
+| Detailed route, DRC, LVS, antennas | clean | `c028cf7`: 100,421 router violations after 4 iterations, 31,326 DRC violations, 1,003 LVS shorts, 979 antenna nets, from the overflowing route (`runs/route_5_row_route.rst`) | 294,794 router violations after one iteration; sign-off: 81,412 DRC violations, 716 LVS shorts, 838 antenna nets |
+| Extracted timing, ss_100C_1v60, 5% OCV | met | `c028cf7`: core_clk setup -9.741 ns at 1,881 endpoints on detour parasitics, no repair after the tree; hold -0.920 ns (func), -2.531 ns (shift) | setup -7.404 ns at 1,835 endpoints, hold -2.587 ns (shift), -0.110 ns (func) on the updated kit |
+| Port skew, clock-pin slew | 0.5 ns at port registers, 150 ps at tt_025C_1v80 | `c028cf7`: core_clk 1.320 ns at ss_100C_1v60; 309.5 ps | 1.293 ns; 409.4 ps |
 | Static IR drop | at most 3% per rail | `c028cf7`: 0.115% VDD, 0.122% VSS (estimate) | passes (estimate) |
-| Power, workload | reported | `c028cf7`: 81.25 mW at tt_025C_1v80, 60.63 mW of it in the SRAMs (estimate) | 82.02 mW (estimate) |
-| Whole sign-off run | SIGNOFF PASS | `c028cf7`: SIGNOFF OPEN, 21 checks pass, 8 open in `signoff/pending` (`runs/signoff.csv`) | SIGNOFF FAIL: 15 checks pass; routing, antenna, slack, clocks and electrical fail, and goals could not be judged without the bench |
+| Power, workload | reported | `c028cf7`: 81.25 mW at tt_025C_1v80, 60.63 mW of it in the SRAMs (estimate) | 82.01 mW (estimate) |
+| Whole sign-off run | SIGNOFF PASS | `c028cf7`: SIGNOFF OPEN, 21 checks pass, 8 open in `signoff/pending` (`runs/signoff.csv`) | SIGNOFF FAIL: 17 checks pass, among them equiv, gatesim, frozen and goals; routing, antenna, drc, lvs, slack, clocks and electrical fail |
 
 ## What is closed and what is open
 
@@ -89,7 +89,7 @@ Open, each in `signoff/pending` with its figure:
 - Density before the tree is above the plan's 60% in 9 of 17 regions of `35ada57`.
 - The kit-update ECO on the routed database of `c028cf7` leaves no banned instance and changes
   4.84% of the standard cells, but it inherits the frozen route's shorts and detours, so its
-  sign-off run fails on routing, antennas, slack, clocks and the electrical limits.
+  sign-off run fails on routing, antennas, DRC, LVS, slack, clocks and the electrical limits.
 - One mutant (slot 3 of the walk queue following an inactive walk) is equivalent by the
   argument in the specification (Verification), and sign-off's proof of it does not finish.
 
