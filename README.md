@@ -90,6 +90,7 @@ Open, each in `signoff/pending` with its figure:
 - The kit-update ECO on the routed database of `c028cf7` leaves no banned instance and changes
   4.84% of the standard cells, but it inherits the frozen route's shorts and detours, so its
   sign-off run fails on routing, antennas, DRC, LVS, slack, clocks and the electrical limits.
+  Each of these now stands in `signoff/pending` under `faience_rro_eco` with its figure.
 - One mutant (slot 3 of the walk queue following an inactive walk) is equivalent by the
   argument in the specification (Verification), and sign-off's proof of it does not finish.
 
