@@ -91,7 +91,7 @@ word reaches only data inputs of the release queue (``runs/place_8_fragment_read
      - -2.006 ns (58 endpoints)
      - -0.484 ns (92 endpoints), 1,842 hold insertions
 
-The route after the tree of ``35ada57`` was still running when this record was written.
+Its route after the tree overflows by 50,530 at 84.5% usage, against 56,044 on ``7120173``.
 
 What is open and what was not run
 ---------------------------------

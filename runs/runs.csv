@@ -69,3 +69,4 @@ route_6_two_ports,35ada57,trial global route,-0.059,-0.42,,39333,,56191,518416,"
 route_6_two_ports,35ada57,clock tree,-0.484,-7.74,0.081,,,59863,584239,"1842 hold insertions"
 eco_1_trial,c028cf7,ECO to GDS and sign-off,-6.838,-5460,-2.552,,80012,59607,611806,"first pass of the same stages, without the frozen route's layer adjustment; 293161 router violations after 1 iteration; 856 antenna nets; 707 LVS shorts; not kept"
 eco_1_trial,c028cf7,ECO to GDS and sign-off,-7.404,-5850,-2.587,,81412,59607,611802,"kit-update ECO on the routed database of route_5_row_route, 1 route iteration; 766 banned replaced, 2864 changes (4.84%); 294794 router violations; 838 antenna nets; 716 LVS shorts"
+route_6_two_ports,35ada57,global route,,,,50530,,59863,584239,"after the tree; usage 84.5%"

@@ -17,9 +17,9 @@ both ports again, which the release rate needs (review finding 20), the walk and
 path release one descriptor per cycle in every run, the reserved descriptor bits are constants,
 the clock gates that missed setup after the tree take their enables from registers, and no
 clock gate takes an input port in its enable. That netlist (`35ada57`)
-has been placed and taken through the trial route and the tree in the two-port floorplan, and
-its predecessor `7120173` through the route after the tree (`runs/route_6_two_ports.rst`). Neither
-was routed, because the global route overflows more than before. The kit-update ECO runs as
+has been placed and taken through the tree and the global route in the two-port floorplan
+(`runs/route_6_two_ports.rst`). It was not routed, because its global route overflows more than
+before. The kit-update ECO runs as
 scripted stages on the routed database of `c028cf7`, the best that exists
 (`runs/eco_1_trial.rst`). Figures name their run and netlist. Slack, power and drop
 figures that rest on the SRAMs' typical-only Liberty are estimates.
@@ -36,7 +36,7 @@ its trial on the routed database of `c028cf7` with the updated kit (`runs/eco_1_
 | Density before the tree | at most 60% per region (plan) | `35ada57`: 9 of 17 regions above, 60.8 to 68.7% (`runs/route_6_two_ports.rst`) | not judged |
 | Setup at placement, ss_100C_1v60 | WNS no worse than -0.67 ns | `35ada57`: -0.059 ns at 21 endpoints (estimate) | |
 | Setup after the tree and its repair, ss_100C_1v60 | met | `35ada57`: -0.484 ns at 92 endpoints; the two-port netlist `9b3dfd0` -0.297 ns at 7 (estimates) | |
-| Global route after the tree | no overflow | 56,044 on `7120173`, 29,431 on `9b3dfd0`, 28,321 on `c028cf7`; the trial route of `35ada57` overflows by 39,333 (`runs/route_6_two_ports.rst`) | reroute of 8,136 nets on the frozen route |
+| Global route after the tree | no overflow | `35ada57`: 50,530 at 84.5% usage (trial route 39,333); 56,044 on `7120173`, 29,431 on `9b3dfd0`, 28,321 on `c028cf7` (`runs/route_6_two_ports.rst`) | reroute of 8,136 nets on the frozen route |
 | Scan chains | 8 within 5%, lockups at domain changes | `35ada57`: 8 chains of 1,307 or 1,308 flops, 10 lockup latches; the shift simulation flushed all 8 on the routed netlist of `c028cf7` | all 8 chains flushed on the ECO netlist |
 | Four-state check after each reset | no unknown control output | all 11 control outputs known in all 4 cases on the synthesized netlist (CI) and on the routed netlist of `c028cf7` | all 4 cases pass on the ECO netlist |
 | update_interval_cycles | at most 2 | 2.00 (`+test=workload`) | RTL unchanged |
@@ -76,8 +76,8 @@ Closed:
 Open, each in `signoff/pending` with its figure:
 
 - The global route overflows on every floorplan and netlist tried: 28,321 after the tree on
-  `c028cf7`, 29,431 with the two-port banks (`9b3dfd0`) and 56,044 on `35ada57`, whose band stands
-  at 62 to 70% before the tree. Three columns, rows at the core edges, streets held to 45%, a
+  `c028cf7`, 29,431 with the two-port banks (`9b3dfd0`) and 50,530 on `35ada57`, whose band stands
+  at 61 to 69% before the tree. Three columns, rows at the core edges, streets held to 45%, a
   clock-gate copy per register cluster, and F and C swapped are recorded
   (`runs/route_3_floorplan_trials.rst` to `runs/route_6_two_ports.rst`). The block is not
   routed clean, so routing, DRC, LVS, antennas, extracted slack, port skew, clock slew and the
