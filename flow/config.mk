@@ -19,6 +19,11 @@ export ADDITIONAL_LIBS = $(foreach macro,$(SRAMS),$(VIEWS_DIR)/$(macro)_TT_1p8V_
 export ABC_CLOCK_PERIOD_IN_PS = 13333
 export SYNTH_HIERARCHICAL = 1
 
+# Constants cross module boundaries only with the hierarchical optimization. Without it a
+# register fed by another unit's constant (a reserved bit, agreement bit 5 at 25 agreements)
+# stays a flop with its power-up value, which the flattened RTL does not have.
+export SYNTH_OPT_HIER = 1
+
 # Yosys's own ABC pass and the full-adder map left ripple chains of fa_1 and 40-level paths in
 # the reorder engine; without them, and with the script that maps for delay, the core_clk paths
 # of the synthesized netlist went from -2.06 ns to +1.48 ns for 6.6% more area.
