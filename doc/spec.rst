@@ -607,6 +607,13 @@ stock synthesis script. Timing needs the delay-mapping synthesis (two-input gate
 map), which gives about 54,000 cells at the same setting, within the limit of 72,000. A lower
 setting would cost the ninth SRAM, so 25 stays.
 
+Synthesis keeps each unit as a module, so that its cells carry the unit's name into placement,
+and it carries constants and unused outputs across the module boundaries (``SYNTH_OPT_HIER``).
+Without that step a unit that registers a constant output of another unit keeps a flop for it.
+At 25 agreements these are agreement bit 5, the upper bit of the frame kind and the reserved bits
+of a slot entry, with the registers that copy them, 148 flops in all. The flattened RTL has none
+of them, and their power-up values reach SRAM inputs.
+
 .. list-table::
    :header-rows: 1
 
