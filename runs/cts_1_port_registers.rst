@@ -104,8 +104,8 @@ ps at ss_100C_1v60, the worst 416 ps, so part of the clock-slew miss comes from 
 from the route. The worst nets are leaves with few sinks and long wires: a register-tree leaf with
 12 sinks over 406 by 359 um, gated leaves of the receive FIFO entries, and the macro-tree leaf
 ``clknet_leaf_60_core_clk``, which spans 443 um because the SRAM clock pin of descriptor bank D3
-was joined to it 446 um from its driver. Two tries on the same placement did not help, and
-neither is kept:
+was joined to it 446 um from its driver. Three tries on the same placement did not help, and
+none is kept:
 
 - ``configure_cts_characterization -max_slew 200e-12`` left the tree, the slack and the hold
   insertions exactly as they were;
@@ -113,6 +113,13 @@ neither is kept:
   leaf buffer's input, together with ``-sink_clustering_max_diameter 100``, raised the count to
   2,159 pins (worst 819 ps, behind a port-register chain that now drove eight tree buffers) and
   the hold insertions from 1,863 to 2,001, while setup after repair went from -0.400 to -0.325 ns.
+- smaller sink clusters alone (``-sink_clustering_size 10 -sink_clustering_max_diameter 60``,
+  against the builder's defaults) with the tree stage of ``99b6d69``, left 1,651 pins
+  over 150 ps (worst 580 ps, on the first lengthening buffer of the splitter's port branch, which
+  now drives six registers spread over its part of the band), 2,004 hold insertions instead of
+  1,863 and setup after repair at -0.399 ns. The worst gated nets kept their slew (0.21 ns on
+  ``retired_clock`` leaves of 16 sinks), because a gate's own subtree spans wherever the placer
+  put its registers, and cluster settings do not bring those registers together.
 
 The slew that sign-off judges is at tt_025C_1v80, where cells are faster, so these counts at the
 slow corner overstate it, but the leaves above must get shorter wires before it can pass.

@@ -78,3 +78,4 @@ release_1_signoff,1bb9e0a,clock tree,-0.484,-7.74,0.081,,,59863,584239,"clean-ch
 release_1_signoff,1bb9e0a,global route,,,,50530,,59863,584239,"after the tree; usage 84.5%"
 release_1_signoff,1bb9e0a,route to GDS and sign-off,-10.948,-2458,-0.812,,59018,59863,584239,"one route iteration, 258591 router violations; 924 antenna nets; 868 LVS shorts; SIGNOFF FAIL (structure, record) with 8 checks open"
 synth_3_constants,aa240a2,synthesis,,,,,,51715,410643,"SYNTH_OPT_HIER: 10312 flops instead of 10460, none with a tied D; signoff --only rtl on the scan netlist passes (24 points on random runs, no difference)"
+cts_1_port_registers,99b6d69,clock tree,-0.399,-4.14,0.065,,,,,"sink clusters of 10 sinks and 60 um on the placement of release_1_signoff; 1651 clock pins over 150 ps at ss (1639 with the defaults); 2004 hold insertions; not kept"
