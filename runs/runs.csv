@@ -79,3 +79,5 @@ release_1_signoff,1bb9e0a,global route,,,,50530,,59863,584239,"after the tree; u
 release_1_signoff,1bb9e0a,route to GDS and sign-off,-10.948,-2458,-0.812,,59018,59863,584239,"one route iteration, 258591 router violations; 924 antenna nets; 868 LVS shorts; SIGNOFF FAIL (structure, record) with 8 checks open"
 synth_3_constants,aa240a2,synthesis,,,,,,51715,410643,"SYNTH_OPT_HIER: 10312 flops instead of 10460, none with a tied D; signoff --only rtl on the scan netlist passes (24 points on random runs, no difference)"
 cts_1_port_registers,99b6d69,clock tree,-0.399,-4.14,0.065,,,,,"sink clusters of 10 sinks and 60 um on the placement of release_1_signoff; 1651 clock pins over 150 ps at ss (1639 with the defaults); 2004 hold insertions; not kept"
+route_7_adjustment,99b6d69,global route,,,,32508,,59927,584780,"adjustment 0.1 after the tree of cts_1_port_registers; usage 77.2%; not kept"
+route_7_adjustment,99b6d69,global route,,,,15401,,59927,584780,"adjustment 0.0; usage 68.9%; 12321 of the overflow over the SRAMs from 949 nets whose units sit on both sides of F and B; not kept"
