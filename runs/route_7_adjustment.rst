@@ -45,8 +45,8 @@ cross the SRAMs for 949 nets, 167 mm in all (own script on the failed route's da
 they are not nets that must cross a macro: most are buffered nets of the parser, the
 defragmentation unit and the descriptor store whose cells sit on both sides of F and B. At
 placement the parser has 24% of its area in the north street west of B, 25% in the south
-street under B and the rest in the band west of F, the gap between F and B and the south street
-west of B, so its own nets run from one street to the other.
+street under B and the rest spread from the band west of F to the south street east of B, so
+its own nets run from one street to the other.
 
 So the overflow has two parts. With the stock margin it is global: the band's streets need more
 track than met1 to met4 give them less 20%, as ``route_1_capacity`` found for the freeze netlist.
@@ -54,4 +54,5 @@ Without the margin it is topological: units that the placer spreads on both side
 join their halves over it. Neither route is kept. An adjustment of 0.0 leaves the detailed router
 no room for pin access on met1, where the cell pins and the followpins sit, and the route still
 overflows. Keeping each unit on one side of each SRAM would need room that the west of the band
-does not have: the regions west of B already stand at 64% of their rows before the tree.
+does not have: the streets, gap and margin west of B hold 113,000 um2 of cells at placement,
+about 64% of their rows by our estimate of the row area.
