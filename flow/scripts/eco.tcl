@@ -175,7 +175,29 @@ foreach inst [$block getInsts] {
 set report $::build/reports/eco_placement.rpt
 if {[catch {detailed_placement -max_displacement [setting eco max_displacement] -report_file_name $report} message]} {
   puts "eco: legalization within [setting eco max_displacement] um failed ($message), retried within [setting eco retry_displacement] um"
-  detailed_placement -max_displacement [setting eco retry_displacement] -report_file_name $report
+  if {[catch {detailed_placement -max_displacement [setting eco retry_displacement] -report_file_name $report} message]} {
+    # A few new cells can find no gap at all among the locked ones in a full region. Frozen
+    # logic cells may then step aside, while the tree and the registers stay where they are.
+    set freed 0
+    foreach {inst status} $held {
+      set master [$inst getMaster]
+      if {[$master isSequential] || [regexp {clkbuf|clkinv|dlclkp|clkdlybuf|tapvpwrvgnd} [$master getName]]} {
+        continue
+      }
+      set drives_clock 0
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+          set drives_clock 1
+        }
+      }
+      if {!$drives_clock} {
+        $inst setPlacementStatus PLACED
+        incr freed
+      }
+    }
+    puts "eco: legalization failed again ($message), retried with $freed frozen logic cells free to move"
+    detailed_placement -max_displacement [setting eco retry_displacement] -report_file_name $report
+  }
 }
 foreach {inst status} $held {
   $inst setPlacementStatus $status
