@@ -2,19 +2,19 @@ name,figure,value
 faience_rro,bench_bar_latency_cycles,7
 faience_rro,bench_release_interval_cycles,1
 faience_rro,bench_update_interval_cycles,2
-faience_rro,cell_area_um2,584239
+faience_rro,cell_area_um2,584935
 faience_rro,core_area_um2,3.27954e+06
 faience_rro,die_area_um2,3.35822e+06
 faience_rro,excepted_endpoints,3132
 faience_rro,exceptions,12
-faience_rro,hold_slack_ns,-0.811618
+faience_rro,hold_slack_ns,-3.94501
 faience_rro,max_delays_ns,53.333
 faience_rro,period_ns,13.333
-faience_rro,power_mw,81.6211
-faience_rro,setup_slack_ns,-10.9479
-faience_rro,synth_cells,52757
-faience_rro,timed_endpoints,43669
-faience_rro,wire_length_um,4.2042e+06
+faience_rro,power_mw,81.97
+faience_rro,setup_slack_ns,-10.1015
+faience_rro,synth_cells,51706
+faience_rro,timed_endpoints,43179
+faience_rro,wire_length_um,4.16887e+06
 faience_rro_eco,bench_bar_latency_cycles,7
 faience_rro_eco,bench_release_interval_cycles,1
 faience_rro_eco,bench_update_interval_cycles,2

@@ -1,0 +1,107 @@
+Second clean-checkout sign-off run
+=================================
+
+We cloned ``aa240a2`` into an empty folder and ran ``make THREADS=8 ALLOW_ROUTING_FAULTS=1
+ROUTE_ITERATIONS=1 signoff`` in it, as for ``release_1_signoff``. It is the first run of the tree
+stage of ``cts_1_port_registers`` (port-register lengthening, ``rx_clk`` balancing, the
+``shift_hold`` stage) and of the synthesis of ``synth_3_constants`` from a clean checkout. The
+frozen design ran to GDS, hand-off views and its sign-off in 2 h 08 min. The ECO stage then
+stopped in its legalization:
+
+.. code-block:: text
+
+   eco: legalization within 100 30 um failed (DPL-0036), retried within 400 100 um
+   [INFO DPL-0034] Detailed placement failed on the following 3 instances:
+   [INFO DPL-0035]  u_amsdu_splitter/request_pointer$_SDFFE_PN0P_
+   [INFO DPL-0035]  u_staging_buffer/wire10261
+   [INFO DPL-0035]  u_staging_buffer/wire10257
+   [ERROR DPL-0036] Detailed placement failed.
+
+so the ECO's checks and its sign-off had no database. The three cells sit in the band west of F,
+where every frozen cell was locked and no gap was left within 400 um and 100 rows. ``6dda85c``
+adds a third try in which frozen logic cells may move, while clock-tree cells, registers and taps
+stay locked, and the ECO steps of ``make signoff`` were run again on the same build with that
+script (below).
+
+Frozen design
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``release_1_signoff`` (``1bb9e0a``)
+     - This run (``aa240a2``)
+   * - cells synthesized (sign-off's count)
+     - 52,757
+     - 51,706
+   * - registers
+     - 10,460
+     - 10,312
+   * - setup after the tree and its repair (placement parasitics)
+     - -0.484 ns, 92 endpoints
+     - -0.423 ns, 69 endpoints
+   * - hold insertions at the tree, shift stage
+     - 1,842, none
+     - 2,361, 18
+   * - global route after the tree
+     - 50,530 at 84.5%
+     - 48,312 at 83.9%
+   * - router violations after one iteration
+     - 258,591
+     - 246,203
+   * - sign-off routing markers, shorts
+     - 36,923, 75,317
+     - 36,955, 71,407
+   * - DRC, antenna nets, LVS shorts
+     - 59,018, 924, 868
+     - 55,075, 941, 976
+   * - setup, ss_100C_1v60
+     - -10.948 ns
+     - -10.102 ns
+   * - hold, func ss / tt / ff
+     - -0.530 / -0.441 / -0.264 ns
+     - -3.945 / -2.550 / -1.408 ns
+   * - hold, shift ss
+     - -0.812 ns (synchronizer inputs)
+     - -3.945 ns (the functional path in the defragmentation unit)
+   * - ``core_clk`` port skew, ss_100C_1v60
+     - 1.119 ns, 57 of 666 over
+     - 3.017 ns, 26 of 666 over
+   * - ``rx_clk`` port skew
+     - 0.874 ns
+     - 0.856 ns
+   * - clock-pin slew, tt_025C_1v80
+     - 1,547.8 ps
+     - 5,147.6 ps
+   * - slew and capacitance pins over, ss_100C_1v60
+     - 1,762 and 520
+     - 1,937 and 559
+   * - power, IR drop
+     - 81.62 mW, 0.125%
+     - 81.97 mW, 0.126% (estimates)
+   * - ``rtl`` check
+     - 53 random differences
+     - passes
+   * - verdict
+     - FAIL, 19 pass (structure, record)
+     - FAIL, 21 pass (record)
+
+The ``rtl`` check passes on the routed netlist, as the preview of ``synth_3_constants`` found, and
+``record`` failed only because setup and hold moved from the recorded figures. Rerun with
+``--record`` on the same build, the frozen design gives SIGNOFF OPEN.
+
+Two new misses come from the tree stage and one from the route. The worst ``core_clk`` port
+register, ``u_amsdu_splitter/split_done``, hangs directly from ``clknet_3_2_0_core_clk_regs``, a
+net of the register tree that also drives eight tree buffers spread from x = 40 to 1,468 um. The
+lengthening took that net for the register's branch, put two ``clkbuf_8`` at its driver and moved
+all nine loads behind them, so one ``clkbuf_8`` drove 5.1 mm of clock wire. That register's
+clock arrives at 8.667 ns against a mean of 5.651 ns, with 5.1 ns of slew and a pulse-width miss
+of 6.4 ns at ss_100C_1v60. The hold misses lie mostly inside the defragmentation unit (worst
+``job_phase[1]`` to F's ``csb1``, -3.945 ns), whose gated context clocks the route shorted
+together near (800, 1062) um (``Cut_Short/via3`` between ``clknet_0_u_defrag/g_context[0].retired_clock``
+and its neighbours). The removal misses on the synchronizer resets of ``u_rx_fifo`` (-2.464 ns)
+are new as well.
+
+What was not run: no clean route exists, so these timing figures rest on a route that shorts and
+detours, and only the lengthening fault is traced to its cause.
