@@ -81,3 +81,6 @@ synth_3_constants,aa240a2,synthesis,,,,,,51715,410643,"SYNTH_OPT_HIER: 10312 flo
 cts_1_port_registers,99b6d69,clock tree,-0.399,-4.14,0.065,,,,,"sink clusters of 10 sinks and 60 um on the placement of release_1_signoff; 1651 clock pins over 150 ps at ss (1639 with the defaults); 2004 hold insertions; not kept"
 route_7_adjustment,99b6d69,global route,,,,32508,,59927,584780,"adjustment 0.1 after the tree of cts_1_port_registers; usage 77.2%; not kept"
 route_7_adjustment,99b6d69,global route,,,,15401,,59927,584780,"adjustment 0.0; usage 68.9%; 12321 of the overflow over the SRAMs from 949 nets whose units sit on both sides of F and B; not kept"
+signoff_2_clean_checkout,aa240a2,clock tree,-0.423,-4.97,0.091,,,,,"clean-checkout make signoff at 8 threads, netlist of aa240a2 (51706 cells); 2361 hold insertions; shift stage 18 buffers"
+signoff_2_clean_checkout,aa240a2,global route,,,,48312,,59597,584935,"after the tree; usage 83.9%"
+signoff_2_clean_checkout,aa240a2,route to GDS and sign-off,-10.102,-3363,-3.945,,55075,59597,584935,"one route iteration, 246203 router violations; 941 antenna nets; 976 LVS shorts; rtl passes; SIGNOFF OPEN with 21 checks passed after --record; the ECO stopped in legalization (DPL-0036)"
