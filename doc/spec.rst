@@ -873,9 +873,11 @@ Sign-off holds the port registers of each clock within 3% of its period or 0.5 n
 at every corner, which is 0.5 ns for ``core_clk``, 0.8 ns for ``lite_clk`` and 0.75 ns for
 ``rx_clk``. After the balancing, the registers that an input port reaches or that reach an output port are grouped by
 the branch they hang from: the output of the clock gate above them, or their leaf net if they have
-none. A branch whose port registers sit more than 0.25 ns early is lengthened at its head by one
-``clkbuf_8`` for every 0.25 ns, which moves the rest of the branch with it, and the measure is
-taken once more. The release sequencer's output stage, whose 50 port registers stood 0.94 ns
+none. A branch whose port registers sit more than 0.25 ns early is lengthened by one
+``clkbuf_8`` for every 0.25 ns, and the measure is taken once more. A gated branch takes the
+buffers at its head, which moves the rest of the branch with it. An ungated register's own clock
+net can be a net of the register tree that also drives tree buffers across the block, so there
+only the port registers move behind the new buffers, which stand at their centre. The release sequencer's output stage, whose 50 port registers stood 0.94 ns
 early, is the main case. Late branches are left as they are, so a port register that the route
 makes late still shows (``cts_1_port_registers``).
 

@@ -122,7 +122,7 @@ proc clock_offset {clock} {
 }
 
 # A chain of clkbuf_8 right after the driver of a clock net, which then drives all old loads
-proc lengthen_net {net count prefix} {
+proc lengthen_net {net count prefix {only {}}} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
   set loads {}
@@ -136,6 +136,18 @@ proc lengthen_net {net count prefix} {
   }
   if {$place eq ""} {
     set place [lrange [[lindex $loads 0] getAvgXY] 1 2]
+  }
+  # Given some of the loads, only they move behind the chain, which stands at their centre.
+  if {[llength $only]} {
+    set loads $only
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $loads {
+      lassign [$iterm getAvgXY] - pin_x pin_y
+      set sum_x [expr {$sum_x + $pin_x}]
+      set sum_y [expr {$sum_y + $pin_y}]
+    }
+    set place [list [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]]
   }
   lassign $place x y
   set existing [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] ${prefix}_*]]
@@ -237,6 +249,15 @@ proc branch_net {instance} {
   }
 }
 
+proc head_is_gate {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match *dlclkp* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Port registers must lie within 0.5 ns of their clock's mean at the slow corner. A branch whose
 # port registers sit early is lengthened at its head, and the rest of the branch moves with it.
 # The bound of 0.25 ns leaves room for the route.
@@ -248,15 +269,25 @@ proc align_port_registers {clock registers bound} {
   }
   set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
   set branches {}
+  set members {}
   dict for {name arrival} $arrivals {
-    dict lappend branches [branch_net [dict get $registers $name]] $arrival
+    set instance [dict get $registers $name]
+    set head [branch_net $instance]
+    dict lappend branches $head $arrival
+    dict lappend members $head [[sta::sta_to_db_inst $instance] findITerm CLK]
   }
   set moved 0
   dict for {net times} $branches {
     set early [expr {$mean - [tcl::mathop::+ {*}$times] / [llength $times]}]
     if {$early > $bound} {
       set count [expr {int(round($early / 0.25))}]
-      lengthen_net $net $count port_align
+      # A gate's branch moves as a whole. A tree net without a gate can also drive buffers and
+      # other registers across the block, so there only the port registers move.
+      if {[head_is_gate $net]} {
+        lengthen_net $net $count port_align
+      } else {
+        lengthen_net $net $count port_align [dict get $members $net]
+      }
       incr moved
       puts [format "cts: %s, %d port registers %.3f ns early, %d buffers" [$net getName] \
         [llength $times] $early $count]
