@@ -18,17 +18,17 @@ faience_rro,wire_length_um,4.16887e+06
 faience_rro_eco,bench_bar_latency_cycles,7
 faience_rro_eco,bench_release_interval_cycles,1
 faience_rro_eco,bench_update_interval_cycles,2
-faience_rro_eco,cell_area_um2,602637
+faience_rro_eco,cell_area_um2,616815
 faience_rro_eco,core_area_um2,3.27954e+06
 faience_rro_eco,die_area_um2,3.35822e+06
-faience_rro_eco,eco_changed_pct,5.05556
+faience_rro_eco,eco_changed_pct,7.59635
 faience_rro_eco,excepted_endpoints,3132
 faience_rro_eco,exceptions,12
-faience_rro_eco,hold_slack_ns,-0.999549
+faience_rro_eco,hold_slack_ns,-3.50577
 faience_rro_eco,max_delays_ns,53.333
 faience_rro_eco,period_ns,13.333
-faience_rro_eco,power_mw,82.4213
-faience_rro_eco,setup_slack_ns,-5.28861
-faience_rro_eco,synth_cells,52757
-faience_rro_eco,timed_endpoints,43669
-faience_rro_eco,wire_length_um,4.30549e+06
+faience_rro_eco,power_mw,83.1854
+faience_rro_eco,setup_slack_ns,-9.80159
+faience_rro_eco,synth_cells,51706
+faience_rro_eco,timed_endpoints,43179
+faience_rro_eco,wire_length_um,4.39495e+06

@@ -6,53 +6,51 @@ the FCS, splits A-MSDUs and sends every MSDU to the chip's buffer manager, and g
 64-bit descriptor for every MPDU, in sequence-number order within each block-ack agreement. It is
 one flat hard block on sky130_fd_sc_hd with nine OpenRAM SRAM macros, at 75 MHz (ss_100C_1v60).
 
-![routed 35ada57 in the release run: nine SRAMs, six in rows along the north and south core edges and three in the band of logic between them, with the wires that the overflowing route ran over them](runs/release_routed.png)
+![routed aa240a2 in the second clean-checkout run: nine SRAMs, six in rows along the north and south core edges and three in the band of logic between them, with the wires that the overflowing route ran over them](runs/signoff_2_routed.png)
 
-**Release 1.0** is declared on `1bb9e0a`, with the pending list as it stood there. Its figures
-come from one `make signoff` in a clean checkout of that commit (`runs/release_1_signoff.rst`),
-which built the netlist of `35ada57` to GDS, ran the kit-update ECO on the routed database and
-signed off both. **Neither design is signed off.** The global route after the tree overflows by
-50,530, so the run used `ALLOW_ROUTING_FAULTS=1` and one detailed-route iteration, and every
-layout and extracted-timing check inherits the overflow. The frozen design gave SIGNOFF FAIL with
-19 checks passed, and the ECO SIGNOFF FAIL with 20 passed. Each check that failed is named below
-with its figure and cause. Slack, power and drop figures rest on the SRAMs' typical-only Liberty
-and are estimates.
+**Release 1.0** is declared on `1bb9e0a` (`runs/release_1_signoff.rst`). The figures below come
+from a second `make signoff` in a clean checkout of `aa240a2` (`runs/signoff_2_clean_checkout.rst`),
+whose ECO stopped in legalization; its ECO steps ran again on the same build with the ECO script
+of `6dda85c`. **Neither design is signed off.** The global route after the tree overflows by
+48,312, so the run used `ALLOW_ROUTING_FAULTS=1` and one detailed-route iteration, and every
+layout and extracted-timing check inherits the overflow. Run with `--record` on that build, both
+designs give SIGNOFF OPEN: 21 checks pass on the frozen design and 22 on the ECO, the `rtl` check
+among them, and every failing check stands in `signoff/pending` with its figure and cause. Slack,
+power and drop figures rest on the SRAMs' typical-only Liberty and are estimates.
 
-Later commits change no figure of the release run. `424ef23` argues the control survivor
-equivalent, `4905a6a` lists the reserved descriptor bits as constant outputs, which the run's
-structure check asked for, `f1d758f` changes the tree stage for port skew and shift-mode hold
-(`runs/cts_1_port_registers.rst`, whose figures come from a second overflowing route and are
-named as such), and the commits after it record the run's figures and pending rows.
+`329fb08` mends the tree stage's lengthening of early port registers, whose fault gave the run's
+worst port skew and clock slew (one register behind a `clkbuf_8` driving 5.1 mm); it has not run
+from a clean checkout (`runs/signoff_2_clean_checkout.rst`).
 
 ## Targets and results
 
-Both columns come from the release run on `1bb9e0a` unless a row names another run.
+Both columns come from the run on `aa240a2` unless a row names another run.
 
 | Target | Specification | Frozen design | Kit-update ECO |
 |---|---|---|---|
-| Standard cells | about 36,000 (limit 72,000) | 52,757 after synthesis of `35ada57` with the delay-mapping script that timing needs; 50,403 by sign-off's count without buffers and ties; `AGREEMENTS` = 25 was chosen at 36,883 on the stock script (`runs/synth_agreements.rst`) | 60,389 placed: 526 added, 2,527 changed in master, none removed, 5.10% (`make check-eco`) |
+| Standard cells | about 36,000 (limit 72,000) | 51,706 after synthesis with the delay-mapping script that timing needs; 49,180 by sign-off's count without buffers and ties; `AGREEMENTS` = 25 was chosen at 36,883 on the stock script (`runs/synth_agreements.rst`) | 60,924 placed: 1,327 added, 3,301 changed in master, none removed, 7.77% (`make check-eco`; sign-off counts 7.60%) |
 | Outline | aspect 1.5:1 at 48%, fixed at freeze | die 2,244.80 x 1,496.00 um (3,358,221 um2), 48.17% at the floorplan (`make check-floorplan`) | same die, core, pins and SRAM places (`make check-eco`; sign-off's frozen check passes) |
-| Density before the tree | at most 60% per region (plan) | 9 of 17 regions above, 60.8 to 68.7% (`runs/route_6_two_ports.rst`) | not judged |
-| Setup after the tree and its repair, ss_100C_1v60 | met | -0.484 ns at 92 endpoints; -0.400 ns at 46 with the tree of `f1d758f` (estimates, `runs/cts_1_port_registers.rst`) | |
-| Global route after the tree | no overflow | 50,530 at 84.5% usage (`runs/route_6_two_ports.rst`) | reroute of 8,816 nets on the frozen route |
-| Scan chains | 8 within 5%, lockups at domain changes | 8 chains of 1,307 or 1,308 flops, 10 lockup latches; the shift simulation flushed all 8 on the routed netlist | all 8 flushed on the ECO netlist |
+| Density before the tree | at most 60% per region (plan) | 9 of 17 regions above, 61.3 to 67.4% | not judged |
+| Setup after the tree and its repair, ss_100C_1v60 | met | -0.423 ns at 69 endpoints (estimate) | |
+| Global route after the tree | no overflow | 48,312 at 83.9% usage; 15,401 at 68.9% with no layer adjustment (`runs/route_7_adjustment.rst`) | reroute of 11,468 nets on the frozen route |
+| Scan chains | 8 within 5%, lockups at domain changes | 8 chains of 1,289 flops, 12 lockup latches; the shift simulation flushed all 8 on the routed netlist | all 8 flushed on the ECO netlist |
 | Four-state check after each reset | no unknown control output | all 4 cases pass on the routed netlist | all 4 cases pass |
 | update_interval_cycles | at most 2 | 2 | RTL unchanged |
 | release_interval_cycles | at most 1 | 1 in every run that times a back-to-back release | RTL unchanged |
 | bar_latency_cycles | at most 7 | 7 | RTL unchanged |
-| Bench, coverage, mutants | all runs pass; 90% of lines and branches; 85% of 30, 70% of 20 in control | 12 of 12 runs; 98.7% of lines, 98.0% of branches; 29 of 30, 19 of 20; both survivors are argued equivalent in the specification (Verification), survivor 93 since `424ef23` | RTL unchanged |
-| Banned-class cells | none after the ECO, at most 8% changed | 841 in the routed netlist | 0 left, 5.10% changed (sign-off counts 5.06%) |
-| Detailed route | clean | 258,591 router violations after one iteration; sign-off: 36,923 markers, 75,317 shorts, no opens | 456,054 after the reroute; 39,173 markers, 108,110 shorts, no opens |
-| DRC, antennas | clean | 59,018 DRC violations, 924 antenna nets | 126,463, 788 |
-| LVS | clean | 868 shorts and 142,840 wires on the SRAMs' inner met1, no opens | 881 shorts, no opens |
-| Extracted setup, ss_100C_1v60, 5% OCV | met | core_clk -10.948 ns at 1,801 endpoints, no repair after the tree; +0.512 ns at tt_025C_1v80 | -5.289 ns at 1,376 endpoints on the updated kit |
-| Extracted hold | met | -0.530 ns (func, ss), -0.264 ns (func, ff), -0.812 ns (shift, ss, synchronizer inputs) | -0.278 ns (func, ss), -1.000 ns (shift, ss) |
-| Port skew, clock-pin slew | 0.5 ns at port registers, 150 ps at tt_025C_1v80 | core_clk 1.119 ns, rx_clk 0.874 ns; 1,547.8 ps from detoured clock wires; the tree of `f1d758f` gave core_clk 0.527 ns on a second overflowing route | 1.143 ns, 0.948 ns; 1,748.4 ps |
-| Slew and capacitance | Liberty and SDC limits | 1,762 and 520 pins over at ss_100C_1v60, on detoured nets | 763 and 204 |
-| Static IR drop | at most 3% per rail | 0.113% VDD, 0.125% VSS (estimate) | 0.098%, 0.118% (estimate) |
-| Power, workload | reported | 81.62 mW at tt_025C_1v80, 60.63 mW of it in the SRAMs (estimate) | 82.42 mW (estimate) |
-| `rtl` check | proof and random runs agree | proof of all 148 outputs and 525 macro inputs; the random runs find 53 differences, all in cycle 0 at SRAM inputs | 52, the same kind |
-| Whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL: 19 pass; structure and record failed, 8 open | SIGNOFF FAIL: 20 pass, frozen among them; rtl, structure and record failed, 7 open |
+| Bench, coverage, mutants | all runs pass; 90% of lines and branches; 85% of 30, 70% of 20 in control | 12 of 12 runs; 98.7% of lines, 98.0% of branches; 29 of 30, 19 of 20; both survivors are argued equivalent in the specification (Verification) | RTL unchanged |
+| Banned-class cells | none after the ECO, at most 8% changed | 819 in the routed netlist | 0 left, 7.77% changed |
+| Detailed route | clean | 246,203 router violations after one iteration; sign-off: 36,955 markers, 71,407 shorts, no opens | 594,563 after the reroute; 43,117 markers, 118,697 shorts, no opens |
+| DRC, antennas | clean | 55,075 DRC violations, 941 antenna nets | 139,408, 777 |
+| LVS | clean | 976 shorts and 138,383 wires on the SRAMs' inner met1, no opens | 1,009 shorts, no opens |
+| Extracted setup, ss_100C_1v60, 5% OCV | met | core_clk -10.102 ns at 1,897 endpoints, no repair after the tree; -0.724 ns at tt_025C_1v80 | -9.802 ns at 2,404 endpoints on the updated kit; output setup -5.877 ns |
+| Extracted hold | met | -3.945 ns (func and shift, ss), -1.408 ns (func, ff); removal -2.464 ns | -2.495 ns (func, ss), -3.506 ns (shift, ss) |
+| Port skew, clock-pin slew | 0.5 ns at port registers, 150 ps at tt_025C_1v80 | core_clk 3.017 ns, rx_clk 0.856 ns; 5,147.6 ps, both worst on the register that `329fb08` mends | 3.283 ns, 0.979 ns; 5,503.4 ps |
+| Slew and capacitance | Liberty and SDC limits | 1,937 and 559 pins over at ss_100C_1v60, on detoured nets | 1,161 and 236 |
+| Static IR drop | at most 3% per rail | 0.113% VDD, 0.126% VSS (estimate) | 0.098%, 0.120% (estimate) |
+| Power, workload | reported | 81.97 mW at tt_025C_1v80, 60.63 mW of it in the SRAMs (estimate) | 83.19 mW (estimate) |
+| `rtl` check | proof and random runs agree | passes: 24 points rest on random runs, none differs (`runs/synth_3_constants.rst`) | passes |
+| Whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL: 21 pass, record failed, 7 open; OPEN after `--record` | SIGNOFF FAIL: 22 pass, record failed, 7 open; OPEN after `--record` |
 
 ## What is closed and what is open
 
@@ -64,46 +62,44 @@ Closed:
 - The RTL at full size with its nine SRAMs. It meets the update, release and BAR figures in
   every run (2, 1, 7), with coverage and mutants above their bars.
 - The outline from the 48% rule, the constraints of both modes, and every flow stage from
-  synthesis to GDS and the hand-off views, run end to end from a clean checkout of `1bb9e0a`.
-  The tree stage of `f1d758f` and its new `shift_hold` stage ran on the release run's placement
-  through extraction, not yet from a clean checkout.
+  synthesis to GDS and the hand-off views, run end to end from a clean checkout of `aa240a2`,
+  the tree stage with its `rx_clk` balancing, port-register lengthening and `shift_hold` stage
+  among them.
 - The scan shift simulation, the four-state check, the floorplan and scan check, the feed-point
   check and the check that no clock gate takes an input port in its enable.
 - The kit-update scripts and their test (`make kit kit-test`), the ECO stages (`make eco`), the
   ECO's check against the frozen database (`make check-eco`, with its failing copies) and its
   sign-off configuration (`signoff/faience_rro_eco.toml`).
 - The hand-off views of both designs (`make handoff`, `make handoff-eco`) and the integration
-  notes (`doc/integration.rst`).
-- In the release run, the checks design, size, bench, coverage, mutants, gatesim, equiv,
-  crossings, placement, macros, grid, power, IR drop, corners, parasitics, sdc, constrained,
-  exceptions and goals on both designs, and frozen on the ECO.
+  notes (`doc/integration.rst`, whose figures name the release run).
+- In the run on `aa240a2`, the checks design, size, bench, coverage, mutants, gatesim, equiv,
+  rtl, structure, crossings, placement, macros, grid, power, IR drop, corners, parasitics, sdc,
+  constrained, exceptions and goals on both designs, and frozen on the ECO.
+- The `rtl` check, open since the first routed netlist: synthesis kept flops for other units'
+  constants, whose power-up values reached SRAM inputs. Synthesis now carries constants across
+  unit boundaries (`SYNTH_OPT_HIER`), which removed 148 flops (`runs/synth_3_constants.rst`).
 
-Failed in the release run and mended since:
+Failed in the run on `aa240a2` and mended since:
 
-- structure, on both designs: the reserved descriptor bits 63 to 49 are constant outputs by the
-  interface specification and were not listed. The configurations list them from `4905a6a`.
-- record, on both designs: the figures moved from those of `c028cf7`, and the ECO had no row.
-  They were recorded from the release build with `signoff run --record`.
-- rtl on the ECO had no pending row. It has one now.
-
-Run again on the same build with the configurations of `4905a6a` and the pending rows of
-`35f7a15`, both designs give SIGNOFF OPEN: 20 checks pass on the frozen design and 21 on the ECO,
-and every failing check stands in `signoff/pending`.
+- record, on both designs: setup and hold moved from the recorded figures. They were recorded
+  from the run's build with `signoff run --record`, which then gave SIGNOFF OPEN on both.
+- The ECO's legalization found no gap for three cells among the locked frozen ones (DPL-0036).
+  `6dda85c` adds a try in which frozen logic cells may move, which the ECO steps then used.
+- The tree stage's lengthening moved a whole register-tree net behind two `clkbuf_8` for one
+  early port register. `329fb08` moves only the port registers when their branch has no gate.
 
 Open, each in `signoff/pending` with its figure:
 
 - The global route overflows on every floorplan and netlist tried: 28,321 after the tree on
-  `c028cf7`, 29,431 with the two-port banks (`9b3dfd0`) and 50,530 on `35ada57`, whose band stands
-  at 61 to 69% before the tree and whose standard cells fill 68.6% of the rows after the tree.
-  Three columns, rows at the core edges, streets held to 45%, a clock-gate copy per register
-  cluster, F and C swapped, and a tree of smaller buffers are recorded
-  (`runs/route_3_floorplan_trials.rst` to `runs/cts_1_port_registers.rst`). The block is not
+  `c028cf7`, 29,431 with the two-port banks (`9b3dfd0`), 50,530 on `35ada57` and 48,312 on
+  `aa240a2`, whose standard cells fill two thirds of the rows after the tree. Without any layer
+  adjustment it still overflows by 15,401, then mostly from units that the placer puts on both
+  sides of a band SRAM. Three columns, rows at the core edges, streets held to 45%, a clock-gate
+  copy per register cluster, F and C swapped, a tree of smaller buffers and the adjustment are
+  recorded (`runs/route_1_capacity.rst` to `runs/route_7_adjustment.rst`). The block is not
   routed clean, so routing, DRC, LVS, antennas, extracted slack, port skew, clock slew and the
   electrical limits of both designs stand at the figures of the overflowing route.
-- Setup after the tree misses by 0.400 ns at 46 endpoints with the current tree stage
-  (placement parasitics).
-- The `rtl` check's random runs find 52 or 53 differences on both designs, all in cycle 0 and at
-  SRAM inputs that the proof shows equal as functions of the registers. The cause is not found.
+- Setup after the tree misses by 0.423 ns at 69 endpoints (placement parasitics).
 - Density before the tree is above the plan's 60% in 9 of 17 regions.
 - Two mutants are equivalent by the arguments in the specification (Verification), and
   sign-off's analysis of neither finishes, so both stay survivors.
@@ -140,7 +136,8 @@ flow through global placement, scan stitching and detailed placement with both m
 and scan check, the check of clock gates enabled from input ports, the kit update's test and the
 four-state check, each of the project's checks with its failing case. The full build to GDS, the
 ECO, the hand-off views of both designs and the whole sign-off run of both is `make signoff`,
-which runs outside CI. It took 3.5 hours at `THREADS=8` in the release run. While the global
+which runs outside CI. It took 3.5 hours at `THREADS=8` in the release run and 2 hours 8 minutes
+to the frozen design's sign-off in the run on `aa240a2`. While the global
 route overflows it needs `ALLOW_ROUTING_FAULTS=1` and a bound such as `ROUTE_ITERATIONS=1`. Each
 of its steps runs even when an earlier one fails, and `build/reports/signoff_steps.txt` lists
 their verdicts.
