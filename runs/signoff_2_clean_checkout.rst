@@ -103,5 +103,56 @@ together near (800, 1062) um (``Cut_Short/via3`` between ``clknet_0_u_defrag/g_c
 and its neighbours). The removal misses on the synchronizer resets of ``u_rx_fifo`` (-2.464 ns)
 are new as well.
 
+Kit-update ECO
+--------------
+
+The ECO steps of ``make signoff`` (``eco check-eco check-eco-cases handoff-eco``, the feed-point,
+four-state and scan-shift checks on the ECO, and its sign-off) ran again on the same build with
+the ECO script of ``6dda85c``. The second legalization failed as before, and the third, with
+43,799 frozen logic cells free to move, placed every cell:
+
+.. code-block:: text
+
+   eco: hold repair added 1154 removed 0 resized 0; since the frozen database 4628 changes, 7.77% of 59597 (limit 8%)
+   eco: legalization failed again (DPL-0036), retried with 43799 frozen logic cells free to move
+   eco: 2721 frozen instances moved
+   eco: 11573 nets lose their wires for the reroute
+   eco: 0 banned instances left
+
+Every ECO step passed, and sign-off's ``frozen`` check found no change to ports, logic, clock
+tree, pins, pin order or outline. The hold repair took 1,154 buffers for a frozen route whose
+fast-corner hold misses by 1.558 ns, so the change count came to 7.77% against the limit of 8%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``release_1_signoff``
+     - This run
+   * - banned instances before, after
+     - 841, 0
+     - 819, 0
+   * - cells added, resized, share (``make check-eco``)
+     - 526, 2,527, 5.10%
+     - 1,327, 3,301, 7.77%
+   * - nets rerouted, router violations after one iteration
+     - 8,816, 456,054
+     - 11,468, 594,563
+   * - DRC, antenna nets, LVS shorts
+     - 126,463, 788, 881
+     - 139,408, 777, 1,009
+   * - setup, output setup, ss_100C_1v60
+     - -5.289 ns, -4.971 ns
+     - -9.802 ns, -5.877 ns
+   * - hold, func ss / shift ss
+     - -0.278 / -1.000 ns
+     - -2.495 / -3.506 ns
+   * - port skew, clock-pin slew
+     - 1.143 ns, 1,748.4 ps
+     - 3.283 ns, 5,503.4 ps
+   * - verdict
+     - FAIL, 20 pass (rtl, structure, record)
+     - FAIL, 22 pass (record); OPEN after ``--record``
+
 What was not run: no clean route exists, so these timing figures rest on a route that shorts and
 detours, and only the lengthening fault is traced to its cause.
