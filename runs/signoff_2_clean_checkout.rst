@@ -103,6 +103,44 @@ together near (800, 1062) um (``Cut_Short/via3`` between ``clknet_0_u_defrag/g_c
 and its neighbours). The removal misses on the synchronizer resets of ``u_rx_fifo`` (-2.464 ns)
 are new as well.
 
+The lengthening fix
+-------------------
+
+``329fb08`` moves only the port registers behind the lengthening buffers when their branch has no
+gate. We took the placement of this run through the changed tree stage, ``shift_hold``, the
+global route (48,289 overflow), one detailed-route iteration (245,891 router violations) and the
+final stage, and ran ``signoff run --only slack,clocks,electrical`` on it. ``split_done`` now sits
+behind two ``clkbuf_8`` beside it, and ``clknet_3_2_0_core_clk_regs`` keeps its ``clkbuf_16``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off, routed)
+     - This run
+     - With ``329fb08``
+   * - ``core_clk`` port skew, ss_100C_1v60
+     - 3.017 ns, 26 of 666 over
+     - 2.062 ns, 2 of 666 over
+   * - ``rx_clk`` port skew
+     - 0.856 ns
+     - 0.835 ns
+   * - clock-pin slew, tt_025C_1v80
+     - 5,147.6 ps, 810 pins over
+     - 1,490.9 ps, 743 pins over
+   * - pulse width, removal
+     - -6.419 ns, -2.464 ns
+     - both met
+   * - setup, ss_100C_1v60
+     - -10.102 ns
+     - -8.951 ns
+   * - hold, func ss / shift ss
+     - -3.945 / -3.945 ns
+     - -1.531 / -1.658 ns
+
+Both routes overflow and detour, so these figures are compared only for the cause traced here.
+``split_done`` itself stood 0.447 ns early at the tree and arrives 2.06 ns after the mean on the
+new route, so its clock wire is among the detours.
+
 Kit-update ECO
 --------------
 
