@@ -19,8 +19,10 @@ among them, and every failing check stands in `signoff/pending` with its figure 
 power and drop figures rest on the SRAMs' typical-only Liberty and are estimates.
 
 `329fb08` mends the tree stage's lengthening of early port registers, whose fault gave the run's
-worst port skew and clock slew (one register behind a `clkbuf_8` driving 5.1 mm); it has not run
-from a clean checkout (`runs/signoff_2_clean_checkout.rst`).
+worst port skew and clock slew (one register behind a `clkbuf_8` driving 5.1 mm). On the run's
+placement and a second overflowing route it took core_clk port skew from 3.017 to 2.062 ns and
+clock-pin slew from 5,147.6 to 1,490.9 ps. It has not run from a clean checkout
+(`runs/signoff_2_clean_checkout.rst`).
 
 ## Targets and results
 
@@ -45,7 +47,7 @@ Both columns come from the run on `aa240a2` unless a row names another run.
 | LVS | clean | 976 shorts and 138,383 wires on the SRAMs' inner met1, no opens | 1,009 shorts, no opens |
 | Extracted setup, ss_100C_1v60, 5% OCV | met | core_clk -10.102 ns at 1,897 endpoints, no repair after the tree; -0.724 ns at tt_025C_1v80 | -9.802 ns at 2,404 endpoints on the updated kit; output setup -5.877 ns |
 | Extracted hold | met | -3.945 ns (func and shift, ss), -1.408 ns (func, ff); removal -2.464 ns | -2.495 ns (func, ss), -3.506 ns (shift, ss) |
-| Port skew, clock-pin slew | 0.5 ns at port registers, 150 ps at tt_025C_1v80 | core_clk 3.017 ns, rx_clk 0.856 ns; 5,147.6 ps, both worst on the register that `329fb08` mends | 3.283 ns, 0.979 ns; 5,503.4 ps |
+| Port skew, clock-pin slew | 0.5 ns at port registers, 150 ps at tt_025C_1v80 | core_clk 3.017 ns, rx_clk 0.856 ns; 5,147.6 ps, both worst on the register that `329fb08` mends; with `329fb08` on the same placement 2.062 ns, 0.835 ns and 1,490.9 ps on a second overflowing route | 3.283 ns, 0.979 ns; 5,503.4 ps |
 | Slew and capacitance | Liberty and SDC limits | 1,937 and 559 pins over at ss_100C_1v60, on detoured nets | 1,161 and 236 |
 | Static IR drop | at most 3% per rail | 0.113% VDD, 0.126% VSS (estimate) | 0.098%, 0.120% (estimate) |
 | Power, workload | reported | 81.97 mW at tt_025C_1v80, 60.63 mW of it in the SRAMs (estimate) | 83.19 mW (estimate) |
