@@ -611,8 +611,8 @@ Synthesis keeps each unit as a module, so that its cells carry the unit's name i
 and it carries constants and unused outputs across the module boundaries (``SYNTH_OPT_HIER``).
 Without that step a unit that registers a constant output of another unit keeps a flop for it.
 At 25 agreements these are agreement bit 5, the upper bit of the frame kind and the reserved bits
-of a slot entry, with the registers that copy them, 148 flops in all. The flattened RTL has none
-of them, and their power-up values reach SRAM inputs.
+of a slot entry, with the registers that copy them. The flattened RTL has none of them, and their
+power-up values reach SRAM inputs. The step took the netlist from 10,460 to 10,312 flops.
 
 .. list-table::
    :header-rows: 1

@@ -22,7 +22,7 @@ The synthesized netlist keeps them, since synthesis keeps each unit as a module 
 does not cross a module boundary. In the routed netlist 73 flops have a tie cell on their D pin.
 Each such flop starts from its power-up value, which the RTL does not have, and the values reach
 SRAM data and address pins before the first write loads the constant. The design behaves the
-same after reset, since no SRAM is written from those flops before they are loaded, but 148 flops
+same after reset, since no SRAM is written from those flops before they are loaded, but the flops
 and their scan connections serve nothing.
 
 ORFS passes ``-hieropt`` to Yosys when ``SYNTH_OPT_HIER`` is set, which carries constants, unused
