@@ -244,15 +244,18 @@ shift_hold: $(BUILD)/shift_hold.odb
 
 # A trial on a netlist that is known not to route sets ALLOW_ROUTING_FAULTS=1 and a bound on the
 # detailed route's iterations, so that every later stage can be proved on it. A capacity trial
-# sets the global route's layer adjustment. All three enter the stamps of the routing stages, so
-# a strict run redoes them.
+# sets the global route's layer adjustment, on every signal layer or, with LAYER_ADJUSTMENTS
+# (pairs such as "met3 0.1 met4 0.0"), on single layers over it. All of them enter the stamps of
+# the routing stages, so a strict run redoes them.
 export ALLOW_ROUTING_FAULTS ?= 0
 export ROUTE_ITERATIONS ?= 64
 export ROUTING_ADJUSTMENT ?= 0.2
+export LAYER_ADJUSTMENTS ?=
+ROUTING_TRIAL = $(ALLOW_ROUTING_FAULTS) $(ROUTE_ITERATIONS) $(ROUTING_ADJUSTMENT)$(if $(LAYER_ADJUSTMENTS), $(LAYER_ADJUSTMENTS))
 
 define routing_stage
 $(BUILD)/stamps/$(1): $(2) $(FLOW_SCRIPTS) $(LATE_SCRIPTS) flow/scripts/$(1).tcl FORCE
-	$$(call stamp,$$(filter-out FORCE,$$^),$(ALLOW_ROUTING_FAULTS) $(ROUTE_ITERATIONS) $(ROUTING_ADJUSTMENT))
+	$$(call stamp,$$(filter-out FORCE,$$^),$(ROUTING_TRIAL))
 
 $(BUILD)/$(1).odb: $(BUILD)/stamps/$(1)
 	mkdir -p $(BUILD)/logs $(BUILD)/reports
@@ -376,7 +379,7 @@ ECO_ENV := BUILD=$(ECO) KIT_DIR=$(KIT) FROZEN_ODB=$(BUILD)/final.odb
 # output, inputs, script
 define eco_stage
 $(ECO)/stamps/$(3): $(2) $(KIT_FILES) $(ECO_SCRIPTS) flow/scripts/$(3).tcl FORCE
-	$$(call stamp,$$(filter-out FORCE,$$^),$(ALLOW_ROUTING_FAULTS) $(ROUTE_ITERATIONS) $(ROUTING_ADJUSTMENT))
+	$$(call stamp,$$(filter-out FORCE,$$^),$(ROUTING_TRIAL))
 
 $(ECO)/$(1): $(ECO)/stamps/$(3)
 	mkdir -p $(ECO)/logs $(ECO)/reports

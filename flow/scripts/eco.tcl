@@ -74,6 +74,9 @@ remove_fillers
 
 # the layer adjustment of the frozen global route, so that the rerouted nets see its capacity
 set_global_routing_layer_adjustment [join [setting routing signal_layers] -] $::env(ROUTING_ADJUSTMENT)
+foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 global_route -start_incremental
 
 # Banned cells. Each takes the lowest allowed drive of its own function. The dlymetal6s

@@ -11,8 +11,13 @@ estimate_parasitics -placement
 report_corner_slack shift_hold
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
-# The stock adjustment of 0.2 on every signal layer. Capacity trials set ROUTING_ADJUSTMENT.
+# The stock adjustment of 0.2 on every signal layer. Capacity trials set ROUTING_ADJUSTMENT, or
+# single layers over it with LAYER_ADJUSTMENTS.
 set_global_routing_layer_adjustment [join [setting routing signal_layers] -] $::env(ROUTING_ADJUSTMENT)
+foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+  puts "grt: adjustment $adjustment on $layer"
+}
 
 set congestion $::build/reports/grt_congestion.rpt
 file delete $congestion
