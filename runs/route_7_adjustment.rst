@@ -56,3 +56,49 @@ no room for pin access on met1, where the cell pins and the followpins sit, and 
 overflows. Keeping each unit on one side of each SRAM would need room that the west of the band
 does not have: the streets, gap and margin west of B hold 113,000 um2 of cells at placement,
 about 64% of their rows by our estimate of the row area.
+
+Adjustment by layer
+-------------------
+
+The flat adjustment treats every layer alike, while only met1 and met2 lose track to the cells:
+their pins are reached through met1, and the vias from it climb through met2. met3 and met4 carry
+no cell pins, and the grid's straps and the SRAMs' obstructions are already outside the router's
+resource. After the tree met4 stood at 63.9% while met1 and met2 overflowed, so we asked whether
+that spare met4 is a margin that the router keeps. The route after the tree was run again on the
+database of the lengthening fix (the placement of ``signoff_2_clean_checkout`` with the tree of
+``329fb08``, netlist of ``aa240a2``), with ``LAYER_ADJUSTMENTS="met1 0.2 met2 0.2 met3 0.1 met4
+0.0"`` (the setting of ``208b337``), four threads, against the stock 0.2 of the run on that
+database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Adjustment
+     - Resource
+     - Usage
+     - Overflow
+     - met1 / met2 / met3 / met4 overflow
+     - met1 / met2 / met3 / met4 usage
+     - Wirelength (m)
+   * - 0.2 on every layer
+     - 709,235
+     - 84.1%
+     - 48,289
+     - 18,962 / 17,154 / 7,306 / 4,867
+     - 87% / 95% / 79% / 64%
+     - 5.90
+   * - 0.2, 0.2, 0.1, 0.0
+     - 768,164
+     - 79.0%
+     - 36,618
+     - 14,478 / 12,703 / 6,108 / 3,329
+     - 83% / 92% / 76% / 56%
+     - 5.97
+
+The free met4 is not a margin that the router keeps: given 37% more met4 resource it places 20%
+more wire there, and met4 then stands at 56%, further below the other layers than before. The
+overflow that is left is mostly on the horizontal layers (met1 and met3, 20,586) and on met2
+(12,703), where the vias from the cell pins climb. The band's streets run east to west, and met4
+is a vertical layer, so its spare track cannot take the streets' horizontal demand. The setup
+figure of this route (core_clk -10.202 ns at the slow corner on its detours) is no guide, since
+nothing was repaired on it. Not kept: the route still overflows by 36,618.

@@ -85,3 +85,4 @@ signoff_2_clean_checkout,aa240a2,clock tree,-0.423,-4.97,0.091,,,,,"clean-checko
 signoff_2_clean_checkout,aa240a2,global route,,,,48312,,59597,584935,"after the tree; usage 83.9%"
 signoff_2_clean_checkout,aa240a2,route to GDS and sign-off,-10.102,-3363,-3.945,,55075,59597,584935,"one route iteration, 246203 router violations; 941 antenna nets; 976 LVS shorts; rtl passes; SIGNOFF OPEN with 21 checks passed after --record; the ECO stopped in legalization (DPL-0036)"
 signoff_2_clean_checkout,329fb08,detailed route and extraction,-8.951,-2636,-1.658,48289,,,,"placement of the aa240a2 run with the lengthening fix; one iteration, 245891 router violations; signoff --only slack,clocks,electrical; core_clk port skew 2.062 ns (3.017 without the fix)"
+route_7_adjustment,208b337,global route,,,,36618,,,,"after the tree of the lengthening fix; adjustment 0.2 on met1 and met2, 0.1 on met3, 0.0 on met4; usage 79.0%, met4 at 56%; 20586 of the overflow on met1 and met3; not kept"
