@@ -86,3 +86,5 @@ signoff_2_clean_checkout,aa240a2,global route,,,,48312,,59597,584935,"after the 
 signoff_2_clean_checkout,aa240a2,route to GDS and sign-off,-10.102,-3363,-3.945,,55075,59597,584935,"one route iteration, 246203 router violations; 941 antenna nets; 976 LVS shorts; rtl passes; SIGNOFF OPEN with 21 checks passed after --record; the ECO stopped in legalization (DPL-0036)"
 signoff_2_clean_checkout,329fb08,detailed route and extraction,-8.951,-2636,-1.658,48289,,,,"placement of the aa240a2 run with the lengthening fix; one iteration, 245891 router violations; signoff --only slack,clocks,electrical; core_clk port skew 2.062 ns (3.017 without the fix)"
 route_7_adjustment,208b337,global route,,,,36618,,,,"after the tree of the lengthening fix; adjustment 0.2 on met1 and met2, 0.1 on met3, 0.0 on met4; usage 79.0%, met4 at 56%; 20586 of the overflow on met1 and met3; not kept"
+area_1_growth,f436a85,placement,-0.359,-29.10,,,,54246,537069,"trial edits not committed: global placer's resizer changes not kept (-keep_resize_below_overflow 0); 3625 buffers against 5749; not kept"
+area_1_growth,f436a85,clock tree,-0.220,-1.89,0.000,,,58180,605517,"same trial with hold margin 0.0 at the tree: 2092 hold delay cells against 2247; stopped before the global route; not kept"
