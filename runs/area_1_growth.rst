@@ -76,7 +76,11 @@ Where each part comes from
   adds 636 buffers in 296 nets, the port buffers add 252 and the scan-enable trees 276.
 - Tree. The tree builder takes ``clkbuf_16`` for 1,796 of its 1,855 buffers, leaves included.
   A tree of ``clkbuf_4`` and ``clkbuf_8`` alone is recorded in ``cts_1_port_registers``: 1,278
-  hold insertions, but setup after the tree 0.155 ns worse than the tree that was kept.
+  hold insertions, but setup after the tree 0.155 ns worse than the tree that was kept. On the
+  placement of this run, ``-sink_clustering_buffer sky130_fd_sc_hd__clkbuf_8`` (an edit not
+  committed) made 283 of the buffers ``clkbuf_8`` and 1,626 ``clkbuf_16``, 4,100 um2 less, left
+  the clock pins over 150 ps at ss_100C_1v60 at 1,652 (1,651), and took setup after the tree to
+  -0.486 ns at 137 endpoints (-0.423 at 69). Not kept.
 - Hold repair. At the fast corner, before repair, 1,195 endpoints miss hold (989 of them on
   core_clk, worst -0.417 ns), and with the stage's margin of 0.1 ns the repair finds 3,576 and
   adds 2,234 delay cells.

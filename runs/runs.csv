@@ -88,3 +88,4 @@ signoff_2_clean_checkout,329fb08,detailed route and extraction,-8.951,-2636,-1.6
 route_7_adjustment,208b337,global route,,,,36618,,,,"after the tree of the lengthening fix; adjustment 0.2 on met1 and met2, 0.1 on met3, 0.0 on met4; usage 79.0%, met4 at 56%; 20586 of the overflow on met1 and met3; not kept"
 area_1_growth,f436a85,placement,-0.359,-29.10,,,,54246,537069,"trial edits not committed: global placer's resizer changes not kept (-keep_resize_below_overflow 0); 3625 buffers against 5749; not kept"
 area_1_growth,f436a85,clock tree,-0.220,-1.89,0.000,,,58180,605517,"same trial with hold margin 0.0 at the tree: 2092 hold delay cells against 2247; stopped before the global route; not kept"
+area_1_growth,76864de,clock tree,-0.486,-31.19,0.089,,,,,"placement of signoff_3_clean_checkout; trial edit not committed: leaf clusters on clkbuf_8 (283 clkbuf_8, 1626 clkbuf_16); 1652 clock pins over 150 ps at ss (1651); not kept"
