@@ -89,3 +89,7 @@ route_7_adjustment,208b337,global route,,,,36618,,,,"after the tree of the lengt
 area_1_growth,f436a85,placement,-0.359,-29.10,,,,54246,537069,"trial edits not committed: global placer's resizer changes not kept (-keep_resize_below_overflow 0); 3625 buffers against 5749; not kept"
 area_1_growth,f436a85,clock tree,-0.220,-1.89,0.000,,,58180,605517,"same trial with hold margin 0.0 at the tree: 2092 hold delay cells against 2247; stopped before the global route; not kept"
 area_1_growth,76864de,clock tree,-0.486,-31.19,0.089,,,,,"placement of signoff_3_clean_checkout; trial edit not committed: leaf clusters on clkbuf_8 (283 clkbuf_8, 1626 clkbuf_16); 1652 clock pins over 150 ps at ss (1651); not kept"
+signoff_3_clean_checkout,cd9a250,clock tree,-0.423,-4.97,0.091,,,59486,583790,"clean-checkout make signoff at 8 threads, netlist of aa240a2 with the lengthening fix of 329fb08; 2268 hold insertions; shift stage 13 buffers"
+signoff_3_clean_checkout,cd9a250,global route,,,,48289,,59499,583920,"after the tree; usage 84.1%"
+signoff_3_clean_checkout,cd9a250,route to GDS and sign-off,-8.951,-2636,-1.658,,55501,59499,583920,"one route iteration, 245891 router violations; 951 antenna nets; 975 LVS shorts; port skew 2.062 ns, clock slew 1490.9 ps; SIGNOFF OPEN with 21 checks passed after --record"
+signoff_3_clean_checkout,cd9a250,ECO to GDS and sign-off,-6.302,-3500,-1.826,,122588,60265,607017,"worst setup is output setup (core_clk -5.164); 766 added, 2953 resized (6.25%), 0 banned left; second legalization placed every cell; 480677 router violations after 1 iteration; 792 antenna nets; 938 LVS shorts; SIGNOFF OPEN with 22 checks passed after --record"

@@ -6,51 +6,47 @@ the FCS, splits A-MSDUs and sends every MSDU to the chip's buffer manager, and g
 64-bit descriptor for every MPDU, in sequence-number order within each block-ack agreement. It is
 one flat hard block on sky130_fd_sc_hd with nine OpenRAM SRAM macros, at 75 MHz (ss_100C_1v60).
 
-![routed aa240a2 in the second clean-checkout run: nine SRAMs, six in rows along the north and south core edges and three in the band of logic between them, with the wires that the overflowing route ran over them](runs/signoff_2_routed.png)
+![routed cd9a250 in the third clean-checkout run: nine SRAMs, six in rows along the north and south core edges and three in the band of logic between them, with the wires that the overflowing route ran over them](runs/signoff_3_routed.png)
 
 **Release 1.0** is declared on `1bb9e0a` (`runs/release_1_signoff.rst`). The figures below come
-from a second `make signoff` in a clean checkout of `aa240a2` (`runs/signoff_2_clean_checkout.rst`),
-whose ECO stopped in legalization; its ECO steps ran again on the same build with the ECO script
-of `6dda85c`. **Neither design is signed off.** The global route after the tree overflows by
-48,312, so the run used `ALLOW_ROUTING_FAULTS=1` and one detailed-route iteration, and every
-layout and extracted-timing check inherits the overflow. Run with `--record` on that build, both
-designs give SIGNOFF OPEN: 21 checks pass on the frozen design and 22 on the ECO, the `rtl` check
-among them, and every failing check stands in `signoff/pending` with its figure and cause. Slack,
-power and drop figures rest on the SRAMs' typical-only Liberty and are estimates.
-
-`329fb08` mends the tree stage's lengthening of early port registers, whose fault gave the run's
-worst port skew and clock slew (one register behind a `clkbuf_8` driving 5.1 mm). On the run's
-placement and a second overflowing route it took core_clk port skew from 3.017 to 2.062 ns and
-clock-pin slew from 5,147.6 to 1,490.9 ps. It has not run from a clean checkout
-(`runs/signoff_2_clean_checkout.rst`).
+from a third `make signoff` in a clean checkout of `cd9a250` (`runs/signoff_3_clean_checkout.rst`),
+the first from a clean checkout with the tree stage's lengthening fix (`329fb08`) and the ECO's
+third legalization (`6dda85c`). **Neither design is signed off.** The global route after the
+tree overflows by 48,289, so the run used `ALLOW_ROUTING_FAULTS=1` and one detailed-route
+iteration, and every layout and extracted-timing check inherits the overflow. Both sign-off runs
+failed only their `record` check; run again with `--record` on that build, both designs give
+SIGNOFF OPEN: 21 checks pass on the frozen design and 22 on the ECO, and every failing check
+stands in `signoff/pending` with its figure and cause. Slack, power and drop figures rest on the
+SRAMs' typical-only Liberty and are estimates.
 
 ## Targets and results
 
-Both columns come from the run on `aa240a2` unless a row names another run.
+Both columns come from the run on `cd9a250` unless a row names another run.
 
 | Target | Specification | Frozen design | Kit-update ECO |
 |---|---|---|---|
-| Standard cells | about 36,000 (limit 72,000) | 51,706 after synthesis with the delay-mapping script that timing needs; 49,180 by sign-off's count without buffers and ties; `AGREEMENTS` = 25 was chosen at 36,883 on the stock script (`runs/synth_agreements.rst`) | 60,924 placed: 1,327 added, 3,301 changed in master, none removed, 7.77% (`make check-eco`; sign-off counts 7.60%) |
+| Standard cells | about 36,000 (limit 72,000) | 51,706 after synthesis with the delay-mapping script that timing needs; 49,180 by sign-off's count without buffers and ties; `AGREEMENTS` = 25 was chosen at 36,883 on the stock script (`runs/synth_agreements.rst`) | 60,265 placed: 766 added, 2,953 changed in master, none removed, 6.25% (`make check-eco`; sign-off counts 6.17%) |
 | Outline | aspect 1.5:1 at 48%, fixed at freeze | die 2,244.80 x 1,496.00 um (3,358,221 um2), 48.17% at the floorplan (`make check-floorplan`) | same die, core, pins and SRAM places (`make check-eco`; sign-off's frozen check passes) |
 | Density before the tree | at most 60% per region (plan) | 9 of 17 regions above, 61.3 to 67.4% | not judged |
+| Standard-cell area | | 410,643 um2 synthesized, 602,414 um2 with taps after the tree (68.5% of the rows; 583,920 by sign-off's count, which leaves out taps): scan swap 34% of the growth, tree 24%, placement repair 19%, hold 12%, taps 10% (`runs/area_1_growth.rst`) | 607,017 um2 by sign-off's count |
 | Setup after the tree and its repair, ss_100C_1v60 | met | -0.423 ns at 69 endpoints (estimate) | |
-| Global route after the tree | no overflow | 48,312 at 83.9% usage; 15,401 at 68.9% with no layer adjustment (`runs/route_7_adjustment.rst`) | reroute of 11,468 nets on the frozen route |
+| Global route after the tree | no overflow | 48,289 at 84.1% usage; 36,618 with the adjustment set by layer, 15,401 with none (`runs/route_7_adjustment.rst`) | reroute of 9,984 nets on the frozen route |
 | Scan chains | 8 within 5%, lockups at domain changes | 8 chains of 1,289 flops, 12 lockup latches; the shift simulation flushed all 8 on the routed netlist | all 8 flushed on the ECO netlist |
 | Four-state check after each reset | no unknown control output | all 4 cases pass on the routed netlist | all 4 cases pass |
 | update_interval_cycles | at most 2 | 2 | RTL unchanged |
 | release_interval_cycles | at most 1 | 1 in every run that times a back-to-back release | RTL unchanged |
 | bar_latency_cycles | at most 7 | 7 | RTL unchanged |
 | Bench, coverage, mutants | all runs pass; 90% of lines and branches; 85% of 30, 70% of 20 in control | 12 of 12 runs; 98.7% of lines, 98.0% of branches; 29 of 30, 19 of 20; both survivors are argued equivalent in the specification (Verification) | RTL unchanged |
-| Banned-class cells | none after the ECO, at most 8% changed | 819 in the routed netlist | 0 left, 7.77% changed |
-| Detailed route | clean | 246,203 router violations after one iteration; sign-off: 36,955 markers, 71,407 shorts, no opens | 594,563 after the reroute; 43,117 markers, 118,697 shorts, no opens |
-| DRC, antennas | clean | 55,075 DRC violations, 941 antenna nets | 139,408, 777 |
-| LVS | clean | 976 shorts and 138,383 wires on the SRAMs' inner met1, no opens | 1,009 shorts, no opens |
-| Extracted setup, ss_100C_1v60, 5% OCV | met | core_clk -10.102 ns at 1,897 endpoints, no repair after the tree; -0.724 ns at tt_025C_1v80 | -9.802 ns at 2,404 endpoints on the updated kit; output setup -5.877 ns |
-| Extracted hold | met | -3.945 ns (func and shift, ss), -1.408 ns (func, ff); removal -2.464 ns | -2.495 ns (func, ss), -3.506 ns (shift, ss) |
-| Port skew, clock-pin slew | 0.5 ns at port registers, 150 ps at tt_025C_1v80 | core_clk 3.017 ns, rx_clk 0.856 ns; 5,147.6 ps, both worst on the register that `329fb08` mends; with `329fb08` on the same placement 2.062 ns, 0.835 ns and 1,490.9 ps on a second overflowing route | 3.283 ns, 0.979 ns; 5,503.4 ps |
-| Slew and capacitance | Liberty and SDC limits | 1,937 and 559 pins over at ss_100C_1v60, on detoured nets | 1,161 and 236 |
-| Static IR drop | at most 3% per rail | 0.113% VDD, 0.126% VSS (estimate) | 0.098%, 0.120% (estimate) |
-| Power, workload | reported | 81.97 mW at tt_025C_1v80, 60.63 mW of it in the SRAMs (estimate) | 83.19 mW (estimate) |
+| Banned-class cells | none after the ECO, at most 8% changed | 819 in the routed netlist | 0 left, 6.25% changed |
+| Detailed route | clean | 245,891 router violations after one iteration; sign-off: 36,948 markers, 70,854 shorts, no opens | 480,677 after the reroute; 40,055 markers, 107,071 shorts, no opens |
+| DRC, antennas | clean | 55,501 DRC violations, 951 antenna nets | 122,588, 792 |
+| LVS | clean | 975 shorts and 136,922 wires on the SRAMs' inner met1, no opens | 938 shorts, no opens |
+| Extracted setup, 5% OCV | met | core_clk -8.951 ns at ss_100C_1v60 at 1,645 endpoints, no repair after the tree; met at tt_025C_1v80 (+0.888 ns) | -5.164 ns at 1,849 endpoints on the updated kit; output setup -6.302 ns |
+| Extracted hold | met | -1.531 ns (func, ss), -0.598 ns (func, ff), -1.658 ns (shift, ss); removal and pulse width met | -0.175 ns (func, ss, 3 endpoints), -1.826 ns (shift, ss) |
+| Port skew, clock-pin slew | 0.5 ns at port registers, 150 ps at tt_025C_1v80 | core_clk 2.062 ns (2 of 666 over), rx_clk 0.835 ns; 1,490.9 ps on 743 of 10,324 pins | 2.137 ns, 0.929 ns; 1,680.0 ps |
+| Slew and capacitance | Liberty and SDC limits | 1,909 and 571 pins over at ss_100C_1v60, on detoured nets | 950 and 191 |
+| Static IR drop | at most 3% per rail | 0.113% VDD, 0.126% VSS (estimate) | 0.104%, 0.119% (estimate) |
+| Power, workload | reported | 81.96 mW at tt_025C_1v80, 60.63 mW of it in the SRAMs (estimate) | 82.96 mW (estimate) |
 | `rtl` check | proof and random runs agree | passes: 24 points rest on random runs, none differs (`runs/synth_3_constants.rst`) | passes |
 | Whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL: 21 pass, record failed, 7 open; OPEN after `--record` | SIGNOFF FAIL: 22 pass, record failed, 7 open; OPEN after `--record` |
 
@@ -64,7 +60,7 @@ Closed:
 - The RTL at full size with its nine SRAMs. It meets the update, release and BAR figures in
   every run (2, 1, 7), with coverage and mutants above their bars.
 - The outline from the 48% rule, the constraints of both modes, and every flow stage from
-  synthesis to GDS and the hand-off views, run end to end from a clean checkout of `aa240a2`,
+  synthesis to GDS and the hand-off views, run end to end from a clean checkout of `cd9a250`,
   the tree stage with its `rx_clk` balancing, port-register lengthening and `shift_hold` stage
   among them.
 - The scan shift simulation, the four-state check, the floorplan and scan check, the feed-point
@@ -74,37 +70,43 @@ Closed:
   sign-off configuration (`signoff/faience_rro_eco.toml`).
 - The hand-off views of both designs (`make handoff`, `make handoff-eco`) and the integration
   notes (`doc/integration.rst`, whose figures name the release run).
-- In the run on `aa240a2`, the checks design, size, bench, coverage, mutants, gatesim, equiv,
+- In the run on `cd9a250`, the checks design, size, bench, coverage, mutants, gatesim, equiv,
   rtl, structure, crossings, placement, macros, grid, power, IR drop, corners, parasitics, sdc,
-  constrained, exceptions and goals on both designs, and frozen on the ECO.
-- The `rtl` check, open since the first routed netlist: synthesis kept flops for other units'
-  constants, whose power-up values reached SRAM inputs. Synthesis now carries constants across
-  unit boundaries (`SYNTH_OPT_HIER`), which removed 148 flops (`runs/synth_3_constants.rst`).
+  constrained, exceptions and goals on both designs, and frozen on the ECO; and every other step
+  of `make signoff`: four-state and scan shift on both netlists, the ECO with `check-eco` and its
+  failing cases, and the feed points of both designs.
+- The tree stage's lengthening fault of the run on `aa240a2`, mended in `329fb08`: from a clean
+  checkout no register-tree net sits behind one buffer for a port register (pulse width and
+  removal met, core_clk port skew 3.017 to 2.062 ns, clock-pin slew 5,147.6 to 1,490.9 ps). The
+  ECO's legalization placed every cell at its second try, so the third try of `6dda85c` was not
+  exercised in this run.
 
-Failed in the run on `aa240a2` and mended since:
+Failed in the run on `cd9a250` and recorded since:
 
-- record, on both designs: setup and hold moved from the recorded figures. They were recorded
-  from the run's build with `signoff run --record`, which then gave SIGNOFF OPEN on both.
-- The ECO's legalization found no gap for three cells among the locked frozen ones (DPL-0036).
-  `6dda85c` adds a try in which frozen logic cells may move, which the ECO steps then used.
-- The tree stage's lengthening moved a whole register-tree net behind two `clkbuf_8` for one
-  early port register. `329fb08` moves only the port registers when their branch has no gate.
+- record, on both designs: setup and hold moved from the recorded figures, and the ECO's change
+  share too. They were recorded from the run's build with `signoff run --record`, which then
+  gave SIGNOFF OPEN on both.
 
 Open, each in `signoff/pending` with its figure:
 
 - The global route overflows on every floorplan and netlist tried: 28,321 after the tree on
-  `c028cf7`, 29,431 with the two-port banks (`9b3dfd0`), 50,530 on `35ada57` and 48,312 on
-  `aa240a2`, whose standard cells fill two thirds of the rows after the tree. Without any layer
+  `c028cf7`, 29,431 with the two-port banks (`9b3dfd0`), 50,530 on `35ada57` and 48,289 on
+  `cd9a250`, whose standard cells fill 68.5% of the rows after the tree. Without any layer
   adjustment it still overflows by 15,401, then mostly from units that the placer puts on both
-  sides of a band SRAM. Three columns, rows at the core edges, streets held to 45%, a clock-gate
-  copy per register cluster, F and C swapped, a tree of smaller buffers and the adjustment are
-  recorded (`runs/route_1_capacity.rst` to `runs/route_7_adjustment.rst`). The block is not
-  routed clean, so routing, DRC, LVS, antennas, extracted slack, port skew, clock slew and the
-  electrical limits of both designs stand at the figures of the overflowing route.
+  sides of a band SRAM; with met4's adjustment at 0.0 it overflows by 36,618 on met1 to met3,
+  since the streets run east to west and met4 is vertical. Three columns, rows at the core
+  edges, streets held to 45%, a clock-gate copy per register cluster, F and C swapped, a tree of
+  smaller buffers, the adjustment flat and by layer, and cuts of the placement repair, the hold
+  margin and the leaf buffers are recorded (`runs/route_1_capacity.rst` to
+  `runs/route_7_adjustment.rst`, `runs/area_1_growth.rst`). The block is not routed clean, so
+  routing, DRC, LVS, antennas, extracted slack, port skew, clock slew and the electrical limits
+  of both designs stand at the figures of the overflowing route.
 - Setup after the tree misses by 0.423 ns at 69 endpoints (placement parasitics).
 - Density before the tree is above the plan's 60% in 9 of 17 regions.
 - Two mutants are equivalent by the arguments in the specification (Verification), and
   sign-off's analysis of neither finishes, so both stay survivors.
+- The settings give the global placer a density of 0.55, which it raises to 0.64, the least that
+  holds the cells (`runs/signoff_3_clean_checkout.rst`).
 
 ## Layout of the repository
 
@@ -138,8 +140,8 @@ flow through global placement, scan stitching and detailed placement with both m
 and scan check, the check of clock gates enabled from input ports, the kit update's test and the
 four-state check, each of the project's checks with its failing case. The full build to GDS, the
 ECO, the hand-off views of both designs and the whole sign-off run of both is `make signoff`,
-which runs outside CI. It took 3.5 hours at `THREADS=8` in the release run and 2 hours 8 minutes
-to the frozen design's sign-off in the run on `aa240a2`. While the global
+which runs outside CI. It took 3 hours 5 minutes at `THREADS=8` in the run on `cd9a250`, 1 hour
+46 minutes of it to the frozen design's sign-off. While the global
 route overflows it needs `ALLOW_ROUTING_FAULTS=1` and a bound such as `ROUTE_ITERATIONS=1`. Each
 of its steps runs even when an earlier one fails, and `build/reports/signoff_steps.txt` lists
 their verdicts.
