@@ -87,8 +87,8 @@ corner it misses on the detours (worst ``u_staging_buffer/write_pointer[0]`` int
 unit's context counters (func) and at the write-pointer synchronizers of ``u_rx_fifo`` (shift).
 
 The global placer raised the settings' placement density of 0.55 to 0.64, the least that holds
-the cells (``GPL-0302``), as in the run on ``aa240a2``; the figure in ``flow/settings.yaml`` is not the
-one that the placer used.
+the cells (``GPL-0302``), as in the run on ``aa240a2``; the figure in ``flow/settings.yaml`` is
+not the one that the placer used.
 
 Kit-update ECO
 --------------
