@@ -87,8 +87,11 @@ corner it misses on the detours (worst ``u_staging_buffer/write_pointer[0]`` int
 unit's context counters (func) and at the write-pointer synchronizers of ``u_rx_fifo`` (shift).
 
 The global placer raised the settings' placement density of 0.55 to 0.64, the least that holds
-the cells (``GPL-0302``), as in the run on ``aa240a2``; the figure in ``flow/settings.yaml`` is
-not the one that the placer used.
+the cells (``GPL-0302``), as in the run on ``aa240a2``, so the figure in ``flow/settings.yaml``
+was not the one that the placer used. ``flow/settings.yaml`` now gives 0.64. The global stage of
+this run, repeated with that setting at eight threads from the same floorplan, gave the same
+global placement: every one of the 70,108 instances with the same master, place and orientation
+(own script comparing both databases), so the later stages and the figures above stand for it.
 
 Kit-update ECO
 --------------

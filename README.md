@@ -105,8 +105,6 @@ Open, each in `signoff/pending` with its figure:
 - Density before the tree is above the plan's 60% in 9 of 17 regions.
 - Two mutants are equivalent by the arguments in the specification (Verification), and
   sign-off's analysis of neither finishes, so both stay survivors.
-- The settings give the global placer a density of 0.55, which it raises to 0.64, the least that
-  holds the cells (`runs/signoff_3_clean_checkout.rst`).
 
 ## Layout of the repository
 
