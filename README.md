@@ -17,7 +17,9 @@ iteration, and every layout and extracted-timing check inherits the overflow. Bo
 failed only their `record` check; run again with `--record` on that build, both designs give
 SIGNOFF OPEN: 21 checks pass on the frozen design and 22 on the ECO, and every failing check
 stands in `signoff/pending` with its figure and cause. Slack, power and drop figures rest on the
-SRAMs' typical-only Liberty and are estimates.
+SRAMs' typical-only Liberty and are estimates. The later commits change run records, this file
+and the placer's density setting, which gave the same placement when the global stage was
+repeated with it (`runs/signoff_3_clean_checkout.rst`).
 
 ## Targets and results
 
@@ -93,8 +95,8 @@ Open, each in `signoff/pending` with its figure:
   `c028cf7`, 29,431 with the two-port banks (`9b3dfd0`), 50,530 on `35ada57` and 48,289 on
   `cd9a250`, whose standard cells fill 68.5% of the rows after the tree. Without any layer
   adjustment it still overflows by 15,401, then mostly from units that the placer puts on both
-  sides of a band SRAM; with met4's adjustment at 0.0 it overflows by 36,618 on met1 to met3,
-  since the streets run east to west and met4 is vertical. Three columns, rows at the core
+  sides of a band SRAM; with met4's adjustment at 0.0 it overflows by 36,618, mostly on met1 to
+  met3, since the streets run east to west and met4 is vertical. Three columns, rows at the core
   edges, streets held to 45%, a clock-gate copy per register cluster, F and C swapped, a tree of
   smaller buffers, the adjustment flat and by layer, and cuts of the placement repair, the hold
   margin and the leaf buffers are recorded (`runs/route_1_capacity.rst` to
