@@ -101,7 +101,7 @@
     ]
   },
   "goal": {
-    "figure": "bench_update_interval_cycles",
+    "figure": "bench_max_update_interval_cycles",
     "claimed": null
   },
   "lineage": {
