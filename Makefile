@@ -102,12 +102,15 @@ congestion-picture: $(BUILD)/route_trial.odb
 	openroad -python -no_init -no_splash flow/scripts/congestion_map.py $(BUILD)/place.odb \
 	  $(BUILD)/reports/route_trial_congestion.rpt $(BUILD)/reports/route_trial_congestion.png
 
-# spanning-tree wire length of the placement by unit, against the track capacity
+# spanning-tree wire length by unit and net class, against the track capacity, of the placement
+# or of any later stage (WIRE_STAGE=cts)
+WIRE_STAGE ?= place
+
 .PHONY: wire-demand
-wire-demand: $(BUILD)/place.odb
+wire-demand: $(BUILD)/$(WIRE_STAGE).odb
 	mkdir -p $(BUILD)/reports
 	openroad -python -no_init -no_splash -exit flow/scripts/wire_demand.py $< | grep '^wire' \
-	  | tee $(BUILD)/reports/wire_demand.txt
+	  | tee $(BUILD)/reports/wire_demand_$(WIRE_STAGE).txt
 
 # small picture of the routed GDS for the run records
 .PHONY: routed-picture
