@@ -35,9 +35,9 @@ Both columns come from the run on `cd9a250` unless a row names another run.
 | Global route after the tree | no overflow | 48,289 at 84.1% usage; 36,618 with the adjustment set by layer, 15,401 with none (`runs/route_7_adjustment.rst`) | reroute of 9,984 nets on the frozen route |
 | Scan chains | 8 within 5%, lockups at domain changes | 8 chains of 1,289 flops, 12 lockup latches; the shift simulation flushed all 8 on the routed netlist | all 8 flushed on the ECO netlist |
 | Four-state check after each reset | no unknown control output | all 4 cases pass on the routed netlist | all 4 cases pass |
-| update_interval_cycles | at most 2 | 2 | RTL unchanged |
-| release_interval_cycles | at most 1 | 1 in every run that times a back-to-back release | RTL unchanged |
-| bar_latency_cycles | at most 7 | 7 | RTL unchanged |
+| Update interval, slowest run (`bench_max_update_interval_cycles`) | at most 2 | 2 in every run | RTL unchanged |
+| Release interval, slowest run (`bench_max_release_interval_cycles`) | at most 1 | 1 in every run that times a back-to-back release | RTL unchanged |
+| BAR latency, slowest run (`bench_max_bar_latency_cycles`) | at most 7 | 7 in every run | RTL unchanged |
 | Bench, coverage, mutants | all runs pass; 90% of lines and branches; 85% of 30, 70% of 20 in control | 12 of 12 runs; 98.7% of lines, 98.0% of branches; 29 of 30, 19 of 20; both survivors are argued equivalent in the specification (Verification) | RTL unchanged |
 | Banned-class cells | none after the ECO, at most 8% changed | 819 in the routed netlist | 0 left, 6.25% changed |
 | Detailed route | clean | 245,891 router violations after one iteration; sign-off: 36,948 markers, 70,854 shorts, no opens | 480,677 after the reroute; 40,055 markers, 107,071 shorts, no opens |
