@@ -38,11 +38,11 @@ foreach inst [$block getInsts] {
 }
 puts "cts: $gates clock gates taken at drive 4"
 
-# The tree builder balances each gate's subtree against the free registers. In the column
-# floorplan, leaving that out (-no_insertion_delay) took setup after repair from -0.77 to
-# -0.08 ns. In the row floorplan it works the other way: without balancing, the free registers
-# sat 1.2 ns ahead of the gated ones and setup after repair was -1.65 ns, against -0.58 ns with
-# it, for 2,148 hold buffers instead of 6.
+# The tree builder puts the clock gates and the free registers on trees of their own. In the
+# column floorplan, building one tree for both (-no_insertion_delay) took setup after repair
+# from -0.77 to -0.08 ns. In the row floorplan it works the other way: the free registers sat
+# 1.2 ns ahead of the gated ones and setup after repair was -1.65 ns, against -0.58 ns with
+# two trees, for 2,148 hold buffers instead of 6.
 repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
   -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
@@ -109,6 +109,264 @@ foreach {iterm root} $sram_clocks {
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 
+# The builder's delay buffers balance the branches with its own latency model, which at the slow
+# corner left branches up to 1.8 ns apart and put a chain of seven clkbuf_16 ahead of the free
+# registers. They are taken out, and the branches are balanced from timing further down.
+set removed 0
+foreach inst [$block getInsts] {
+  if {![regexp {(^|/)delaybuf_[0-9]+_} [$inst getName]]} {
+    continue
+  }
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm X] getNet]
+  foreach iterm [$output getITerms] {
+    if {![$iterm isOutputSignal]} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  incr removed
+}
+puts "cts: $removed delay buffers of the builder removed"
+
+# The core_clk pin drove the tree's root 1,170 um away without a buffer, which cost 0.9 ns and
+# a 1.3 ns slew into the root at the slow corner. A clkbuf_16 at the pin drives that wire now.
+set port [$block findBTerm core_clk]
+set port_net [$port getNet]
+set pin_box [$port getBBox]
+set core [$block getCoreArea]
+set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16] core_clk_port_buffer]
+$buffer setLocation [$pin_box xCenter] [expr {min(max([$pin_box yCenter], [$core yMin]), [$core yMax])}]
+$buffer setPlacementStatus PLACED
+set root_net [odb::dbNet_create $block core_clk_port_buffer]
+$root_net setSigType CLOCK
+foreach iterm [$port_net getITerms] {
+  $iterm disconnect
+  $iterm connect $root_net
+}
+[$buffer findITerm A] connect $port_net
+[$buffer findITerm X] connect $root_net
+
+# Sizes and branch delays are judged at legal places. The builder places some buffers on top of
+# an SRAM, for example the two top buffers of lite_clk's register tree over D2, and legalization
+# can take them to opposite sides of the SRAM, 700 um apart.
+detailed_placement -max_displacement {1000 200}
+
+# Clock buffers below the clock ports, as {depth name}
+proc tree_buffers {} {
+  set block [ord::get_db_block]
+  set found {}
+  foreach port {core_clk lite_clk rx_clk} {
+    set pending [list [list [[$block findBTerm $port] getNet] 0]]
+    while {[llength $pending]} {
+      lassign [lindex $pending 0] net depth
+      set pending [lrange $pending 1 end]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match *dlclkp* $master] && [[$iterm getMTerm] getName] ne "CLK"} {
+          continue
+        }
+        if {[string match *clkbuf* $master]} {
+          lappend found [list $depth [$inst getName]]
+        } elseif {![string match *dlclkp* $master]} {
+          continue
+        }
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [list [$output getNet] [expr {$depth + 1}]]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc load_slew {name} {
+  set worst 0
+  foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $name/X]] -filter "direction==input"] {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+
+# Every tree buffer takes the smallest clkbuf whose loads see at most 0.23 ns at the slow corner,
+# which is about 150 ps at tt_025C_1v80. A swap drops the estimated wire of every net that the
+# cell touches, so the wire is estimated again before each depth, from the leaves up.
+set slew_limit 0.23
+set by_depth {}
+foreach item [tree_buffers] {
+  dict lappend by_depth {*}$item
+}
+set sizes {}
+foreach depth [lsort -integer -decreasing [dict keys $by_depth]] {
+  estimate_parasitics -placement
+  foreach name [dict get $by_depth $depth] {
+    set inst [get_cells $name]
+    set chosen 16
+    foreach size {1 2 4 8 16} {
+      replace_cell $inst sky130_fd_sc_hd__clkbuf_$size
+      if {[load_slew $name] <= $slew_limit} {
+        set chosen $size
+        break
+      }
+    }
+    if {$chosen == 16} {
+      replace_cell $inst sky130_fd_sc_hd__clkbuf_16
+    }
+    dict incr sizes $chosen
+  }
+}
+estimate_parasitics -placement
+set over 0
+foreach item [tree_buffers] {
+  if {[load_slew [lindex $item 1]] > $slew_limit} {
+    incr over
+  }
+}
+puts "cts: tree buffers by drive [lsort -stride 2 -integer $sizes], $over above $slew_limit ns even at drive 16"
+
+# A branch is a clock gate with its registers, or a register tree below its top buffer.
+proc branch_head {db_inst} {
+  set net [[$db_inst findITerm CLK] getNet]
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match *dlclkp* $master]} {
+      return [$driver findITerm CLK]
+    }
+    if {[string match clkbuf_regs_* [$driver getName]]} {
+      return [$driver findITerm A]
+    }
+    if {![string match *clkbuf* $master]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+# {head {mean count}} at the slow corner
+proc branch_means {clock} {
+  estimate_parasitics -placement
+  set times {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies] $clock] {
+    if {![dict exists $corners $::slow_corner]} {
+      continue
+    }
+    set db_inst [sta::sta_to_db_inst [$pin instance]]
+    if {[$db_inst findITerm CLK] eq "NULL"} {
+      continue
+    }
+    set head [branch_head $db_inst]
+    if {$head ne ""} {
+      dict lappend times $head [expr {[dict get $corners $::slow_corner] * 1e9}]
+    }
+  }
+  set means {}
+  dict for {head values} $times {
+    dict set means $head [list [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [llength $values]]
+  }
+  return $means
+}
+
+# A chain of the given cells between a branch head's pin and its net, placed at the pin
+proc delay_head {iterm masters prefix} {
+  set block [ord::get_db_block]
+  set net [$iterm getNet]
+  lassign [$iterm getAvgXY] - x y
+  set existing [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] ${prefix}_*]]
+  $iterm disconnect
+  set end $net
+  set index $existing
+  foreach master $masters {
+    set name ${prefix}_$index
+    incr index
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set next [odb::dbNet_create $block $name]
+    $next setSigType CLOCK
+    [$buffer findITerm A] connect $end
+    [$buffer findITerm X] connect $next
+    set end $next
+  }
+  $iterm connect $end
+}
+
+# Early branches are delayed at their head until their mean reaches the clock's 90th
+# percentile, so the few latest branches set no target for the rest. The first round takes a
+# clkdlybuf4s50_1 for each whole 0.8 ns, and every round then adds clkbuf_2 cells by the delay
+# that each branch gained per cell in the round before.
+proc balance_branches {clock} {
+  set means [branch_means $clock]
+  set weighted {}
+  dict for {head item} $means {
+    lassign $item mean count
+    lappend weighted {*}[lrepeat $count $mean]
+  }
+  set weighted [lsort -real $weighted]
+  set target [lindex $weighted [expr {int(0.9 * ([llength $weighted] - 1))}]]
+  puts [format "cts: %s %d branches, means from %.3f to %.3f ns, target %.3f" $clock [dict size $means] \
+    [lindex $weighted 0] [lindex $weighted end] $target]
+  set steps {}
+  for {set round 0} {$round < 4} {incr round} {
+    set added 0
+    set pending {}
+    dict for {head item} $means {
+      set early [expr {$target - [lindex $item 0]}]
+      set masters {}
+      if {$round == 0} {
+        set slow [expr {int($early / 0.8)}]
+        set masters [lrepeat $slow sky130_fd_sc_hd__clkdlybuf4s50_1]
+        set early [expr {$early - 0.8 * $slow}]
+      }
+      set step [expr {[dict exists $steps $head] ? [dict get $steps $head] : 0.2}]
+      if {$early > 0.6 * $step} {
+        lappend masters {*}[lrepeat [expr {min(4, max(1, int(round($early / $step))))}] sky130_fd_sc_hd__clkbuf_2]
+      }
+      if {[llength $masters]} {
+        delay_head $head $masters ${clock}_branch_delay
+        if {$round > 0} {
+          dict set pending $head [list [lindex $item 0] [llength $masters]]
+        }
+        incr added [llength $masters]
+      }
+    }
+    if {!$added} {
+      break
+    }
+    set means [branch_means $clock]
+    dict for {head item} $pending {
+      lassign $item before count
+      set gained [expr {([lindex [dict get $means $head] 0] - $before) / $count}]
+      if {$gained > 0.02} {
+        dict set steps $head $gained
+      }
+    }
+    set values [lmap item [dict values $means] {lindex $item 0}]
+    puts [format "cts: %s round %d, %d cells, means from %.3f to %.3f ns" $clock $round $added \
+      [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+  }
+}
+
+foreach clock {core_clk rx_clk lite_clk} {
+  balance_branches $clock
+}
+
 # lite_clk is core_clk divided outside the block with edges aligned at the pins, and every path
 # between them is timed as a single-cycle path. The core tree is much deeper, because its delay
 # buffers balance the gated branches, so lite_clk gets a chain of clock buffers after its port
@@ -133,6 +391,15 @@ proc lengthen_net {net count prefix {only {}}} {
     } else {
       lappend loads $iterm
     }
+  }
+  # A port net's chain stands at the pin. Placed at the first load, it followed whichever load
+  # came first, and on lite_clk, whose two trees start 700 um apart, the rounds alternated between
+  # them and left every link of the chain 700 um long.
+  if {$place eq "" && [llength [$net getBTerms]]} {
+    set box [[lindex [$net getBTerms] 0] getBBox]
+    set core [$block getCoreArea]
+    set place [list [expr {min(max([$box xCenter], [$core xMin]), [$core xMax])}] \
+      [expr {min(max([$box yCenter], [$core yMin]), [$core yMax])}]]
   }
   if {$place eq ""} {
     set place [lrange [[lindex $loads 0] getAvgXY] 1 2]
