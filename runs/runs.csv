@@ -95,3 +95,4 @@ signoff_3_clean_checkout,cd9a250,route to GDS and sign-off,-8.951,-2636,-1.658,,
 signoff_3_clean_checkout,cd9a250,ECO to GDS and sign-off,-6.302,-3500,-1.826,,122588,60265,607017,"worst setup is output setup (core_clk -5.164); 766 added, 2953 resized (6.25%), 0 banned left; second legalization placed every cell; 480677 router violations after 1 iteration; 792 antenna nets; 938 LVS shorts; SIGNOFF OPEN with 22 checks passed after --record"
 wire_1_by_class,cd9a250,clock tree,,,,,,,,"measurement on the databases of signoff_3_clean_checkout: spanning 3.043 m placed, 3.345 m after the tree (68% of the derated 4.89 m); clock 0.413 m"
 synth_4_stock_mapping,091aadd,trial global route,-2.730,-359.03,,32319,,40698,517699,"stock synthesis script (36237 cells); cells without taps, area with taps; trial route 32319 at 75.17% against 33786 at 77.39% for the placement of signoff_3_clean_checkout; spanning 2.894 against 3.043 m; not kept"
+cts_2_tree_sizing,d9cca2f,global route,-0.180,-0.204,,44413,,,564800,"on the placement of signoff_3_clean_checkout; setup and area after the tree and its repair (area with taps); 769 hold cells against 2268; tree 23853 um2 against 45332; core_clk mean arrival 4.09 ns against 5.47; usage 82.75%; kept"
