@@ -96,3 +96,8 @@ signoff_3_clean_checkout,cd9a250,ECO to GDS and sign-off,-6.302,-3500,-1.826,,12
 wire_1_by_class,cd9a250,clock tree,,,,,,,,"measurement on the databases of signoff_3_clean_checkout: spanning 3.043 m placed, 3.345 m after the tree (68% of the derated 4.89 m); clock 0.413 m"
 synth_4_stock_mapping,091aadd,trial global route,-2.730,-359.03,,32319,,40698,517699,"stock synthesis script (36237 cells); cells without taps, area with taps; trial route 32319 at 75.17% against 33786 at 77.39% for the placement of signoff_3_clean_checkout; spanning 2.894 against 3.043 m; not kept"
 cts_2_tree_sizing,d9cca2f,global route,-0.180,-0.204,,44413,,,564800,"on the placement of signoff_3_clean_checkout; setup and area after the tree and its repair (area with taps); 769 hold cells against 2268; tree 23853 um2 against 45332; core_clk mean arrival 4.09 ns against 5.47; usage 82.75%; kept"
+place_10_unit_seeds,ac1fa2c,trial global route,-0.166,-3.30,,44892,,55384,531945,"unit seeds in global.tcl on the pdn.odb of signoff_3_clean_checkout, spec plan, cells spread by rank at the placer's default density penalty: seeds lost; usage 80.70%; lite_clk -1.554 at placement; not kept"
+place_10_unit_seeds,ac1fa2c,trial global route,-0.239,-4.33,,35758,,55206,530067,"spec plan, seeds scaled at density 2.0 with initial density penalty 1.6e-2; the defragmentation unit moved from the gap between F and B to the open block; usage 78.39%; spanning 2.989 m; not kept"
+place_10_unit_seeds,ac1fa2c,trial global route,-0.344,-1.10,,34948,,55216,529962,"defragmentation unit and release sequencer seeded in the open block; usage 77.85% against 33786 at 77.39% for the placement of signoff_3_clean_checkout; spanning 2.975 against 3.043 m; cells without taps, area with taps"
+place_10_unit_seeds,ac1fa2c,clock tree,-0.262,-2.41,0.096,,,58883,576804,"same placement; 1819 hold insertions against 2234; not kept"
+place_10_unit_seeds,ac1fa2c,global route,,,,45232,,58894,576915,"after the tree; usage 83.21% against 48289 at 84.06%; setup on the overflowing route -23.257 ns against -9.831; not kept"

@@ -39,6 +39,87 @@ set placement_options [list -timing_driven -density [setting placement density]]
 if {[setting placement routability_driven]} {
   lappend placement_options -routability_driven
 }
+
+# unit seeds
+# With seeds in the settings, each unit named there is moved as a whole into its planned area
+# after the initial placement, and Nesterov placement starts from there, so each unit grows from
+# beside the SRAM faces that it uses instead of from one clump at the core centre. The flow runs
+# without them (runs/place_10_unit_seeds.rst).
+set seeds [setting placement unit_seeds]
+if {[llength $seeds]} {
+  global_placement -skip_nesterov_place
+  set regions [plan_regions]
+  set seed_density [setting placement seed_density]
+  set members [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set name [string map {\\ {}} [$inst getName]]
+    set chosen ""
+    foreach seed $seeds {
+      set prefix [dict get $seed prefix]
+      if {[string first $prefix $name] == 0 && [string length $prefix] > [string length $chosen]} {
+        set chosen $prefix
+      }
+    }
+    if {$chosen ne ""} {
+      dict lappend members $chosen $inst
+    }
+  }
+  foreach seed $seeds {
+    set prefix [dict get $seed prefix]
+    if {![dict exists $members $prefix]} {
+      error "unit seed $prefix matches no cell"
+    }
+    set cells [dict get $members $prefix]
+    lassign [dict get $regions [dict get $seed region]] region_x0 region_y0 region_x1 region_y1
+    lassign [dict get $seed part] from_x from_y to_x to_y
+    set x0 [expr {$region_x0 + $from_x * ($region_x1 - $region_x0)}]
+    set x1 [expr {$region_x0 + $to_x * ($region_x1 - $region_x0)}]
+    set y0 [expr {$region_y0 + $from_y * ($region_y1 - $region_y0)}]
+    set y1 [expr {$region_y0 + $to_y * ($region_y1 - $region_y0)}]
+
+    # The seed is shrunk about the centre of its part until its cells would fill the rows there
+    # at the seed density. A seed that starts spread below the placer's first timing-driven
+    # overflow makes it repair and keep buffers on the seed's long nets.
+    set area 0.0
+    foreach inst $cells {
+      set master [$inst getMaster]
+      set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    }
+    set scale [expr {min(1.0, sqrt($area / $seed_density / (($x1 - $x0) * ($y1 - $y0))))}]
+    set centre_x [expr {($x0 + $x1) / 2}]
+    set centre_y [expr {($y0 + $y1) / 2}]
+    set half_width [expr {$scale * ($x1 - $x0) / 2}]
+    set half_height [expr {$scale * ($y1 - $y0) / 2}]
+    lassign [list [expr {$centre_x - $half_width}] [expr {$centre_x + $half_width}]] x0 x1
+    lassign [list [expr {$centre_y - $half_height}] [expr {$centre_y + $half_height}]] y0 y1
+
+    # The unit's spread in the initial placement, from its 5th to its 95th percentile, is scaled
+    # onto the seed, so that its own arrangement survives the move.
+    set count [llength $cells]
+    set xs [lsort -integer [lmap inst $cells {lindex [$inst getLocation] 0}]]
+    set ys [lsort -integer [lmap inst $cells {lindex [$inst getLocation] 1}]]
+    set low [expr {$count / 20}]
+    set high [expr {$count - 1 - $count / 20}]
+    set spread_x [um [lindex $xs $low]]
+    set spread_y [um [lindex $ys $low]]
+    set width [expr {max(1.0, [um [lindex $xs $high]] - $spread_x)}]
+    set height [expr {max(1.0, [um [lindex $ys $high]] - $spread_y)}]
+    foreach inst $cells {
+      lassign [$inst getLocation] x y
+      set x [expr {min($x1, max($x0, $x0 + ($x1 - $x0) * ([um $x] - $spread_x) / $width))}]
+      set y [expr {min($y1, max($y0, $y0 + ($y1 - $y0) * ([um $y] - $spread_y) / $height))}]
+      $inst setLocation [dbu $x] [dbu $y]
+    }
+    puts [format "seed: %-40s %6d cells, %.0f um2, at x %.1f to %.1f, y %.1f to %.1f" \
+      $prefix $count $area $x0 $x1 $y0 $y1]
+  }
+
+  lappend placement_options -skip_initial_place \
+    -init_density_penalty [setting placement seed_density_penalty]
+}
 global_placement {*}$placement_options
 
 # The detailed placer reads a partial blockage as a hard one, so the blockages go once the
