@@ -39,7 +39,249 @@ set placement_options [list -timing_driven -density [setting placement density]]
 if {[setting placement routability_driven]} {
   lappend placement_options -routability_driven
 }
+
+# A first placement without timing shows where the engine and each group of the agreement
+# table settle. The table is then laid out as an array and held fixed while the timing-driven
+# placement places every other cell around it.
+global_placement -density [setting placement density]
+
+# agreement table
+# Every per-agreement clock gate of the engine and the registers on its clock form one group,
+# and the engine's per-agreement vectors on the free clock form one more.
+set block [ord::get_db_block]
+set groups {}
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {![regexp {u_reorder_engine/g_agreement\[([0-9]+)\]\.(u_[a-z_]+_gate)/} $name -> agreement kind] ||
+      ![string match *dlclkp* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set registers {}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
+      set register [$iterm getInst]
+      regsub {g_agreement\[[0-9]+\]} [string map {\\ {}} [$register getName]] {} key
+      regexp {^(.*)\[([0-9]+)\][^/]*$} $key -> base bit
+      lappend registers [list $base $bit $register]
+    }
+  }
+  if {![llength $registers]} {
+    error "table gate $name drives no register"
+  }
+  set registers [lsort -index 0 [lsort -integer -index 1 $registers]]
+  dict set groups $kind $agreement [list $inst [lmap item $registers {lindex $item 2}]]
+}
+set agreements [dict size [dict get $groups u_ws_gate]]
+
+foreach vector {agr_valid agr_gen word_used_q first_bit_q restart_q} {
+  set pattern [string cat {u_reorder_engine/} $vector {\[([0-9]+)\]\$}]
+  set members {}
+  foreach inst [$block getInsts] {
+    if {[regexp $pattern [string map {\\ {}} [$inst getName]] -> index]} {
+      lappend members [list $index $inst]
+    }
+  }
+  set width [expr {[llength $members] / $agreements}]
+  if {!$width || [llength $members] % $agreements} {
+    error "$vector holds [llength $members] registers for $agreements agreements"
+  }
+  foreach member [lsort -integer -index 0 $members] {
+    lassign $member index inst
+    set agreement [expr {$index / $width}]
+    set registers [expr {[dict exists $groups free $agreement] ? [lindex [dict get $groups free $agreement] 1] : {}}]
+    dict set groups free $agreement [list {} [concat $registers [list $inst]]]
+  }
+}
+
+# Each group takes as many columns as its registers need at the rows an agreement gets, and the
+# groups stand west to east as the first placement put them.
+set table_area 0.0
+set table_cells [dict create]
+set order {}
+dict for {kind members} $groups {
+  set sum_x 0.0
+  set size {}
+  dict for {agreement member} $members {
+    lassign $member gate registers
+    if {$size ne "" && [llength $registers] != $size} {
+      error "$kind has [llength $registers] registers in agreement $agreement and $size in others"
+    }
+    set size [llength $registers]
+    foreach inst $registers {
+      lassign [box_um [$inst getBBox]] x0 - x1 -
+      set sum_x [expr {$sum_x + ($x0 + $x1) / 2}]
+      set master [$inst getMaster]
+      set table_area [expr {$table_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+      dict set table_cells [$inst getName] $inst
+      dict set group_of [$inst getName] [list $kind $agreement]
+    }
+  }
+  dict set sizes $kind $size
+  lappend order [list [expr {$sum_x / ($size * $agreements)}] $kind]
+}
+
+# The array holds the registers and every cell that drives their data or reads them at the
+# plan's density limit. Its rows span B's east face, and the agreements stack in them.
+set companion_area 0.0
+set companions [dict create]
+foreach inst [dict values $table_cells] {
+  foreach pin {D Q} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach other [[$iterm getNet] getITerms] {
+      set cell [$other getInst]
+      if {[$cell findITerm CLK] ne "NULL" || [[$cell getMaster] isBlock]} {
+        continue
+      }
+      if {$pin eq "Q"} {
+        dict set reads [$cell getName] [dict get $group_of [$inst getName]] 1
+      }
+      if {[dict exists $companions [$cell getName]]} {
+        continue
+      }
+      dict set companions [$cell getName] 1
+      set master [$cell getMaster]
+      set companion_area [expr {$companion_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    }
+  }
+}
+
+# Groups that meet in the same cells of one agreement, as the timeout and its counter do, stand
+# side by side. The others keep the west-to-east order of the first placement.
+set shared [dict create]
+dict for {cell read} $reads {
+  set keys [dict keys $read]
+  if {[llength [lsort -unique [lmap key $keys {lindex $key 1}]]] != 1} {
+    continue
+  }
+  set kinds [lsort -unique [lmap key $keys {lindex $key 0}]]
+  foreach first $kinds {
+    foreach second $kinds {
+      if {$first ne $second} {
+        dict incr shared "$first $second"
+      }
+    }
+  }
+}
+set remaining [lmap item [lsort -real -index 0 $order] {lindex $item 1}]
+set sequence {}
+while {[llength $remaining]} {
+  set next [lindex $remaining 0]
+  set best 0
+  foreach kind $remaining {
+    set key "[lindex $sequence end] $kind"
+    if {[dict exists $shared $key] && [dict get $shared $key] >= max($agreements, $best + 1)} {
+      set best [dict get $shared $key]
+      set next $kind
+    }
+  }
+  lappend sequence $next
+  set remaining [lsearch -all -inline -not -exact $remaining $next]
+}
+
+set regions [plan_regions]
+lassign [dict get $regions B] - b_y0 b_x1 b_y1
+set site [[lindex [$block getRows] 0] getSite]
+set row_height [um [$site getHeight]]
+set site_width [um [$site getWidth]]
+set rows_per_agreement [expr {int(($b_y1 - $b_y0) / ($agreements * $row_height))}]
+set columns 0
+foreach kind $sequence {
+  dict set first_column $kind $columns
+  incr columns [expr {int(ceil(double([dict get $sizes $kind]) / $rows_per_agreement))}]
+}
+set array_height [expr {$agreements * $rows_per_agreement * $row_height}]
+set array_area [expr {($table_area + $companion_area) / [setting placement region_density_limit]}]
+set pitch [expr {$site_width * round($array_area / $array_height / $columns / $site_width)}]
+set array_width [expr {$pitch * $columns}]
+
+# The array starts two keep-outs east of B, clear of its side pins, and centres on the engine
+# between B's faces.
+set x0 [expr {$b_x1 + 2 * [setting macros pin_keepout]}]
+lassign [dict get $regions band_3] - - band_x1 -
+if {$x0 + $array_width > $band_x1} {
+  error [format "the table array needs %.1f um east of B, but the band leaves %.1f um" $array_width [expr {$band_x1 - $x0}]]
+}
+set sum_y 0.0
+set count 0
+foreach inst [$block getInsts] {
+  if {[string match *u_reorder_engine/* [$inst getName]]} {
+    lassign [box_um [$inst getBBox]] - y0 - y1
+    set sum_y [expr {$sum_y + ($y0 + $y1) / 2}]
+    incr count
+  }
+}
+set core_y0 [lindex [dict get $regions core] 1]
+set y0 [expr {min(max($sum_y / $count - $array_height / 2, $b_y0), $b_y1 - $array_height)}]
+set y0 [expr {$core_y0 + $row_height * ceil(($y0 - $core_y0) / $row_height)}]
+puts [format "table: %d agreements, %d registers of %.0f um2, %d cells beside them of %.0f um2" $agreements \
+  [dict size $table_cells] $table_area [dict size $companions] $companion_area]
+puts [format "table: %d rows an agreement, %d columns at %.2f um, x %.2f to %.2f, y %.2f to %.2f" \
+  $rows_per_agreement $columns $pitch $x0 [expr {$x0 + $array_width}] $y0 [expr {$y0 + $array_height}]]
+puts "table: groups west to east [join $sequence {, }]"
+
+# Slot k of a group holds the same bit in every agreement, so each bit's registers line up in one
+# column. A group fills its columns from the bottom row up, and its gate stands between the middle
+# ones.
+set rows_at {}
+foreach row [$block getRows] {
+  lassign [box_um [$row getBBox]] row_x0 row_y0 row_x1 -
+  dict lappend rows_at [format %.2f $row_y0] [list $row_x0 $row_x1 [$row getOrient]]
+}
+proc place_in_array {inst x y} {
+  global rows_at site_width
+  set width [um [[$inst getMaster] getWidth]]
+  set key [format %.2f $y]
+  foreach span [expr {[dict exists $rows_at $key] ? [dict get $rows_at $key] : {}}] {
+    lassign $span row_x0 row_x1 orient
+    set left [expr {$row_x0 + $site_width * round(($x - $width / 2 - $row_x0) / $site_width)}]
+    if {$left >= $row_x0 && $left + $width <= $row_x1} {
+      $inst setOrient $orient
+      $inst setLocation [dbu $left] [dbu $y]
+      $inst setPlacementStatus FIRM
+      return
+    }
+  }
+  error [format "no row for %s at (%.2f, %.2f)" [$inst getName] $x $y]
+}
+
+set array_cells {}
+dict for {kind members} $groups {
+  set column [dict get $first_column $kind]
+  set width [expr {int(ceil(double([dict get $sizes $kind]) / $rows_per_agreement))}]
+  dict for {agreement member} $members {
+    lassign $member gate registers
+    set base_y [expr {$y0 + $agreement * $rows_per_agreement * $row_height}]
+    if {$gate ne ""} {
+      place_in_array $gate [expr {$x0 + $pitch * ($column + $width / 2)}] \
+        [expr {$base_y + $row_height * ($rows_per_agreement / 2)}]
+      lappend array_cells $gate
+    }
+    foreach inst $registers slot [lsearch -all $registers *] {
+      place_in_array $inst [expr {$x0 + $pitch * ($column + $slot / $rows_per_agreement + 0.5)}] \
+        [expr {$base_y + $row_height * ($slot % $rows_per_agreement)}]
+      lappend array_cells $inst
+    }
+  }
+}
+
+# The placer fills the sites between fixed cells to its target density, which would take the
+# array to about 80%. A soft blockage over it keeps the cells that join the registers there to
+# the plan's limit in all, since its sites are taken out evenly and the registers cover some.
+set register_density [expr {$table_area / ($array_width * $array_height)}]
+set array_density [expr {([setting placement region_density_limit] - $register_density) /
+  ([setting placement density] * (1 - $register_density))}]
+create_blockage -region [list $x0 $y0 [expr {$x0 + $array_width}] [expr {$y0 + $array_height}]] \
+  -max_density [expr {round(100 * $array_density)}] -soft
+puts [format "table: registers fill %.1f%% of the array, blockage at %.0f%%" [expr {100 * $register_density}] \
+  [expr {100 * $array_density}]]
+
 global_placement {*}$placement_options
+foreach inst $array_cells {
+  $inst setPlacementStatus PLACED
+}
 
 # The detailed placer reads a partial blockage as a hard one, so the blockages go once the
 # global placer has spread the cells.
