@@ -93,14 +93,11 @@ foreach vector {agr_valid agr_gen word_used_q first_bit_q restart_q} {
   }
 }
 
-# Each group takes as many columns as its registers need at the rows an agreement gets, and the
-# groups stand west to east as the first placement put them.
-set table_area 0.0
+# group sizes and areas
 set table_cells [dict create]
-set order {}
 dict for {kind members} $groups {
-  set sum_x 0.0
   set size {}
+  set area 0.0
   dict for {agreement member} $members {
     lassign $member gate registers
     if {$size ne "" && [llength $registers] != $size} {
@@ -108,23 +105,28 @@ dict for {kind members} $groups {
     }
     set size [llength $registers]
     foreach inst $registers {
-      lassign [box_um [$inst getBBox]] x0 - x1 -
-      set sum_x [expr {$sum_x + ($x0 + $x1) / 2}]
       set master [$inst getMaster]
-      set table_area [expr {$table_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+      set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
       dict set table_cells [$inst getName] $inst
       dict set group_of [$inst getName] [list $kind $agreement]
     }
   }
   dict set sizes $kind $size
-  lappend order [list [expr {$sum_x / ($size * $agreements)}] $kind]
+  dict set group_area $kind $area
 }
 
-# The array holds the registers and every cell that drives their data or reads them at the
-# plan's density limit. Its rows span B's east face, and the agreements stack in them.
-set companion_area 0.0
-set companions [dict create]
+# cells beside the registers
+# Every cell that drives a register's data or reads it is counted once, with the first group
+# it meets, and the cells that read a group tell where the group is used.
+set beside [dict create]
+set beside_area [dict create]
+set reads [dict create]
+foreach kind [dict keys $groups] {
+  dict set beside_area $kind 0.0
+  dict set reader_sum $kind {0 0.0 0 0}
+}
 foreach inst [dict values $table_cells] {
+  lassign [dict get $group_of [$inst getName]] kind
   foreach pin {D Q} {
     set iterm [$inst findITerm $pin]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
@@ -137,19 +139,48 @@ foreach inst [dict values $table_cells] {
       }
       if {$pin eq "Q"} {
         dict set reads [$cell getName] [dict get $group_of [$inst getName]] 1
+        lassign [dict get $reader_sum $kind] count sum_x inside outside
+        lassign [box_um [$cell getBBox]] x0 - x1 -
+        if {[string match *u_reorder_engine/* [$cell getName]]} {
+          incr inside
+        } else {
+          incr outside
+        }
+        dict set reader_sum $kind [list [incr count] [expr {$sum_x + ($x0 + $x1) / 2}] $inside $outside]
       }
-      if {[dict exists $companions [$cell getName]]} {
+      if {[dict exists $beside [$cell getName]]} {
         continue
       }
-      dict set companions [$cell getName] 1
+      dict set beside [$cell getName] 1
       set master [$cell getMaster]
-      set companion_area [expr {$companion_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+      dict set beside_area $kind [expr {[dict get $beside_area $kind] + [um [$master getWidth]] * [um [$master getHeight]]}]
     }
   }
 }
 
+# The groups that the engine reads go to an array east of B. The transmitter address, which
+# only the parser reads, goes to a strip of one tile an agreement under B, where its comparators
+# are.
+set east_kinds {}
+set strip_kinds {}
+set east_area 0.0
+set strip_area 0.0
+dict for {kind sum} $reader_sum {
+  lassign $sum count sum_x inside outside
+  set area [expr {[dict get $group_area $kind] + [dict get $beside_area $kind]}]
+  if {$outside > $inside} {
+    lappend strip_kinds [list [expr {$sum_x / $count}] $kind]
+    set strip_area [expr {$strip_area + $area}]
+  } else {
+    lappend east_kinds [list [expr {$sum_x / $count}] $kind]
+    set east_area [expr {$east_area + $area}]
+  }
+}
+set strip_x [expr {[tcl::mathop::+ {*}[lmap item $strip_kinds {lindex $item 0}]] / [llength $strip_kinds]}]
+set strip_kinds [lmap item [lsort -real -index 0 $strip_kinds] {lindex $item 1}]
+
 # Groups that meet in the same cells of one agreement, as the timeout and its counter do, stand
-# side by side. The others keep the west-to-east order of the first placement.
+# side by side in the east array. The others keep the west-to-east order of their readers.
 set shared [dict create]
 dict for {cell read} $reads {
   set keys [dict keys $read]
@@ -165,7 +196,7 @@ dict for {cell read} $reads {
     }
   }
 }
-set remaining [lmap item [lsort -real -index 0 $order] {lindex $item 1}]
+set remaining [lmap item [lsort -real -index 0 $east_kinds] {lindex $item 1}]
 set sequence {}
 while {[llength $remaining]} {
   set next [lindex $remaining 0]
@@ -181,11 +212,17 @@ while {[llength $remaining]} {
   set remaining [lsearch -all -inline -not -exact $remaining $next]
 }
 
+# east array
+# Each group takes as many columns as its registers need at the rows an agreement gets. The
+# rows span B's east face, and the array starts two keep-outs east of it, clear of its side pins.
 set regions [plan_regions]
-lassign [dict get $regions B] - b_y0 b_x1 b_y1
+lassign [dict get $regions B] b_x0 b_y0 b_x1 b_y1
 set site [[lindex [$block getRows] 0] getSite]
 set row_height [um [$site getHeight]]
 set site_width [um [$site getWidth]]
+set core_y0 [lindex [dict get $regions core] 1]
+set limit [setting placement region_density_limit]
+set keepout [setting macros pin_keepout]
 set rows_per_agreement [expr {int(($b_y1 - $b_y0) / ($agreements * $row_height))}]
 set columns 0
 foreach kind $sequence {
@@ -193,13 +230,9 @@ foreach kind $sequence {
   incr columns [expr {int(ceil(double([dict get $sizes $kind]) / $rows_per_agreement))}]
 }
 set array_height [expr {$agreements * $rows_per_agreement * $row_height}]
-set array_area [expr {($table_area + $companion_area) / [setting placement region_density_limit]}]
-set pitch [expr {$site_width * round($array_area / $array_height / $columns / $site_width)}]
+set pitch [expr {$site_width * round($east_area / $limit / $array_height / $columns / $site_width)}]
 set array_width [expr {$pitch * $columns}]
-
-# The array starts two keep-outs east of B, clear of its side pins, and centres on the engine
-# between B's faces.
-set x0 [expr {$b_x1 + 2 * [setting macros pin_keepout]}]
+set x0 [expr {$b_x1 + 2 * $keepout}]
 lassign [dict get $regions band_3] - - band_x1 -
 if {$x0 + $array_width > $band_x1} {
   error [format "the table array needs %.1f um east of B, but the band leaves %.1f um" $array_width [expr {$band_x1 - $x0}]]
@@ -213,25 +246,38 @@ foreach inst [$block getInsts] {
     incr count
   }
 }
-set core_y0 [lindex [dict get $regions core] 1]
 set y0 [expr {min(max($sum_y / $count - $array_height / 2, $b_y0), $b_y1 - $array_height)}]
 set y0 [expr {$core_y0 + $row_height * ceil(($y0 - $core_y0) / $row_height)}]
-puts [format "table: %d agreements, %d registers of %.0f um2, %d cells beside them of %.0f um2" $agreements \
-  [dict size $table_cells] $table_area [dict size $companions] $companion_area]
-puts [format "table: %d rows an agreement, %d columns at %.2f um, x %.2f to %.2f, y %.2f to %.2f" \
+puts [format "table: east array %d rows an agreement, %d columns at %.2f um, x %.2f to %.2f, y %.2f to %.2f" \
   $rows_per_agreement $columns $pitch $x0 [expr {$x0 + $array_width}] $y0 [expr {$y0 + $array_height}]]
-puts "table: groups west to east [join $sequence {, }]"
+puts "table: east array groups west to east [join $sequence {, }]"
 
-# Slot k of a group holds the same bit in every agreement, so each bit's registers line up in one
-# column. A group fills its columns from the bottom row up, and its gate stands between the middle
-# ones.
+# strip under B
+# The strip fills the rows between the band's south edge and B's south face, two keep-outs
+# clear of the pins on both. Each agreement takes a tile of a few columns, and its groups follow each
+# other down the tile's columns.
+lassign [dict get $regions band] - band_y0 - -
+set strip_y0 [expr {$core_y0 + $row_height * ceil(($band_y0 + 2 * $keepout - $core_y0) / $row_height)}]
+set strip_rows [expr {int(($b_y0 - 2 * $keepout - $strip_y0) / $row_height)}]
+set strip_size [tcl::mathop::+ {*}[lmap kind $strip_kinds {dict get $sizes $kind}]]
+set tile_columns [expr {int(ceil(double($strip_size) / $strip_rows))}]
+set strip_height [expr {$strip_rows * $row_height}]
+set strip_pitch [expr {$site_width * round($strip_area / $limit / $strip_height / ($agreements * $tile_columns) / $site_width)}]
+set strip_width [expr {$strip_pitch * $tile_columns * $agreements}]
+set strip_x0 [expr {$strip_x - $strip_width / 2}]
+puts [format "table: strip %d rows, %d columns an agreement at %.2f um, x %.2f to %.2f, y %.2f to %.2f, groups %s" \
+  $strip_rows $tile_columns $strip_pitch $strip_x0 [expr {$strip_x0 + $strip_width}] $strip_y0 \
+  [expr {$strip_y0 + $strip_height}] [join $strip_kinds {, }]]
+
+# placement of both
 set rows_at {}
 foreach row [$block getRows] {
   lassign [box_um [$row getBBox]] row_x0 row_y0 row_x1 -
   dict lappend rows_at [format %.2f $row_y0] [list $row_x0 $row_x1 [$row getOrient]]
 }
+set array_cells {}
 proc place_in_array {inst x y} {
-  global rows_at site_width
+  global rows_at site_width array_cells
   set width [um [[$inst getMaster] getWidth]]
   set key [format %.2f $y]
   foreach span [expr {[dict exists $rows_at $key] ? [dict get $rows_at $key] : {}}] {
@@ -241,42 +287,65 @@ proc place_in_array {inst x y} {
       $inst setOrient $orient
       $inst setLocation [dbu $left] [dbu $y]
       $inst setPlacementStatus FIRM
+      lappend array_cells $inst
       return
     }
   }
   error [format "no row for %s at (%.2f, %.2f)" [$inst getName] $x $y]
 }
 
-set array_cells {}
-dict for {kind members} $groups {
+# Slot k of a group holds the same bit in every agreement, so each bit's registers in the east
+# array line up in one column. A group fills its columns from the bottom row up, and its gate
+# stands between the middle ones.
+foreach kind $sequence {
   set column [dict get $first_column $kind]
   set width [expr {int(ceil(double([dict get $sizes $kind]) / $rows_per_agreement))}]
-  dict for {agreement member} $members {
+  dict for {agreement member} [dict get $groups $kind] {
     lassign $member gate registers
     set base_y [expr {$y0 + $agreement * $rows_per_agreement * $row_height}]
     if {$gate ne ""} {
       place_in_array $gate [expr {$x0 + $pitch * ($column + $width / 2)}] \
         [expr {$base_y + $row_height * ($rows_per_agreement / 2)}]
-      lappend array_cells $gate
     }
     foreach inst $registers slot [lsearch -all $registers *] {
       place_in_array $inst [expr {$x0 + $pitch * ($column + $slot / $rows_per_agreement + 0.5)}] \
         [expr {$base_y + $row_height * ($slot % $rows_per_agreement)}]
-      lappend array_cells $inst
     }
   }
 }
 
-# The placer fills the sites between fixed cells to its target density, which would take the
-# array to about 80%. A soft blockage over it keeps the cells that join the registers there to
-# the plan's limit in all, since its sites are taken out evenly and the registers cover some.
-set register_density [expr {$table_area / ($array_width * $array_height)}]
-set array_density [expr {([setting placement region_density_limit] - $register_density) /
-  ([setting placement density] * (1 - $register_density))}]
-create_blockage -region [list $x0 $y0 [expr {$x0 + $array_width}] [expr {$y0 + $array_height}]] \
-  -max_density [expr {round(100 * $array_density)}] -soft
-puts [format "table: registers fill %.1f%% of the array, blockage at %.0f%%" [expr {100 * $register_density}] \
-  [expr {100 * $array_density}]]
+for {set agreement 0} {$agreement < $agreements} {incr agreement} {
+  set tile_x0 [expr {$strip_x0 + $agreement * $tile_columns * $strip_pitch}]
+  set slot 0
+  foreach kind $strip_kinds {
+    lassign [dict get $groups $kind $agreement] gate registers
+    set middle [expr {$slot + [llength $registers] / 2}]
+    if {$gate ne ""} {
+      place_in_array $gate [expr {$tile_x0 + $strip_pitch * ($middle / $strip_rows + 1)}] \
+        [expr {$strip_y0 + $row_height * ($middle % $strip_rows)}]
+    }
+    foreach inst $registers {
+      place_in_array $inst [expr {$tile_x0 + $strip_pitch * ($slot / $strip_rows + 0.5)}] \
+        [expr {$strip_y0 + $row_height * ($slot % $strip_rows)}]
+      incr slot
+    }
+  }
+}
+
+# The placer fills the sites between fixed cells to its target density, which would take each
+# array to about 80%. A blockage over it keeps the cells that join the registers there to the
+# plan's limit in all, since its sites are taken out evenly and the registers cover some.
+foreach box [list [list $x0 $y0 [expr {$x0 + $array_width}] [expr {$y0 + $array_height}]] \
+  [list $strip_x0 $strip_y0 [expr {$strip_x0 + $strip_width}] [expr {$strip_y0 + $strip_height}]]] \
+  kinds [list $sequence $strip_kinds] {
+  lassign $box box_x0 box_y0 box_x1 box_y1
+  set registers [tcl::mathop::+ {*}[lmap kind $kinds {dict get $group_area $kind}]]
+  set register_density [expr {$registers / (($box_x1 - $box_x0) * ($box_y1 - $box_y0))}]
+  set density [expr {($limit - $register_density) / ([setting placement density] * (1 - $register_density))}]
+  create_blockage -region $box -max_density [expr {round(100 * $density)}]
+  puts [format "table: registers fill %.1f%% of x %.2f to %.2f, blockage at %.0f%%" [expr {100 * $register_density}] \
+    $box_x0 $box_x1 [expr {100 * $density}]]
+}
 
 global_placement {*}$placement_options
 foreach inst $array_cells {
