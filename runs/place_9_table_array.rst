@@ -160,11 +160,11 @@ ss_100C_1v60 on placement parasitics, 10th and 90th percentile.
    * - global route overflow (usage)
      - 48,289 (84.06%)
      - 143,790 (103.56%)
-     - not finished
+     - 144,597 (103.50%)
    * - global route wirelength (m)
      - 5.901
      - 7.139
-     - not finished
+     - 7.149
 
 With one array the tree got shorter by about 0.3 ns and took 688 fewer hold cells, but the tree
 buffers did not change, setup after the tree is 0.53 ns worse, and the global route overflows
@@ -181,9 +181,8 @@ three times as much:
 With the address in its own strip, 0.12 m of the extra wire comes back and setup after the tree
 is the best of the three (the worst endpoint is the bitmap clear gate's enable,
 ``u_clear_gate/u_cell/GATE``), but the tree is only 0.1 ns shorter than on ``cd9a250`` and the
-hold repair saves 336 cells. Its global route was stopped at rip-up round 56 of 100 for time,
-so its overflow is not known. Its placed wire lies 0.49 m above ``cd9a250``, where the one
-array's 0.61 m gave three times the overflow.
+hold repair saves 336 cells. Its global route overflows as much as the one array's (144,597
+at 103.50%), so the strip gains nothing for the route.
 
 Where the wire goes
 -------------------
@@ -223,7 +222,8 @@ Not run and open
   variable renamed and the databases written after each placement, it went through with the same
   placement, and the tail of the stage also ran clean on the saved database. We did not find the
   cause. Both kept versions ran through at their first try.
-- The global route of the array and strip was stopped before it finished.
+- The global route of the array and strip ran 55 minutes at four threads, and the stage's
+  later reports were not read.
 - No detailed route, extraction or sign-off was run on either version. Setup after the route of
   the one array is -13.174 ns on the overflowing route's parasitics and says nothing of the
   design.

@@ -94,4 +94,4 @@ signoff_3_clean_checkout,cd9a250,global route,,,,48289,,59499,583920,"after the 
 signoff_3_clean_checkout,cd9a250,route to GDS and sign-off,-8.951,-2636,-1.658,,55501,59499,583920,"one route iteration, 245891 router violations; 951 antenna nets; 975 LVS shorts; port skew 2.062 ns, clock slew 1490.9 ps; SIGNOFF OPEN with 21 checks passed after --record"
 signoff_3_clean_checkout,cd9a250,ECO to GDS and sign-off,-6.302,-3500,-1.826,,122588,60265,607017,"worst setup is output setup (core_clk -5.164); 766 added, 2953 resized (6.25%), 0 banned left; second legalization placed every cell; 480677 router violations after 1 iteration; 792 antenna nets; 938 LVS shorts; SIGNOFF OPEN with 22 checks passed after --record"
 place_9_table_array,bc73cf0,global route,-0.956,-5.446,0.100,143790,,,,"agreement table as an array east of B; slack and hold after the tree (placement parasitics); route usage 103.6%, 48289 on cd9a250; not kept"
-place_9_table_array,1bcde8a,clock tree,-0.303,-0.863,0.099,,,,,"address in a strip under B, the rest in the array east of B; slack and hold after the tree (placement parasitics); global route stopped unfinished; not kept"
+place_9_table_array,1bcde8a,global route,-0.303,-0.863,0.099,144597,,,,"address in a strip under B, the rest in the array east of B; slack and hold after the tree (placement parasitics); route usage 103.5%; not kept"
