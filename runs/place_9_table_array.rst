@@ -222,8 +222,8 @@ Not run and open
   variable renamed and the databases written after each placement, it went through with the same
   placement, and the tail of the stage also ran clean on the saved database. We did not find the
   cause. Both kept versions ran through at their first try.
-- The global route of the array and strip ran 55 minutes at four threads, and the stage's
-  later reports were not read.
+- The global route of the array and strip took 55 minutes at four threads, 36 minutes for the
+  one array.
 - No detailed route, extraction or sign-off was run on either version. Setup after the route of
   the one array is -13.174 ns on the overflowing route's parasitics and says nothing of the
   design.
