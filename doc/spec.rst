@@ -852,12 +852,30 @@ sequencer's output register and its two FIFO entries, which take ``desc_tready``
 Clock tree
 ----------
 
-The tree builder balances every clock gate's branch against the free registers of its clock, so
-the free registers wait behind delay buffers for the deepest gated branch. The SRAM clock pins are
-taken off the tree while it is built and then joined to the nearest leaf of their clock, because
-the builder would otherwise give them a macro tree of their own and clock them well before the
-registers that read them. On ``35ada57`` the core tree is 1,812 ``clkbuf_16`` (45,450 um2) and
-its registers sit 5.2 ns behind the port on average at ss_100C_1v60 (placement parasitics).
+The tree builder gives every clock gate's net an H-tree of its own and builds the free registers'
+tree beside them. The SRAM clock pins are taken off the tree while it is built and then joined to
+the nearest leaf of their clock, because the builder would otherwise give them a macro tree of
+their own and clock them well before the registers that read them. The builder's own balancing
+does not agree with timing, and it takes ``clkbuf_16`` for nearly every buffer, so the stage
+reworks the tree after it is built:
+
+1. The builder's delay buffers are taken out.
+2. A ``clkbuf_16`` at the ``core_clk`` pin drives the wire to the root, which lies 1,170 um away.
+3. The tree is legalized, so that sizes and delays are judged at legal places.
+4. Every tree buffer, from the leaves up, takes the smallest ``clkbuf`` whose loads see at most
+   0.23 ns at ss_100C_1v60, about 150 ps at tt_025C_1v80.
+5. A branch is a clock gate with its registers, or the free registers' tree below its top buffer.
+   Every branch whose mean register arrival lies below its clock's 90th percentile gets a chain
+   at its head, of ``clkdlybuf4s50_1`` for whole steps of 0.8 ns and ``clkbuf_2`` for the rest.
+
+We plan the tree for an insertion of about 3 ns at ss_100C_1v60, a third of the area of a tree
+of ``clkbuf_16``, under 0.25 m of clock wire, every clock pin within 150 ps of slew, port
+registers within 0.25 ns of their clock's mean at ss_100C_1v60 and ff_n40C_1v95 at the tree, since
+the route adds to it, and hold delay cells in the hundreds. On the placement of ``cd9a250`` the
+reworked tree has 2,284 buffers (23,853 um2, against 45,332 um2 for the builder's), clocks the
+``core_clk`` registers at 4.09 ns on average, spans 0.403 m and needs 769 hold cells
+(``cts_2_tree_sizing``). Its insertion and wire miss the plan because the gated groups are spread:
+their nets span 0.263 m on the placement before any tree is built (``wire_1_by_class``).
 
 Three clocks leave the builder with different depths. ``lite_clk`` shares every edge with
 ``core_clk`` at the pins, so it gets a chain of ``clkbuf_8`` after its port until both mean

@@ -368,11 +368,12 @@ foreach clock {core_clk rx_clk lite_clk} {
 }
 
 # lite_clk is core_clk divided outside the block with edges aligned at the pins, and every path
-# between them is timed as a single-cycle path. The core tree is much deeper, because its delay
-# buffers balance the gated branches, so lite_clk gets a chain of clock buffers after its port
-# until both mean register arrivals agree at the slow corner. In shift mode the tester drives
-# rx_clk in phase with core_clk as well, and the functional paths into the reset and FIFO
-# synchronizers are then timed for hold across the domains, so rx_clk is balanced the same way.
+# between them is timed as a single-cycle path. The core tree is much deeper, because it has
+# hundreds of gated branches balanced against each other, so lite_clk gets a chain of clock
+# buffers after its port until both mean register arrivals agree at the slow corner. In shift
+# mode the tester drives rx_clk in phase with core_clk as well, and the functional paths into the
+# reset and FIFO synchronizers are then timed for hold across the domains, so rx_clk is balanced
+# the same way.
 # Functional timing does not see it, because port budgets count from each clock's own mean.
 proc clock_offset {clock} {
   estimate_parasitics -placement

@@ -17,9 +17,20 @@ iteration, and every layout and extracted-timing check inherits the overflow. Bo
 failed only their `record` check; run again with `--record` on that build, both designs give
 SIGNOFF OPEN: 21 checks pass on the frozen design and 22 on the ECO, and every failing check
 stands in `signoff/pending` with its figure and cause. Slack, power and drop figures rest on the
-SRAMs' typical-only Liberty and are estimates. The later commits change run records, this file
-and the placer's density setting, which gave the same placement when the global stage was
-repeated with it (`runs/signoff_3_clean_checkout.rst`).
+SRAMs' typical-only Liberty and are estimates.
+
+Since that run the tree stage has changed (`d9cca2f`): it takes out the builder's delay
+buffers, buffers the `core_clk` pin, sizes every tree buffer to its load and balances the
+branches from timing (`runs/cts_2_tree_sizing.rst`). On the run's own placement this cut the
+tree from 45,332 to 23,853 um2, the hold cells from 2,268 to 769 and the overflow of the route
+after the tree from 48,289 to 44,413, and took setup after the tree from -0.423 to -0.180 ns.
+That stage has run only to the global route, not through `make signoff`, so the table below
+keeps the figures of `cd9a250` and gives the new tree stage's own figures where they differ.
+The other later commits add run records, the wire measurement by net class
+(`runs/wire_1_by_class.rst`), an option for unit seeds in global placement that the flow
+leaves off, and the placer's density setting, which gave the same placement when the global
+stage was repeated with it (`runs/signoff_3_clean_checkout.rst`). The rate limits now bind the
+slowest run of the testbench that measures each rate.
 
 ## Targets and results
 
@@ -30,9 +41,9 @@ Both columns come from the run on `cd9a250` unless a row names another run.
 | Standard cells | about 36,000 (limit 72,000) | 51,706 after synthesis with the delay-mapping script that timing needs; 49,180 by sign-off's count without buffers and ties; `AGREEMENTS` = 25 was chosen at 36,883 on the stock script (`runs/synth_agreements.rst`) | 60,265 placed: 766 added, 2,953 changed in master, none removed, 6.25% (`make check-eco`; sign-off counts 6.17%) |
 | Outline | aspect 1.5:1 at 48%, fixed at freeze | die 2,244.80 x 1,496.00 um (3,358,221 um2), 48.17% at the floorplan (`make check-floorplan`) | same die, core, pins and SRAM places (`make check-eco`; sign-off's frozen check passes) |
 | Density before the tree | at most 60% per region (plan) | 9 of 17 regions above, 61.3 to 67.4% | not judged |
-| Standard-cell area | | 410,643 um2 synthesized, 602,414 um2 with taps after the tree (68.5% of the rows; 583,920 by sign-off's count, which leaves out taps): scan swap 34% of the growth, tree 24%, placement repair 19%, hold 12%, taps 10% (`runs/area_1_growth.rst`) | 607,017 um2 by sign-off's count |
-| Setup after the tree and its repair, ss_100C_1v60 | met | -0.423 ns at 69 endpoints (estimate) | |
-| Global route after the tree | no overflow | 48,289 at 84.1% usage; 36,618 with the adjustment set by layer, 15,401 with none (`runs/route_7_adjustment.rst`) | reroute of 9,984 nets on the frozen route |
+| Standard-cell area | | 410,643 um2 synthesized, 602,414 um2 with taps after the tree (68.5% of the rows; 583,920 by sign-off's count, which leaves out taps): scan swap 34% of the growth, tree 24%, placement repair 19%, hold 12%, taps 10% (`runs/area_1_growth.rst`); 564,800 um2 after the tree stage of `d9cca2f` (`runs/cts_2_tree_sizing.rst`) | 607,017 um2 by sign-off's count |
+| Setup after the tree and its repair, ss_100C_1v60 | met | -0.423 ns at 69 endpoints; -0.180 ns at 2 with the tree stage of `d9cca2f` on the same placement (estimates) | |
+| Global route after the tree | no overflow | 48,289 at 84.1% usage; 44,413 at 82.8% with the tree stage of `d9cca2f`; 36,618 with the adjustment set by layer, 15,401 with none (`runs/route_7_adjustment.rst`) | reroute of 9,984 nets on the frozen route |
 | Scan chains | 8 within 5%, lockups at domain changes | 8 chains of 1,289 flops, 12 lockup latches; the shift simulation flushed all 8 on the routed netlist | all 8 flushed on the ECO netlist |
 | Four-state check after each reset | no unknown control output | all 4 cases pass on the routed netlist | all 4 cases pass |
 | Update interval, slowest run (`bench_max_update_interval_cycles`) | at most 2 | 2 in every run | RTL unchanged |
@@ -100,10 +111,20 @@ Open, each in `signoff/pending` with its figure:
   edges, streets held to 45%, a clock-gate copy per register cluster, F and C swapped, a tree of
   smaller buffers, the adjustment flat and by layer, and cuts of the placement repair, the hold
   margin and the leaf buffers are recorded (`runs/route_1_capacity.rst` to
-  `runs/route_7_adjustment.rst`, `runs/area_1_growth.rst`). The block is not routed clean, so
+  `runs/route_7_adjustment.rst`, `runs/area_1_growth.rst`). Since then the wire has been
+  measured by net class (3.345 m after the tree, 68% of the router's derated resource against a
+  budget of 60%), and four changes at its causes are recorded: the stock synthesis script
+  (trial route 32,319 against 33,786, placed setup -2.730 ns; `runs/synth_4_stock_mapping.rst`),
+  the sized tree balanced from timing (44,413 after the tree, kept;
+  `runs/cts_2_tree_sizing.rst`), the agreement table laid out as an array (143,790;
+  `runs/place_9_table_array.rst`) and units seeded in their planned areas (45,232;
+  `runs/place_10_unit_seeds.rst`). The block is not routed clean, so
   routing, DRC, LVS, antennas, extracted slack, port skew, clock slew and the electrical limits
   of both designs stand at the figures of the overflowing route.
-- Setup after the tree misses by 0.423 ns at 69 endpoints (placement parasitics).
+- Setup after the tree misses by 0.423 ns at 69 endpoints in the run on `cd9a250`, and by
+  0.180 ns at 2 endpoints with the tree stage of `d9cca2f` on the same placement (placement
+  parasitics). The new tree misses the plan's insertion of about 3 ns (4.09 ns), a third of the
+  old tree's area (53%) and 0.25 m of clock wire (0.403 m).
 - Density before the tree is above the plan's 60% in 9 of 17 regions.
 - Two mutants are equivalent by the arguments in the specification (Verification), and
   sign-off's analysis of neither finishes, so both stay survivors.
