@@ -258,6 +258,13 @@ demand has to take cells out of it, which in ``route_5_row_route`` moved the cro
 doubled the overflow after the tree, or move wires out of it (fewer nets between the parser and
 the agreement addresses, or the engine's timers outside the streets beside B).
 
+With the tree stage of ``d9cca2f`` on the ``east`` placement, the tree took 526 hold cells and
+setup after the tree was -0.338 ns at 2 endpoints, but the route after the tree overflowed by
+53,909 at 83.94% usage (met1 22,959, met2 22,480), against 44,413 for the same tree on the
+placement of ``signoff_3_clean_checkout`` and 45,232 for the seeds with the old tree. That route
+ran at six threads, the others at four. The two gains do not add, and the spread between single
+routes is larger than either gain.
+
 Not run
 -------
 

@@ -103,3 +103,4 @@ place_10_unit_seeds,ac1fa2c,clock tree,-0.262,-2.41,0.096,,,58883,576804,"same p
 place_10_unit_seeds,ac1fa2c,global route,,,,45232,,58894,576915,"after the tree; usage 83.21% against 48289 at 84.06%; setup on the overflowing route -23.257 ns against -9.831; not kept"
 place_9_table_array,bc73cf0,global route,-0.956,-5.446,0.100,143790,,,,"agreement table as an array east of B; slack and hold after the tree (placement parasitics); route usage 103.6%, 48289 on cd9a250; not kept"
 place_9_table_array,1bcde8a,global route,-0.303,-0.863,0.099,144597,,,,"address in a strip under B, the rest in the array east of B; slack and hold after the tree (placement parasitics); route usage 103.5%; not kept"
+place_10_unit_seeds,ea73aa0,global route,-0.338,-0.344,,53909,,,,"east seeds with the tree stage of d9cca2f; setup after the tree; 526 hold cells; usage 83.94%; six threads; not kept"
