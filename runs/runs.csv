@@ -104,3 +104,7 @@ place_10_unit_seeds,ac1fa2c,global route,,,,45232,,58894,576915,"after the tree;
 place_9_table_array,bc73cf0,global route,-0.956,-5.446,0.100,143790,,,,"agreement table as an array east of B; slack and hold after the tree (placement parasitics); route usage 103.6%, 48289 on cd9a250; not kept"
 place_9_table_array,1bcde8a,global route,-0.303,-0.863,0.099,144597,,,,"address in a strip under B, the rest in the array east of B; slack and hold after the tree (placement parasitics); route usage 103.5%; not kept"
 place_10_unit_seeds,ea73aa0,global route,-0.338,-0.344,,53909,,,,"east seeds with the tree stage of d9cca2f; setup after the tree; 526 hold cells; usage 83.94%; six threads; not kept"
+signoff_4_clean_checkout,39030b3,clock tree,-0.180,-0.204,0.094,,,,,"clean-checkout make signoff at 8 threads, netlist and placement of cd9a250 with the tree stage of d9cca2f; 769 hold insertions; tree 23853 um2"
+signoff_4_clean_checkout,39030b3,global route,,,,44413,,,,"after the tree; usage 82.75%"
+signoff_4_clean_checkout,39030b3,route to GDS and sign-off,-13.410,-2598,-1.624,,51492,58430,546510,"one route iteration, 229442 router violations; 938 antenna nets; 962 LVS shorts; port skew 1.934 ns, clock slew 1894.9 ps on 2554 pins; SIGNOFF OPEN with 21 checks passed after --record"
+signoff_4_clean_checkout,39030b3,ECO to GDS and sign-off,-9.986,-2549,-1.219,,100821,59425,568820,"output setup -6.761 ns; 995 added, 2474 resized (5.94%), 0 banned left; second legalization placed every cell; 417103 router violations after 1 iteration; 831 antenna nets; 968 LVS shorts; SIGNOFF OPEN with 22 checks passed after --record"
