@@ -12,7 +12,16 @@ module descriptor_store
 
   input  logic                      read_valid,
   input  logic [AGR_FIELD_W+5:0]    read_index,
-  output slot_entry_t               read_entry
+  output slot_entry_t               read_entry,
+
+  input  logic                      queue_write_valid,
+  output logic                      queue_write_taken,
+  input  logic [4:0]                queue_write_entry,
+  input  logic [31:0]               queue_write_word,
+  input  logic                      queue_read_valid,
+  output logic                      queue_read_taken,
+  input  logic [4:0]                queue_read_entry,
+  output logic [31:0]               queue_read_word
 );
 
   // Global slot g = agreement * 64 + SN mod 64 lives in bank g mod DESC_BANKS, row
@@ -33,6 +42,15 @@ module descriptor_store
   function automatic logic [8:0] row_of(input logic [INDEX_W-1:0] index);
     return 9'(index / INDEX_W'(BANKS));
   endfunction
+
+  // The update queue keeps the words of its 32 entries in the first rows past the slots of
+  // bank QUEUE_BANK, and takes each port only in a cycle that the store leaves free.
+  localparam int QUEUE_BANK = 2 % BANKS;
+  localparam int QUEUE_ROW = (AGREEMENTS * SLOTS_PER_AGREEMENT + BANKS - 1) / BANKS;
+
+  if (QUEUE_ROW + 32 > 512) begin : g_no_queue_rows
+    $error("descriptor store: no 32 spare rows for the update queue in bank %0d", QUEUE_BANK);
+  end
 
   logic [BANK_W-1:0] read_bank;
   logic [8:0]        read_row;
@@ -83,6 +101,17 @@ module descriptor_store
   one_write_in_flight: assert property (@(posedge clk) disable iff (!rst_n) !(write_valid && $past(write_valid)))
     else $error("descriptor store: writes offered in two consecutive cycles");
 
+  // update-queue turns
+  // A queue write waits for a cycle without a slot write into its bank register, which comes
+  // at most every second cycle. A queue read yields port 1 to every release read.
+  logic [8:0] queue_write_row;
+  logic [8:0] queue_read_row;
+
+  assign queue_write_taken = queue_write_valid && !(pending_valid && pending_bank == BANK_W'(QUEUE_BANK));
+  assign queue_read_taken = queue_read_valid && !(read_valid && read_bank == BANK_W'(QUEUE_BANK));
+  assign queue_write_row = 9'(QUEUE_ROW) + 9'(queue_write_entry);
+  assign queue_read_row = 9'(QUEUE_ROW) + 9'(queue_read_entry);
+
   // banks with their write registers
   // Each bank register stands where the write nets reach its bank, and drives port 0 at the
   // next edge.
@@ -95,40 +124,53 @@ module descriptor_store
     logic [31:0] bank_data;
     logic        bank_clock;
     logic        bank_read;
+    logic        queue_write;
+    logic        queue_read;
+    logic        port_read;
+    logic [8:0]  port_read_row;
 
     assign bank_load = pending_valid && pending_bank == BANK_W'(bank);
     assign bank_read = read_valid && read_bank == BANK_W'(bank);
+    assign queue_write = bank == QUEUE_BANK && queue_write_taken;
+    assign queue_read = bank == QUEUE_BANK && queue_read_taken;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         bank_write <= 1'b0;
       end else begin
-        bank_write <= bank_load;
+        bank_write <= bank_load || queue_write;
       end
     end
 
     clock_gate u_bank_gate (
       .clk         (clk),
-      .enable      (bank_load),
+      .enable      (bank_load || queue_write),
       .test_enable (test_enable),
       .gated_clk   (bank_clock)
     );
 
     always_ff @(posedge bank_clock) begin
-      bank_row <= pending_row;
-      bank_data <= pending_data;
+      bank_row <= bank_load ? pending_row : queue_write_row;
+      bank_data <= bank_load ? pending_data : queue_write_word;
     end
+
+    // The release read selects the row, so its late bank decode meets one multiplexer before
+    // the macro.
+    assign port_read = bank_read || queue_read;
+    assign port_read_row = bank_read || bank != QUEUE_BANK ? read_row : queue_read_row;
 
     sram_512x32_write_read u_bank (
       .clk          (clk),
       .write_enable (bank_write),
       .write_addr   (bank_row),
       .write_data   (bank_data),
-      .read_enable  (bank_read),
-      .read_addr    (read_row),
+      .read_enable  (port_read),
+      .read_addr    (port_read_row),
       .read_data    (bank_rdata[bank])
     );
   end
+
+  assign queue_read_word = bank_rdata[QUEUE_BANK];
 
   // read side
   // A read misses two writes: the one in the write register, which reaches the macro an edge

@@ -242,9 +242,17 @@ module faience_rro
   );
 
   // update queue
-  logic    queue_valid;
-  logic    queue_ready;
-  update_t queue_update;
+  logic        queue_valid;
+  logic        queue_ready;
+  update_t     queue_update;
+  logic        queue_write_valid;
+  logic        queue_write_taken;
+  logic [4:0]  queue_write_entry;
+  logic [31:0] queue_write_word;
+  logic        queue_read_valid;
+  logic        queue_read_taken;
+  logic [4:0]  queue_read_entry;
+  logic [31:0] queue_read_word;
 
   update_queue u_update_queue (
     .clk           (core_clk),
@@ -260,7 +268,15 @@ module faience_rro
     .hnd_data      (hnd_data),
     .update_valid  (queue_valid),
     .update_ready  (queue_ready),
-    .update        (queue_update)
+    .update        (queue_update),
+    .write_valid   (queue_write_valid),
+    .write_taken   (queue_write_taken),
+    .write_entry   (queue_write_entry),
+    .write_word    (queue_write_word),
+    .read_valid    (queue_read_valid),
+    .read_taken    (queue_read_taken),
+    .read_entry    (queue_read_entry),
+    .read_word     (queue_read_word)
   );
 
   // defragmentation
@@ -472,7 +488,15 @@ module faience_rro
     .frag_teardown_agr     (frag_teardown_agr),
     .desc_tvalid           (desc_tvalid),
     .desc_tready           (desc_tready),
-    .desc_tdata            (desc_tdata)
+    .desc_tdata            (desc_tdata),
+    .queue_write_valid     (queue_write_valid),
+    .queue_write_taken     (queue_write_taken),
+    .queue_write_entry     (queue_write_entry),
+    .queue_write_word      (queue_write_word),
+    .queue_read_valid      (queue_read_valid),
+    .queue_read_taken      (queue_read_taken),
+    .queue_read_entry      (queue_read_entry),
+    .queue_read_word       (queue_read_word)
   );
 
 endmodule

@@ -61,7 +61,16 @@ module reorder_core
 
   output logic                                desc_tvalid,
   input  logic                                desc_tready,
-  output logic [63:0]                         desc_tdata
+  output logic [63:0]                         desc_tdata,
+
+  input  logic                                queue_write_valid,
+  output logic                                queue_write_taken,
+  input  logic [4:0]                          queue_write_entry,
+  input  logic [31:0]                         queue_write_word,
+  input  logic                                queue_read_valid,
+  output logic                                queue_read_taken,
+  input  logic [4:0]                          queue_read_entry,
+  output logic [31:0]                         queue_read_word
 );
 
   // walk releases
@@ -164,7 +173,15 @@ module reorder_core
     .write_entry (slot_write_entry),
     .read_valid  (slot_read_valid),
     .read_index  (slot_read_index),
-    .read_entry  (slot_read_entry)
+    .read_entry  (slot_read_entry),
+    .queue_write_valid (queue_write_valid),
+    .queue_write_taken (queue_write_taken),
+    .queue_write_entry (queue_write_entry),
+    .queue_write_word  (queue_write_word),
+    .queue_read_valid  (queue_read_valid),
+    .queue_read_taken  (queue_read_taken),
+    .queue_read_entry  (queue_read_entry),
+    .queue_read_word   (queue_read_word)
   );
 
   release_sequencer u_release_sequencer (

@@ -66,6 +66,18 @@ package rro_pkg;
     logic                  has_body;
   } mpdu_info_t;
 
+  // update-queue word in the descriptor bank, the fields of mpdu_info_t that the queue keeps
+  // out of flops
+  typedef struct packed {
+    logic                  agr_hit;
+    logic [AGR_FIELD_W-1:0] agr_index;
+    logic [GEN_W-1:0]      agr_gen;
+    logic [SN_W-1:0]       sn;
+    logic [3:0]            fn;
+    logic [3:0]            tid;
+    logic                  amsdu;
+  } queue_word_t;
+
   // update as it enters the reorder engine
   typedef struct packed {
     mpdu_info_t            info;

@@ -21,7 +21,16 @@ module update_queue
 
   output logic          update_valid,
   input  logic          update_ready,
-  output update_t       update
+  output update_t       update,
+
+  output logic          write_valid,
+  input  logic          write_taken,
+  output logic [$clog2(DEPTH)-1:0] write_entry,
+  output queue_word_t   write_word,
+  output logic          read_valid,
+  input  logic          read_taken,
+  output logic [$clog2(DEPTH)-1:0] read_entry,
+  input  queue_word_t   read_word
 );
 
   // Entries are kept in a circular buffer in verdict order. An entry with a body waits for
@@ -29,14 +38,23 @@ module update_queue
   // and handles both arrive in entry order, so each goes to the oldest entry that still
   // waits for one, found by a search from the head. The head leaves as soon as it waits
   // for nothing.
+  //
+  // Status, handles and three metadata bits of every entry are flops. The other 32 bits of
+  // its metadata go to a four-entry head cache when the cache has room and no older entry
+  // waits outside it, and otherwise to the entry's row of a descriptor bank, from which the
+  // cache fetches them in order as it drains.
 
   localparam int INDEX_W = $clog2(DEPTH);
   localparam int COUNT_W = $clog2(DEPTH + 1);
+  localparam int CACHE = 4;
+  localparam int CACHE_W = $clog2(CACHE);
 
   logic [DEPTH-1:0]        waits_split;
   logic [DEPTH-1:0]        waits_handle;
   logic [DEPTH-1:0]        no_msdu;
-  mpdu_info_t [DEPTH-1:0]  entry_info;
+  frame_kind_e [DEPTH-1:0] entry_kind;
+  logic [DEPTH-1:0]        entry_more_frag;
+  logic [DEPTH-1:0]        entry_has_body;
   logic [DEPTH-1:0][15:0]  entry_handle;
 
   logic [INDEX_W-1:0] head;
@@ -127,7 +145,9 @@ module update_queue
   for (genvar index = 0; index < DEPTH; index++) begin : g_entry
     logic info_clock;
     logic handle_clock;
-    mpdu_info_t stored_info;
+    frame_kind_e stored_kind;
+    logic stored_more_frag;
+    logic stored_has_body;
     logic [15:0] stored_handle;
 
     clock_gate u_info_gate (
@@ -148,15 +168,145 @@ module update_queue
     );
 
     always_ff @(posedge info_clock) begin
-      stored_info <= info;
+      stored_kind <= info.kind;
+      stored_more_frag <= info.more_frag;
+      stored_has_body <= info.has_body;
     end
 
     always_ff @(posedge handle_clock) begin
       stored_handle <= hnd_data;
     end
 
-    assign entry_info[index] = stored_info;
+    assign entry_kind[index] = stored_kind;
+    assign entry_more_frag[index] = stored_more_frag;
+    assign entry_has_body[index] = stored_has_body;
     assign entry_handle[index] = stored_handle;
+  end
+
+  // head cache
+  // Entries head to head + cached - 1 hold a cache slot, entry e in slot e mod CACHE, and
+  // stored entries follow them in the bank. A read is issued only from registers and only
+  // after the entry's write has left the bank register, because the macro leaves a read of
+  // the row that it writes at the same edge undefined.
+  queue_word_t [CACHE-1:0] cache_word;
+  logic [CACHE-1:0]        cache_valid;
+  logic [CACHE-1:0]        cache_select;
+  logic [CACHE_W:0]        cached;
+  logic [COUNT_W-1:0]      stored;
+  logic [INDEX_W-1:0]      fetch;
+  logic                    direct;
+  logic                    spill;
+  logic                    read_blocked;
+  logic                    fetch_issue;
+  logic                    fetch_pending;
+  logic [CACHE_W-1:0]      fetch_slot;
+  logic                    write_placed;
+  logic [INDEX_W-1:0]      placed_entry;
+  queue_word_t             info_word;
+
+  assign info_word.agr_hit = info.agr_hit;
+  assign info_word.agr_index = info.agr_index;
+  assign info_word.agr_gen = info.agr_gen;
+  assign info_word.sn = info.sn;
+  assign info_word.fn = info.fn;
+  assign info_word.tid = info.tid;
+  assign info_word.amsdu = info.amsdu;
+
+  assign direct = push && stored == '0 && cached < (CACHE_W + 1)'(CACHE);
+  assign spill = push && !direct;
+
+  assign read_blocked = (write_valid && write_entry == fetch) || (write_placed && placed_entry == fetch);
+  assign read_valid = stored != '0 && cached < (CACHE_W + 1)'(CACHE) && !read_blocked;
+  assign read_entry = fetch;
+  assign fetch_issue = read_valid && read_taken;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cache_valid <= '0;
+      cache_select <= CACHE'(1);
+      cached <= '0;
+      stored <= '0;
+      fetch <= '0;
+      fetch_pending <= 1'b0;
+      write_valid <= 1'b0;
+      write_placed <= 1'b0;
+    end else begin
+      for (int slot = 0; slot < CACHE; slot++) begin
+        if ((direct && tail[CACHE_W-1:0] == CACHE_W'(slot)) || (fetch_pending && fetch_slot == CACHE_W'(slot))) begin
+          cache_valid[slot] <= 1'b1;
+        end else if (pop && cache_select[slot]) begin
+          cache_valid[slot] <= 1'b0;
+        end
+      end
+      if (pop) begin
+        cache_select <= {cache_select[CACHE-2:0], cache_select[CACHE-1]};
+      end
+      cached <= cached + (CACHE_W + 1)'(direct || fetch_issue) - (CACHE_W + 1)'(pop);
+      stored <= stored + COUNT_W'(spill) - COUNT_W'(fetch_issue);
+      if (direct || fetch_issue) begin
+        fetch <= step(fetch);
+      end
+      fetch_pending <= fetch_issue;
+      if (spill) begin
+        write_valid <= 1'b1;
+      end else if (write_taken) begin
+        write_valid <= 1'b0;
+      end
+      write_placed <= write_valid && write_taken;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fetch_issue) begin
+      fetch_slot <= fetch[CACHE_W-1:0];
+    end
+    if (write_valid && write_taken) begin
+      placed_entry <= write_entry;
+    end
+  end
+
+  // A spill finds the write register free, because a write is taken within two cycles and
+  // every MPDU takes a delimiter and at least six words between verdicts.
+  one_write_waiting: assert property (@(posedge clk) disable iff (!rst_n) !(spill && write_valid && !write_taken))
+    else $error("update queue: spill while the bank write still waits");
+
+  logic write_clock;
+
+  clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (spill),
+    .test_enable (test_enable),
+    .gated_clk   (write_clock)
+  );
+
+  always_ff @(posedge write_clock) begin
+    write_entry <= tail;
+    write_word <= info_word;
+  end
+
+  // The read word arrives after the falling edge, so each slot's gate and the data select
+  // come from registers.
+  for (genvar slot = 0; slot < CACHE; slot++) begin : g_cache
+    logic slot_clock;
+    logic slot_fill;
+    logic slot_direct;
+    queue_word_t slot_word;
+
+    assign slot_fill = fetch_pending && fetch_slot == CACHE_W'(slot);
+    assign slot_direct = direct && tail[CACHE_W-1:0] == CACHE_W'(slot);
+
+    clock_gate u_slot_gate (
+      .clk         (clk),
+      .enable      (slot_fill || slot_direct),
+      .test_enable (test_enable),
+      .gated_clk   (slot_clock)
+    );
+
+    always_ff @(posedge slot_clock) begin
+      slot_word <= slot_fill ? read_word : info_word;
+    end
+
+    assign cache_word[slot] = slot_word;
   end
 
   // pointers and counts
@@ -193,31 +343,57 @@ module update_queue
   end
 
   // head update
-  // The head is read through a one-hot select and an AND-OR tree rather than a binary mux,
+  // The head is read through one-hot selects and AND-OR trees rather than binary muxes,
   // which keeps the select fanout and the depth low on the way into defrag. Entries without
   // a handle select no handle bits, so the handle reads as 0 for them.
-  mpdu_info_t         head_info;
+  queue_word_t        head_word;
+  logic               head_cached;
+  logic [1:0]         head_kind;
+  logic               head_more_frag;
+  logic               head_has_body;
   logic [15:0]        head_handle;
   logic               head_waits;
   logic               head_no_msdu;
 
   always_comb begin
-    head_info = '0;
+    head_word = '0;
+    head_cached = 1'b0;
+    for (int slot = 0; slot < CACHE; slot++) begin
+      head_word = head_word | (cache_word[slot] & {$bits(queue_word_t){cache_select[slot]}});
+      head_cached = head_cached | (cache_select[slot] && cache_valid[slot]);
+    end
+  end
+
+  always_comb begin
+    head_kind = 2'd0;
+    head_more_frag = 1'b0;
+    head_has_body = 1'b0;
     head_handle = 16'd0;
     head_waits = 1'b0;
     head_no_msdu = 1'b0;
     for (int index = 0; index < DEPTH; index++) begin
-      head_info = head_info | (entry_info[index] & {$bits(mpdu_info_t){head_select[index]}});
-      head_handle = head_handle | (entry_handle[index] & {16{head_select[index] && entry_info[index].has_body && !no_msdu[index]}});
+      head_kind = head_kind | (entry_kind[index] & {2{head_select[index]}});
+      head_more_frag = head_more_frag | (head_select[index] && entry_more_frag[index]);
+      head_has_body = head_has_body | (head_select[index] && entry_has_body[index]);
+      head_handle = head_handle | (entry_handle[index] & {16{head_select[index] && entry_has_body[index] && !no_msdu[index]}});
       head_waits = head_waits | (head_select[index] && (waits_split[index] || waits_handle[index]));
       head_no_msdu = head_no_msdu | (head_select[index] && no_msdu[index]);
     end
   end
 
-  assign update_valid = occupancy != '0 && !head_waits;
+  assign update_valid = occupancy != '0 && !head_waits && head_cached;
 
   always_comb begin
-    update.info = head_info;
+    update.info.kind = frame_kind_e'(head_kind);
+    update.info.agr_hit = head_word.agr_hit;
+    update.info.agr_index = head_word.agr_index;
+    update.info.agr_gen = head_word.agr_gen;
+    update.info.sn = head_word.sn;
+    update.info.fn = head_word.fn;
+    update.info.more_frag = head_more_frag;
+    update.info.tid = head_word.tid;
+    update.info.amsdu = head_word.amsdu;
+    update.info.has_body = head_has_body;
     update.no_msdu = head_no_msdu;
     update.handle = head_handle;
     update.defrag = 1'b0;
