@@ -68,9 +68,11 @@ package rro_pkg;
 
   // update-queue word in the descriptor bank, the fields of mpdu_info_t that the queue keeps
   // out of flops
+  // The index keeps only the bits that an agreement can set, so that the upper index bit of
+  // the update stays a constant for synthesis.
   typedef struct packed {
     logic                  agr_hit;
-    logic [AGR_FIELD_W-1:0] agr_index;
+    logic [AGR_W-1:0]      agr_index;
     logic [GEN_W-1:0]      agr_gen;
     logic [SN_W-1:0]       sn;
     logic [3:0]            fn;

@@ -26,11 +26,11 @@ module update_queue
   output logic          write_valid,
   input  logic          write_taken,
   output logic [$clog2(DEPTH)-1:0] write_entry,
-  output queue_word_t   write_word,
+  output logic [31:0]   write_word,
   output logic          read_valid,
   input  logic          read_taken,
   output logic [$clog2(DEPTH)-1:0] read_entry,
-  input  queue_word_t   read_word
+  input  logic [31:0]   read_word
 );
 
   // Entries are kept in a circular buffer in verdict order. An entry with a body waits for
@@ -48,6 +48,10 @@ module update_queue
   localparam int COUNT_W = $clog2(DEPTH + 1);
   localparam int CACHE = 4;
   localparam int CACHE_W = $clog2(CACHE);
+
+  if ($bits(queue_word_t) > 32) begin : g_word_too_wide
+    $error("update queue: the entry word does not fit a descriptor row");
+  end
 
   logic [DEPTH-1:0]        waits_split;
   logic [DEPTH-1:0]        waits_handle;
@@ -205,7 +209,7 @@ module update_queue
   queue_word_t             info_word;
 
   assign info_word.agr_hit = info.agr_hit;
-  assign info_word.agr_index = info.agr_index;
+  assign info_word.agr_index = info.agr_index[AGR_W-1:0];
   assign info_word.agr_gen = info.agr_gen;
   assign info_word.sn = info.sn;
   assign info_word.fn = info.fn;
@@ -281,7 +285,7 @@ module update_queue
 
   always_ff @(posedge write_clock) begin
     write_entry <= tail;
-    write_word <= info_word;
+    write_word <= 32'(info_word);
   end
 
   // The read word arrives after the falling edge, so each slot's gate and the data select
@@ -303,7 +307,7 @@ module update_queue
     );
 
     always_ff @(posedge slot_clock) begin
-      slot_word <= slot_fill ? read_word : info_word;
+      slot_word <= slot_fill ? queue_word_t'(read_word[$bits(queue_word_t)-1:0]) : info_word;
     end
 
     assign cache_word[slot] = slot_word;
@@ -386,7 +390,7 @@ module update_queue
   always_comb begin
     update.info.kind = frame_kind_e'(head_kind);
     update.info.agr_hit = head_word.agr_hit;
-    update.info.agr_index = head_word.agr_index;
+    update.info.agr_index = AGR_FIELD_W'(head_word.agr_index);
     update.info.agr_gen = head_word.agr_gen;
     update.info.sn = head_word.sn;
     update.info.fn = head_word.fn;
