@@ -19,7 +19,7 @@ module descriptor_store
   input  logic [4:0]                queue_write_entry,
   input  logic [31:0]               queue_write_word,
   input  logic                      queue_read_valid,
-  output logic                      queue_read_taken,
+  output logic                      queue_read_done,
   input  logic [4:0]                queue_read_entry,
   output logic [31:0]               queue_read_word
 );
@@ -103,7 +103,10 @@ module descriptor_store
 
   // update-queue turns
   // A queue write waits for a cycle without a slot write into its bank register, which comes
-  // at most every second cycle. A queue read yields port 1 to every release read.
+  // at most every second cycle. A queue read yields port 1 to every release read, and the
+  // queue learns from a register here whether it was served, so the late release decision
+  // ends at this flop.
+  logic       queue_read_taken;
   logic [8:0] queue_write_row;
   logic [8:0] queue_read_row;
 
@@ -111,6 +114,14 @@ module descriptor_store
   assign queue_read_taken = queue_read_valid && !(read_valid && read_bank == BANK_W'(QUEUE_BANK));
   assign queue_write_row = 9'(QUEUE_ROW) + 9'(queue_write_entry);
   assign queue_read_row = 9'(QUEUE_ROW) + 9'(queue_read_entry);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_read_done <= 1'b0;
+    end else begin
+      queue_read_done <= queue_read_taken;
+    end
+  end
 
   // banks with their write registers
   // Each bank register stands where the write nets reach its bank, and drives port 0 at the
@@ -132,7 +143,7 @@ module descriptor_store
     assign bank_load = pending_valid && pending_bank == BANK_W'(bank);
     assign bank_read = read_valid && read_bank == BANK_W'(bank);
     assign queue_write = bank == QUEUE_BANK && queue_write_taken;
-    assign queue_read = bank == QUEUE_BANK && queue_read_taken;
+    assign queue_read = bank == QUEUE_BANK && queue_read_valid;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin

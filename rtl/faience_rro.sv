@@ -250,7 +250,7 @@ module faience_rro
   logic [4:0]  queue_write_entry;
   logic [31:0] queue_write_word;
   logic        queue_read_valid;
-  logic        queue_read_taken;
+  logic        queue_read_done;
   logic [4:0]  queue_read_entry;
   logic [31:0] queue_read_word;
 
@@ -274,7 +274,7 @@ module faience_rro
     .write_entry   (queue_write_entry),
     .write_word    (queue_write_word),
     .read_valid    (queue_read_valid),
-    .read_taken    (queue_read_taken),
+    .read_done     (queue_read_done),
     .read_entry    (queue_read_entry),
     .read_word     (queue_read_word)
   );
@@ -494,7 +494,7 @@ module faience_rro
     .queue_write_entry     (queue_write_entry),
     .queue_write_word      (queue_write_word),
     .queue_read_valid      (queue_read_valid),
-    .queue_read_taken      (queue_read_taken),
+    .queue_read_done       (queue_read_done),
     .queue_read_entry      (queue_read_entry),
     .queue_read_word       (queue_read_word)
   );

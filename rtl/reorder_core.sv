@@ -68,7 +68,7 @@ module reorder_core
   input  logic [4:0]                          queue_write_entry,
   input  logic [31:0]                         queue_write_word,
   input  logic                                queue_read_valid,
-  output logic                                queue_read_taken,
+  output logic                                queue_read_done,
   input  logic [4:0]                          queue_read_entry,
   output logic [31:0]                         queue_read_word
 );
@@ -179,7 +179,7 @@ module reorder_core
     .queue_write_entry (queue_write_entry),
     .queue_write_word  (queue_write_word),
     .queue_read_valid  (queue_read_valid),
-    .queue_read_taken  (queue_read_taken),
+    .queue_read_done   (queue_read_done),
     .queue_read_entry  (queue_read_entry),
     .queue_read_word   (queue_read_word)
   );

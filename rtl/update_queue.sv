@@ -28,7 +28,7 @@ module update_queue
   output logic [$clog2(DEPTH)-1:0] write_entry,
   output logic [31:0]   write_word,
   output logic          read_valid,
-  input  logic          read_taken,
+  input  logic          read_done,
   output logic [$clog2(DEPTH)-1:0] read_entry,
   input  logic [31:0]   read_word
 );
@@ -191,19 +191,21 @@ module update_queue
   // Entries head to head + cached - 1 hold a cache slot, entry e in slot e mod CACHE, and
   // stored entries follow them in the bank. A read is issued only from registers and only
   // after the entry's write has left the bank register, because the macro leaves a read of
-  // the row that it writes at the same edge undefined.
+  // the row that it writes at the same edge undefined. The store reports a served read one
+  // cycle later (read_done), so the counts below are corrected by that read in flight.
   queue_word_t [CACHE-1:0] cache_word;
   logic [CACHE-1:0]        cache_valid;
   logic [CACHE-1:0]        cache_select;
   logic [CACHE_W:0]        cached;
+  logic [CACHE_W:0]        cached_now;
   logic [COUNT_W-1:0]      stored;
+  logic [COUNT_W-1:0]      stored_now;
   logic [INDEX_W-1:0]      fetch;
+  logic [INDEX_W-1:0]      fetch_now;
+  logic [CACHE_W-1:0]      fetch_slot;
   logic                    direct;
   logic                    spill;
   logic                    read_blocked;
-  logic                    fetch_issue;
-  logic                    fetch_pending;
-  logic [CACHE_W-1:0]      fetch_slot;
   logic                    write_placed;
   logic [INDEX_W-1:0]      placed_entry;
   queue_word_t             info_word;
@@ -216,13 +218,16 @@ module update_queue
   assign info_word.tid = info.tid;
   assign info_word.amsdu = info.amsdu;
 
-  assign direct = push && stored == '0 && cached < (CACHE_W + 1)'(CACHE);
+  assign cached_now = cached + (CACHE_W + 1)'(read_done);
+  assign stored_now = stored - COUNT_W'(read_done);
+  assign fetch_now = read_done ? step(fetch) : fetch;
+
+  assign direct = push && stored_now == '0 && cached_now < (CACHE_W + 1)'(CACHE);
   assign spill = push && !direct;
 
-  assign read_blocked = (write_valid && write_entry == fetch) || (write_placed && placed_entry == fetch);
-  assign read_valid = stored != '0 && cached < (CACHE_W + 1)'(CACHE) && !read_blocked;
-  assign read_entry = fetch;
-  assign fetch_issue = read_valid && read_taken;
+  assign read_blocked = (write_valid && write_entry == fetch_now) || (write_placed && placed_entry == fetch_now);
+  assign read_valid = stored_now != '0 && cached_now < (CACHE_W + 1)'(CACHE) && !read_blocked;
+  assign read_entry = fetch_now;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -231,12 +236,11 @@ module update_queue
       cached <= '0;
       stored <= '0;
       fetch <= '0;
-      fetch_pending <= 1'b0;
       write_valid <= 1'b0;
       write_placed <= 1'b0;
     end else begin
       for (int slot = 0; slot < CACHE; slot++) begin
-        if ((direct && tail[CACHE_W-1:0] == CACHE_W'(slot)) || (fetch_pending && fetch_slot == CACHE_W'(slot))) begin
+        if ((direct && tail[CACHE_W-1:0] == CACHE_W'(slot)) || (read_done && fetch_slot == CACHE_W'(slot))) begin
           cache_valid[slot] <= 1'b1;
         end else if (pop && cache_select[slot]) begin
           cache_valid[slot] <= 1'b0;
@@ -245,12 +249,9 @@ module update_queue
       if (pop) begin
         cache_select <= {cache_select[CACHE-2:0], cache_select[CACHE-1]};
       end
-      cached <= cached + (CACHE_W + 1)'(direct || fetch_issue) - (CACHE_W + 1)'(pop);
-      stored <= stored + COUNT_W'(spill) - COUNT_W'(fetch_issue);
-      if (direct || fetch_issue) begin
-        fetch <= step(fetch);
-      end
-      fetch_pending <= fetch_issue;
+      cached <= cached_now + (CACHE_W + 1)'(direct) - (CACHE_W + 1)'(pop);
+      stored <= stored_now + COUNT_W'(spill);
+      fetch <= direct ? step(fetch_now) : fetch_now;
       if (spill) begin
         write_valid <= 1'b1;
       end else if (write_taken) begin
@@ -261,8 +262,8 @@ module update_queue
   end
 
   always_ff @(posedge clk) begin
-    if (fetch_issue) begin
-      fetch_slot <= fetch[CACHE_W-1:0];
+    if (read_valid) begin
+      fetch_slot <= fetch_now[CACHE_W-1:0];
     end
     if (write_valid && write_taken) begin
       placed_entry <= write_entry;
@@ -296,7 +297,7 @@ module update_queue
     logic slot_direct;
     queue_word_t slot_word;
 
-    assign slot_fill = fetch_pending && fetch_slot == CACHE_W'(slot);
+    assign slot_fill = read_done && fetch_slot == CACHE_W'(slot);
     assign slot_direct = direct && tail[CACHE_W-1:0] == CACHE_W'(slot);
 
     clock_gate u_slot_gate (
