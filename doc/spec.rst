@@ -132,7 +132,7 @@ The release sequencer reads descriptors back out in order and sends them on ``de
      - flops
    * - ``update_queue``
      - 32 entries of MPDU and BAR metadata in verdict order, head handles
-     - flops
+     - flops, and 32 rows of descriptor bank D2
    * - ``defrag``
      - eight contexts of up to 16 fragment handles
      - one 256x32
@@ -225,17 +225,68 @@ MSDUs. A BAR, an MPDU with no body and an MPDU whose splitter found no MSDU leav
 reach the head. ``hnd_ready`` is a flop that is high while any entry is owed a handle, so a full
 queue never refuses the handles that empty it. A full queue stops the parser through
 ``info_ready`` instead. Thirty-two entries hold a full staging buffer of 128-byte MPDUs and cover
-64 core cycles from verdict to handle at the full update rate. An entry that waits for nothing is
-offered to the defragmentation unit in the cycle after its push.
+64 core cycles from verdict to handle at the full update rate.
+
+Each entry keeps its status (waits for a split result, waits for a handle, no MSDU), its handle
+and three bits of its metadata (frame kind, more fragments, has body) in flops. The rest
+(``queue_word_t``: agreement hit, index and generation, SN, fragment number, TID and A-MSDU bit,
+31 bits at 25 agreements) is kept either in a head cache of four flop words or in the entry's
+row of D2. The word keeps only the index bits that an agreement can set, so the upper index bit
+of an update stays a constant that synthesis removes downstream. Entry ``e``
+uses cache slot ``e mod 4`` and D2 row ``400 + e``. A push goes straight into the cache when
+the cache has room and no older entry waits in D2. Otherwise it spills to D2 through a write
+register of the queue. The cache fetches spilled entries from D2 in order, one read a cycle,
+whenever it has room. A pop frees the head's cache slot.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Holds
+     - Loaded
+   * - ``g_entry[e].stored_kind``, ``stored_more_frag``, ``stored_has_body``, ``stored_handle``
+     - the flop-held fields of entry ``e``
+     - at its push, and at its handle
+   * - ``g_cache[s].slot_word``
+     - the word of the entry in slot ``s``
+     - at a direct push, or at the end of the cycle in which a fetched row returns
+   * - ``cache_valid``, ``cache_select``, ``cached``, ``stored``, ``fetch``
+     - which slots hold data, the head's slot, entries in the cache, entries in D2, and the next
+       entry to fetch, each without the read that ``queue_read_done`` reports
+     - every cycle, from reset
+   * - ``fetch_slot``
+     - the slot of the read requested in the cycle before
+     - in every cycle with a request
+   * - ``write_valid``, ``write_entry``, ``write_word``
+     - a spilled entry that D2 has not yet taken
+     - at a spill
+   * - ``write_placed``, ``placed_entry``
+     - a write that sits in D2's bank register
+     - in the cycle after D2 takes a write
+
+An entry that waits for nothing is offered to the defragmentation unit in the cycle after its
+push, as before. If the queue is empty, the push goes straight into the cache, and its valid bit
+is a register, so the offer comes one edge later. Otherwise older entries stand between it and
+the head, and it is fetched while they leave. The fetch of an entry is issued in the cycle after
+a pop makes room, and its data is written into the cache at the end of the next cycle. Four
+slots and at most one pop every second cycle (the defragmentation unit is not ready in the cycle
+after it accepts) therefore put an entry in the cache at least four cycles before it can reach
+the head, and a fetch may be refused four times in a row before the head waits.
 
 Handles go to the oldest entry that waits for one. That entry takes ``hnd_data`` in every cycle
 in which ``hnd_ready`` is high, whether ``hnd_valid`` is high or not, and its handle is read only
 once it has stopped waiting, so a cycle without a handle leaves nothing that is used. The 32
 handle gates are therefore enabled from registers, and a handle reaches the head in the cycle
-after it is accepted, as before. A hold multiplexer on each of the 512 handle flops would cost
-about 512 cells. Registering the handle once and writing the entry a cycle later would cost 22
-flops and a multiplexer on the head's 16 handle bits, to keep the latency from a handle to its
-descriptor.
+after it is accepted, as before. The handles stay in flops because they arrive one a cycle
+during a handle run, faster than D2's write port is free.
+
+The memory content is undefined after power-up, and a row is only read for an entry that was
+spilled into it, after that write has left the bank register. A fetch waits while the entry's
+write is in the queue's write register or in D2's bank register, because the macro does not
+define a read of the row that it writes at the same edge. A spill always finds the queue's write
+register free. D2 takes a write within two cycles, since slot writes reach one bank at most every
+second cycle, and every MPDU takes a delimiter and at least six words between two verdicts. An
+assertion in the queue (``one_write_waiting``) stops a simulation in which this fails.
 
 Defragmentation
 ~~~~~~~~~~~~~~~
@@ -346,8 +397,8 @@ Descriptor store
 
 Slot ``g = agreement x 64 + (SN mod 64)`` lives in bank ``g mod 4`` at row ``g / 4``. A release
 walks consecutive slots, so it visits the banks in turn. Each bank takes update writes on port 0
-and release reads on port 1, so a bank can serve a read every cycle and a write every second
-cycle at once, which a walk that stays in one bank needs while other agreements write that bank.
+and release reads on port 1 (D2 also serves the update queue in cycles that the store leaves
+free), so a bank can serve a read every cycle and a write every second cycle at once, which a walk that stays in one bank needs while other agreements write that bank.
 
 An update write is offered in the update's cycle B, late, because it depends on bitmap data that
 arrives after the falling edge. It is registered beside the engine, then in a register of its
@@ -417,6 +468,22 @@ Had both registers held writes of the slot, the write register's would be the yo
 win. A read that takes the bypass leaves its bank unselected, so the macro's undefined data in
 case ``W + 2`` never reaches the output. A slot is rewritten only after the release of its old
 descriptor has been read, so a read never needs a write that is offered after it.
+
+Rows 400 to 431 of D2 (``QUEUE_BANK``, the first row past the slots of 25 agreements) hold the
+update queue's spilled words. The queue takes each port of D2 only in a cycle that the store
+leaves free. Its write goes into D2's bank register in a cycle in which the write register
+beside the engine holds no write for D2, which is a test of registers. Its read request comes
+from registers and takes port 1 in a cycle without a release read of D2. The release read's late
+bank decode therefore selects D2's read row between the release row and the queue row, one
+multiplexer before the macro, and the other banks see no change. Whether the request was served
+is registered in the store (``queue_read_done``) and reaches the queue one cycle later, in the
+cycle in which the data arrives, so the late decision ends at that flop. The queue corrects its
+counts and fetch pointer by that read in flight. The queue's read data is taken from D2's output
+before the store's one-hot select, so ``bank_select_q`` and the release data never see it.
+
+The rows exist only while ``ceil(AGREEMENTS x 64 / banks) + 32`` is at most 512. With four banks
+that allows up to 30 agreements, and with five, 33 to 37. At the planned 32 or at 38 to 40 no row
+is spare, and elaboration stops with an error in the store.
 
 The read data arrives after the falling edge from banks that stand up to 1.8 mm apart, so the
 bank of each read is kept one-hot in a register, and the banks' data and the bypass meet in
@@ -605,7 +672,9 @@ block synthesized to 40,233 cells. We set ``AGREEMENTS = 25``, the value nearest
 keeps four descriptor banks and so nine SRAMs, which gave 36,883 cells and 388,412 um2 with the
 stock synthesis script. Timing needs the delay-mapping synthesis (two-input gates, no adder
 map), which gives about 54,000 cells at the same setting, within the limit of 72,000. A lower
-setting would cost the ninth SRAM, so 25 stays.
+setting would cost the ninth SRAM, so 25 stays. The update queue's 32 rows in D2 need spare
+rows past the slots (Descriptor store), which holds with four banks up to 30 agreements and with
+five from 33 to 37.
 
 Synthesis keeps each unit as a module, so that its cells carry the unit's name into placement,
 and it carries constants and unused outputs across the module boundaries (``SYNTH_OPT_HIER``).

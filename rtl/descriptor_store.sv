@@ -160,9 +160,11 @@ module descriptor_store
       .gated_clk   (bank_clock)
     );
 
+    // Only the queue's bank selects, because synthesis cannot see that another bank's gate
+    // opens on slot writes alone, and the queue's write nets would then reach every bank.
     always_ff @(posedge bank_clock) begin
-      bank_row <= bank_load ? pending_row : queue_write_row;
-      bank_data <= bank_load ? pending_data : queue_write_word;
+      bank_row <= bank_load || bank != QUEUE_BANK ? pending_row : queue_write_row;
+      bank_data <= bank_load || bank != QUEUE_BANK ? pending_data : queue_write_word;
     end
 
     // The release read selects the row, so its late bank decode meets one multiplexer before
