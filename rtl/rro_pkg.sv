@@ -66,10 +66,9 @@ package rro_pkg;
     logic                  has_body;
   } mpdu_info_t;
 
-  // update-queue word in the descriptor bank, the fields of mpdu_info_t that the queue keeps
-  // out of flops
+  // update-queue word in the descriptor bank
   // The index keeps only the bits that an agreement can set, so that the upper index bit of
-  // the update stays a constant for synthesis.
+  // every update stays a constant for synthesis.
   typedef struct packed {
     logic                  agr_hit;
     logic [AGR_W-1:0]      agr_index;

@@ -39,10 +39,10 @@ module update_queue
   // waits for one, found by a search from the head. The head leaves as soon as it waits
   // for nothing.
   //
-  // Status, handles and three metadata bits of every entry are flops. The other 32 bits of
-  // its metadata go to a four-entry head cache when the cache has room and no older entry
-  // waits outside it, and otherwise to the entry's row of a descriptor bank, from which the
-  // cache fetches them in order as it drains.
+  // Status, handles and three metadata bits of every entry are flops. The rest of its
+  // metadata goes to a four-entry head cache when the cache has room and no older entry waits
+  // outside it, and otherwise to the entry's row of a descriptor bank, from which the cache
+  // fetches it in order as the cache drains.
 
   localparam int INDEX_W = $clog2(DEPTH);
   localparam int COUNT_W = $clog2(DEPTH + 1);
