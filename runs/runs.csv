@@ -104,3 +104,4 @@ place_10_unit_seeds,ac1fa2c,global route,,,,45232,,58894,576915,"after the tree;
 place_9_table_array,bc73cf0,global route,-0.956,-5.446,0.100,143790,,,,"agreement table as an array east of B; slack and hold after the tree (placement parasitics); route usage 103.6%, 48289 on cd9a250; not kept"
 place_9_table_array,1bcde8a,global route,-0.303,-0.863,0.099,144597,,,,"address in a strip under B, the rest in the array east of B; slack and hold after the tree (placement parasitics); route usage 103.5%; not kept"
 place_10_unit_seeds,ea73aa0,global route,-0.338,-0.344,,53909,,,,"east seeds with the tree stage of d9cca2f; setup after the tree; 526 hold cells; usage 83.94%; six threads; not kept"
+arch_1_queue_memory,568adc6,global route,-0.408,-4.818,0.090,32842,,50807,392421,"update-queue metadata in spare rows of D2 behind a four-entry head cache; setup and hold after the tree (placement parasitics); 806 hold cells; usage 77.97%, 44413 at 82.75% on 39030b3; trial route 26794; eight threads; not integrated"
