@@ -43,14 +43,11 @@ module descriptor_store
     return 9'(index / INDEX_W'(BANKS));
   endfunction
 
-  // The update queue keeps the words of its 32 entries in the first rows past the slots of
-  // bank QUEUE_BANK, and takes each port only in a cycle that the store leaves free.
-  localparam int QUEUE_BANK = 2 % BANKS;
-  localparam int QUEUE_ROW = (AGREEMENTS * SLOTS_PER_AGREEMENT + BANKS - 1) / BANKS;
-
-  if (QUEUE_ROW + 32 > 512) begin : g_no_queue_rows
-    $error("descriptor store: no 32 spare rows for the update queue in bank %0d", QUEUE_BANK);
-  end
+  // The update queue keeps a copy of each spilled word in D1 and in D3, in the rows past the
+  // slots. A release read takes port 1 of one bank at most, so one of the two copies is free
+  // to read in every cycle.
+  localparam int QUEUE_FIRST = 1;
+  localparam int QUEUE_SECOND = 3;
 
   logic [BANK_W-1:0] read_bank;
   logic [8:0]        read_row;
@@ -102,25 +99,45 @@ module descriptor_store
     else $error("descriptor store: writes offered in two consecutive cycles");
 
   // update-queue turns
-  // A queue write waits for a cycle without a slot write into its bank register, which comes
-  // at most every second cycle. A queue read yields port 1 to every release read, and the
-  // queue learns from a register here whether it was served, so the late release decision
-  // ends at this flop.
-  logic       queue_read_taken;
+  // The queue's write waits only for a slot write that loads D1's or D3's bank register in the
+  // same cycle, which comes at most every second cycle, and then enters both at once. Its read
+  // goes to D3 while the release read may be in D0 or D1 and to D1 otherwise. With four banks
+  // that choice is index bit 1 alone, so the late bank decode meets no new logic.
+  logic       queue_second;
+  logic       queue_from_second;
   logic [8:0] queue_write_row;
   logic [8:0] queue_read_row;
 
-  assign queue_write_taken = queue_write_valid && !(pending_valid && pending_bank == BANK_W'(QUEUE_BANK));
-  assign queue_read_taken = queue_read_valid && !(read_valid && read_bank == BANK_W'(QUEUE_BANK));
+  if (BANKS == 4) begin : g_queue_pick_bit
+    assign queue_second = !read_index[1];
+  end else begin : g_queue_pick_bank
+    assign queue_second = read_bank == BANK_W'(QUEUE_FIRST);
+  end
+
   assign queue_write_row = 9'(QUEUE_ROW) + 9'(queue_write_entry);
   assign queue_read_row = 9'(QUEUE_ROW) + 9'(queue_read_entry);
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      queue_read_done <= 1'b0;
-    end else begin
-      queue_read_done <= queue_read_taken;
+  if (QUEUE_IN_BANKS) begin : g_queue_turns
+    assign queue_write_taken = queue_write_valid && !(pending_valid && (pending_bank == BANK_W'(QUEUE_FIRST) || pending_bank == BANK_W'(QUEUE_SECOND)));
+
+    // read grant, registered
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        queue_read_done <= 1'b0;
+      end else begin
+        queue_read_done <= queue_read_valid;
+      end
     end
+
+    always_ff @(posedge clk) begin
+      if (queue_read_valid) begin
+        queue_from_second <= queue_second;
+      end
+    end
+  end else begin : g_queue_in_flops
+    assign queue_write_taken = 1'b0;
+    assign queue_read_done = 1'b0;
+    assign queue_from_second = 1'b0;
   end
 
   // banks with their write registers
@@ -140,10 +157,13 @@ module descriptor_store
     logic        port_read;
     logic [8:0]  port_read_row;
 
+    localparam bit QUEUE_COPY = QUEUE_IN_BANKS && (bank == QUEUE_FIRST || bank == QUEUE_SECOND);
+    localparam bit SECOND_COPY = bank == QUEUE_SECOND;
+
     assign bank_load = pending_valid && pending_bank == BANK_W'(bank);
     assign bank_read = read_valid && read_bank == BANK_W'(bank);
-    assign queue_write = bank == QUEUE_BANK && queue_write_taken;
-    assign queue_read = bank == QUEUE_BANK && queue_read_valid;
+    assign queue_write = QUEUE_COPY && queue_write_taken;
+    assign queue_read = QUEUE_COPY && queue_read_valid && queue_second == SECOND_COPY;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -160,17 +180,16 @@ module descriptor_store
       .gated_clk   (bank_clock)
     );
 
-    // Only the queue's bank selects, because synthesis cannot see that another bank's gate
+    // Only the queue's banks select, because synthesis cannot see that another bank's gate
     // opens on slot writes alone, and the queue's write nets would then reach every bank.
     always_ff @(posedge bank_clock) begin
-      bank_row <= bank_load || bank != QUEUE_BANK ? pending_row : queue_write_row;
-      bank_data <= bank_load || bank != QUEUE_BANK ? pending_data : queue_write_word;
+      bank_row <= bank_load || !QUEUE_COPY ? pending_row : queue_write_row;
+      bank_data <= bank_load || !QUEUE_COPY ? pending_data : queue_write_word;
     end
 
-    // The release read selects the row, so its late bank decode meets one multiplexer before
-    // the macro.
+    // The row select is the queue's early bank choice, never the release read's bank decode.
     assign port_read = bank_read || queue_read;
-    assign port_read_row = bank_read || bank != QUEUE_BANK ? read_row : queue_read_row;
+    assign port_read_row = !QUEUE_COPY || queue_second != SECOND_COPY ? read_row : queue_read_row;
 
     sram_512x32_write_read u_bank (
       .clk          (clk),
@@ -183,7 +202,14 @@ module descriptor_store
     );
   end
 
-  assign queue_read_word = bank_rdata[QUEUE_BANK];
+  // queue read data
+  // The copy is taken from the two banks' outputs ahead of the release data's select, and its
+  // select is a register, because the data arrives after the falling edge.
+  if (QUEUE_IN_BANKS) begin : g_queue_data
+    assign queue_read_word = queue_from_second ? bank_rdata[QUEUE_SECOND] : bank_rdata[QUEUE_FIRST];
+  end else begin : g_queue_no_data
+    assign queue_read_word = '0;
+  end
 
   // read side
   // A read misses two writes: the one in the write register, which reaches the macro an edge

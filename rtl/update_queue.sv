@@ -41,12 +41,13 @@ module update_queue
   //
   // Status, handles and three metadata bits of every entry are flops. The rest of its
   // metadata goes to a four-entry head cache when the cache has room and no older entry waits
-  // outside it, and otherwise to the entry's row of a descriptor bank, from which the cache
-  // fetches it in order as the cache drains.
+  // outside it, and otherwise to the entry's row in two descriptor banks, from which the cache
+  // fetches it in order as the cache drains. At sizes without spare rows the cache holds all
+  // entries and nothing spills.
 
   localparam int INDEX_W = $clog2(DEPTH);
   localparam int COUNT_W = $clog2(DEPTH + 1);
-  localparam int CACHE = 4;
+  localparam int CACHE = QUEUE_IN_BANKS ? 4 : DEPTH;
   localparam int CACHE_W = $clog2(CACHE);
 
   if ($bits(queue_word_t) > 32) begin : g_word_too_wide
@@ -189,10 +190,11 @@ module update_queue
 
   // head cache
   // Entries head to head + cached - 1 hold a cache slot, entry e in slot e mod CACHE, and
-  // stored entries follow them in the bank. A read is issued only from registers and only
-  // after the entry's write has left the bank register, because the macro leaves a read of
-  // the row that it writes at the same edge undefined. The store reports a served read one
-  // cycle later (read_done), so the counts below are corrected by that read in flight.
+  // stored entries follow them in the banks. A read is issued only from registers and only
+  // after the entry's write has left the bank registers, because the macro leaves a read of
+  // the row that it writes at the same edge undefined. The store reports each served read
+  // from a register one cycle later (read_done), and only then is the slot loaded and the
+  // counts below corrected.
   queue_word_t [CACHE-1:0] cache_word;
   logic [CACHE-1:0]        cache_valid;
   logic [CACHE-1:0]        cache_select;
@@ -271,7 +273,7 @@ module update_queue
   end
 
   // A spill finds the write register free, because a write is taken within two cycles and
-  // every MPDU takes a delimiter and at least six words between verdicts.
+  // two verdicts are at least six words apart (a lone BAR without a delimiter).
   one_write_waiting: assert property (@(posedge clk) disable iff (!rst_n) !(spill && write_valid && !write_taken))
     else $error("update queue: spill while the bank write still waits");
 
