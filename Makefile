@@ -164,6 +164,11 @@ ci-flow: $(BUILD)/place.odb check-modes
 model:
 	bash model/murphi/run.sh
 
+# update rate of the queue while a release walk reads one descriptor bank, on the RTL
+.PHONY: queue-walk
+queue-walk:
+	tests/queue_walk/run.sh $(BUILD)/queue_walk
+
 # sign-off of the sources and the testbench, as CI runs it
 .PHONY: bench
 bench:
