@@ -334,3 +334,84 @@ the core edge, was reviewed against the requirements and the changed plan alone.
      - ``test=backpressure`` (66 trials of this case with window sizes 1 to 64, ``desc_tready``
        rising from 0 to 47 cycles after each update, other agreements' writes to the same bank,
        and a BAR or timeout as the second event); pipeline model (update_slot), window-1 sequence
+
+Update queue in the descriptor banks
+------------------------------------
+
+The change that moved the update queue's entry words into spare descriptor rows behind a
+four-entry head cache was reviewed against the requirements and its plan. The first plan kept
+the words in D2 alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Agreement 0 has its window at SN 3 and holds SN 6, 10 and so on to 62, all in bank 2. A BAR
+       to SN 66 reads D2 in 15 consecutive cycles while a handle run of 24 in-order MPDUs of
+       agreements 1 to 4 drains the queue from D2. The fetch that the pop of cycle 8 makes room
+       for is refused from cycle 9 to 22, and the 24 updates take 55 cycles instead of 46 (2.39
+       an update). D1 and D3 had the same worst case.
+     - high
+     - Every spilled word is written into rows 400 to 431 of both D1 and D3, and each fetch reads
+       the copy whose bank the release read leaves free, chosen by index bit 1. A release read
+       takes one descriptor bank at most, so a fetch is never refused.
+     - ``make queue-walk``: every bank, walk start 0 to 16 cycles into the drain. Commit bafaad6
+       takes 54 to 56 cycles on bank 2, the two-bank copy 46 in all 68 cases
+   * - 2
+     - The plan allowed four refused fetches before the head waits. In steady state it is five
+       (``P + 1`` to ``P + 5``). A just-spilled entry (a push in ``X`` while four cached entries
+       leave in ``X`` to ``X + 6``) is first fetched in ``X + 3`` or ``X + 4`` and reaches the
+       cache one or two cycles before it becomes the head.
+     - medium
+     - Corrected in the specification (Update queue). With two copies no fetch is refused.
+     - ``make queue-walk``
+   * - 3
+     - "The write register beside the engine holds no write for D2" could be read as
+       ``pending_valid`` or ``pending_held``. Under the second, three agreements storing bank-2
+       SNs one update a slot keep the queue's write out of D2 for good.
+     - medium
+     - The specification (Descriptor store) names the test exactly: ``pending_valid`` with
+       ``pending_bank`` on D1 or D3 blocks the queue's write, ``pending_held`` does not. The RTL
+       does the same.
+     - Testbench, all 12 runs; ``one_write_waiting`` assertion
+   * - 4
+     - The rows exist only at 25 to 30 and 33 to 37 agreements. At 24 (three banks of 512 rows)
+       and at 31, 32 and 38 to 40 no row is spare and elaboration stopped, while the
+       specification gives 24 to 40.
+     - medium
+     - Where D1 and D3 have no 32 spare rows, or D3 does not exist, the cache takes all 32
+       entries and nothing spills (``QUEUE_IN_BANKS``). The sizes with rows are unchanged by the
+       second copy, since every bank holds the same number of slot rows.
+     - Verilator elaboration of the block and ``make queue-walk`` at 24, 25, 30, 31, 32, 33, 37,
+       38 and 40 agreements
+   * - 5
+     - How the queue learns of a refused fetch could hang off the release read's late bank
+       decode, a path across the block that would not start and end at a register.
+     - medium
+     - The store registers each served request (``queue_read_done``) and the copy it read
+       (``queue_from_second``). The queue loads the cache slot and moves its counts only when
+       ``queue_read_done`` is set. Stated in the specification (Descriptor store).
+     - Testbench, all 12 runs; setup after the tree
+   * - 6
+     - The fetched data path was not budgeted. D2's port 1 faces the south street, 0.8 to 1.5 mm
+       from the queue by the ``hnd_`` pins, and the word must reach its cache slot in the cycle
+       in which it arrives after the falling edge (about 4.9 ns at ss). The queue also loads the
+       bank's output nets of the release data.
+     - medium
+     - D1's port 1 faces the north street beside the queue, and D3's the south street. Each
+       output gains one load, a two-way multiplexer with a registered select, ahead of the
+       release data's AND-OR. The budget is stated in the specification (Descriptor store).
+     - Setup after the tree: worst slack of the fetch path and of the release data path
+   * - 7
+     - Spills were said to come at most every seventh cycle. A PSDU with ``phy_ampdu`` low has
+       no delimiter, and a lone BAR is six words, so they can come every sixth.
+     - low
+     - Corrected in the specification and in the queue's comment. The bound that the write
+       register needs (two cycles) still holds.
+     - ``one_write_waiting`` assertion in every run

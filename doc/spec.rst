@@ -132,7 +132,7 @@ The release sequencer reads descriptors back out in order and sends them on ``de
      - flops
    * - ``update_queue``
      - 32 entries of MPDU and BAR metadata in verdict order, head handles
-     - flops, and 32 rows of descriptor bank D2
+     - flops, and 32 rows in each of descriptor banks D1 and D3
    * - ``defrag``
      - eight contexts of up to 16 fragment handles
      - one 256x32
@@ -231,12 +231,12 @@ Each entry keeps its status (waits for a split result, waits for a handle, no MS
 and three bits of its metadata (frame kind, more fragments, has body) in flops. The rest
 (``queue_word_t``: agreement hit, index and generation, SN, fragment number, TID and A-MSDU bit,
 31 bits at 25 agreements) is kept either in a head cache of four flop words or in the entry's
-row of D2. The word keeps only the index bits that an agreement can set, so the upper index bit
-of an update stays a constant that synthesis removes downstream. Entry ``e``
-uses cache slot ``e mod 4`` and D2 row ``400 + e``. A push goes straight into the cache when
-the cache has room and no older entry waits in D2. Otherwise it spills to D2 through a write
-register of the queue. The cache fetches spilled entries from D2 in order, one read a cycle,
-whenever it has room. A pop frees the head's cache slot.
+row of D1 and D3, which hold the same copy. The word keeps only the index bits that an agreement
+can set, so the upper index bit of an update stays a constant that synthesis removes downstream.
+Entry ``e`` uses cache slot ``e mod 4`` and row ``400 + e`` of both banks. A push goes straight
+into the cache when the cache has room and no older entry waits in the banks. Otherwise it
+spills through a write register of the queue into both banks. The cache fetches spilled entries
+in order, one read a cycle, whenever it has room. A pop frees the head's cache slot.
 
 .. list-table::
    :header-rows: 1
@@ -249,44 +249,61 @@ whenever it has room. A pop frees the head's cache slot.
      - at its push, and at its handle
    * - ``g_cache[s].slot_word``
      - the word of the entry in slot ``s``
-     - at a direct push, or at the end of the cycle in which a fetched row returns
+     - at a direct push, or at the end of the cycle in which ``queue_read_done`` reports its read
    * - ``cache_valid``, ``cache_select``, ``cached``, ``stored``, ``fetch``
-     - which slots hold data, the head's slot, entries in the cache, entries in D2, and the next
-       entry to fetch, each without the read that ``queue_read_done`` reports
+     - which slots hold data, the head's slot, entries in the cache, entries in the banks, and the
+       next entry to fetch, each without the read that ``queue_read_done`` reports
      - every cycle, from reset
    * - ``fetch_slot``
      - the slot of the read requested in the cycle before
      - in every cycle with a request
    * - ``write_valid``, ``write_entry``, ``write_word``
-     - a spilled entry that D2 has not yet taken
+     - a spilled entry that the banks have not yet taken
      - at a spill
    * - ``write_placed``, ``placed_entry``
-     - a write that sits in D2's bank register
-     - in the cycle after D2 takes a write
+     - a write that sits in the bank registers of D1 and D3
+     - in the cycle after the banks take a write
 
 An entry that waits for nothing is offered to the defragmentation unit in the cycle after its
 push, as before. If the queue is empty, the push goes straight into the cache, and its valid bit
 is a register, so the offer comes one edge later. Otherwise older entries stand between it and
-the head, and it is fetched while they leave. The fetch of an entry is issued in the cycle after
-a pop makes room, and its data is written into the cache at the end of the next cycle. Four
-slots and at most one pop every second cycle (the defragmentation unit is not ready in the cycle
-after it accepts) therefore put an entry in the cache at least four cycles before it can reach
-the head, and a fetch may be refused four times in a row before the head waits.
+the head, and it is fetched while they leave. A release read takes port 1 of one descriptor bank
+at most, so in every cycle one of the two copies is free, and a fetch is never refused.
+
+The fetch of an entry that waits in the banks is issued in the cycle after a pop makes room
+(``P + 1``), and the word is written into the cache at the end of the next cycle. Pops come at
+most every second cycle (the defragmentation unit is not ready in the cycle after it accepts),
+so the entry becomes the head after three more pops and can leave at ``P + 8`` at the earliest.
+A fetch could therefore be refused five times (``P + 1`` to ``P + 5``) before the head waits. A
+just-spilled entry is tighter. Take a push in cycle ``X`` while four cached entries leave in
+``X``, ``X + 2``, ``X + 4`` and ``X + 6``. The entry is in the queue's write register in
+``X + 1`` and in the bank registers in ``X + 2`` or ``X + 3``, so its first fetch is issued in
+``X + 3`` or ``X + 4``, and it reaches the cache one or two cycles before it becomes the head.
+With a single copy in one bank, a release walk that read that bank for three or four cycles in
+a row there, or for more than six in steady state, would cost the update stream a cycle, and a
+walk of 15 reads would let 24 updates take 55 cycles instead of 46. The queue-walk bench (``make
+queue-walk``) drains 24 updates while a 15-read walk holds each bank in turn, from 17 start
+cycles, and requires 46 cycles or fewer.
 
 Handles go to the oldest entry that waits for one. That entry takes ``hnd_data`` in every cycle
 in which ``hnd_ready`` is high, whether ``hnd_valid`` is high or not, and its handle is read only
 once it has stopped waiting, so a cycle without a handle leaves nothing that is used. The 32
 handle gates are therefore enabled from registers, and a handle reaches the head in the cycle
 after it is accepted, as before. The handles stay in flops because they arrive one a cycle
-during a handle run, faster than D2's write port is free.
+during a handle run, faster than a bank's write port is free.
 
 The memory content is undefined after power-up, and a row is only read for an entry that was
-spilled into it, after that write has left the bank register. A fetch waits while the entry's
-write is in the queue's write register or in D2's bank register, because the macro does not
+spilled into it, after that write has left the bank registers. A fetch waits while the entry's
+write is in the queue's write register or in the bank registers, because the macro does not
 define a read of the row that it writes at the same edge. A spill always finds the queue's write
-register free. D2 takes a write within two cycles, since slot writes reach one bank at most every
-second cycle, and every MPDU takes a delimiter and at least six words between two verdicts. An
-assertion in the queue (``one_write_waiting``) stops a simulation in which this fails.
+register free. The banks take a write within two cycles, since slot writes reach D1 or D3 at
+most every second cycle, and two verdicts are at least six words apart (a PSDU with
+``phy_ampdu`` low carries no delimiter, and a lone BAR is six words), so a spill comes at most
+every sixth cycle. An assertion in the queue (``one_write_waiting``) stops a simulation in which
+this fails.
+
+At sizes that leave no 32 spare rows in D1 and D3 (Sizes and outline), the cache takes all 32
+entries, so nothing spills and the words stay in flops as they did before the banks held them.
 
 Defragmentation
 ~~~~~~~~~~~~~~~
@@ -397,8 +414,9 @@ Descriptor store
 
 Slot ``g = agreement x 64 + (SN mod 64)`` lives in bank ``g mod 4`` at row ``g / 4``. A release
 walks consecutive slots, so it visits the banks in turn. Each bank takes update writes on port 0
-and release reads on port 1 (D2 also serves the update queue in cycles that the store leaves
-free), so a bank can serve a read every cycle and a write every second cycle at once, which a walk that stays in one bank needs while other agreements write that bank.
+and release reads on port 1 (D1 and D3 also serve the update queue), so a bank can serve a read
+every cycle and a write every second cycle at once, which a walk that stays in one bank needs
+while other agreements write that bank.
 
 An update write is offered in the update's cycle B, late, because it depends on bitmap data that
 arrives after the falling edge. It is registered beside the engine, then in a register of its
@@ -469,21 +487,33 @@ win. A read that takes the bypass leaves its bank unselected, so the macro's und
 case ``W + 2`` never reaches the output. A slot is rewritten only after the release of its old
 descriptor has been read, so a read never needs a write that is offered after it.
 
-Rows 400 to 431 of D2 (``QUEUE_BANK``, the first row past the slots of 25 agreements) hold the
-update queue's spilled words. The queue takes each port of D2 only in a cycle that the store
-leaves free. Its write goes into D2's bank register in a cycle in which the write register
-beside the engine holds no write for D2, which is a test of registers. Its read request comes
-from registers and takes port 1 in a cycle without a release read of D2. The release read's late
-bank decode therefore selects D2's read row between the release row and the queue row, one
-multiplexer before the macro, and the other banks see no change. Whether the request was served
-is registered in the store (``queue_read_done``) and reaches the queue one cycle later, in the
-cycle in which the data arrives, so the late decision ends at that flop. The queue corrects its
-counts and fetch pointer by that read in flight. The queue's read data is taken from D2's output
-before the store's one-hot select, so ``bank_select_q`` and the release data never see it.
+Rows 400 to 431 of D1 and D3 (``QUEUE_ROW``, the first row past the slots of 25 agreements)
+hold the same copy of the update queue's spilled words. The queue's write goes into the bank
+registers of both banks at once, in a cycle in which ``pending_valid`` is low or
+``pending_bank`` names neither D1 nor D3. ``pending_held`` does not block it, because the bank
+register loads from ``pending_*`` only at the end of the ``pending_valid`` cycle. This is a test
+of registers, and a slot write into D1 or D3 comes at most every second cycle, so the queue's
+write waits one cycle at most.
 
-The rows exist only while ``ceil(AGREEMENTS x 64 / banks) + 32`` is at most 512. With four banks
-that allows up to 30 agreements, and with five, 33 to 37. At the planned 32 or at 38 to 40 no row
-is spare, and elaboration stops with an error in the store.
+The queue's read request comes from registers and is always served. It goes to D3 while the
+release read may be in D0 or D1, and to D1 otherwise. With four banks that choice is index bit 1
+of the release read (``read_index[1]``), a low bit of the slot sum that settles long before the
+row bits, so the release read's late bank decode selects no row and meets no new logic. The row
+of D1 and D3 is the release row or the queue row by that bit, and each bank's chip select is
+its release select or the queue's request with the same bit. D0 and D2 see no change. The store
+registers the served request (``queue_read_done``) and the bank it used (``queue_from_second``),
+and the queue loads the cache slot and corrects its counts and fetch pointer only in the cycle
+in which ``queue_read_done`` is set, when the data arrives. No path runs from the release
+decision into the queue. The queue's read data is taken from the outputs of D1 and D3 ahead of
+the store's one-hot select, through a two-way multiplexer selected by ``queue_from_second``, so
+``bank_select_q`` and the release data never see it.
+
+Each spilled word costs a port-0 write in D1 and one in D3, and a fetch costs a port-1 read of
+one of them. The fetched word must reach its cache slot in the cycle in which the data arrives
+after the falling edge, about 4.9 ns at ss (an estimate on the typical SRAM view). D1's port 1
+faces the north street, where the queue lies by the ``hnd_`` pins, and D3's faces the south
+street, about 0.6 mm of band height further. Both outputs gain one load each, the queue's
+multiplexer, beside the release data's AND-OR.
 
 The read data arrives after the falling edge from banks that stand up to 1.8 mm apart, so the
 bank of each read is kept one-hot in a register, and the banks' data and the bypass meet in
@@ -672,9 +702,13 @@ block synthesized to 40,233 cells. We set ``AGREEMENTS = 25``, the value nearest
 keeps four descriptor banks and so nine SRAMs, which gave 36,883 cells and 388,412 um2 with the
 stock synthesis script. Timing needs the delay-mapping synthesis (two-input gates, no adder
 map), which gives about 54,000 cells at the same setting, within the limit of 72,000. A lower
-setting would cost the ninth SRAM, so 25 stays. The update queue's 32 rows in D2 need spare
-rows past the slots (Descriptor store), which holds with four banks up to 30 agreements and with
-five from 33 to 37.
+setting would cost the ninth SRAM, so 25 stays.
+
+The update queue keeps its spilled words in 32 rows past the slots of D1 and D3 (Descriptor
+store). Every bank holds ``ceil(AGREEMENTS x 64 / banks)`` slot rows, so the rows exist while
+that figure plus 32 is at most 512 and D3 exists. That holds from 25 to 30 agreements (four
+banks) and from 33 to 37 (five). At 24, 31, 32 and 38 to 40 the queue keeps every word in flops
+(``QUEUE_IN_BANKS`` low), and each of these sizes elaborates.
 
 Synthesis keeps each unit as a module, so that its cells carry the unit's name into placement,
 and it carries constants and unused outputs across the module boundaries (``SYNTH_OPT_HIER``).
