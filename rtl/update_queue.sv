@@ -222,7 +222,12 @@ module update_queue
 
   assign cached_now = cached + (CACHE_W + 1)'(read_done);
   assign stored_now = stored - COUNT_W'(read_done);
-  assign fetch_now = read_done ? step(fetch) : fetch;
+  // Where the words stay in flops, nothing is fetched.
+  if (QUEUE_IN_BANKS) begin : g_fetch_pointer
+    assign fetch_now = read_done ? step(fetch) : fetch;
+  end else begin : g_no_fetch
+    assign fetch_now = fetch;
+  end
 
   assign direct = push && stored_now == '0 && cached_now < (CACHE_W + 1)'(CACHE);
   assign spill = push && !direct;
