@@ -101,9 +101,11 @@ module descriptor_store
   // update-queue turns
   // The queue's write waits only for a slot write that loads D1's or D3's bank register in the
   // same cycle, which comes at most every second cycle, and then enters both at once. Its read
-  // goes to D3 while the release read may be in D0 or D1 and to D1 otherwise. With four banks
-  // that choice is index bit 1 alone, so the late bank decode meets no new logic.
+  // request is registered beside each bank, like a write, and in the next cycle it goes to D3
+  // while the release read may be in D0 or D1 and to D1 otherwise. With four banks that choice
+  // is index bit 1 alone, so the late release row meets one gate at the macro and no decode.
   logic       queue_second;
+  logic       queue_issued;
   logic       queue_from_second;
   logic [8:0] queue_write_row;
   logic [8:0] queue_read_row;
@@ -120,22 +122,25 @@ module descriptor_store
   if (QUEUE_IN_BANKS) begin : g_queue_turns
     assign queue_write_taken = queue_write_valid && !(pending_valid && (pending_bank == BANK_W'(QUEUE_FIRST) || pending_bank == BANK_W'(QUEUE_SECOND)));
 
-    // read grant, registered
+    // read request and grant, registered
     always_ff @(posedge clk) begin
       if (!rst_n) begin
+        queue_issued <= 1'b0;
         queue_read_done <= 1'b0;
       end else begin
-        queue_read_done <= queue_read_valid;
+        queue_issued <= queue_read_valid;
+        queue_read_done <= queue_issued;
       end
     end
 
     always_ff @(posedge clk) begin
-      if (queue_read_valid) begin
+      if (queue_issued) begin
         queue_from_second <= queue_second;
       end
     end
   end else begin : g_queue_in_flops
     assign queue_write_taken = 1'b0;
+    assign queue_issued = 1'b0;
     assign queue_read_done = 1'b0;
     assign queue_from_second = 1'b0;
   end
@@ -156,6 +161,7 @@ module descriptor_store
     logic        queue_read;
     logic        port_read;
     logic [8:0]  port_read_row;
+    logic [8:0]  queue_row_here;
 
     localparam bit QUEUE_COPY = QUEUE_IN_BANKS && (bank == QUEUE_FIRST || bank == QUEUE_SECOND);
     localparam bit SECOND_COPY = bank == QUEUE_SECOND;
@@ -163,7 +169,7 @@ module descriptor_store
     assign bank_load = pending_valid && pending_bank == BANK_W'(bank);
     assign bank_read = read_valid && read_bank == BANK_W'(bank);
     assign queue_write = QUEUE_COPY && queue_write_taken;
-    assign queue_read = QUEUE_COPY && queue_read_valid && queue_second == SECOND_COPY;
+    assign queue_read = QUEUE_COPY && queue_issued && queue_second == SECOND_COPY;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -187,9 +193,20 @@ module descriptor_store
       bank_data <= bank_load || !QUEUE_COPY ? pending_data : queue_write_word;
     end
 
+    // queue row beside the bank
+    if (QUEUE_COPY) begin : g_queue_row
+      always_ff @(posedge clk) begin
+        if (queue_read_valid) begin
+          queue_row_here <= queue_read_row;
+        end
+      end
+    end else begin : g_no_queue_row
+      assign queue_row_here = read_row;
+    end
+
     // The row select is the queue's early bank choice, never the release read's bank decode.
     assign port_read = bank_read || queue_read;
-    assign port_read_row = !QUEUE_COPY || queue_second != SECOND_COPY ? read_row : queue_read_row;
+    assign port_read_row = !QUEUE_COPY || queue_second != SECOND_COPY ? read_row : queue_row_here;
 
     sram_512x32_write_read u_bank (
       .clk          (clk),

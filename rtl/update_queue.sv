@@ -189,21 +189,20 @@ module update_queue
   end
 
   // head cache
-  // Entries head to head + cached - 1 hold a cache slot, entry e in slot e mod CACHE, and
-  // stored entries follow them in the banks. A read is issued only from registers and only
-  // after the entry's write has left the bank registers, because the macro leaves a read of
-  // the row that it writes at the same edge undefined. The store reports each served read
-  // from a register one cycle later (read_done), and only then is the slot loaded and the
-  // counts below corrected.
+  // Entries from the head on hold a cache slot, entry e in slot e mod CACHE, then come the
+  // reads in flight and the stored entries in the banks. A read is issued only from registers
+  // and only after the entry's write has left the bank registers, because the macro leaves a
+  // read of the row that it writes at the same edge undefined. The store registers each
+  // request beside its banks and never refuses one, so a read counts as taken when it is
+  // issued, and its data arrives two cycles later with read_done.
   queue_word_t [CACHE-1:0] cache_word;
   logic [CACHE-1:0]        cache_valid;
   logic [CACHE-1:0]        cache_select;
   logic [CACHE_W:0]        cached;
-  logic [CACHE_W:0]        cached_now;
+  logic [CACHE_W:0]        fetching;
   logic [COUNT_W-1:0]      stored;
-  logic [COUNT_W-1:0]      stored_now;
   logic [INDEX_W-1:0]      fetch;
-  logic [INDEX_W-1:0]      fetch_now;
+  logic [CACHE_W-1:0]      issue_slot;
   logic [CACHE_W-1:0]      fetch_slot;
   logic                    direct;
   logic                    spill;
@@ -220,27 +219,19 @@ module update_queue
   assign info_word.tid = info.tid;
   assign info_word.amsdu = info.amsdu;
 
-  assign cached_now = cached + (CACHE_W + 1)'(read_done);
-  assign stored_now = stored - COUNT_W'(read_done);
-  // Where the words stay in flops, nothing is fetched.
-  if (QUEUE_IN_BANKS) begin : g_fetch_pointer
-    assign fetch_now = read_done ? step(fetch) : fetch;
-  end else begin : g_no_fetch
-    assign fetch_now = fetch;
-  end
-
-  assign direct = push && stored_now == '0 && cached_now < (CACHE_W + 1)'(CACHE);
+  assign direct = push && stored == '0 && fetching == (CACHE_W + 1)'(read_done) && cached + fetching < (CACHE_W + 1)'(CACHE);
   assign spill = push && !direct;
 
-  assign read_blocked = (write_valid && write_entry == fetch_now) || (write_placed && placed_entry == fetch_now);
-  assign read_valid = stored_now != '0 && cached_now < (CACHE_W + 1)'(CACHE) && !read_blocked;
-  assign read_entry = fetch_now;
+  assign read_blocked = (write_valid && write_entry == fetch) || (write_placed && placed_entry == fetch);
+  assign read_valid = stored != '0 && cached + fetching < (CACHE_W + 1)'(CACHE) && !read_blocked;
+  assign read_entry = fetch;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cache_valid <= '0;
       cache_select <= CACHE'(1);
       cached <= '0;
+      fetching <= '0;
       stored <= '0;
       fetch <= '0;
       write_valid <= 1'b0;
@@ -256,9 +247,12 @@ module update_queue
       if (pop) begin
         cache_select <= {cache_select[CACHE-2:0], cache_select[CACHE-1]};
       end
-      cached <= cached_now + (CACHE_W + 1)'(direct) - (CACHE_W + 1)'(pop);
-      stored <= stored_now + COUNT_W'(spill);
-      fetch <= direct ? step(fetch_now) : fetch_now;
+      cached <= cached + (CACHE_W + 1)'(read_done) + (CACHE_W + 1)'(direct) - (CACHE_W + 1)'(pop);
+      fetching <= fetching + (CACHE_W + 1)'(read_valid) - (CACHE_W + 1)'(read_done);
+      stored <= stored + COUNT_W'(spill) - COUNT_W'(read_valid);
+      if (direct || read_valid) begin
+        fetch <= step(fetch);
+      end
       if (spill) begin
         write_valid <= 1'b1;
       end else if (write_taken) begin
@@ -269,9 +263,8 @@ module update_queue
   end
 
   always_ff @(posedge clk) begin
-    if (read_valid) begin
-      fetch_slot <= fetch_now[CACHE_W-1:0];
-    end
+    issue_slot <= fetch[CACHE_W-1:0];
+    fetch_slot <= issue_slot;
     if (write_valid && write_taken) begin
       placed_entry <= write_entry;
     end
