@@ -250,13 +250,13 @@ in order, one read a cycle, whenever it has room. A pop frees the head's cache s
    * - ``g_cache[s].slot_word``
      - the word of the entry in slot ``s``
      - at a direct push, or at the end of the cycle in which ``queue_read_done`` reports its read
-   * - ``cache_valid``, ``cache_select``, ``cached``, ``stored``, ``fetch``
-     - which slots hold data, the head's slot, entries in the cache, entries in the banks, and the
-       next entry to fetch, each without the read that ``queue_read_done`` reports
+   * - ``cache_valid``, ``cache_select``, ``cached``, ``fetching``, ``stored``, ``fetch``
+     - which slots hold data, the head's slot, entries in the cache, reads in flight, entries in
+       the banks not yet requested, and the next entry to request
      - every cycle, from reset
-   * - ``fetch_slot``
-     - the slot of the read requested in the cycle before
-     - in every cycle with a request
+   * - ``issue_slot``, ``fetch_slot``
+     - the slots of the reads requested one and two cycles before
+     - every cycle
    * - ``write_valid``, ``write_entry``, ``write_word``
      - a spilled entry that the banks have not yet taken
      - at a spill
@@ -270,15 +270,19 @@ is a register, so the offer comes one edge later. Otherwise older entries stand 
 the head, and it is fetched while they leave. A release read takes port 1 of one descriptor bank
 at most, so in every cycle one of the two copies is free, and a fetch is never refused.
 
-The fetch of an entry that waits in the banks is issued in the cycle after a pop makes room
-(``P + 1``), and the word is written into the cache at the end of the next cycle. Pops come at
-most every second cycle (the defragmentation unit is not ready in the cycle after it accepts),
-so the entry becomes the head after three more pops and can leave at ``P + 8`` at the earliest.
-A fetch could therefore be refused five times (``P + 1`` to ``P + 5``) before the head waits. A
-just-spilled entry is tighter. Take a push in cycle ``X`` while four cached entries leave in
-``X``, ``X + 2``, ``X + 4`` and ``X + 6``. The entry is in the queue's write register in
-``X + 1`` and in the bank registers in ``X + 2`` or ``X + 3``, so its first fetch is issued in
-``X + 3`` or ``X + 4``, and it reaches the cache one or two cycles before it becomes the head.
+The store registers each request beside D1 and D3 and reads the macro in the next cycle, so
+the word of a request issued in cycle ``F`` arrives in ``F + 2`` and is written into the cache
+at the end of that cycle. The queue counts the read as taken when it issues it. The fetch of an
+entry that waits in the banks is issued in the cycle after a pop makes room (``P + 1``). Pops
+come at most every second cycle (the defragmentation unit is not ready in the cycle after it
+accepts), so the entry becomes the head after three more pops and can leave at ``P + 8`` at the
+earliest, and its word is in the cache from ``P + 4``. Had the read taken port 1 in the cycle of its
+request, as with a single copy, a fetch could have been refused five times (``P + 1`` to
+``P + 5``) before the head waits. A just-spilled entry is tighter. Take a push in cycle ``X`` while four
+cached entries leave in ``X``, ``X + 2``, ``X + 4`` and ``X + 6``. The entry is in the queue's
+write register in ``X + 1`` and in the bank registers in ``X + 2`` or ``X + 3``, so its first
+fetch is issued in ``X + 3`` or ``X + 4``. Its word is in the cache in ``X + 6`` or ``X + 7``,
+when it becomes the head, and it can leave in ``X + 8``.
 With a single copy in one bank, a release walk that read that bank for three or four cycles in
 a row there, or for more than six in steady state, would cost the update stream a cycle, and a
 walk of 15 reads would let 24 updates take 55 cycles instead of 46. The queue-walk bench (``make
@@ -444,6 +448,12 @@ the cycle it is issued and its data arrives after the falling edge of the next c
    * - ``bank_select_q``, ``bypass_q``, ``bypass_data``
      - the one-hot bank of the last read, or its bypassed entry
      - at the end of each read cycle
+   * - ``queue_issued``, ``g_bank[b].queue_row_here`` in D1 and D3
+     - the update queue's read request and its row
+     - at the end of the cycle of the request
+   * - ``queue_read_done``, ``queue_from_second``
+     - the queue's read is served, and whether from D3
+     - one cycle after ``queue_issued``
 
 A read samples the macro at the edge that ends its issue cycle, so it misses the writes that are
 still in the two registers, and the bypass supplies them. For a write offered in cycle ``W`` and
@@ -495,16 +505,18 @@ register loads from ``pending_*`` only at the end of the ``pending_valid`` cycle
 of registers, and a slot write into D1 or D3 comes at most every second cycle, so the queue's
 write waits one cycle at most.
 
-The queue's read request comes from registers and is always served. It goes to D3 while the
-release read may be in D0 or D1, and to D1 otherwise. With four banks that choice is index bit 1
-of the release read (``read_index[1]``), a low bit of the slot sum that settles long before the
-row bits, so the release read's late bank decode selects no row and meets no new logic. The row
-of D1 and D3 is the release row or the queue row by that bit, and each bank's chip select is
-its release select or the queue's request with the same bit. D0 and D2 see no change. The store
-registers the served request (``queue_read_done``) and the bank it used (``queue_from_second``),
-and the queue loads the cache slot and corrects its counts and fetch pointer only in the cycle
-in which ``queue_read_done`` is set, when the data arrives. No path runs from the release
-decision into the queue. The queue's read data is taken from the outputs of D1 and D3 ahead of
+The queue's read request comes from registers and is always served. The store registers it
+(``queue_issued``) with its row, one copy of the row beside each of D1 and D3
+(``g_bank[b].queue_row_here``), so the row's wire from the queue gets a whole cycle, as a write's
+does. In the next cycle the request goes to D3 while the release read may be in D0 or D1, and to
+D1 otherwise. With four banks that choice is index bit 1 of the release read (``read_index[1]``),
+a low bit of the slot sum that settles long before the row bits, so the release read's late bank
+decode selects no row. The row of D1 and D3 is the release row or the registered queue row by
+that bit, one gate beside the macro, and each bank's chip select is its release select or the
+queue's request with the same bit. D0 and D2 see no change. The store registers the served
+request (``queue_read_done``) and the bank it used (``queue_from_second``), and the queue loads
+the cache slot only in the cycle in which ``queue_read_done`` is set, when the data arrives. No
+path runs from the release decision into the queue. The queue's read data is taken from the outputs of D1 and D3 ahead of
 the store's one-hot select, through a two-way multiplexer selected by ``queue_from_second``, so
 ``bank_select_q`` and the release data never see it.
 
