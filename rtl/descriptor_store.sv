@@ -43,11 +43,11 @@ module descriptor_store
     return 9'(index / INDEX_W'(BANKS));
   endfunction
 
-  // The update queue keeps a copy of each spilled word in D1 and in D3, in the rows past the
+  // The update queue keeps a copy of each spilled word in D0 and in D1, in the rows past the
   // slots. A release read takes port 1 of one bank at most, so one of the two copies is free
   // to read in every cycle.
-  localparam int QUEUE_FIRST = 1;
-  localparam int QUEUE_SECOND = 3;
+  localparam int QUEUE_FIRST = 0;
+  localparam int QUEUE_SECOND = 1;
 
   logic [BANK_W-1:0] read_bank;
   logic [8:0]        read_row;
@@ -99,11 +99,11 @@ module descriptor_store
     else $error("descriptor store: writes offered in two consecutive cycles");
 
   // update-queue turns
-  // The queue's write waits only for a slot write that loads D1's or D3's bank register in the
+  // The queue's write waits only for a slot write that loads D0's or D1's bank register in the
   // same cycle, which comes at most every second cycle, and then enters both at once. Its read
-  // request is registered beside each bank, like a write, and in the next cycle it goes to D3
-  // while the release read may be in D0 or D1 and to D1 otherwise. With four banks that choice
-  // is index bit 1 alone, so the late release row meets one gate at the macro and no decode.
+  // request is registered beside each bank, like a write, and in the next cycle it goes to D1
+  // while the release read may be in D0 and to D0 otherwise. With four banks that choice is
+  // index bit 0 alone, so the late release row meets one gate at the macro and no decode.
   logic       queue_second;
   logic       queue_issued;
   logic       queue_from_second;
@@ -111,7 +111,7 @@ module descriptor_store
   logic [8:0] queue_read_row;
 
   if (BANKS == 4) begin : g_queue_pick_bit
-    assign queue_second = !read_index[1];
+    assign queue_second = !read_index[0];
   end else begin : g_queue_pick_bank
     assign queue_second = read_bank == BANK_W'(QUEUE_FIRST);
   end
@@ -162,6 +162,7 @@ module descriptor_store
     logic        port_read;
     logic [8:0]  port_read_row;
     logic [8:0]  queue_row_here;
+    logic        queue_request_here;
 
     localparam bit QUEUE_COPY = QUEUE_IN_BANKS && (bank == QUEUE_FIRST || bank == QUEUE_SECOND);
     localparam bit SECOND_COPY = bank == QUEUE_SECOND;
@@ -169,7 +170,7 @@ module descriptor_store
     assign bank_load = pending_valid && pending_bank == BANK_W'(bank);
     assign bank_read = read_valid && read_bank == BANK_W'(bank);
     assign queue_write = QUEUE_COPY && queue_write_taken;
-    assign queue_read = QUEUE_COPY && queue_issued && queue_second == SECOND_COPY;
+    assign queue_read = QUEUE_COPY && queue_request_here && queue_second == SECOND_COPY;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -193,14 +194,23 @@ module descriptor_store
       bank_data <= bank_load || !QUEUE_COPY ? pending_data : queue_write_word;
     end
 
-    // queue row beside the bank
+    // queue request beside the bank
     if (QUEUE_COPY) begin : g_queue_row
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          queue_request_here <= 1'b0;
+        end else begin
+          queue_request_here <= queue_read_valid;
+        end
+      end
+
       always_ff @(posedge clk) begin
         if (queue_read_valid) begin
           queue_row_here <= queue_read_row;
         end
       end
     end else begin : g_no_queue_row
+      assign queue_request_here = 1'b0;
       assign queue_row_here = read_row;
     end
 

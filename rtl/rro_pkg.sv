@@ -67,10 +67,10 @@ package rro_pkg;
   } mpdu_info_t;
 
   // update-queue rows in the descriptor banks
-  // The queue's 32 rows follow the slots in banks D1 and D3. At sizes where a bank has fewer
-  // than 32 spare rows, or where D3 does not exist, the queue keeps its words in flops.
+  // The queue's 32 rows follow the slots in banks D0 and D1. At sizes where a bank has fewer
+  // than 32 spare rows, the queue keeps its words in flops.
   localparam int QUEUE_ROW = (AGREEMENTS * SLOTS_PER_AGREEMENT + DESC_BANKS - 1) / DESC_BANKS;
-  localparam bit QUEUE_IN_BANKS = DESC_BANKS > 3 && QUEUE_ROW + 32 <= 512;
+  localparam bit QUEUE_IN_BANKS = QUEUE_ROW + 32 <= 512;
 
   // update-queue word in the descriptor banks
   // The index keeps only the bits that an agreement can set, so that the upper index bit of

@@ -135,7 +135,7 @@ module queue_walk_tb;
     fill_slots(bank);
 
     // Entries come at most every sixth cycle, as verdicts do, so four go to the cache and
-    // the rest to the banks. Slot writes into the odd banks in every second cycle leave the
+    // the rest to the banks. Slot writes into D0 and D1 in every second cycle leave the
     // queue's write one free cycle in two.
     for (int entry = 0; entry < ENTRIES; entry++) begin
       info = '0;
@@ -146,7 +146,7 @@ module queue_walk_tb;
       info_valid = 1'b1;
       for (int step = 0; step < 6; step++) begin
         write_valid = step % 2 == 0;
-        write_index = (AGR_FIELD_W + 6)'(1024 + 1 + 2 * ((3 * entry + step / 2) % 64));
+        write_index = (AGR_FIELD_W + 6)'(1024 + 4 * ((3 * entry + step / 2) % 32) + step / 2 % 2);
         write_entry = 32'(entry);
         wait_cycles(1);
         info_valid = 1'b0;
