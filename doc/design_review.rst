@@ -358,8 +358,8 @@ the words in D2 alone.
        for is refused from cycle 9 to 22, and the 24 updates take 55 cycles instead of 46 (2.39
        an update). D1 and D3 had the same worst case.
      - high
-     - Every spilled word is written into rows 400 to 431 of both D1 and D3, and each fetch reads
-       the copy whose bank the release read leaves free, chosen by index bit 1. A release read
+     - Every spilled word is written into rows 400 to 431 of both D0 and D1, and each fetch reads
+       the copy whose bank the release read leaves free, chosen by index bit 0. A release read
        takes one descriptor bank at most, so a fetch is never refused.
      - ``make queue-walk``: every bank, walk start 0 to 16 cycles into the drain. Commit bafaad6
        takes 54 to 56 cycles on bank 2, the two-bank copy 46 in all 68 cases
@@ -369,7 +369,9 @@ the words in D2 alone.
        leave in ``X`` to ``X + 6``) is first fetched in ``X + 3`` or ``X + 4`` and reaches the
        cache one or two cycles before it becomes the head.
      - medium
-     - Corrected in the specification (Update queue). With two copies no fetch is refused.
+     - Corrected in the specification (Update queue). With two copies no fetch is refused, and
+       with the request registered beside the banks a fetched word is in the cache four cycles
+       before the head can leave, or in the cycle it becomes the head for a just-spilled entry.
      - ``make queue-walk``
    * - 3
      - "The write register beside the engine holds no write for D2" could be read as
@@ -377,25 +379,27 @@ the words in D2 alone.
        SNs one update a slot keep the queue's write out of D2 for good.
      - medium
      - The specification (Descriptor store) names the test exactly: ``pending_valid`` with
-       ``pending_bank`` on D1 or D3 blocks the queue's write, ``pending_held`` does not. The RTL
+       ``pending_bank`` on D0 or D1 blocks the queue's write, ``pending_held`` does not. The RTL
        does the same.
-     - Testbench, all 12 runs; ``one_write_waiting`` assertion
+     - ``make queue-walk``, with slot writes into D0 and D1 in every second cycle while entries
+       spill. With ``pending_held`` also blocking, ``one_write_waiting`` stops it
    * - 4
      - The rows exist only at 25 to 30 and 33 to 37 agreements. At 24 (three banks of 512 rows)
        and at 31, 32 and 38 to 40 no row is spare and elaboration stopped, while the
        specification gives 24 to 40.
      - medium
-     - Where D1 and D3 have no 32 spare rows, or D3 does not exist, the cache takes all 32
-       entries and nothing spills (``QUEUE_IN_BANKS``). The sizes with rows are unchanged by the
-       second copy, since every bank holds the same number of slot rows.
+     - Where D0 and D1 have no 32 spare rows, the cache takes all 32 entries and nothing spills
+       (``QUEUE_IN_BANKS``). The sizes with rows are unchanged by the second copy, since every
+       bank holds the same number of slot rows.
      - Verilator elaboration of the block and ``make queue-walk`` at 24, 25, 30, 31, 32, 33, 37,
        38 and 40 agreements
    * - 5
      - How the queue learns of a refused fetch could hang off the release read's late bank
        decode, a path across the block that would not start and end at a register.
      - medium
-     - The store registers each served request (``queue_read_done``) and the copy it read
-       (``queue_from_second``). The queue loads the cache slot and moves its counts only when
+     - The store registers each request beside its banks and then the served read
+       (``queue_read_done``) and the copy it used (``queue_from_second``). No read is refused, so
+       the queue counts a read when it issues it and loads the cache slot only when
        ``queue_read_done`` is set. Stated in the specification (Descriptor store).
      - Testbench, all 12 runs; setup after the tree
    * - 6
@@ -404,9 +408,11 @@ the words in D2 alone.
        in which it arrives after the falling edge (about 4.9 ns at ss). The queue also loads the
        bank's output nets of the release data.
      - medium
-     - D1's port 1 faces the north street beside the queue, and D3's the south street. Each
-       output gains one load, a two-way multiplexer with a registered select, ahead of the
-       release data's AND-OR. The budget is stated in the specification (Descriptor store).
+     - D0 and D1 both turn port 1 to the north street beside the queue. The queue's row and
+       request are registered beside each bank, and each output gains one load, a two-way
+       multiplexer with a registered select, ahead of the release data's AND-OR. The budget is
+       stated in the specification (Descriptor store). A copy in D1 and D3 was built first, and
+       its row multiplexers in front of D3 cost up to 0.9 ns of setup after the tree.
      - Setup after the tree: worst slack of the fetch path and of the release data path
    * - 7
      - Spills were said to come at most every seventh cycle. A PSDU with ``phy_ampdu`` low has

@@ -132,7 +132,7 @@ The release sequencer reads descriptors back out in order and sends them on ``de
      - flops
    * - ``update_queue``
      - 32 entries of MPDU and BAR metadata in verdict order, head handles
-     - flops, and 32 rows in each of descriptor banks D1 and D3
+     - flops, and 32 rows in each of descriptor banks D0 and D1
    * - ``defrag``
      - eight contexts of up to 16 fragment handles
      - one 256x32
@@ -231,7 +231,7 @@ Each entry keeps its status (waits for a split result, waits for a handle, no MS
 and three bits of its metadata (frame kind, more fragments, has body) in flops. The rest
 (``queue_word_t``: agreement hit, index and generation, SN, fragment number, TID and A-MSDU bit,
 31 bits at 25 agreements) is kept either in a head cache of four flop words or in the entry's
-row of D1 and D3, which hold the same copy. The word keeps only the index bits that an agreement
+row of D0 and D1, which hold the same copy. The word keeps only the index bits that an agreement
 can set, so the upper index bit of an update stays a constant that synthesis removes downstream.
 Entry ``e`` uses cache slot ``e mod 4`` and row ``400 + e`` of both banks. A push goes straight
 into the cache when the cache has room and no older entry waits in the banks. Otherwise it
@@ -261,7 +261,7 @@ in order, one read a cycle, whenever it has room. A pop frees the head's cache s
      - a spilled entry that the banks have not yet taken
      - at a spill
    * - ``write_placed``, ``placed_entry``
-     - a write that sits in the bank registers of D1 and D3
+     - a write that sits in the bank registers of D0 and D1
      - in the cycle after the banks take a write
 
 An entry that waits for nothing is offered to the defragmentation unit in the cycle after its
@@ -270,7 +270,7 @@ is a register, so the offer comes one edge later. Otherwise older entries stand 
 the head, and it is fetched while they leave. A release read takes port 1 of one descriptor bank
 at most, so in every cycle one of the two copies is free, and a fetch is never refused.
 
-The store registers each request beside D1 and D3 and reads the macro in the next cycle, so
+The store registers each request beside D0 and D1 and reads the macro in the next cycle, so
 the word of a request issued in cycle ``F`` arrives in ``F + 2`` and is written into the cache
 at the end of that cycle. The queue counts the read as taken when it issues it. The fetch of an
 entry that waits in the banks is issued in the cycle after a pop makes room (``P + 1``). Pops
@@ -300,13 +300,13 @@ The memory content is undefined after power-up, and a row is only read for an en
 spilled into it, after that write has left the bank registers. A fetch waits while the entry's
 write is in the queue's write register or in the bank registers, because the macro does not
 define a read of the row that it writes at the same edge. A spill always finds the queue's write
-register free. The banks take a write within two cycles, since slot writes reach D1 or D3 at
+register free. The banks take a write within two cycles, since slot writes reach D0 or D1 at
 most every second cycle, and two verdicts are at least six words apart (a PSDU with
 ``phy_ampdu`` low carries no delimiter, and a lone BAR is six words), so a spill comes at most
 every sixth cycle. An assertion in the queue (``one_write_waiting``) stops a simulation in which
 this fails.
 
-At sizes that leave no 32 spare rows in D1 and D3 (Sizes and outline), the cache takes all 32
+At sizes that leave no 32 spare rows in D0 and D1 (Sizes and outline), the cache takes all 32
 entries, so nothing spills and the words stay in flops as they did before the banks held them.
 
 Defragmentation
@@ -418,7 +418,7 @@ Descriptor store
 
 Slot ``g = agreement x 64 + (SN mod 64)`` lives in bank ``g mod 4`` at row ``g / 4``. A release
 walks consecutive slots, so it visits the banks in turn. Each bank takes update writes on port 0
-and release reads on port 1 (D1 and D3 also serve the update queue), so a bank can serve a read
+and release reads on port 1 (D0 and D1 also serve the update queue), so a bank can serve a read
 every cycle and a write every second cycle at once, which a walk that stays in one bank needs
 while other agreements write that bank.
 
@@ -448,11 +448,11 @@ the cycle it is issued and its data arrives after the falling edge of the next c
    * - ``bank_select_q``, ``bypass_q``, ``bypass_data``
      - the one-hot bank of the last read, or its bypassed entry
      - at the end of each read cycle
-   * - ``queue_issued``, ``g_bank[b].queue_row_here`` in D1 and D3
+   * - ``queue_issued``, and ``g_bank[b].queue_request_here`` and ``queue_row_here`` in D0 and D1
      - the update queue's read request and its row
      - at the end of the cycle of the request
    * - ``queue_read_done``, ``queue_from_second``
-     - the queue's read is served, and whether from D3
+     - the queue's read is served, and whether from D1
      - one cycle after ``queue_issued``
 
 A read samples the macro at the edge that ends its issue cycle, so it misses the writes that are
@@ -497,35 +497,36 @@ win. A read that takes the bypass leaves its bank unselected, so the macro's und
 case ``W + 2`` never reaches the output. A slot is rewritten only after the release of its old
 descriptor has been read, so a read never needs a write that is offered after it.
 
-Rows 400 to 431 of D1 and D3 (``QUEUE_ROW``, the first row past the slots of 25 agreements)
+Rows 400 to 431 of D0 and D1 (``QUEUE_ROW``, the first row past the slots of 25 agreements)
 hold the same copy of the update queue's spilled words. The queue's write goes into the bank
 registers of both banks at once, in a cycle in which ``pending_valid`` is low or
-``pending_bank`` names neither D1 nor D3. ``pending_held`` does not block it, because the bank
+``pending_bank`` names neither D0 nor D1. ``pending_held`` does not block it, because the bank
 register loads from ``pending_*`` only at the end of the ``pending_valid`` cycle. This is a test
-of registers, and a slot write into D1 or D3 comes at most every second cycle, so the queue's
+of registers, and a slot write into D0 or D1 comes at most every second cycle, so the queue's
 write waits one cycle at most.
 
-The queue's read request comes from registers and is always served. The store registers it
-(``queue_issued``) with its row, one copy of the row beside each of D1 and D3
-(``g_bank[b].queue_row_here``), so the row's wire from the queue gets a whole cycle, as a write's
-does. In the next cycle the request goes to D3 while the release read may be in D0 or D1, and to
-D1 otherwise. With four banks that choice is index bit 1 of the release read (``read_index[1]``),
-a low bit of the slot sum that settles long before the row bits, so the release read's late bank
-decode selects no row. The row of D1 and D3 is the release row or the registered queue row by
-that bit, one gate beside the macro, and each bank's chip select is its release select or the
-queue's request with the same bit. D0 and D2 see no change. The store registers the served
+The queue's read request comes from registers and is always served. The store registers the
+request and its row beside each of D0 and D1 (``g_bank[b].queue_request_here`` and
+``queue_row_here``), so the wire from the queue gets a whole cycle, as a write's does. In the
+next cycle the request goes to D1 while the release read may be in D0, and to D0 otherwise. With
+four banks that choice is index bit 0 of the release read (``read_index[0]``), the lowest bit of
+the slot sum, which settles long before the row bits, so the release read's late bank decode
+selects no row. The row of D0 and D1 is the release row or the registered queue row by that
+bit, one gate beside the macro, and each bank's chip select is its release select or the
+queue's request with the same bit. D2 and D3 see no change. The store registers the served
 request (``queue_read_done``) and the bank it used (``queue_from_second``), and the queue loads
 the cache slot only in the cycle in which ``queue_read_done`` is set, when the data arrives. No
-path runs from the release decision into the queue. The queue's read data is taken from the outputs of D1 and D3 ahead of
-the store's one-hot select, through a two-way multiplexer selected by ``queue_from_second``, so
-``bank_select_q`` and the release data never see it.
+path runs from the release decision into the queue. The queue's read data is taken from the
+outputs of D0 and D1 ahead of the store's one-hot select, through a two-way multiplexer selected
+by ``queue_from_second``, so ``bank_select_q`` and the release data never see it.
 
-Each spilled word costs a port-0 write in D1 and one in D3, and a fetch costs a port-1 read of
+Each spilled word costs a port-0 write in D0 and one in D1, and a fetch costs a port-1 read of
 one of them. The fetched word must reach its cache slot in the cycle in which the data arrives
-after the falling edge, about 4.9 ns at ss (an estimate on the typical SRAM view). D1's port 1
-faces the north street, where the queue lies by the ``hnd_`` pins, and D3's faces the south
-street, about 0.6 mm of band height further. Both outputs gain one load each, the queue's
-multiplexer, beside the release data's AND-OR.
+after the falling edge, about 4.9 ns at ss (an estimate on the typical SRAM view). Both banks
+turn port 1 to the north street, where the queue lies by the ``hnd_`` pins, so the word runs
+along that street, about 1.1 mm at most from D0's west end. Both outputs gain one load each, the queue's
+multiplexer, beside the release data's AND-OR. D0 is the bank that the ``bank`` run walks for 15
+cycles in a row, which no longer matters, since the queue then reads D1.
 
 The read data arrives after the falling edge from banks that stand up to 1.8 mm apart, so the
 bank of each read is kept one-hot in a register, and the banks' data and the bypass meet in
@@ -716,9 +717,9 @@ stock synthesis script. Timing needs the delay-mapping synthesis (two-input gate
 map), which gives about 54,000 cells at the same setting, within the limit of 72,000. A lower
 setting would cost the ninth SRAM, so 25 stays.
 
-The update queue keeps its spilled words in 32 rows past the slots of D1 and D3 (Descriptor
+The update queue keeps its spilled words in 32 rows past the slots of D0 and D1 (Descriptor
 store). Every bank holds ``ceil(AGREEMENTS x 64 / banks)`` slot rows, so the rows exist while
-that figure plus 32 is at most 512 and D3 exists. That holds from 25 to 30 agreements (four
+that figure plus 32 is at most 512. That holds from 25 to 30 agreements (four
 banks) and from 33 to 37 (five). At 24, 31, 32 and 38 to 40 the queue keeps every word in flops
 (``QUEUE_IN_BANKS`` low), and each of these sizes elaborates.
 
