@@ -413,7 +413,10 @@ the words in D2 alone.
        multiplexer with a registered select, ahead of the release data's AND-OR. The budget is
        stated in the specification (Descriptor store). A copy in D1 and D3 was built first, and
        its row multiplexers in front of D3 cost up to 0.9 ns of setup after the tree.
-     - Setup after the tree: worst slack of the fetch path and of the release data path
+     - Setup after the tree on the run to the global route (run record "Update queue in
+       descriptor bank D2", second variant):
+       the fetch has 5.603 ns of slack from D0 and 3.861 ns from D1, the release data 3.097 ns
+       or more, estimates on the typical SRAM view
    * - 7
      - Spills were said to come at most every seventh cycle. A PSDU with ``phy_ampdu`` low has
        no delimiter, and a lone BAR is six words, so they can come every sixth.

@@ -270,24 +270,23 @@ is a register, so the offer comes one edge later. Otherwise older entries stand 
 the head, and it is fetched while they leave. A release read takes port 1 of one descriptor bank
 at most, so in every cycle one of the two copies is free, and a fetch is never refused.
 
-The store registers each request beside D0 and D1 and reads the macro in the next cycle, so
-the word of a request issued in cycle ``F`` arrives in ``F + 2`` and is written into the cache
-at the end of that cycle. The queue counts the read as taken when it issues it. The fetch of an
-entry that waits in the banks is issued in the cycle after a pop makes room (``P + 1``). Pops
-come at most every second cycle (the defragmentation unit is not ready in the cycle after it
-accepts), so the entry becomes the head after three more pops and can leave at ``P + 8`` at the
-earliest, and its word is in the cache from ``P + 4``. Had the read taken port 1 in the cycle of its
-request, as with a single copy, a fetch could have been refused five times (``P + 1`` to
-``P + 5``) before the head waits. A just-spilled entry is tighter. Take a push in cycle ``X`` while four
-cached entries leave in ``X``, ``X + 2``, ``X + 4`` and ``X + 6``. The entry is in the queue's
-write register in ``X + 1`` and in the bank registers in ``X + 2`` or ``X + 3``, so its first
-fetch is issued in ``X + 3`` or ``X + 4``. Its word is in the cache in ``X + 6`` or ``X + 7``,
-when it becomes the head, and it can leave in ``X + 8``.
-With a single copy in one bank, a release walk that read that bank for three or four cycles in
-a row there, or for more than six in steady state, would cost the update stream a cycle, and a
-walk of 15 reads would let 24 updates take 55 cycles instead of 46. The queue-walk bench (``make
-queue-walk``) drains 24 updates while a 15-read walk holds each bank in turn, from 17 start
-cycles, and requires 46 cycles or fewer.
+The store registers each request beside D0 and D1 and reads the macro in the next cycle, so the
+word of a request issued in cycle ``F`` arrives in ``F + 2`` and is written into the cache at the
+end of that cycle. The queue counts the read as taken when it issues it. The fetch of an entry
+that waits in the banks is issued in the cycle after a pop makes room (``P + 1``). Pops come at
+most every second cycle (the defragmentation unit is not ready in the cycle after it accepts), so
+the entry becomes the head after three more pops and can leave at ``P + 8`` at the earliest, and
+its word is in the cache from ``P + 4``. Had the read taken port 1 in the cycle of its request, as
+with a single copy, a fetch could have been refused five times (``P + 1`` to ``P + 5``) before the
+head waits. A just-spilled entry is tighter. Take a push in cycle ``X`` while four cached entries
+leave in ``X``, ``X + 2``, ``X + 4`` and ``X + 6``. The entry is in the queue's write register in
+``X + 1`` and in the bank registers in ``X + 2`` or ``X + 3``, so its first fetch is issued in
+``X + 3`` or ``X + 4``. Its word is in the cache in ``X + 6`` or ``X + 7``, when it becomes the
+head, and it can leave in ``X + 8``. With a single copy in one bank, a release walk that read that
+bank for three or four cycles in a row there, or for more than six in steady state, would cost the
+update stream a cycle, and a walk of 15 reads would let 24 updates take 55 cycles instead of 46.
+The queue-walk bench (``make queue-walk``) drains 24 updates while a 15-read walk holds each bank
+in turn, from 17 start cycles, and requires 46 cycles or fewer.
 
 Handles go to the oldest entry that waits for one. That entry takes ``hnd_data`` in every cycle
 in which ``hnd_ready`` is high, whether ``hnd_valid`` is high or not, and its handle is read only
@@ -520,11 +519,11 @@ path runs from the release decision into the queue. The queue's read data is tak
 outputs of D0 and D1 ahead of the store's one-hot select, through a two-way multiplexer selected
 by ``queue_from_second``, so ``bank_select_q`` and the release data never see it.
 
-Each spilled word costs a port-0 write in D0 and one in D1, and a fetch costs a port-1 read of
-one of them. The fetched word must reach its cache slot in the cycle in which the data arrives
-after the falling edge, about 4.9 ns at ss (an estimate on the typical SRAM view). Both banks
-turn port 1 to the north street, where the queue lies by the ``hnd_`` pins, so the word runs
-along that street, about 1.1 mm at most from D0's west end. Both outputs gain one load each, the queue's
+Each spilled word costs a port-0 write in D0 and one in D1, and a fetch costs a port-1 read of one
+of them. The fetched word must reach its cache slot in the cycle in which the data arrives after
+the falling edge, about 4.9 ns at ss (an estimate on the typical SRAM view). Both banks turn port
+1 to the north street, where the queue lies by the ``hnd_`` pins, so the word runs along that
+street, about 1.1 mm at most from D0's west end. Both outputs gain one load each, the queue's
 multiplexer, beside the release data's AND-OR. D0 is the bank that the ``bank`` run walks for 15
 cycles in a row, which no longer matters, since the queue then reads D1.
 
