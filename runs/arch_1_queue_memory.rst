@@ -249,3 +249,233 @@ What was not run or not checked
 - The detailed route, extraction and sign-off were not run on this netlist.
 - The spare rows hold only up to 30 agreements with four banks, so the change ties the sizing
   parameter, and the planned 32 no longer fit.
+
+Second variant: a copy in D0 and D1
+-----------------------------------
+
+The D2 variant's plan was reviewed against the requirements (Design review, "Update queue in the
+descriptor banks"). Its high finding was a stall that we had only argued about: a release walk
+that stays in D2 refuses the queue's fetches, and after about six reads in a row the head waits.
+We wrote a small directed testbench for the queue and the store (``make queue-walk``, about 4 s
+with the build), which fills the queue with 24 entries, drains them at one every second cycle and
+runs a 15-read walk over one bank, starting 0 to 16 cycles into the drain, for every bank. On
+``bafaad6`` it fails on bank 2 in all 17 cases::
+
+    FAIL bank 2, walk after 1 cycles: 24 updates in 55 cycles, 2.39 cycles per update
+    FAIL bank 2, walk after 2 cycles: 24 updates in 56 cycles, 2.43 cycles per update
+
+The locked testbench cannot see this. Its update figure is taken between the descriptors of a
+handle run, and a walk in the middle of a run fills the output with its own descriptors, so such
+a case fails the figure on any design. We tried it that way first (2.65 cycles an update on
+``bafaad6`` and 2.30 on ours) and kept the directed bench.
+
+Each spilled word is now written into row ``400 + e`` of both D0 and D1, and a fetch reads the
+copy whose bank the release read leaves free. A release read takes one bank at most, so no fetch
+is refused, and the new bench gives 46 cycles in all 68 cases. The other findings changed the
+text, the sizing (flop-held words where the banks have no 32 spare rows, checked by Verilator
+elaboration and the bench at 24, 25, 30 to 33, 37, 38 and 40 agreements) and the registered grant.
+
+Where the 0.2 ns went
+~~~~~~~~~~~~~~~~~~~~~
+
+The worst slack of each bank's read address after the tree, from one STA run on each
+``cts.odb``, shows that every bank lost time on the D2 variant, not only D2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Read address
+     - ``39030b3``
+     - D2 variant
+     - D0 and D1 copy
+   * - D0
+     - 0.516 ns
+     - 1.593 ns
+     - -0.014 ns
+   * - D1
+     - 0.044 ns
+     - -0.334 ns
+     - -0.330 ns
+   * - D2
+     - 0.157 ns
+     - -0.408 ns
+     - 1.153 ns
+   * - D3
+     - -0.180 ns
+     - -0.250 ns
+     - -0.003 ns
+
+D2's multiplexer (an inverter and an ``o21ai_4``, where D1's path has one ``buf_8``) costs about
+0.1 ns of the worst path. The rest comes after the tree stage's setup repair: its last line on
+the D2 variant reads -0.180 ns on D2's ``addr1[2]``, and the stage ends at -0.408 ns once the 806
+hold buffers are in and the placement is legalized. On ``39030b3`` the same step costs 0.033 ns.
+
+Three tries
+~~~~~~~~~~~
+
+The reviewer proposed D1 and D3. We built that first, with the row of each bank selected by
+index bit 1 from the queue's request in the same cycle (``build2``). Setup after the tree fell to
+-0.906 ns at 60 endpoints, worst on D3's read address::
+
+    endpoint -0.906 u_reorder_core/u_descriptor_store/g_bank[3].u_bank/u_macro/addr1[6] from u_reorder_core/u_reorder_engine/target_visit[2]$_DFF_P_/Q
+    endpoint -0.849 u_reorder_core/u_descriptor_store/g_bank[3].u_bank/u_macro/addr1[5] from u_reorder_core/u_reorder_engine/release_base[0]$_DFFE_PP_/Q
+    endpoint -0.692 u_reorder_core/u_descriptor_store/g_bank[1].u_bank/u_macro/addr1[3] from u_reorder_core/u_reorder_engine/release_base[0]$_DFFE_PP_/Q
+
+The select was early, but the multiplexers stood between the band and the queue's row wires from
+the north-east. On D3's ``addr1[6]`` a ``clkinvlp_4`` drove 130 fF and took 1.55 ns, and D1's row
+bit passed 1.9 ns of rebuffering. Registering the queue's row beside each bank (``build3``) gave
+-0.823 ns at 105 endpoints, now worst on D3's chip select, whose shared request flop still pulled
+its gate toward the queue. D3 lies in the south row, 0.6 mm of band away from the queue.
+
+So the copies went to D0 and D1, whose read ports both face the north street where the queue
+lies, picked by index bit 0, and both the request and the row are registered beside each bank
+(``build4``, ``77b79d0``). Setup after the tree is -0.330 ns at 7 endpoints, against -0.408 ns at
+34 on the D2 variant::
+
+    endpoint -0.330 u_reorder_core/u_descriptor_store/g_bank[1].u_bank/u_macro/addr1[6] from u_reorder_core/u_reorder_engine/release_base[0]$_DFFE_PP_/Q
+    endpoint -0.205 u_reorder_core/u_reorder_engine/u_bitmap/u_macro/addr1[4] from u_reorder_core/u_reorder_engine/release_base[0]$_DFFE_PP_/Q
+    endpoint -0.093 u_reorder_core/u_descriptor_store/g_bank[1].u_bank/u_macro/csb1 from u_reorder_core/u_reorder_engine/release_base[0]$_DFFE_PP_/Q
+
+The fetched word has 5.603 ns of slack from D0 and 3.861 ns from D1 into the cache, and the
+release data 3.817 ns from D0 and 3.097 ns from D1 (D2 variant: 4.459 ns for the fetch from D2,
+1.967 ns for D2's release data). These rest on the typical-only SRAM view and are estimates.
+
+Results, second variant
+~~~~~~~~~~~~~~~~~~~~~~~
+
+All columns ran synthesis to the global route after the tree at eight threads with
+``ALLOW_ROUTING_FAULTS=1``. Cell counts of the units come from the synthesis report, including
+their clock gates, so they differ slightly from the table above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``39030b3``
+     - D2 queue
+     - D0 and D1 copy
+   * - cells after synthesis, without the SRAMs
+     - 51,706
+     - 50,807
+     - 50,904
+   * - standard-cell area after synthesis
+     - 410,643 um2
+     - 392,421 um2
+     - 394,214 um2
+   * - flops
+     - 10,312
+     - 9,517
+     - 9,535
+   * - ``update_queue`` cells, ``descriptor_store`` cells
+     - 5,189, 457
+     - 3,799, 612
+     - 3,785, 853
+   * - regions above 60% before the tree
+     - 9 of 17, worst above B 67.4%
+     - 7 of 17, worst above B 69.5%
+     - 7 of 17, worst above B 68.0%
+   * - setup after placement, ideal clocks
+     - -0.068 ns, 41 endpoints
+     - -0.074 ns, 12 endpoints
+     - -0.159 ns, 40 endpoints
+   * - setup after the tree and its repair
+     - -0.180 ns, 2 endpoints
+     - -0.408 ns, 34 endpoints
+     - -0.330 ns, 7 endpoints
+   * - hold cells
+     - 769
+     - 806
+     - 795
+   * - standard-cell area after the tree, with taps
+     - 564,801 um2
+     - 541,182 um2
+     - 543,433 um2
+   * - trial route overflow, usage
+     - 33,786, 77.39%
+     - 26,794, 73.57%
+     - 31,922, 75.24%
+   * - trial route met1 / met2 / met3 / met4
+     - 14,964 / 14,188 / 3,082 / 1,552
+     - 11,673 / 10,642 / 3,035 / 1,444
+     - 15,284 / 13,102 / 2,490 / 1,046
+   * - spanning length after the tree
+     - 3.293 m
+     - 3.120 m
+     - 3.162 m
+   * - global route after the tree, overflow and usage
+     - 44,413, 82.75%
+     - 32,842, 77.97%
+     - 37,487, 78.59%
+   * - global route met1 / met2 / met3 / met4
+     - 17,216 / 16,599 / 6,944 / 3,654
+     - 13,868 / 11,217 / 4,931 / 2,826
+     - 15,732 / 13,489 / 5,710 / 2,556
+   * - setup on the global route's parasitics
+     - -13.397 ns, 1,989 endpoints
+     - -9.658 ns, 2,378 endpoints
+     - -9.758 ns, 1,943 endpoints
+
+The copies cost part of the D2 variant's route gain: the global route after the tree overflows
+by 37,487 against 32,842, still 6,926 below ``39030b3``. The store grew by about 240 cells (the
+queue's write select in two bank registers, the rows and requests beside both banks and the read
+multiplexer), and its spanning length after the tree went from 0.244 to 0.291 m. The D1 and D3
+tries overflowed by about 44,000, near the reference.
+
+The global route after the tree::
+
+    met1            239330        195627           81.74%             5 /  1 / 15732
+    met2            209680        186986           89.18%             1 /  6 / 13489
+    met3            165163        122909           74.42%             5 /  1 / 5710
+    met4             98426         54510           55.38%             1 /  4 / 2556
+    Total           712599        560032           78.59%            12 / 12 / 37487
+
+The two D1 and D3 tries, for the record:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - D1 and D3, row selected in front of the macro
+     - D1 and D3, row registered beside the bank
+   * - setup after placement, ideal clocks
+     - -1.417 ns, 250 endpoints
+     - -0.623 ns, 141 endpoints
+   * - setup after the tree and its repair
+     - -0.906 ns, 60 endpoints
+     - -0.823 ns, 105 endpoints
+   * - hold cells
+     - 611
+     - 607
+   * - spanning length after the tree
+     - 3.204 m
+     - 3.217 m
+   * - global route after the tree, overflow and usage
+     - 44,963, 80.04%
+     - 43,617, 80.79%
+   * - setup on the global route's parasitics
+     - -10.268 ns, 2,301 endpoints
+     - -7.388 ns, 2,041 endpoints
+
+Bench and checks, second variant
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On ``77b79d0``, ``signoff run signoff/faience_rro.toml --only design,bench,goals`` passes all
+twelve runs with the update, release and BAR figures at 2, 1 and 7 (die area again shows as an
+error without a layout). ``--only coverage,mutants`` gives 98.78% of lines, 98.09% of branches,
+30 of 30 mutants and 20 of 20 in control, one of each set aside by the tool's rule. The one mutant
+that fell in the new logic (the reset value of ``queue_read_done``) was caught. ``make
+queue-walk`` passes, and with ``pending_held`` added to the test of the queue's write it stops on
+``one_write_waiting``.
+
+What was not run or not checked, second variant
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The detailed route, extraction and sign-off were not run on any of the three netlists.
+- The other sizes were elaborated in Verilator and run in the queue-walk bench, not synthesized.
+- The trial route was run on the D0 and D1 placement only, not on the two D1 and D3 tries.
+- We did not find out why the route overflow of the copies rose by 4,645 over the D2 variant
+  while the spanning length rose by only 1.3%. The placement after each netlist change also moved
+  the release path (setup after placement -0.074 to -0.159 ns, on paths without new logic), so
+  the single runs here do not separate the design's effect from the placer's.
+- Setup after the tree stays negative (-0.330 ns on D1's read address), better than the D2
+  variant but worse than ``39030b3``.

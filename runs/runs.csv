@@ -105,3 +105,6 @@ place_9_table_array,bc73cf0,global route,-0.956,-5.446,0.100,143790,,,,"agreemen
 place_9_table_array,1bcde8a,global route,-0.303,-0.863,0.099,144597,,,,"address in a strip under B, the rest in the array east of B; slack and hold after the tree (placement parasitics); route usage 103.5%; not kept"
 place_10_unit_seeds,ea73aa0,global route,-0.338,-0.344,,53909,,,,"east seeds with the tree stage of d9cca2f; setup after the tree; 526 hold cells; usage 83.94%; six threads; not kept"
 arch_1_queue_memory,568adc6,global route,-0.408,-4.818,0.090,32842,,50807,392421,"update-queue metadata in spare rows of D2 behind a four-entry head cache; setup and hold after the tree (placement parasitics); 806 hold cells; usage 77.97%, 44413 at 82.75% on 39030b3; trial route 26794; eight threads; not integrated"
+arch_1_queue_copies_d1_d3,e9dd1b6,global route,-0.906,-10.796,0.097,44963,,50758,392716,"update-queue words copied into D1 and D3, row selected by index bit 1 in front of the macro; setup and hold after the tree (placement parasitics); 611 hold cells; usage 80.04%; eight threads; not kept"
+arch_1_queue_copies_registered_row,9901a28,global route,-0.823,-33.948,0.094,43617,,50875,393865,"as arch_1_queue_copies_d1_d3 with the queue's row registered beside D1 and D3; 607 hold cells; usage 80.79%; eight threads; not kept"
+arch_1_queue_copies_d0_d1,77b79d0,global route,-0.330,-0.647,0.083,37487,,50904,394214,"update-queue words copied into D0 and D1, request and row registered beside each bank, fetch never refused; setup and hold after the tree (placement parasitics); 795 hold cells; usage 78.59%; trial route 31922; eight threads; not integrated"
