@@ -12,7 +12,16 @@ module descriptor_store
 
   input  logic                      read_valid,
   input  logic [AGR_FIELD_W+5:0]    read_index,
-  output slot_entry_t               read_entry
+  output slot_entry_t               read_entry,
+
+  input  logic                      queue_write_valid,
+  output logic                      queue_write_taken,
+  input  logic [4:0]                queue_write_entry,
+  input  logic [31:0]               queue_write_word,
+  input  logic                      queue_read_valid,
+  output logic                      queue_read_done,
+  input  logic [4:0]                queue_read_entry,
+  output logic [31:0]               queue_read_word
 );
 
   // Global slot g = agreement * 64 + SN mod 64 lives in bank g mod DESC_BANKS, row
@@ -33,6 +42,12 @@ module descriptor_store
   function automatic logic [8:0] row_of(input logic [INDEX_W-1:0] index);
     return 9'(index / INDEX_W'(BANKS));
   endfunction
+
+  // The update queue keeps a copy of each spilled word in D0 and in D1, in the rows past the
+  // slots. A release read takes port 1 of one bank at most, so one of the two copies is free
+  // to read in every cycle.
+  localparam int QUEUE_FIRST = 0;
+  localparam int QUEUE_SECOND = 1;
 
   logic [BANK_W-1:0] read_bank;
   logic [8:0]        read_row;
@@ -83,6 +98,53 @@ module descriptor_store
   one_write_in_flight: assert property (@(posedge clk) disable iff (!rst_n) !(write_valid && $past(write_valid)))
     else $error("descriptor store: writes offered in two consecutive cycles");
 
+  // update-queue turns
+  // The queue's write waits only for a slot write that loads D0's or D1's bank register in the
+  // same cycle, which comes at most every second cycle, and then enters both at once. Its read
+  // request is registered beside each bank, like a write, and in the next cycle it goes to D1
+  // while the release read may be in D0 and to D0 otherwise. With four banks that choice is
+  // index bit 0 alone, so the late release row meets one gate at the macro and no decode.
+  logic       queue_second;
+  logic       queue_issued;
+  logic       queue_from_second;
+  logic [8:0] queue_write_row;
+  logic [8:0] queue_read_row;
+
+  if (BANKS == 4) begin : g_queue_pick_bit
+    assign queue_second = !read_index[0];
+  end else begin : g_queue_pick_bank
+    assign queue_second = read_bank == BANK_W'(QUEUE_FIRST);
+  end
+
+  assign queue_write_row = 9'(QUEUE_ROW) + 9'(queue_write_entry);
+  assign queue_read_row = 9'(QUEUE_ROW) + 9'(queue_read_entry);
+
+  if (QUEUE_IN_BANKS) begin : g_queue_turns
+    assign queue_write_taken = queue_write_valid && !(pending_valid && (pending_bank == BANK_W'(QUEUE_FIRST) || pending_bank == BANK_W'(QUEUE_SECOND)));
+
+    // read request and grant, registered
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        queue_issued <= 1'b0;
+        queue_read_done <= 1'b0;
+      end else begin
+        queue_issued <= queue_read_valid;
+        queue_read_done <= queue_issued;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (queue_issued) begin
+        queue_from_second <= queue_second;
+      end
+    end
+  end else begin : g_queue_in_flops
+    assign queue_write_taken = 1'b0;
+    assign queue_issued = 1'b0;
+    assign queue_read_done = 1'b0;
+    assign queue_from_second = 1'b0;
+  end
+
   // banks with their write registers
   // Each bank register stands where the write nets reach its bank, and drives port 0 at the
   // next edge.
@@ -95,39 +157,85 @@ module descriptor_store
     logic [31:0] bank_data;
     logic        bank_clock;
     logic        bank_read;
+    logic        queue_write;
+    logic        queue_read;
+    logic        port_read;
+    logic [8:0]  port_read_row;
+    logic [8:0]  queue_row_here;
+    logic        queue_request_here;
+
+    localparam bit QUEUE_COPY = QUEUE_IN_BANKS && (bank == QUEUE_FIRST || bank == QUEUE_SECOND);
+    localparam bit SECOND_COPY = bank == QUEUE_SECOND;
 
     assign bank_load = pending_valid && pending_bank == BANK_W'(bank);
     assign bank_read = read_valid && read_bank == BANK_W'(bank);
+    assign queue_write = QUEUE_COPY && queue_write_taken;
+    assign queue_read = QUEUE_COPY && queue_request_here && queue_second == SECOND_COPY;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         bank_write <= 1'b0;
       end else begin
-        bank_write <= bank_load;
+        bank_write <= bank_load || queue_write;
       end
     end
 
     clock_gate u_bank_gate (
       .clk         (clk),
-      .enable      (bank_load),
+      .enable      (bank_load || queue_write),
       .test_enable (test_enable),
       .gated_clk   (bank_clock)
     );
 
+    // Only the queue's banks select, because synthesis cannot see that another bank's gate
+    // opens on slot writes alone, and the queue's write nets would then reach every bank.
     always_ff @(posedge bank_clock) begin
-      bank_row <= pending_row;
-      bank_data <= pending_data;
+      bank_row <= bank_load || !QUEUE_COPY ? pending_row : queue_write_row;
+      bank_data <= bank_load || !QUEUE_COPY ? pending_data : queue_write_word;
     end
+
+    // queue request beside the bank
+    if (QUEUE_COPY) begin : g_queue_row
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          queue_request_here <= 1'b0;
+        end else begin
+          queue_request_here <= queue_read_valid;
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        if (queue_read_valid) begin
+          queue_row_here <= queue_read_row;
+        end
+      end
+    end else begin : g_no_queue_row
+      assign queue_request_here = 1'b0;
+      assign queue_row_here = read_row;
+    end
+
+    // The row select is the queue's early bank choice, never the release read's bank decode.
+    assign port_read = bank_read || queue_read;
+    assign port_read_row = !QUEUE_COPY || queue_second != SECOND_COPY ? read_row : queue_row_here;
 
     sram_512x32_write_read u_bank (
       .clk          (clk),
       .write_enable (bank_write),
       .write_addr   (bank_row),
       .write_data   (bank_data),
-      .read_enable  (bank_read),
-      .read_addr    (read_row),
+      .read_enable  (port_read),
+      .read_addr    (port_read_row),
       .read_data    (bank_rdata[bank])
     );
+  end
+
+  // queue read data
+  // The copy is taken from the two banks' outputs ahead of the release data's select, and its
+  // select is a register, because the data arrives after the falling edge.
+  if (QUEUE_IN_BANKS) begin : g_queue_data
+    assign queue_read_word = queue_from_second ? bank_rdata[QUEUE_SECOND] : bank_rdata[QUEUE_FIRST];
+  end else begin : g_queue_no_data
+    assign queue_read_word = '0;
   end
 
   // read side

@@ -66,6 +66,25 @@ package rro_pkg;
     logic                  has_body;
   } mpdu_info_t;
 
+  // update-queue rows in the descriptor banks
+  // The queue's 32 rows follow the slots in banks D0 and D1. At sizes where a bank has fewer
+  // than 32 spare rows, the queue keeps its words in flops.
+  localparam int QUEUE_ROW = (AGREEMENTS * SLOTS_PER_AGREEMENT + DESC_BANKS - 1) / DESC_BANKS;
+  localparam bit QUEUE_IN_BANKS = QUEUE_ROW + 32 <= 512;
+
+  // update-queue word in the descriptor banks
+  // The index keeps only the bits that an agreement can set, so that the upper index bit of
+  // every update stays a constant for synthesis.
+  typedef struct packed {
+    logic                  agr_hit;
+    logic [AGR_W-1:0]      agr_index;
+    logic [GEN_W-1:0]      agr_gen;
+    logic [SN_W-1:0]       sn;
+    logic [3:0]            fn;
+    logic [3:0]            tid;
+    logic                  amsdu;
+  } queue_word_t;
+
   // update as it enters the reorder engine
   typedef struct packed {
     mpdu_info_t            info;

@@ -108,3 +108,7 @@ signoff_4_clean_checkout,39030b3,clock tree,-0.180,-0.204,0.094,,,,,"clean-check
 signoff_4_clean_checkout,39030b3,global route,,,,44413,,,,"after the tree; usage 82.75%"
 signoff_4_clean_checkout,39030b3,route to GDS and sign-off,-13.410,-2598,-1.624,,51492,58430,546510,"one route iteration, 229442 router violations; 938 antenna nets; 962 LVS shorts; port skew 1.934 ns, clock slew 1894.9 ps on 2554 pins; SIGNOFF OPEN with 21 checks passed after --record"
 signoff_4_clean_checkout,39030b3,ECO to GDS and sign-off,-9.986,-2549,-1.219,,100821,59425,568820,"output setup -6.761 ns; 995 added, 2474 resized (5.94%), 0 banned left; second legalization placed every cell; 417103 router violations after 1 iteration; 831 antenna nets; 968 LVS shorts; SIGNOFF OPEN with 22 checks passed after --record"
+arch_1_queue_memory,568adc6,global route,-0.408,-4.818,0.090,32842,,50807,392421,"update-queue metadata in spare rows of D2 behind a four-entry head cache; setup and hold after the tree (placement parasitics); 806 hold cells; usage 77.97%, 44413 at 82.75% on 39030b3; trial route 26794; eight threads; not integrated"
+arch_1_queue_memory,e9dd1b6,global route,-0.906,-10.796,0.097,44963,,50758,392716,"update-queue words copied into D1 and D3, row selected by index bit 1 in front of the macro; setup and hold after the tree (placement parasitics); 611 hold cells; usage 80.04%; eight threads; not kept"
+arch_1_queue_memory,9901a28,global route,-0.823,-33.948,0.094,43617,,50875,393865,"as the D1 and D3 copy with the queue's row registered beside D1 and D3; 607 hold cells; usage 80.79%; eight threads; not kept"
+arch_1_queue_memory,77b79d0,global route,-0.330,-0.647,0.083,37487,,50904,394214,"update-queue words copied into D0 and D1, request and row registered beside each bank, fetch never refused; setup and hold after the tree (placement parasitics); 795 hold cells; usage 78.59%; trial route 31922; eight threads; not integrated"

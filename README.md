@@ -22,6 +22,19 @@ cause. Slack, power and drop figures rest on the SRAMs' typical-only Liberty and
 The netlist and placement of that run are those of `cd9a250`, the third run, whose figures the
 run records keep for comparison.
 
+Since that run the update queue keeps the 32-bit words of its entries in spare rows 400 to 431
+of descriptor banks D0 and D1, behind a four-entry head cache, in place of 1,088 flops
+(`77b79d0`, merged after the run; `runs/arch_1_queue_memory.rst`, review rows in
+`doc/design_review.rst`). Each word has a copy in both banks, so the queue always finds one that
+the release walk leaves free, and the interface, the 32 entries and the rates (2, 1 and 7) are
+unchanged. On its own synthesis and placement at eight threads, run to the global route after the
+tree and not yet through `make signoff`, it gives 50,904 cells and 9,535 flops (51,706 and
+10,312), 543,433 um2 after the tree (564,801), a utilization of 45.4% at the floorplan (47.5%
+on `39030b3`; 48% at freeze, on the same outline), spanning 3.162 m (3.293), a trial route of
+31,922 (33,786) and 44,413 to 37,487 overflow on the route after the tree, with setup after the
+tree at -0.330 ns on 7 endpoints (-0.180 on 2). The table below keeps the figures of the full
+run on `39030b3`.
+
 ## Targets and results
 
 Both columns come from the run on `39030b3` (`runs/signoff_4_clean_checkout.rst`) unless a row
@@ -59,9 +72,10 @@ names another run.
 
 Closed:
 
-- The specification, the interface specification, the review table (31 findings, each with its
+- The specification, the interface specification, the review table (38 findings, each with its
   covering test or run), both Murphi models (`make model`), the Python reference model and the
-  twelve-run self-checking testbench.
+  twelve-run self-checking testbench, with a directed test of the update queue's rate under a
+  one-bank release walk (`make queue-walk`).
 - The RTL at full size with its nine SRAMs. It meets the update, release and BAR figures in
   every run (2, 1, 7), with coverage and mutants above their bars.
 - The outline from the 48% rule, the constraints of both modes, and every flow stage from
@@ -110,14 +124,19 @@ Open, each in `signoff/pending` with its figure:
   the sized tree balanced from timing (44,413 after the tree, kept;
   `runs/cts_2_tree_sizing.rst`), the agreement table laid out as an array (143,790;
   `runs/place_9_table_array.rst`) and units seeded in their planned areas (45,232;
-  `runs/place_10_unit_seeds.rst`). The block is not routed clean, so
+  `runs/place_10_unit_seeds.rst`). The full run on `39030b3` with the new tree overflows by
+  44,413. The update queue's entry words in spare descriptor rows (`77b79d0`) take that to 37,487
+  on the route after the tree (`runs/arch_1_queue_memory.rst`); its first version in D2 alone
+  gave 32,842 but let a one-bank release walk slow the updates, and one run per variant does not
+  separate the design's effect from the placer's scatter. The block is not routed clean, so
   routing, DRC, LVS, antennas, extracted slack, port skew, clock slew and the electrical limits
   of both designs stand at the figures of the overflowing route.
-- Setup after the tree misses by 0.423 ns at 69 endpoints in the run on `cd9a250`, and by
-  0.180 ns at 2 endpoints with the tree stage of `d9cca2f` on the same placement (placement
-  parasitics). The new tree misses the plan's insertion of about 3 ns (4.09 ns), a third of the
+- Setup after the tree misses by 0.180 ns at 2 endpoints in the run on `39030b3` (0.423 ns at
+  69 with the old tree on `cd9a250`), and by 0.330 ns at 7 endpoints on the netlist of `77b79d0`,
+  worst at a read-address pin of D1 (placement parasitics). The new tree misses the plan's insertion of about 3 ns (4.09 ns), a third of the
   old tree's area (53%) and 0.25 m of clock wire (0.403 m).
-- Density before the tree is above the plan's 60% in 9 of 17 regions.
+- Density before the tree is above the plan's 60% in 9 of 17 regions on `39030b3` and in 7 of 17
+  on `77b79d0` (worst above B, 68.0%).
 - Two mutants are equivalent by the arguments in the specification (Verification), and
   sign-off's analysis of neither finishes, so both stay survivors.
 
@@ -148,7 +167,7 @@ contain. `make model` needs rumur (Debian package `rumur`) and runs outside CI.
     bash .ci/run
 
 It runs `signoff run signoff/faience_rro.toml --only lock,design,bench,coverage,mutants`, the
-flow through global placement, scan stitching and detailed placement with both modes' constraints
+update queue's rate test, the flow through global placement, scan stitching and detailed placement with both modes' constraints
 (`make ci-flow`), `signoff run signoff/faience_rro.toml --early build/place.odb`, the floorplan
 and scan check, the check of clock gates enabled from input ports, the kit update's test and the
 four-state check, each of the project's checks with its failing case. The full build to GDS, the
