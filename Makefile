@@ -112,6 +112,13 @@ wire-demand: $(BUILD)/$(WIRE_STAGE).odb
 	openroad -python -no_init -no_splash -exit flow/scripts/wire_demand.py $< | grep '^wire' \
 	  | tee $(BUILD)/reports/wire_demand_$(WIRE_STAGE).txt
 
+# nets whose global route after the tree runs across an SRAM, which has no track for them
+.PHONY: sram-crossings
+sram-crossings: $(BUILD)/grt.odb
+	mkdir -p $(BUILD)/reports
+	openroad -python -no_init -no_splash -exit flow/scripts/sram_crossings.py $(SETTINGS) $< \
+	  | grep '^crossings' | tee $(BUILD)/reports/sram_crossings.txt
+
 # small picture of the routed GDS for the run records
 .PHONY: routed-picture
 routed-picture: $(BUILD)/final.gds
