@@ -112,3 +112,6 @@ arch_1_queue_memory,568adc6,global route,-0.408,-4.818,0.090,32842,,50807,392421
 arch_1_queue_memory,e9dd1b6,global route,-0.906,-10.796,0.097,44963,,50758,392716,"update-queue words copied into D1 and D3, row selected by index bit 1 in front of the macro; setup and hold after the tree (placement parasitics); 611 hold cells; usage 80.04%; eight threads; not kept"
 arch_1_queue_memory,9901a28,global route,-0.823,-33.948,0.094,43617,,50875,393865,"as the D1 and D3 copy with the queue's row registered beside D1 and D3; 607 hold cells; usage 80.79%; eight threads; not kept"
 arch_1_queue_memory,77b79d0,global route,-0.330,-0.647,0.083,37487,,50904,394214,"update-queue words copied into D0 and D1, request and row registered beside each bank, fetch never refused; setup and hold after the tree (placement parasitics); 795 hold cells; usage 78.59%; trial route 31922; eight threads; not integrated"
+place_11_routability,d83915b,global route,-1.884,-6.609,0.092,61692,,50904,394214,"routability_driven true (RUDY estimate), cells inflated 26.64%; setup and hold after the tree (placement parasitics); 886 hold cells; usage 87.76%; spanning after the tree 3.567 m; 912 nets inside an SRAM; three threads; not kept"
+place_11_routability,d83915b,global placement,,,,,,50904,394214,"routability_driven and routability_use_grt true: the FastRoute estimate needed target density 1.155 against 0.99 and reverted, then signal 8 in the timing-driven repair (dpl pointOffMacro); three threads; not kept"
+place_11_routability,d83915b,global route,-0.330,-0.647,0.083,37487,,50904,394214,"repeat of the eight-thread run of 77b79d0 at four threads: every figure equal; 646 nets inside an SRAM, 0.254 m of guide inside (779 and 0.300 m on 39030b3)"

@@ -38,6 +38,10 @@ puts [format "place: cells %.0f um2 in %.0f um2 of rows (%.1f%%)" $placed $place
 set placement_options [list -timing_driven -density [setting placement density]]
 if {[setting placement routability_driven]} {
   lappend placement_options -routability_driven
+  if {[setting placement routability_use_grt]} {
+    set_global_routing_layer_adjustment [join [setting routing signal_layers] -] 0.2
+    lappend placement_options -routability_use_grt
+  }
 }
 
 # unit seeds
