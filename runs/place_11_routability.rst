@@ -111,6 +111,17 @@ deterministic across thread counts, so a repeat cannot show the placer's spread 
 That spread shows only between netlists, and its size is still not separated from the effect of
 a change.
 
+What follows
+------------
+
+Spreading does not help, because the only rows with room are the channels between row SRAMs
+and the east end of the band, away from the ends of these wires. The route needs fewer wires in
+the streets around F and B. The crossing count names where. The
+descriptor store's write data fan out from one register in the band to the four banks' write
+registers at the mouths of their channels, in both rows, and the defragmentation unit and the
+register file are each split over two sides of an SRAM. These, and the remaining flop groups
+that the requirements do not name, are the next candidates.
+
 Not run
 -------
 

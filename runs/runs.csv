@@ -115,3 +115,7 @@ arch_1_queue_memory,77b79d0,global route,-0.330,-0.647,0.083,37487,,50904,394214
 place_11_routability,d83915b,global route,-1.884,-6.609,0.092,61692,,50904,394214,"routability_driven true (RUDY estimate), cells inflated 26.64%; setup and hold after the tree (placement parasitics); 886 hold cells; usage 87.76%; spanning after the tree 3.567 m; 912 nets inside an SRAM; three threads; not kept"
 place_11_routability,d83915b,global placement,,,,,,50904,394214,"routability_driven and routability_use_grt true: the FastRoute estimate needed target density 1.155 against 0.99 and reverted, then signal 8 in the timing-driven repair (dpl pointOffMacro); three threads; not kept"
 place_11_routability,d83915b,global route,-0.330,-0.647,0.083,37487,,50904,394214,"repeat of the eight-thread run of 77b79d0 at four threads: every figure equal; 646 nets inside an SRAM, 0.254 m of guide inside (779 and 0.300 m on 39030b3)"
+signoff_5_clean_checkout,d83915b,clock tree,-0.330,-0.647,0.083,,,,,"clean-checkout make signoff at 8 threads, update-queue words in D0 and D1 (77b79d0); 795 hold insertions; tree 2611 cells, 22883 um2"
+signoff_5_clean_checkout,d83915b,global route,,,,37487,,,,"after the tree; usage 78.59%; 646 nets inside an SRAM"
+signoff_5_clean_checkout,d83915b,route to GDS and sign-off,-9.574,-3493,-1.728,,43930,58191,525139,"one route iteration, 208566 router violations; 949 antenna nets; 979 LVS shorts; output setup -4.201 ns; port skew 0.518 ns (1 over), rx_clk 0.419 ns, clock slew 542.8 ps on 1911 pins; equiv and rtl pass; SIGNOFF OPEN with 21 checks passed after --record"
+signoff_5_clean_checkout,d83915b,ECO to GDS and sign-off,-10.969,-11830,-0.463,,89495,58965,544746,"output setup -2.762 ns; 774 added, 2321 resized (5.32%), 0 of 761 banned left; second legalization placed every cell; 351186 router violations after 1 iteration; 790 antenna nets; 913 LVS shorts; func hold met at ss; SIGNOFF OPEN with 22 checks passed after --record"
