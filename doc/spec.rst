@@ -991,8 +991,10 @@ registers within 0.25 ns of their clock's mean at ss_100C_1v60 and ff_n40C_1v95 
 the route adds to it, and hold delay cells in the hundreds. On the placement of ``cd9a250`` the
 reworked tree has 2,284 buffers (23,853 um2, against 45,332 um2 for the builder's), clocks the
 ``core_clk`` registers at 4.09 ns on average, spans 0.403 m and needs 769 hold cells
-(``cts_2_tree_sizing``). Its insertion and wire miss the plan because the gated groups are spread:
-their nets span 0.263 m on the placement before any tree is built (``wire_1_by_class``).
+(``cts_2_tree_sizing``). On the netlist of ``77b79d0``, with 777 flops fewer, it has 2,611
+buffers (22,883 um2), a target arrival of 4.14 ns, 0.330 m of clock wire and 795 hold cells
+(``signoff_5_clean_checkout``). Its insertion and wire miss the plan because the gated groups are
+spread: their nets span 0.263 m on the placement before any tree is built (``wire_1_by_class``).
 
 Three clocks leave the builder with different depths. ``lite_clk`` shares every edge with
 ``core_clk`` at the pins, so it gets a chain of ``clkbuf_8`` after its port until both mean
