@@ -92,16 +92,17 @@ Frozen design
 
 With 777 flops fewer the route after the tree overflows by 16% less, and 133 fewer nets run
 across a macro, but the one-iteration detailed route still shorts and detours, so the layout
-checks moved by a few percent only (DRC by 15%). The clock figures moved most. Every
-``rx_clk`` port register and all but one ``core_clk`` port register lie within 0.5 ns of the
-mean at ss; the one left is again ``u_amsdu_splitter/split_done``, 0.518 ns early. The worst
-clock pin is 542.8 ps (1,894.9 before) on a tree built by the same stage, so we read the earlier
-figure as the detours of that route's clock nets rather than a lack of drive in the tree. We did
-not trace it pin by pin. Slack did not improve the same way. The worst setup path runs from ``u_mpdu_parser/crc[2]`` into the enable of a head-cache
-slot gate of the update queue, on a detoured net, and a new output miss sits at the splitter's
-``msdu_tdata[28]`` register. The worst hold
-paths run from the write-pointer synchronizer of ``u_rx_fifo`` into a scan input of the
-defragmentation contexts.
+checks moved by a few percent only (DRC by 15%). The clock figures moved most. Every ``rx_clk``
+port register and all but one ``core_clk`` port register lie within 0.5 ns of the mean at ss;
+the one left is again ``u_amsdu_splitter/split_done``, 0.518 ns early. The worst clock pin is
+542.8 ps (1,894.9 before) on a tree built by the same stage, so we read the earlier figure as
+the detours of that route's clock nets rather than a lack of drive in the tree. We did not trace
+it pin by pin. Slack moved less: setup at ss gained 3.8 ns and is met at tt, while hold and the
+output setup got worse. The worst setup path runs from
+``u_mpdu_parser/crc[2]`` into the enable of a head-cache slot gate of the update queue, on a
+detoured net, and a new output miss sits at the splitter's ``msdu_tdata[28]`` register. The
+worst hold paths run from the write-pointer synchronizer of ``u_rx_fifo`` into a scan input of
+the defragmentation contexts.
 
 Kit-update ECO
 --------------
