@@ -119,3 +119,7 @@ signoff_5_clean_checkout,d83915b,clock tree,-0.330,-0.647,0.083,,,,,"clean-check
 signoff_5_clean_checkout,d83915b,global route,,,,37487,,,,"after the tree; usage 78.59%; 646 nets inside an SRAM"
 signoff_5_clean_checkout,d83915b,route to GDS and sign-off,-9.574,-3493,-1.728,,43930,58191,525139,"one route iteration, 208566 router violations; 949 antenna nets; 979 LVS shorts; output setup -4.201 ns; port skew 0.518 ns (1 over), rx_clk 0.419 ns, clock slew 542.8 ps on 1911 pins; equiv and rtl pass; SIGNOFF OPEN with 21 checks passed after --record"
 signoff_5_clean_checkout,d83915b,ECO to GDS and sign-off,-10.969,-11830,-0.463,,89495,58965,544746,"output setup -2.762 ns; 774 added, 2321 resized (5.32%), 0 of 761 banned left; second legalization placed every cell; 351186 router violations after 1 iteration; 790 antenna nets; 913 LVS shorts; func hold met at ss; SIGNOFF OPEN with 22 checks passed after --record"
+place_12_off_row_cells,1ddba96,clock tree,-0.285,-0.315,0.073,,,,,"snap_off_row_cells on (1287 off-row cells moved onto a row before legalization); placed setup -0.436 ns; 803 hold insertions; spanning 3.168 m"
+place_12_off_row_cells,1ddba96,global route,,,,37839,,,,"after the tree; usage 79.03%; 659 nets inside an SRAM, 0.254 m of guide; not kept"
+place_12_no_kept_buffers,1ddba96,clock tree,-0.417,-3.097,0.084,,,,,"snap_off_row_cells on and keep_timing_buffers off; repair after placement inserted 1703 buffers in 1558 nets; placed setup -0.681 ns; 800 hold insertions; spanning 3.333 m"
+place_12_no_kept_buffers,1ddba96,global route,,,,53844,,,,"after the tree; usage 83.38%; not kept"

@@ -6,6 +6,110 @@ open_stage $::build/pdn.odb
 
 require_constrained
 
+proc row_boxes {} {
+  return [lmap row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }]
+}
+
+proc on_rows {rows x y width} {
+  foreach row $rows {
+    lassign $row x0 y0 x1 y1
+    if {$x >= $x0 && $x + $width <= $x1 && $y >= $y0 && $y < $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# The nearest point of each row segment that holds a cell of this width
+proc row_points {rows x y width} {
+  set points {}
+  foreach row $rows {
+    lassign $row x0 y0 x1 y1
+    if {$x1 - $x0 < $width} {
+      continue
+    }
+    lappend points [list [expr {min(max($x, $x0), $x1 - $width)}] $y0]
+  }
+  return $points
+}
+
+# Half-perimeter of a net's other pins together with one point
+proc net_length_with {boxes x y} {
+  set total 0
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    set total [expr {$total + max($x1, $x) - min($x0, $x) + max($y1, $y) - min($y0, $y)}]
+  }
+  return $total
+}
+
+proc move_off_row_cells {} {
+  set rows [row_boxes]
+  set moved 0
+  set kept 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$inst isFixed]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set width [$master getWidth]
+    if {[on_rows $rows $x $y $width]} {
+      continue
+    }
+
+    # bounding boxes of each signal net's other pins
+    set boxes {}
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set xs {}
+      set ys {}
+      foreach other [$net getITerms] {
+        if {[$other getInst] ne $inst} {
+          lassign [[$other getInst] getLocation] ox oy
+          lappend xs $ox
+          lappend ys $oy
+        }
+      }
+      foreach port [$net getBTerms] {
+        lassign [$port getFirstPinLocation] - px py
+        lappend xs $px
+        lappend ys $py
+      }
+      if {[llength $xs]} {
+        lappend boxes [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
+          [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+      }
+    }
+
+    # The distance moved counts beside the nets' length, which is blind to the macros, so that a
+    # point across an SRAM wins only where the nets gain more than the move.
+    set best {}
+    set best_cost 0
+    foreach place [row_points $rows $x $y $width] {
+      lassign $place px py
+      set cost [expr {[net_length_with $boxes $px $py] + abs($px - $x) + abs($py - $y)}]
+      if {$best eq "" || $cost < $best_cost} {
+        set best $place
+        set best_cost $cost
+      }
+    }
+    if {$best eq ""} {
+      incr kept
+      continue
+    }
+    $inst setLocation {*}$best
+    incr moved
+  }
+  puts "off-row cells: $moved moved onto a row, $kept left to the legalizer"
+}
+
 # channels between macros where cells would crowd the pins
 set blockage_density [setting placement soft_blockage_density]
 if {$blockage_density > 0} {
@@ -36,6 +140,9 @@ foreach inst [[ord::get_db_block] getInsts] {
 puts [format "place: cells %.0f um2 in %.0f um2 of rows (%.1f%%)" $placed $placeable [expr {100.0 * $placed / $placeable}]]
 
 set placement_options [list -timing_driven -density [setting placement density]]
+if {![setting placement keep_timing_buffers]} {
+  lappend placement_options -keep_resize_below_overflow 0
+}
 if {[setting placement routability_driven]} {
   lappend placement_options -routability_driven
   if {[setting placement routability_use_grt]} {
@@ -189,5 +296,14 @@ repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer" -max_passes 10
 # reads the constraints afresh.
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
+
+# Off-row cells to the side of their nets
+# Repair puts buffers on the Steiner points of nets that the placer drew straight over an SRAM,
+# and legalization then takes the nearest free site, often in the channel across the macro.
+# Each cell that stands off the rows is moved first to the row point where its nets and its move
+# together are shortest.
+if {[setting placement snap_off_row_cells]} {
+  move_off_row_cells
+}
 
 save_stage $::build/global.odb
