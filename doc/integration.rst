@@ -8,9 +8,10 @@ obstructs every layer up to met5 over the whole outline, so the SoC routes nothi
 block. What the ports do is specified in the interface specification, and how the block is
 built in the specification.
 
-The block is **not signed off**. Release 1.0 was built from a clean checkout of ``1bb9e0a``
-(``release_1_signoff``), whose global route overflows, so the routing, DRC, LVS, antenna, slack,
-clock and electrical checks fail on the result. Each open item stands with its figure in the
+The block is **not signed off**. Release 1.1 was built from a clean checkout of ``d83915b``
+(``signoff_5_clean_checkout``), whose global route overflows, so the routing, DRC, LVS, antenna,
+slack, clock and electrical checks fail on the result. Release 1.0 (``1bb9e0a``,
+``release_1_signoff``) is superseded. Each open item stands with its figure in the
 sign-off pending list (``signoff/pending``) and in the README (What is closed and what is open).
 The views described below can be built and read now, but they describe that database, with its
 shorts and detours. Every figure on this page names its run.
@@ -20,7 +21,7 @@ Pins
 
 The pins stage places the ports in six groups, each in one stretch of its edge, in the order of
 the flow settings. Positions are pin centres in um from the die's lower left corner, read from
-the routed database (``handoff_1_views``). Pins on the west and east edges are met3 shapes of
+the routed database of release 1.1. Pins on the west and east edges are met3 shapes of
 0.80 x 0.30 um at a pitch of 0.68 um. Pins on the north and south edges are met2 shapes of
 0.14 x 0.485 um at a pitch of 0.46 um.
 
@@ -53,20 +54,23 @@ the routed database (``handoff_1_views``). Pins on the west and east edges are m
      - met2
      - x 1,504.43 to 1,534.33
    * - south
-     - ``core_clk``, ``core_rst_n``, ``lite_clk``, ``lite_rst_n``, ``irq``, then ``axil_*``
-     - 111
+     - ``core_clk``, ``core_rst_n``, ``lite_clk``, ``lite_rst_n``, ``irq``, then ``axil_aw*``,
+       ``axil_w*`` and ``axil_b*``
+     - 61
      - met2
-     - x 1,478.67 to 1,529.27 (``core_clk`` at 1,478.67, ``lite_clk`` at 1,479.59)
+     - x 1,478.67 to 1,506.27 (``core_clk`` at 1,478.67, ``lite_clk`` at 1,479.59)
    * - south
-     - ``rx_clk``, ``rx_rst_n``, ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
-     - 20
+     - ``rx_clk``, ``rx_rst_n``, ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``,
+       then ``axil_ar*`` and ``axil_r*``
+     - 70
      - met2
-     - x 781.31 to 790.05 (``rx_clk`` at 781.31)
+     - x 735.31 to 767.05 (``rx_clk`` at 735.31)
 
 The PHY and buffer manager pins sit on the west and east edges of the band of logic between the
 two SRAM rows. The descriptor pins leave the north edge between descriptor banks D0 and D1, the
-register pins with ``core_clk`` and ``lite_clk`` leave the south edge between D2 and D3, and
-``rx_clk`` with its reset and the scan ports leave it between S1 and D2. The specification
+AXI4-Lite write channels leave the south edge with ``core_clk`` and ``lite_clk`` between D2 and
+D3, and the read channels leave it between S1 and D2, with ``rx_clk``, its reset and the scan
+ports. The specification
 (Floorplan) gives the reasons. The kit-update ECO keeps the outline, the pins and the macro
 placement, so this table holds for both designs.
 
@@ -100,7 +104,7 @@ the core only in the receive FIFO and the reset bridges, through two-flop synchr
 
 The clock tree inside the block starts at each clock pin. The Liberty views give its insertion
 delay to the registers as clock-tree-path arcs, taken from an ideal pin driver with a 150 ps edge
-(views of the release run, ``release_1_signoff``):
+(views of the release 1.1 run, ``signoff_5_clean_checkout``):
 
 .. list-table::
    :header-rows: 1
@@ -111,37 +115,36 @@ delay to the registers as clock-tree-path arcs, taken from an ideal pin driver w
      - ``rx_clk`` (ns)
      - Pin capacitance, ``core_clk``, ``lite_clk``, ``rx_clk`` (pF)
    * - ss_100C_1v60
-     - 2.659 to 5.060
-     - 7.684 to 7.851
-     - 2.076 to 3.183
-     - 0.218, 0.196, 0.469
+     - 2.700 to 6.189
+     - 4.147 to 4.308
+     - 4.764 to 5.286
+     - 0.0265, 0.0132, 0.0111
    * - tt_025C_1v80
-     - 1.514 to 2.914
-     - 4.220 to 4.322
-     - 1.158 to 1.890
-     - 0.204, 0.191, 0.443
+     - 1.511 to 3.544
+     - 2.254 to 2.351
+     - 2.531 to 2.926
+     - 0.0247, 0.0123, 0.0106
    * - ff_n40C_1v95
-     - 0.998 to 1.950
-     - 2.680 to 2.751
-     - 0.762 to 1.257
-     - 0.184, 0.167, 0.404
+     - 0.976 to 2.221
+     - 1.478 to 1.547
+     - 1.609 to 1.903
+     - 0.0227, 0.0115, 0.0102
 
-The chain that balances ``lite_clk`` against ``core_clk`` is sized at the tree on placement
-parasitics. On the routed database of the release run, whose clock wires detour, it leaves the
-``lite_clk`` registers about 3.5 ns behind the ``core_clk`` ones at ss_100C_1v60 (mean arrivals
-8.71 and 5.16 ns at the port registers). The paths from ``core_clk`` to ``lite_clk`` registers
-then miss hold, the worst by 0.441 ns at tt_025C_1v80 (``u_regs/u_core/response_data[7]`` to
-``u_regs/u_lite/axil_rdata[7]``). The chain's 15 buffers stood in two groups about 700 um apart
-in that run. The tree stage now places the chain at one point, which left 0.6 ns between the two
-means on a second overflowing route (``cts_1_port_registers``). On a route without overflow the
-chain must be checked again.
+Each clock pin drives one buffer beside it (``clkbuf_16`` on ``core_clk``, ``clkbuf_8`` on the
+others), so its capacitance is little more than that buffer's input.
+
+The chain that balances ``lite_clk`` against ``core_clk`` stands at the ``lite_clk`` pin and is
+sized at the tree on placement parasitics. On the routed database of the release 1.1 run, whose
+clock wires detour, the mean arrivals at the port registers are 4.637 ns on ``core_clk``, 4.314
+ns on ``lite_clk`` and 4.956 ns on ``rx_clk`` at ss_100C_1v60 (2.571, 2.344 and 2.649 ns at
+tt_025C_1v80). On a route without overflow the chain must be checked again.
 
 The port budgets below count from the mean clock arrival at each interface's port registers, so
 the SoC must clock the registers on its side of a port at that mean. The block's own port
-registers do not arrive together yet: on ``core_clk`` they spread by 1.119 ns at ss_100C_1v60
-against the 0.5 ns that sign-off allows (``release_1_signoff``), which is one of the open items.
-The tree stage now lengthens early port-register branches, which gave 0.527 ns on a second
-overflowing route (``cts_1_port_registers``).
+registers do not all arrive together yet: on ``core_clk`` one of 666 (``split_done`` of the
+splitter) arrives 0.518 ns before the mean at ss_100C_1v60, against the 0.5 ns that sign-off
+allows, which is one of the open items. ``rx_clk`` (0.419 ns) and ``lite_clk`` (0.079 ns) are
+within their limits (``signoff_5_clean_checkout``).
 
 Resets
 ------
@@ -235,8 +238,9 @@ block's constraints assume a sky130_fd_sc_hd__buf_4 driving every input and 20 f
 The resets are bounded at one ``core_clk`` period from the pin to their synchronizers and have no
 hold check. In functional mode ``scan_en`` and ``test_mode`` must be held at 0.
 
-The block does not meet all of these yet. In the release run output setup misses by 0.100 ns at
-ss_100C_1v60, on the parasitics of a route that detours (``release_1_signoff``).
+The block does not meet all of these yet. In the release 1.1 run output setup misses by 4.201 ns
+at ss_100C_1v60 (``msdu_tdata[28]``, 7 of 139 outputs), on the parasitics of a route that detours
+(``signoff_5_clean_checkout``).
 
 Supply
 ------
@@ -249,7 +253,8 @@ and east die edges, are the supply feed points, where the SoC's met5 grid must c
 gives 108 feed points for each net.
 
 Sign-off analyses the static drop with ideal supplies at those 108 points, the workload's cell
-power and 3 mW for each SRAM, as the specification asks (``release_1_signoff``, estimate):
+power and 3 mW for each SRAM, as the specification asks (``signoff_5_clean_checkout``,
+estimate):
 
 .. list-table::
    :header-rows: 1
@@ -259,17 +264,17 @@ power and 3 mW for each SRAM, as the specification asks (``release_1_signoff``, 
      - Worst at
      - Limit
    * - VDD
-     - 0.113% (2.03 mV)
+     - 0.112% (2.02 mV)
      - descriptor bank D2
      - 3%
    * - VSS
-     - 0.125% (2.25 mV)
-     - bitmap SRAM B
+     - 0.127% (2.29 mV)
+     - a core_clk tree buffer by B's south-east corner
      - 3%
 
 The block is flat, so it has used its 3% alone. The SoC's own drop up to the feed points adds to
-these figures. The workload's power is 81.62 mW at tt_025C_1v80, of which 60.63 mW is in the SRAMs
-(``release_1_signoff``, estimate).
+these figures. The workload's power is 80.02 mW at tt_025C_1v80, of which 60.63 mW is in the SRAMs
+and 11.29 mW in the clock network (``signoff_5_clean_checkout``, estimate).
 
 SRAM timing views
 -----------------
@@ -296,8 +301,7 @@ Hand-off views
 as well. ``make handoff-eco`` builds the views of the kit-update ECO into
 ``build/handoff/faience_rro_eco/`` from ``build/eco/final.odb``. The views of either design need
 only its database and the DEF and SPEF files that its stage writes beside it. Nothing in these
-folders is committed. The files of the frozen design, as ``handoff_1_views`` built them from the
-database of ``c028cf7``:
+folders is committed. The files of the frozen design, as the release 1.1 run built them:
 
 .. list-table::
    :header-rows: 1
@@ -307,23 +311,23 @@ database of ``c028cf7``:
      - Bytes
    * - ``faience_rro.gds``
      - layout, top cell ``faience_rro``, with the kit's cell layouts and the SRAMs'
-     - 135,710,002
+     - 134,633,136
    * - ``faience_rro.lef``
      - abstract, class BLOCK, signal pins, the met5 straps as VDD and VSS pins, every layer from
        nwell to met5 obstructed
-     - 59,616
+     - 59,516
    * - ``faience_rro.v``
-     - netlist without fill, tap and decap cells and without supply ports, 59,207 instances
-     - 14,218,665
+     - netlist without fill, tap and decap cells and without supply ports, 58,200 instances
+     - 14,038,668
    * - ``faience_rro_ss_100C_1v60.lib``, ``_tt_025C_1v80.lib``, ``_ff_n40C_1v95.lib``
      - timing model of the functional mode at each corner
-     - 238,756, 238,510, 238,516
+     - 224,685, 224,431, 224,433
    * - ``faience_rro_ss_100C_1v60.spef``, ``_tt_025C_1v80.spef``, ``_ff_n40C_1v95.spef``
      - OpenRCX extraction with the kit's max, nom and min rules
-     - 104,530,116, 102,561,799, 101,096,630
+     - 105,485,286, 103,460,614, 101,944,260
    * - ``faience_rro_func.sdc``, ``faience_rro_shift.sdc``
      - the constraints of each mode as OpenSTA resolved them on the layout
-     - 127,336, 127,082
+     - 133,002, 132,748
 
 Each Liberty view is written by OpenSTA in an OpenROAD session of its own, with one corner loaded,
 because with several corners loaded the fast view gets the slow corner's clock-to-output. The
@@ -374,5 +378,4 @@ The ECO keeps the frozen outline, pins and macro placement, may leave no banned 
 changes at most 8% of the standard-cell instances, which a script checks against the frozen
 database. It is signed off as ``faience_rro_eco`` with the frozen design's limits. The pin table
 and the supply feed points above therefore hold for both designs, while the timing views, the
-netlist and the SPEF differ. No ECO database has been built yet, so this page
-gives no ECO figure.
+netlist and the SPEF differ. The ECO's figures of the release 1.1 run stand in the README.

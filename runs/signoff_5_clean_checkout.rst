@@ -8,7 +8,8 @@ of the netlist in which the update queue keeps its entry words in spare rows of 
 it gave exactly the figures of that change's trial: 50,904 cells, setup after the tree -0.330 ns
 at 7 endpoints, 795 hold cells and 37,487 overflow at 78.59%. The frozen design ran to GDS,
 hand-off views and its sign-off in 1 h 39 min, and the ECO, its checks, views and sign-off in
-1 h 06 min more (2 h 45 min in all).
+1 h 06 min more (2 h 45 min in all). This run is release 1.1, and its hand-off views give the
+figures of the integration notes.
 
 Both sign-off runs failed only their ``record`` check, because setup, hold, cell area, wire
 length and the ECO's share moved from the recorded figures. Run again with ``--record`` on the

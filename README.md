@@ -8,25 +8,26 @@ one flat hard block on sky130_fd_sc_hd with nine OpenRAM SRAM macros, at 75 MHz 
 
 ![routed d83915b in the fifth clean-checkout run: nine SRAMs, six in rows along the north and south core edges and three in the band of logic between them, with the wires that the overflowing route ran over them](runs/signoff_5_routed.png)
 
-**Release 1.0** is declared on `1bb9e0a` (`runs/release_1_signoff.rst`) and still builds from
-it. No later release is declared. The figures below come from a fifth `make signoff` in a clean
-checkout of `d83915b` (`runs/signoff_5_clean_checkout.rst`), the first full run of the netlist in
-which the update queue keeps the 32-bit words of its entries in spare rows 400 to 431 of
+**Release 1.1** is declared on `d83915b`. It is the fifth `make signoff` in a clean checkout
+(`runs/signoff_5_clean_checkout.rst`), and the figures below come from it. Release 1.0 is `1bb9e0a`
+(`runs/release_1_signoff.rst`) and still builds from it. Release 1.1 is the first full run of the
+netlist in which the update queue keeps the 32-bit words of its entries in spare rows 400 to 431 of
 descriptor banks D0 and D1, behind a four-entry head cache, in place of 1,088 flops (`77b79d0`,
 `runs/arch_1_queue_memory.rst`, review rows in `doc/design_review.rst`). Each word has a copy in
-both banks, so the queue always finds one that the release walk leaves free, and the interface,
-the 32 entries and the rates (2, 1 and 7) are unchanged. **Neither design is signed off.** The
-global route after the tree overflows by 37,487, so the run used `ALLOW_ROUTING_FAULTS=1` and one
+both banks, so the queue always finds one that the release walk leaves free, and the interface, the
+32 entries and the rates (2, 1 and 7) are unchanged. **Neither design is signed off.** The global
+route after the tree overflows by 37,487, so the run used `ALLOW_ROUTING_FAULTS=1` and one
 detailed-route iteration, and every layout and extracted-timing check inherits the overflow. Both
 sign-off runs failed only their `record` check; run again with `--record` on that build, both
-designs give SIGNOFF OPEN: 21 checks pass on the frozen design and 22 on the ECO, and every
-failing check stands in `signoff/pending` with its figure and cause. Slack, power and drop
-figures rest on the SRAMs' typical-only Liberty and are estimates. The fourth run, on `39030b3`,
-is kept in the run records for comparison.
+designs give SIGNOFF OPEN: 21 checks pass on the frozen design and 22 on the ECO, and every failing
+check stands in `signoff/pending` with its figure and cause. Slack, power and drop figures rest on
+the SRAMs' typical-only Liberty and are estimates. The fourth run, on `39030b3`, is kept in the run
+records for comparison.
 
 Commits after `d83915b` add run records, the count of nets that cross the SRAMs
-(`make sram-crossings`) and an option of the placement stage that stays off
-(`runs/place_11_routability.rst`); none changes the RTL, and the new option is off.
+(`make sram-crossings`) and three options of the placement stage that stay off
+(`runs/place_11_routability.rst`, `runs/place_12_off_row_cells.rst`). None changes the RTL, and
+with the options off the stages run the same commands as in release 1.1.
 
 ## Targets and results
 
@@ -81,7 +82,7 @@ Closed:
   ECO's check against the frozen database (`make check-eco`, with its failing copies) and its
   sign-off configuration (`signoff/faience_rro_eco.toml`).
 - The hand-off views of both designs (`make handoff`, `make handoff-eco`) and the integration
-  notes (`doc/integration.rst`, whose figures name the release 1.0 run).
+  notes (`doc/integration.rst`, whose figures name the release 1.1 run).
 - In the run on `d83915b`, the checks design, size, bench, coverage, mutants, gatesim, equiv,
   rtl, structure, crossings, placement, macros, grid, power, IR drop, corners, parasitics, sdc,
   constrained, exceptions and goals on both designs, and frozen on the ECO; and every other step
@@ -102,27 +103,31 @@ Failed in the run on `d83915b` and recorded since:
 Open, each in `signoff/pending` with its figure:
 
 - The global route overflows on every floorplan and netlist tried: 28,321 after the tree on
-  `c028cf7`, 29,431 with the two-port banks (`9b3dfd0`), 50,530 on `35ada57`, 48,289 on
-  `cd9a250`, 44,413 on `39030b3` and 37,487 on `d83915b`. Over a macro no signal layer is free,
-  so most of it is the detour of 646 nets (779 on `39030b3`) that find no track in the full
-  streets above and below F and B and run across an SRAM (`make sram-crossings`). Three columns,
-  rows at the core edges, streets held to 45%, a clock-gate copy per register cluster, F and C
-  swapped, a tree of smaller buffers, the adjustment flat and by layer, and cuts of the placement
-  repair, the hold margin and the leaf buffers are recorded (`runs/route_1_capacity.rst` to
+  `c028cf7`, 29,431 with the two-port banks (`9b3dfd0`), 50,530 on `35ada57`, 48,289 on `cd9a250`,
+  44,413 on `39030b3` and 37,487 on `d83915b`. Over a macro no signal layer is free, so most of it
+  is the detour of 646 nets (779 on `39030b3`) that find no track in the full streets above and
+  below F and B and run across an SRAM (`make sram-crossings`). Three columns, rows at the core
+  edges, streets held to 45%, a clock-gate copy per register cluster, F and C swapped, a tree of
+  smaller buffers, the adjustment flat and by layer, and cuts of the placement repair, the hold
+  margin and the leaf buffers are recorded (`runs/route_1_capacity.rst` to
   `runs/route_7_adjustment.rst`, `runs/area_1_growth.rst`). Since the wire was measured by net
   class (3.345 m after the tree on `cd9a250`, 68% of the router's derated resource against a
-  budget of 60%), six changes at its causes are recorded: the stock synthesis script (trial
+  budget of 60%), seven changes at its causes are recorded: the stock synthesis script (trial
   route 32,319 against 33,786, placed setup -2.730 ns; `runs/synth_4_stock_mapping.rst`), the
   sized tree balanced from timing (44,413, kept; `runs/cts_2_tree_sizing.rst`), the agreement
   table laid out as an array (143,790; `runs/place_9_table_array.rst`), units seeded in their
-  planned areas (45,232; `runs/place_10_unit_seeds.rst`), the update queue's entry words in
-  spare descriptor rows (37,487, kept; `runs/arch_1_queue_memory.rst`) and routability-driven
-  placement (61,692, and a crash of the placer with its FastRoute estimate;
-  `runs/place_11_routability.rst`). The flow repeats every figure at four and at eight threads,
-  so a repeat cannot show the placer's spread between netlists, and one run per variant does not
-  separate it from a change's effect. The block is not routed clean, so routing, DRC, LVS,
-  antennas, extracted slack, port skew, clock slew and the electrical limits of both designs
-  stand at the figures of the overflowing route.
+  planned areas (45,232; `runs/place_10_unit_seeds.rst`), the update queue's entry words in spare
+  descriptor rows (37,487, kept; `runs/arch_1_queue_memory.rst`), routability-driven placement
+  (61,692, and a crash of the placer with its FastRoute estimate;
+  `runs/place_11_routability.rst`), and the cells that repair leaves off the rows moved to the
+  side of their nets before legalization, with the placer's buffers (37,839) and without them
+  (53,844; `runs/place_12_off_row_cells.rst`). That move kept the guide over the SRAMs at 0.254 m
+  while it changed which nets cross, so the spill is set by the streets' demand against their
+  tracks. The flow repeats every figure at four and at eight threads, so a repeat cannot show the
+  placer's spread between netlists, and one run per variant does not separate it from a change's
+  effect. The block is not routed clean, so routing, DRC, LVS, antennas, extracted slack, port
+  skew, clock slew and the electrical limits of both designs stand at the figures of the
+  overflowing route.
 - Setup after the tree misses by 0.330 ns at 7 endpoints on `d83915b`, worst at a read-address
   pin of D1 (placement parasitics; 0.180 ns at 2 on `39030b3`). The tree misses the plan's
   insertion of about 3 ns (the stage's target 4.14 ns), a third of the old tree's area (50%) and
@@ -133,6 +138,10 @@ Open, each in `signoff/pending` with its figure:
 - Mutant 22 survives. The specification (Verification) argues it equivalent, and sign-off's
   analysis does not finish. Mutant 93, the other one argued there, is now set aside by sign-off's
   own rule, without a proof.
+
+The route's overflow has seven attempts at its causes on record and the density three, and every
+other open class waits on that route. So the release, the ECO and the hand-off views go on from
+the best routed database, that of release 1.1, and the block stays not signed off.
 
 ## Layout of the repository
 
