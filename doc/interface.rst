@@ -5,7 +5,8 @@ Faience-RRO takes 802.11n PSDUs from the PHY, sends every MSDU to the chip's buf
 takes back one head handle for each MPDU that produced MSDUs, and gives the host one 64-bit
 descriptor for every handle, in sequence-number order within each block-ack agreement. This
 page says what is seen at the ports and registers, with enough detail to verify the block from
-it. The sizes below are for ``AGREEMENTS = 32``.
+it. The block is built with ``AGREEMENTS`` = 25, which ``PARAMS`` reports, and agreement
+indices run from 0 to ``AGREEMENTS`` - 1.
 
 Clocks and resets
 -----------------
@@ -136,6 +137,7 @@ A word moves when ``phy_valid`` and ``phy_ready`` are both high at a rising edge
 ``phy_eop`` set (both set for a one-word PSDU). ``phy_ampdu`` is read with ``phy_sop``. Words
 outside a PSDU (no ``phy_sop`` seen since the last ``phy_eop``) are ignored. A ``phy_sop`` in
 the middle of a PSDU ends the old PSDU without a verdict for its last MPDU and starts a new one.
+In an A-MPDU, a ``phy_eop`` that comes inside an MPDU gives that MPDU an FCS error.
 
 In an A-MPDU every MPDU follows a 4-byte delimiter on a 4-byte boundary.
 
@@ -157,12 +159,16 @@ In an A-MPDU every MPDU follows a 4-byte delimiter on a 4-byte boundary.
 
 A delimiter whose CRC-8 or signature is wrong counts a delimiter error, and the parser then
 tries the next 4-byte word as a delimiter. Every word that fails counts, so resynchronizing
-over five words counts five errors. A delimiter of length 0 is padding. An MPDU is
+over five words counts five errors. A last word of fewer than four bytes where a delimiter is
+expected also counts a delimiter error. A delimiter of length 0 is padding. An MPDU is
 followed by padding to the next 4-byte boundary. A PSDU with ``phy_ampdu`` low holds one MPDU
 that ends with the last valid byte of the ``phy_eop`` word.
 
 The FCS is the IEEE 802.3 CRC-32 over the MPDU. Frames with a bad FCS count an FCS error and
-leave no other trace. Frames with a good FCS count ``mpdu_ok`` and are then handled by type:
+leave no other trace. Frames with a good FCS count ``mpdu_ok`` and are then handled by type.
+Data subtypes are decoded by subtype bit 3 (QoS control present) and bit 2 (no body), as IEEE
+802.11 defines them. The block has no decryption and ignores the Protected Frame bit, so every
+frame body is handled as plaintext.
 
 .. list-table::
    :header-rows: 1
@@ -171,13 +177,16 @@ leave no other trace. Frames with a good FCS count ``mpdu_ok`` and are then hand
      - Handling
    * - QoS data with a body
      - MSDUs on ``msdu_``, then one update for its agreement (TA, TID)
-   * - QoS Null, or QoS data whose A-MSDU yields no MSDU
+   * - QoS Null, QoS data with an empty body that is not an A-MSDU, or QoS data whose A-MSDU
+       yields no MSDU
      - no MSDU, no handle; the update goes on and the descriptor has ``no_handle`` set
    * - other data frames (no QoS control)
      - MSDUs on ``msdu_``, no agreement: descriptor with status ``NO_AGREEMENT``
-   * - BAR (control subtype 8)
+   * - basic or compressed BAR (control subtype 8)
      - window move of its agreement, no descriptor of its own
-   * - management and other control frames
+   * - management and other control frames, multi-TID BARs (BAR control bit 1), frames of type 3
+       or of a protocol version other than 0, and MPDUs shorter than their MAC header (for a
+       BAR, than its control fields)
      - dropped, counted as ``not_data_drop``
 
 An MPDU longer than 4,096 bytes is dropped and counted as ``oversize_drop`` as soon as its
@@ -196,10 +205,12 @@ of their MPDUs and in subframe order within an A-MSDU.
 
 For a frame that is not an A-MSDU the addresses come from the MAC header, as set by ToDS and
 FromDS (DA is address 1 or 3, SA is address 2, 3 or 4). For an A-MSDU they come from each
-subframe header, and the subframe's length field and padding are removed. A subframe whose
-length runs past the end of the frame body, or an A-MSDU body longer than 3,839 bytes, is
-malformed: it and all later subframes of that MPDU are not sent, and ``malformed_amsdu`` is
-counted once. If no subframe of the MPDU was sent, the MPDU yields no MSDU.
+subframe header, and the subframe's length field and padding are removed. A subframe of length
+0 gives a packet of DA and SA alone. Padding after the last subframe is accepted. A subframe
+whose length runs past the end of the frame body is malformed, and so are 1 to 13 bytes after
+the last subframe. A malformed subframe and all later subframes of that MPDU are not sent, and
+``malformed_amsdu`` is counted once. An A-MSDU body longer than 3,839 bytes is malformed as a
+whole and gives no MSDU. If no subframe of the MPDU was sent, the MPDU yields no MSDU.
 
 Head handles
 ------------
@@ -234,7 +245,7 @@ descriptor moves when ``desc_tvalid`` and ``desc_tready`` are high at a rising e
    * - 31:28
      - fragment number
    * - 35:32
-     - TID
+     - TID (0 for a frame without QoS control)
    * - 41:36
      - agreement index (0 when the status is ``NO_AGREEMENT``)
    * - 45:42
@@ -242,7 +253,8 @@ descriptor moves when ``desc_tvalid`` and ``desc_tready`` are high at a rising e
    * - 46
      - no_handle
    * - 47
-     - more_frag: another fragment of the same MSDU follows in this burst
+     - more_frag: the MPDU's More Fragments bit; in the release of a reassembled MSDU it is
+       set on all but the last fragment
    * - 48
      - amsdu: the MPDU carried an A-MSDU
    * - 63:49
@@ -287,11 +299,10 @@ descriptor moves when ``desc_tvalid`` and ``desc_tready`` are high at a rising e
      - fragment of an MSDU that can no longer be completed
 
 Within one agreement, descriptors of released MPDUs (status 0 to 4) leave in sequence-number
-order, and a descriptor that a window move releases leaves before any descriptor of an update
-that came after that move. Discards (status 8 to 11) of an agreement may leave before
-descriptors of earlier updates of the same agreement that are still held. ``NO_AGREEMENT``
-descriptors leave in FCS-verdict order among themselves. The order between agreements, and
-between these three groups, is free.
+order. Discards (status 8 to 11) of an agreement may leave before descriptors of earlier
+updates of the same agreement that are held or that a window move is still releasing, and in
+any order among themselves. ``NO_AGREEMENT`` descriptors leave in FCS-verdict order among
+themselves. The order between agreements, and between these three groups, is free.
 
 Block-ack agreements
 --------------------
@@ -367,11 +378,19 @@ per fragment, in fragment order, all with the same SN, ``more_frag`` set on all 
      - ``DISCARD_NO_CTX`` for it; later fragments of that MSDU get ``DISCARD_FRAG``
    * - a fragment number already held in the context
      - ``DISCARD_DUP`` for the new one
+   * - a fragment of an SN whose completed MSDU still waits in the window
+     - ``DISCARD_DUP`` for it, whatever its number
    * - a fragment out of order, or a new SN on the agreement with a context open
      - ``DISCARD_FRAG`` for every handle of the open context and for the out-of-order fragment;
        the context is freed (a new SN with fragment 0 then opens a context)
+   * - fragment 15 with more_frag set
+     - ``DISCARD_FRAG`` for it and for every handle of its context
    * - teardown of the agreement
      - ``DISCARD_FRAG`` for every handle of its open context
+
+A new SN on the agreement is a QoS data MPDU with a body and another SN. A QoS Null or a BAR
+leaves the context open, and so does an MPDU that is no fragment and carries the context's own
+SN, which is handled like any other MPDU.
 
 Fragments of frames without an agreement are not reassembled and come out as ``NO_AGREEMENT``
 descriptors with their fragment number and ``more_frag``.
@@ -379,9 +398,11 @@ descriptors with their fragment number and ``more_frag``.
 Registers
 ---------
 
-The AXI4-Lite slave has 12-bit byte addresses and 32-bit registers. Writes take effect only
-with ``axil_wstrb`` all ones. Reads of unmapped addresses return 0 and writes to them are
-ignored, both with OKAY. SLVERR is returned only for requests cut short by a core reset.
+The AXI4-Lite slave has 12-bit byte addresses and 32-bit registers, and the low two address
+bits are ignored. Writes take effect only with ``axil_wstrb`` all ones. Reads of unmapped
+addresses return 0 and writes to them are ignored, both with OKAY. Bits that hold no field read
+0, and writes to them are ignored. SLVERR is returned only for requests cut short by a core
+reset. ``IRQ_STATUS``, ``IRQ_ENABLE`` and the three staging registers reset to 0.
 
 .. list-table::
    :header-rows: 1
@@ -407,7 +428,8 @@ ignored, both with OKAY. SLVERR is returned only for requests cut short by a cor
      - ``IRQ_STATUS``
      - RW1C
      - 0 FCS error, 1 delimiter error, 2 oversize drop, 3 malformed A-MSDU,
-       4 no defragmentation context, 5 timeout, 6 no agreement
+       4 no defragmentation context, 5 timeout, 6 no agreement; bits 0 to 4 and 6 are set by
+       every event that the global counter of the same name counts
    * - 0x010
      - ``IRQ_ENABLE``
      - RW
@@ -454,7 +476,8 @@ ignored, both with OKAY. SLVERR is returned only for requests cut short by a cor
      - counter k of agreement n
      - RO
      - k: 0 stored, 1 duplicate, 2 old, 3 window moved past end, 4 BAR, 5 timeout,
-       6 released, 7 lost (skipped holes)
+       6 released, 7 lost (skipped holes); above 32 agreements counters 6 and 7 are not kept
+       and read 0
 
 A write to ``AGR_CMD`` with set-up takes TA, TID, starting SN, size and timeout from the three
 staging registers. Set-up of a valid agreement first tears it down. The write's response
@@ -463,7 +486,9 @@ response is judged against the new state. MPDUs parsed before it and still in fl
 old generation and come out as ``NO_AGREEMENT``. Set-up clears the agreement's held MPDUs and
 its timeout counter. Its event counters keep counting across teardown and set-up, and only a
 core reset clears them. Two valid agreements must never have the same TA and TID.
-A write with neither bit set, or with both, does nothing.
+A write with neither bit set, with both, or with an index at or above ``PARAMS`` [7:0] does
+nothing. Until an agreement's first set-up after a core reset, its table views are undefined
+except ``AGR_STATUS`` bits 4:0.
 
 The per-agreement counters count as follows. ``stored`` counts MPDUs taken into the window,
 ``duplicate`` and ``old`` the MPDUs discarded as such (a repeated fragment number is not a
@@ -474,11 +499,46 @@ discarded). ``lost`` counts the missing SNs inside the old window that a window 
 the end, a BAR or a timeout skips: for a move over a distance d that is min(d, size) minus the
 MPDUs that the move releases. Teardown and set-up count no lost SNs.
 The global ``frag_lost`` counts one for every ``DISCARD_FRAG`` descriptor, and ``no_agreement``
-one for every ``NO_AGREEMENT`` descriptor.
+one for every ``NO_AGREEMENT`` descriptor. Global counters count an event when the block decides
+it, so a ``DISCARD_FRAG`` or ``NO_AGREEMENT`` descriptor can leave ``desc_`` after its count, and
+a BAR of no valid agreement sets no ``IRQ_STATUS`` bit.
 
 Counters are 32 bits and wrap. A counter read returns every count caused by updates that
 entered the reorder engine before the read, and global counters every event before the read.
 Counters are 0 after a core reset.
+
+The write and read channels share one request path into the register file, which serves one
+request at a time. When a write and a read arrive at the same edge, the write is served first,
+and after that the channels take turns. A request waits while one on the other channel is
+served, an ``AGR_CMD`` write included. With nothing else in service, ``axil_bvalid`` or
+``axil_rvalid`` is raised at the following ``lite_clk`` edge, and seen high at the edge after
+it, by the count of edges after the handshake edge given here:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Access
+     - Response raised at edge
+   * - write of any register but ``AGR_CMD``, ``AGR_CMD`` that does nothing, read of ``ID``,
+       ``PARAMS``, ``TICK``, ``IRQ_*``, the staging registers or an unmapped address
+     - 1
+   * - read of a counter, of ``AGR_CFG`` or of ``AGR_STATUS`` of an agreement
+     - 3
+   * - read of ``AGR_TA_LO`` or ``AGR_TA_HI`` of an agreement
+     - 5
+   * - ``AGR_CMD`` teardown of an invalid agreement
+     - 2
+   * - ``AGR_CMD`` set-up of an invalid agreement
+     - 5
+   * - ``AGR_CMD`` teardown or set-up of a valid agreement that holds nothing
+     - 7, 8
+
+An ``AGR_CMD`` write that must flush held MPDUs answers once their descriptors have left, so it
+waits for ``desc_tready``. Table reads wait for timeout moves and commands in the engine. Under
+update traffic a read of ``AGR_TA_LO`` or ``AGR_TA_HI`` waits for an update slot that no update
+takes, at most 16 slots (32 core cycles), and a counter read waits for a core cycle in which the
+engine issues no increment. The engine issues one in every cycle while it takes an update every
+two cycles and each update also closes a release, so the counter read has no fixed bound.
 
 Where requests meet
 -------------------

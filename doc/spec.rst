@@ -205,9 +205,11 @@ Splitter
 The splitter takes the records in order. A body that is not an A-MSDU goes out as one MSDU with
 the record's destination and source addresses in front. An A-MSDU is walked subframe by
 subframe (DA, SA, big-endian length, MSDU, padding to 4 bytes), and the length field and padding
-are removed. The output shifts the bytes to lane 0, so it holds one beat a cycle whatever the
-body's alignment. A subframe whose length runs past the body, or an A-MSDU body over 3,839
-bytes, stops the walk at that subframe. ``split_done`` pulses in the cycle after the MPDU's last
+are removed. The output shifts the bytes to lane 0. With ``msdu_tready`` high it gives two
+idle cycles after DA and SA of a plain MSDU and one before the last beat of an A-MSDU's first
+subframe, and while the parser writes the staging buffer it gives about one beat every two
+cycles. No requirement sets this rate. A subframe whose length runs past the body stops the walk
+at that subframe, and an A-MSDU body over 3,839 bytes gives no MSDU. ``split_done`` pulses in the cycle after the MPDU's last
 beat is accepted, or after the MPDU is found to give no MSDU, so a handle can never come back
 before its MPDU has been sent. It is registered because ``msdu_tready`` and the update queue
 are at the east edge and the splitter by the staging banks at the west end.
@@ -690,12 +692,12 @@ The AXI4-Lite channel registers run on ``lite_clk`` and the register file on ``c
 Because the clocks are related, the crossing uses no synchronizer. The core side samples a
 lite-domain toggle register to know which core cycle ends on a lite edge, and it takes requests
 and returns responses only in that cycle, so every path between the domains is a single-cycle
-path of ``core_clk``. A write is accepted with address and data together, and the response
-comes one lite cycle after the handshake for local registers, three for counters, after the
-command has taken effect for ``AGR_CMD``, and for table reads once the engine has served them,
-which takes a few core cycles more than a local register. The write and read holding registers
-load in every cycle in which ``axil_awready`` or ``axil_arready`` is high. A ready is high only
-while its channel holds no transfer, so nothing reads the holding register in that cycle.
+path of ``core_clk``. A write is accepted with address and data together. The response comes
+in the first core cycle that ends on a lite edge after the request has been served, and the
+interface specification (Registers) gives its edge for each kind of access. The write and read
+holding registers load in every cycle in which ``axil_awready`` or ``axil_arready`` is high. A
+ready is high only while its channel holds no transfer, so nothing reads the holding register in
+that cycle.
 
 The per-agreement counters live in a 256x32, eight words per agreement. Increments arrive at
 most one per update slot, with releases added up per walk. Each increment is a read on port 1, an
@@ -976,8 +978,7 @@ output register), or the register loads in every cycle in which the port could h
 (the receive FIFO entries, the handles and the AXI4-Lite holding registers). ``make
 check-port-gates`` lists every clock gate that an input port reaches in the functional mode of
 the synthesized netlist, and ``make check-port-gates-cases`` must see it list the AXI4-Lite read
-gate once that gate's enable is moved onto ``axil_arvalid``. It still lists the release
-sequencer's output register and its two FIFO entries, which take ``desc_tready``.
+gate once that gate's enable is moved onto ``axil_arvalid``.
 
 Clock tree
 ----------

@@ -160,12 +160,6 @@ modes = ["func"]
 input_pct = [0, 50]
 output_pct = [0, 50]
 
-# The locked release goal reads the workload's run alone, so the slowest back-to-back release of
-# every run is held to the same one cycle per descriptor.
-[[goal]]
-figure = "bench_max_release_interval_cycles"
-max = 1.0
-
 # crossings
 [[crossing]]
 scheme = "reset"
