@@ -504,6 +504,9 @@ Where requests meet
    * - Release walk and timeout of one agreement
      - A timeout move waits until the agreement's running release has ended; the order of
        the two is fixed (release first).
+   * - Timeout and updates of one agreement
+     - The timeout move and each update take effect whole, one before the other, and the
+       order between them is free.
    * - Register command and release or timeout
      - Release and timeout go first; the command waits, and its response is delayed.
 

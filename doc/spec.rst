@@ -318,9 +318,13 @@ and the fragment count are flops, because the memory content is undefined after 
 are the handle and A-MSDU bit of fragment 0, which are taken with the key. When the last
 fragment completes a context, one update goes on with ``defrag`` set, the context number, the
 last fragment number and fragment 0's handle and A-MSDU bit, and the reorder engine treats it as
-one MPDU. At release, fragment 0 comes from the slot entry or the discard descriptor, and the
-release sequencer reads the later handles back through the read port, one a cycle, takes each
-straight from the macro in the next cycle, and frees the context after the last. A context that
+one MPDU. The engine reports its verdict on that MSDU back to the context. Once the MSDU is
+discarded, its context no longer matches new fragments and only waits for its handles to be
+read out, so a new fragment 0 of the same SN opens a context of its own. A fragment that meets a
+completed context before the verdict waits in the stage register for it. At release, fragment 0
+comes from the slot entry or the discard descriptor, and the release sequencer reads the later
+handles back through the read port, one a cycle, takes each straight from the macro in the next
+cycle, and frees the context after the last. A context that
 is given up (an out-of-order fragment, a new SN on the agreement, teardown) is walked by the
 unit itself, which sends a ``DISCARD_FRAG`` descriptor for each of its handles.
 
@@ -402,6 +406,18 @@ agreement never counts as expired, and a tick in it is counted, so the count equ
 immediate restart. Teardown moves the window start past the newest held SN, releasing everything
 with ``FLUSH_TEARDOWN``, and its response waits until no queued update of that agreement still
 carries the old generation.
+
+Cycle A judges an update against the table's window start, which a running or queued walk of
+the agreement may still move. A timeout walk finds its target only as it runs, so an update of an
+agreement with a timeout walk waits in the hold register until that walk has ended. A store that
+finds its bit set while a walk of its agreement runs or waits may repeat an SN that the walk
+releases, or meet a bit of the previous lap that the walk has decided but not yet cleared. Such a
+store changes no bit and gives no descriptor or count. It goes back into the hold register in its
+cycle B, waits there until no walk of its agreement runs or waits, and is then judged again. For
+example, with SN 1 to 8 held at window start 0, an A-MPDU that carries SN 0 and a retry of SN 5
+gives the retry ``DISCARD_OLD`` after the walk has moved the window to SN 9. The hold register is
+loaded from the store stage in every cycle B whose store belongs to an agreement with a walk, so
+only the late duplicate test reaches ``hold_valid``.
 
 Set-up writes the agreement in two steps. While the agreement is invalid and no walk of it is
 left, the engine takes TA, TID, size and timeout from the staging registers one register a step
@@ -579,8 +595,7 @@ single descriptor that is the very next cycle. Three rules make it so:
   run from its target in the same decision.
 - One word is folded in each cycle B, the one left behind first, because its clear takes the
   single write of the next cycle A. The other word keeps its decided bits until the next cycle B,
-  a store that repeats one of them is reported old, and the walk leaves only once both words are
-  folded.
+  and the walk leaves only once both words are folded.
 
 For example, in the ``window`` run agreement 3 holds SN 2047, 2050 and 2055, and a BAR to SN 2146
 releases them. Cycle 0 is the BAR's cycle A (a trace of that run, taken outside the bench).
@@ -1176,8 +1191,9 @@ outside ``make model`` shows that it reaches the held move in 484 states. With t
 queue left out of that agreement's store test the model finds the overwrite in 7,083 states,
 while the model without these offers passes it. One case is left out of the status check. The
 model's timeout walk takes a frame that is stored at the window start just after a timeout of
-its agreement has been queued into its own run, with ``FLUSH_TIMEOUT``. The RTL releases that
-frame ``IN_ORDER`` and counts no timeout (a trace outside the bench). The model explores 6.3 million states in about 2.5 minutes on three
+its agreement has been queued into its own run, with ``FLUSH_TIMEOUT``. The RTL keeps that frame
+in the hold register until the timeout walk has ended and judges it against the window that the
+walk left. The model explores 6.3 million states in about 2.5 minutes on three
 threads, or 3.5 minutes on the two that ``make model`` takes by default.
 
 The ``backpressure`` run drives the same case at the ports in 66 trials: window sizes 1, 2, 4,

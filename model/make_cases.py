@@ -622,6 +622,88 @@ def case_window(root):
         waiter.next = 3002
 
     check_all(case, [late, early, even, walker] + waiters)
+
+    # A move past the end flushes both bitmap words, and the MPDU that made it takes a slot that
+    # the flush has only just emptied.
+    lapped = Stream(case, 16, 6, 0, 62, 64)
+    case.sync()
+    for low, reach in ((62, 127), (29, 127), (30, 127), (62, 2047), (29, 2047)):
+        start = rm.sn_add(lapped.next, (low - lapped.next) % 64 or 64)
+        send_single(case, lapped.bar(start))
+        send_ampdu(case, [lapped.data(rm.sn_add(start, offset), length=20) for offset in (1, 2, 3, 63)])
+        send_single(case, lapped.data(rm.sn_add(start, reach), length=20))
+        send_single(case, lapped.bar(rm.sn_add(start, reach + 1)))
+        lapped.next = rm.sn_add(start, reach + 1)
+        case.sync()
+
+    # An in-order SN releases a run, and a retry of an SN in that run follows in the next slot.
+    behind = Stream(case, 17, 6, 1, 1000, 64)
+    case.sync()
+    for k in range(1, 9):
+        start = behind.next
+        send_ampdu(case, [behind.data(rm.sn_add(start, offset), length=20) for offset in range(1, 9)])
+        case.sync()
+        case.hold_handles()
+        send_ampdu(case, [behind.data(start, length=20), behind.data(rm.sn_add(start, k), retry=True, length=20)],
+                   hold=True)
+        wait_mpdus(case)
+        case.cycles(30)
+        case.release_updates(HANDLES_DELAY, 2, 2)
+        case.sync()
+        behind.next = rm.sn_add(start, 9)
+
+    # Fragments of an SN behind the window complete an MSDU that is discarded as old, and a new
+    # fragment 0 of that SN follows at once. The last fragment then closes it.
+    old = rm.sn_add(behind.next, -100)
+    case.hold_handles()
+    send_ampdu(case, [behind.data(old, fn=0, more_frag=True, length=20), behind.data(old, fn=1, length=20),
+                      behind.data(old, fn=0, more_frag=True, length=20)], hold=True)
+    wait_mpdus(case)
+    case.cycles(30)
+    case.release_updates(HANDLES_DELAY, 2, 2)
+    case.sync()
+    send_single(case, behind.data(old, fn=1, length=20))
+    case.sync()
+
+    # Reassembled MSDUs fill every context behind a hole. A repeat of the last fragment follows
+    # the last MSDU at once, and then one for every context.
+    hole = behind.next
+    held = [rm.sn_add(hole, k) for k in range(1, 1 + rm.DEFRAG_CONTEXTS)]
+    subframes = []
+    for sn in held:
+        subframes += [behind.data(sn, fn=0, more_frag=True, length=20), behind.data(sn, fn=1, length=20)]
+    subframes.append(behind.data(held[-1], fn=1, retry=True, length=20))
+    case.hold_handles()
+    send_ampdu(case, subframes, hold=True)
+    wait_mpdus(case)
+    case.cycles(30)
+    case.release_updates(HANDLES_DELAY, 2, 2)
+    case.sync()
+    send_ampdu(case, [behind.data(sn, fn=1, retry=True, length=20) for sn in held])
+    case.sync()
+    send_single(case, behind.data(hole, length=20))
+    behind.next = rm.sn_add(held[-1], 1)
+    case.sync()
+
+    # A timeout falls due between a held SN and the SN past the window end that follows it. The
+    # timeout walk is queued before that SN reaches the engine, so the timeout goes first.
+    case.write(rm.REG_TICK, 0)
+    expiring = Stream(case, 18, 6, 2, 500, 2, timeout=1)
+    case.sync()
+    case.hold_handles()
+    send_ampdu(case, [expiring.data(501, length=20), case.plain_data(station(0x310), 7, length=20),
+                      case.plain_data(station(0x311), 8, length=20), expiring.data(502, length=20)], hold=True)
+    wait_mpdus(case)
+    case.cycles(30)
+    case.return_handles(3)
+    case.model.timeout_drain([expiring.index])
+    case.collect()
+    case.return_handles(1)
+    case.sync()
+    case.write(rm.REG_TICK, 0xFFFF)
+    expiring.next = 503
+
+    check_all(case, [lapped, behind, expiring])
     case.write_files(root)
     return case
 

@@ -34,6 +34,10 @@ module defrag
   input  logic                   frag_teardown_valid,
   input  logic [AGR_FIELD_W-1:0] frag_teardown_agr,
 
+  input  logic                   frag_verdict_valid,
+  input  logic [2:0]             frag_verdict_ctx,
+  input  logic                   frag_verdict_stored,
+
   output logic                   no_context,
   output logic                   frag_lost
 );
@@ -111,6 +115,8 @@ module defrag
   logic [CONTEXTS-1:0]           first_amsdu;
   logic [CONTEXTS-1:0]           retired_valid;
   retired_t [CONTEXTS-1:0]       retired;
+  logic [CONTEXTS-1:0]           awaiting;
+  logic [CONTEXTS-1:0]           dropped;
 
   context_state_e [CONTEXTS-1:0] state_next;
   logic [CONTEXTS-1:0]           bank_next;
@@ -181,8 +187,12 @@ module defrag
 
   // A staged fragment waits for the descriptor register, which the walk job may hold. The
   // output register is always free for it, because a fragment is only taken when the output
-  // register is empty and nothing else loads it while the stage is busy.
-  assign stage_go = stage_valid && (!stage_absorb || !desc_valid);
+  // register is empty and nothing else loads it while the stage is busy. A fragment of a
+  // completed MSDU that the engine has not judged yet also waits, because a discarded MSDU no
+  // longer holds its context.
+  logic verdict_pending;
+
+  assign stage_go = stage_valid && (!stage_absorb || (!desc_valid && !verdict_pending));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -234,7 +244,7 @@ module defrag
   assign update_key.tid = stage_update.info.tid;
 
   for (genvar index = 0; index < CONTEXTS; index++) begin : g_match
-    assign key_match[index] = (state[index] == CTX_OPEN || state[index] == CTX_COMPLETE)
+    assign key_match[index] = (state[index] == CTX_OPEN || (state[index] == CTX_COMPLETE && !dropped[index]))
                            && agr_equal[index] && sequence_equal[index];
     assign open_same[index] = key_match[index] && state[index] == CTX_OPEN;
     assign complete_same[index] = key_match[index] && state[index] == CTX_COMPLETE;
@@ -243,6 +253,7 @@ module defrag
     assign reusable[index] = other_open[index] && !retired_valid[index];
   end
 
+  assign verdict_pending = (complete_same & awaiting) != '0;
   assign same_ctx = encode(open_same);
   assign same_count = count[same_ctx];
   assign in_order = stage_update.info.fn == same_count && !(stage_update.info.more_frag && stage_update.info.fn == 4'd15);
@@ -369,6 +380,8 @@ module defrag
       state <= {CONTEXTS{CTX_FREE}};
       bank <= '0;
       retired_valid <= '0;
+      awaiting <= '0;
+      dropped <= '0;
     end else begin
       state <= state_next;
       bank <= bank_next;
@@ -377,6 +390,18 @@ module defrag
           retired_valid[index] <= 1'b1;
         end else if (job_done && job_slot == 3'(index)) begin
           retired_valid[index] <= 1'b0;
+        end
+
+        // engine verdict on a completed MSDU
+        if (store && complete && open_same[index]) begin
+          awaiting[index] <= 1'b1;
+        end else if (frag_verdict_valid && frag_verdict_ctx == 3'(index)) begin
+          awaiting[index] <= 1'b0;
+        end
+        if (key_load[index]) begin
+          dropped[index] <= 1'b0;
+        end else if (frag_verdict_valid && frag_verdict_ctx == 3'(index) && !frag_verdict_stored) begin
+          dropped[index] <= 1'b1;
         end
       end
     end

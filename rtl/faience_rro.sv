@@ -298,6 +298,9 @@ module faience_rro
   logic [2:0]             frag_free_ctx;
   logic                   frag_teardown_valid;
   logic [AGR_FIELD_W-1:0] frag_teardown_agr;
+  logic                   frag_verdict_valid;
+  logic [2:0]             frag_verdict_ctx;
+  logic                   frag_verdict_stored;
   logic                   no_context;
   logic                   frag_lost;
 
@@ -326,6 +329,9 @@ module faience_rro
     .frag_free_ctx       (frag_free_ctx),
     .frag_teardown_valid (frag_teardown_valid),
     .frag_teardown_agr   (frag_teardown_agr),
+    .frag_verdict_valid  (frag_verdict_valid),
+    .frag_verdict_ctx    (frag_verdict_ctx),
+    .frag_verdict_stored (frag_verdict_stored),
     .no_context          (no_context),
     .frag_lost           (frag_lost)
   );
@@ -486,6 +492,9 @@ module faience_rro
     .frag_free_ctx         (frag_free_ctx),
     .frag_teardown_valid   (frag_teardown_valid),
     .frag_teardown_agr     (frag_teardown_agr),
+    .frag_verdict_valid    (frag_verdict_valid),
+    .frag_verdict_ctx      (frag_verdict_ctx),
+    .frag_verdict_stored   (frag_verdict_stored),
     .desc_tvalid           (desc_tvalid),
     .desc_tready           (desc_tready),
     .desc_tdata            (desc_tdata),

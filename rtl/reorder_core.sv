@@ -58,6 +58,9 @@ module reorder_core
   output logic [2:0]                          frag_free_ctx,
   output logic                                frag_teardown_valid,
   output logic [AGR_FIELD_W-1:0]              frag_teardown_agr,
+  output logic                                frag_verdict_valid,
+  output logic [2:0]                          frag_verdict_ctx,
+  output logic                                frag_verdict_stored,
 
   output logic                                desc_tvalid,
   input  logic                                desc_tready,
@@ -105,6 +108,11 @@ module reorder_core
   logic                   slot_read_valid;
   logic [AGR_FIELD_W+5:0] slot_read_index;
   slot_entry_t            slot_read_entry;
+
+  // the engine's verdict on a reassembled MSDU, for its context
+  assign frag_verdict_valid = immediate_defrag && (immediate_valid || slot_write_valid);
+  assign frag_verdict_ctx = immediate_defrag_ctx;
+  assign frag_verdict_stored = slot_write_valid;
 
   reorder_engine u_reorder_engine (
     .clk                   (clk),

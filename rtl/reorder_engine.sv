@@ -258,8 +258,10 @@ module reorder_engine
   logic evaluate;
 
   logic                   hold_valid;
+  logic                   hold_retry;
   update_t                hold;
   logic                   stage_valid;
+  logic                   stage_walked;
   update_t                stage;
   logic                   clear_valid;
   logic [7:0]             clear_addr;
@@ -298,6 +300,7 @@ module reorder_engine
   walk_entry_t [ENTRIES-1:0] entries;
   logic [ENTRIES-1:0][A-1:0] entry_select;
   logic [A-1:0]              entry_agreements;
+  logic [A-1:0]              timeout_agreements;
   logic                      entry_push;
   walk_entry_t               entry_in;
   logic                      entry_pop;
@@ -307,11 +310,15 @@ module reorder_engine
 
   always_comb begin
     entry_agreements = '0;
+    timeout_agreements = '0;
     for (int slot = 0; slot < ENTRIES; slot++) begin
       for (int index = 0; index < A; index++) begin
         entry_select[slot][index] = entries[slot].agr == AGR_FIELD_W'(index) && ENTRY_W'(slot) < entry_count;
       end
       entry_agreements = entry_agreements | entry_select[slot];
+      if (entries[slot].kind == WALK_TIMEOUT) begin
+        timeout_agreements = timeout_agreements | entry_select[slot];
+      end
     end
   end
 
@@ -365,6 +372,9 @@ module reorder_engine
   logic                   head_room;
   logic                   walk_here;
   logic                   entry_here;
+  logic                   timeout_here;
+  logic                   walk_wait;
+  logic                   agreement_ready;
   logic                   no_handle;
   logic [1:0]             lag_high;
 
@@ -452,13 +462,20 @@ module reorder_engine
   assign entry_here = |(entry_agreements & select);
   assign no_handle = current.no_msdu || !current.info.has_body;
 
+  // A timeout walk finds its target only as it runs, and a store that found its bit set while
+  // a walk of its agreement runs or waits may repeat an SN that the walk releases. Either
+  // update waits in the hold register until those walks have ended, and is then judged
+  // against the window they left.
+  assign walk_wait = timeout_here || (hold_valid && hold_retry && (walk_here || entry_here));
+  assign agreement_ready = agreement_ok && !walk_wait;
+
   assign pending_agr = current.info.agr_index;
   assign pending_slot = sn[5:0];
 
-  assign bar_move = evaluate && agreement_ok && is_bar && !at_start && !behind && !lagging;
-  assign bar_hold = evaluate && agreement_ok && is_bar && !at_start && !behind && lagging;
-  assign bar_count = evaluate && agreement_ok && is_bar && !bar_hold;
-  assign data_ok = evaluate && agreement_ok && !is_bar;
+  assign bar_move = evaluate && agreement_ready && is_bar && !at_start && !behind && !lagging;
+  assign bar_hold = evaluate && agreement_ready && is_bar && !at_start && !behind && lagging;
+  assign bar_count = evaluate && agreement_ready && is_bar && !bar_hold;
+  assign data_ok = evaluate && agreement_ready && !is_bar;
   assign data_old = data_ok && behind;
   assign data_advance = data_ok && !behind && !in_window && !lagging;
   assign data_lag_hold = data_ok && !behind && !in_window && lagging;
@@ -467,7 +484,7 @@ module reorder_engine
   assign store_hold = candidate && !(head_room && !pending_hit);
   assign extend_push = store_now && at_start && !walk_here && !entry_here;
   assign no_agreement_now = evaluate && !agreement_ok && !is_bar;
-  assign hold_next = bar_hold || data_lag_hold || store_hold;
+  assign hold_next = bar_hold || data_lag_hold || store_hold || (agreement_ok && walk_wait);
 
   // An advance puts the window end at SN itself.
   assign move_now = bar_move || data_advance;
@@ -481,19 +498,30 @@ module reorder_engine
   assign skip_first = !sel_used[sel_rh[5]] && sn[SN_W-1:5] != sel_rh[SN_W-1:5];
 
   // hold and store stage
-  logic hold_clock;
-  logic stage_clock;
+  logic         hold_clock;
+  logic         stage_clock;
+  logic         store_retry;
+  logic         retry_load;
+  logic [A-1:0] stage_select;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       hold_valid <= 1'b0;
+      hold_retry <= 1'b0;
       stage_valid <= 1'b0;
+      stage_walked <= 1'b0;
     end else begin
       if (evaluate) begin
         hold_valid <= hold_next;
+        hold_retry <= hold_retry && walk_wait;
+      end
+      if (store_retry) begin
+        hold_valid <= 1'b1;
+        hold_retry <= 1'b1;
       end
       if (cycle_a) begin
         stage_valid <= store_now;
+        stage_walked <= walk_here || entry_here;
       end else begin
         stage_valid <= 1'b0;
       end
@@ -502,16 +530,31 @@ module reorder_engine
 
   // The hold register takes every update offered while it holds none, so its gate sees only
   // registers. Whether the update stays is decided late in cycle A and reaches hold_valid alone.
+  // In the same way a store of an agreement with a walk takes the hold register back in cycle
+  // B, which is always free then, and only the late duplicate test reaches hold_valid.
+  assign retry_load = cycle_b && stage_valid && stage_walked;
+
+  always_comb begin
+    for (int index = 0; index < A; index++) begin
+      stage_select[index] = stage.info.agr_index == AGR_FIELD_W'(index);
+    end
+  end
+
   clock_gate u_hold_gate (
     .clk         (clk),
-    .enable      (update_valid && !hold_valid),
+    .enable      ((update_valid && !hold_valid) || retry_load),
     .test_enable (test_enable),
     .gated_clk   (hold_clock)
   );
 
   always_ff @(posedge hold_clock) begin
-    hold <= update;
-    hold_select <= update_select;
+    if (retry_load) begin
+      hold <= stage;
+      hold_select <= stage_select;
+    end else begin
+      hold <= update;
+      hold_select <= update_select;
+    end
   end
 
   clock_gate u_stage_gate (
@@ -707,7 +750,6 @@ module reorder_engine
   logic        store_active;
   logic [31:0] store_old;
   logic        store_duplicate;
-  logic        store_decided;
   logic [31:0] store_bit_mask;
 
   logic [1:0][31:0]       walk_word;
@@ -719,11 +761,7 @@ module reorder_engine
   assign store_bit_mask = 32'd1 << stage_bit;
   assign store_duplicate = |(store_old & store_bit_mask);
   assign store_data = store_old | store_bit_mask;
-
-  // A repeat of an SN that the walk decided in this slot's cycle A but has not cleared yet is
-  // behind the window already, so it is reported old.
-  assign store_decided = walk_active && walk_agr == stage_agr && walk_have[stage_word]
-                      && walk_mask[stage_word][stage_bit];
+  assign store_retry = store_active && store_duplicate && stage_walked;
 
   assign slot_write_valid = store_active && !store_duplicate;
   assign slot_write_index = {stage_agr, stage.info.sn[5:0]};
@@ -750,11 +788,11 @@ module reorder_engine
     immediate_defrag_ctx = 3'd0;
     immediate_frag_last = 4'd0;
     if (store_active) begin
-      immediate_valid = store_duplicate;
+      immediate_valid = store_duplicate && !stage_walked;
       immediate_desc.amsdu = stage.info.amsdu;
       immediate_desc.more_frag = stage.info.more_frag;
       immediate_desc.no_handle = stage.no_msdu || !stage.info.has_body;
-      immediate_desc.status = store_decided ? STATUS_DISCARD_OLD : STATUS_DISCARD_DUP;
+      immediate_desc.status = STATUS_DISCARD_DUP;
       immediate_desc.agr_index = stage_agr;
       immediate_desc.tid = stage.info.tid;
       immediate_desc.fn = stage.info.fn;
@@ -909,6 +947,7 @@ module reorder_engine
   end
 
   assign walk_ws = walk_ws_moved ? walk_ws_target : walk_ws_held;
+  assign timeout_here = |(timeout_agreements & select) || (walk_here && walk_kind == WALK_TIMEOUT);
 
   assign skip_allowed = cycle_b && !stage_same;
   assign current_word = walk_block[0];
@@ -2463,8 +2502,6 @@ module reorder_engine
       update_count_agr_next = stage_agr;
       if (!store_duplicate) begin
         update_count_id_next = CNT_STORED;
-      end else if (store_decided) begin
-        update_count_id_next = CNT_OLD;
       end else begin
         update_count_id_next = CNT_DUP;
       end
@@ -2481,7 +2518,7 @@ module reorder_engine
     if (!rst_n) begin
       update_count_valid <= 1'b0;
     end else begin
-      update_count_valid <= update_count_load;
+      update_count_valid <= update_count_load && !store_retry;
     end
   end
 
