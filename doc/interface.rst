@@ -493,7 +493,9 @@ Where requests meet
        updates after it the new state (an in-flight MPDU of the old generation becomes
        ``NO_AGREEMENT``).
    * - Counter read and increments of the same counter
-     - The read returns every increment issued before it.
+     - The read returns every increment issued before it. Its response also waits for the
+       counts of every release walk that was running or queued when it came, so it can be held
+       up while such a walk waits for ``desc_tready``.
    * - BAR behind pending MPDUs of its agreement
      - The BAR takes effect after the MPDUs ahead of it in verdict order, including those
        still waiting for their handles.

@@ -691,8 +691,9 @@ Because the clocks are related, the crossing uses no synchronizer. The core side
 lite-domain toggle register to know which core cycle ends on a lite edge, and it takes requests
 and returns responses only in that cycle, so every path between the domains is a single-cycle
 path of ``core_clk``. A write is accepted with address and data together, and the response
-comes one lite cycle after the handshake for local registers, three for counters, after the
-command has taken effect for ``AGR_CMD``, and for table reads once the engine has served them,
+comes one lite cycle after the handshake for local registers, three for counters while no walk
+owes counts, after the command has taken effect for ``AGR_CMD``, and for table reads once the
+engine has served them,
 which takes a few core cycles more than a local register. The write and read holding registers
 load in every cycle in which ``axil_awready`` or ``axil_arready`` is high. A ready is high only
 while its channel holds no transfer, so nothing reads the holding register in that cycle.
@@ -703,6 +704,15 @@ add and a write on port 0, and a host read enters the same pipeline, so it retur
 increment before it and never reads an address in the cycle it is written (design-review finding
 11). After a core reset a sweep clears all 256 words in 256 cycles, and agreement commands wait
 until it ends. The nine global counters are flops.
+
+A walk issues its moved, lost, timeout and released counts from a record that is queued only when
+the walk ends. That can be long after its descriptors have left on ``desc_``, for example while a
+store of its agreement in every slot keeps it open. A host read therefore waits until every walk
+that was queued, running, being tallied or waiting in the record queue when the read came has
+issued its counts. The engine gives the counters the number of such walks and a pulse when one
+has issued its last count. Walks issue their counts in the order they were queued, so the read
+takes that number when it arrives and counts it down, and walks queued after it do not hold it
+up. The wait costs five flops in the counters.
 
 Sizes and outline
 -----------------

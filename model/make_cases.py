@@ -1208,6 +1208,55 @@ def case_counters(root):
     case.sync()
 
     check_all(case, fresh[:1] + fresh[4:5])
+
+    # counter reads while a walk that has sent its descriptor is still open
+    # Repeats of a held SN store once a slot, so the walk of their agreement cannot end until they
+    # stop. Each read comes after the walk's descriptor has left on desc_ and before the walk ends.
+    mover = Stream(case, 6, 0x1C6, 5, rng.randrange(4096), 4)
+    start = mover.next
+    send_single(case, mover.data(rm.sn_add(start, 1), length=16))
+    case.sync()
+    moved = rm.sn_add(start, 5)
+    case.hold_handles()
+    send_ampdu(case, [mover.data(moved, length=16)]
+               + [mover.data(moved, retry=True, length=16) for _ in range(29)], gap=0, hold=True)
+    mover.next = rm.sn_add(moved, 1)
+    wait_mpdus(case)
+    case.cycles(200)
+    case.release_updates(HANDLES_DELAY, 2, 2)
+    case.cycles(20)
+    case.read(rm.REG_COUNTER_BASE + 32 * mover.index + 4 * rm.CNT_ADVANCE)
+    case.sync()
+
+    # The waiter's timeout fires once the repeats have begun. Its probe waits for a slot without
+    # a store of its agreement, which the mover's update in the middle of the repeats gives, and
+    # the repeats after that keep the walk open. Its second timeout starts only once that walk has
+    # ended, after the read has come, so the read may or may not include it.
+    case.write(rm.REG_TICK, 0xFFFF)
+    waiter = Stream(case, 9, 0x1C9, 3, rng.randrange(4096), 8, timeout=1)
+    start = waiter.next
+    held = rm.sn_add(start, 3)
+    send_ampdu(case, [waiter.data(rm.sn_add(start, 1), length=16), waiter.data(held, length=16)], gap=0)
+    waiter.next = rm.sn_add(held, 1)
+    case.sync()
+    case.hold_handles()
+    repeats = [waiter.data(held, retry=True, length=16) for _ in range(29)]
+    other_store = mover.data(rm.sn_add(moved, -2), length=16)
+    send_ampdu(case, repeats[:15] + [other_store] + repeats[15:], gap=0, hold=True)
+    wait_mpdus(case)
+    case.cycles(200)
+    case.release_updates(HANDLES_DELAY, 2, 2)
+    case.model.timeout_drain([waiter.index], moves=1)
+    first = case.model.agreements[waiter.index].counters[rm.CNT_TIMEOUT]
+    case.model.timeout_drain([waiter.index])
+    case.collect()
+    case.cycles(10)
+    case.write(rm.REG_TICK, 0)
+    case.cycles(24)
+    case.read_either(rm.REG_COUNTER_BASE + 32 * waiter.index + 4 * rm.CNT_TIMEOUT, first, first + 1)
+    case.sync()
+    case.write(rm.REG_TICK, 1023)
+    check_all(case, [mover, waiter])
     case.write_files(root)
     return case
 

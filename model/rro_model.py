@@ -606,14 +606,16 @@ class RroModel:
         self._move_to(index, ssn, FLUSH_BAR)
         self._release_run(index, IN_ORDER)
 
-    def timeout_drain(self, indices=None):
-        """Timeout moves until no agreement with a timeout holds an MPDU."""
+    def timeout_drain(self, indices=None, moves=None):
+        """Timeout moves until no agreement with a timeout holds an MPDU, or only the first moves of them."""
         for index, record in enumerate(self.agreements):
             if indices is not None and index not in indices:
                 continue
             if not record.valid or record.timeout == 0:
                 continue
-            while record.held:
+            while record.held and moves != 0:
+                if moves is not None:
+                    moves -= 1
                 self.move += 1
                 skipped = 0
                 while record.window_start not in record.held:

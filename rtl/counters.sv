@@ -1,9 +1,9 @@
 // Event counters. Per-agreement counters live in one 256x32 memory, updated by a
 // four-stage read-modify-write pipeline (issue, fetch, add, done) that takes one
-// increment per cycle, and host reads enter the same pipeline in cycles without
-// an increment, so they see every increment issued before them. After reset a
-// sweep writes zeros through the memory, and an entry it has not reached yet
-// reads as zero.
+// increment per cycle. A host read enters the same pipeline in a cycle without an
+// increment once the walks owed when it came have issued their counts, so it sees
+// every increment issued before it. After reset a sweep writes zeros through the
+// memory, and an entry it has not reached yet reads as zero.
 
 module counters
   import rro_pkg::*;
@@ -16,6 +16,8 @@ module counters
   input  logic [AGR_FIELD_W-1:0] count_agr,
   input  logic [2:0]             count_id,
   input  logic [6:0]             count_amount,
+  input  logic [3:0]             owed_walks,
+  input  logic                   walk_counted,
 
   input  logic                   fcs_error,
   input  logic                   delimiter_error,
@@ -40,6 +42,35 @@ module counters
   localparam int USED_WORDS = AGREEMENTS * COUNTERS_PER_AGREEMENT;
   localparam logic [9:0] GLOBAL_BASE = 10'h008;
 
+  // A host read first waits for the counts of every walk that was owed when it came. Walks
+  // issue their counts in the order they were queued, so the read counts those walks down and
+  // is not held back by later ones.
+  logic       read_waiting;
+  logic [3:0] read_owed;
+  logic [3:0] read_owed_now;
+  logic       read_owed_clock;
+
+  assign read_owed_now = read_waiting ? read_owed : owed_walks;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_waiting <= 1'b0;
+    end else begin
+      read_waiting <= count_rd_valid && !count_rd_ready;
+    end
+  end
+
+  clock_gate u_read_owed_gate (
+    .clk         (clk),
+    .enable      (count_rd_valid),
+    .test_enable (test_enable),
+    .gated_clk   (read_owed_clock)
+  );
+
+  always_ff @(posedge read_owed_clock) begin
+    read_owed <= read_owed_now - 4'(walk_counted && read_owed_now != '0);
+  end
+
   // request decode
   logic                   read_take;
   logic                   increment_in_range;
@@ -52,8 +83,8 @@ module counters
   logic [2:0]             request_id;
   logic [7:0]             request_word;
 
-  assign count_rd_ready = !count_valid;
-  assign read_take = count_rd_valid && !count_valid;
+  assign count_rd_ready = !count_valid && read_owed_now == '0;
+  assign read_take = count_rd_valid && count_rd_ready;
   assign increment_in_range = (int'(count_agr) < AGREEMENTS) && (int'(count_id) < COUNTERS_PER_AGREEMENT);
 
   assign read_agr = count_rd_addr[8:3];

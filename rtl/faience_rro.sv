@@ -335,6 +335,8 @@ module faience_rro
   logic [AGR_FIELD_W-1:0] count_agr;
   logic [2:0]             count_id;
   logic [6:0]             count_amount;
+  logic [3:0]             owed_walks;
+  logic                   walk_counted;
   logic                   no_agreement;
   logic                   count_rd_valid;
   logic                   count_rd_ready;
@@ -351,6 +353,8 @@ module faience_rro
     .count_agr           (count_agr),
     .count_id            (count_id),
     .count_amount        (count_amount),
+    .owed_walks          (owed_walks),
+    .walk_counted        (walk_counted),
     .fcs_error           (fcs_error),
     .delimiter_error     (delimiter_error),
     .oversize_drop       (oversize_drop),
@@ -469,6 +473,8 @@ module faience_rro
     .count_agr             (count_agr),
     .count_id              (count_id),
     .count_amount          (count_amount),
+    .owed_walks            (owed_walks),
+    .walk_counted          (walk_counted),
     .timeout               (agreement_timeout),
     .no_agreement          (no_agreement),
     .defrag_desc_valid     (defrag_desc_valid),

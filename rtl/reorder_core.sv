@@ -39,6 +39,8 @@ module reorder_core
   output logic [AGR_FIELD_W-1:0]              count_agr,
   output logic [2:0]                          count_id,
   output logic [6:0]                          count_amount,
+  output logic [3:0]                          owed_walks,
+  output logic                                walk_counted,
   output logic                                timeout,
   output logic                                no_agreement,
 
@@ -134,6 +136,8 @@ module reorder_core
     .count_agr             (count_agr),
     .count_id              (count_id),
     .count_amount          (count_amount),
+    .owed_walks            (owed_walks),
+    .walk_counted          (walk_counted),
     .timeout               (timeout),
     .no_agreement          (no_agreement),
     .frag_teardown_valid   (frag_teardown_valid),

@@ -35,6 +35,8 @@ module reorder_engine
   output logic [AGR_FIELD_W-1:0]              count_agr,
   output logic [2:0]                          count_id,
   output logic [6:0]                          count_amount,
+  output logic [3:0]                          owed_walks,
+  output logic                                walk_counted,
   output logic                                timeout,
   output logic                                no_agreement,
 
@@ -1721,6 +1723,10 @@ module reorder_engine
 
   // The head record is popped in the cycle its last increment goes out.
   assign record_pop = record_count != '0 && (item_left & ~item_take) == '0;
+
+  // walks whose counts are still to come, for host counter reads
+  assign owed_walks = 4'(entry_count) + 4'(walk_active) + 4'(leaves_in_flight) + 4'(record_count);
+  assign walk_counted = record_pop;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
