@@ -536,9 +536,10 @@ it, by the count of edges after the handshake edge given here:
 An ``AGR_CMD`` write that must flush held MPDUs answers once their descriptors have left, so it
 waits for ``desc_tready``. Table reads wait for timeout moves and commands in the engine. Under
 update traffic a read of ``AGR_TA_LO`` or ``AGR_TA_HI`` waits for an update slot that no update
-takes, at most 16 slots (32 core cycles), and a counter read waits for a core cycle in which the
-engine issues no increment. The engine issues one in every cycle while it takes an update every
-two cycles and each update also closes a release, so the counter read has no fixed bound.
+takes, at most 16 slots (32 core cycles). A counter read waits for the counts of the release
+walks that were open when it came and then for a core cycle in which the engine issues no
+increment. The engine issues one in every cycle while it takes an update every two cycles and
+each update also closes a release, so the counter read has no fixed bound.
 
 Where requests meet
 -------------------
@@ -553,7 +554,9 @@ Where requests meet
        updates after it the new state (an in-flight MPDU of the old generation becomes
        ``NO_AGREEMENT``).
    * - Counter read and increments of the same counter
-     - The read returns every increment issued before it.
+     - The read returns every increment issued before it. Its response also waits for the
+       counts of every release walk that was running or queued when it came, so it can be held
+       up while such a walk waits for ``desc_tready``.
    * - BAR behind pending MPDUs of its agreement
      - The BAR takes effect after the MPDUs ahead of it in verdict order, including those
        still waiting for their handles.

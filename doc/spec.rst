@@ -721,6 +721,15 @@ increment before it and never reads an address in the cycle it is written (desig
 11). After a core reset a sweep clears all 256 words in 256 cycles, and agreement commands wait
 until it ends. The nine global counters are flops.
 
+A walk issues its moved, lost, timeout and released counts from a record that is queued only when
+the walk ends. That can be long after its descriptors have left on ``desc_``, for example while a
+store of its agreement in every slot keeps it open. A host read therefore waits until every walk
+that was queued, running, being tallied or waiting in the record queue when the read came has
+issued its counts. The engine gives the counters the number of such walks and a pulse when one
+has issued its last count. Walks issue their counts in the order they were queued, so the read
+takes that number when it arrives and counts it down, and walks queued after it do not hold it
+up. The wait costs five flops in the counters.
+
 Sizes and outline
 -----------------
 
