@@ -59,6 +59,14 @@ side lowers ``phy_ready``, drops its half of the FIFO and acknowledges. The core
 only when both acknowledges have come back (a domain that is itself in reset counts as having
 acknowledged). No port therefore accepts a transfer into logic that is in reset.
 
+An acknowledge counts only once it has been seen low since the last core reset, so a late
+acknowledge of one core reset cannot start the next. A core reset that is asserted again a few
+cycles after its release can reach the peers before they have left core-down, and their
+acknowledges then stay high throughout. For that case the bridge also counts an acknowledge once
+the request has waited 15 core cycles (200 ns). A peer that had left core-down in between would
+have shown a low acknowledge by then, at most 160 ns after the raw reset fell, and a peer that is
+still acknowledging has seen the new raw reset and stays down until its release.
+
 A receive or lite reset works the other way round. The domain resets at once, and the core side
 sees it as "rx down" or "lite down". For rx down the parser aborts the PSDU in progress and the
 FIFO's read half flushes. For lite down the register file abandons the access in flight. The
@@ -71,9 +79,10 @@ half stays flushed four core cycles longer so that the cleared pointer has arriv
 A synchronizer takes up to three periods of its destination clock. The longest round trip is the
 core reset alone: three periods of the slower peer clock to see "core down", one to answer, three
 core periods back, and one to act, about 160 ns with a 26.7 ns peer clock. With every
-synchronizer counted at the slowest clock the figure is 213 ns. The interface specification
-asks for 32 ``lite_clk`` periods (853 ns), four times the worst round trip, so the figure also
-covers an AXI4-Lite master that is slow to take its SLVERR responses.
+synchronizer counted at the slowest clock the figure is 213 ns. A core reset asserted again right
+after its release takes about 280 ns instead, because of the 15-cycle wait. The interface
+specification asks for 32 ``lite_clk`` periods (853 ns), three times the worst round trip, so the
+figure also covers an AXI4-Lite master that is slow to take its SLVERR responses.
 
 .. list-table::
    :header-rows: 1

@@ -1351,6 +1351,29 @@ def case_resets(root):
     sustained(case, streams, 3, drop=0)
     case.sync()
     check_all(case, streams)
+
+    # core reset asserted again 1 to 4 core cycles after its release, in both lite_clk phases,
+    # then a write and a PSDU at once
+    for attempt in range(8):
+        phase, gap = divmod(attempt, 4)
+        case.reset(RESET_CORE, delay_ps=phase * CORE_PERIOD_PS)
+        case.reset_wait()
+        case.reset(RESET_CORE, delay_ps=gap * CORE_PERIOD_PS)
+        case.reset_wait()
+        case.model_core_reset()
+        ta = station(0xD0 + attempt)
+        ssn = 100 * attempt
+        case.write(rm.REG_AGR_TA_LO, int.from_bytes(ta[0:4], "little"))
+        send_single(case, case.plain_data(station(0xA9), attempt, length=60), gap=0)
+        case.read(rm.REG_AGR_TA_LO)
+        case.write(rm.REG_AGR_TA_HI, int.from_bytes(ta[4:6], "little") | (3 << 16))
+        case.write(rm.REG_AGR_CFG, ssn | (15 << 12))
+        case.write(rm.REG_AGR_CMD, 3 | 0x100)
+        send_ampdu(case, [case.qos_data(ta, 3, ssn + offset, length=50) for offset in (1, 0)])
+        case.sync()
+        case.check_agreement(3)
+        case.check_globals()
+
     case.write_files(root)
     return case
 

@@ -49,6 +49,8 @@ module reset_ctrl (
   logic rx_grant;
   logic rx_down_seen;
   logic [3:0] rx_settle;
+  logic [3:0] request_age;
+  logic       request_aged;
 
   logic lite_released;
   logic lite_core_raw;
@@ -100,7 +102,11 @@ module reset_ctrl (
   // A peer acknowledge counts only after it has been seen low since the last core reset, so a
   // late acknowledge of the previous core reset cannot start the next one early. The notify
   // request to the peers waits for the same condition to keep the handshake four-phase.
+  // A core reset asserted again right after a release finds the peers still acknowledging, so a
+  // request that has waited 15 cycles counts their acknowledges as seen low. A peer that had left
+  // core-down in between would have shown a low acknowledge by then.
   assign requested = request_pending || core_request;
+  assign request_aged = request_age == 4'd15;
   assign peers_clear = lite_ack_cleared && rx_ack_cleared;
   assign peers_ready = (core_lite_down || (lite_acked && lite_ack_cleared))
                     && (core_rx_down || (rx_acked && rx_ack_cleared));
@@ -113,20 +119,23 @@ module reset_ctrl (
       core_hold <= 1'b1;
       core_notify <= 1'b1;
       request_pending <= 1'b0;
+      request_age <= 4'd0;
       lite_ack_cleared <= 1'b0;
       rx_ack_cleared <= 1'b0;
     end else if (core_hold) begin
       core_hold <= core_request;
       core_notify <= core_request;
       request_pending <= 1'b0;
+      request_age <= 4'd0;
       lite_ack_cleared <= 1'b0;
       rx_ack_cleared <= 1'b0;
     end else begin
       core_hold <= core_notify && peers_ready;
       core_notify <= core_notify || (requested && peers_clear);
       request_pending <= requested;
-      lite_ack_cleared <= lite_ack_cleared || !lite_acked;
-      rx_ack_cleared <= rx_ack_cleared || !rx_acked;
+      request_age <= requested ? request_age + 4'(!request_aged) : 4'd0;
+      lite_ack_cleared <= lite_ack_cleared || !lite_acked || request_aged;
+      rx_ack_cleared <= rx_ack_cleared || !rx_acked || request_aged;
     end
   end
 
