@@ -48,9 +48,12 @@ valid outputs behave as the table says.
    * - ``lite_rst_n`` alone
      - Every AXI4-Lite ready and valid output falls at once and ``irq`` falls. A register
        access that was in progress is abandoned, with no response. Agreement state, counters
-       and traffic are not affected. ``IRQ_ENABLE`` and ``TICK`` keep their values, because they
-       live in the core domain. The port accepts requests again a few ``lite_clk`` cycles after
-       ``lite_rst_n`` rises.
+       and traffic are not affected, except by an ``AGR_CMD`` write that was already accepted.
+       Such a command still takes full effect if it was the only access in progress, and
+       otherwise takes full effect or none. ``IRQ_ENABLE`` and ``TICK`` keep their values,
+       because they live in the core domain. The port accepts requests again a few ``lite_clk``
+       cycles after ``lite_rst_n`` rises, or once such a command has taken effect if that is
+       later.
    * - ``core_rst_n`` alone
      - ``phy_ready`` and the AXI4-Lite ready outputs fall within four cycles of their own
        clocks. Every AXI4-Lite request already accepted is answered with SLVERR (read data 0).

@@ -69,10 +69,11 @@ still acknowledging has seen the new raw reset and stays down until its release.
 
 A receive or lite reset works the other way round. The domain resets at once, and the core side
 sees it as "rx down" or "lite down". For rx down the parser aborts the PSDU in progress and the
-FIFO's read half flushes. For lite down the register file abandons the access in flight. The
-core side then acknowledges, and the resetting domain stays in reset until it sees that
-acknowledge, so both FIFO pointers restart together. The acknowledge is a grant flop on the
-core side, which the peer takes through a plain two-flop synchronizer into its release chain.
+FIFO's read half flushes. For lite down the register file abandons the access in flight, except
+an agreement command, which it lets run to its end because a set-up may already have torn down
+its agreement. The core side then acknowledges, and the resetting domain stays in reset until it
+sees that acknowledge, so both FIFO pointers restart together. The acknowledge is a grant flop on
+the core side, which the peer takes through a plain two-flop synchronizer into its release chain.
 The receive write pointer clears in the first ``rx_clk`` cycle after release, and the core's read
 half stays flushed four core cycles longer so that the cleared pointer has arrived.
 

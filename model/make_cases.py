@@ -1374,6 +1374,22 @@ def case_resets(root):
         case.check_agreement(3)
         case.check_globals()
 
+    # a set-up of a valid agreement still takes effect when a lite reset follows it by 0 to 3 core cycles
+    stream = Stream(case, 5, 0x9C, 4, 300, 16)
+    for delay in range(4):
+        stream.take()
+        send_ampdu(case, [stream.data(stream.take(), length=80) for _ in range(3)])
+        case.sync()
+        ssn = rm.sn_add(stream.next, 40)
+        case.write(rm.REG_AGR_CFG, ssn | (15 << 12))
+        case.write(rm.REG_AGR_CMD, stream.index | 0x100, flags=AXI_MAY_FAIL | AXI_BACKGROUND)
+        case.reset(RESET_LITE, TRIGGER_AXI_AW, 0, delay * CORE_PERIOD_PS)
+        case.reset_wait()
+        stream.next = ssn
+        send_ampdu(case, [stream.data(stream.take(), length=80) for _ in range(2)])
+        case.sync()
+        check_all(case, [stream])
+
     case.write_files(root)
     return case
 

@@ -303,8 +303,10 @@ module regs_core
           end
         end
 
+        // A command is never dropped once it has been offered, because the engine may already
+        // have torn down the agreement of a set-up. Lite down waits for it through the acknowledge.
         STATE_COMMAND: begin
-          if (!request_live) begin
+          if (command_done && !request_live) begin
             state <= STATE_IDLE;
           end else if (command_done && respond_now) begin
             response_valid <= 1'b1;

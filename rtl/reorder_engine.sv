@@ -113,8 +113,7 @@ module reorder_engine
 
   typedef enum logic [1:0] {
     COMMAND_IDLE    = 2'd0,
-    COMMAND_FLUSH   = 2'd1,
-    COMMAND_ABANDON = 2'd2
+    COMMAND_FLUSH   = 2'd1
   } command_state_e;
 
   // closing counts of one walk
@@ -2033,7 +2032,7 @@ module reorder_engine
   assign command_finish = cycle_b && command_state != COMMAND_IDLE && flush_walk_done && !teardown_busy
                        && count_idle && (fill_done || !fill_wanted);
   assign setup_decide = (command_start && command_known && !cmd_agr_valid && cmd_setup)
-                  || (command_finish && command_state == COMMAND_FLUSH && setup_pending && cmd_valid);
+                  || (command_finish && command_state == COMMAND_FLUSH && setup_pending);
   assign cmd_ready = (command_start && !teardown_now && !setup_decide)
                   || (command_finish && command_state == COMMAND_FLUSH && !setup_decide) || setup_go;
 
@@ -2094,13 +2093,6 @@ module reorder_engine
             command_state <= COMMAND_FLUSH;
             setup_pending <= cmd_setup;
             flush_walk_done <= 1'b0;
-          end
-        end
-        COMMAND_FLUSH: begin
-          if (command_finish) begin
-            command_state <= COMMAND_IDLE;
-          end else if (!cmd_valid) begin
-            command_state <= COMMAND_ABANDON;
           end
         end
         default: begin
