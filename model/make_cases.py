@@ -1482,6 +1482,45 @@ def case_resets(root):
     sustained(case, streams, 3, drop=0)
     case.sync()
     check_all(case, streams)
+
+    # core reset asserted again 1 to 4 core cycles after its release, in both lite_clk phases,
+    # then a write and a PSDU at once
+    for attempt in range(8):
+        phase, gap = divmod(attempt, 4)
+        case.reset(RESET_CORE, delay_ps=phase * CORE_PERIOD_PS)
+        case.reset_wait()
+        case.reset(RESET_CORE, delay_ps=gap * CORE_PERIOD_PS)
+        case.reset_wait()
+        case.model_core_reset()
+        ta = station(0xD0 + attempt)
+        ssn = 100 * attempt
+        case.write(rm.REG_AGR_TA_LO, int.from_bytes(ta[0:4], "little"))
+        send_single(case, case.plain_data(station(0xA9), attempt, length=60), gap=0)
+        case.read(rm.REG_AGR_TA_LO)
+        case.write(rm.REG_AGR_TA_HI, int.from_bytes(ta[4:6], "little") | (3 << 16))
+        case.write(rm.REG_AGR_CFG, ssn | (15 << 12))
+        case.write(rm.REG_AGR_CMD, 3 | 0x100)
+        send_ampdu(case, [case.qos_data(ta, 3, ssn + offset, length=50) for offset in (1, 0)])
+        case.sync()
+        case.check_agreement(3)
+        case.check_globals()
+
+    # a set-up of a valid agreement still takes effect when a lite reset follows it by 0 to 3 core cycles
+    stream = Stream(case, 5, 0x9C, 4, 300, 16)
+    for delay in range(4):
+        stream.take()
+        send_ampdu(case, [stream.data(stream.take(), length=80) for _ in range(3)])
+        case.sync()
+        ssn = rm.sn_add(stream.next, 40)
+        case.write(rm.REG_AGR_CFG, ssn | (15 << 12))
+        case.write(rm.REG_AGR_CMD, stream.index | 0x100, flags=AXI_MAY_FAIL | AXI_BACKGROUND)
+        case.reset(RESET_LITE, TRIGGER_AXI_AW, 0, delay * CORE_PERIOD_PS)
+        case.reset_wait()
+        stream.next = ssn
+        send_ampdu(case, [stream.data(stream.take(), length=80) for _ in range(2)])
+        case.sync()
+        check_all(case, [stream])
+
     case.write_files(root)
     return case
 
