@@ -311,18 +311,21 @@ entries, so nothing spills and the words stay in flops as they did before the ba
 Defragmentation
 ~~~~~~~~~~~~~~~
 
-Non-fragments pass through one output register. A fragment of an agreement is absorbed. Its
-handle and its own A-MSDU bit are written to the context's row in the 256x32 (address context,
-bank, fragment number; bits 15 to 0 and 16). Context validity, key (agreement, SN, generation)
-and the fragment count are flops, because the memory content is undefined after power-up. So
-are the handle and A-MSDU bit of fragment 0, which are taken with the key. When the last
+Non-fragments pass through one output register. A fragment of an agreement that carries the
+agreement's current generation is absorbed. Its handle and its own A-MSDU bit are written to the
+context's row in the 256x32 (address context, bank, fragment number; bits 15 to 0 and 16).
+Context validity, key (agreement, SN, generation) and the fragment count are flops, because the
+memory content is undefined after power-up. So are the handle and A-MSDU bit of fragment 0,
+which are taken with the key. When the last
 fragment completes a context, one update goes on with ``defrag`` set, the context number, the
 last fragment number and fragment 0's handle and A-MSDU bit, and the reorder engine treats it as
 one MPDU. At release, fragment 0 comes from the slot entry or the discard descriptor, and the
 release sequencer reads the later handles back through the read port, one a cycle, takes each
 straight from the macro in the next cycle, and frees the context after the last. A context that
 is given up (an out-of-order fragment, a new SN on the agreement, teardown) is walked by the
-unit itself, which sends a ``DISCARD_FRAG`` descriptor for each of its handles.
+unit itself, which sends a ``DISCARD_FRAG`` descriptor for each of its handles. A fragment whose
+agreement was torn down since its lookup goes on to the engine like a non-fragment and comes out
+as ``NO_AGREEMENT``, and no update of an old generation opens, fills or gives up a context.
 
 Reorder engine
 ~~~~~~~~~~~~~~

@@ -740,6 +740,31 @@ def case_teardown(root):
     y_five = Stream(case, 5, y_station, 2, 77, 16)
     case.sync()
     check_all(case, [y_five, six])
+
+    # Fragments of an agreement torn down while their handles are held come out as NO_AGREEMENT and
+    # take no context. After eight of them the agreement, set up again, reassembles an MSDU. Every
+    # other agreement is valid meanwhile, with a generation from 0 to 3 like the first fragments.
+    for index in range(rm.AGREEMENTS):
+        if index != 20 and not case.model.agreements[index].valid:
+            case.setup(index, station(0x70 + index), index % 8, 0, 16)
+    torn = Stream(case, 20, 0x60, 6, 300, 16)
+    case.sync()
+    for round_number in range(8):
+        sn = torn.take()
+        case.hold_handles()
+        count = 2 if round_number == 7 else 1
+        send_ampdu(case, [torn.data(sn, fn=fn, more_frag=True, length=40) for fn in range(count)], hold=True)
+        wait_mpdus(case)
+        case.teardown(torn.index)
+        case.release_updates(HANDLES_DELAY, 2, 6)
+        case.sync()
+        torn = Stream(case, 20, 0x60, 6, rm.sn_add(sn, 1), 16)
+        case.sync()
+    sn = torn.take()
+    send_ampdu(case, [torn.data(sn, fn=fn, more_frag=fn < 2, length=40) for fn in range(3)])
+    case.sync()
+
+    check_all(case, [torn])
     case.write_files(root)
     return case
 

@@ -14,6 +14,9 @@ module defrag
   input  logic                   engine_update_ready,
   output update_t                engine_update,
 
+  input  logic [AGREEMENTS-1:0]            agr_valid,
+  input  logic [AGREEMENTS-1:0][GEN_W-1:0] agr_gen,
+
   output logic                   defrag_desc_valid,
   input  logic                   defrag_desc_ready,
   output host_desc_t             defrag_desc,
@@ -167,6 +170,7 @@ module defrag
   logic                stage_valid;
   update_t             stage_update;
   logic                stage_absorb;
+  logic                stage_current;
   logic                stage_go;
   logic                stage_clock;
   logic                input_absorb;
@@ -243,6 +247,16 @@ module defrag
     assign reusable[index] = other_open[index] && !retired_valid[index];
   end
 
+  // A staged update of a torn-down agreement leaves for the engine, which gives NO_AGREEMENT,
+  // and touches no context.
+  always_comb begin
+    stage_current = 1'b0;
+    for (int index = 0; index < AGREEMENTS; index++) begin
+      stage_current = stage_current | (stage_update.info.agr_index == AGR_FIELD_W'(index)
+                                       && agr_valid[index] && agr_gen[index] == stage_update.info.agr_gen);
+    end
+  end
+
   assign same_ctx = encode(open_same);
   assign same_count = count[same_ctx];
   assign in_order = stage_update.info.fn == same_count && !(stage_update.info.more_frag && stage_update.info.fn == 4'd15);
@@ -254,6 +268,7 @@ module defrag
   logic [CONTEXTS-1:0] teardown_hit;
   logic                complete;
   logic                no_context_now;
+  logic                stale;
 
   always_comb begin
     give_up = '0;
@@ -264,9 +279,12 @@ module defrag
     own_desc = 1'b0;
     own_status = STATUS_DISCARD_FRAG;
     no_context_now = 1'b0;
+    stale = 1'b0;
 
     if (stage_go) begin
-      if (stage_absorb) begin
+      if (!stage_current) begin
+        stale = stage_absorb;
+      end else if (stage_absorb) begin
         if (complete_same != '0) begin
           own_desc = 1'b1;
           own_status = STATUS_DISCARD_DUP;
@@ -583,16 +601,20 @@ module defrag
   // A reassembled MSDU goes on with the handle and A-MSDU bit of its fragment 0, which the
   // release gives from the slot entry or the discard descriptor, so the memory is read back
   // only from fragment 1 on.
-  assign out_load = (accept && !input_absorb) || complete;
+  assign out_load = (accept && !input_absorb) || complete || stale;
 
+  // The stage loads the register only while it holds an update, with a completed MSDU or a stale
+  // fragment, and the input only while the stage is empty.
   always_comb begin
-    if (complete) begin
+    if (stage_valid) begin
       out_next = stage_update;
-      out_next.handle = first_handle[same_ctx];
-      out_next.info.amsdu = first_amsdu[same_ctx];
-      out_next.defrag = 1'b1;
-      out_next.defrag_ctx = same_ctx;
-      out_next.frag_count = stage_update.info.fn;
+      if (stage_current) begin
+        out_next.handle = first_handle[same_ctx];
+        out_next.info.amsdu = first_amsdu[same_ctx];
+        out_next.defrag = 1'b1;
+        out_next.defrag_ctx = same_ctx;
+        out_next.frag_count = stage_update.info.fn;
+      end
     end else begin
       out_next = update;
     end

@@ -311,6 +311,8 @@ module faience_rro
     .engine_update_valid (engine_update_valid),
     .engine_update_ready (engine_update_ready),
     .engine_update       (engine_update),
+    .agr_valid           (agr_valid),
+    .agr_gen             (agr_gen),
     .defrag_desc_valid   (defrag_desc_valid),
     .defrag_desc_ready   (defrag_desc_ready),
     .defrag_desc         (defrag_desc),
