@@ -176,12 +176,13 @@ next word is tried, which resynchronizes on the first good delimiter. The MAC he
 frame type, ToDS and FromDS, more fragments, the addresses, the sequence control and, for QoS
 data, the TID and the A-MSDU bit. The destination and source addresses of the MSDU header follow
 from ToDS and FromDS. A BAR gives its TID and starting sequence number. The FCS is checked at 32
-bits a cycle, with partial last words. The agreement lookup compares TA and TID with every
-table entry over two cycles, through one set of comparators. It compares TA bytes 0 to 3 in the
-cycle of the TID word, and TA bytes 4 and 5 and the TID in the cycle after, when it keeps the
-entry's index and generation. An entry must be valid in both cycles. Its TA is written only
-while it is invalid, so both parts always come from the same set-up. If two entries match, the
-lowest index wins, although the host must never set up two such entries.
+bits a cycle, with partial last words. The agreement lookup is taken at the MPDU's last word, so
+that a set-up or teardown answered while the MPDU was received counts. It compares TA bytes 0 to
+3 with every table entry in each cycle of the MPDU and registers the result, and compares TA
+bytes 4 and 5 and the TID at the last word, when it keeps the entry's index and generation. An
+entry must be valid in both cycles. Its TA is written only while it is invalid, so both parts
+always come from the same set-up. If two entries match, the lowest index wins, although the host
+must never set up two such entries.
 
 Every MPDU word from frame control to the FCS is written to the staging buffer. At the verdict
 the parser commits the words (good FCS) or rolls the write pointer back (bad FCS, or a frame

@@ -764,6 +764,34 @@ def case_teardown(root):
     send_ampdu(case, [torn.data(sn, fn=fn, more_frag=fn < 2, length=40) for fn in range(3)])
     case.sync()
 
+    # The lookup is taken at the last word. The PHY pauses inside an MPDU while its agreement is set
+    # up, after the QoS control field and again before the last word, and while an agreement of
+    # another TA is set up sixteen times on the index that the MPDU would have found.
+    from case_builder import OP_PHY_SEND
+
+    def paused(frame, first_words, during):
+        start, count = case._words(frame, False, 2)
+        case.op(OP_PHY_SEND, first_words, start)
+        case.phy_wait()
+        during()
+        case.model.psdu(frame, False)
+        case.collect()
+        case.op(OP_PHY_SEND, count - first_words, start + first_words)
+        case.sync()
+
+    paused(case.qos_data(station(0x61), 3, 700, length=200), 16, lambda: Stream(case, 21, 0x61, 3, 700, 16))
+    late = case.qos_data(station(0x62), 3, 40, length=120)
+    paused(late, len(frames.words(late)) - 1, lambda: Stream(case, 24, 0x62, 3, 40, 16))
+
+    def set_up_again(count):
+        Stream(case, 22, 0x64, 1, 900, 16)
+        for _ in range(count - 1):
+            case.write(rm.REG_AGR_CMD, 22 | 0x100)
+
+    former = Stream(case, 22, 0x63, 1, 900, 16)
+    case.sync()
+    paused(former.data(former.take(), length=200), 16, lambda: set_up_again(16))
+
     check_all(case, [torn])
     case.write_files(root)
     return case

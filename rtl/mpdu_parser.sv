@@ -82,7 +82,6 @@ module mpdu_parser
   logic [3:0]   tid;
   logic         amsdu;
   logic         bar_multi_tid;
-  logic         lookup_now;
   logic         agr_hit;
   logic [AGR_FIELD_W-1:0] agr_index;
   logic [GEN_W-1:0]       agr_generation;
@@ -432,36 +431,32 @@ module mpdu_parser
   end
 
   // Agreement lookup
-  // One set of comparators takes TA bytes 0 to 3 in the cycle of the TID word and bytes 4
-  // and 5 with the TID in the cycle after, when the generation is sampled. An entry must be
-  // valid in both cycles. Its TA changes only while it is invalid, so both parts come from
-  // one set-up. Should two entries match, the lowest index wins.
-  logic [15:0]           ta_shared;
-  logic [AGREEMENTS-1:0] half_match;
+  // The lookup is taken at the last word, so that a set-up or teardown answered while the MPDU
+  // was received counts. TA bytes 0 to 3 are compared in every cycle of the MPDU and registered,
+  // and bytes 4 and 5 and the TID at the last word. An entry must be valid in both cycles. Its TA
+  // is written only while it is invalid, so both parts come from one set-up. Should two entries
+  // match, the lowest index wins.
   logic [AGREEMENTS-1:0] low_match;
+  logic [AGREEMENTS-1:0] low_match_next;
   logic                  low_match_clock;
 
-  assign ta_shared = lookup_now ? ta[47:32] : ta[15:0];
-
   always_comb begin
-    logic [15:0] stored_shared;
     for (int index = 0; index < AGREEMENTS; index++) begin
-      stored_shared = lookup_now ? agr_ta[index][47:32] : agr_ta[index][15:0];
-      half_match[index] = agr_valid[index] && stored_shared == ta_shared
-                          && (lookup_now || agr_ta[index][31:16] == ta[31:16]);
-      match[index] = half_match[index] && low_match[index] && agr_tid[index] == tid;
+      low_match_next[index] = agr_valid[index] && agr_ta[index][31:0] == ta[31:0];
+      match[index] = low_match[index] && agr_valid[index] && agr_ta[index][47:32] == ta[47:32]
+                     && agr_tid[index] == tid;
     end
   end
 
   clock_gate u_low_match_gate (
     .clk         (clk),
-    .enable      (tid_word),
+    .enable      (state == STATE_MPDU),
     .test_enable (test_mode),
     .gated_clk   (low_match_clock)
   );
 
   always_ff @(posedge low_match_clock) begin
-    low_match <= half_match;
+    low_match <= low_match_next;
   end
 
   assign winning_match = match & (~match + AGREEMENTS'(1));
@@ -475,27 +470,19 @@ module mpdu_parser
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      lookup_now <= 1'b0;
-    end else begin
-      lookup_now <= tid_word;
-    end
-  end
-
   logic lookup_clock;
 
   clock_gate u_lookup_gate (
     .clk         (clk),
-    .enable      (lookup_now || word_at[0]),
+    .enable      (stage_load && mpdu_last),
     .test_enable (test_mode),
     .gated_clk   (lookup_clock)
   );
 
   always_ff @(posedge lookup_clock) begin
-    agr_hit <= lookup_now && (match != '0);
-    agr_index <= lookup_now ? match_index : '0;
-    agr_generation <= lookup_now ? match_generation : '0;
+    agr_hit <= (qos || is_bar) && match != '0;
+    agr_index <= match_index;
+    agr_generation <= match_generation;
   end
 
   // Stage register
