@@ -460,10 +460,13 @@ A write to ``AGR_CMD`` with set-up takes TA, TID, starting SN, size and timeout 
 staging registers. Set-up of a valid agreement first tears it down. The write's response
 returns once the command has taken effect, and every MPDU whose FCS verdict comes after that
 response is judged against the new state. MPDUs parsed before it and still in flight carry the
-old generation and come out as ``NO_AGREEMENT``. Set-up clears the agreement's held MPDUs and
-its timeout counter. Its event counters keep counting across teardown and set-up, and only a
-core reset clears them. Two valid agreements must never have the same TA and TID.
-A write with neither bit set, or with both, does nothing.
+old generation and come out as ``NO_AGREEMENT``. A teardown, or a set-up of a valid agreement,
+that finds MPDUs between their FCS verdict and the reorder engine marks them, and the eighth such
+command counted from it holds its response until every marked MPDU has entered the engine. The
+four-bit generation therefore never comes round to an MPDU parsed under it. Set-up clears the
+agreement's held MPDUs and its timeout counter. Its event counters keep counting across teardown
+and set-up, and only a core reset clears them. Two valid agreements must never have the same TA
+and TID. A write with neither bit set, or with both, does nothing.
 
 The per-agreement counters count as follows. ``stored`` counts MPDUs taken into the window,
 ``duplicate`` and ``old`` the MPDUs discarded as such (a repeated fragment number is not a

@@ -182,7 +182,8 @@ that a set-up or teardown answered while the MPDU was received counts. It compar
 bytes 4 and 5 and the TID at the last word, when it keeps the entry's index and generation. An
 entry must be valid in both cycles. Its TA is written only while it is invalid, so both parts
 always come from the same set-up. If two entries match, the lowest index wins, although the host
-must never set up two such entries.
+must never set up two such entries. The hit is dropped if the entry becomes invalid while the
+MPDU waits to enter the update queue.
 
 Every MPDU word from frame control to the FCS is written to the staging buffer. At the verdict
 the parser commits the words (good FCS) or rolls the write pointer back (bad FCS, or a frame
@@ -264,6 +265,9 @@ in order, one read a cycle, whenever it has room. A pop frees the head's cache s
    * - ``write_placed``, ``placed_entry``
      - a write that sits in the bank registers of D0 and D1
      - in the cycle after the banks take a write
+   * - ``mark_valid``, ``marked``, ``mark_teardowns``
+     - the teardown mark, the marked entries still in the queue, and the teardowns since the mark
+     - at a teardown and at every pop, from reset
 
 An entry that waits for nothing is offered to the defragmentation unit in the cycle after its
 push, as before. If the queue is empty, the push goes straight into the cache, and its valid bit
@@ -308,6 +312,16 @@ this fails.
 
 At sizes that leave no 32 spare rows in D0 and D1 (Sizes and outline), the cache takes all 32
 entries, so nothing spills and the words stay in flops as they did before the banks held them.
+
+The generation has four bits, so an update that waits for its handle across 16 teardowns of its
+agreement would find its generation current again. The queue therefore keeps one mark. A
+teardown (the set-up of a valid agreement included) that finds no mark sets it on every entry in
+the queue and on the update that defragmentation holds, and later teardowns are counted against
+it. The eighth teardown counted holds its response (``generation_hold``) until every marked
+update has entered the reorder engine, which clears the mark. An update that a mark misses was
+pushed after that mark's first teardown, which therefore came before its lookup, was of another
+agreement, or dropped its hit in the parser (Parser). It meets at most seven teardowns of its
+agreement under that mark and eight under the next, 15 in all.
 
 Defragmentation
 ~~~~~~~~~~~~~~~
@@ -404,8 +418,8 @@ queued entry, and the cycle B after it pushes the timeout walk if that agreement
 candidate. The counter restarts in the cycle after the move that restarts it. In that cycle the
 agreement never counts as expired, and a tick in it is counted, so the count equals that of an
 immediate restart. Teardown moves the window start past the newest held SN, releasing everything
-with ``FLUSH_TEARDOWN``, and its response waits until no queued update of that agreement still
-carries the old generation.
+with ``FLUSH_TEARDOWN``, and its response waits while the update queue holds it back (Update
+queue).
 
 Set-up writes the agreement in two steps. While the agreement is invalid and no walk of it is
 left, the engine takes TA, TID, size and timeout from the staging registers one register a step

@@ -767,7 +767,7 @@ def case_teardown(root):
     # The lookup is taken at the last word. The PHY pauses inside an MPDU while its agreement is set
     # up, after the QoS control field and again before the last word, and while an agreement of
     # another TA is set up sixteen times on the index that the MPDU would have found.
-    from case_builder import OP_PHY_SEND
+    from case_builder import OP_AXI_WRITE, OP_PHY_SEND
 
     def paused(frame, first_words, during):
         start, count = case._words(frame, False, 2)
@@ -792,7 +792,29 @@ def case_teardown(root):
     case.sync()
     paused(former.data(former.take(), length=200), 16, lambda: set_up_again(16))
 
-    check_all(case, [torn])
+    # Sixteen set-ups of one index while an MPDU of the former TA waits for its handle. The handle
+    # comes back long after the set-ups would have ended without a wait. The model takes the
+    # set-ups before the MPDU's update, and its descriptor is expected before the writes go out,
+    # because a set-up may wait for it.
+    former = Stream(case, 23, 0x65, 2, 1500, 16)
+    case.sync()
+    case.handles(6000, 6000)
+    send_single(case, former.data(former.take(), length=60), hold=True)
+    wait_mpdus(case)
+    writes = [(rm.REG_AGR_TA_LO, int.from_bytes(station(0x66)[0:4], "little")),
+              (rm.REG_AGR_TA_HI, int.from_bytes(station(0x66)[4:6], "little") | (2 << 16)),
+              (rm.REG_AGR_CFG, 1500 | (15 << 12))] + [(rm.REG_AGR_CMD, 23 | 0x100)] * 16
+    for address, data in writes:
+        case._model_write(address, data)
+    case.release_updates(HANDLES_DELAY, 6000, 6000)
+    for address, data in writes:
+        case.op(OP_AXI_WRITE, 0, address | (0xF << 16), data)
+    case.handles(2, 6)
+    case.sync()
+    latest = Stream(case, 23, 0x66, 2, 100, 16)
+    send_ampdu(case, [latest.data(latest.take(), length=40), former.data(former.take(), length=40)])
+    case.sync()
+    check_all(case, [torn, latest])
     case.write_files(root)
     return case
 

@@ -274,7 +274,9 @@ class RroModel:
         self._count(index, CNT_RELEASED, released)
         record.held = {}
         record.valid = False
-        record.generation = (record.generation + 1) % 16
+        # The block never lets a generation come round to an update still in flight, so the model
+        # counts generations without a wrap and shows only the low four bits.
+        record.generation += 1
         self._close_context(index)
 
     def register_read(self, address):
@@ -302,7 +304,7 @@ class RroModel:
                 return int.from_bytes(record.ta[4:6], "little") | (record.tid << 16)
             if field == 8:
                 return record.window_start | ((record.size - 1) << 12) | (record.timeout << 20)
-            return int(record.valid) | (record.generation << 1) | (record.window_start << 16)
+            return int(record.valid) | ((record.generation % 16) << 1) | (record.window_start << 16)
         if REG_COUNTER_BASE <= address < REG_COUNTER_BASE + 32 * AGREEMENTS:
             record = self.agreements[(address - REG_COUNTER_BASE) // 32]
             return record.counters[(address % 32) // 4]

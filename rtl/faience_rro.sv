@@ -253,6 +253,8 @@ module faience_rro
   logic        queue_read_done;
   logic [4:0]  queue_read_entry;
   logic [31:0] queue_read_word;
+  logic        queue_teardown;
+  logic        generation_hold;
 
   update_queue u_update_queue (
     .clk           (core_clk),
@@ -269,6 +271,8 @@ module faience_rro
     .update_valid  (queue_valid),
     .update_ready  (queue_ready),
     .update        (queue_update),
+    .teardown      (queue_teardown),
+    .generation_hold (generation_hold),
     .write_valid   (queue_write_valid),
     .write_taken   (queue_write_taken),
     .write_entry   (queue_write_entry),
@@ -331,6 +335,8 @@ module faience_rro
     .no_context          (no_context),
     .frag_lost           (frag_lost)
   );
+
+  assign queue_teardown = frag_teardown_valid;
 
   // counters
   logic                   count_valid;
@@ -488,6 +494,7 @@ module faience_rro
     .frag_free_ctx         (frag_free_ctx),
     .frag_teardown_valid   (frag_teardown_valid),
     .frag_teardown_agr     (frag_teardown_agr),
+    .generation_hold       (generation_hold),
     .desc_tvalid           (desc_tvalid),
     .desc_tready           (desc_tready),
     .desc_tdata            (desc_tdata),

@@ -439,6 +439,7 @@ module mpdu_parser
   logic [AGREEMENTS-1:0] low_match;
   logic [AGREEMENTS-1:0] low_match_next;
   logic                  low_match_clock;
+  logic                  index_valid;
 
   always_comb begin
     for (int index = 0; index < AGREEMENTS; index++) begin
@@ -464,9 +465,11 @@ module mpdu_parser
   always_comb begin
     match_index = '0;
     match_generation = '0;
+    index_valid = 1'b0;
     for (int index = 0; index < AGREEMENTS; index++) begin
       match_index = match_index | ({AGR_FIELD_W{winning_match[index]}} & AGR_FIELD_W'(index));
       match_generation = match_generation | ({GEN_W{winning_match[index]}} & agr_gen[index]);
+      index_valid = index_valid | (agr_index == AGR_FIELD_W'(index) && agr_valid[index]);
     end
   end
 
@@ -480,9 +483,21 @@ module mpdu_parser
   );
 
   always_ff @(posedge lookup_clock) begin
-    agr_hit <= (qos || is_bar) && match != '0;
     agr_index <= match_index;
     agr_generation <= match_generation;
+  end
+
+  // A hit is dropped when its agreement becomes invalid before the MPDU enters the update
+  // queue, which can take long while the queue is full, so a waiting MPDU never meets a later
+  // generation of it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      agr_hit <= 1'b0;
+    end else if (stage_load && mpdu_last) begin
+      agr_hit <= (qos || is_bar) && match != '0;
+    end else begin
+      agr_hit <= agr_hit && index_valid;
+    end
   end
 
   // Stage register

@@ -58,6 +58,7 @@ module reorder_core
   output logic [2:0]                          frag_free_ctx,
   output logic                                frag_teardown_valid,
   output logic [AGR_FIELD_W-1:0]              frag_teardown_agr,
+  input  logic                                generation_hold,
 
   output logic                                desc_tvalid,
   input  logic                                desc_tready,
@@ -153,6 +154,7 @@ module reorder_core
     .pending_slot          (pending_slot),
     .pending_hit           (pending_hit),
     .teardown_busy         (teardown_busy),
+    .generation_hold       (generation_hold),
     .immediate_valid       (immediate_valid),
     .immediate_desc        (immediate_desc),
     .immediate_defrag      (immediate_defrag),

@@ -56,6 +56,7 @@ module reorder_engine
   output logic [5:0]                          pending_slot,
   input  logic                                pending_hit,
   input  logic                                teardown_busy,
+  input  logic                                generation_hold,
 
   output logic                                immediate_valid,
   output host_desc_t                          immediate_desc,
@@ -2029,8 +2030,9 @@ module reorder_engine
   assign command_push = teardown_now;
 
   // A teardown answers once its flush walk has ended, every descriptor it released has left
-  // on desc_ and its counts have been issued.
+  // on desc_, its counts have been issued and the update queue lets it.
   assign command_finish = cycle_b && command_state != COMMAND_IDLE && flush_walk_done && !teardown_busy
+                       && !generation_hold
                        && count_idle && (fill_done || !fill_wanted);
   assign setup_decide = (command_start && command_known && !cmd_agr_valid && cmd_setup)
                   || (command_finish && command_state == COMMAND_FLUSH && setup_pending && cmd_valid);

@@ -23,6 +23,9 @@ module update_queue
   input  logic          update_ready,
   output update_t       update,
 
+  input  logic          teardown,
+  output logic          generation_hold,
+
   output logic          write_valid,
   input  logic          write_taken,
   output logic [$clog2(DEPTH)-1:0] write_entry,
@@ -334,6 +337,44 @@ module update_queue
       occupancy <= occupancy + COUNT_W'(push) - COUNT_W'(pop);
       handles_owed <= handles_owed + COUNT_W'(split_msdu) - COUNT_W'(handle_take);
       info_ready <= occupancy + COUNT_W'(push) - COUNT_W'(pop) != DEPTH[COUNT_W-1:0];
+    end
+  end
+
+  // teardown mark
+  // A teardown that finds no mark marks every update in flight, up to the queue's tail and
+  // whatever defrag holds. The eighth teardown counted from it holds its response until the
+  // marked updates have all entered the engine. An update meets at most 15 teardowns of its
+  // agreement, seven under a mark that missed it and eight under the next, so the generation
+  // that it carries never comes round.
+  localparam logic [3:0] MARK_TEARDOWNS = 4'd8;
+
+  logic               mark_valid;
+  logic [COUNT_W-1:0] marked;
+  logic [3:0]         mark_teardowns;
+  logic               mark_clear;
+
+  assign mark_clear = mark_valid && marked == '0 && update_ready;
+  assign generation_hold = mark_valid && mark_teardowns == MARK_TEARDOWNS;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mark_valid <= 1'b0;
+      marked <= '0;
+      mark_teardowns <= 4'd0;
+    end else if (teardown && (!mark_valid || mark_clear)) begin
+      mark_valid <= 1'b1;
+      marked <= occupancy + COUNT_W'(push) - COUNT_W'(pop);
+      mark_teardowns <= 4'd1;
+    end else begin
+      if (mark_clear) begin
+        mark_valid <= 1'b0;
+      end
+      if (pop && marked != '0) begin
+        marked <= marked - 1'b1;
+      end
+      if (teardown) begin
+        mark_teardowns <= mark_teardowns + 4'd1;
+      end
     end
   end
 

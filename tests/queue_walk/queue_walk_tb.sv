@@ -52,6 +52,8 @@ module queue_walk_tb;
     .update_valid (update_valid),
     .update_ready (update_ready),
     .update       (update),
+    .teardown     (1'b0),
+    .generation_hold (),
     .write_valid  (queue_write_valid),
     .write_taken  (queue_write_taken),
     .write_entry  (queue_write_entry),
