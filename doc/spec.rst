@@ -186,12 +186,14 @@ next word is tried, which resynchronizes on the first good delimiter. The MAC he
 frame type, ToDS and FromDS, more fragments, the addresses, the sequence control and, for QoS
 data, the TID and the A-MSDU bit. The destination and source addresses of the MSDU header follow
 from ToDS and FromDS. A BAR gives its TID and starting sequence number. The FCS is checked at 32
-bits a cycle, with partial last words. The agreement lookup compares TA and TID with every
-table entry over two cycles, through one set of comparators. It compares TA bytes 0 to 3 in the
-cycle of the TID word, and TA bytes 4 and 5 and the TID in the cycle after, when it keeps the
-entry's index and generation. An entry must be valid in both cycles. Its TA is written only
-while it is invalid, so both parts always come from the same set-up. If two entries match, the
-lowest index wins, although the host must never set up two such entries.
+bits a cycle, with partial last words. The agreement lookup is taken at the MPDU's last word, so
+that a set-up or teardown answered while the MPDU was received counts. It compares TA bytes 0 to
+3 with every table entry in each cycle of the MPDU and registers the result, and compares TA
+bytes 4 and 5 and the TID at the last word, when it keeps the entry's index and generation. An
+entry must be valid in both cycles. Its TA is written only while it is invalid, so both parts
+always come from the same set-up. If two entries match, the lowest index wins, although the host
+must never set up two such entries. The hit is dropped if the entry becomes invalid while the
+MPDU waits to enter the update queue.
 
 Every MPDU word from frame control to the FCS is written to the staging buffer. At the verdict
 the parser commits the words (good FCS) or rolls the write pointer back (bad FCS, or a frame
@@ -275,6 +277,9 @@ in order, one read a cycle, whenever it has room. A pop frees the head's cache s
    * - ``write_placed``, ``placed_entry``
      - a write that sits in the bank registers of D0 and D1
      - in the cycle after the banks take a write
+   * - ``mark_valid``, ``marked``, ``mark_teardowns``
+     - the teardown mark, the marked entries still in the queue, and the teardowns since the mark
+     - at a teardown and at every pop, from reset
 
 An entry that waits for nothing is offered to the defragmentation unit in the cycle after its
 push, as before. If the queue is empty, the push goes straight into the cache, and its valid bit
@@ -320,14 +325,25 @@ this fails.
 At sizes that leave no 32 spare rows in D0 and D1 (Sizes and outline), the cache takes all 32
 entries, so nothing spills and the words stay in flops as they did before the banks held them.
 
+The generation has four bits, so an update that waits for its handle across 16 teardowns of its
+agreement would find its generation current again. The queue therefore keeps one mark. A
+teardown (the set-up of a valid agreement included) that finds no mark sets it on every entry in
+the queue and on the update that defragmentation holds, and later teardowns are counted against
+it. The eighth teardown counted holds its response (``generation_hold``) until every marked
+update has entered the reorder engine, which clears the mark. An update that a mark misses was
+pushed after that mark's first teardown, which therefore came before its lookup, was of another
+agreement, or dropped its hit in the parser (Parser). It meets at most seven teardowns of its
+agreement under that mark and eight under the next, 15 in all.
+
 Defragmentation
 ~~~~~~~~~~~~~~~
 
-Non-fragments pass through one output register. A fragment of an agreement is absorbed. Its
-handle and its own A-MSDU bit are written to the context's row in the 256x32 (address context,
-bank, fragment number; bits 15 to 0 and 16). Context validity, key (agreement, SN, generation)
-and the fragment count are flops, because the memory content is undefined after power-up. So
-are the handle and A-MSDU bit of fragment 0, which are taken with the key. When the last
+Non-fragments pass through one output register. A fragment of an agreement that carries the
+agreement's current generation is absorbed. Its handle and its own A-MSDU bit are written to the
+context's row in the 256x32 (address context, bank, fragment number; bits 15 to 0 and 16).
+Context validity, key (agreement, SN, generation) and the fragment count are flops, because the
+memory content is undefined after power-up. So are the handle and A-MSDU bit of fragment 0,
+which are taken with the key. When the last
 fragment completes a context, one update goes on with ``defrag`` set, the context number, the
 last fragment number and fragment 0's handle and A-MSDU bit, and the reorder engine treats it as
 one MPDU. The engine reports its verdict on that MSDU back to the context. Once the MSDU is
@@ -338,7 +354,9 @@ comes from the slot entry or the discard descriptor, and the release sequencer r
 handles back through the read port, one a cycle, takes each straight from the macro in the next
 cycle, and frees the context after the last. A context that
 is given up (an out-of-order fragment, a new SN on the agreement, teardown) is walked by the
-unit itself, which sends a ``DISCARD_FRAG`` descriptor for each of its handles.
+unit itself, which sends a ``DISCARD_FRAG`` descriptor for each of its handles. A fragment whose
+agreement was torn down since its lookup goes on to the engine like a non-fragment and comes out
+as ``NO_AGREEMENT``, and no update of an old generation opens, fills or gives up a context.
 
 Reorder engine
 ~~~~~~~~~~~~~~
@@ -416,8 +434,8 @@ queued entry, and the cycle B after it pushes the timeout walk if that agreement
 candidate. The counter restarts in the cycle after the move that restarts it. In that cycle the
 agreement never counts as expired, and a tick in it is counted, so the count equals that of an
 immediate restart. Teardown moves the window start past the newest held SN, releasing everything
-with ``FLUSH_TEARDOWN``, and its response waits until no queued update of that agreement still
-carries the old generation.
+with ``FLUSH_TEARDOWN``, and its response waits while the update queue holds it back (Update
+queue).
 
 Cycle A judges an update against the table's window start, which a running or queued walk of
 the agreement may still move. A timeout walk finds its target only as it runs, so an update of an

@@ -822,6 +822,81 @@ def case_teardown(root):
     y_five = Stream(case, 5, y_station, 2, 77, 16)
     case.sync()
     check_all(case, [y_five, six])
+
+    # Fragments of an agreement torn down while their handles are held come out as NO_AGREEMENT and
+    # take no context. After eight of them the agreement, set up again, reassembles an MSDU. Every
+    # other agreement is valid meanwhile, with a generation from 0 to 3 like the first fragments.
+    for index in range(rm.AGREEMENTS):
+        if index != 20 and not case.model.agreements[index].valid:
+            case.setup(index, station(0x70 + index), index % 8, 0, 16)
+    torn = Stream(case, 20, 0x60, 6, 300, 16)
+    case.sync()
+    for round_number in range(8):
+        sn = torn.take()
+        case.hold_handles()
+        count = 2 if round_number == 7 else 1
+        send_ampdu(case, [torn.data(sn, fn=fn, more_frag=True, length=40) for fn in range(count)], hold=True)
+        wait_mpdus(case)
+        case.teardown(torn.index)
+        case.release_updates(HANDLES_DELAY, 2, 6)
+        case.sync()
+        torn = Stream(case, 20, 0x60, 6, rm.sn_add(sn, 1), 16)
+        case.sync()
+    sn = torn.take()
+    send_ampdu(case, [torn.data(sn, fn=fn, more_frag=fn < 2, length=40) for fn in range(3)])
+    case.sync()
+
+    # The lookup is taken at the last word. The PHY pauses inside an MPDU while its agreement is set
+    # up, after the QoS control field and again before the last word, and while an agreement of
+    # another TA is set up sixteen times on the index that the MPDU would have found.
+    from case_builder import OP_AXI_WRITE, OP_PHY_SEND
+
+    def paused(frame, first_words, during):
+        start, count = case._words(frame, False, 2)
+        case.op(OP_PHY_SEND, first_words, start)
+        case.phy_wait()
+        during()
+        case.model.psdu(frame, False)
+        case.collect()
+        case.op(OP_PHY_SEND, count - first_words, start + first_words)
+        case.sync()
+
+    paused(case.qos_data(station(0x61), 3, 700, length=200), 16, lambda: Stream(case, 21, 0x61, 3, 700, 16))
+    late = case.qos_data(station(0x62), 3, 40, length=120)
+    paused(late, len(frames.words(late)) - 1, lambda: Stream(case, 24, 0x62, 3, 40, 16))
+
+    def set_up_again(count):
+        Stream(case, 22, 0x64, 1, 900, 16)
+        for _ in range(count - 1):
+            case.write(rm.REG_AGR_CMD, 22 | 0x100)
+
+    former = Stream(case, 22, 0x63, 1, 900, 16)
+    case.sync()
+    paused(former.data(former.take(), length=200), 16, lambda: set_up_again(16))
+
+    # Sixteen set-ups of one index while an MPDU of the former TA waits for its handle. The handle
+    # comes back long after the set-ups would have ended without a wait. The model takes the
+    # set-ups before the MPDU's update, and its descriptor is expected before the writes go out,
+    # because a set-up may wait for it.
+    former = Stream(case, 23, 0x65, 2, 1500, 16)
+    case.sync()
+    case.handles(6000, 6000)
+    send_single(case, former.data(former.take(), length=60), hold=True)
+    wait_mpdus(case)
+    writes = [(rm.REG_AGR_TA_LO, int.from_bytes(station(0x66)[0:4], "little")),
+              (rm.REG_AGR_TA_HI, int.from_bytes(station(0x66)[4:6], "little") | (2 << 16)),
+              (rm.REG_AGR_CFG, 1500 | (15 << 12))] + [(rm.REG_AGR_CMD, 23 | 0x100)] * 16
+    for address, data in writes:
+        case._model_write(address, data)
+    case.release_updates(HANDLES_DELAY, 6000, 6000)
+    for address, data in writes:
+        case.op(OP_AXI_WRITE, 0, address | (0xF << 16), data)
+    case.handles(2, 6)
+    case.sync()
+    latest = Stream(case, 23, 0x66, 2, 100, 16)
+    send_ampdu(case, [latest.data(latest.take(), length=40), former.data(former.take(), length=40)])
+    case.sync()
+    check_all(case, [torn, latest])
     case.write_files(root)
     return case
 

@@ -253,6 +253,8 @@ module faience_rro
   logic        queue_read_done;
   logic [4:0]  queue_read_entry;
   logic [31:0] queue_read_word;
+  logic        queue_teardown;
+  logic        generation_hold;
 
   update_queue u_update_queue (
     .clk           (core_clk),
@@ -269,6 +271,8 @@ module faience_rro
     .update_valid  (queue_valid),
     .update_ready  (queue_ready),
     .update        (queue_update),
+    .teardown      (queue_teardown),
+    .generation_hold (generation_hold),
     .write_valid   (queue_write_valid),
     .write_taken   (queue_write_taken),
     .write_entry   (queue_write_entry),
@@ -314,6 +318,8 @@ module faience_rro
     .engine_update_valid (engine_update_valid),
     .engine_update_ready (engine_update_ready),
     .engine_update       (engine_update),
+    .agr_valid           (agr_valid),
+    .agr_gen             (agr_gen),
     .defrag_desc_valid   (defrag_desc_valid),
     .defrag_desc_ready   (defrag_desc_ready),
     .defrag_desc         (defrag_desc),
@@ -335,6 +341,8 @@ module faience_rro
     .no_context          (no_context),
     .frag_lost           (frag_lost)
   );
+
+  assign queue_teardown = frag_teardown_valid;
 
   // counters
   logic                   count_valid;
@@ -501,6 +509,7 @@ module faience_rro
     .frag_verdict_valid    (frag_verdict_valid),
     .frag_verdict_ctx      (frag_verdict_ctx),
     .frag_verdict_stored   (frag_verdict_stored),
+    .generation_hold       (generation_hold),
     .desc_tvalid           (desc_tvalid),
     .desc_tready           (desc_tready),
     .desc_tdata            (desc_tdata),

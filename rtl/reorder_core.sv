@@ -63,6 +63,7 @@ module reorder_core
   output logic                                frag_verdict_valid,
   output logic [2:0]                          frag_verdict_ctx,
   output logic                                frag_verdict_stored,
+  input  logic                                generation_hold,
 
   output logic                                desc_tvalid,
   input  logic                                desc_tready,
@@ -165,6 +166,7 @@ module reorder_core
     .pending_slot          (pending_slot),
     .pending_hit           (pending_hit),
     .teardown_busy         (teardown_busy),
+    .generation_hold       (generation_hold),
     .immediate_valid       (immediate_valid),
     .immediate_desc        (immediate_desc),
     .immediate_defrag      (immediate_defrag),
