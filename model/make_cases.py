@@ -1291,9 +1291,9 @@ def case_counters(root):
 
     check_all(case, fresh[:1] + fresh[4:5])
 
-    # counter reads while a walk that has sent its descriptor is still open
-    # Repeats of a held SN store once a slot, so the walk of their agreement cannot end until they
-    # stop. Each read comes after the walk's descriptor has left on desc_ and before the walk ends.
+    # counter read after a move past the window end and repeats of the moved SN
+    # The repeats find their bit set while the move's walk runs, so they wait in the hold register
+    # until it ends, and the read comes after the walk has closed.
     mover = Stream(case, 6, 0x1C6, 5, rng.randrange(4096), 4)
     start = mover.next
     send_single(case, mover.data(rm.sn_add(start, 1), length=16))
@@ -1310,35 +1310,45 @@ def case_counters(root):
     case.read(rm.REG_COUNTER_BASE + 32 * mover.index + 4 * rm.CNT_ADVANCE)
     case.sync()
 
-    # The waiter's timeout fires once the repeats have begun. Its probe waits for a slot without
-    # a store of its agreement, which the mover's update in the middle of the repeats gives, and
-    # the repeats after that keep the walk open. Its second timeout starts only once that walk has
-    # ended, after the read has come, so the read may or may not include it.
-    case.write(rm.REG_TICK, 0xFFFF)
-    waiter = Stream(case, 9, 0x1C9, 3, rng.randrange(4096), 8, timeout=1)
-    start = waiter.next
-    held = rm.sn_add(start, 3)
-    send_ampdu(case, [waiter.data(rm.sn_add(start, 1), length=16), waiter.data(held, length=16)], gap=0)
-    waiter.next = rm.sn_add(held, 1)
+    # counter reads while a walk waits for desc_tready
+    # With the window start at bit 16 of a bitmap word, a run of more than 48 held SNs takes
+    # three word decisions. While desc_tready is low the third waits for room in the release
+    # queue, so the walk stays open until some 44 descriptors have left, one every 50 cycles.
+    # Each read comes about 100 cycles after the first of them and 2,000 before the walk ends.
+    advancer = Stream(case, 10, 0x1CA, 2, (rng.randrange(4096) & ~0x1F) | 16, 56)
+    start = advancer.next
+    case.desc_ready(READY_LOW)
+    send_ampdu(case, [advancer.data(rm.sn_add(start, offset), length=16) for offset in range(1, 56)], gap=0)
     case.sync()
-    case.hold_handles()
-    repeats = [waiter.data(held, retry=True, length=16) for _ in range(29)]
-    other_store = mover.data(rm.sn_add(moved, -2), length=16)
-    send_ampdu(case, repeats[:15] + [other_store] + repeats[15:], gap=0, hold=True)
+    send_single(case, advancer.data(rm.sn_add(start, 56), length=16))
+    advancer.next = rm.sn_add(start, 57)
     wait_mpdus(case)
-    case.cycles(200)
-    case.release_updates(HANDLES_DELAY, 2, 2)
-    case.model.timeout_drain([waiter.index], moves=1)
-    first = case.model.agreements[waiter.index].counters[rm.CNT_TIMEOUT]
+    case.cycles(100)
+    case.desc_ready(READY_PERIODIC, 1, 49)
+    case.cycles(150)
+    case.read(rm.REG_COUNTER_BASE + 32 * advancer.index + 4 * rm.CNT_ADVANCE)
+    case.desc_ready(READY_HIGH)
+    case.sync()
+
+    # timeout move over a run of 63
+    case.write(rm.REG_TICK, 0xFFFF)
+    waiter = Stream(case, 9, 0x1C9, 3, (rng.randrange(4096) & ~0x1F) | 16, 64, timeout=1)
+    start = waiter.next
+    case.desc_ready(READY_LOW)
+    send_ampdu(case, [waiter.data(rm.sn_add(start, offset), length=16) for offset in range(1, 64)], gap=0)
+    waiter.next = rm.sn_add(start, 64)
+    case.sync()
     case.model.timeout_drain([waiter.index])
     case.collect()
-    case.cycles(10)
     case.write(rm.REG_TICK, 0)
-    case.cycles(24)
-    case.read_either(rm.REG_COUNTER_BASE + 32 * waiter.index + 4 * rm.CNT_TIMEOUT, first, first + 1)
+    case.cycles(40)
+    case.desc_ready(READY_PERIODIC, 1, 49)
+    case.cycles(150)
+    case.read(rm.REG_COUNTER_BASE + 32 * waiter.index + 4 * rm.CNT_TIMEOUT)
+    case.desc_ready(READY_HIGH)
     case.sync()
     case.write(rm.REG_TICK, 1023)
-    check_all(case, [mover, waiter])
+    check_all(case, [mover, advancer, waiter])
     case.write_files(root)
     return case
 

@@ -606,16 +606,14 @@ class RroModel:
         self._move_to(index, ssn, FLUSH_BAR)
         self._release_run(index, IN_ORDER)
 
-    def timeout_drain(self, indices=None, moves=None):
-        """Timeout moves until no agreement with a timeout holds an MPDU, or only the first moves of them."""
+    def timeout_drain(self, indices=None):
+        """Timeout moves until no agreement with a timeout holds an MPDU."""
         for index, record in enumerate(self.agreements):
             if indices is not None and index not in indices:
                 continue
             if not record.valid or record.timeout == 0:
                 continue
-            while record.held and moves != 0:
-                if moves is not None:
-                    moves -= 1
+            while record.held:
                 self.move += 1
                 skipped = 0
                 while record.window_start not in record.held:
