@@ -214,17 +214,17 @@ the request. The splitter returns space with a release pointer, and all 1,024 wo
 Splitter
 ~~~~~~~~
 
-The splitter takes the records in order. A body that is not an A-MSDU goes out as one MSDU with
-the record's destination and source addresses in front. An A-MSDU is walked subframe by
-subframe (DA, SA, big-endian length, MSDU, padding to 4 bytes), and the length field and padding
-are removed. The output shifts the bytes to lane 0. With ``msdu_tready`` high it gives two
-idle cycles after DA and SA of a plain MSDU and one before the last beat of an A-MSDU's first
-subframe, and while the parser writes the staging buffer it gives about one beat every two
-cycles. No requirement sets this rate. A subframe whose length runs past the body stops the walk
-at that subframe, and an A-MSDU body over 3,839 bytes gives no MSDU. ``split_done`` pulses in the cycle after the MPDU's last
-beat is accepted, or after the MPDU is found to give no MSDU, so a handle can never come back
-before its MPDU has been sent. It is registered because ``msdu_tready`` and the update queue
-are at the east edge and the splitter by the staging banks at the west end.
+The splitter takes the records in order. A body that is not an A-MSDU goes out as one MSDU with the
+record's destination and source addresses in front. An A-MSDU is walked subframe by subframe (DA,
+SA, big-endian length, MSDU, padding to 4 bytes), and the length field and padding are removed. The
+output shifts the bytes to lane 0. With ``msdu_tready`` high it gives two idle cycles after DA and
+SA of a plain MSDU and one before the last beat of an A-MSDU's first subframe, and while the parser
+writes the staging buffer it gives about one beat every two cycles. No requirement sets this rate.
+A subframe whose length runs past the body stops the walk at that subframe, and an A-MSDU body over
+3,839 bytes gives no MSDU. ``split_done`` pulses in the cycle after the MPDU's last beat is
+accepted, or after the MPDU is found to give no MSDU, so a handle can never come back before its
+MPDU has been sent. It is registered because ``msdu_tready`` and the update queue are at the east
+edge and the splitter by the staging banks at the west end.
 
 The output register and a one-beat skid register stand in front of ``msdu_``. The output gate
 opens whenever a beat is ready to load, and ``msdu_tready`` only selects, at the inputs of the
