@@ -356,11 +356,14 @@ for every fragment of a defragmented MSDU and for held SNs with holes between th
 descriptors that leave in between, such as discards, take cycles of their own. For example, with
 the window at SN 1 and SNs 4, 8 to 60 held, a BAR to SN 64 gives its 15 descriptors in 15
 consecutive cycles, also while MPDUs of other agreements are stored one every two cycles.
-Both rates hold together, whatever the agreements and SNs.
+Both rates hold together, whatever the agreements and SNs, except while an update waits as
+described next.
 
 An update whose SN lies 64 or more past its agreement's oldest unreleased SN waits until the
-release of that slot has left, so a slot is never overwritten. While it waits, later updates wait
-behind it.
+release of that slot has left, so a slot is never overwritten. An update of an agreement whose
+timeout move is queued or running, and an MPDU whose SN is already held by an agreement that has
+a release running or queued, wait until that release has ended. While an update waits, later
+updates wait behind it.
 
 Defragmentation
 ---------------
