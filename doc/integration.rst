@@ -167,7 +167,7 @@ behind it is in reset.
      - about 75 ns to ``phy_ready``
    * - ``lite_rst_n`` alone
      - every AXI4-Lite ready and valid output and ``irq`` fall at once
-     - about 53 ns
+     - about 53 ns, or once an agreement command that was in progress has taken effect
    * - ``core_rst_n`` alone
      - ``phy_ready`` and the AXI4-Lite ready outputs fall within four cycles of their own clocks,
        accepted AXI4-Lite requests get SLVERR, then ``hnd_ready``, ``msdu_tvalid`` and
