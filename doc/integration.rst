@@ -8,22 +8,23 @@ obstructs every layer up to met5 over the whole outline, so the SoC routes nothi
 block. What the ports do is specified in the interface specification, and how the block is
 built in the specification.
 
-The block is **not signed off**. Release 1.1 was built from a clean checkout of ``d83915b``
-(``signoff_5_clean_checkout``), whose global route overflows, so the routing, DRC, LVS, antenna,
-slack, clock and electrical checks fail on the result. Release 1.0 (``1bb9e0a``,
-``release_1_signoff``) is superseded. Each open item stands with its figure in the
-sign-off pending list (``signoff/pending``) and in the README (What is closed and what is open).
-The views described below can be built and read now, but they describe that database, with its
-shorts and detours. Every figure on this page names its run.
+The block is **not signed off**. The views described below come from the sixth clean-checkout
+run, on ``abebe82`` (``signoff_6_clean_checkout``), the first of the RTL with nine mends at the
+ports since release 1.1 (``d83915b``, ``signoff_5_clean_checkout``). Its global route overflows,
+so the routing, DRC, LVS, antenna, slack, clock and electrical checks fail on the result. Release
+1.0 (``1bb9e0a``, ``release_1_signoff``) is superseded. Each open item stands with its figure in
+the sign-off pending list (``signoff/pending``) and in the README (What is closed and what is
+open). The views can be built and read now, but they describe that database, with its shorts
+and detours. Every figure on this page names its run.
 
 Pins
 ----
 
-The pins stage places the ports in six groups, each in one stretch of its edge, in the order of
-the flow settings. Positions are pin centres in um from the die's lower left corner, read from
-the routed database of release 1.1. Pins on the west and east edges are met3 shapes of
-0.80 x 0.30 um at a pitch of 0.68 um. Pins on the north and south edges are met2 shapes of
-0.14 x 0.485 um at a pitch of 0.46 um.
+The pins stage places the ports in six groups, each in one stretch of its edge, in the order of the
+flow settings. Positions are pin centres in um from the die's lower left corner, read from the
+routed database of the sixth run, where they stand as in release 1.1. Pins on the west and east
+edges are met3 shapes of 0.80 x 0.30 um at a pitch of 0.68 um. Pins on the north and south edges
+are met2 shapes of 0.14 x 0.485 um at a pitch of 0.46 um.
 
 .. list-table::
    :header-rows: 1
@@ -104,7 +105,7 @@ the core only in the receive FIFO and the reset bridges, through two-flop synchr
 
 The clock tree inside the block starts at each clock pin. The Liberty views give its insertion
 delay to the registers as clock-tree-path arcs, taken from an ideal pin driver with a 150 ps edge
-(views of the release 1.1 run, ``signoff_5_clean_checkout``):
+(views of the sixth run, ``signoff_6_clean_checkout``):
 
 .. list-table::
    :header-rows: 1
@@ -115,36 +116,36 @@ delay to the registers as clock-tree-path arcs, taken from an ideal pin driver w
      - ``rx_clk`` (ns)
      - Pin capacitance, ``core_clk``, ``lite_clk``, ``rx_clk`` (pF)
    * - ss_100C_1v60
-     - 2.700 to 6.189
-     - 4.147 to 4.308
-     - 4.764 to 5.286
-     - 0.0265, 0.0132, 0.0111
+     - 2.442 to 7.233
+     - 4.037 to 4.324
+     - 4.061 to 5.516
+     - 0.0155, 0.0139, 0.0127
    * - tt_025C_1v80
-     - 1.511 to 3.544
-     - 2.254 to 2.351
-     - 2.531 to 2.926
-     - 0.0247, 0.0123, 0.0106
+     - 1.381 to 4.124
+     - 2.181 to 2.336
+     - 2.203 to 3.250
+     - 0.0147, 0.0129, 0.0122
    * - ff_n40C_1v95
-     - 0.976 to 2.221
-     - 1.478 to 1.547
-     - 1.609 to 1.903
-     - 0.0227, 0.0115, 0.0102
+     - 0.889 to 2.533
+     - 1.412 to 1.541
+     - 1.417 to 2.170
+     - 0.0141, 0.0121, 0.0115
 
 Each clock pin drives one buffer beside it (``clkbuf_16`` on ``core_clk``, ``clkbuf_8`` on the
 others), so its capacitance is little more than that buffer's input.
 
 The chain that balances ``lite_clk`` against ``core_clk`` stands at the ``lite_clk`` pin and is
-sized at the tree on placement parasitics. On the routed database of the release 1.1 run, whose
-clock wires detour, the mean arrivals at the port registers are 4.637 ns on ``core_clk``, 4.314
-ns on ``lite_clk`` and 4.956 ns on ``rx_clk`` at ss_100C_1v60 (2.571, 2.344 and 2.649 ns at
+sized at the tree on placement parasitics. On the routed database of the sixth run, whose clock
+wires detour, the mean arrivals at the port registers are 4.707 ns on ``core_clk``, 4.247 ns on
+``lite_clk`` and 4.280 ns on ``rx_clk`` at ss_100C_1v60 (2.621, 2.308 and 2.326 ns at
 tt_025C_1v80). On a route without overflow the chain must be checked again.
 
 The port budgets below count from the mean clock arrival at each interface's port registers, so
 the SoC must clock the registers on its side of a port at that mean. The block's own port
-registers do not all arrive together yet: on ``core_clk`` one of 666 (``split_done`` of the
-splitter) arrives 0.518 ns before the mean at ss_100C_1v60, against the 0.5 ns that sign-off
-allows, which is one of the open items. ``rx_clk`` (0.419 ns) and ``lite_clk`` (0.079 ns) are
-within their limits (``signoff_5_clean_checkout``).
+registers do not all arrive together yet: on ``core_clk`` 40 of 666 lie more than the 0.5 ns
+that sign-off allows from the mean at ss_100C_1v60, the worst (a read-data register of the
+staging buffer) 0.606 ns after it, which is one of the open items. ``rx_clk`` (0.158 ns) and
+``lite_clk`` (0.162 ns) are within their limits (``signoff_6_clean_checkout``).
 
 Resets
 ------
@@ -238,9 +239,9 @@ block's constraints assume a sky130_fd_sc_hd__buf_4 driving every input and 20 f
 The resets are bounded at one ``core_clk`` period from the pin to their synchronizers and have no
 hold check. In functional mode ``scan_en`` and ``test_mode`` must be held at 0.
 
-The block does not meet all of these yet. In the release 1.1 run output setup misses by 4.201 ns
-at ss_100C_1v60 (``msdu_tdata[28]``, 7 of 139 outputs), on the parasitics of a route that detours
-(``signoff_5_clean_checkout``).
+The block does not meet all of these yet. In the sixth run output setup misses by 6.701 ns at
+ss_100C_1v60 (``msdu_tdata[27]``, 10 of 139 outputs), on the parasitics of a route that detours
+(``signoff_6_clean_checkout``).
 
 Supply
 ------
@@ -253,7 +254,7 @@ and east die edges, are the supply feed points, where the SoC's met5 grid must c
 gives 108 feed points for each net.
 
 Sign-off analyses the static drop with ideal supplies at those 108 points, the workload's cell
-power and 3 mW for each SRAM, as the specification asks (``signoff_5_clean_checkout``,
+power and 3 mW for each SRAM, as the specification asks (``signoff_6_clean_checkout``,
 estimate):
 
 .. list-table::
@@ -268,13 +269,13 @@ estimate):
      - descriptor bank D2
      - 3%
    * - VSS
-     - 0.127% (2.29 mV)
-     - a core_clk tree buffer by B's south-east corner
+     - 0.125% (2.25 mV)
+     - the reorder engine's bitmap SRAM
      - 3%
 
 The block is flat, so it has used its 3% alone. The SoC's own drop up to the feed points adds to
-these figures. The workload's power is 80.02 mW at tt_025C_1v80, of which 60.63 mW is in the SRAMs
-and 11.29 mW in the clock network (``signoff_5_clean_checkout``, estimate).
+these figures. The workload's power is 80.72 mW at tt_025C_1v80, of which 60.63 mW is in the SRAMs
+and 11.69 mW in the clock network (``signoff_6_clean_checkout``, estimate).
 
 SRAM timing views
 -----------------
@@ -301,7 +302,7 @@ Hand-off views
 as well. ``make handoff-eco`` builds the views of the kit-update ECO into
 ``build/handoff/faience_rro_eco/`` from ``build/eco/final.odb``. The views of either design need
 only its database and the DEF and SPEF files that its stage writes beside it. Nothing in these
-folders is committed. The files of the frozen design, as the release 1.1 run built them:
+folders is committed. The files of the frozen design, as the sixth run built them:
 
 .. list-table::
    :header-rows: 1
@@ -311,23 +312,23 @@ folders is committed. The files of the frozen design, as the release 1.1 run bui
      - Bytes
    * - ``faience_rro.gds``
      - layout, top cell ``faience_rro``, with the kit's cell layouts and the SRAMs'
-     - 134,633,136
+     - 138,023,822
    * - ``faience_rro.lef``
      - abstract, class BLOCK, signal pins, the met5 straps as VDD and VSS pins, every layer from
        nwell to met5 obstructed
      - 59,516
    * - ``faience_rro.v``
-     - netlist without fill, tap and decap cells and without supply ports, 58,200 instances
-     - 14,038,668
+     - netlist without fill, tap and decap cells and without supply ports, 58,430 instances
+     - 14,190,567
    * - ``faience_rro_ss_100C_1v60.lib``, ``_tt_025C_1v80.lib``, ``_ff_n40C_1v95.lib``
      - timing model of the functional mode at each corner
-     - 224,685, 224,431, 224,433
+     - 224,723, 224,428, 224,429
    * - ``faience_rro_ss_100C_1v60.spef``, ``_tt_025C_1v80.spef``, ``_ff_n40C_1v95.spef``
      - OpenRCX extraction with the kit's max, nom and min rules
-     - 105,485,286, 103,460,614, 101,944,260
+     - 109,143,536, 106,985,626, 105,352,285
    * - ``faience_rro_func.sdc``, ``faience_rro_shift.sdc``
      - the constraints of each mode as OpenSTA resolved them on the layout
-     - 133,002, 132,748
+     - 132,046, 131,792
 
 Each Liberty view is written by OpenSTA in an OpenROAD session of its own, with one corner loaded,
 because with several corners loaded the fast view gets the slow corner's clock-to-output. The
@@ -378,4 +379,4 @@ The ECO keeps the frozen outline, pins and macro placement, may leave no banned 
 changes at most 8% of the standard-cell instances, which a script checks against the frozen
 database. It is signed off as ``faience_rro_eco`` with the frozen design's limits. The pin table
 and the supply feed points above therefore hold for both designs, while the timing views, the
-netlist and the SPEF differ. The ECO's figures of the release 1.1 run stand in the README.
+netlist and the SPEF differ. The ECO's figures of the sixth run stand in the README.

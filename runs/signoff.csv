@@ -2,19 +2,19 @@ name,figure,value
 faience_rro,bench_bar_latency_cycles,7
 faience_rro,bench_release_interval_cycles,1
 faience_rro,bench_update_interval_cycles,2
-faience_rro,cell_area_um2,525139
+faience_rro,cell_area_um2,530476
 faience_rro,core_area_um2,3.27954e+06
 faience_rro,die_area_um2,3.35822e+06
-faience_rro,excepted_endpoints,3190
+faience_rro,excepted_endpoints,3246
 faience_rro,exceptions,12
-faience_rro,hold_slack_ns,-1.72808
+faience_rro,hold_slack_ns,-2.8883
 faience_rro,max_delays_ns,53.333
 faience_rro,period_ns,13.333
-faience_rro,power_mw,80.0217
-faience_rro,setup_slack_ns,-9.57377
-faience_rro,synth_cells,50904
-faience_rro,timed_endpoints,40097
-faience_rro,wire_length_um,3.93067e+06
+faience_rro,power_mw,80.7161
+faience_rro,setup_slack_ns,-11.2245
+faience_rro,synth_cells,50669
+faience_rro,timed_endpoints,40303
+faience_rro,wire_length_um,4.09424e+06
 faience_rro_eco,bench_bar_latency_cycles,7
 faience_rro_eco,bench_release_interval_cycles,1
 faience_rro_eco,bench_update_interval_cycles,2
