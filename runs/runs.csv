@@ -144,3 +144,7 @@ floorplan_1_start_062,c100862,global route,,,,39048,,,,"after the tree; usage 79
 floorplan_1_start_066,c100862,clock tree,-0.035,-0.072,,,,,,"release 1.1 floorplan at placement density 0.66; cut budget legalized 1.98, 130 over, 7838 beyond; spanning 3.116 m; 603 hold insertions"
 floorplan_1_start_066,c100862,global route,,,,38719,,,,"after the tree; usage 78.47%; three threads"
 floorplan_1_turned_starts,eb2dac5,stitch,,,,,,,,"the turned floorplan at densities 0.62 and 0.66 stopped at scan stitching: repair buffered the net between the two stages of u_reset_ctrl/u_core_lite_ack"
+signoff_6_clean_checkout,abebe82,clock tree,-0.088,-0.160,0.094,,,,,"clean-checkout make signoff at 8 threads, RTL with the nine mends at the ports; 780 hold insertions; tree 2726 clock-net drivers, 22395 um2; spanning 3.294 m"
+signoff_6_clean_checkout,abebe82,global route,,,,45547,,,,"after the tree; usage 81.70%; 752 nets inside an SRAM"
+signoff_6_clean_checkout,abebe82,route to GDS and sign-off,-11.224,-6659,-2.888,,54222,58421,530476,"one route iteration, 248720 router violations; 939 antenna nets; 865 LVS shorts; output setup -6.701 ns; tt setup -0.093 ns at 1 endpoint; port skew 0.606 ns (40 over), rx_clk 0.158 ns, clock slew 1743 ps on 1845 pins; equiv and rtl pass; bench, coverage, mutants and gatesim failed on the counters run of abebe82's cases"
+signoff_6_clean_checkout,abebe82,ECO to GDS and sign-off,-12.772,-13580,-0.762,,123624,59621,556731,"output setup -7.415 ns; 1200 added, 2631 resized (6.56%), 0 of 875 banned left; second legalization placed every cell; 495663 router violations after 1 iteration; 850 antenna nets; 792 LVS shorts; SIGNOFF FAIL on record only, 22 checks passed; not run again with --record"

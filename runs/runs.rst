@@ -161,3 +161,7 @@ adjustment of 0.2 unless the row says otherwise.
      - the stock-mapped netlist on the turned floorplan (2.61)
      - 49,056 at 77.58%, one start, not kept
      - ``floorplan_1_candidates``
+   * - ``abebe82``
+     - sixth clean-checkout run, the RTL with nine mends at the ports on release 1.1's floorplan
+     - 45,547 at 81.70%, 752 nets across an SRAM, one start; the mends are kept for their function
+     - ``signoff_6_clean_checkout``

@@ -114,4 +114,80 @@ difference). The four-state check and the scan shift of all eight chains (1,198 
    port_skew/func/ss_100C_1v60/core_clk: 0.60608 ns (at most 0.5), u_staging_buffer/stage_rd_data[15]$_DFF_P_/CLK at 5.313, mean 4.707; 40 of 666 port registers over
    shorts: 73833 shorts
 
-ECO_SECTION
+Kit-update ECO
+--------------
+
+.. code-block:: text
+
+   eco: 58421 standard cells in the frozen database, 875 banned
+   eco: setup repair added 56 removed 0 resized 1231; since the frozen database 2804 changes, 4.80% of 58421 (limit 8%)
+   eco: hold repair added 1027 removed 0 resized 0; since the frozen database 3831 changes, 6.56% of 58421 (limit 8%)
+   eco: legalization within 100 30 um failed (DPL-0036), retried within 400 100 um
+   eco: 2035 frozen instances moved
+   eco: 10257 nets lose their wires for the reroute
+   eco: 0 banned instances left
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``signoff_5_clean_checkout``
+     - This run
+   * - banned instances before, after
+     - 761, 0
+     - 875, 0
+   * - cells added, resized, share (``make check-eco``)
+     - 774, 2,321, 5.32% (sign-off counts 5.25%)
+     - 1,200, 2,631, 6.56% (sign-off counts 6.43%)
+   * - router violations after one iteration of the reroute
+     - 351,186
+     - 495,663
+   * - sign-off routing markers, shorts
+     - 36,689, 90,102
+     - 39,634, 112,428
+   * - DRC, antenna nets, LVS shorts
+     - 89,495, 790, 913
+     - 123,624, 850, 792
+   * - setup, output setup, ss_100C_1v60
+     - -10.969 ns (2,128 endpoints), -2.762 ns at ``msdu_tuser``
+     - -12.772 ns (2,232 endpoints), -7.415 ns at ``msdu_tdata[28]``
+   * - hold, func ss / tt / ff
+     - +0.030 / -0.172 / -0.021 ns
+     - -0.762 (2 endpoints) / -0.501 (58) / -0.291 ns (11)
+   * - hold, shift ss
+     - -0.201 ns
+     - -0.762 ns
+   * - ``core_clk`` port skew, ``rx_clk`` port skew
+     - 0.562 ns (2 of 666 over), 0.473 ns
+     - 0.577 ns (47 of 666 over), 0.190 ns
+   * - clock-pin slew, tt_025C_1v80
+     - 477.0 ps, 3,199 pins over
+     - 1,677 ps, 3,081 pins over
+   * - slew and capacitance pins over, ss_100C_1v60
+     - 1,097 and 173
+     - 1,131 and 227
+   * - power, IR drop VDD / VSS (estimates)
+     - 80.82 mW, 0.101% / 0.125%
+     - 81.51 mW, 0.100% / 0.118%
+   * - verdict
+     - FAIL, 22 pass (record); OPEN after ``--record``
+     - FAIL, 22 pass (record); not run again with ``--record``
+
+Every ECO step passed (``check-eco`` with its failing cases, the ECO's hand-off views, feed
+points, four-state and scan shift), and sign-off's ``frozen`` check found no change to ports,
+logic, clock tree, pins, pin order or outline. The ECO needed 1,027 hold cells against 658 on
+``d83915b`` and took 6.56% of the cells, within the 8% limit. Its reroute of 10,257 nets over a
+frozen route that overflows more left 41% more router violations. The ECO's functional hold no
+longer meets at ss (-0.762 ns at 2 endpoints, from ``u_mpdu_parser/delimiter_error`` into a scan
+input of the agreement table), and its worst setup path runs from the defragmentation unit's
+output register into a clock-gate enable of the engine's store stage.
+
+The whole ``make signoff`` took 5 h 51 min. The ECO's sign-off failed only its record check, and
+for lack of time we did not run it again with ``--record``, so ``runs/signoff.csv`` still holds
+the ECO's figures of ``d83915b``. The frozen design's ``--record`` run took 38 min.
+
+.. code-block:: text
+
+   setup/func/ss_100C_1v60: -12.772 ns, u_defrag/engine_update[52]$_DFF_P_/Q to u_reorder_core/u_reorder_engine/u_stage_gate/u_cell/GATE; 2232 of 19971 endpoints miss
+   hold/func/ss_100C_1v60: -0.76153 ns, u_mpdu_parser/delimiter_error$_SDFF_PN0_/Q to u_reorder_core/u_reorder_engine/agr_ta[1080]$_DFF_P_/SCD; 2 of 19945 endpoints miss
+   port_skew/func/ss_100C_1v60/core_clk: 0.57725 ns (at most 0.5), u_staging_buffer/stage_rd_data[15]$_DFF_P_/CLK at 5.462, mean 4.884; 47 of 666 port registers over

@@ -6,66 +6,72 @@ the FCS, splits A-MSDUs and sends every MSDU to the chip's buffer manager, and g
 64-bit descriptor for every MPDU, in sequence-number order within each block-ack agreement. It is
 one flat hard block on sky130_fd_sc_hd with nine OpenRAM SRAM macros, at 75 MHz (ss_100C_1v60).
 
-![routed d83915b in the fifth clean-checkout run: nine SRAMs, six in rows along the north and south core edges and three in the band of logic between them, with the wires that the overflowing route ran over them](runs/signoff_5_routed.png)
+![routed abebe82 in the sixth clean-checkout run: nine SRAMs, six in rows along the north and south core edges and three in the band of logic between them, with the wires that the overflowing route ran over them](runs/signoff_6_routed.png)
 
-**Release 1.1** is declared on `d83915b`. It is the fifth `make signoff` in a clean checkout
-(`runs/signoff_5_clean_checkout.rst`), and the figures below come from it. Release 1.0 is `1bb9e0a`
-(`runs/release_1_signoff.rst`) and still builds from it. Release 1.1 is the first full run of the
-netlist in which the update queue keeps the 32-bit words of its entries in spare rows 400 to 431 of
-descriptor banks D0 and D1, behind a four-entry head cache, in place of 1,088 flops (`77b79d0`,
-`runs/arch_1_queue_memory.rst`, review rows in `doc/design_review.rst`). Each word has a copy in
-both banks, so the queue always finds one that the release walk leaves free, and the interface, the
-32 entries and the rates (2, 1 and 7) are unchanged. **Neither design is signed off.** The global
-route after the tree overflows by 37,487, so the run used `ALLOW_ROUTING_FAULTS=1` and one
-detailed-route iteration, and every layout and extracted-timing check inherits the overflow. Both
-sign-off runs failed only their `record` check; run again with `--record` on that build, both
-designs give SIGNOFF OPEN: 21 checks pass on the frozen design and 22 on the ECO, and every failing
-check stands in `signoff/pending` with its figure and cause. Slack, power and drop figures rest on
-the SRAMs' typical-only Liberty and are estimates. The fourth run, on `39030b3`, is kept in the run
-records for comparison.
+The figures below come from the sixth `make signoff` in a clean checkout, on `abebe82`
+(`runs/signoff_6_clean_checkout.rst`), and so do the hand-off views that the integration notes
+describe. It is the first full run of the RTL with nine mends at the ports: a core reset asserted
+again right after its release, an agreement command cut by a lite reset, fragments and queued
+updates of a torn-down agreement, the parser's agreement lookup (now taken at the MPDU's last
+word), a store into a slot that a window move has flushed, an update judged before the walk of
+its agreement has moved the window, a timeout against a move, and counter reads behind owed walk
+counts. Each has a scenario in the testbench that fails on the RTL before its mend. The interface,
+the rates (2, 1 and 7) and the floorplan are unchanged, and the interface specification states
+the new behaviour where a mend changed it. Commits after `abebe82` change records, documents and
+the `counters` run's cases only. Since release 1.1 the project has also gained the count of nets
+that cross the SRAMs (`make sram-crossings`), the cut budget of a placement (`make cut-budget`,
+`runs/cut_1_budget.rst`), three placement options that stay off (`runs/place_11_routability.rst`,
+`runs/place_12_off_row_cells.rst`), support for turned SRAMs in the macros and grid stages
+(`runs/floorplan_2_turned_sram.rst`), the floorplan candidates' settings (`flow/trials/`,
+`runs/floorplan_1_candidates.rst`) and the port probes of the handle budget
+(`tests/probe_ports/`, `runs/arch_2_handle_budget.rst`). None of them changes what the stages do
+on this floorplan.
 
-Commits after `d83915b` add run records, the count of nets that cross the SRAMs
-(`make sram-crossings`), the cut budget of a placement (`make cut-budget`,
-`runs/cut_1_budget.rst`), three options of the placement stage that stay off
-(`runs/place_11_routability.rst`, `runs/place_12_off_row_cells.rst`), support for turned SRAMs
-in the macros and grid stages, which leaves this floorplan's macros, rows and grid unchanged
-(`runs/floorplan_2_turned_sram.rst`), the settings of the floorplan candidates
-(`flow/trials/`, `runs/floorplan_1_candidates.rst`) and the port probes of the handle budget
-(`tests/probe_ports/`, `runs/arch_2_handle_budget.rst`). None changes the RTL, and the stages run
-the same commands on this floorplan as in release 1.1.
+**Neither design is signed off.** The global route after the tree overflows by 45,547, so the run
+used `ALLOW_ROUTING_FAULTS=1` and one detailed-route iteration, and every layout and
+extracted-timing check inherits the overflow. The frozen design's sign-off inside `make signoff`
+ran the cases of `abebe82`, so it failed bench, coverage, mutants and gatesim on the `counters` run
+(reworked in `41c02f0`) and its record check. Run again with `--record` on the same build with the
+cases of `45d370c`, it gives SIGNOFF OPEN: 21 checks pass, and every failing check stands in
+`signoff/pending` with its figure and cause. The ECO's sign-off failed only its record check (22
+pass, 7 open); it was not run again with `--record`, so `runs/signoff.csv` still holds the ECO's
+figures of `d83915b`. Slack, power and drop figures rest on the SRAMs' typical-only Liberty and are
+estimates. **Release 1.1** stays declared on `d83915b` (`runs/signoff_5_clean_checkout.rst`), and
+release 1.0 on `1bb9e0a` (`runs/release_1_signoff.rst`). Both still build, with the RTL before the
+nine mends. The fifth run is kept in the run records for comparison.
 
 ## Targets and results
 
-Both columns come from the run on `d83915b` (`runs/signoff_5_clean_checkout.rst`) unless a row
+Both columns come from the run on `abebe82` (`runs/signoff_6_clean_checkout.rst`) unless a row
 names another run.
 
 | Target | Specification | Frozen design | Kit-update ECO |
 |---|---|---|---|
-| Standard cells | about 36,000 (limit 72,000) | 50,904 after synthesis with the delay-mapping script that timing needs (9,535 flops); 48,428 by sign-off's count without buffers and ties; 58,191 placed after the tree and route; `AGREEMENTS` = 25 was chosen at 36,883 on the stock script (`runs/synth_agreements.rst`) | 58,965 placed: 774 added, 2,321 changed in master, none removed, 5.32% (`make check-eco`; sign-off counts 5.25%) |
-| Outline | aspect 1.5:1 at 48%, fixed at freeze | die 2,244.80 x 1,496.00 um (3,358,221 um2); 48% at freeze, 45.4% of the same core on this netlist at the floorplan (`make check-floorplan`) | same die, core, pins and SRAM places (`make check-eco`; sign-off's frozen check passes) |
-| Density before the tree | at most 60% per region (plan) | 7 of 17 regions above, 62.3 to 68.0% (worst above B) | not judged |
-| Standard-cell area | | 394,214 um2 synthesized, 543,433 um2 with taps after the tree, 525,139 by sign-off's count, which leaves out taps; 564,801 after the tree on `39030b3` | 544,746 um2 by sign-off's count |
-| Clock tree (plan figures in the specification, Clock tree) | insertion about 3 ns at ss, a third of the old tree's area, under 0.25 m of wire, hold cells in the hundreds | 2,611 buffers, 22,883 um2 (50% of the old tree's 45,332); the tree stage's target arrival for core_clk 4.14 ns, 4.64 ns mean on the routed database; 0.330 m of clock wire (spanning length); 795 hold cells | frozen tree |
-| Setup after the tree and its repair, ss_100C_1v60 | met | -0.330 ns at 7 endpoints, worst at a read-address pin of D1 (placement parasitics, estimate); -0.180 ns at 2 on `39030b3` | |
-| Global route after the tree | no overflow | 37,487 at 78.59% usage (spanning length 3.162 m, 64% of the router's derated 4.92 m); 646 nets run across an SRAM (`make sram-crossings`); 44,413 at 82.75% on `39030b3`; 36,618 with the adjustment set by layer, 15,401 with none on `cd9a250` (`runs/route_7_adjustment.rst`) | 8,602 nets rerouted on the frozen route |
-| Scan chains | 8 within 5%, lockups at domain changes | 8 chains of 1,191 or 1,192 flops, 10 lockup latches; the shift simulation flushed all 8 on the routed netlist | all 8 flushed on the ECO netlist |
+| Standard cells | about 36,000 (limit 72,000) | 50,669 after synthesis with the delay-mapping script that timing needs (9,585 flops); 48,167 by sign-off's count without buffers and ties; 58,421 placed after the tree and route; `AGREEMENTS` = 25 was chosen at 36,883 on the stock script (`runs/synth_agreements.rst`) | 59,621 placed: 1,200 added, 2,631 changed in master, none removed, 6.56% (`make check-eco`; sign-off counts 6.43%) |
+| Outline | aspect 1.5:1 at 48%, fixed at freeze | die 2,244.80 x 1,496.00 um (3,358,221 um2); 48% at freeze, 45.7% of the same core on this netlist at the floorplan (`make check-floorplan`) | same die, core, pins and SRAM places (`make check-eco`; sign-off's frozen check passes) |
+| Density before the tree | at most 60% per region (plan) | 7 of 16 regions above, 62.4 to 69.0% (worst below B) | not judged |
+| Standard-cell area | | 396,583 um2 synthesized, 548,751 um2 with taps after the tree, 530,476 by sign-off's count, which leaves out taps | 556,731 um2 by sign-off's count |
+| Clock tree (plan figures in the specification, Clock tree) | insertion about 3 ns at ss, a third of the old tree's area, under 0.25 m of wire, hold cells in the hundreds | 2,726 clock-net drivers, 22,395 um2 (49% of the old tree's 45,332); the tree stage's target arrival for core_clk 4.19 ns, 4.71 ns mean on the routed database; 0.313 m of clock wire (spanning length); 780 hold cells | frozen tree |
+| Setup after the tree and its repair, ss_100C_1v60 | met | -0.088 ns at 4 endpoints (placement parasitics, estimate); -0.330 ns at 7 on `d83915b` | |
+| Global route after the tree | no overflow | 45,547 at 81.70% usage (spanning length 3.294 m); 752 nets run across an SRAM (`make sram-crossings`); 37,487 at 78.59% on `d83915b`, 44,413 at 82.75% on `39030b3`; 36,618 with the adjustment set by layer, 15,401 with none on `cd9a250` (`runs/route_7_adjustment.rst`) | 10,257 nets rerouted on the frozen route |
+| Scan chains | 8 within 5%, lockups at domain changes | 8 chains of 1,198 or 1,199 flops, 10 lockup latches; the shift simulation flushed all 8 on the routed netlist | all 8 flushed on the ECO netlist |
 | Four-state check after each reset | no unknown control output | all 4 cases pass on the routed netlist | all 4 cases pass |
-| Update interval, slowest run (`bench_max_update_interval_cycles`) | at most 2 | 2 in every run | RTL unchanged |
-| Release interval, slowest run (`bench_max_release_interval_cycles`) | at most 1 | 1 in every run that times a back-to-back release | RTL unchanged |
-| BAR latency, slowest run (`bench_max_bar_latency_cycles`) | at most 7 | 7 in every run | RTL unchanged |
-| Bench, coverage, mutants | all runs pass; 90% of lines and branches; 85% of 30, 70% of 20 in control | 12 of 12 runs; 98.78% of lines, 98.09% of branches; 29 of 30, and 20 of 20 in control after sign-off set mutant 93 aside by its own rule and drew another; survivor 22 is argued equivalent in the specification (Verification) | RTL unchanged |
-| Banned-class cells | none after the ECO, at most 8% changed | 761 in the routed netlist | 0 left, 5.32% changed |
-| Detailed route | clean | 208,566 router violations after one iteration; sign-off: 36,591 markers, 65,143 shorts, no opens | 351,186 after the reroute; 36,689 markers, 90,102 shorts, no opens |
-| DRC, antennas | clean | 43,930 DRC violations, 949 antenna nets | 89,495, 790 |
-| LVS | clean | 979 shorts and 112,912 wires on the SRAMs' inner met1, no opens | 913 shorts, no opens |
-| Extracted setup, 5% OCV | met | core_clk -9.574 ns at ss_100C_1v60 at 1,807 endpoints, no repair after the tree; met at tt_025C_1v80 (+0.396 ns); output setup -4.201 ns at `msdu_tdata[28]` | -10.969 ns at 2,128 endpoints on the updated kit; output setup -2.762 ns |
-| Extracted hold | met | -1.728 ns (func and shift, ss), -0.647 ns (func, ff); removal and pulse width met | func met at ss, -0.172 ns at tt (15 endpoints), -0.021 ns at ff; shift -0.201 ns at ss |
-| Port skew, clock-pin slew | 0.5 ns at port registers, 150 ps at tt_025C_1v80 | core_clk 0.518 ns (1 of 666 over), rx_clk 0.419 ns; 542.8 ps on 1,911 of 9,545 pins | 0.562 ns (2 over), 0.473 ns; 477.0 ps on 3,199 pins |
-| Slew and capacitance | Liberty and SDC limits | 1,841 and 555 pins over at ss_100C_1v60, on detoured nets | 1,097 and 173 |
-| Static IR drop | at most 3% per rail | 0.112% VDD, 0.127% VSS (estimate) | 0.101%, 0.125% (estimate) |
-| Power, workload | reported | 80.02 mW at tt_025C_1v80 (estimate) | 80.82 mW (estimate) |
-| `equiv`, `rtl` checks | proof and random runs agree | both pass; 24 points rest on random runs, none differs (`runs/synth_3_constants.rst`) | both pass |
-| Whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL: 21 pass, record failed, 7 open; OPEN after `--record` | SIGNOFF FAIL: 22 pass, record failed, 7 open; OPEN after `--record` |
+| Update interval, slowest run (`bench_max_update_interval_cycles`) | at most 2 | 2 in every run | RTL of the frozen design |
+| Release interval, slowest run (`bench_max_release_interval_cycles`) | at most 1 | 1 in every run that times a back-to-back release | RTL of the frozen design |
+| BAR latency, slowest run (`bench_max_bar_latency_cycles`) | at most 7 | 7 in every run | RTL of the frozen design |
+| Bench, coverage, mutants | all runs pass; 90% of lines and branches; 85% of 30, 70% of 20 in control | 12 of 12 runs; 98.97% of lines, 98.36% of branches; 29 of 30, and 20 of 20 in control after sign-off set mutant 93 aside by its own rule and drew another; survivor 22 is argued equivalent in the specification (Verification); from the `--record` run on the cases of `45d370c` | RTL of the frozen design |
+| Banned-class cells | none after the ECO, at most 8% changed | 875 in the routed netlist | 0 left, 6.56% changed |
+| Detailed route | clean | 248,720 router violations after one iteration; sign-off: 37,073 markers, 73,833 shorts, no opens | 495,663 after the reroute; 39,634 markers, 112,428 shorts, no opens |
+| DRC, antennas | clean | 54,222 DRC violations, 939 antenna nets | 123,624, 850 |
+| LVS | clean | 865 shorts and 121,854 wires on the SRAMs' inner met1, no opens | 792 shorts and 261,432 wires on the SRAMs' inner met1, no opens |
+| Extracted setup, 5% OCV | met | core_clk -11.224 ns at ss_100C_1v60 at 2,162 endpoints, no repair after the tree; -0.093 ns at tt_025C_1v80 at 1 endpoint (the defragmentation stage's generation compare); output setup -6.701 ns at `msdu_tdata[27]` | -12.772 ns at 2,232 endpoints on the updated kit, -0.857 ns at tt_025C_1v80 (513 endpoints); output setup -7.415 ns at `msdu_tdata[28]` |
+| Extracted hold | met | -2.888 ns (func and shift, ss), -1.045 ns (func, ff); removal and pulse width met | func -0.762 ns at ss (2 endpoints), -0.501 ns at tt (58), -0.291 ns at ff (11); shift -0.762 ns at ss |
+| Port skew, clock-pin slew | 0.5 ns at port registers, 150 ps at tt_025C_1v80 | core_clk 0.606 ns (40 of 666 over), rx_clk 0.158 ns; 1,743 ps on 1,845 of 9,597 pins | 0.577 ns (47 over), rx_clk 0.190 ns; 1,677 ps on 3,081 pins |
+| Slew and capacitance | Liberty and SDC limits | 1,651 and 479 pins over at ss_100C_1v60, on detoured nets | 1,131 and 227 |
+| Static IR drop | at most 3% per rail | 0.112% VDD, 0.125% VSS (estimate) | 0.100%, 0.118% (estimate) |
+| Power, workload | reported | 80.72 mW at tt_025C_1v80 (estimate) | 81.51 mW (estimate) |
+| `equiv`, `rtl` checks | proof and random runs agree | both pass; 32 of 9,645 register next states rest on 64 random runs, none differs | both pass |
+| Whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL in the run (bench, coverage, mutants and gatesim on the `counters` cases of `abebe82`, and record); SIGNOFF OPEN after `--record` on the same build with the cases of `45d370c`: 21 pass, 7 open | SIGNOFF FAIL: 22 pass, record failed, 7 open; not run again with `--record` |
 
 ## What is closed and what is open
 
@@ -77,8 +83,16 @@ Closed:
   one-bank release walk (`make queue-walk`).
 - The RTL at full size with its nine SRAMs. It meets the update, release and BAR figures in
   every run (2, 1, 7), with coverage and mutants above their bars.
+- Nine defects at the ports, each mended in the RTL with a scenario in the `resets`, `teardown`,
+  `window` or `counters` run that fails before the mend: a core reset asserted again right
+  after its release (`51db815`), a set-up cut by a lite reset (`e62cfc6`), a fragment of a
+  torn-down agreement (`e12c2c6`), the lookup taken at the TID word (`83d2c2a`), a generation
+  that comes round under a waiting update (`70fbf73`, `runs/bench_1_generation.rst`), a store
+  into a flushed slot, an update judged before its agreement's walk has moved the window and a
+  timeout against a move (`f086fd9`), and a counter read that misses an owed walk count
+  (`4326ec5`, `41c02f0`).
 - The outline from the 48% rule, the constraints of both modes, and every flow stage from
-  synthesis to GDS and the hand-off views, run end to end from a clean checkout of `d83915b`,
+  synthesis to GDS and the hand-off views, run end to end from a clean checkout of `abebe82`,
   the reworked tree stage, its `rx_clk` balancing, port-register lengthening and the `shift_hold`
   stage among them.
 - The scan shift simulation, the four-state check, the floorplan and scan check, the feed-point
@@ -87,93 +101,103 @@ Closed:
   ECO's check against the frozen database (`make check-eco`, with its failing copies) and its
   sign-off configuration (`signoff/faience_rro_eco.toml`).
 - The hand-off views of both designs (`make handoff`, `make handoff-eco`) and the integration
-  notes (`doc/integration.rst`, whose figures name the release 1.1 run).
-- In the run on `d83915b`, the checks design, size, bench, coverage, mutants, gatesim, equiv,
-  rtl, structure, crossings, placement, macros, grid, power, IR drop, corners, parasitics, sdc,
-  constrained, exceptions and goals on both designs, and frozen on the ECO; and every other step
-  of `make signoff`: four-state and scan shift on both netlists, the ECO with `check-eco` and its
-  failing cases, and the feed points of both designs. `rx_clk` port skew is met on both designs,
-  and so is the ECO's functional hold at ss_100C_1v60.
-- The tree stage's lengthening fault of the run on `aa240a2`, mended in `329fb08`: from a clean
-  checkout no register-tree net sits behind one buffer for a port register. The ECO's
-  legalization placed every cell at its second try in the runs on `cd9a250`, `39030b3` and
-  `d83915b`, so the third try of `6dda85c` was not exercised.
+  notes (`doc/integration.rst`, whose figures name the sixth run).
+- In the run on `abebe82` and the frozen design's `--record` run, the checks design, size, bench,
+  coverage, mutants, gatesim, equiv, rtl, structure, crossings, placement, macros, grid, power, IR
+  drop, corners, parasitics, sdc, constrained, exceptions and goals on both designs, and frozen on
+  the ECO; and every other step of `make signoff`: four-state and scan shift on both netlists,
+  the ECO with `check-eco` and its failing cases, and the feed points of both designs. `rx_clk`
+  port skew is met on both designs.
 
-Failed in the run on `d83915b` and recorded since:
+Failed in the run on `abebe82`:
 
-- record, on both designs: setup, hold, cell area, wire length and the timed endpoints moved from
-  the recorded figures, and on the ECO also the change share. They were recorded from the run's
-  build with `signoff run --record`, which then gave SIGNOFF OPEN on both.
+- bench, coverage, mutants and gatesim on the frozen design, on the `counters` cases of
+  `abebe82`, whose timeout read fails on the merged engine. The cases of `41c02f0` pass them on
+  the same build (`--record` run).
+- record, on both designs: setup, hold, cell area, wire length and the excepted endpoints moved
+  from the recorded figures, and on the ECO also the change share. The frozen design's figures
+  were recorded with `signoff run --record`, which then gave SIGNOFF OPEN; the ECO's were not.
 
 Open, each in `signoff/pending` with its figure, cause, best attempts and records, in the order of
-that file. The figures come from the run on `d83915b`, whose record
-(`runs/signoff_5_clean_checkout.rst`) holds the rest of each. Items 1 to 7 and 12 to 18 wait on
+that file. The figures come from the run on `abebe82`, whose record
+(`runs/signoff_6_clean_checkout.rst`) holds the rest of each. Items 1 to 7 and 12 to 18 wait on
 item 8, the global route.
 
-1. Detailed route (`faience_rro:routing`): 208,566 router violations after one iteration, and
-   36,591 markers and 65,143 shorts by sign-off's checker, no opens. Four iterations on `c028cf7`
+1. Detailed route (`faience_rro:routing`): 248,720 router violations after one iteration, and
+   37,073 markers and 73,833 shorts by sign-off's checker, no opens. Four iterations on `c028cf7`
    still left 100,421 (`runs/route_5_row_route.rst`).
-2. Antennas (`faience_rro:antenna`): 949 nets. Antenna repair runs only on a route without
+2. Antennas (`faience_rro:antenna`): 939 nets. Antenna repair runs only on a route without
    violations.
-3. DRC (`faience_rro:drc`): 43,930 violations, most of them metal spacing (m1.2 18,722, m2.2
-   11,757).
-4. LVS (`faience_rro:lvs`): 979 shorts and 112,912 wires touching the SRAMs' inner met1, no opens.
-5. Extracted slack (`faience_rro:slack`): `core_clk` setup -9.574 ns at ss_100C_1v60 at 1,807
-   endpoints (met at tt_025C_1v80, +0.396 ns), output setup -4.201 ns at `msdu_tdata[28]`, hold
-   -1.728 ns at ss and -0.647 ns at ff_n40C_1v95, on detoured nets and with no repair after the
-   tree.
-6. Clocks (`faience_rro:clocks`): `core_clk` port skew 0.518 ns against 0.5 (1 of 666 port
-   registers) and clock-pin slew 542.8 ps against 150 on 1,911 of 9,545 pins. Every port register
-   lies within 0.26 ns of its clock's mean at the tree, so the rest comes from detoured clock
-   wires. The tries in the tree stage are in `runs/cts_1_port_registers.rst`,
+3. DRC (`faience_rro:drc`): 54,222 violations, most of them metal spacing (m1.2 21,439, m2.2
+   14,326).
+4. LVS (`faience_rro:lvs`): 865 shorts and 121,854 wires touching the SRAMs' inner met1, no opens.
+5. Extracted slack (`faience_rro:slack`): `core_clk` setup -11.224 ns at ss_100C_1v60 at 2,162
+   endpoints and -0.093 ns at tt_025C_1v80 at one (the defragmentation stage's generation
+   compare, met at tt in release 1.1), output setup -6.701 ns at `msdu_tdata[27]`, hold -2.888
+   ns at ss and -1.045 ns at ff_n40C_1v95, on detoured nets and with no repair after the tree.
+6. Clocks (`faience_rro:clocks`): `core_clk` port skew 0.606 ns against 0.5 (40 of 666 port
+   registers) and clock-pin slew 1,743 ps against 150 on 1,845 of 9,597 pins. The tree stage
+   placed every port register within its limit on placement parasitics, so the rest comes from
+   detoured clock wires. The tries in the tree stage are in `runs/cts_1_port_registers.rst`,
    `runs/cts_2_tree_sizing.rst` and `runs/area_1_growth.rst`.
-7. Slew and capacitance (`faience_rro:electrical`): 1,841 and 555 pins over at ss_100C_1v60, on
+7. Slew and capacitance (`faience_rro:electrical`): 1,651 and 479 pins over at ss_100C_1v60, on
    detoured nets. Every data port and the scan ports have their buffer.
-8. Global route after the tree (`route_overflow`): 37,487 at 78.59% usage. The cut budget
-   (`make cut-budget`) puts the streets beside F and B, the channel between D0 and D1 and the
-   strip below D2 at up to twice their supply, so 646 nets run across an SRAM, where every signal
-   layer is blocked. Best attempts: the update queue's words in descriptor rows (44,413 to
-   37,487, kept), the tree sized to its loads (48,289 to 44,413, kept), and three floorplans drawn
-   from the budget, each rated worse and each overflowing more after the tree in one start
-   (band SRAMs turned at the band's ends 40,634, staging banks in one row 74,889, B beside C
-   69,039; `runs/floorplan_1_candidates.rst`), against a spread of 37,487 to 39,048 for
-   today's floorplan over three placement densities. A turned SRAM does not route clean
+8. Global route after the tree (`route_overflow`): 45,547 at 81.70% usage on `abebe82`, against
+   37,487 on `d83915b`. The cut budget of release 1.1 puts the streets beside F and B, the channel
+   between D0 and D1 and the strip below D2 at up to twice their supply, so 752 nets run across
+   an SRAM (646 on `d83915b`), where every signal layer is blocked. Best attempts: the update
+   queue's words in descriptor rows (44,413 to 37,487, kept), the tree sized to its loads (48,289
+   to 44,413, kept), and three floorplans drawn from the budget, each rated worse and each
+   overflowing more after the tree in one start (band SRAMs turned at the band's ends 40,634,
+   staging banks in one row 74,889, B beside C 69,039; `runs/floorplan_1_candidates.rst`),
+   against a spread of 37,487 to 39,048 for today's floorplan over three placement densities on
+   the release 1.1 netlist. A turned SRAM does not route clean
    (`runs/floorplan_2_turned_sram.rst`). Every attempt and its record is listed in `runs/runs.rst`.
-9. Density above the band SRAMs (`floorplan.density_above_*`): 7 of 17 regions above the plan's
-   60% before the tree, worst above B 68.0% (above F 65.0%, above C 64.2%). The band holds nearly
+9. Density above the band SRAMs (`floorplan.density_above_*`): 7 of 16 regions above the plan's
+   60% before the tree, above F 66.5%, above B 68.1% and above C 63.9%. The band holds nearly
    all cells once the channels between row SRAMs are held to half. The queue words in descriptor
    rows took it from 9 regions to 7 (kept), units seeded in their planned areas gave 10 and
    routability-driven placement 8 (`runs/place_10_unit_seeds.rst`,
    `runs/place_11_routability.rst`).
-10. Density below them (`floorplan.density_below_*`): below F 63.7%, below B 66.0%.
-11. Density of the band (`floorplan.density_band_*`): band 2 between F and B 64.8%, band 3 62.3%.
-12. ECO detailed route (`faience_rro_eco:routing`): 351,186 router violations after one iteration
-    of the reroute of 8,602 nets, and 36,689 markers and 90,102 shorts, no opens.
-13. ECO antennas (`faience_rro_eco:antenna`): 790 nets.
-14. ECO DRC (`faience_rro_eco:drc`): 89,495 violations.
-15. ECO LVS (`faience_rro_eco:lvs`): 913 shorts and 218,870 wires touching the SRAMs' inner met1,
+10. Density below them (`floorplan.density_below_*`): below F 64.1%, below B 69.0%.
+11. Density of the band (`floorplan.density_band_*`): band 2 between F and B 64.4%, band 3 62.4%.
+12. ECO detailed route (`faience_rro_eco:routing`): 495,663 router violations after one iteration
+    of the reroute of 10,257 nets, and 39,634 markers and 112,428 shorts, no opens.
+13. ECO antennas (`faience_rro_eco:antenna`): 850 nets.
+14. ECO DRC (`faience_rro_eco:drc`): 123,624 violations.
+15. ECO LVS (`faience_rro_eco:lvs`): 792 shorts and 261,432 wires touching the SRAMs' inner met1,
     no opens.
-16. ECO slack on the updated kit (`faience_rro_eco:slack`): setup -10.969 ns at 2,128 endpoints,
-    output setup -2.762 ns, functional hold -0.172 ns at tt_025C_1v80 and -0.021 ns at
-    ff_n40C_1v95 (met at ss), and shift hold -0.201 ns at ss and -0.463 ns at tt.
-17. ECO clocks (`faience_rro_eco:clocks`): `core_clk` port skew 0.562 ns (2 of 666) and
-    clock-pin slew 477.0 ps on 3,199 pins.
-18. ECO slew and capacitance (`faience_rro_eco:electrical`): 1,097 and 173 pins over at
+16. ECO slack on the updated kit (`faience_rro_eco:slack`): setup -12.772 ns at 2,232 endpoints
+    and -0.857 ns at tt_025C_1v80, output setup -7.415 ns, functional hold -0.762 ns at ss,
+    -0.501 ns at tt and -0.291 ns at ff_n40C_1v95, and shift hold -0.762 ns at ss.
+17. ECO clocks (`faience_rro_eco:clocks`): `core_clk` port skew 0.577 ns (47 of 666) and
+    clock-pin slew 1,677 ps on 3,081 pins.
+18. ECO slew and capacitance (`faience_rro_eco:electrical`): 1,131 and 227 pins over at
     ss_100C_1v60.
 
 Also open, though no sign-off check fails on them:
 
-- Setup after the tree misses by 0.330 ns at 7 endpoints, worst at a read-address pin of D1
-  (placement parasitics). The tree misses the plan's insertion of about 3 ns (the stage's target
-  4.14 ns), a third of the old tree's area (50%) and 0.25 m of clock wire (0.330 m).
+- Setup after the tree misses by 0.088 ns at 4 endpoints (placement parasitics). The tree misses
+  the plan's insertion of about 3 ns (the stage's target 4.19 ns), a third of the old tree's area
+  (49%) and 0.25 m of clock wire (0.313 m).
 - Mutant 22 survives. The specification (Verification) argues it equivalent, and sign-off's
   analysis does not finish. Mutant 93, the other one argued there, is set aside by sign-off's own
   rule, without a proof.
+- Weaknesses of the mends, from their tests and from reading the RTL: the teardown response is
+  held only at the eighth teardown counted from a mark, not at every one, because two existing
+  scenarios set up an agreement while its own MPDUs wait for held handles
+  (`runs/bench_1_generation.rst`); the core reset bridge counts a peer's acknowledge as seen low
+  after 15 core cycles, which rests on the stated clock periods; a lite reset cannot end while an
+  agreement command waits, for example on `desc_tready`; a repeated SN of an agreement whose
+  release runs now waits in the hold register and holds the updates behind it, which the rate
+  figures do not measure; the timeout-against-move scenario tests the timeout-first order only;
+  a counter read does not wait for an update that is still in the engine's hold register, nor for
+  one decided in the cycle before it arrives.
 
 The route's overflow has seven attempts at its causes on record, three floorplans drawn from the
 cut budget and the stock-mapped netlist on the best of them, and the density three, and every
-other open item waits on that route. So the release, the ECO and the hand-off views go on from
-the best routed database, that of release 1.1 on `d83915b`, and the block is not signed off.
+other open item waits on that route. So the ECO and the hand-off views go on from the best routed
+database of the present RTL, that of the sixth run on `abebe82`, and the block is not signed off.
 
 ## Layout of the repository
 
@@ -207,8 +231,9 @@ update queue's rate test, the flow through global placement, scan stitching and 
 and scan check, the check of clock gates enabled from input ports, the kit update's test and the
 four-state check, each of the project's checks with its failing case. The full build to GDS, the
 ECO, the hand-off views of both designs and the whole sign-off run of both is `make signoff`,
-which runs outside CI. It took 2 hours 45 minutes at `THREADS=8` in the run on `d83915b`, 1 hour
-39 minutes of it to the frozen design's sign-off. While the global
+which runs outside CI. It took about 5 hours 45 minutes at `THREADS=8` in the run on `abebe82`,
+3 hours 23 minutes of it to the frozen design's sign-off (2 hours 45 minutes and 1 hour 39
+minutes on `d83915b`, whose route overflowed less). While the global
 route overflows it needs `ALLOW_ROUTING_FAULTS=1` and a bound such as `ROUTE_ITERATIONS=1`. Each
 of its steps runs even when an earlier one fails, and `build/reports/signoff_steps.txt` lists
 their verdicts.
