@@ -544,7 +544,8 @@ it, by the count of edges after the handshake edge given here:
 
 An ``AGR_CMD`` write that must flush held MPDUs answers once their descriptors have left, so it
 waits for ``desc_tready``. Table reads wait for timeout moves and commands in the engine. Under
-update traffic a read of ``AGR_TA_LO`` or ``AGR_TA_HI`` waits for an update slot that no update
+update traffic a read of ``AGR_CFG`` or ``AGR_STATUS`` can be answered one edge later (edge 4),
+and a read of ``AGR_TA_LO`` or ``AGR_TA_HI`` waits for an update slot that no update
 takes, at most 16 slots (32 core cycles). A counter read waits for the counts of the release
 walks that were open when it came and then for a core cycle in which the engine issues no
 increment. The engine issues one in every cycle while it takes an update every two cycles and
