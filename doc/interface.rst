@@ -356,14 +356,24 @@ for every fragment of a defragmented MSDU and for held SNs with holes between th
 descriptors that leave in between, such as discards, take cycles of their own. For example, with
 the window at SN 1 and SNs 4, 8 to 60 held, a BAR to SN 64 gives its 15 descriptors in 15
 consecutive cycles, also while MPDUs of other agreements are stored one every two cycles.
-Both rates hold together, whatever the agreements and SNs, except while an update waits as
+Both rates hold together, whatever the agreements and SNs, except where an update waits as
 described next.
 
 An update whose SN lies 64 or more past its agreement's oldest unreleased SN waits until the
-release of that slot has left, so a slot is never overwritten. An update of an agreement whose
-timeout move is queued or running, and an MPDU whose SN is already held by an agreement that has
-a release running or queued, wait until that release has ended. While an update waits, later
-updates wait behind it.
+release of that slot has left, so a slot is never overwritten. Later updates wait behind it.
+
+Two kinds of update wait for a release of their own agreement: a BAR or MPDU that would move the
+window of an agreement whose timeout move is queued or running, and an MPDU whose SN is already
+held by an agreement that has a release running or queued. One such update at a time waits aside,
+and updates of other agreements go on at the rate above. An update of its own agreement waits
+behind it, and so does every update that arrives after that one. An MPDU whose SN stays held
+leaves as ``DISCARD_DUP`` in a cycle that no other discard takes, once the release has stopped
+short of it. Any other waiting update takes an update slot of its own after the release has
+ended. A second such update, of another
+agreement, that arrives while the first still waits holds up every later update until its own
+release has ended. For example, with SN 1 to 40 and 42 to 60 held, an A-MPDU that carries SN 0
+and a retry of SN 50 releases SN 0 to 40 while MPDUs of other agreements are still taken one
+every two cycles, and the retry leaves as ``DISCARD_DUP`` before the release has ended.
 
 Defragmentation
 ---------------

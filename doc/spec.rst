@@ -437,17 +437,34 @@ immediate restart. Teardown moves the window start past the newest held SN, rele
 with ``FLUSH_TEARDOWN``, and its response waits while the update queue holds it back (Update
 queue).
 
-Cycle A judges an update against the table's window start, which a running or queued walk of
-the agreement may still move. A timeout walk finds its target only as it runs, so an update of an
-agreement with a timeout walk waits in the hold register until that walk has ended. A store that
-finds its bit set while a walk of its agreement runs or waits may repeat an SN that the walk
+Cycle A judges an update against the table's window start, which a running or queued walk of the
+agreement may still move. A timeout walk finds its target only as it runs, so a BAR or data SN
+that would move the window of an agreement with a timeout walk waits until that walk has ended. A
+store or an old SN gives the same outcome before or after the timeout move, so it goes on. A store
+that finds its bit set while a walk of its agreement runs or waits may repeat an SN that the walk
 releases, or meet a bit of the previous lap that the walk has decided but not yet cleared. Such a
-store changes no bit and gives no descriptor or count. It goes back into the hold register in its
-cycle B, waits there until no walk of its agreement runs or waits, and is then judged again. For
-example, with SN 1 to 8 held at window start 0, an A-MPDU that carries SN 0 and a retry of SN 5
-gives the retry ``DISCARD_OLD`` after the walk has moved the window to SN 9. The hold register is
-loaded from the store stage in every cycle B whose store belongs to an agreement with a walk, so
-only the late duplicate test reaches ``hold_valid``.
+store changes no bit and gives no descriptor or count yet.
+
+Both kinds wait in the park register, which holds one update and leaves the input open to other
+agreements. An update of the parked update's agreement stays at the input, which keeps the order
+within the agreement, and the updates behind it stay there too. A move is parked in cycle A, and
+a store in its cycle B from the store stage, so only the late duplicate test reaches
+``park_valid``. The engine also notes whether a walk has decided the store's bit, from the walk's
+mask of decided bits when the store is parked and from each later decision. A store whose bit no
+walk decided is a duplicate once no walk of the agreement waits and its walk, if any, has run
+onto a hole in order. Such a walk decides no further bit, because every later store of the
+agreement stays at the input, and its stop waits only for room in the sequencer. The duplicate
+leaves as ``DISCARD_DUP``, counted as a duplicate, in the next cycle whose immediate descriptor
+and update count are free. That is a cycle B without a store, or a cycle A whose update gives no
+discard and no BAR count while the sequencer's immediate queue has room for two more, because
+that update can still add a duplicate in its cycle B. A move, or a store whose bit a walk
+decided, goes into the hold register once no walk of its agreement runs or waits, and is judged
+again in the next cycle A, which takes that update slot. For example, with SN 1 to
+8 and 10 to 30 held at window start 0, an A-MPDU that carries SN 0, a retry of SN 5 and a retry of
+SN 20 gives the first retry ``DISCARD_OLD`` after the walk has moved the window to SN 9. The
+second waits at the input behind the first and is then judged at once as ``DISCARD_DUP``. A store
+or move that must wait while the park register is full waits in the hold register instead, and
+every later update waits behind it.
 
 Set-up writes the agreement in two steps. While the agreement is invalid and no walk of it is
 left, the engine takes TA, TID, size and timeout from the staging registers one register a step

@@ -28,6 +28,7 @@ module release_sequencer
   input  logic [2:0]                immediate_defrag_ctx,
   input  logic [3:0]                immediate_frag_last,
   output logic                      immediate_space,
+  output logic                      immediate_idle,
 
   input  logic                      defrag_desc_valid,
   output logic                      defrag_desc_ready,
@@ -260,6 +261,9 @@ module release_sequencer
   assign issue_open = credit && !expand_active;
   assign take_fragment = credit && expand_active;
   assign take_immediate = issue_open && immediate_count != 2'd0;
+
+  // room for two more immediate descriptors by the end of this cycle
+  assign immediate_idle = immediate_count == 2'd0 || (immediate_count == 2'd1 && issue_open);
   assign take_discard = issue_open && immediate_count == 2'd0 && defrag_desc_valid;
   assign release_turn = issue_open && immediate_count == 2'd0 && !defrag_desc_valid;
   assign take_release = release_turn && head_valid;

@@ -103,6 +103,7 @@ module reorder_core
   logic [2:0]             immediate_defrag_ctx;
   logic [3:0]             immediate_frag_last;
   logic                   immediate_space;
+  logic                   immediate_idle;
 
   // slot entries
   logic                   slot_write_valid;
@@ -173,6 +174,7 @@ module reorder_core
     .immediate_defrag_ctx  (immediate_defrag_ctx),
     .immediate_frag_last   (immediate_frag_last),
     .immediate_space       (immediate_space),
+    .immediate_idle        (immediate_idle),
     .slot_write_valid      (slot_write_valid),
     .slot_write_index      (slot_write_index),
     .slot_write_entry      (slot_write_entry)
@@ -223,6 +225,7 @@ module reorder_core
     .immediate_defrag_ctx (immediate_defrag_ctx),
     .immediate_frag_last  (immediate_frag_last),
     .immediate_space      (immediate_space),
+    .immediate_idle       (immediate_idle),
     .defrag_desc_valid    (defrag_desc_valid),
     .defrag_desc_ready    (defrag_desc_ready),
     .defrag_desc          (defrag_desc),

@@ -66,6 +66,7 @@ module reorder_engine
   output logic [2:0]                          immediate_defrag_ctx,
   output logic [3:0]                          immediate_frag_last,
   input  logic                                immediate_space,
+  input  logic                                immediate_idle,
 
   output logic                                slot_write_valid,
   output logic [AGR_FIELD_W+5:0]              slot_write_index,
@@ -262,6 +263,10 @@ module reorder_engine
   logic                   hold_valid;
   logic                   hold_retry;
   update_t                hold;
+  logic                   park_valid;
+  logic                   park_move;
+  logic                   park_stale;
+  update_t                park;
   logic                   stage_valid;
   logic                   stage_walked;
   update_t                stage;
@@ -277,7 +282,7 @@ module reorder_engine
   // The idle test comes from a register, because the slot phase reaches nearly every
   // decision. An engine that had no work, took no update and saw no command or timeout in
   // the last cycle still has no work, so the register only misses the first idle cycle.
-  assign idle_next = !stage_valid && !walk_active && entry_count == '0 && !clear_valid && !hold_valid
+  assign idle_next = !stage_valid && !walk_active && entry_count == '0 && !clear_valid && !hold_valid && !park_valid
                   && command_state == COMMAND_IDLE && !evaluate && !cmd_valid && expired == '0
                   && !table_rd_request;
 
@@ -375,7 +380,9 @@ module reorder_engine
   logic                   walk_here;
   logic                   entry_here;
   logic                   timeout_here;
-  logic                   walk_wait;
+  logic                   retry_wait;
+  logic                   move_wait;
+  logic                   timeout_wait;
   logic                   agreement_ready;
   logic                   no_handle;
   logic [1:0]             lag_high;
@@ -393,6 +400,8 @@ module reorder_engine
   logic                   extend_push;
   logic                   no_agreement_now;
   logic                   hold_next;
+  logic                   park_block;
+  logic                   park_take;
   logic                   move_now;
   logic [SN_W-1:0]        move_target;
   logic [6:0]             move_end;
@@ -404,8 +413,12 @@ module reorder_engine
   assign current = hold_valid ? hold : update;
   assign sn = current.info.sn;
   assign space_ok = entry_space && immediate_space;
-  assign update_ready = cycle_a && !hold_valid && space_ok && !setup_go && !(word_pending && word_force);
-  assign evaluate = cycle_a && space_ok && (hold_valid || update_valid) && !setup_go
+
+  // An update of the parked update's agreement stays at the input behind it. Updates of other
+  // agreements go on.
+  assign park_block = park_valid && update.info.agr_index == park.info.agr_index;
+  assign update_ready = cycle_a && !hold_valid && !park_block && space_ok && !setup_go && !(word_pending && word_force);
+  assign evaluate = cycle_a && space_ok && (hold_valid || (update_valid && !park_block)) && !setup_go
                  && !(word_pending && word_force);
 
   always_comb begin
@@ -464,29 +477,33 @@ module reorder_engine
   assign entry_here = |(entry_agreements & select);
   assign no_handle = current.no_msdu || !current.info.has_body;
 
-  // A timeout walk finds its target only as it runs, and a store that found its bit set while
-  // a walk of its agreement runs or waits may repeat an SN that the walk releases. Either
-  // update waits in the hold register until those walks have ended, and is then judged
-  // against the window they left.
-  assign walk_wait = timeout_here || (hold_valid && hold_retry && (walk_here || entry_here));
-  assign agreement_ready = agreement_ok && !walk_wait;
+  // A timeout walk finds its target only as it runs, so a BAR or data SN that would move the
+  // window of an agreement with a timeout walk waits until the walk has ended. A store or an
+  // old SN gives the same outcome before or after the move and goes on. A retried store in the
+  // hold register waits there for every walk of its agreement.
+  assign retry_wait = hold_valid && hold_retry && (walk_here || entry_here);
+  assign agreement_ready = agreement_ok && !retry_wait;
+  assign move_wait = timeout_here && !behind && !lagging && (is_bar ? !at_start : !in_window);
 
   assign pending_agr = current.info.agr_index;
   assign pending_slot = sn[5:0];
 
-  assign bar_move = evaluate && agreement_ready && is_bar && !at_start && !behind && !lagging;
+  assign bar_move = evaluate && agreement_ready && is_bar && !at_start && !behind && !lagging && !timeout_here;
   assign bar_hold = evaluate && agreement_ready && is_bar && !at_start && !behind && lagging;
-  assign bar_count = evaluate && agreement_ready && is_bar && !bar_hold;
+  assign bar_count = evaluate && agreement_ready && is_bar && !bar_hold && !move_wait;
   assign data_ok = evaluate && agreement_ready && !is_bar;
   assign data_old = data_ok && behind;
-  assign data_advance = data_ok && !behind && !in_window && !lagging;
+  assign data_advance = data_ok && !behind && !in_window && !lagging && !timeout_here;
   assign data_lag_hold = data_ok && !behind && !in_window && lagging;
-  assign candidate = data_ok && !behind && (in_window || !lagging);
+  assign candidate = data_ok && !behind && (in_window || (!lagging && !timeout_here));
+  assign timeout_wait = evaluate && agreement_ready && move_wait;
   assign store_now = candidate && head_room && !pending_hit;
   assign store_hold = candidate && !(head_room && !pending_hit);
   assign extend_push = store_now && at_start && !walk_here && !entry_here;
   assign no_agreement_now = evaluate && !agreement_ok && !is_bar;
-  assign hold_next = bar_hold || data_lag_hold || store_hold || (agreement_ok && walk_wait);
+  assign park_take = timeout_wait && !park_valid;
+  assign hold_next = bar_hold || data_lag_hold || store_hold || (agreement_ok && retry_wait)
+                  || (timeout_wait && park_valid);
 
   // An advance puts the window end at SN itself.
   assign move_now = bar_move || data_advance;
@@ -499,27 +516,49 @@ module reorder_engine
   // the empty word costs no read slot.
   assign skip_first = !sel_used[sel_rh[5]] && sn[SN_W-1:5] != sel_rh[SN_W-1:5];
 
-  // hold and store stage
+  // hold, park and store stage
   logic         hold_clock;
+  logic         park_clock;
   logic         stage_clock;
   logic         store_retry;
   logic         retry_load;
+  logic         park_release;
+  logic         park_emit;
   logic [A-1:0] stage_select;
+  logic [A-1:0] park_select;
+  logic         park_walked;
+  logic         park_due;
+  logic         park_settle;
+  logic         walk_halted;
+  logic         park_emit_a;
+  logic         park_emit_b;
+  logic         park_decided;
+  logic         park_seen;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       hold_valid <= 1'b0;
       hold_retry <= 1'b0;
+      park_valid <= 1'b0;
       stage_valid <= 1'b0;
       stage_walked <= 1'b0;
     end else begin
       if (evaluate) begin
         hold_valid <= hold_next;
-        hold_retry <= hold_retry && walk_wait;
+        hold_retry <= hold_retry && retry_wait;
       end
-      if (store_retry) begin
+      if (store_retry && park_valid) begin
         hold_valid <= 1'b1;
         hold_retry <= 1'b1;
+      end
+      if (park_release) begin
+        hold_valid <= 1'b1;
+        hold_retry <= 1'b0;
+      end
+      if (park_release || park_emit) begin
+        park_valid <= 1'b0;
+      end else if (!park_valid) begin
+        park_valid <= park_take || store_retry;
       end
       if (cycle_a) begin
         stage_valid <= store_now;
@@ -532,32 +571,37 @@ module reorder_engine
 
   // The hold register takes every update offered while it holds none, so its gate sees only
   // registers. Whether the update stays is decided late in cycle A and reaches hold_valid alone.
-  // In the same way a store of an agreement with a walk takes the hold register back in cycle
-  // B, which is always free then, and only the late duplicate test reaches hold_valid.
+  // In the same way a store of an agreement with a walk is copied in cycle B, which is always
+  // free then, and only the late duplicate test reaches park_valid or hold_valid.
   assign retry_load = cycle_b && stage_valid && stage_walked;
 
   always_comb begin
     for (int index = 0; index < A; index++) begin
       stage_select[index] = stage.info.agr_index == AGR_FIELD_W'(index);
+      park_select[index] = park.info.agr_index == AGR_FIELD_W'(index);
     end
   end
 
   clock_gate u_hold_gate (
     .clk         (clk),
-    .enable      ((update_valid && !hold_valid) || retry_load),
+    .enable      ((update_valid && !hold_valid) || (retry_load && park_valid) || park_release),
     .test_enable (test_enable),
     .gated_clk   (hold_clock)
   );
 
   always_ff @(posedge hold_clock) begin
-    if (retry_load) begin
+    if (retry_load && park_valid) begin
       hold <= stage;
       hold_select <= stage_select;
+    end else if (park_release) begin
+      hold <= park;
+      hold_select <= park_select;
     end else begin
       hold <= update;
       hold_select <= update_select;
     end
   end
+
 
   clock_gate u_stage_gate (
     .clk         (clk),
@@ -803,6 +847,20 @@ module reorder_engine
       immediate_defrag = stage.defrag;
       immediate_defrag_ctx = stage.defrag_ctx;
       immediate_frag_last = stage.frag_count;
+    end else if (park_emit) begin
+      immediate_valid = 1'b1;
+      immediate_desc.amsdu = park.info.amsdu;
+      immediate_desc.more_frag = park.info.more_frag;
+      immediate_desc.no_handle = park.no_msdu || !park.info.has_body;
+      immediate_desc.status = STATUS_DISCARD_DUP;
+      immediate_desc.agr_index = park.info.agr_index;
+      immediate_desc.tid = park.info.tid;
+      immediate_desc.fn = park.info.fn;
+      immediate_desc.sn = park.info.sn;
+      immediate_desc.handle = park.handle;
+      immediate_defrag = park.defrag;
+      immediate_defrag_ctx = park.defrag_ctx;
+      immediate_frag_last = park.frag_count;
     end else begin
       // The fields are taken whether or not the update is discarded, because the sequencer
       // clocks a free slot in every cycle and counts it only with immediate_valid.
@@ -2067,7 +2125,7 @@ module reorder_engine
 
   assign cmd_in_range = |cmd_select;
   assign command_known = cmd_in_range && cmd_setup != cmd_teardown;
-  assign cmd_busy = hold_valid || (walk_active && walk_agr == cmd_agr) || |(entry_agreements & cmd_select);
+  assign cmd_busy = hold_valid || park_valid || (walk_active && walk_agr == cmd_agr) || |(entry_agreements & cmd_select);
   assign command_start = cycle_b && command_state == COMMAND_IDLE && cmd_valid && !cmd_busy && !give_way
                       && !timeout_wanted && cmd_valid_q && entry_space && (fill_done || !fill_wanted);
   assign teardown_now = command_start && command_known && cmd_agr_valid;
@@ -2429,7 +2487,7 @@ module reorder_engine
 
   assign word_pending = table_armed && !table_field[1] && !word_ready && !word_arriving;
   assign word_force = word_wait == 4'd15;
-  assign word_now = cycle_a && word_pending && (word_force || !space_ok || !(hold_valid || update_valid));
+  assign word_now = cycle_a && word_pending && (word_force || !space_ok || !(hold_valid || (update_valid && !park_block)));
   assign table_take = table_armed && cycle_b && !timeout_wanted && !cmd_valid_q
                       && (word_ready || table_field[1]);
 
@@ -2483,6 +2541,65 @@ module reorder_engine
   end
 
   // ---------------------------------------------------------------------------------------
+  // park register
+  // ---------------------------------------------------------------------------------------
+  // The park register keeps one update that waits for the walks of its own agreement without
+  // holding up other agreements: a BAR or data SN that would move a window under a timeout walk
+  // (loaded in cycle A) or a store that found its bit set while a walk of its agreement runs or
+  // waits (loaded in cycle B). Once no walk of the agreement runs or waits, or its walk has
+  // halted, a store whose bit no walk has decided meanwhile is a duplicate and leaves as
+  // DISCARD_DUP in the next cycle whose immediate slot and count are free. A move, or a store
+  // whose bit a walk decided, goes back through the hold register once no walk of its
+  // agreement runs or waits, and is judged again, which costs one update slot.
+  assign park_walked = (walk_active && walk_agr == park.info.agr_index) || |(entry_agreements & park_select);
+  assign park_due = park_valid && !park_walked;
+  assign park_release = cycle_b && park_due && (park_move || park_stale) && !hold_valid && !retry_load;
+
+  // A walk that has run onto a hole in order decides no further bit, because the parked update
+  // keeps every later store of its agreement at the input. Its stop waits only for room in the
+  // sequencer, so the parked store need not wait for it.
+  assign walk_halted = walk_phase == PHASE_EXTEND && word_ok && !available[walk_low];
+  assign park_settle = park_valid && !park_move && !park_stale && !(|(entry_agreements & park_select))
+                    && (!walk_active || walk_agr != park.info.agr_index || walk_halted);
+  assign park_emit_b = cycle_b && park_settle && !stage_valid && immediate_space;
+  assign park_emit_a = cycle_a && park_settle && immediate_idle && !(data_old || no_agreement_now || bar_count);
+  assign park_emit = park_emit_a || park_emit_b;
+
+  // A bit that the walk has decided but not yet cleared belongs to an SN that the walk released,
+  // this one or the one 64 before it.
+  assign park_seen = walk_active && walk_agr == stage_agr
+                  && (walk_mask[stage_word][stage_bit] || (stage_word == current_word && decided[stage_bit]));
+  assign park_decided = walk_active && walk_agr == park.info.agr_index && park.info.sn[5] == current_word
+                     && decided[park.info.sn[4:0]];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      park_move <= 1'b0;
+      park_stale <= 1'b0;
+    end else if (!park_valid) begin
+      park_move <= cycle_a;
+      park_stale <= park_seen;
+    end else if (park_decided) begin
+      park_stale <= 1'b1;
+    end
+  end
+
+  clock_gate u_park_gate (
+    .clk         (clk),
+    .enable      (!park_valid && (cycle_a || retry_load)),
+    .test_enable (test_enable),
+    .gated_clk   (park_clock)
+  );
+
+  always_ff @(posedge park_clock) begin
+    if (cycle_a) begin
+      park <= current;
+    end else begin
+      park <= stage;
+    end
+  end
+
+  // ---------------------------------------------------------------------------------------
   // counter increments
   // ---------------------------------------------------------------------------------------
   // One increment from each update and up to four from each walk record. The update's own
@@ -2511,6 +2628,10 @@ module reorder_engine
     end else if (bar_count) begin
       update_count_load = 1'b1;
       update_count_id_next = CNT_BAR;
+    end else if (park_emit) begin
+      update_count_load = 1'b1;
+      update_count_agr_next = park.info.agr_index;
+      update_count_id_next = CNT_DUP;
     end
   end
 

@@ -188,11 +188,12 @@ Also open, though no sign-off check fails on them:
   scenarios set up an agreement while its own MPDUs wait for held handles
   (`runs/bench_1_generation.rst`); the core reset bridge counts a peer's acknowledge as seen low
   after 15 core cycles, which rests on the stated clock periods; a lite reset cannot end while an
-  agreement command waits, for example on `desc_tready`; a repeated SN of an agreement whose
-  release runs now waits in the hold register and holds the updates behind it, which the rate
-  figures do not measure; the timeout-against-move scenario tests the timeout-first order only;
-  a counter read does not wait for an update that is still in the engine's hold register, nor for
-  one decided in the cycle before it arrives.
+  agreement command waits, for example on `desc_tready`; the timeout-against-move scenario tests
+  the timeout-first order only; a counter read does not wait for an update that is still in the
+  engine's hold or park register, nor for one decided in the cycle before it arrives.
+- The engine parks one update at a time while it waits for a release of its own agreement. An
+  update of that agreement, or a second waiting update of another agreement, holds up the updates
+  behind it until the release has ended, and the rate figures do not measure that case.
 
 The route's overflow has seven attempts at its causes on record, three floorplans drawn from the
 cut budget and the stock-mapped netlist on the best of them, and the density three, and every
