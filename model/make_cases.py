@@ -174,6 +174,14 @@ def handle_run(case, chosen, release=None):
     case.cycles(200)
 
 
+def held_in_ampdus(case, subframes):
+    """MPDUs sent in A-MPDUs of six with their handles held."""
+    case.hold_handles()
+    for start in range(0, len(subframes), 6):
+        send_ampdu(case, subframes[start:start + 6], gap=1, hold=True)
+    wait_mpdus(case)
+
+
 def rewritten_slot(case, stream, others, second="", prefill=4, gap=0, anchor=2, delay=0):
     """SN 64 past an in-order SN takes its descriptor slot while the in-order one still waits on
     the host: desc_tready is low and the prefill fills the output queue. desc_tready rises delay
@@ -704,6 +712,71 @@ def case_window(root):
     expiring.next = 503
 
     check_all(case, [lapped, behind, expiring])
+
+    # Handle runs in which one update must wait for a walk of its own agreement. Every other MPDU
+    # of a run is a retry of a held SN or lies behind its window, so its discard leaves at once,
+    # ahead of the walk, and the run keeps one update a slot only if these updates pass the
+    # waiting one. Each run opens with a few descriptors in consecutive cycles. The waiting
+    # update's own discard may then leave after the walk, while a run held up behind it still
+    # fails.
+    case.handles(2, 6)
+    indices = (19, 20, 21, 22, 23, 9, 11)
+    releasing = Stream(case, indices[0], 7, 0, 0, 64)
+    others = [Stream(case, index, 7, 1 + k, 0, 64) for k, index in enumerate(indices[1:])]
+    case.sync()
+    held = [sn for sn in range(3, 61) if sn != 41]
+    for start in range(0, len(held), 20):
+        send_ampdu(case, [releasing.data(sn, length=16) for sn in held[start:start + 20]], gap=0)
+    send_ampdu(case, [other.data(sn, length=16) for other in others for sn in range(2, 7)], gap=0)
+    case.sync()
+
+    # a retry of a held SN while SN 0 releases SNs 0 to 40
+    subframes = [releasing.data(sn, length=16) for sn in (1, 2, 0)]
+    subframes.append(releasing.data(50, retry=True, length=16))
+    subframes += [other.data(sn, retry=True, length=16) for sn in range(2, 7) for other in others[:4]]
+    subframes += [others[4].data(2, retry=True, length=16), others[5].data(2, retry=True, length=16)]
+    held_in_ampdus(case, subframes)
+    case.cycles(200)
+    case.release_updates(HANDLES_BURST, 2, 6)
+    case.sync()
+    send_ampdu(case, [releasing.bar(64)] + [other.bar(7) for other in others])
+    releasing.next = 64
+    for other in others:
+        other.next = 7
+    case.sync()
+    check_all(case, [releasing] + others)
+
+    # an update while a timeout move releases SNs 1 to 40
+    # desc_tready is held low until the handles come back, so the first FLUSH_TIMEOUT descriptor
+    # waits on desc_ and leaves at the edge that takes the first handle. SN 4000 lies behind the
+    # window before and after the move, so its discard does not depend on their order.
+    case.write(rm.REG_TICK, 1023)
+    timed = Stream(case, indices[0], 8, 0, 0, 64, timeout=16)
+    others = [Stream(case, index, 8, 1 + k, 0, 64) for k, index in enumerate(indices[1:])]
+    case.sync()
+    for start in (1, 21):
+        send_ampdu(case, [timed.data(sn, length=16) for sn in range(start, start + 20)], gap=0)
+    send_ampdu(case, [other.data(sn, length=16) for other in others for sn in range(2, 7)], gap=0)
+    case.sync()
+    case.desc_ready(READY_LOW)
+    subframes = [others[4].data(3000, fn=fn, more_frag=fn < 3, length=16) for fn in range(4)]
+    subframes.append(timed.data(4000, length=16))
+    subframes += [other.data(sn, retry=True, length=16) for sn in range(2, 7) for other in others[:4]]
+    subframes += [others[4].data(2, retry=True, length=16), others[5].data(2, retry=True, length=16)]
+    held_in_ampdus(case, subframes)
+    case.cycles(18 * 1024)
+    case.model.timeout_drain([timed.index])
+    case.collect()
+    case.desc_ready(READY_HIGH)
+    case.release_updates(HANDLES_BURST, 2, 6)
+    case.sync()
+    send_ampdu(case, [other.bar(7) for other in others])
+    timed.next = 41
+    for other in others:
+        other.next = 7
+    case.sync()
+    check_all(case, [timed] + others)
+    case.op(OP_FIGURES, 0, 1)
     case.write_files(root)
     return case
 
