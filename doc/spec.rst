@@ -1246,9 +1246,9 @@ outside ``make model`` shows that it reaches the held move in 484 states. With t
 queue left out of that agreement's store test the model finds the overwrite in 7,083 states,
 while the model without these offers passes it. One case is left out of the status check. The
 model's timeout walk takes a frame that is stored at the window start just after a timeout of
-its agreement has been queued into its own run, with ``FLUSH_TIMEOUT``. The RTL keeps that frame
-in the hold register until the timeout walk has ended and judges it against the window that the
-walk left. The model explores 6.3 million states in about 2.5 minutes on three
+its agreement has been queued into its own run, with ``FLUSH_TIMEOUT``. In the RTL the timeout
+walk finds that frame at its start and releases it and its run ``IN_ORDER`` with no timeout, which
+is the order with the frame first (``test=window``). The model explores 6.3 million states in about 2.5 minutes on three
 threads, or 3.5 minutes on the two that ``make model`` takes by default.
 
 The ``backpressure`` run drives the same case at the ports in 66 trials: window sizes 1, 2, 4,

@@ -711,7 +711,23 @@ def case_window(root):
     case.write(rm.REG_TICK, 0xFFFF)
     expiring.next = 503
 
-    check_all(case, [lapped, behind, expiring])
+    # The same timing with the SN at the window start instead. It is stored while the timeout walk
+    # is queued, and the walk finds it at its start, so the store goes first and no timeout
+    # happens.
+    case.write(rm.REG_TICK, 0)
+    starting = Stream(case, 13, 6, 3, 600, 2, timeout=1)
+    case.sync()
+    case.hold_handles()
+    send_ampdu(case, [starting.data(601, length=20), case.plain_data(station(0x312), 7, length=20),
+                      case.plain_data(station(0x313), 8, length=20), starting.data(600, length=20)], hold=True)
+    wait_mpdus(case)
+    case.cycles(30)
+    case.return_handles(4)
+    case.sync()
+    case.write(rm.REG_TICK, 0xFFFF)
+    starting.next = 602
+
+    check_all(case, [lapped, behind, expiring, starting])
 
     # Handle runs in which one update must wait for a walk of its own agreement. Every other MPDU
     # of a run is a retry of a held SN or lies behind its window, so its discard leaves at once,
