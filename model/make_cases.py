@@ -814,6 +814,44 @@ def case_window(root):
         other.next = 8
     case.sync()
     check_all(case, [retried, timed] + others)
+
+    # Handle runs in which the walk that a waiting update needs is queued behind a long release of
+    # another agreement. SNs 1, 2 and 0 of agreement 20 release its SNs 0 to 63, and the walk of a
+    # BAR of agreement 19 waits until those 64 descriptors have left. A retry of the held SN 50 of
+    # agreement 19 waits for that walk, and the retries of five other agreements follow it.
+    def queued_walk_run(second_retry):
+        first = Stream(case, indices[0], 11, 0, 0, 64)
+        second = Stream(case, indices[1], 11, 1, 0, 64)
+        others = [Stream(case, index, 11, 2 + k, 0, 64) for k, index in enumerate(indices[2:])]
+        case.sync()
+        for start in range(1, 61, 20):
+            send_ampdu(case, [first.data(sn, length=16) for sn in range(start, start + 20) if sn != 41], gap=0)
+        for start in range(3, 64, 20):
+            send_ampdu(case, [second.data(sn, length=16) for sn in range(start, min(start + 20, 64))], gap=0)
+        send_ampdu(case, [other.data(sn, length=16) for other in others for sn in range(2, 7)], gap=0)
+        case.sync()
+        subframes = [second.data(sn, length=16) for sn in (1, 2, 0)] + [first.bar(30)]
+        subframes.append(first.data(50, retry=True, length=16))
+        if second_retry:
+            subframes.append(first.data(52, retry=True, length=16))
+        subframes += [other.data(sn, retry=True, length=16) for sn in range(2, 6) for other in others]
+        held_in_ampdus(case, subframes)
+        case.cycles(200)
+        case.release_updates(HANDLES_BURST, 2, 6)
+        case.sync()
+        send_ampdu(case, [first.bar(64), second.bar(64)] + [other.bar(7) for other in others])
+        first.next = 64
+        second.next = 64
+        for other in others:
+            other.next = 7
+        case.sync()
+        check_all(case, [first, second] + others)
+
+    queued_walk_run(False)
+
+    # a second retry of agreement 19 right behind the first
+    queued_walk_run(True)
+
     case.op(OP_FIGURES, 0, 1)
     case.write_files(root)
     return case
