@@ -852,6 +852,38 @@ def case_window(root):
     # a second retry of agreement 19 right behind the first
     queued_walk_run(True)
 
+    # A reassembled retry that waits for a queued walk keeps its defragmentation context, while
+    # fragment 0 of another agreement comes six updates later. Seven contexts hold reassembled
+    # MSDUs stored at SN 5, so the retry holds the last one until its discard.
+    holders = [Stream(case, index, 12, index, 0, 64) for index in range(1, 8)]
+    first = Stream(case, indices[0], 13, 0, 0, 64)
+    second = Stream(case, indices[1], 13, 1, 0, 64)
+    fragmented = Stream(case, indices[2], 13, 2, 0, 64)
+    fillers = [Stream(case, index, 13, 3 + k, 0, 64) for k, index in enumerate(indices[3:5])]
+    case.sync()
+    for holder in holders:
+        send_ampdu(case, [holder.data(5, fn=fn, more_frag=fn < 1, length=20) for fn in range(2)])
+    for start in range(1, 61, 20):
+        send_ampdu(case, [first.data(sn, length=16) for sn in range(start, start + 20) if sn != 41], gap=0)
+    for start in range(3, 64, 20):
+        send_ampdu(case, [second.data(sn, length=16) for sn in range(start, min(start + 20, 64))], gap=0)
+    send_ampdu(case, [filler.data(sn, length=16) for filler in fillers for sn in range(2, 5)], gap=0)
+    case.sync()
+    subframes = [second.data(sn, length=16) for sn in (1, 2, 0)] + [first.bar(30)]
+    subframes += [first.data(50, fn=fn, more_frag=fn < 1, retry=True, length=20) for fn in range(2)]
+    subframes += [filler.data(sn, retry=True, length=16) for sn in range(2, 5) for filler in fillers]
+    subframes += [fragmented.data(0, fn=fn, more_frag=fn < 1, length=20) for fn in range(2)]
+    held_in_ampdus(case, subframes)
+    case.cycles(200)
+    case.release_updates(HANDLES_DELAY, 0, 1)
+    case.sync()
+    streams = holders + [first, second, fragmented] + fillers
+    send_ampdu(case, [stream.bar(64) for stream in streams])
+    for stream in streams:
+        stream.next = 64
+    case.sync()
+    check_all(case, streams)
+
     case.op(OP_FIGURES, 0, 1)
     case.write_files(root)
     return case
