@@ -424,3 +424,55 @@ the words in D2 alone. The fixes below were not reviewed again.
      - Corrected in the specification and in the queue's comment. The bound that the write
        register needs (two cycles) still holds.
      - ``one_write_waiting`` assertion in every run
+
+Park register in the reorder engine
+-----------------------------------
+
+The park register, which lets one update wait for a walk of its own agreement while other
+agreements go on, was reviewed against the requirements and the specification's reorder engine
+section, with directed runs of the bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Agreement 20 releases SNs 0 to 63, and a BAR of agreement 19 queues its walk behind that
+       release. A retry of agreement 19's held SN 50 waits until the queued walk has run, which
+       takes most of agreement 20's 64 descriptors, while 20 retries of other agreements are
+       taken on time. Its discard leaves last, and the handle run gives 5.000 cycles per update.
+     - medium
+     - A store whose bit the walk has not decided, with no timeout walk of its agreement and a
+       hole between the window start and the SN in the word it has read, is a duplicate at once,
+       because no other walk runs past a hole. Without such a hole the wait stays, and the
+       README lists it.
+     - ``test=window``, first queued-walk handle run (1.913)
+   * - 2
+     - The same with a second retry of agreement 19 (SN 52) right behind the first. It stays at
+       the input behind the parked one and holds up every later update: 5.750 cycles per update.
+     - medium
+     - Both retries are duplicates at once under the fix of 1. A later update of a parked
+       agreement still waits at the input, which the interface states.
+     - ``test=window``, second queued-walk handle run (1.917)
+   * - 3
+     - Seven contexts hold reassembled MSDUs. A reassembled retry of agreement 19 is parked and
+       keeps the eighth context until its verdict, while fragment 0 of agreement 21 passes it,
+       finds no free context and comes out ``DISCARD_NO_CTX``. In verdict order the retry is a
+       duplicate and frees its context first.
+     - high
+     - A reassembled MSDU never waits in the park register. It waits in the hold register, so
+       no later update passes it.
+     - ``test=window``, reassembled retry with and without the hole at SN 41; the run fails
+       when a reassembled MSDU may be parked
+   * - 4
+     - The interface's measured figures said that every MPDU of a handle run gives its
+       descriptor at once, while a waiting MPDU's discard could leave only after its release.
+     - low
+     - The interface states when an MPDU waits aside and that no MPDU of a measured handle run
+       does.
+     - Interface specification (Block-ack agreements, Measured figures)

@@ -364,16 +364,20 @@ release of that slot has left, so a slot is never overwritten. Later updates wai
 
 Two kinds of update wait for a release of their own agreement: a BAR or MPDU that would move the
 window of an agreement whose timeout move is queued or running, and an MPDU whose SN is already
-held by an agreement that has a release running or queued. One such update at a time waits aside,
-and updates of other agreements go on at the rate above. An update of its own agreement waits
-behind it, and so does every update that arrives after that one. An MPDU whose SN stays held
-leaves as ``DISCARD_DUP`` in a cycle that no other discard takes, once the release has stopped
-short of it. Any other waiting update takes an update slot of its own after the release has
-ended. A second such update, of another
-agreement, that arrives while the first still waits holds up every later update until its own
+held by an agreement that has a release running or queued. Such an MPDU does not wait when a
+missing SN lies between the window start and it within its 32-SN block (SN mod 32 counted from
+the block's first SN, or from the window start if that lies in the same block), and no timeout
+move of the agreement is queued or running. It then leaves as ``DISCARD_DUP`` at once, because no
+release other than a timeout move passes a missing SN. Otherwise one waiting update at a time waits
+aside, and updates of other agreements go on at the rate above. An update of its own agreement
+waits behind it, and so does every update that arrives after that one. An MPDU whose SN stays
+held leaves as ``DISCARD_DUP`` in a cycle that no other discard takes, once the release has
+stopped short of it. Any other waiting update takes an update slot of its own after the release
+has ended. A second waiting update, of another agreement, that arrives while the first still
+waits, and a reassembled MSDU that must wait, hold up every later update until their own
 release has ended. For example, with SN 1 to 40 and 42 to 60 held, an A-MPDU that carries SN 0
 and a retry of SN 50 releases SN 0 to 40 while MPDUs of other agreements are still taken one
-every two cycles, and the retry leaves as ``DISCARD_DUP`` before the release has ended.
+every two cycles, and the retry leaves as ``DISCARD_DUP`` at once, because SN 41 is missing.
 
 Defragmentation
 ---------------
@@ -603,7 +607,8 @@ over a mix of agreements, with ``desc_tready`` and ``msdu_tready`` high. The buf
 holds back the handles of at least 24 MPDUs of at least four agreements (no more than the 32
 that the block can hold) and then offers them back to back. Each of these MPDUs gives its own
 descriptor at once, because it is in order or a discard, or is released by an earlier MPDU of
-the same run. The figure is the number of core cycles from
+the same run, and none of them waits aside as described under Block-ack agreements. The figure
+is the number of core cycles from
 the first to the last of their descriptors on ``desc_``, divided by the number of handles minus
 one. It therefore counts the reorder engine's rate and not only the handshake, which takes a
 handle every cycle while the update queue has room. Both ends of the span are descriptors, so

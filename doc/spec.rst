@@ -443,11 +443,20 @@ that would move the window of an agreement with a timeout walk waits until that 
 store or an old SN gives the same outcome before or after the timeout move, so it goes on. A store
 that finds its bit set while a walk of its agreement runs or waits may repeat an SN that the walk
 releases, or meet a bit of the previous lap that the walk has decided but not yet cleared. Such a
-store changes no bit and gives no descriptor or count yet.
+store changes no bit. If the walk has not decided that bit, no timeout walk of the agreement runs
+or waits, and the word just read shows a hole between the window start and the SN (from the
+start of the SN's 32-SN block, or from the window start when it lies in that block), the store is
+a duplicate at once. No walk other than a timeout's runs past a hole, and every later store of the
+agreement comes after this one. The window start's low bits, or 0, are registered with the store
+in cycle A, so cycle B adds only a masked OR of the read data. Any other such store gives no
+descriptor or count yet.
 
 Both kinds wait in the park register, which holds one update and leaves the input open to other
-agreements. An update of the parked update's agreement stays at the input, which keeps the order
-within the agreement, and the updates behind it stay there too. A move is parked in cycle A, and
+agreements. A reassembled MSDU never waits there, because it keeps its defragmentation context
+until its verdict, and fragments of other agreements that pass it could find every context
+taken. It waits in the hold register instead. An update of the parked update's agreement stays
+at the input, which keeps the order within the agreement, and the updates behind it stay there
+too. A move is parked in cycle A, and
 a store in its cycle B from the store stage, so only the late duplicate test reaches
 ``park_valid``. The engine also notes whether a walk has decided the store's bit, from the walk's
 mask of decided bits when the store is parked and from each later decision. A store whose bit no
@@ -462,9 +471,9 @@ decided, goes into the hold register once no walk of its agreement runs or waits
 again in the next cycle A, which takes that update slot. For example, with SN 1 to
 8 and 10 to 30 held at window start 0, an A-MPDU that carries SN 0, a retry of SN 5 and a retry of
 SN 20 gives the first retry ``DISCARD_OLD`` after the walk has moved the window to SN 9. The
-second waits at the input behind the first and is then judged at once as ``DISCARD_DUP``. A store
-or move that must wait while the park register is full waits in the hold register instead, and
-every later update waits behind it.
+second waits at the input behind the first and is then judged at once as ``DISCARD_DUP``. A
+store or move that must wait while the park register is full waits in the hold
+register instead, and every later update waits behind it.
 
 Set-up writes the agreement in two steps. While the agreement is invalid and no walk of it is
 left, the engine takes TA, TID, size and timeout from the staging registers one register a step

@@ -762,6 +762,31 @@ def case_window(root):
     case.sync()
     check_all(case, [releasing] + others)
 
+    # The same with the hole at SN 21 and a retry of SN 35, so that no SN is missing between the
+    # start of SN 35's block and it. The retry waits aside until the walk has stopped at SN 21.
+    releasing = Stream(case, indices[0], 16, 0, 0, 64)
+    others = [Stream(case, index, 16, 1 + k, 0, 64) for k, index in enumerate(indices[1:])]
+    case.sync()
+    held = [sn for sn in range(3, 61) if sn != 21]
+    for start in range(0, len(held), 20):
+        send_ampdu(case, [releasing.data(sn, length=16) for sn in held[start:start + 20]], gap=0)
+    send_ampdu(case, [other.data(sn, length=16) for other in others for sn in range(2, 7)], gap=0)
+    case.sync()
+    subframes = [releasing.data(sn, length=16) for sn in (1, 2, 0)]
+    subframes.append(releasing.data(35, retry=True, length=16))
+    subframes += [other.data(sn, retry=True, length=16) for sn in range(2, 7) for other in others[:4]]
+    subframes += [others[4].data(2, retry=True, length=16), others[5].data(2, retry=True, length=16)]
+    held_in_ampdus(case, subframes)
+    case.cycles(200)
+    case.release_updates(HANDLES_BURST, 2, 6)
+    case.sync()
+    send_ampdu(case, [releasing.bar(64)] + [other.bar(7) for other in others])
+    releasing.next = 64
+    for other in others:
+        other.next = 7
+    case.sync()
+    check_all(case, [releasing] + others)
+
     # an update while a timeout move releases SNs 1 to 40
     # desc_tready is held low until the handles come back, so the first FLUSH_TIMEOUT descriptor
     # waits on desc_ and leaves at the edge that takes the first handle. SN 4000 lies behind the
@@ -830,6 +855,83 @@ def case_window(root):
         other.next = 8
     case.sync()
     check_all(case, [retried, timed] + others)
+
+    # Handle runs in which the walk that a waiting update needs is queued behind a long release of
+    # another agreement. SNs 1, 2 and 0 of agreement 20 release its SNs 0 to 63, and the walk of a
+    # BAR of agreement 19 waits until those 64 descriptors have left. A retry of the held SN 50 of
+    # agreement 19 waits for that walk, and the retries of five other agreements follow it.
+    def queued_walk_run(second_retry):
+        first = Stream(case, indices[0], 11, 0, 0, 64)
+        second = Stream(case, indices[1], 11, 1, 0, 64)
+        others = [Stream(case, index, 11, 2 + k, 0, 64) for k, index in enumerate(indices[2:])]
+        case.sync()
+        for start in range(1, 61, 20):
+            send_ampdu(case, [first.data(sn, length=16) for sn in range(start, start + 20) if sn != 41], gap=0)
+        for start in range(3, 64, 20):
+            send_ampdu(case, [second.data(sn, length=16) for sn in range(start, min(start + 20, 64))], gap=0)
+        send_ampdu(case, [other.data(sn, length=16) for other in others for sn in range(2, 7)], gap=0)
+        case.sync()
+        subframes = [second.data(sn, length=16) for sn in (1, 2, 0)] + [first.bar(30)]
+        subframes.append(first.data(50, retry=True, length=16))
+        if second_retry:
+            subframes.append(first.data(52, retry=True, length=16))
+        subframes += [other.data(sn, retry=True, length=16) for sn in range(2, 6) for other in others]
+        held_in_ampdus(case, subframes)
+        case.cycles(200)
+        case.release_updates(HANDLES_BURST, 2, 6)
+        case.sync()
+        send_ampdu(case, [first.bar(64), second.bar(64)] + [other.bar(7) for other in others])
+        first.next = 64
+        second.next = 64
+        for other in others:
+            other.next = 7
+        case.sync()
+        check_all(case, [first, second] + others)
+
+    queued_walk_run(False)
+
+    # a second retry of agreement 19 right behind the first
+    queued_walk_run(True)
+
+    # A reassembled retry that waits for a queued walk keeps its defragmentation context, while
+    # fragment 0 of another agreement comes six updates later. Seven contexts hold reassembled
+    # MSDUs stored at SN 5, so the retry holds the last one until its discard. With the hole at
+    # SN 41 the retry is a duplicate at once, and without it the retry waits for the walk, which
+    # releases SN 50.
+    def reassembled_retry_run(hole, station_number):
+        holders = [Stream(case, index, station_number, index, 0, 64) for index in range(1, 8)]
+        first = Stream(case, indices[0], station_number + 1, 0, 0, 64)
+        second = Stream(case, indices[1], station_number + 1, 1, 0, 64)
+        fragmented = Stream(case, indices[2], station_number + 1, 2, 0, 64)
+        fillers = [Stream(case, index, station_number + 1, 3 + k, 0, 64) for k, index in enumerate(indices[3:5])]
+        case.sync()
+        for holder in holders:
+            send_ampdu(case, [holder.data(5, fn=fn, more_frag=fn < 1, length=20) for fn in range(2)])
+        for start in range(1, 61, 20):
+            send_ampdu(case, [first.data(sn, length=16) for sn in range(start, start + 20) if sn != 41 or not hole],
+                       gap=0)
+        for start in range(3, 64, 20):
+            send_ampdu(case, [second.data(sn, length=16) for sn in range(start, min(start + 20, 64))], gap=0)
+        send_ampdu(case, [filler.data(sn, length=16) for filler in fillers for sn in range(2, 5)], gap=0)
+        case.sync()
+        subframes = [second.data(sn, length=16) for sn in (1, 2, 0)] + [first.bar(30)]
+        subframes += [first.data(50, fn=fn, more_frag=fn < 1, retry=True, length=20) for fn in range(2)]
+        subframes += [filler.data(sn, retry=True, length=16) for sn in range(2, 5) for filler in fillers]
+        subframes += [fragmented.data(0, fn=fn, more_frag=fn < 1, length=20) for fn in range(2)]
+        held_in_ampdus(case, subframes)
+        case.cycles(200)
+        case.release_updates(HANDLES_DELAY, 0, 1)
+        case.sync()
+        streams = holders + [first, second, fragmented] + fillers
+        send_ampdu(case, [stream.bar(64) for stream in streams])
+        for stream in streams:
+            stream.next = 64
+        case.sync()
+        check_all(case, streams)
+
+    reassembled_retry_run(True, 12)
+    reassembled_retry_run(False, 14)
+
     case.op(OP_FIGURES, 0, 1)
     case.write_files(root)
     return case

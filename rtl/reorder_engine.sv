@@ -401,6 +401,7 @@ module reorder_engine
   logic                   no_agreement_now;
   logic                   hold_next;
   logic                   park_block;
+  logic                   park_open;
   logic                   park_take;
   logic                   move_now;
   logic [SN_W-1:0]        move_target;
@@ -501,9 +502,12 @@ module reorder_engine
   assign store_hold = candidate && !(head_room && !pending_hit);
   assign extend_push = store_now && at_start && !walk_here && !entry_here;
   assign no_agreement_now = evaluate && !agreement_ok && !is_bar;
-  assign park_take = timeout_wait && !park_valid;
+  // A reassembled MSDU keeps its defragmentation context until its verdict, so it never waits
+  // aside while fragments of other agreements go on.
+  assign park_open = !park_valid && !current.defrag;
+  assign park_take = timeout_wait && park_open;
   assign hold_next = bar_hold || data_lag_hold || store_hold || (agreement_ok && retry_wait)
-                  || (timeout_wait && park_valid);
+                  || (timeout_wait && !park_open);
 
   // An advance puts the window end at SN itself.
   assign move_now = bar_move || data_advance;
@@ -522,6 +526,7 @@ module reorder_engine
   logic         stage_clock;
   logic         store_retry;
   logic         retry_load;
+  logic         retry_park;
   logic         park_release;
   logic         park_emit;
   logic [A-1:0] stage_select;
@@ -547,7 +552,7 @@ module reorder_engine
         hold_valid <= hold_next;
         hold_retry <= hold_retry && retry_wait;
       end
-      if (store_retry && park_valid) begin
+      if (store_retry && !retry_park) begin
         hold_valid <= 1'b1;
         hold_retry <= 1'b1;
       end
@@ -558,7 +563,7 @@ module reorder_engine
       if (park_release || park_emit) begin
         park_valid <= 1'b0;
       end else if (!park_valid) begin
-        park_valid <= park_take || store_retry;
+        park_valid <= park_take || (store_retry && retry_park);
       end
       if (cycle_a) begin
         stage_valid <= store_now;
@@ -574,6 +579,7 @@ module reorder_engine
   // In the same way a store of an agreement with a walk is copied in cycle B, which is always
   // free then, and only the late duplicate test reaches park_valid or hold_valid.
   assign retry_load = cycle_b && stage_valid && stage_walked;
+  assign retry_park = !park_valid && !stage.defrag;
 
   always_comb begin
     for (int index = 0; index < A; index++) begin
@@ -584,13 +590,13 @@ module reorder_engine
 
   clock_gate u_hold_gate (
     .clk         (clk),
-    .enable      ((update_valid && !hold_valid) || (retry_load && park_valid) || park_release),
+    .enable      ((update_valid && !hold_valid) || (retry_load && !retry_park) || park_release),
     .test_enable (test_enable),
     .gated_clk   (hold_clock)
   );
 
   always_ff @(posedge hold_clock) begin
-    if (retry_load && park_valid) begin
+    if (retry_load && !retry_park) begin
       hold <= stage;
       hold_select <= stage_select;
     end else if (park_release) begin
@@ -610,8 +616,15 @@ module reorder_engine
     .gated_clk   (stage_clock)
   );
 
+  // Where the window start lies in the store's own 32-SN block, a hole below the SN is looked
+  // for from the window start, and otherwise from the block's first SN.
+  logic [4:0] stage_low;
+  logic       stage_timeout;
+
   always_ff @(posedge stage_clock) begin
     stage <= current;
+    stage_low <= (sel_ws[SN_W-1:5] == sn[SN_W-1:5]) ? sel_ws[4:0] : 5'd0;
+    stage_timeout <= timeout_here;
   end
 
   // ---------------------------------------------------------------------------------------
@@ -807,7 +820,16 @@ module reorder_engine
   assign store_bit_mask = 32'd1 << stage_bit;
   assign store_duplicate = |(store_old & store_bit_mask);
   assign store_data = store_old | store_bit_mask;
-  assign store_retry = store_active && store_duplicate && stage_walked;
+  // A store that finds its bit set while a walk of its agreement runs or waits is judged at once
+  // when the walk has not decided that bit and a hole lies between the window start and the SN
+  // in the word just read. No walk other than a timeout's runs past a hole, and later stores of
+  // the agreement come after this one, so the SN stays held and the store is a duplicate.
+  logic store_hole;
+  logic store_judged;
+
+  assign store_hole = |(~store_old & below(6'(stage_bit)) & ~below(6'(stage_low)));
+  assign store_judged = !stage_walked || (!stage_timeout && store_hole && !park_seen);
+  assign store_retry = store_active && store_duplicate && !store_judged;
 
   assign slot_write_valid = store_active && !store_duplicate;
   assign slot_write_index = {stage_agr, stage.info.sn[5:0]};
@@ -834,7 +856,7 @@ module reorder_engine
     immediate_defrag_ctx = 3'd0;
     immediate_frag_last = 4'd0;
     if (store_active) begin
-      immediate_valid = store_duplicate && !stage_walked;
+      immediate_valid = store_duplicate && store_judged;
       immediate_desc.amsdu = stage.info.amsdu;
       immediate_desc.more_frag = stage.info.more_frag;
       immediate_desc.no_handle = stage.no_msdu || !stage.info.has_body;
@@ -2586,7 +2608,7 @@ module reorder_engine
 
   clock_gate u_park_gate (
     .clk         (clk),
-    .enable      (!park_valid && (cycle_a || retry_load)),
+    .enable      (!park_valid && (cycle_a || (retry_load && !stage.defrag))),
     .test_enable (test_enable),
     .gated_clk   (park_clock)
   );

@@ -192,8 +192,11 @@ Also open, though no sign-off check fails on them:
   the timeout-first order only; a counter read does not wait for an update that is still in the
   engine's hold or park register, nor for one decided in the cycle before it arrives.
 - The engine parks one update at a time while it waits for a release of its own agreement. An
-  update of that agreement, or a second waiting update of another agreement, holds up the updates
-  behind it until the release has ended, and the rate figures do not measure that case.
+  update of that agreement, a second waiting update of another agreement, or a reassembled MSDU
+  that must wait holds up the updates behind it until the release has ended. A retry whose own
+  32-SN block shows no missing SN before it waits for the whole release, also when that release
+  is queued behind another agreement's. A probe (not committed) of the window run's two
+  queued-walk handle runs without the hole at SN 41 gave 5.087 and 5.833 cycles per update.
 
 The route's overflow has seven attempts at its causes on record, three floorplans drawn from the
 cut budget and the stock-mapped netlist on the best of them, and the density three, and every
