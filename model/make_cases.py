@@ -833,6 +833,27 @@ def case_window(root):
     case.release_updates(HANDLES_DELAY, 2, 2)
     case.sync()
 
+    # A retry of SN 50 right behind SN 0, which releases SNs 0 to 60 in a walk queued behind
+    # another agreement's release of SNs 0 to 63. The retry waits until its walk has decided it,
+    # and then lies behind the new window.
+    blocking = Stream(case, 22, 17, 1, 0, 64)
+    running = Stream(case, 24, 17, 0, 0, 64)
+    case.sync()
+    for start in (1, 31):
+        send_ampdu(case, [running.data(sn, length=16) for sn in range(start, start + 30)], gap=0)
+    for start in (1, 33):
+        send_ampdu(case, [blocking.data(sn, length=16) for sn in range(start, min(start + 32, 64))], gap=0)
+    case.sync()
+    case.hold_handles()
+    send_ampdu(case, [blocking.data(0, length=16), running.data(0, length=16),
+                      running.data(50, retry=True, length=16)], gap=1, hold=True)
+    wait_mpdus(case)
+    case.cycles(200)
+    case.release_updates(HANDLES_DELAY, 1, 1)
+    case.sync()
+    blocking.next = 64
+    running.next = 61
+
     # a new SN inside the window both before and after a timeout move, while the move runs
     case.write(rm.REG_TICK, 1023)
     timed = Stream(case, indices[0], 10, 0, 0, 64, timeout=16)
@@ -854,7 +875,7 @@ def case_window(root):
     for other in others:
         other.next = 8
     case.sync()
-    check_all(case, [retried, timed] + others)
+    check_all(case, [retried, blocking, running, timed] + others)
 
     # Handle runs in which the walk that a waiting update needs is queued behind a long release of
     # another agreement. SNs 1, 2 and 0 of agreement 20 release its SNs 0 to 63, and the walk of a
