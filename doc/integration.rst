@@ -8,9 +8,10 @@ obstructs every layer up to met5 over the whole outline, so the SoC routes nothi
 block. What the ports do is specified in the interface specification, and how the block is
 built in the specification.
 
-The block is **not signed off**. The views described below come from the sixth clean-checkout
-run, on ``abebe82`` (``signoff_6_clean_checkout``), the first of the RTL with nine mends at the
-ports since release 1.1 (``d83915b``, ``signoff_5_clean_checkout``). Its global route overflows,
+The block is **not signed off**. The views described below come from the seventh clean-checkout
+run, on ``b95d09f`` (``signoff_7_clean_checkout``), the first with the reorder engine's park
+register, after the sixth run on ``abebe82`` and release 1.1 (``d83915b``,
+``signoff_5_clean_checkout``). Its global route overflows,
 so the routing, DRC, LVS, antenna, slack, clock and electrical checks fail on the result. Release
 1.0 (``1bb9e0a``, ``release_1_signoff``) is superseded. Each open item stands with its figure in
 the sign-off pending list (``signoff/pending``) and in the README (What is closed and what is
@@ -22,7 +23,7 @@ Pins
 
 The pins stage places the ports in six groups, each in one stretch of its edge, in the order of the
 flow settings. Positions are pin centres in um from the die's lower left corner, read from the
-routed database of the sixth run, where they stand as in release 1.1. Pins on the west and east
+routed database of the seventh run, where they stand as in release 1.1. Pins on the west and east
 edges are met3 shapes of 0.80 x 0.30 um at a pitch of 0.68 um. Pins on the north and south edges
 are met2 shapes of 0.14 x 0.485 um at a pitch of 0.46 um.
 
@@ -105,7 +106,7 @@ the core only in the receive FIFO and the reset bridges, through two-flop synchr
 
 The clock tree inside the block starts at each clock pin. The Liberty views give its insertion
 delay to the registers as clock-tree-path arcs, taken from an ideal pin driver with a 150 ps edge
-(views of the sixth run, ``signoff_6_clean_checkout``):
+(views of the seventh run, ``signoff_7_clean_checkout``):
 
 .. list-table::
    :header-rows: 1
@@ -116,36 +117,36 @@ delay to the registers as clock-tree-path arcs, taken from an ideal pin driver w
      - ``rx_clk`` (ns)
      - Pin capacitance, ``core_clk``, ``lite_clk``, ``rx_clk`` (pF)
    * - ss_100C_1v60
-     - 2.442 to 7.233
-     - 4.037 to 4.324
-     - 4.061 to 5.516
-     - 0.0155, 0.0139, 0.0127
+     - 2.589 to 6.014
+     - 3.929 to 4.147
+     - 4.331 to 4.623
+     - 0.0156, 0.0154, 0.0109
    * - tt_025C_1v80
-     - 1.381 to 4.124
-     - 2.181 to 2.336
-     - 2.203 to 3.250
-     - 0.0147, 0.0129, 0.0122
+     - 1.459 to 3.414
+     - 2.139 to 2.277
+     - 2.343 to 2.580
+     - 0.0148, 0.0143, 0.0104
    * - ff_n40C_1v95
-     - 0.889 to 2.533
-     - 1.412 to 1.541
-     - 1.417 to 2.170
-     - 0.0141, 0.0121, 0.0115
+     - 0.946 to 2.112
+     - 1.387 to 1.480
+     - 1.496 to 1.681
+     - 0.0142, 0.0133, 0.0099
 
 Each clock pin drives one buffer beside it (``clkbuf_16`` on ``core_clk``, ``clkbuf_8`` on the
 others), so its capacitance is little more than that buffer's input.
 
 The chain that balances ``lite_clk`` against ``core_clk`` stands at the ``lite_clk`` pin and is
-sized at the tree on placement parasitics. On the routed database of the sixth run, whose clock
-wires detour, the mean arrivals at the port registers are 4.707 ns on ``core_clk``, 4.247 ns on
-``lite_clk`` and 4.280 ns on ``rx_clk`` at ss_100C_1v60 (2.621, 2.308 and 2.326 ns at
+sized at the tree on placement parasitics. On the routed database of the seventh run, whose clock
+wires detour, the mean arrivals at the port registers are 4.410 ns on ``core_clk``, 4.115 ns on
+``lite_clk`` and 4.521 ns on ``rx_clk`` at ss_100C_1v60 (2.449, 2.241 and 2.449 ns at
 tt_025C_1v80). On a route without overflow the chain must be checked again.
 
 The port budgets below count from the mean clock arrival at each interface's port registers, so
 the SoC must clock the registers on its side of a port at that mean. The block's own port
-registers do not all arrive together yet: on ``core_clk`` 40 of 666 lie more than the 0.5 ns
-that sign-off allows from the mean at ss_100C_1v60, the worst (a read-data register of the
-staging buffer) 0.606 ns after it, which is one of the open items. ``rx_clk`` (0.158 ns) and
-``lite_clk`` (0.162 ns) are within their limits (``signoff_6_clean_checkout``).
+registers do not all arrive together yet: on ``core_clk`` 46 of 666 lie more than the 0.5 ns
+that sign-off allows from the mean at ss_100C_1v60, the worst (a data register of the MSDU
+output) 1.489 ns after it, which is one of the open items. ``rx_clk`` (0.186 ns) and
+``lite_clk`` (0.133 ns) are within their limits (``signoff_7_clean_checkout``).
 
 Resets
 ------
@@ -239,9 +240,9 @@ block's constraints assume a sky130_fd_sc_hd__buf_4 driving every input and 20 f
 The resets are bounded at one ``core_clk`` period from the pin to their synchronizers and have no
 hold check. In functional mode ``scan_en`` and ``test_mode`` must be held at 0.
 
-The block does not meet all of these yet. In the sixth run output setup misses by 6.701 ns at
-ss_100C_1v60 (``msdu_tdata[27]``, 10 of 139 outputs), on the parasitics of a route that detours
-(``signoff_6_clean_checkout``).
+The block does not meet all of these yet. In the seventh run output setup misses by 5.317 ns at
+ss_100C_1v60 (``msdu_tkeep[0]``, 35 of 139 outputs) and by 0.407 ns at tt_025C_1v80 (4 of 139),
+on the parasitics of a route that detours (``signoff_7_clean_checkout``).
 
 Supply
 ------
@@ -254,7 +255,7 @@ and east die edges, are the supply feed points, where the SoC's met5 grid must c
 gives 108 feed points for each net.
 
 Sign-off analyses the static drop with ideal supplies at those 108 points, the workload's cell
-power and 3 mW for each SRAM, as the specification asks (``signoff_6_clean_checkout``,
+power and 3 mW for each SRAM, as the specification asks (``signoff_7_clean_checkout``,
 estimate):
 
 .. list-table::
@@ -269,13 +270,13 @@ estimate):
      - descriptor bank D2
      - 3%
    * - VSS
-     - 0.125% (2.25 mV)
+     - 0.124% (2.23 mV)
      - the reorder engine's bitmap SRAM
      - 3%
 
 The block is flat, so it has used its 3% alone. The SoC's own drop up to the feed points adds to
-these figures. The workload's power is 80.72 mW at tt_025C_1v80, of which 60.63 mW is in the SRAMs
-and 11.69 mW in the clock network (``signoff_6_clean_checkout``, estimate).
+these figures. The workload's power is 80.25 mW at tt_025C_1v80, of which 60.63 mW is in the SRAMs
+and 11.09 mW in the clock network (``signoff_7_clean_checkout``, estimate).
 
 SRAM timing views
 -----------------
@@ -302,7 +303,7 @@ Hand-off views
 as well. ``make handoff-eco`` builds the views of the kit-update ECO into
 ``build/handoff/faience_rro_eco/`` from ``build/eco/final.odb``. The views of either design need
 only its database and the DEF and SPEF files that its stage writes beside it. Nothing in these
-folders is committed. The files of the frozen design, as the sixth run built them:
+folders is committed. The files of the frozen design, as the seventh run built them:
 
 .. list-table::
    :header-rows: 1
@@ -312,23 +313,23 @@ folders is committed. The files of the frozen design, as the sixth run built the
      - Bytes
    * - ``faience_rro.gds``
      - layout, top cell ``faience_rro``, with the kit's cell layouts and the SRAMs'
-     - 138,023,822
+     - 140,383,172
    * - ``faience_rro.lef``
      - abstract, class BLOCK, signal pins, the met5 straps as VDD and VSS pins, every layer from
        nwell to met5 obstructed
      - 59,516
    * - ``faience_rro.v``
-     - netlist without fill, tap and decap cells and without supply ports, 58,430 instances
-     - 14,190,567
+     - netlist without fill, tap and decap cells and without supply ports, 59,308 instances
+     - 14,496,626
    * - ``faience_rro_ss_100C_1v60.lib``, ``_tt_025C_1v80.lib``, ``_ff_n40C_1v95.lib``
      - timing model of the functional mode at each corner
-     - 224,723, 224,428, 224,429
+     - 224,853, 224,430, 224,430
    * - ``faience_rro_ss_100C_1v60.spef``, ``_tt_025C_1v80.spef``, ``_ff_n40C_1v95.spef``
      - OpenRCX extraction with the kit's max, nom and min rules
-     - 109,143,536, 106,985,626, 105,352,285
+     - 111,059,722, 108,829,406, 107,161,724
    * - ``faience_rro_func.sdc``, ``faience_rro_shift.sdc``
      - the constraints of each mode as OpenSTA resolved them on the layout
-     - 132,046, 131,792
+     - 134,484, 134,230
 
 Each Liberty view is written by OpenSTA in an OpenROAD session of its own, with one corner loaded,
 because with several corners loaded the fast view gets the slow corner's clock-to-output. The
@@ -379,4 +380,4 @@ The ECO keeps the frozen outline, pins and macro placement, may leave no banned 
 changes at most 8% of the standard-cell instances, which a script checks against the frozen
 database. It is signed off as ``faience_rro_eco`` with the frozen design's limits. The pin table
 and the supply feed points above therefore hold for both designs, while the timing views, the
-netlist and the SPEF differ. The ECO's figures of the sixth run stand in the README.
+netlist and the SPEF differ. The ECO's figures of the seventh run stand in the README.

@@ -148,3 +148,7 @@ signoff_6_clean_checkout,abebe82,clock tree,-0.088,-0.160,0.094,,,,,"clean-check
 signoff_6_clean_checkout,abebe82,global route,,,,45547,,,,"after the tree; usage 81.70%; 752 nets inside an SRAM"
 signoff_6_clean_checkout,abebe82,route to GDS and sign-off,-11.224,-6659,-2.888,,54222,58421,530476,"one route iteration, 248720 router violations; 939 antenna nets; 865 LVS shorts; output setup -6.701 ns; tt setup -0.093 ns at 1 endpoint; port skew 0.606 ns (40 over), rx_clk 0.158 ns, clock slew 1743 ps on 1845 pins; equiv and rtl pass; bench, coverage, mutants and gatesim failed on the counters run of abebe82's cases"
 signoff_6_clean_checkout,abebe82,ECO to GDS and sign-off,-12.772,-13580,-0.762,,123624,59621,556731,"output setup -7.415 ns; 1200 added, 2631 resized (6.56%), 0 of 875 banned left; second legalization placed every cell; 495663 router violations after 1 iteration; 850 antenna nets; 792 LVS shorts; SIGNOFF FAIL on record only, 22 checks passed; not run again with --record"
+signoff_7_clean_checkout,b95d09f,clock tree,-0.616,-8.972,0.099,,,,,"clean-checkout run of the make signoff stages at 10 threads, RTL with the park register; 584 hold insertions; tree 2368 clock-net drivers, 20924 um2; worst path release_base[0] to the descriptor banks' read pins"
+signoff_7_clean_checkout,b95d09f,global route,,,,47811,,,,"after the tree; usage 83.39%; nets across an SRAM not counted"
+signoff_7_clean_checkout,b95d09f,route to GDS and sign-off,-5.537,-3374,-1.788,,55194,59299,538938,"one route iteration, 256595 router violations; 895 antenna nets; 870 LVS shorts; output setup -5.317 ns at ss, -0.407 ns at tt; port skew 1.489 ns (46 over), rx_clk 0.186 ns, clock slew 368 ps on 1508 pins; equiv and rtl pass; SIGNOFF OPEN with --record, 21 checks passed"
+signoff_7_clean_checkout,b95d09f,ECO to GDS and sign-off,-13.981,-4063,-0.307,,115277,60169,562929,"output setup -6.397 ns; 870 added, 2979 resized (6.49%), 0 of 952 banned left; 475737 router violations after 1 iteration of the reroute of 10854 nets; 766 antenna nets; 828 LVS shorts; SIGNOFF OPEN with --record, 22 checks passed"

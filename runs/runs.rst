@@ -165,3 +165,7 @@ adjustment of 0.2 unless the row says otherwise.
      - sixth clean-checkout run, the RTL with nine mends at the ports on release 1.1's floorplan
      - 45,547 at 81.70%, 752 nets across an SRAM, one start; the mends are kept for their function
      - ``signoff_6_clean_checkout``
+   * - ``b95d09f``
+     - seventh clean-checkout run, the reorder engine with its park register, ten threads
+     - 47,811 at 83.39%, one start; the park register is kept for its function
+     - ``signoff_7_clean_checkout``

@@ -6,20 +6,19 @@ the FCS, splits A-MSDUs and sends every MSDU to the chip's buffer manager, and g
 64-bit descriptor for every MPDU, in sequence-number order within each block-ack agreement. It is
 one flat hard block on sky130_fd_sc_hd with nine OpenRAM SRAM macros, at 75 MHz (ss_100C_1v60).
 
-![routed abebe82 in the sixth clean-checkout run: nine SRAMs, six in rows along the north and south core edges and three in the band of logic between them, with the wires that the overflowing route ran over them](runs/signoff_6_routed.png)
+![routed b95d09f in the seventh clean-checkout run: nine SRAMs, six in rows along the north and south core edges and three in the band of logic between them, with the wires that the overflowing route ran over them](runs/signoff_7_routed.png)
 
-The figures below come from the sixth `make signoff` in a clean checkout, on `abebe82`
-(`runs/signoff_6_clean_checkout.rst`), and so do the hand-off views that the integration notes
-describe. It is the first full run of the RTL with nine mends at the ports: a core reset asserted
-again right after its release, an agreement command cut by a lite reset, fragments and queued
-updates of a torn-down agreement, the parser's agreement lookup (now taken at the MPDU's last
-word), a store into a slot that a window move has flushed, an update judged before the walk of
-its agreement has moved the window, a timeout against a move, and counter reads behind owed walk
-counts. Each has a scenario in the testbench that fails on the RTL before its mend. The interface,
-the rates (2, 1 and 7) and the floorplan are unchanged, and the interface specification states
-the new behaviour where a mend changed it. Commits after `abebe82` change records, documents and
-the `counters` run's cases only. Since release 1.1 the project has also gained the count of nets
-that cross the SRAMs (`make sram-crossings`), the cut budget of a placement (`make cut-budget`,
+The figures below come from the seventh run of the `make signoff` stages in a clean checkout, on
+`b95d09f` with the testbench cases of `5bb9615` (`runs/signoff_7_clean_checkout.rst`), and so do
+the hand-off views that the integration notes describe. It is the first full run of the reorder
+engine with its park register: an update that waits for a release of its own agreement no longer
+holds up the updates of other agreements, so one update every two cycles holds again while such
+a wait lasts. The window run has six handle runs and four functional scenarios of these waits,
+and the handle runs fail on the RTL before the park register. The nine mends at the ports of the
+sixth run (`abebe82`), the interface apart from the waits that the interface specification now
+states, the rates (2, 1 and 7) and the floorplan are unchanged. Commits after `5bb9615` change
+records and documents only. Since release 1.1 the project has also gained the count of nets that
+cross the SRAMs (`make sram-crossings`), the cut budget of a placement (`make cut-budget`,
 `runs/cut_1_budget.rst`), three placement options that stay off (`runs/place_11_routability.rst`,
 `runs/place_12_off_row_cells.rst`), support for turned SRAMs in the macros and grid stages
 (`runs/floorplan_2_turned_sram.rst`), the floorplan candidates' settings (`flow/trials/`,
@@ -27,57 +26,55 @@ that cross the SRAMs (`make sram-crossings`), the cut budget of a placement (`ma
 (`tests/probe_ports/`, `runs/arch_2_handle_budget.rst`). None of them changes what the stages do
 on this floorplan.
 
-**Neither design is signed off.** The global route after the tree overflows by 45,547, so the run
+**Neither design is signed off.** The global route after the tree overflows by 47,811, so the run
 used `ALLOW_ROUTING_FAULTS=1` and one detailed-route iteration, and every layout and
-extracted-timing check inherits the overflow. The frozen design's sign-off inside `make signoff`
-ran the cases of `abebe82`, so it failed bench, coverage, mutants and gatesim on the `counters` run
-(reworked in `41c02f0`) and its record check. Run again with `--record` on the same build with the
-cases of `45d370c`, it gives SIGNOFF OPEN: 21 checks pass, and every failing check stands in
-`signoff/pending` with its figure and cause. The ECO's sign-off failed only its record check (22
-pass, 7 open); it was not run again with `--record`, so `runs/signoff.csv` still holds the ECO's
-figures of `d83915b`. Slack, power and drop figures rest on the SRAMs' typical-only Liberty and are
-estimates. **Release 1.1** stays declared on `d83915b` (`runs/signoff_5_clean_checkout.rst`), and
-release 1.0 on `1bb9e0a` (`runs/release_1_signoff.rst`). Both still build, with the RTL before the
-nine mends. The fifth run is kept in the run records for comparison.
+extracted-timing check inherits the overflow. Both sign-offs ran with `--record`, so
+`runs/signoff.csv` holds both designs' figures of this run. The frozen design gives SIGNOFF OPEN
+(21 checks pass, 7 open), and the ECO gives SIGNOFF OPEN (22 pass, 7 open); every open check stands in
+`signoff/pending` with its figure and cause. Slack, power and drop figures rest on the SRAMs'
+typical-only Liberty and are estimates. **Release 1.1** stays declared on `d83915b`
+(`runs/signoff_5_clean_checkout.rst`), and release 1.0 on `1bb9e0a` (`runs/release_1_signoff.rst`).
+Both still build, with the RTL before the mends. The fifth and sixth runs are kept in the run
+records for comparison.
 
 ## Targets and results
 
-Both columns come from the run on `abebe82` (`runs/signoff_6_clean_checkout.rst`) unless a row
+Both columns come from the run on `b95d09f` (`runs/signoff_7_clean_checkout.rst`) unless a row
 names another run.
 
 | Target | Specification | Frozen design | Kit-update ECO |
 |---|---|---|---|
-| Standard cells | about 36,000 (limit 72,000) | 50,669 after synthesis with the delay-mapping script that timing needs (9,585 flops); 48,167 by sign-off's count without buffers and ties; 58,421 placed after the tree and route; `AGREEMENTS` = 25 was chosen at 36,883 on the stock script (`runs/synth_agreements.rst`) | 59,621 placed: 1,200 added, 2,631 changed in master, none removed, 6.56% (`make check-eco`; sign-off counts 6.43%) |
-| Outline | aspect 1.5:1 at 48%, fixed at freeze | die 2,244.80 x 1,496.00 um (3,358,221 um2); 48% at freeze, 45.7% of the same core on this netlist at the floorplan (`make check-floorplan`) | same die, core, pins and SRAM places (`make check-eco`; sign-off's frozen check passes) |
-| Density before the tree | at most 60% per region (plan) | 7 of 16 regions above, 62.4 to 69.0% (worst below B) | not judged |
-| Standard-cell area | | 396,583 um2 synthesized, 548,751 um2 with taps after the tree, 530,476 by sign-off's count, which leaves out taps | 556,731 um2 by sign-off's count |
-| Clock tree (plan figures in the specification, Clock tree) | insertion about 3 ns at ss, a third of the old tree's area, under 0.25 m of wire, hold cells in the hundreds | 2,726 clock-net drivers, 22,395 um2 (49% of the old tree's 45,332); the tree stage's target arrival for core_clk 4.19 ns, 4.71 ns mean on the routed database; 0.313 m of clock wire (spanning length); 780 hold cells | frozen tree |
-| Setup after the tree and its repair, ss_100C_1v60 | met | -0.088 ns at 4 endpoints (placement parasitics, estimate); -0.330 ns at 7 on `d83915b` | |
-| Global route after the tree | no overflow | 45,547 at 81.70% usage (spanning length 3.294 m); 752 nets run across an SRAM (`make sram-crossings`); 37,487 at 78.59% on `d83915b`, 44,413 at 82.75% on `39030b3`; 36,618 with the adjustment set by layer, 15,401 with none on `cd9a250` (`runs/route_7_adjustment.rst`) | 10,257 nets rerouted on the frozen route |
-| Scan chains | 8 within 5%, lockups at domain changes | 8 chains of 1,198 or 1,199 flops, 10 lockup latches; the shift simulation flushed all 8 on the routed netlist | all 8 flushed on the ECO netlist |
+| Standard cells | about 36,000 (limit 72,000) | 51,358 after synthesis with the delay-mapping script that timing needs (9,657 flops); 48,823 by sign-off's count without buffers and ties; 59,299 placed after the tree and route; `AGREEMENTS` = 25 was chosen at 36,883 on the stock script (`runs/synth_agreements.rst`) | 60,169 placed: 870 added, 2,979 changed in master, none removed, 6.49% (`make check-eco`; sign-off counts 6.40%) |
+| Outline | aspect 1.5:1 at 48%, fixed at freeze | die 2,244.80 x 1,496.00 um (3,358,221 um2); 48% at freeze, 46.2% of the same core on this netlist at the floorplan (`make check-floorplan`) | same die, core, pins and SRAM places (`make check-eco`; sign-off's frozen check passes) |
+| Density before the tree | at most 60% per region (plan) | 8 of 16 regions above, 61.3 to 69.4% (worst below B) | not judged |
+| Standard-cell area | | 401,491 um2 synthesized, 538,938 um2 by sign-off's count, which leaves out taps | 562,929 um2 by sign-off's count |
+| Clock tree (plan figures in the specification, Clock tree) | insertion about 3 ns at ss, a third of the old tree's area, under 0.25 m of wire, hold cells in the hundreds | 2,368 clock-net drivers, 20,924 um2 (46% of the old tree's 45,332); the tree stage's target arrival for core_clk 4.01 ns, 4.41 ns mean on the routed database; 584 hold cells | frozen tree |
+| Setup after the tree and its repair, ss_100C_1v60 | met | -0.616 ns at 32 endpoints, all from the engine's release word base to the descriptor banks' read pins (placement parasitics, estimate); -0.088 ns at 4 on `abebe82` | |
+| Global route after the tree | no overflow | 47,811 at 83.39% usage; 45,547 at 81.70% on `abebe82`, 37,487 at 78.59% on `d83915b`; 36,618 with the adjustment set by layer, 15,401 with none on `cd9a250` (`runs/route_7_adjustment.rst`) | 10,854 nets rerouted on the frozen route |
+| Scan chains | 8 within 5%, lockups at domain changes | 8 chains of 1,207 or 1,208 flops, 10 lockup latches; the shift simulation flushed all 8 on the routed netlist | all 8 flushed on the ECO netlist |
 | Four-state check after each reset | no unknown control output | all 4 cases pass on the routed netlist | all 4 cases pass |
-| Update interval, slowest run (`bench_max_update_interval_cycles`) | at most 2 | 2 in every run | RTL of the frozen design |
+| Update interval, slowest run (`bench_max_update_interval_cycles`) | at most 2 | 2 in every run; the window run's six handle runs of waiting updates give 1.808 to 1.917 | RTL of the frozen design |
 | Release interval, slowest run (`bench_max_release_interval_cycles`) | at most 1 | 1 in every run that times a back-to-back release | RTL of the frozen design |
 | BAR latency, slowest run (`bench_max_bar_latency_cycles`) | at most 7 | 7 in every run | RTL of the frozen design |
-| Bench, coverage, mutants | all runs pass; 90% of lines and branches; 85% of 30, 70% of 20 in control | 12 of 12 runs; 98.97% of lines, 98.36% of branches; 29 of 30, and 20 of 20 in control after sign-off set mutant 93 aside by its own rule and drew another; survivor 22 is argued equivalent in the specification (Verification); from the `--record` run on the cases of `45d370c` | RTL of the frozen design |
-| Banned-class cells | none after the ECO, at most 8% changed | 875 in the routed netlist | 0 left, 6.56% changed |
-| Detailed route | clean | 248,720 router violations after one iteration; sign-off: 37,073 markers, 73,833 shorts, no opens | 495,663 after the reroute; 39,634 markers, 112,428 shorts, no opens |
-| DRC, antennas | clean | 54,222 DRC violations, 939 antenna nets | 123,624, 850 |
-| LVS | clean | 865 shorts and 121,854 wires on the SRAMs' inner met1, no opens | 792 shorts and 261,432 wires on the SRAMs' inner met1, no opens |
-| Extracted setup, 5% OCV | met | core_clk -11.224 ns at ss_100C_1v60 at 2,162 endpoints, no repair after the tree; -0.093 ns at tt_025C_1v80 at 1 endpoint (the defragmentation stage's generation compare); output setup -6.701 ns at `msdu_tdata[27]` | -12.772 ns at 2,232 endpoints on the updated kit, -0.857 ns at tt_025C_1v80 (513 endpoints); output setup -7.415 ns at `msdu_tdata[28]` |
-| Extracted hold | met | -2.888 ns (func and shift, ss), -1.045 ns (func, ff); removal and pulse width met | func -0.762 ns at ss (2 endpoints), -0.501 ns at tt (58), -0.291 ns at ff (11); shift -0.762 ns at ss |
-| Port skew, clock-pin slew | 0.5 ns at port registers, 150 ps at tt_025C_1v80 | core_clk 0.606 ns (40 of 666 over), rx_clk 0.158 ns; 1,743 ps on 1,845 of 9,597 pins | 0.577 ns (47 over), rx_clk 0.190 ns; 1,677 ps on 3,081 pins |
-| Slew and capacitance | Liberty and SDC limits | 1,651 and 479 pins over at ss_100C_1v60, on detoured nets | 1,131 and 227 |
-| Static IR drop | at most 3% per rail | 0.112% VDD, 0.125% VSS (estimate) | 0.100%, 0.118% (estimate) |
-| Power, workload | reported | 80.72 mW at tt_025C_1v80 (estimate) | 81.51 mW (estimate) |
-| `equiv`, `rtl` checks | proof and random runs agree | both pass; 32 of 9,645 register next states rest on 64 random runs, none differs | both pass |
-| Whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL in the run (bench, coverage, mutants and gatesim on the `counters` cases of `abebe82`, and record); SIGNOFF OPEN after `--record` on the same build with the cases of `45d370c`: 21 pass, 7 open | SIGNOFF FAIL: 22 pass, record failed, 7 open; not run again with `--record` |
+| Bench, coverage, mutants | all runs pass; 90% of lines and branches; 85% of 30, 70% of 20 in control | 12 of 12 runs; 99.07% of lines, 98.51% of branches; 29 of 30, and 20 of 20 in control after sign-off set mutant 93 aside by its own rule and drew another; survivor 22 is argued equivalent in the specification (Verification) | RTL of the frozen design |
+| Banned-class cells | none after the ECO, at most 8% changed | 952 in the routed netlist | 0 left of 952, 6.49% changed |
+| Detailed route | clean | 256,595 router violations after one iteration; sign-off: 36,852 markers, 77,178 shorts, no opens | 475,737 after the reroute; 39,267 markers, 113,187 shorts, no opens |
+| DRC, antennas | clean | 55,194 DRC violations, 895 antenna nets | 115,277, 766 |
+| LVS | clean | 870 shorts and 131,160 wires on the SRAMs' inner met1, no opens | 828 shorts and 245,624 wires on the SRAMs' inner met1, no opens |
+| Extracted setup, 5% OCV | met | core_clk -5.537 ns at ss_100C_1v60 at 1,997 endpoints, no repair after the tree; met at tt_025C_1v80; output setup -5.317 ns at `msdu_tkeep[0]` at ss (35 of 139) and -0.407 ns at tt (4 of 139) | -13.981 ns at 1,972 endpoints on the updated kit, -0.937 ns at tt_025C_1v80 (43 endpoints); output setup -6.397 ns at `msdu_tlast` (22 of 139), -0.495 ns at tt |
+| Extracted hold | met | -1.788 ns (func and shift, ss), -1.161 ns (tt), -0.694 ns (ff); removal and pulse width met | func -0.307 ns at ss (1 endpoint), -0.287 ns at tt (12), -0.152 ns at ff (4); shift -0.307 ns at ss |
+| Port skew, clock-pin slew | 0.5 ns at port registers, 150 ps at tt_025C_1v80 | core_clk 1.489 ns (46 of 666 over), rx_clk 0.186 ns, lite_clk 0.133 ns; 368 ps on 1,508 of 9,667 pins | 1.430 ns (46 over), rx_clk 0.190 ns, lite_clk 0.131 ns; 393 ps on 2,633 pins |
+| Slew and capacitance | Liberty and SDC limits | 1,755 and 525 pins over at ss_100C_1v60, on detoured nets | 913 and 195 |
+| Static IR drop | at most 3% per rail | 0.112% VDD, 0.124% VSS (estimate) | 0.097%, 0.117% (estimate) |
+| Power, workload | reported | 80.25 mW at tt_025C_1v80 (estimate) | 81.03 mW (estimate) |
+| `equiv`, `rtl` checks | proof and random runs agree | both pass; 33 of 9,719 register next states rest on 64 random runs, none differs | both pass; frozen passes |
+| Whole sign-off run | SIGNOFF PASS | SIGNOFF OPEN with `--record`: 21 pass, 7 open | SIGNOFF OPEN with `--record`: 22 pass, 7 open |
 
 ## What is closed and what is open
 
 Closed:
 
-- The specification, the interface specification, the review table (38 findings, each with its
+- The specification, the interface specification, the review table (42 findings, each with its
   covering test or run), both Murphi models (`make model`), the Python reference model and the
   twelve-run self-checking testbench, with a directed test of the update queue's rate under a
   one-bank release walk (`make queue-walk`).
@@ -91,8 +88,13 @@ Closed:
   into a flushed slot, an update judged before its agreement's walk has moved the window and a
   timeout against a move (`f086fd9`), and a counter read that misses an owed walk count
   (`4326ec5`, `41c02f0`).
+- The update rate while an update waits for a release of its own agreement: the park register
+  lets updates of other agreements go on (`5655d45`), a retry with a missing SN before it in its
+  block is a duplicate at once and a reassembled MSDU never waits aside (`b95d09f`), with six
+  handle runs and four functional scenarios in the `window` run (`7545b71`, `3bb2e14`,
+  `b95d09f`, `5bb9615`), the handle runs failing on the RTL before the park register.
 - The outline from the 48% rule, the constraints of both modes, and every flow stage from
-  synthesis to GDS and the hand-off views, run end to end from a clean checkout of `abebe82`,
+  synthesis to GDS and the hand-off views, run end to end from a clean checkout of `b95d09f`,
   the reworked tree stage, its `rx_clk` balancing, port-register lengthening and the `shift_hold`
   stage among them.
 - The scan shift simulation, the four-state check, the floorplan and scan check, the feed-point
@@ -101,85 +103,79 @@ Closed:
   ECO's check against the frozen database (`make check-eco`, with its failing copies) and its
   sign-off configuration (`signoff/faience_rro_eco.toml`).
 - The hand-off views of both designs (`make handoff`, `make handoff-eco`) and the integration
-  notes (`doc/integration.rst`, whose figures name the sixth run).
-- In the run on `abebe82` and the frozen design's `--record` run, the checks design, size, bench,
-  coverage, mutants, gatesim, equiv, rtl, structure, crossings, placement, macros, grid, power, IR
-  drop, corners, parasitics, sdc, constrained, exceptions and goals on both designs, and frozen on
-  the ECO; and every other step of `make signoff`: four-state and scan shift on both netlists,
-  the ECO with `check-eco` and its failing cases, and the feed points of both designs. `rx_clk`
-  port skew is met on both designs.
-
-Failed in the run on `abebe82`:
-
-- bench, coverage, mutants and gatesim on the frozen design, on the `counters` cases of
-  `abebe82`, whose timeout read fails on the merged engine. The cases of `41c02f0` pass them on
-  the same build (`--record` run).
-- record, on both designs: setup, hold, cell area, wire length and the excepted endpoints moved
-  from the recorded figures, and on the ECO also the change share. The frozen design's figures
-  were recorded with `signoff run --record`, which then gave SIGNOFF OPEN; the ECO's were not.
+  notes (`doc/integration.rst`, whose figures name the seventh run).
+- In the run on `b95d09f`, the checks design, size, bench, coverage, mutants, gatesim, equiv, rtl,
+  structure, crossings, placement, macros, grid, power, IR drop, corners, parasitics, sdc,
+  constrained, exceptions and goals on the frozen design, the same and frozen on the ECO; and every other step
+  of `make signoff`: four-state and scan shift on both netlists, the ECO with `check-eco` and its
+  failing cases, and the feed points of both designs. `rx_clk` and `lite_clk` port skew are met
+  on both designs. The steps ran as separate commands in the order of `make signoff`, with the
+  frozen design's sign-off beside the ECO (`runs/signoff_7_clean_checkout.rst`).
 
 Open, each in `signoff/pending` with its figure, cause, best attempts and records, in the order of
-that file. The figures come from the run on `abebe82`, whose record
-(`runs/signoff_6_clean_checkout.rst`) holds the rest of each. Items 1 to 7 and 12 to 18 wait on
+that file. The figures come from the run on `b95d09f`, whose record
+(`runs/signoff_7_clean_checkout.rst`) holds the rest of each. Items 1 to 7 and 12 to 18 wait on
 item 8, the global route.
 
-1. Detailed route (`faience_rro:routing`): 248,720 router violations after one iteration, and
-   37,073 markers and 73,833 shorts by sign-off's checker, no opens. Four iterations on `c028cf7`
+1. Detailed route (`faience_rro:routing`): 256,595 router violations after one iteration, and
+   36,852 markers and 77,178 shorts by sign-off's checker, no opens. Four iterations on `c028cf7`
    still left 100,421 (`runs/route_5_row_route.rst`).
-2. Antennas (`faience_rro:antenna`): 939 nets. Antenna repair runs only on a route without
+2. Antennas (`faience_rro:antenna`): 895 nets. Antenna repair runs only on a route without
    violations.
-3. DRC (`faience_rro:drc`): 54,222 violations, most of them metal spacing (m1.2 21,439, m2.2
-   14,326).
-4. LVS (`faience_rro:lvs`): 865 shorts and 121,854 wires touching the SRAMs' inner met1, no opens.
-5. Extracted slack (`faience_rro:slack`): `core_clk` setup -11.224 ns at ss_100C_1v60 at 2,162
-   endpoints and -0.093 ns at tt_025C_1v80 at one (the defragmentation stage's generation
-   compare, met at tt in release 1.1), output setup -6.701 ns at `msdu_tdata[27]`, hold -2.888
-   ns at ss and -1.045 ns at ff_n40C_1v95, on detoured nets and with no repair after the tree.
-6. Clocks (`faience_rro:clocks`): `core_clk` port skew 0.606 ns against 0.5 (40 of 666 port
-   registers) and clock-pin slew 1,743 ps against 150 on 1,845 of 9,597 pins. The tree stage
-   placed every port register within its limit on placement parasitics, so the rest comes from
-   detoured clock wires. The tries in the tree stage are in `runs/cts_1_port_registers.rst`,
+3. DRC (`faience_rro:drc`): 55,194 violations, most of them metal spacing (m1.2 22,050, m2.2
+   15,495).
+4. LVS (`faience_rro:lvs`): 870 shorts and 131,160 wires touching the SRAMs' inner met1, no opens.
+5. Extracted slack (`faience_rro:slack`): `core_clk` setup -5.537 ns at ss_100C_1v60 at 1,997
+   endpoints (met at tt_025C_1v80), output setup -5.317 ns at `msdu_tkeep[0]` at ss and -0.407 ns
+   at tt, hold -1.788 ns at ss and -0.694 ns at ff_n40C_1v95, on detoured nets and with no repair
+   after the tree.
+6. Clocks (`faience_rro:clocks`): `core_clk` port skew 1.489 ns against 0.5 (46 of 666 port
+   registers) and clock-pin slew 368 ps against 150 on 1,508 of 9,667 pins. The tree stage
+   placed every port register within 0.3 ns of the mean on placement parasitics, so the rest comes
+   from detoured clock wires. The tries in the tree stage are in `runs/cts_1_port_registers.rst`,
    `runs/cts_2_tree_sizing.rst` and `runs/area_1_growth.rst`.
-7. Slew and capacitance (`faience_rro:electrical`): 1,651 and 479 pins over at ss_100C_1v60, on
+7. Slew and capacitance (`faience_rro:electrical`): 1,755 and 525 pins over at ss_100C_1v60, on
    detoured nets. Every data port and the scan ports have their buffer.
-8. Global route after the tree (`route_overflow`): 45,547 at 81.70% usage on `abebe82`, against
-   37,487 on `d83915b`. The cut budget of release 1.1 puts the streets beside F and B, the channel
-   between D0 and D1 and the strip below D2 at up to twice their supply, so 752 nets run across
-   an SRAM (646 on `d83915b`), where every signal layer is blocked. Best attempts: the update
-   queue's words in descriptor rows (44,413 to 37,487, kept), the tree sized to its loads (48,289
-   to 44,413, kept), and three floorplans drawn from the budget, each rated worse and each
-   overflowing more after the tree in one start (band SRAMs turned at the band's ends 40,634,
-   staging banks in one row 74,889, B beside C 69,039; `runs/floorplan_1_candidates.rst`),
-   against a spread of 37,487 to 39,048 for today's floorplan over three placement densities on
-   the release 1.1 netlist. A turned SRAM does not route clean
+8. Global route after the tree (`route_overflow`): 47,811 at 83.39% usage on `b95d09f`, 45,547 on
+   `abebe82` and 37,487 on `d83915b`. The cut budget of release 1.1 puts the streets beside F and
+   B, the channel between D0 and D1 and the strip below D2 at up to twice their supply, so 752
+   nets ran across an SRAM on `abebe82` (646 on `d83915b`; not counted on `b95d09f`), where every
+   signal layer is blocked. Best attempts: the update queue's words in descriptor rows (44,413 to
+   37,487, kept), the tree sized to its loads (48,289 to 44,413, kept), and three floorplans drawn
+   from the budget, each rated worse and each overflowing more after the tree in one start (band
+   SRAMs turned at the band's ends 40,634, staging banks in one row 74,889, B beside C 69,039;
+   `runs/floorplan_1_candidates.rst`), against a spread of 37,487 to 39,048 for today's floorplan
+   over three placement densities on the release 1.1 netlist. A turned SRAM does not route clean
    (`runs/floorplan_2_turned_sram.rst`). Every attempt and its record is listed in `runs/runs.rst`.
-9. Density above the band SRAMs (`floorplan.density_above_*`): 7 of 16 regions above the plan's
-   60% before the tree, above F 66.5%, above B 68.1% and above C 63.9%. The band holds nearly
+9. Density above the band SRAMs (`floorplan.density_above_*`): 8 of 16 regions above the plan's
+   60% before the tree, above F 66.8%, above B 69.2% and above C 65.0%. The band holds nearly
    all cells once the channels between row SRAMs are held to half. The queue words in descriptor
    rows took it from 9 regions to 7 (kept), units seeded in their planned areas gave 10 and
    routability-driven placement 8 (`runs/place_10_unit_seeds.rst`,
    `runs/place_11_routability.rst`).
-10. Density below them (`floorplan.density_below_*`): below F 64.1%, below B 69.0%.
-11. Density of the band (`floorplan.density_band_*`): band 2 between F and B 64.4%, band 3 62.4%.
-12. ECO detailed route (`faience_rro_eco:routing`): 495,663 router violations after one iteration
-    of the reroute of 10,257 nets, and 39,634 markers and 112,428 shorts, no opens.
-13. ECO antennas (`faience_rro_eco:antenna`): 850 nets.
-14. ECO DRC (`faience_rro_eco:drc`): 123,624 violations.
-15. ECO LVS (`faience_rro_eco:lvs`): 792 shorts and 261,432 wires touching the SRAMs' inner met1,
+10. Density below them (`floorplan.density_below_*`): below F 64.8%, below B 69.4%, below C 61.3%.
+11. Density of the band (`floorplan.density_band_*`): band 2 between F and B 65.6%, band 3 62.9%.
+12. ECO detailed route (`faience_rro_eco:routing`): 475,737 router violations after one iteration
+    of the reroute of 10,854 nets, and 39,267 markers and 113,187 shorts, no opens.
+13. ECO antennas (`faience_rro_eco:antenna`): 766 nets.
+14. ECO DRC (`faience_rro_eco:drc`): 115,277 violations.
+15. ECO LVS (`faience_rro_eco:lvs`): 828 shorts and 245,624 wires touching the SRAMs' inner met1,
     no opens.
-16. ECO slack on the updated kit (`faience_rro_eco:slack`): setup -12.772 ns at 2,232 endpoints
-    and -0.857 ns at tt_025C_1v80, output setup -7.415 ns, functional hold -0.762 ns at ss,
-    -0.501 ns at tt and -0.291 ns at ff_n40C_1v95, and shift hold -0.762 ns at ss.
-17. ECO clocks (`faience_rro_eco:clocks`): `core_clk` port skew 0.577 ns (47 of 666) and
-    clock-pin slew 1,677 ps on 3,081 pins.
-18. ECO slew and capacitance (`faience_rro_eco:electrical`): 1,131 and 227 pins over at
+16. ECO slack on the updated kit (`faience_rro_eco:slack`): setup -13.981 ns at 1,972 endpoints
+    and -0.937 ns at tt_025C_1v80, output setup -6.397 ns, functional hold -0.307 ns at ss,
+    -0.287 ns at tt and -0.152 ns at ff_n40C_1v95, and shift hold -0.307 ns at ss.
+17. ECO clocks (`faience_rro_eco:clocks`): `core_clk` port skew 1.430 ns (46 of 666) and
+    clock-pin slew 393 ps on 2,633 pins.
+18. ECO slew and capacitance (`faience_rro_eco:electrical`): 913 and 195 pins over at
     ss_100C_1v60.
 
 Also open, though no sign-off check fails on them:
 
-- Setup after the tree misses by 0.088 ns at 4 endpoints (placement parasitics). The tree misses
-  the plan's insertion of about 3 ns (the stage's target 4.19 ns), a third of the old tree's area
-  (49%) and 0.25 m of clock wire (0.313 m).
+- Setup after the tree misses by 0.616 ns at 32 endpoints (placement parasitics), all on the
+  path from the engine's release word base to the descriptor banks' read pins, which the RTL did
+  not change (-0.088 ns at 4 on `abebe82`). The tree misses the plan's insertion of about 3 ns
+  (the stage's target 4.01 ns) and a third of the old tree's area (46%); its clock wire was not
+  measured in this run (0.313 m on `abebe82`).
 - Mutant 22 survives. The specification (Verification) argues it equivalent, and sign-off's
   analysis does not finish. Mutant 93, the other one argued there, is set aside by sign-off's own
   rule, without a proof.
@@ -197,11 +193,16 @@ Also open, though no sign-off check fails on them:
   32-SN block shows no missing SN before it waits for the whole release, also when that release
   is queued behind another agreement's. A probe (not committed) of the window run's two
   queued-walk handle runs without the hole at SN 41 gave 5.087 and 5.833 cycles per update.
+  Stores of an agreement whose timeout walk runs now go on, so the timeout probe's restart
+  (`probe_reset`) can happen again, and no run reaches it (coverage).
+- The Makefile's content stamps are not safe for two `make` calls on one build folder at the same
+  time: in the seventh run they collided, and the frozen design's and the ECO's four-state and
+  scan-shift checks were run by their scripts directly (`runs/signoff_7_clean_checkout.rst`).
 
 The route's overflow has seven attempts at its causes on record, three floorplans drawn from the
 cut budget and the stock-mapped netlist on the best of them, and the density three, and every
 other open item waits on that route. So the ECO and the hand-off views go on from the best routed
-database of the present RTL, that of the sixth run on `abebe82`, and the block is not signed off.
+database of the present RTL, that of the seventh run on `b95d09f`, and the block is not signed off.
 
 ## Layout of the repository
 
@@ -235,9 +236,10 @@ update queue's rate test, the flow through global placement, scan stitching and 
 and scan check, the check of clock gates enabled from input ports, the kit update's test and the
 four-state check, each of the project's checks with its failing case. The full build to GDS, the
 ECO, the hand-off views of both designs and the whole sign-off run of both is `make signoff`,
-which runs outside CI. It took about 5 hours 45 minutes at `THREADS=8` in the run on `abebe82`,
-3 hours 23 minutes of it to the frozen design's sign-off (2 hours 45 minutes and 1 hour 39
-minutes on `d83915b`, whose route overflowed less). While the global
+which runs outside CI. Its steps took about 5 hours 20 minutes at `THREADS=10` in the run on
+`b95d09f`, run as separate commands with the frozen sign-off beside the ECO: 3 hours 1 minute to
+the frozen hand-off views, 1 hour 27 minutes of ECO to its views and 51 minutes of ECO sign-off
+(5 hours 51 minutes at `THREADS=8` in sequence on `abebe82`). While the global
 route overflows it needs `ALLOW_ROUTING_FAULTS=1` and a bound such as `ROUTE_ITERATIONS=1`. Each
 of its steps runs even when an earlier one fails, and `build/reports/signoff_steps.txt` lists
 their verdicts.
