@@ -231,6 +231,34 @@ if {[llength $seeds]} {
   lappend placement_options -skip_initial_place \
     -init_density_penalty [setting placement seed_density_penalty]
 }
+# The timing-driven placer's repair may not buffer the net between the two stages of a
+# synchronizer: that adds delay inside the metastability window, and scan stitching needs the
+# first stage to drive the second directly. Synchronizers are the sync_2ff instances of the
+# synthesized netlist.
+set synchronizer_nets {}
+set synchronizers {}
+set netlist [open $::build/synth.v]
+while {[gets $netlist line] >= 0} {
+  if {[regexp {^module \\sync_2ff\$faience_rro\.(\S+)} $line -> path]} {
+    lappend synchronizers $path
+  }
+}
+close $netlist
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [string map {/ . \\ {}} [$inst getName]]
+  foreach path $synchronizers {
+    if {[string first $path.stage1\$ $name] == 0} {
+      set net [[$inst findITerm Q] getNet]
+      $net setDoNotTouch 1
+      lappend synchronizer_nets $net
+    }
+  }
+}
+if {![llength $synchronizers] || [llength $synchronizer_nets] != [llength $synchronizers]} {
+  error "[llength $synchronizers] synchronizers in $::build/synth.v, but [llength $synchronizer_nets] first stages found"
+}
+puts "global: [llength $synchronizer_nets] synchronizer nets kept from repair"
+
 global_placement {*}$placement_options
 
 # The detailed placer reads a partial blockage as a hard one, so the blockages go once the
@@ -304,6 +332,10 @@ repair_design
 # together are shortest.
 if {[setting placement snap_off_row_cells]} {
   move_off_row_cells
+}
+
+foreach net $synchronizer_nets {
+  $net setDoNotTouch 0
 }
 
 save_stage $::build/global.odb
