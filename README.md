@@ -195,6 +195,21 @@ Also open, though no sign-off check fails on them:
   queued-walk handle runs without the hole at SN 41 gave 5.087 and 5.833 cycles per update.
   Stores of an agreement whose timeout walk runs now go on, so the timeout probe's restart
   (`probe_reset`) can happen again, and no run reaches it (coverage).
+- A reorder engine that judges every update against the window after every earlier update and
+  its release stands on branch `engine39` (`7e2a45c`), with the window-run scenarios that fail
+  on the engine here: a second update that waits for a release of its own agreement, a
+  reassembled MSDU that must wait, and a timeout move that releases an SN past the old window end
+  with `FLUSH_TIMEOUT`, all of which still act on this engine. That branch passes the twelve runs,
+  coverage and mutants, but its engine is about 16,300 cells larger after synthesis, and its
+  placement fills 56.95% of the frozen core beside the SRAMs (569,586 um2 of cells) against the
+  outline's 48% plus 0.5% (`make check-floorplan` in its CI run), so it does not land. Its
+  placement also missed setup by 2.86 ns at 2,050 endpoints, on the timeout targets' registers,
+  the scan of the other word's lowest clear bit and the walk's split at a timeout run's end.
+  The review of that engine with `model/window_probes.py` (on the branch) found two faults that
+  it mends and three that it does not: fragments sent again for a reassembled SN that is released
+  but not yet read out, contexts that stay taken until read-out, and a timeout counter that ticks
+  while a bitmap word is in use rather than while an MPDU is held. The defragmentation unit and
+  the tick rule are the same here, but the probes were not run on this engine.
 - The Makefile's content stamps are not safe for two `make` calls on one build folder at the same
   time: in the seventh run they collided, and the frozen design's and the ECO's four-state and
   scan-shift checks were run by their scripts directly (`runs/signoff_7_clean_checkout.rst`).
